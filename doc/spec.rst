@@ -1,0 +1,468 @@
+Ickworth-MC specification
+=========================
+
+Ickworth-MC is the inter-prediction subsystem of a surveillance-profile AVS decoder.
+It forms the motion-compensated prediction of every P-picture macroblock from a
+reference picture and a background picture, adds the residual, and writes each
+reconstructed sample twice: to the decoded picture and to the background update.
+It runs at 133.65 MHz (7.482 ns) from its own PLL in IHP SG13G2, and must finish
+one macroblock every 540 cycles on average, which is 1080p at 30 pictures a second.
+
+The subsystem is built as two levels. The top, ``ickworth_mc``, holds the front end,
+the memory interfaces, the register ring node, the PLL and three SRAMs. It places
+four copies of one hardened partition, ``mc_lane``, each with two SRAMs.
+What is seen at the ports and registers is specified in the interface document
+(Ickworth-MC interface). This document covers the inside: the units, their
+pipelines, the arithmetic and the physical plan.
+
+The bit-exact definition of everything computed here is the Python reference
+model in ``model/``. Where this document and the model disagree, that is a
+fault in one of them.
+
+Data flow
+---------
+
+A picture is started over the register ring. The core copies the picture settings
+and then takes syntax words, one macroblock after the other in raster order.
+
+#. ``syn_in`` registers each 64-bit syntax word and splits it into a macroblock
+   header and its motion-vector differences.
+#. ``mv_pred`` forms the motion vectors of the macroblock from its left, top,
+   top-right and top-left neighbours, using the row store for the row above.
+#. ``blk_dispatch`` cuts the macroblock into six 8x8 blocks (luma 0 to 3 in raster
+   order, then Cb and Cr) and sends each block descriptor to a lane with space.
+   It records the lane of every coded block, in order, for the residual router.
+#. ``res_route`` forwards the eight residual rows of each coded block to the
+   lane that owns it.
+#. Each lane looks up the tiles of the block's window in its tag store, sends
+   misses to ``miss_arb``, reads reference and background words in lockstep,
+   filters the difference, adds the background and the residual back, clips,
+   and sends 4-sample words to ``pix_merge``.
+#. ``miss_arb`` picks one lane's miss at a time, and ``axi_rd`` reads the
+   reference tile and the co-located background tile. The data return on the
+   fill bus to the lane that asked.
+#. ``pix_merge`` writes every output word into both write-combining buffers.
+   When a tile is complete, ``axi_wr`` writes it as one two-beat burst to the
+   decoded picture and one to the background update.
+
+Pictures in memory
+------------------
+
+A picture is stored as three planes (Y, Cb, Cr, 4:2:0) of 8x4-sample tiles, 32 bytes
+each, in raster order of tiles. With the picture ``W`` macroblocks wide and ``H`` high,
+and ``B`` its base address (the base register times 65,536):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plane
+     - Tiles per row
+     - Tile rows
+     - Plane offset (bytes)
+   * - Y
+     - 2W
+     - 4H
+     - 0
+   * - Cb
+     - W
+     - 2H
+     - 256 W H
+   * - Cr
+     - W
+     - 2H
+     - 320 W H
+
+Tile ``(tx, ty)`` of a plane lies at ``B + offset + 32 (ty * tiles_per_row + tx)``.
+Inside a tile, the sample at row ``r`` (0 to 3) and column ``c`` (0 to 7) is byte
+``8r + c``. A tile is one aligned two-beat burst of 128 bits, little-endian, so
+beat 0 holds rows 0 and 1. A picture takes ``384 W H`` bytes. ``W`` and ``H`` lie in 1
+to 128.
+
+A cache word and an output word hold four samples: word ``w`` (0 to 7) of a tile is
+row ``w div 2``, columns ``4 (w mod 2)`` to ``4 (w mod 2) + 3``, with the leftmost sample
+in the lowest byte.
+
+Motion vectors
+--------------
+
+Vectors are in quarter luma samples, 16-bit two's complement, one component each.
+Prediction works on 8x8 luma blocks. The macroblock types are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Code
+     - Vectors
+   * - P_Skip
+     - 0
+     - one, equal to its prediction; no residual
+   * - P_16x16
+     - 1
+     - one, prediction plus difference
+   * - P_8x8
+     - 2
+     - four, one per 8x8 luma block, each its prediction plus its difference
+   * - reserved
+     - 3
+     - decoded as P_Skip
+
+Neighbours are named as in the standard (Information technology -- Advanced
+coding of audio and video -- Part 2: Video, section on motion vector prediction):
+A left, B above, C above right, D above left, each an 8x8 block. A neighbour outside
+the picture or not yet decoded is unavailable and counts as the vector (0, 0).
+Where C is unavailable, D takes its place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block (luma 8x8 units, macroblock at column m, row n)
+     - A
+     - B
+     - C
+     - D
+   * - 16x16 and skip, or block 0
+     - (2m-1, 2n)
+     - (2m, 2n-1)
+     - (2m+2, 2n-1) for 16x16, (2m+1, 2n-1) for block 0
+     - (2m-1, 2n-1)
+   * - block 1
+     - block 0
+     - (2m+1, 2n-1)
+     - (2m+2, 2n-1)
+     - (2m, 2n-1)
+   * - block 2
+     - (2m-1, 2n+1)
+     - block 0
+     - block 1
+     - (2m-1, 2n)
+   * - block 3
+     - block 2
+     - block 1
+     - never available
+     - block 0
+
+The prediction is the standard's distance rule for a single reference picture,
+where every neighbour lies at the same temporal distance:
+
+- ``VAB = |Ax - Bx| + |Ay - By|``, and ``VBC`` and ``VCA`` alike (17-bit sums).
+- ``F`` is the median of the three.
+- If ``F = VAB`` the prediction is C, else if ``F = VBC`` it is A, else it is B.
+
+The vector is the prediction plus the difference, each component modulo 2^16.
+Intra macroblocks and the standard's special rules for P_Skip (a zero vector next
+to a zero neighbour) are not part of this profile.
+
+``mv_pred`` keeps the vectors of blocks 1 and 3 of the previous macroblock as the
+left neighbours. The row store holds two words per macroblock column: the vectors of
+blocks 2 and 3 (bits 15:0 x, 31:16 y, bit 32 available, other bits 0). A column's slot
+is rewritten once its macroblock is done, so its old block-3 word is first kept in a
+register as D for the next macroblock. The row store slots are not cleared between
+rows: availability of the row above comes from the row number, so the first row
+never reads them.
+
+Blocks and units
+----------------
+
+A block descriptor carries the plane, the block position in 8-sample units of its
+plane, the picture size, the coded flag, a first-of-picture flag and four vectors.
+A luma block uses vector 0. A chroma block is predicted as four 4x4 quadrants
+(0 top left, 1 top right, 2 bottom left, 3 bottom right), each with the vector of the
+luma block at the same place. For P_Skip and P_16x16 the four are equal.
+
+A lane works on units: a luma block is one 8x8 unit, a chroma block four 4x4 units.
+
+Windows and edges
+-----------------
+
+For a luma unit at ``(x0, y0)`` with vector ``(vx, vy)``, the integer position is
+``ix = x0 + (vx >> 2)`` and the phase ``fx = vx & 3`` (arithmetic shift), and alike for
+``y``. Its window is columns ``ix - 2`` to ``ix + 9`` and rows ``iy - 2`` to ``iy + 9``
+(12 x 12). For a chroma unit, ``ix = x0 + (vx >> 3)``, ``fx = vx & 7``, and the window
+is columns ``ix`` to ``ix + 4`` and rows ``iy`` to ``iy + 4`` (5 x 5).
+
+A window sample outside the plane takes the value of the nearest sample inside it:
+the column is clamped to 0 to ``plane width - 1``, the row to 0 to
+``plane height - 1``, for both pictures. The plane is ``16W x 16H`` for luma and
+``8W x 8H`` for chroma.
+
+Filter arithmetic
+-----------------
+
+Prediction filters the difference ``d = ref - bg`` of the two pictures (9-bit signed)
+and adds back the background sample at the integer position. The luma filter is
+the standard's half-sample 4-tap filter (-1, 5, 5, -1), with the quarter positions
+formed from it as the standard's section on luma sample interpolation describes:
+a quarter sample is (1, 7, 7, 1) over the half and whole samples around it. Written
+as one filter over taps -2 to +3 at a scale of 128, the phases are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - -2
+     - -1
+     - 0
+     - +1
+     - +2
+     - +3
+   * - 0
+     - 0
+     - 0
+     - 128
+     - 0
+     - 0
+     - 0
+   * - 1
+     - -1
+     - -2
+     - 96
+     - 42
+     - -7
+     - 0
+   * - 2
+     - 0
+     - -16
+     - 80
+     - 80
+     - -16
+     - 0
+   * - 3
+     - 0
+     - -7
+     - 42
+     - 96
+     - -2
+     - -1
+
+The luma output at ``(i, j)`` of a unit (``i``, ``j`` in 0 to 7) is
+
+- ``t = sum over a, b in 0..5 of Cy[b] * Cx[a] * d[j + b][i + a]``, with ``d`` in window
+  coordinates, exact (24-bit signed),
+- ``p = (t + 8192) >> 14`` (arithmetic shift),
+- ``pred = bg[j + 2][i + 2] + p``.
+
+The chroma output at ``(i, j)`` (``i``, ``j`` in 0 to 3) is bilinear at eighth-sample
+phases:
+
+- ``t = (8-fx)(8-fy) d[j][i] + fx (8-fy) d[j][i+1] + (8-fx) fy d[j+1][i] + fx fy d[j+1][i+1]``,
+- ``p = (t + 32) >> 6``,
+- ``pred = bg[j][i] + p``.
+
+The reconstructed sample is ``clip(pred + res, 0, 255)``, with ``res`` the block's
+residual at that place (0 for an uncoded block). ``pred`` is 11-bit signed.
+
+Filtering the difference rather than the reference keeps the static background exact:
+where both pictures agree, the prediction is the background itself at any phase.
+Note that at phase 0 the filter passes ``d`` unchanged, so the prediction equals the
+reference sample, as plain motion compensation would give.
+
+Lane pipeline
+-------------
+
+Each lane holds:
+
+- ``blk_queue``, a queue of two block descriptors,
+- ``win_walk``, which walks a block's units, first looking up the tiles of each
+  window and then reading its rows,
+- ``tag_store``, 32 entries matched in one cycle,
+- ``fill_write``, the fill buffers and the write side of both caches,
+- ``cache_ref`` and ``cache_bg``, the two 256x32 SRAMs,
+- ``diff_filter``, the filter of ``SAMPLES_PER_CYCLE`` samples a cycle,
+- ``recon``, the add-back, residual and clip,
+- ``rsd_fifo``, one block of residual rows,
+- ``pix_out``, which packs output words with their tile addresses.
+
+Cache slots
+~~~~~~~~~~~
+
+A phase bit toggles every cycle from reset. When it is 0 both caches are in a read
+slot, when it is 1 in a write slot. Lockstep reads of reference and background
+words use only read slots, at the same address in both caches. Fill writes use
+only write slots, each cache writing from its own fill buffer. A read and a write
+therefore never compete, and a hit is served at the same rate whatever fills are
+under way.
+
+A cache address is ``8 * entry + word``.
+
+Tag store and lookup
+~~~~~~~~~~~~~~~~~~~~
+
+A tag is the plane and the tile (``tx``, ``ty``) of a line: 19 bits. Each entry holds
+a valid bit, a filled bit and the tag. The lookup walks the tiles of a unit's
+clamped window, one tile a cycle, rows of tiles first:
+
+- match and filled: a hit;
+- match and not filled: the line is being filled, and reads of it wait;
+- no match: a miss. The lookup takes a victim, writes its tag with filled
+  clear, and queues a miss (tile and entry) for ``miss_arb``.
+
+The walk records the entry of each tile for the read side. Each block in the lane's
+cache pipeline has a pin mask of the entries that it uses. At most two blocks are in
+the pipeline at a time: one being read, and the next one being looked up. A victim
+is the first entry, from a round-robin pointer, that neither mask pins. A line is
+therefore never replaced while a block in the lane still needs it, and a line that
+is being filled is always pinned. If no entry is free, the lookup waits. A luma
+block pins at most 12 entries and a chroma block at most 16, so the block being
+read always finishes and frees its entries.
+
+A block with the first-of-picture flag waits until the lane's cache pipeline is
+empty, and then clears every valid bit before its lookup.
+
+The lane keeps at most eight misses outstanding, which covers about 160 cycles of
+memory latency at the arbiter's issue spacing.
+
+Read walk
+~~~~~~~~~
+
+The read side walks the rows of each window in order. For each row it reads the
+words that hold the row's clamped columns: at most four for luma and two for chroma.
+A read waits until its tile's entry is filled. The two caches return their words one
+cycle after the read slot, and a row assembler picks each window sample from them
+by its clamped column.
+
+The lookup runs ahead of the reads, since it takes one cycle a tile and a read
+takes a read slot a word. The first read of a block whose lines all hit leaves in
+the second or third cycle after ``win_walk`` takes the block, and its data are back
+within 7 cycles of that take. An assertion in the lane holds this.
+
+Fill buffer and credits
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each cache has a fill buffer of one line (two 128-bit beats). A beat on the fill
+bus carries the lane's own valid, the picture (0 reference, 1 background), the
+beat number and the entry. Word 0 of a beat is written at the first write slot after
+the beat reaches the lane's input register, and the remaining words at the
+following write slots, eight words in 16 cycles. When a cache's eight words are
+written, the lane returns a one-cycle credit for that picture to ``axi_rd``. When
+both caches have written the line, the entry is marked filled.
+
+Timing of a fill word, counted in clock edges from the edge at which the top's
+port accepts the R beat: the fill bus registers it at edge 1, the lane's input
+register at edge 2, and the SRAM writes word 0 at edge 3 or 4. That meets the 5-cycle
+rule. An assertion in the top holds the first part (accepted beat to lane input in
+two edges), and an assertion in the lane holds the second (lane input to first
+write in two edges).
+
+Datapath
+~~~~~~~~
+
+``diff_filter`` takes each window row with its reference and background samples,
+forms ``d``, filters the row horizontally as soon as it arrives, and keeps the last six
+filtered rows (two for chroma). Once a unit's first six rows are in, each further row
+gives one output row. ``recon`` adds the background sample and the residual, and clips.
+``rsd_fifo`` holds the eight rows of the current coded block, since a chroma unit uses
+half of each of four rows.
+
+Top pipeline
+------------
+
+Read side
+~~~~~~~~~
+
+``miss_arb`` grants lanes' misses in round-robin order. A lane is granted at most once
+in any 20 cycles (the fill spacing), so that one lane's four or more outstanding
+misses cannot take the read channel in a group while the other lanes wait. With every
+line missed, a lane can take 27 line pairs in 540 cycles, against the 15 that the worst
+macroblock needs on average per lane.
+
+``axi_rd`` issues, for each granted miss, two bursts on the AR channel: the reference
+tile and then the background tile, each ``ARLEN = 1``, ``ARSIZE = 4``, INCR. All reads use
+one AXI ID, so data return in order. ``axi_rd`` queues the lane, picture and entry of
+each issued burst (32 bursts), and so knows the destination of every beat before it
+arrives. It holds one credit for each lane and picture, taken by a burst's first beat
+and returned by the lane. ``RREADY`` comes from a register: it is high when the
+head burst's lane and picture hold a credit, or while a burst's second beat is
+expected.
+
+The fill bus is registered twice in the top: at the R port and once near the lanes.
+It runs east along the south strip to all four lanes.
+
+Write side
+~~~~~~~~~~
+
+``pix_merge`` takes one lane's word a cycle, in round-robin order, and writes it into
+both write-combining buffers at the same address. Each buffer holds 32 tile slots of
+eight words. A lane writes a tile's eight words before it starts its next tile, so
+``pix_merge`` keeps a current slot for each lane, takes a free slot at a tile's first
+word and counts the words. A full tile goes to ``axi_wr``.
+
+``axi_wr`` writes each full tile as two bursts of two beats: the decoded picture first,
+then the background update. The slot is freed when its four beats have left. A
+picture is done when every tile's two write responses have returned.
+
+Pictures, start and done
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The core takes a start only while it is idle. It then copies the picture size and
+the four base addresses from the ring's start snapshot, sets busy, and accepts
+syntax and residual words. A picture has ``W H`` macroblocks, ``12 W H`` tiles and
+``24 W H`` write bursts. Busy falls when the last write response has returned, which
+is the rule that a picture starts only after every write of the previous one.
+
+Throughput
+----------
+
+At 1080p (120 x 68 macroblocks) and 30 pictures a second, a macroblock is due every
+``133.65e6 / (120 * 68 * 30) = 546`` cycles. The specification's figure is 540.
+
+Sustained output is bound by the caches' read slots, one lockstep read every two
+cycles. A luma unit reads at most four words in each of its twelve rows (48 reads,
+96 cycles), and a chroma unit at most two words in each of five rows (10 reads, 20
+cycles, 80 a block). A macroblock therefore needs at most 544 read cycles,
+spread over four lanes: 136 a lane on average. The filter, ``SAMPLES_PER_CYCLE``
+samples a cycle, needs 16 cycles a luma block at 4 and 32 at 2, well inside that.
+
+With every line missed, a macroblock needs at most 80 line pairs (12 for each luma
+block and 16 for each chroma block), 240 bursts of two beats, so the R channel is busy
+320 of the 540 cycles. A lane writes a line pair in 16 cycles and gets at most one
+every 20, so 80 pairs spread over four lanes take 400 cycles, with the memory
+latency of 60 cycles overlapped by the eight outstanding misses.
+
+The bench's workload reports the measured figure as ``FIGURE mb_cycles``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What happens
+   * - ``core_rst_n`` alone
+     - Every core-domain register and both AXI interfaces reset. A picture in flight
+       is abandoned: the ring sets STATUS.ABORT, not DONE. The PLL and the ring
+       registers keep their state. A start that is pending waits and is taken when
+       the core leaves reset.
+   * - ``ring_rst_n`` alone
+     - The ring node and registers reset, except the PLL control and divider
+       registers. A running picture continues with its own copy of the settings and
+       completes; its DONE is lost with the ring's state.
+   * - both together
+     - Everything resets. PLL_CTRL.EN clears at once. After the ring leaves reset, the
+       ring loads the default dividers on its first cycle and sets EN four cycles
+       later, so the dividers never change while EN is 1.
+   * - loss of PLL lock
+     - The core is held in reset until ``core_rst_n`` is pulsed. STATUS.LOCK_LOST is set.
+
+The core leaves reset two core-clock cycles after the synchronized LOCK rises and
+``core_rst_n`` is high. No port accepts a transfer while the logic behind it is in
+reset: ``syn_ready``, ``res_ready``, ``axr_rready`` and ``axw_bready`` are low, and no
+request leaves.
+
+The integration must reset the syntax source, the residual source and the AXI
+fabric with ``core_rst_n``, discarding their queued data, because the ports carry no
+picture or block markers that would let the core resynchronize a stream.
+
+PLL control
+-----------
+
+The PLL output is ``f_ref / (DIVR + 1) * (DIVF + 1) / 2^DIVQ``. The defaults
+(DIVR = 4, DIVF = 98, DIVQ = 2) give 27 MHz / 5 x 99 / 4 = 133.65 MHz, with the VCO at
+534.6 MHz. Writes to PLL_DIV are ignored while PLL_CTRL.EN is 1. The PLL's EN pin is
+PLL_CTRL.EN with ``test_mode`` low, and is held low while ``test_mode`` is high, since
+scan shift moves the divider flops.
+
+The divider inputs are static while EN is 1, so the path from the ring registers
+to the PLL's divider pins is a timing exception (a bound of one ring period, no hold
+check) and a static crossing.
