@@ -105,7 +105,7 @@ Prediction works on 8x8 luma blocks. The macroblock types are:
      - four, one per 8x8 luma block, each its prediction plus its difference
    * - reserved
      - 3
-     - decoded as P_Skip
+     - P_Skip in every respect: one word, difference and pattern ignored
 
 Neighbours are named as in the standard (Information technology -- Advanced
 coding of audio and video -- Part 2: Video, section on motion vector prediction):
@@ -171,14 +171,19 @@ A luma block uses vector 0. A chroma block is predicted as four 4x4 quadrants
 luma block at the same place. For P_Skip and P_16x16 the four are equal.
 
 A lane works on units: a luma block is one 8x8 unit, a chroma block four 4x4 units.
+Chroma quadrant ``q`` starts at ``(8 bx + 4 (q mod 2), 8 by + 4 (q div 2))``, uses vector
+``q``, and takes residual rows ``4 (q div 2)`` to ``4 (q div 2) + 3``, columns
+``4 (q mod 2)`` to ``4 (q mod 2) + 3`` of its block.
 
 Windows and edges
 -----------------
 
 For a luma unit at ``(x0, y0)`` with vector ``(vx, vy)``, the integer position is
 ``ix = x0 + (vx >> 2)`` and the phase ``fx = vx & 3`` (arithmetic shift), and alike for
-``y``. Its window is columns ``ix - 2`` to ``ix + 9`` and rows ``iy - 2`` to ``iy + 9``
-(12 x 12). For a chroma unit, ``ix = x0 + (vx >> 3)``, ``fx = vx & 7``, and the window
+``y``. The filter of phases 1 and 2 reaches two samples before and two after, and that of
+phase 3 one before and three after, so the window is 12 x 12 and starts one sample later
+at phase 3: columns ``ix - 2 + s`` to ``ix + 9 + s``, with ``s = 1`` when ``fx = 3`` and 0
+otherwise, and rows alike with ``fy``. For a chroma unit, ``ix = x0 + (vx >> 3)``, ``fx = vx & 7``, and the window
 is columns ``ix`` to ``ix + 4`` and rows ``iy`` to ``iy + 4`` (5 x 5).
 
 A window sample outside the plane takes the value of the nearest sample inside it:
@@ -235,12 +240,50 @@ as one filter over taps -2 to +3 at a scale of 128, the phases are:
      - -2
      - -1
 
+In window coordinates every phase uses five taps, since the window of phase 3 starts one
+sample later:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - k = 0
+     - 1
+     - 2
+     - 3
+     - 4
+   * - 0
+     - 0
+     - 0
+     - 128
+     - 0
+     - 0
+   * - 1
+     - -1
+     - -2
+     - 96
+     - 42
+     - -7
+   * - 2
+     - 0
+     - -16
+     - 80
+     - 80
+     - -16
+   * - 3
+     - -7
+     - 42
+     - 96
+     - -2
+     - -1
+
 The luma output at ``(i, j)`` of a unit (``i``, ``j`` in 0 to 7) is
 
-- ``t = sum over a, b in 0..5 of Cy[b] * Cx[a] * d[j + b][i + a]``, with ``d`` in window
-  coordinates, exact (24-bit signed),
+- ``t = sum over a, b in 0..4 of Wy[b] * Wx[a] * d[j + b][i + a]``, with ``d`` in window
+  coordinates and ``W`` the five-tap rows above, exact (24-bit signed),
 - ``p = (t + 8192) >> 14`` (arithmetic shift),
-- ``pred = bg[j + 2][i + 2] + p``.
+- ``pred = bg[j + 2 - sy][i + 2 - sx] + p``, the background at the integer position, with
+  ``sx`` and ``sy`` the window shifts of the phase.
 
 The chroma output at ``(i, j)`` (``i``, ``j`` in 0 to 3) is bilinear at eighth-sample
 phases:
@@ -290,7 +333,7 @@ Tag store and lookup
 
 A tag is the plane and the tile (``tx``, ``ty``) of a line: 19 bits. Each entry holds
 a valid bit, a filled bit and the tag. The lookup walks the tiles of a unit's
-clamped window, one tile a cycle, rows of tiles first:
+clamped window, one tile a cycle, along each row of tiles and then down:
 
 - match and filled: a hit;
 - match and not filled: the line is being filled, and reads of it wait;
@@ -414,7 +457,7 @@ spread over four lanes: 136 a lane on average. The filter, ``SAMPLES_PER_CYCLE``
 samples a cycle, needs 16 cycles a luma block at 4 and 32 at 2, well inside that.
 
 With every line missed, a macroblock needs at most 80 line pairs (12 for each luma
-block and 16 for each chroma block), 240 bursts of two beats, so the R channel is busy
+block and 16 for each chroma block), 160 bursts of two beats, so the R channel is busy
 320 of the 540 cycles. A lane writes a line pair in 16 cycles and gets at most one
 every 20, so 80 pairs spread over four lanes take 400 cycles, with the memory
 latency of 60 cycles overlapped by the eight outstanding misses.

@@ -1,0 +1,153 @@
+Design review
+=============
+
+The plan was reviewed twice against the requirements by reviewers who had no part in
+it. The first round found the fourteen faults below, each fixed in the architecture
+before the specification was written. The second round added cases 15 to 19, which
+the specification settles. Each row names the test or run that shows the fix holds.
+A row whose run belongs to the first full pass (routing and sign-off) stays open until
+that run exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Fill writes and lockstep reads shared single-port caches. A hit requested while
+       a line pair was being written returned 11 to 23 cycles after the request,
+       against 7.
+     - high
+     - Both caches alternate read and write slots in step; reads use read slots and
+       fills write slots only.
+     - Lane assertion of the 7-cycle hit rule in every bench run; bench run
+       ``misses`` (fills and hits overlapping in one lane); lane pipeline model.
+   * - 2
+     - The 128-bit fill bus outran the 32-bit cache port: a second line to one lane
+       wrote its first word 9 or more cycles after its beat.
+     - high
+     - One-line fill buffer per cache; the lane returns a credit per buffer; ``axi_rd``
+       accepts a beat only with its lane's credit.
+     - Assertions in ``axi_rd`` (beat to lane input in two edges) and in the lane (lane
+       input to first write in two edges); bench run ``misses``; message model.
+   * - 3
+     - An 11x11 window dropped a column for 8 of 15 fractional phases, and the
+       background sample added back was undefined at half-sample phases.
+     - high
+     - 12x12 luma window; the background sample is the one at the integer position.
+     - Bench run ``phases`` (all 16 luma and 64 chroma phases against the reference
+       model); model tests.
+   * - 4
+     - A ring reset alone could stop the clock or move the dividers under a running
+       core; the core could leave reset before lock; a start could be lost or replayed.
+     - high
+     - PLL control resets only on a joint reset; core reset held by low LOCK; settings
+       copied at start by request and acknowledge; a start waits for the core.
+     - Bench runs ``ring_reset``, ``core_reset`` and ``start_in_reset``.
+   * - 5
+     - A core reset alone in mid-burst broke AXI: the slave still waited for W beats
+       and returned R beats for cleared tracking.
+     - high
+     - ``core_rst_n`` is ARESETn of both AXI interfaces; the fabric and the bench's
+       memory reset with it.
+     - Bench run ``core_reset`` with reads and a write burst in flight.
+   * - 6
+     - ``clk_out`` left from the tree root while port budgets count from the port
+       registers' mean arrival; outside blocks would miss hold at the fast corner.
+     - high
+     - ``clk_out`` is taken from a tree tap that arrives with the port registers' mean
+       clock, within 300 ps.
+     - Open: the clock-tree script of the first full pass (slow and fast corners).
+   * - 7
+     - A 160 um north strip left 196 horizontal tracks for at least 260 wires under
+       the row store.
+     - high
+     - North strip about 230 um, with a 110 um routing band.
+     - Floorplan check script; open for the top's global route without overflow.
+   * - 8
+     - The motion-vector predictor lacked the top-left neighbour D, which stands in
+       for C at the right edge, and the row store had already overwritten it.
+     - medium
+     - The previous slot's old words are kept in a register as D.
+     - Bench runs ``workload`` (last column, second row) and ``mvpred`` against the model.
+   * - 9
+     - Scan chains ran from ring-clock flops into core-clock flops in shift mode with no
+       lockup latch; hold failed by 1 to 2.5 ns.
+     - medium
+     - Ring flops head their top segments, followed by a lockup latch.
+     - Open: shift-mode timing at sign-off and the scan-shift simulation.
+   * - 10
+     - The west edge had 297 pin places on Metal3 for about 450 pins.
+     - medium
+     - West pins on Metal3 and Metal5; write-combining buffers at least 100 um east of
+       the west edge.
+     - Floorplan check script (pin sides and layers); open for global route at the
+       west edge.
+   * - 11
+     - ``SAMPLES_PER_CYCLE`` above 2 cannot be fed by the read slots.
+     - medium
+     - Not taken (fix at 2): the parameter and its choice by cell count are the
+       requirements'. The specification shows that throughput is bound by the read
+       slots and derives the margin from them.
+     - Bench run ``workload`` with ``FIGURE mb_cycles``.
+   * - 12
+     - Nothing cleared tags between pictures, and a picture's first reads could overtake
+       the previous picture's last writes.
+     - medium
+     - Valid bits clear at picture start; a picture starts after all write responses
+       of the previous one.
+     - Bench run ``two_pictures``.
+   * - 13
+     - The residual router assumed eight rows for every block.
+     - medium
+     - The syntax carries the coded-block pattern; uncoded blocks are skipped and the
+       lane adds zero.
+     - Bench run ``skip_uncoded``.
+   * - 14
+     - Clock, reset and scan ports of the lane cannot be registered.
+     - low
+     - Registering is required of data ports only.
+     - The lane's port budgets.
+   * - 15
+     - With one AXI ID per lane and one-line fill buffers, grouped misses (0000 1111 ...)
+       kept RREADY low for idle lanes behind a busy one: 780 cycles a macroblock.
+     - high
+     - One AXI ID for all reads, in-order data, and a fill spacing of 20 cycles per lane
+       at the arbiter, so that one lane's misses cannot take the channel in a group.
+     - Bench runs ``misses`` and ``workload``; message model.
+   * - 16
+     - With one background base the background update could overwrite background tiles
+       that later blocks of the same picture still read, so the prediction depended on
+       lane choice and latency.
+     - high
+     - Separate bases for the background read and the update; a start whose output
+       pictures overlap any other picture is rejected.
+     - Bench checks of STATUS.REJECT; run ``two_pictures`` swaps the pictures between
+       pictures.
+   * - 17
+     - A core reset alone left the residual (and syntax) stream misaligned for every later
+       block, since the ports carry no block markers.
+     - medium
+     - The syntax and residual sources must be reset with ``core_rst_n`` and drop their
+       queued data; written into the integration rules.
+     - Bench run ``core_reset`` (sources reset with the core, picture restarted and
+       checked).
+   * - 18
+     - The joint reset loaded new dividers while EN stayed high, and scan shift moved EN
+       and the dividers.
+     - high
+     - EN resets to 0, the ring loads the default dividers and then sets EN; the EN pin
+       is held low while ``test_mode`` is high.
+     - Assertion in ``cfg_regs`` (dividers static while EN is 1); PLL model flags a
+       change while enabled; bench runs at power-up and ``ring_reset``.
+   * - 19
+     - RREADY had to depend on the arriving beat's RID within the port budgets: 8.2 ns in a
+       7.482 ns cycle.
+     - high
+     - One AXI ID; ``axi_rd`` queues the destination of each burst, so RREADY comes from
+       a register.
+     - Every bench run (read path); flow timing of the ``axr_`` ports.
