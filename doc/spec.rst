@@ -280,7 +280,7 @@ sample later:
 The luma output at ``(i, j)`` of a unit (``i``, ``j`` in 0 to 7) is
 
 - ``t = sum over a, b in 0..4 of Wy[b] * Wx[a] * d[j + b][i + a]``, with ``d`` in window
-  coordinates and ``W`` the five-tap rows above, exact (24-bit signed),
+  coordinates and ``W`` the five-tap rows above, exact (25-bit signed: at most 192 x 192 x 255 in magnitude),
 - ``p = (t + 8192) >> 14`` (arithmetic shift),
 - ``pred = bg[j + 2 - sy][i + 2 - sx] + p``, the background at the integer position, with
   ``sx`` and ``sy`` the window shifts of the phase.
@@ -391,9 +391,12 @@ Datapath
 ~~~~~~~~
 
 ``diff_filter`` takes each window row with its reference and background samples,
-forms ``d``, filters the row horizontally as soon as it arrives, and keeps the last six
-filtered rows (two for chroma). Once a unit's first six rows are in, each further row
-gives one output row. ``recon`` adds the background sample and the residual, and clips.
+forms ``d``, filters the row horizontally, and keeps the last five filtered rows (two for
+chroma) with the background samples of the rows that are added back. Once a unit's
+first five rows are in, each further row gives one output row. The background sample is
+added inside the vertical sum, as ``(t + 8192 + bg * 2^14) >> 14``, which is exact. A beat
+of output leaves only when the residual row that it needs is held and ``pix_out`` has
+space for its word, so ``recon`` and ``pix_out`` never stall inside. ``recon`` adds the background sample and the residual, and clips.
 ``rsd_fifo`` holds the eight rows of the current coded block, since a chroma unit uses
 half of each of four rows.
 
@@ -453,8 +456,10 @@ Sustained output is bound by the caches' read slots, one lockstep read every two
 cycles. A luma unit reads at most four words in each of its twelve rows (48 reads,
 96 cycles), and a chroma unit at most two words in each of five rows (10 reads, 20
 cycles, 80 a block). A macroblock therefore needs at most 544 read cycles,
-spread over four lanes: 136 a lane on average. The filter, ``SAMPLES_PER_CYCLE``
-samples a cycle, needs 16 cycles a luma block at 4 and 32 at 2, well inside that.
+spread over four lanes: 136 a lane on average. The filter runs its horizontal and vertical
+passes in turn on one set of sums, ``SAMPLES_PER_CYCLE`` (S) samples a cycle. A luma block
+takes ``20 ceil(8 / S)`` cycles (80 at S = 2, 40 at S = 4) and a chroma block
+``36 ceil(4 / S)`` (72 at S = 2, 36 at S = 4), no more than its read cycles.
 
 With every line missed, a macroblock needs at most 80 line pairs (12 for each luma
 block and 16 for each chroma block), 160 bursts of two beats, so the R channel is busy
