@@ -1,0 +1,157 @@
+Project checks
+==============
+
+Floorplan and scan check
+------------------------
+
+``scripts/check_floorplan.py`` holds a placed level and the flow's settings to the
+floorplan and scan targets of the specification. It reads the level's placed DEF, the
+kit's technology, cell and SRAM LEFs, the PLL abstract in ``views/`` and, at the top,
+the lane abstract. The script parses the DEF and LEF text itself, so it needs no layout
+tool and runs in a second. The routing layers come from the level's ``config.mk`` and
+from every ``set_routing_layers`` line in ``flow/*.tcl`` and ``flow/LEVEL/*.tcl``.
+
+.. code-block:: sh
+
+   python3 scripts/check_floorplan.py --level mc_lane --def build/mc_lane/3_place.def \
+     --netlist build/mc_lane/synth/synth.v
+   python3 scripts/check_floorplan.py --level ickworth_mc --def build/ickworth_mc/3_place.def \
+     --lef build/mc_lane/views/mc_lane.lef --netlist build/ickworth_mc/synth/synth.v
+
+It prints one row for each item, with PASS, FAIL or NOT CHECKED and the measured
+figure, and exits 1 when any item fails. A check that can't run fails: a missing file,
+a DEF that ends early, a statement it does not know, a section whose entry count
+differs from its header, or a cell without a LEF makes every item that needs the
+design fail with the reason.
+
+Rules
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (key)
+     - Level
+     - Rule
+   * - die outline (``outline``)
+     - top
+     - Width over height is 1.5 within 1%.
+   * - utilization (``utilization``, ``utilization_north``, ``utilization_south``)
+     - both
+     - Standard-cell area over free row area is 54% within 3 points, in the lane and in
+       each of the top's two strips. Free row area is the DEF's rows less macros and hard
+       placement blockages. The strips lie below and above the lanes, and a cell counts
+       where its centre is. With ``--netlist`` the synthesized cells count, each at the
+       place of its namesake in the DEF; without it the placed cells count. The band of
+       the lane row is reported and not judged.
+   * - lanes (``lanes``)
+     - top
+     - ``u_lane0`` to ``u_lane3`` stand in R0 in one row, in that order from west to east,
+       with channels of 0 to 40 um.
+   * - row store (``row_store``)
+     - top
+     - ``u_mv_pred/u_row_store/u_macro`` is in R0 and within 30 um of the north edge.
+   * - write buffers (``wcb``)
+     - top
+     - ``u_wcb_dec/u_ram/u_macro`` and ``u_wcb_bg/u_ram/u_macro`` are in MX, within 30 um of
+       the south edge and at least 100 um from the west edge.
+   * - PLL place (``pll``)
+     - top
+     - ``u_pll`` is in R0, 30 um (within 1 um) from the south and east edges.
+   * - PLL keep-out cells (``keepout_cells``)
+     - top
+     - No instance overlaps the PLL grown by 30 um.
+   * - PLL keep-out routing (``keepout_routing``)
+     - top
+     - On Metal1 to TopMetal1 the PLL and its ring are covered by the DEF's layer blockages
+       and the PLL's own rectangular obstructions. The only opening allowed is on the
+       PLL's pin layers, from the ring's west edge to the pins, over the pins' span and
+       4 um beyond it on each side.
+   * - caches (``caches``)
+     - lane
+     - Both caches lie below the lane's mid-height, stacked with a band between them.
+       The lower one's pins face north and the upper one's face south.
+   * - pin sides (``pins``)
+     - both
+     - See the table below.
+   * - routing layers (``routing_layers``)
+     - both
+     - ``MIN_ROUTING_LAYER`` and ``MAX_ROUTING_LAYER`` are set, and they and every
+       ``set_routing_layers`` range lie within Metal1 to Metal5.
+   * - scan chains (``chains``)
+     - both
+     - See below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Further rule
+   * - ``syn_*``, ``res_*``
+     - north
+     -
+   * - ``axr_*``, ``axw_*``, ``ring_*``, ``core_rst_n``, ``clk_out``
+     - west
+     - below the lanes, on Metal3 or Metal5
+   * - ``ref_clk``, ``VDDA``, ``VSSA``
+     - south
+     - east third of the edge
+   * - ``test_mode``, ``scan_*``
+     - south
+     - west third of the edge
+   * - lane ``blk_*``, ``rsd_*``
+     - north
+     -
+   * - every other lane pin
+     - south
+     -
+
+A pin belongs to the edge that its shape is nearest, and its shape must come within
+2 um of that edge. The thirds of an edge and the strip are judged at the shape's centre.
+The core supply pins are left to the power grid checks. A top pin that no rule names fails, and
+so does a rule that no pin matches.
+
+A scan chain is followed from ``scan_in[k]`` through each scan flop's ``SCD`` pin to its
+``Q``, looking through buffers, inverters and lockup latches, until it reaches
+``scan_out[k]``. The lane has 4 chains and the top 16, and at the top chain ``k`` must
+pass ``u_lane(k div 4)`` from its ``scan_in[k mod 4]`` to its ``scan_out[k mod 4]``. Every
+chain holds at least one flop of its level, and every scan flop lies on exactly one
+chain. A chain that forks, loops, ends on another port or stops at an open output
+fails. While no scan flop's ``SCD`` is driven by anything but a tie cell, the item reads
+NOT CHECKED with the line ``chains: not stitched; scan insertion is a later stage``.
+
+A known miss can stand in the pending list given with ``--pending``, as a row
+``floorplan.LEVEL.KEY`` with its reason. That item then reads ``FAIL pending`` and does
+not fail the run. A row under which nothing fails is itself a failure.
+
+How it was seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/floorplan_bad/make_floorplan_cases.py`` writes small DEFs, a lane and PLL abstract
+for them and two routing settings. Each bad case differs from a passing layout in one
+fault, and ``scripts/test_check_floorplan.py`` runs all of them on every landing. It also
+checks that the generator's passing layouts pass, that an unstitched lane reads NOT
+CHECKED, and that the committed files are what the generator writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Result
+   * - ``lane_cache_upper.def``
+     - background cache moved to 700 um
+     - caches FAIL, ``u_cache_bg.u_ram.u_macro reaches 818.8 um, above the lane's middle at 585.9 um``
+   * - ``lane_chain_open.def``
+     - one flop's ``SCD`` left open in chain 2
+     - scan chains FAIL, ``chain 2 ends at net scan_q_2_0 after 1 flop`` and two flops on no chain
+   * - ``lane_truncated.def``
+     - file cut inside ``NETS``
+     - every design item FAIL, ``no END NETS``
+   * - ``top_keepout.def``
+     - a buffer inside the PLL ring
+     - PLL keep-out cells FAIL, ``keep-out holds 1 instance: u_clk_rst.core_mux_buffer``
+   * - ``config_topmetal.mk``
+     - ``MAX_ROUTING_LAYER = TopMetal1``
+     - routing layers FAIL, ``MAX_ROUTING_LAYER TopMetal1 lies outside Metal1-Metal5``

@@ -1,0 +1,266 @@
+#!/usr/bin/env python3
+import sys
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+
+FLOP = ("sg13g2_sdfrbpq_1", 16.8)
+BUFFER = ("sg13g2_buf_1", 1.92)
+NAND = ("sg13g2_nand2_1", 1.92)
+LATCH = ("sg13g2_dlhq_1", 8.16)
+ROW_HEIGHT = 3.78
+SITE = 0.48
+UTILIZATION = 0.54
+
+LANE_SIZE = (560.0, 1000.0)
+PLL_SIZE = (180.0, 150.0)
+PLL_PINS = ["REF", "EN", "CLKOUT", "LOCK"]
+PLL_PIN_Y = 40.0
+PLL_PIN_PITCH = 4.0
+KEEPOUT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
+
+
+def dbu(value):
+    return round(value * 1000)
+
+
+def rect(x0, y0, x1, y1):
+    return f"( {dbu(x0)} {dbu(y0)} ) ( {dbu(x1)} {dbu(y1)} )"
+
+
+class Def:
+    def __init__(self, name, width, height):
+        self.name = name
+        self.width = width
+        self.height = height
+        self.rows = []
+        self.components = []
+        self.pins = []
+        self.blockages = []
+        self.nets = {}
+
+    def row(self, x, y, sites):
+        orient = "N" if len(self.rows) % 2 == 0 else "FS"
+        self.rows.append(f"ROW ROW_{len(self.rows)} CoreSite {dbu(x)} {dbu(y)} {orient} DO {sites} BY 1 STEP 480 0 ;")
+
+    def component(self, name, master, x, y, orient="N", status="PLACED"):
+        self.components.append(f"    - {name} {master} + {status} ( {dbu(x)} {dbu(y)} ) {orient} ;")
+
+    def pin(self, name, edge, position, layer, direction="INPUT", use="SIGNAL"):
+        if edge == "north":
+            x, y, shape = position, self.height - 0.36, (-0.1, -0.36, 0.1, 0.36)
+        elif edge == "south":
+            x, y, shape = position, 0.36, (-0.1, -0.36, 0.1, 0.36)
+        else:
+            x, y, shape = 0.36, position, (-0.36, -0.1, 0.36, 0.1)
+        special = "" if use == "SIGNAL" else " + SPECIAL"
+        self.pins.append(f"    - {name} + NET {name}{special} + DIRECTION {direction} + USE {use}"
+                         f" + LAYER {layer} {rect(*shape)} + PLACED ( {dbu(x)} {dbu(y)} ) N ;")
+        if use == "SIGNAL":
+            self.connect(name, "PIN", name)
+
+    def connect(self, net, instance, pin):
+        self.nets.setdefault(net, []).append(f"( {instance} {pin} )")
+
+    def text(self):
+        lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {self.name} ;",
+                 "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {dbu(self.width)} {dbu(self.height)} ) ;"]
+        lines += self.rows
+        for keyword, entries in (("COMPONENTS", self.components), ("PINS", self.pins),
+                                 ("BLOCKAGES", self.blockages)):
+            if entries:
+                lines += [f"{keyword} {len(entries)} ;"] + entries + [f"END {keyword}"]
+        lines.append(f"NETS {len(self.nets)} ;")
+        for net, pins in self.nets.items():
+            lines.append(f"    - {net} {' '.join(pins)} ;")
+        lines += ["END NETS", "END DESIGN"]
+        return "\n".join(lines) + "\n"
+
+
+def sites_for(area, rows):
+    return round(area / (UTILIZATION * rows * SITE * ROW_HEIGHT))
+
+
+# LANE
+
+def lane(stitched=True, upper_cache_y=264.6, open_chain=None):
+    design = Def("mc_lane", 590.4, 1171.8)
+    design.component("u_cache_ref.u_ram.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", 86.88, 64.26, "FS", "FIXED")
+    design.component("u_cache_bg.u_ram.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", 86.88, upper_cache_y, "N", "FIXED")
+
+    for index, name in enumerate(["blk_valid", "blk_data[0]", "rsd_valid", "rsd_data[0]"]):
+        design.pin(name, "north", 200 + 2 * index, "Metal2")
+    design.pin("blk_ready", "north", 210, "Metal2", "OUTPUT")
+    south = ["clk", "rst_n", "fill_valid", "fill_data[0]", "miss_ready", "pix_ready", "scan_en"]
+    for index, name in enumerate(south):
+        design.pin(name, "south", 200 + 2 * index, "Metal2")
+    for index, name in enumerate(["fill_credit[0]", "miss_valid", "pix_valid"]):
+        design.pin(name, "south", 230 + 2 * index, "Metal2", "OUTPUT")
+    for k in range(4):
+        design.pin(f"scan_in[{k}]", "south", 250 + 4 * k, "Metal2")
+        design.pin(f"scan_out[{k}]", "south", 252 + 4 * k, "Metal2", "OUTPUT")
+
+    # Twelve scan flops in two rows, three a chain, with a buffer inside chain 0
+    cell_area = 12 * FLOP[1] * ROW_HEIGHT + BUFFER[1] * ROW_HEIGHT
+    sites = sites_for(cell_area, 2)
+    for row in range(2):
+        design.row(0.96, ROW_HEIGHT * (row + 1), sites)
+    for k in range(4):
+        for position in range(3):
+            index = 3 * k + position
+            name = f"u_tag_store.entry_q\\[{index}\\]$_DFF_PN0_"
+            design.component(name, FLOP[0], 0.96 + (index % 6) * FLOP[1], ROW_HEIGHT * (index // 6 + 1))
+            design.connect("scan_en", name, "SCE")
+            if not stitched:
+                continue
+            source = f"scan_in[{k}]" if position == 0 else f"scan_q_{k}_{position - 1}"
+            if k == 0 and position == 1:
+                design.connect(source, "u_scan_buffer", "A")
+                source = "scan_buffered"
+                design.connect(source, "u_scan_buffer", "X")
+            if open_chain != (k, position):
+                design.connect(source, name, "SCD")
+            design.connect(f"scan_q_{k}_{position}" if position < 2 else f"scan_out[{k}]", name, "Q")
+    design.component("u_scan_buffer", BUFFER[0], 0.96 + 6 * FLOP[1], ROW_HEIGHT)
+    return design.text()
+
+
+# TOP
+
+def abstracts():
+    lane_width, lane_height = LANE_SIZE
+    lines = ["VERSION 5.8 ;", 'BUSBITCHARS "[]" ;', 'DIVIDERCHAR "/" ;', "",
+             "MACRO mc_lane", "  CLASS BLOCK ;", "  ORIGIN 0 0 ;", f"  SIZE {lane_width} BY {lane_height} ;"]
+    for k in range(4):
+        for index, (name, direction) in enumerate(((f"scan_in[{k}]", "INPUT"), (f"scan_out[{k}]", "OUTPUT"))):
+            x = 100 + 8 * k + 4 * index
+            lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", "    USE SIGNAL ;", "    PORT",
+                      "      LAYER Metal2 ;", f"        RECT {x} 0 {x + 0.2} 0.72 ;", "    END", f"  END {name}"]
+    lines += ["END mc_lane", "", "MACRO mc_pll", "  CLASS BLOCK ;", "  ORIGIN 0 0 ;",
+              f"  SIZE {PLL_SIZE[0]} BY {PLL_SIZE[1]} ;"]
+    for index, name in enumerate(PLL_PINS):
+        y = PLL_PIN_Y + PLL_PIN_PITCH * index
+        direction = "OUTPUT" if name in ("CLKOUT", "LOCK") else "INPUT"
+        lines += [f"  PIN {name}", f"    DIRECTION {direction} ;", "    USE SIGNAL ;", "    PORT"]
+        for layer in ("Metal2", "Metal3"):
+            lines += [f"      LAYER {layer} ;", f"        RECT 0 {y - 0.25} 1 {y + 0.25} ;"]
+        lines += ["    END", f"  END {name}"]
+    lines += ["  OBS"]
+    for layer in KEEPOUT_LAYERS:
+        start = 1.5 if layer in ("Metal2", "Metal3") else 0
+        lines += [f"    LAYER {layer} ;", f"      RECT {start} 0 {PLL_SIZE[0]} {PLL_SIZE[1]} ;"]
+    lines += ["  END", "END mc_pll", "", "END LIBRARY"]
+    return "\n".join(lines) + "\n"
+
+
+def top(intruder=False):
+    design = Def("ickworth_mc", 2481.6, 1654.4)
+    lane_width, lane_height = LANE_SIZE
+    lane_y = 300.0
+    for index in range(4):
+        design.component(f"u_lane{index}", "mc_lane", 60 + index * (lane_width + 40), lane_y, "N", "FIXED")
+    design.component("u_mv_pred.u_row_store.u_macro", "RM_IHPSG13_1P_256x64_c2_bm_bist", 400, 1654.4 - 118.78 - 5,
+                     "N", "FIXED")
+    design.component("u_wcb_dec.u_ram.u_macro", "RM_IHPSG13_2P_256x32_c2_bm_bist", 120, 5, "FS", "FIXED")
+    design.component("u_wcb_bg.u_ram.u_macro", "RM_IHPSG13_2P_256x32_c2_bm_bist", 840, 5, "FS", "FIXED")
+    pll_x, pll_y = design.width - 30 - PLL_SIZE[0], 30.0
+    design.component("u_pll", "mc_pll", pll_x, pll_y, "N", "FIXED")
+
+    # Keep-out ring with an opening on Metal2 and Metal3 in front of the PLL pins
+    ring = (pll_x - 30, pll_y - 30, pll_x + PLL_SIZE[0] + 30, pll_y + PLL_SIZE[1] + 30)
+    window = (ring[0], pll_y + PLL_PIN_Y - 4.25, pll_x + 5.0,
+              pll_y + PLL_PIN_Y + PLL_PIN_PITCH * (len(PLL_PINS) - 1) + 4.25)
+    design.blockages.append(f"    - PLACEMENT RECT {rect(*ring)} ;")
+    for layer in KEEPOUT_LAYERS:
+        if layer in ("Metal2", "Metal3"):
+            pieces = [(ring[0], ring[1], ring[2], window[1]), (ring[0], window[3], ring[2], ring[3]),
+                      (window[2], window[1], ring[2], window[3])]
+        else:
+            pieces = [ring]
+        design.blockages.append(f"    - LAYER {layer} " + " ".join(f"RECT {rect(*piece)}" for piece in pieces) + " ;")
+
+    for index, name in enumerate(["syn_valid", "syn_data[0]", "res_valid", "res_data[0]"]):
+        design.pin(name, "north", 1300 + 2 * index, "Metal2")
+    design.pin("syn_ready", "north", 1310, "Metal2", "OUTPUT")
+    west = ["axr_arready", "axr_rdata[0]", "axw_awready", "axw_bresp[0]", "ring_clk", "ring_rst_n",
+            "ring_in_valid", "core_rst_n"]
+    for index, name in enumerate(west):
+        design.pin(name, "west", 20 + 2 * index, "Metal3" if index % 2 else "Metal5")
+    for index, name in enumerate(["axr_arvalid", "axw_awvalid", "ring_out_valid", "clk_out"]):
+        design.pin(name, "west", 40 + 2 * index, "Metal3", "OUTPUT")
+    design.pin("ref_clk", "south", 2200, "Metal2")
+    design.pin("VDDA", "south", 2336.6, "TopMetal2", "INOUT", "POWER")
+    design.pin("VSSA", "south", 2356.6, "TopMetal2", "INOUT", "GROUND")
+    design.pin("test_mode", "south", 10, "Metal2")
+    design.pin("scan_en", "south", 12, "Metal2")
+    for k in range(16):
+        design.pin(f"scan_in[{k}]", "south", 14 + 4 * k, "Metal2")
+        design.pin(f"scan_out[{k}]", "south", 16 + 4 * k, "Metal2", "OUTPUT")
+
+    # South strip: the top segments of the 16 chains, with a lockup latch in chain 0
+    south_area = 16 * FLOP[1] * ROW_HEIGHT + LATCH[1] * ROW_HEIGHT
+    sites = sites_for(south_area, 2)
+    for row in range(2):
+        design.row(1560, 150 + ROW_HEIGHT * row, sites)
+    for k in range(16):
+        name = f"u_ring_node.q\\[{k}\\]"
+        design.component(name, FLOP[0], 1560 + (k % 8) * FLOP[1], 150 + ROW_HEIGHT * (k // 8))
+        design.connect(f"scan_in[{k}]", name, "SCD")
+        lane_name = f"u_lane{k // 4}"
+        if k == 0:
+            design.connect("scan_head_0", name, "Q")
+            design.connect("scan_head_0", "u_scan_lockup", "D")
+            design.connect("scan_segment_0", "u_scan_lockup", "Q")
+        else:
+            design.connect(f"scan_segment_{k}", name, "Q")
+        design.connect(f"scan_segment_{k}", lane_name, f"scan_in[{k % 4}]")
+        design.connect(f"scan_out[{k}]", lane_name, f"scan_out[{k % 4}]")
+    design.component("u_scan_lockup", LATCH[0], 1560 + 8 * FLOP[1], 150)
+
+    # North strip: a row of plain cells
+    count = 20
+    sites = sites_for(count * NAND[1] * ROW_HEIGHT, 1)
+    design.row(100, 1400, sites)
+    for index in range(count):
+        design.component(f"u_syn_in.gate_{index}", NAND[0], 100 + index * NAND[1], 1400)
+
+    if intruder:
+        design.component("u_clk_rst.core_mux_buffer", BUFFER[0], pll_x - 20, pll_y + 60)
+    return design.text()
+
+
+def truncated(text):
+    lines = text.splitlines(keepends=True)
+    start = next(index for index, line in enumerate(lines) if line.startswith("NETS "))
+    return "".join(lines[:start + 6])
+
+
+CONFIG = """export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = {top}
+"""
+
+CASES = {
+    "lane_cache_upper.def": lambda: lane(upper_cache_y=700.0),
+    "lane_chain_open.def": lambda: lane(open_chain=(2, 1)),
+    "lane_truncated.def": lambda: truncated(lane()),
+    "top_keepout.def": lambda: top(intruder=True),
+    "abstracts.lef": abstracts,
+    "config.mk": lambda: CONFIG.format(top="Metal5"),
+    "config_topmetal.mk": lambda: CONFIG.format(top="TopMetal1"),
+}
+
+GOOD = {
+    "lane.def": lane,
+    "lane_unstitched.def": lambda: lane(stitched=False),
+    "top.def": top,
+}
+
+
+def write(folder, cases):
+    folder = Path(folder)
+    for name, make in cases.items():
+        (folder / name).write_text(make())
+
+
+if __name__ == "__main__":
+    write(sys.argv[1] if len(sys.argv) > 1 else HERE, CASES)
