@@ -365,9 +365,26 @@ cycle after the read slot, and a row assembler picks each window sample from the
 by its clamped column.
 
 The lookup runs ahead of the reads, since it takes one cycle a tile and a read
-takes a read slot a word. The first read of a block whose lines all hit leaves in
-the second or third cycle after ``win_walk`` takes the block, and its data are back
-within 7 cycles of that take. An assertion in the lane holds this.
+takes a read slot a word. The block request is the later of the edge at which ``win_walk`` takes the block
+and the edge at which the previous block's last read leaves. The first read of a
+block whose lines all hit leaves at the second or third edge after its request, and
+its data are back within 7 cycles of the request. An assertion in the lane holds this.
+
+The lane pipeline model settled these points, which the RTL follows:
+
+- A tag written at an edge is matched in the next cycle, so a second miss on the same
+  tile is never sent.
+- A tile's read waits until its lookup has recorded the entry; there is no bypass.
+- The next block is taken at the edge at which its predecessor's last tile is looked
+  up, and becomes the block being read when the previous block's last read leaves.
+  The old pins hold until then.
+- After a victim is chosen, the pointer moves to the entry after it; invalid entries get
+  no priority.
+- The lookup also waits while the miss queue to ``miss_arb`` is full.
+- The lane's input register is the fill buffer's first beat register. Each word is
+  written at the first write slot where its beat is present and the previous word is
+  written. The credit leaves with the last word, and the entry is marked filled at the
+  edge of the second cache's last write.
 
 Fill buffer and credits
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -416,10 +433,15 @@ macroblock needs on average per lane.
 tile and then the background tile, each ``ARLEN = 1``, ``ARSIZE = 4``, INCR. All reads use
 one AXI ID, so data return in order. ``axi_rd`` queues the lane, picture and entry of
 each issued burst (32 bursts), and so knows the destination of every beat before it
-arrives. It holds one credit for each lane and picture, taken by a burst's first beat
-and returned by the lane. ``RREADY`` comes from a register: it is high when the
-head burst's lane and picture hold a credit, or while a burst's second beat is
-expected.
+arrives. It holds one credit for each lane and picture, taken when a burst's first beat
+leaves the R input register, and returned by the lane. ``RREADY`` comes from a
+register, so it cannot see a beat accepted at the same edge. A beat can be taken when
+it is a second beat, or a first beat whose lane and picture hold a credit. ``RREADY``
+for the next cycle is high only if the next expected beat can be taken and, while
+``RREADY`` is high now, the beat after it can be taken too. The looser rule (high
+while a second beat is expected) let a following first beat in without its credit, as
+the message model showed. ``miss_arb`` grants only when the burst queue has room for
+both bursts.
 
 The fill bus is registered twice in the top: at the R port and once near the lanes.
 It runs east along the south strip to all four lanes.

@@ -1,8 +1,3 @@
--- Misses, credits and fills between two lanes, miss_arb, axi_rd and memory.
--- One rule is one clock edge of the top's read side. The lanes' allocation,
--- fill-buffer completion, the AR handshake and the memory's R beats are
--- environment rules that may fire any number of times between edges.
-
 const
   LANE_COUNT: 2;
   ENTRY_COUNT: 2;           -- outstanding misses per lane
