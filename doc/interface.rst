@@ -143,12 +143,18 @@ then the extra words of its type. A picture has exactly ``W H`` macroblocks.
      - 31:0
      - difference of vector 3; bits 63:32 are 0
 
+``syn_ready`` is registered and is never high in two cycles running, so the port takes at
+most one word every two cycles, which is far above the three words a macroblock needs.
+After the last macroblock's header it still takes the two further words of a final
+P_8x8, and then stays low until the next picture.
+
 Residual rows
 -------------
 
 Each residual word is one 8-sample row of a coded block: sample ``k`` (0 at the left)
 in bits ``9k + 8`` to ``9k``, signed. A coded block sends its rows 0 to 7 in order, and
-blocks come in syntax order. Uncoded blocks send nothing.
+blocks come in syntax order. Uncoded blocks send nothing. Like ``syn_ready``,
+``res_ready`` is registered and takes at most one row every two cycles.
 
 Register ring
 -------------

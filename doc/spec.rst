@@ -420,6 +420,18 @@ half of each of four rows.
 Top pipeline
 ------------
 
+Front end
+~~~~~~~~~
+
+``syn_in`` gives P_Skip and type 3 as type 0 with a zero pattern and zero differences,
+and sets the differences that a type does not use to 0. ``syn_in`` and ``mv_pred`` hold
+their outputs until ``blk_dispatch`` has loaded the macroblock's sixth block, which
+saves a copy of the vectors. The row store's availability bit is written as 1 and
+never read, since availability follows from the position. ``blk_dispatch`` loads a
+descriptor only while none is waiting, so that the lane choice sees every lane's
+ready after the last transfer, and ``res_route`` holds the lanes of eight coded blocks.
+The front end takes about 34 cycles a macroblock with every lane ready.
+
 Read side
 ~~~~~~~~~
 
@@ -429,6 +441,7 @@ misses cannot take the read channel in a group while the other lanes wait. With 
 line missed, a lane can take 27 line pairs in 540 cycles, against the 15 that the worst
 macroblock needs on average per lane.
 
+``miss_arb`` gives a registered one-cycle grant, at most one every two cycles.
 ``axi_rd`` issues, for each granted miss, two bursts on the AR channel: the reference
 tile and then the background tile, each ``ARLEN = 1``, ``ARSIZE = 4``, INCR. All reads use
 one AXI ID, so data return in order. ``axi_rd`` queues the lane, picture and entry of
