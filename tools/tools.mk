@@ -29,4 +29,4 @@ fourstate-netlist:
 
 # Fails by design: the W channel's valid register loses its reset
 fourstate-bad:
-	$(FOURSTATE) --design rtl --patch tests/fourstate/axw_wvalid_no_reset.patch --out build/fourstate/bad
+	$(FOURSTATE) --design rtl --patch tests/cases/fourstate_bad/axw_wvalid_no_reset.patch --out build/fourstate/bad
