@@ -1,0 +1,94 @@
+include tools/tools.mk
+
+PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+COMMON_RTL = rtl/common/clock_gate.sv rtl/common/clock_mux.sv rtl/common/sync_2ff.sv \
+  rtl/common/sram_1p_256x32.sv rtl/common/sram_1p_256x64.sv rtl/common/sram_2p_256x32.sv
+RTL_PACKAGE ?= rtl/common/mc_pkg.sv
+FLOW_SCRIPTS = $(wildcard flow/*.tcl)
+VIEW_CORNERS = slow typ fast
+CELLS_slow = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
+CELLS_typ = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib
+CELLS_fast = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_TAG_slow = slow_1p08V_125C
+SRAM_TAG_typ = typ_1p20V_25C
+SRAM_TAG_fast = fast_1p32V_m55C
+
+# The stock flow takes the synthesized netlist as its own first result. Make
+# is told to leave that file alone, so it can't see a new one either, and each
+# run starts from a clean folder.
+define place_level
+	rm -rf $(1)/results $(1)/logs $(1)/reports $(1)/objects
+	mkdir -p $(1)/results/ihp-sg13g2/$(2)/base
+	cp $(1)/synth/synth.v $(1)/results/ihp-sg13g2/$(2)/base/1_2_yosys.v
+	cp constraints/$(2).sdc $(1)/results/ihp-sg13g2/$(2)/base/1_2_yosys.sdc
+	$(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk WORK_HOME=$(CURDIR)/$(1) \
+	  -o $(CURDIR)/$(1)/results/ihp-sg13g2/$(2)/base/1_2_yosys.v \
+	  -o $(CURDIR)/$(1)/results/ihp-sg13g2/$(2)/base/1_2_yosys.sdc $(3) place
+endef
+
+define report_level
+	REPORT_ODB=$(1)/results/ihp-sg13g2/$(2)/base/3_place.odb REPORT_DEF=$(1)/3_place.def \
+	  REPORT_SDC=constraints/$(2).sdc REPORT_DIR=$(1)/reports \
+	  REPORT_SLOW="$(CELLS_slow) $(3)" REPORT_FAST="$(CELLS_fast) $(4)" \
+	  $(PNR_RUN) flow/report_place.tcl
+endef
+
+# LANE
+LANE_RTL ?= $(sort $(wildcard rtl/lane/*.sv))
+LANE_BUILD ?= build/mc_lane
+LANE_PLACED = $(LANE_BUILD)/results/ihp-sg13g2/mc_lane/base/3_place.odb
+LANE_CACHE = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
+LANE_VIEWS = $(LANE_BUILD)/views/mc_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_BUILD)/views/mc_lane_$(corner).lib)
+
+.PHONY: lane-synth lane-place lane-views
+lane-synth: $(LANE_BUILD)/synth/synth.v
+lane-place: $(LANE_PLACED)
+lane-views: $(LANE_VIEWS)
+
+$(LANE_BUILD)/synth/synth.v: $(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) constraints/mc_lane.sdc tools/synth.tcl
+	$(SYNTHESIZE) top mc_lane out $(LANE_BUILD)/synth sdc constraints/mc_lane.sdc resets rst_n \
+	  sources "$(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL)" \
+	  liberty "$(LANE_CACHE)_slow_1p08V_125C.lib" \
+	  lef "$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
+
+$(LANE_PLACED): $(LANE_BUILD)/synth/synth.v flow/mc_lane/config.mk $(wildcard flow/mc_lane/*.tcl) $(FLOW_SCRIPTS)
+	$(call place_level,$(LANE_BUILD),mc_lane)
+	$(call report_level,$(LANE_BUILD),mc_lane,$(LANE_CACHE)_$(SRAM_TAG_slow).lib,$(LANE_CACHE)_$(SRAM_TAG_fast).lib)
+
+# The top reads the lane's abstract and timing views, made from the placed
+# lane in one session for each corner, because with several loaded the fast
+# view would take the slow clock-to-output.
+define lane_view
+	VIEWS_CORNER=$(1) VIEWS_DESIGN=mc_lane VIEWS_DIR=$(LANE_BUILD)/views VIEWS_ODB=$(LANE_PLACED) \
+	  VIEWS_SDC=constraints/mc_lane.sdc VIEWS_LIBS="$(CELLS_$(1)) $(LANE_CACHE)_$(SRAM_TAG_$(1)).lib" \
+	  $(PNR_RUN) flow/write_views.tcl
+
+endef
+
+$(LANE_VIEWS) &: $(LANE_PLACED) flow/write_views.tcl
+	$(foreach corner,$(VIEW_CORNERS),$(call lane_view,$(corner)))
+
+# TOP
+TOP_RTL ?= $(sort $(wildcard rtl/top/*.sv))
+TOP_BUILD ?= build/ickworth_mc
+TOP_PLACED = $(TOP_BUILD)/results/ihp-sg13g2/ickworth_mc/base/3_place.odb
+ROW_STORE = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist
+WCB = $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
+TOP_MACROS_slow = $(ROW_STORE)_$(SRAM_TAG_slow).lib $(WCB)_$(SRAM_TAG_slow).lib views/mc_pll_slow.lib $(LANE_BUILD)/views/mc_lane_slow.lib
+TOP_MACROS_fast = $(ROW_STORE)_$(SRAM_TAG_fast).lib $(WCB)_$(SRAM_TAG_fast).lib views/mc_pll_fast.lib $(LANE_BUILD)/views/mc_lane_fast.lib
+
+.PHONY: top-synth top-place
+top-synth: $(TOP_BUILD)/synth/synth.v
+top-place: $(TOP_PLACED)
+
+$(TOP_BUILD)/synth/synth.v: $(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL) $(LANE_VIEWS) \
+  constraints/ickworth_mc.sdc tools/synth.tcl $(wildcard views/mc_pll*)
+	$(SYNTHESIZE) top ickworth_mc out $(TOP_BUILD)/synth sdc constraints/ickworth_mc.sdc \
+	  resets "core_rst_n ring_rst_n" blackboxes "mc_pll mc_lane" \
+	  sources "$(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL)" liberty "$(TOP_MACROS_slow)" \
+	  lef "$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef views/mc_pll.lef $(LANE_BUILD)/views/mc_lane.lef"
+
+$(TOP_PLACED): $(TOP_BUILD)/synth/synth.v flow/ickworth_mc/config.mk $(wildcard flow/ickworth_mc/*.tcl) $(FLOW_SCRIPTS)
+	$(call place_level,$(TOP_BUILD),ickworth_mc,LANE_VIEWS=$(CURDIR)/$(LANE_BUILD)/views)
+	$(call report_level,$(TOP_BUILD),ickworth_mc,$(TOP_MACROS_slow),$(TOP_MACROS_fast))

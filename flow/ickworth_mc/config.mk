@@ -1,0 +1,57 @@
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export DESIGN_NAME = ickworth_mc
+export PLATFORM = ihp-sg13g2
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/ickworth_mc.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# LIBRARIES
+# The lane enters as its abstract and timing views from the placed lane.
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+ROW_STORE = RM_IHPSG13_1P_256x64_c2_bm_bist
+WCB = RM_IHPSG13_2P_256x32_c2_bm_bist
+LANE_VIEWS ?= $(PROJECT_DIR)/build/mc_lane/views
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(ROW_STORE).lef $(SRAM_DIR)/lef/$(WCB).lef \
+  $(PROJECT_DIR)/views/mc_pll.lef $(LANE_VIEWS)/mc_lane.lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(ROW_STORE).gds $(SRAM_DIR)/gds/$(WCB).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(ROW_STORE)_slow_1p08V_125C.lib \
+  $(SRAM_DIR)/lib/$(WCB)_slow_1p08V_125C.lib $(PROJECT_DIR)/views/mc_pll_slow.lib $(LANE_VIEWS)/mc_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(ROW_STORE)_fast_1p32V_m55C.lib \
+  $(SRAM_DIR)/lib/$(WCB)_fast_1p32V_m55C.lib $(PROJECT_DIR)/views/mc_pll_fast.lib $(LANE_VIEWS)/mc_lane_fast.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(ROW_STORE)_typ_1p20V_25C.lib \
+  $(SRAM_DIR)/lib/$(WCB)_typ_1p20V_25C.lib $(PROJECT_DIR)/views/mc_pll_typ.lib $(LANE_VIEWS)/mc_lane_typ.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# FLOORPLAN
+# Sizes from the first synthesis (Ickworth-MC floorplan, Outline).
+export DIE_AREA = 0 0 2842.56 1897.56
+export CORE_AREA = 0 0 2842.56 1897.56
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/ickworth_mc/pins.tcl
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/ickworth_mc/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/ickworth_mc/rows.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/ickworth_mc/pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/ickworth_mc/analog_supply.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SKIP_REPORT_METRICS = 1
+
+# FINISHING
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

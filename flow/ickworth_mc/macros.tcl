@@ -1,0 +1,58 @@
+set south_strip 249.48  ;# 66 rows
+set wcb_west 120.0     ;# room for the AXI masters beside the west pins
+set wcb_gap 30.0
+set pll_margin 30.0
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / double($dbu)}]
+set die_height [expr {[$die dy] / double($dbu)}]
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+proc instances_of {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [[$inst getMaster] getName]]} { lappend found $inst }
+  }
+  lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $found
+}
+
+# LANES
+# A row in R0 between the strips, with equal channels.
+set lanes [instances_of mc_lane]
+if {[llength $lanes] != 4} { error "macros.tcl: expected 4 lanes, found [llength $lanes]" }
+lassign [macro_size [lindex $lanes 0]] lane_width lane_height
+set channel [expr {($die_width - 4 * $lane_width) / 3}]
+set x 0.0
+foreach lane $lanes {
+  place_macro -macro_name [$lane getName] -location [list $x $south_strip] -orientation R0 -exact
+  set x [expr {$x + $lane_width + $channel}]
+}
+
+# ROW STORE
+# Against the north edge, pins facing down into the north strip.
+set store [instances_of RM_IHPSG13_1P_256x64*]
+lassign [macro_size $store] store_width store_height
+set store_x [expr {round(($die_width - $store_width) / 2 / 0.48) * 0.48}]
+place_macro -macro_name [$store getName] -location [list $store_x [expr {$die_height - $store_height}]] -orientation R0 -exact
+
+# WRITE-COMBINING BUFFERS
+# Against the south edge in MX with pins facing up, the decoded picture's westmost.
+set x $wcb_west
+foreach wcb [lsort -decreasing [lmap inst [instances_of RM_IHPSG13_2P_256x32*] { $inst getName }]] {
+  place_macro -macro_name $wcb -location [list $x 0.0] -orientation MX -exact
+  lassign [macro_size [$block findInst $wcb]] wcb_width
+  set x [expr {$x + $wcb_width + $wcb_gap}]
+}
+
+# PLL
+# South-east corner, signal pins on its west side facing the strip.
+set pll [instances_of mc_pll]
+lassign [macro_size $pll] pll_width
+place_macro -macro_name [$pll getName] -location [list [expr {$die_width - $pll_margin - $pll_width}] $pll_margin] -orientation R0 -exact

@@ -1,0 +1,41 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Metal1 rails and TopMetal1 straps in the strips and channels, TopMetal2 straps
+# across the whole die as the supply pins. The grid keeps off the PLL and its
+# keep-out. Their lower layers are blocked already, and TopMetal2 is blocked
+# there only while the grid is built, for the analog supply.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 12.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 20.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# LANES
+# A lane's supply pins are its TopMetal1 straps, and the top only drops vias onto them.
+define_pdn_grid -name lanes -macro -cells {mc_lane} -voltage_domains CORE
+add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
+
+# SRAMS
+define_pdn_grid -name srams -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE -halo 2.0
+add_pdn_stripe -grid srams -layer Metal5 -width 2.0 -pitch 11.2 -offset 3.0
+add_pdn_connect -grid srams -layers {Metal4 Metal5}
+add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
+
+# PLL GUARD
+set block [ord::get_db_block]
+foreach obstruction [$block getObstructions] {
+  if {[[[$obstruction getBBox] getTechLayer] getName] ne "Metal1"} continue
+  set box [$obstruction getBBox]
+  odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer TopMetal2] \
+    [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}

@@ -1,0 +1,48 @@
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export DESIGN_NAME = mc_lane
+export PLATFORM = ihp-sg13g2
+
+export SDC_FILE = $(PROJECT_DIR)/constraints/mc_lane.sdc
+export CONSTRAINTS_SDC = $(SDC_FILE)
+
+# LIBRARIES
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+CACHE = RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(CACHE).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(CACHE).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(CACHE)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(CACHE)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(CACHE)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
+export CORNERS = slow fast
+
+# FLOORPLAN
+# Sizes from the first synthesis (Ickworth-MC floorplan, Outline).
+export DIE_AREA = 0 0 680.64 1417.5
+export CORE_AREA = 0.96 3.78 679.68 1413.72
+export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
+export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/mc_lane/pins.tcl
+export IO_PLACER_H = Metal3
+export IO_PLACER_V = Metal2 Metal4
+export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/mc_lane/macros.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/mc_lane/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# CLOCK TREE
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.1
+
+# FINISHING
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,25 @@
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# Metal1 rails under TopMetal1 straps. The straps are the lane's supply pins,
+# which the top joins from TopMetal2.
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 12.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# CACHES
+# The SRAMs' supply pins run upright on Metal4. Metal5 straps cross them and
+# reach the TopMetal1 straps above.
+define_pdn_grid -name caches -macro -cells {RM_IHPSG13_1P_256x32.*} -voltage_domains CORE -halo 2.0
+add_pdn_stripe -grid caches -layer Metal5 -width 2.0 -pitch 11.2 -offset 3.0
+add_pdn_connect -grid caches -layers {Metal4 Metal5}
+add_pdn_connect -grid caches -layers {Metal5 TopMetal1}

@@ -1,0 +1,5 @@
+# On this kit the swap must come before the power grid is built.
+source [file join [file dirname [info script]] scan.tcl]
+set block [ord::get_db_block]
+puts "scan: [scan::swap_flops $block] flops swapped"
+scan::stitch $block
