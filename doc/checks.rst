@@ -155,3 +155,122 @@ CHECKED, and that the committed files are what the generator writes.
    * - ``config_topmetal.mk``
      - ``MAX_ROUTING_LAYER = TopMetal1``
      - routing layers FAIL, ``MAX_ROUTING_LAYER TopMetal1 lies outside Metal1-Metal5``
+
+Four-state reset simulation
+---------------------------
+
+``tests/fourstate/fourstate_tb.sv`` simulates the whole top in four states from power-up,
+with every register unknown, and checks that no control output is unknown once the resets
+are asserted. Every input stays idle, so the bench needs no memory model and no case data.
+``scripts/fourstate.py`` writes the file list into ``build/fourstate/`` and runs the
+simulator that the make targets name.
+
+.. code-block:: sh
+
+   make fourstate            # RTL
+   make fourstate-netlist    # build/ickworth_mc/synth/synth.v and build/mc_lane/synth/synth.v
+
+Both runs use the PLL's simulation model in place of its stub and the kit's SRAM models
+with ``FUNCTIONAL`` defined. In the RTL run the two kit cells behind the clock gate and
+clock mux wrappers (``sg13g2_slgcp_1``, ``sg13g2_mux2_2``) are behavioural models in
+``tests/fourstate/``. They keep the kit's handling of unknowns: an unknown select gives X
+where the mux inputs differ, and an unknown clock makes the gate's latch unknown unless it
+already holds its input. The netlist run takes every cell from the kit's own Verilog
+library, without timing checks. The script passes only when the simulator exits 0 and the
+bench has printed ``FOURSTATE PASS``. A missing kit file, netlist or simulator, a patch
+that does not apply, or a time-out fails the run.
+
+Stimulus
+~~~~~~~~
+
+- ``ref_clk`` (37.037 ns) and ``ring_clk`` (40 ns) run from the start. ``test_mode`` and
+  ``scan_en`` are 0.
+- Both resets are unknown until 1 ns, then low together for 40 to 60 ring cycles, and
+  released together at a point that the seed picks.
+- Valid inputs are 0. Data inputs, ``scan_in`` and the AXI ready inputs are unknown for the
+  whole run, because an idle slave may hold its ready at either level.
+- After the release the bench waits for the PLL's LOCK and then for the synchronized core
+  reset (the lanes' ``rst_n``) to rise. It keeps the inputs idle for 600 core cycles and
+  finally reads STATUS over the ring.
+
+Rules
+~~~~~
+
+Core outputs are sampled at every falling edge of ``ref_clk`` until the core leaves reset,
+and at every falling edge of ``clk_out`` once the PLL runs. Ring outputs are sampled at every
+falling edge of ``ring_clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - When
+     - Rule
+   * - from the resets' fall to the end
+     - ``syn_ready``, ``res_ready``, ``axr_arvalid``, ``axr_rready``, ``axw_awvalid``,
+       ``axw_wvalid``, ``axw_wlast``, ``axw_bready``, ``ring_out_valid`` and ``clk_out``
+       are 0 or 1, and ``scan_out`` is 0.
+   * - from the resets' fall to the end
+     - A channel's data (the AR fields, the AW fields, ``axw_wdata`` with ``axw_wstrb``,
+       ``ring_out_data``) hold unknown bits only while its valid is 0.
+   * - from the resets' fall to the end
+     - ``ring_out_valid`` is 1 exactly one ring cycle after a frame arrives.
+   * - reset pins low, or the core still held in reset waiting for lock
+     - ``syn_ready``, ``res_ready``, ``axr_rready``, ``axw_bready``, ``axr_arvalid``,
+       ``axw_awvalid`` and ``axw_wvalid`` are 0.
+   * - core out of reset, no picture started
+     - ``syn_ready``, ``res_ready``, ``axr_arvalid``, ``axw_awvalid`` and ``axw_wvalid``
+       are 0.
+   * - after the release
+     - LOCK rises within 400 reference cycles, the core leaves reset within 32 core cycles
+       after it, and STATUS reads LOCK set with BUSY and LOCK_LOST clear.
+
+The bench prints each fault at its first sighting in each phase, counts the rest, and
+lists the count for each phase and output at the end.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Figures
+   * - RTL, seed 1
+     - PASS
+     - 1,067 core and 229 ring samples. LOCK at 4,426 ns, core out of reset 5 core cycles
+       later, ``clk_out`` period 7.4824 ns.
+   * - RTL, seeds 2 to 8
+     - PASS
+     - 1,073 to 1,083 core samples each
+   * - synthesized top and lane netlists, seeds 1, 2, 3 and 7
+     - PASS
+     - the same sample counts as the RTL run of each seed
+
+No control output was unknown after reset in the RTL or in the netlists. The netlists were
+synthesized before scan insertion. Once the chains are stitched ``scan_out`` comes from
+scan flops, and its rule becomes "0 or 1".
+
+How it was seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/fourstate_bad/axw_wvalid_no_reset.patch`` removes the reset of ``axw_wvalid`` in
+``axi_wr``. ``make fourstate-bad`` applies it to a copy of ``rtl/`` in
+``build/fourstate/bad/`` and runs the bench on the copy. ``scripts/test_fourstate.py`` runs
+``make fourstate`` and ``make fourstate-bad`` on every landing. It asserts that the RTL
+passes and that the patched copy fails on ``axw_wvalid`` alone, in each of the three phases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Fault
+     - Result
+   * - ``axw_wvalid_no_reset.patch``
+     - ``axw_wvalid`` has no reset
+     - FAIL, ``axw_wvalid is x`` from the first sample in reset (37.0 ns), while waiting for
+       lock and after the release, 1,067 faults
+
+The register keeps its value while ``axw_wready`` is unknown and no beat is pushed, so it
+stays unknown for the whole run. In a single run that is not kept, the same fault put into
+the synthesized netlist (the flop's ``RESET_B`` tied high) failed in the same way.

@@ -2,7 +2,7 @@
 package mc_pkg;
 
   // FILTER
-  localparam int SAMPLES_PER_CYCLE = 4;  // 2 to 4
+  localparam int SAMPLES_PER_CYCLE = 2;  // 2 to 4, chosen by cell count
 
   // LANES AND CACHES
   localparam int LANES = 4;
