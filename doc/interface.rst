@@ -255,13 +255,20 @@ All registers are 16 bits.
 
 PLL_CTRL and PLL_DIV reset only when ``ring_rst_n`` and ``core_rst_n`` are low at the same
 time. EN then reads 0; on the first ring cycle after the ring leaves reset PLL_DIV
-takes 0x4C44 (DIVR 4, DIVF 98, DIVQ 2), and EN is set four cycles after that.
+takes 0x4C44 (DIVR 4, DIVF 98, DIVQ 2), and EN is set four cycles after that. A
+PLL_CTRL write during those four cycles takes effect and ends the sequence.
 
 A start writes the settings of PIC_SIZE and the four bases into a snapshot, which
-the core copies when it takes the start. A start is rejected (STATUS.REJECT set, no
+the core copies when it takes the start. A start written while START_PENDING is set is
+ignored, and the snapshot is kept. BUSY is high from the core's take of a start to the
+last write response of its picture. At that point DONE is set, together with AXI_ERR if
+any response of the picture was an error. A core reset that ends a picture sets ABORT
+and not DONE; the core reports a finished picture by a toggle that only the joint
+reset clears, so the ring can tell the two apart exactly. After a ring reset alone, BUSY
+still follows the core, and the DONE of a running picture is lost. A start is rejected (STATUS.REJECT set, no
 picture) when W or H is 0 or over 128, or when the decoded or background-update
 picture overlaps any of the other three pictures, each taking ``384 W H`` bytes from
-its base.
+its base: two bases closer than ``ceil(3 W H / 512)`` units of 64 KiB overlap.
 
 Outcomes where requests meet
 ----------------------------
@@ -369,7 +376,7 @@ input and output is registered inside the lane.
      - coded
    * -
      - 35
-     - first block of a picture
+     - first block of the picture in this lane
    * -
      - 67:36, 99:68, 131:100, 163:132
      - vectors 0 to 3 (x in the low 16 bits of each)

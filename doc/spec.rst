@@ -349,7 +349,8 @@ is being filled is always pinned. If no entry is free, the lookup waits. A luma
 block pins at most 12 entries and a chroma block at most 16, so the block being
 read always finishes and frees its entries.
 
-A block with the first-of-picture flag waits until the lane's cache pipeline is
+``blk_dispatch`` sets the first-of-picture flag on the first block of a picture that
+each lane receives, so every lane clears its own tags. A block with the flag waits until the lane's cache pipeline is
 empty, and then clears every valid bit before its lookup.
 
 The lane keeps at most eight misses outstanding, which covers about 160 cycles of

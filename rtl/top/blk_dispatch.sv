@@ -40,6 +40,9 @@ module blk_dispatch
   logic [7:0]   block_x;
   logic [7:0]   block_y;
   logic [127:0] vectors;
+  logic         picture_start;    // first block of the picture
+  logic [LANES-1:0] lanes_started;  // lanes that had a block of this picture
+  logic         lane_first;       // first block of the picture in its lane
 
   // mv_pred holds the macroblock until its last block is loaded, so it is read
   // in place and released one cycle later.
@@ -76,6 +79,11 @@ module blk_dispatch
     end
   end
 
+  // Every lane clears its tags at its own first block of a picture, since a lane
+  // that got no early block would otherwise keep the last picture's lines.
+  assign picture_start = mbv_first && index == 3'd0;
+  assign lane_first = picture_start || !lanes_started[lane];
+
   // A new descriptor is loaded only while none is waiting, so every lane's ready
   // already reflects the last transfer. The coded flag also needs the residual
   // route entry to be free, and both leave together.
@@ -90,6 +98,7 @@ module blk_dispatch
       blk_data <= '0;
       rl_valid <= 1'b0;
       rl_lane <= '0;
+      lanes_started <= '0;
     end else begin
       release_mb <= 1'b0;
 
@@ -103,7 +112,12 @@ module blk_dispatch
 
       if (load) begin
         blk_valid <= LANES'(1) << lane;
-        blk_data <= {vectors, mbv_first && index == 3'd0, coded, pic_h, pic_w, block_y, block_x, plane};
+        blk_data <= {vectors, lane_first, coded, pic_h, pic_w, block_y, block_x, plane};
+        if (picture_start) begin
+          lanes_started <= LANES'(1) << lane;
+        end else begin
+          lanes_started <= lanes_started | (LANES'(1) << lane);
+        end
         next_lane <= lane + 2'd1;
         if (coded) begin
           rl_valid <= 1'b1;

@@ -1,0 +1,98 @@
+// Core side of the picture start handshake and the picture settings.
+module pic_ctrl (
+  input  logic        clk,
+  input  logic        rst_n,             // synchronized core reset
+  input  logic        joint_rst_n,       // both resets together, synchronized to clk
+
+  // Ring side
+  input  logic        start_req,         // ring domain
+  input  logic [7:0]  snap_w,            // static while start_req is high
+  input  logic [7:0]  snap_h,
+  input  logic [15:0] snap_ref,
+  input  logic [15:0] snap_bgin,
+  input  logic [15:0] snap_dec,
+  input  logic [15:0] snap_bgout,
+  output logic        start_ack,
+  output logic        core_done,         // toggles when a picture is done
+  output logic        core_axi_err,
+
+  // Core units
+  output logic        pic_start,
+  output logic        pic_busy,
+  output logic [7:0]  pic_w,
+  output logic [7:0]  pic_h,
+  output logic [15:0] ref_base,
+  output logic [15:0] bgin_base,
+  output logic [15:0] dec_base,
+  output logic [15:0] bgout_base,
+  input  logic        pic_done,
+  input  logic        rd_error,
+  input  logic        wr_error
+);
+
+  logic req_sync;
+  logic take;
+
+  sync_2ff u_req_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(start_req),
+    .q(req_sync)
+  );
+
+  // START AND BUSY
+  // The acknowledge stays high until the picture is done and the request has
+  // fallen, so the ring sees one acknowledge per picture. A core reset drops it
+  // with busy.
+  assign take = req_sync && !start_ack;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_ack <= 1'b0;
+      pic_start <= 1'b0;
+      pic_busy <= 1'b0;
+      core_axi_err <= 1'b0;
+      pic_w <= 8'd0;
+      pic_h <= 8'd0;
+      ref_base <= 16'd0;
+      bgin_base <= 16'd0;
+      dec_base <= 16'd0;
+      bgout_base <= 16'd0;
+    end else begin
+      pic_start <= take;
+      if (take) begin
+        start_ack <= 1'b1;
+        pic_busy <= 1'b1;
+        core_axi_err <= 1'b0;
+        pic_w <= snap_w;
+        pic_h <= snap_h;
+        ref_base <= snap_ref;
+        bgin_base <= snap_bgin;
+        dec_base <= snap_dec;
+        bgout_base <= snap_bgout;
+      end else begin
+        if (pic_done) begin
+          pic_busy <= 1'b0;
+        end
+        if (start_ack && !pic_busy && !req_sync) begin
+          start_ack <= 1'b0;
+        end
+        if (rd_error || wr_error) begin
+          core_axi_err <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // DONE TOGGLE
+  // Kept through a core reset, so a picture that finished just before one still
+  // reaches the ring as done.
+  always_ff @(posedge clk or negedge joint_rst_n) begin
+    if (!joint_rst_n) begin
+      core_done <= 1'b0;
+    end else if (pic_done && pic_busy) begin
+      core_done <= !core_done;
+    end
+  end
+
+endmodule
