@@ -25,8 +25,8 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 # Sizes from the first synthesis (Ickworth-MC floorplan, Outline).
-export DIE_AREA = 0 0 2842.56 1897.56
-export CORE_AREA = 0 0 2842.56 1897.56
+export DIE_AREA = 0 0 2758.08 1840.86
+export CORE_AREA = 0 0 2758.08 1840.86
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl

@@ -18,8 +18,8 @@ export CORNERS = slow fast
 
 # FLOORPLAN
 # Sizes from the first synthesis (Ickworth-MC floorplan, Outline).
-export DIE_AREA = 0 0 680.64 1417.5
-export CORE_AREA = 0.96 3.78 679.68 1413.72
+export DIE_AREA = 0 0 659.52 1360.8
+export CORE_AREA = 0.96 3.78 658.56 1357.02
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl

@@ -1,0 +1,99 @@
+include = "signoff/ickworth_mc.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/ickworth_mc/synth/synth.v"
+def = "build/ickworth_mc/final.def"
+gds = "build/ickworth_mc/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ickworth_mc.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ickworth_mc.sdc"]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*", "test_mode"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.0, 1.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = ["core_rst_n", "ring_rst_n", "ref_clk", "ring_clk", "clk_out"]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+# Scan shift keeps the functional budgets, counted from ref_clk.
+[[timing.port]]
+name = "syn_*"
+modes = ["shift"]
+input_ns = [0.0, 3.4]
+output_ns = [0.0, 3.4]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = ["axr_*", "axw_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.1]
+output_ns = [0.0, 4.1]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["shift"]
+input_ns = [0.0, 20.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "mc_pll"
+lef = "views/mc_pll.lef"
+lib = { slow = "views/mc_pll_slow.lib", typical = "views/mc_pll_typ.lib", fast = "views/mc_pll_fast.lib" }
+model = ["tb/mc_pll_model.sv"]
+
+[[macro]]
+name = "mc_lane"
+lef = "build/mc_lane/views/mc_lane.lef"
+gds = "build/mc_lane/final.gds"
+lib = { slow = "build/mc_lane/views/mc_lane_slow.lib", typical = "build/mc_lane/views/mc_lane_typ.lib", fast = "build/mc_lane/views/mc_lane_fast.lib" }
+
+[[allow]]
+what = "constant_output"
+names = ["axr_arlen*", "axr_arsize*", "axr_arburst*", "axw_awlen*", "axw_awsize*", "axw_awburst*", "axw_wstrb*"]
+reason = "every burst is two aligned beats of 16 bytes, INCR, with all bytes written"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
