@@ -87,16 +87,25 @@ set_input_delay {*}$core_side -max 2.0 [get_ports {scan_in[*]}]
 set_input_delay {*}$core_side -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_side -max 2.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_side -min 0.0 [get_ports {scan_out[*]}]
-if {$mode eq "flow"} {
-  # The flow times the scan inputs against core_clk alone, and shift mode times the ring flops
+if {$mode ne "shift"} {
+  # Outside shift the scan inputs are timed against core_clk alone. The ring
+  # flops that head the chains take scan data only in shift, where both
+  # domains run on ref_clk and shift mode times them.
   set_false_path -from [get_ports {scan_en scan_in[*]}] -to [get_clocks ring_clk]
 }
 
 # RESETS
 # Both resets assert asynchronously and are released through their own
-# synchronizers (bypassed in shift). A bound of one core period keeps the
-# assertion fast and timed, and a removal check at the port means nothing.
-set_max_delay 7.482 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# synchronizers. A bound of one core period keeps the assertion fast and
+# timed, and a removal check at the port means nothing. In shift the
+# synchronizers are bypassed and the pins reach every flop directly, while the
+# tester holds them still, so the bound there is one ref_clk period.
+if {$mode eq "shift"} {
+  set reset_bound 37.037
+} else {
+  set reset_bound 7.482
+}
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # CROSSINGS

@@ -92,3 +92,37 @@ $(TOP_BUILD)/synth/synth.v: $(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL) 
 $(TOP_PLACED): $(TOP_BUILD)/synth/synth.v flow/ickworth_mc/config.mk $(wildcard flow/ickworth_mc/*.tcl) $(FLOW_SCRIPTS)
 	$(call place_level,$(TOP_BUILD),ickworth_mc,LANE_VIEWS=$(CURDIR)/$(LANE_BUILD)/views)
 	$(call report_level,$(TOP_BUILD),ickworth_mc,$(TOP_MACROS_slow),$(TOP_MACROS_fast))
+
+# TIMING BY MODE
+# The placement reports above use the flow's own mode. These time the placed
+# levels in the sign-off modes, each in a session of its own.
+define mode_report
+	SIGNOFF_MODE=$(5) REPORT_ODB=$(1)/results/ihp-sg13g2/$(2)/base/3_place.odb REPORT_DEF=$(1)/3_place.def \
+	  REPORT_SDC=constraints/$(2).sdc REPORT_DIR=$(1)/reports/$(5) \
+	  REPORT_SLOW="$(CELLS_slow) $(3)" REPORT_FAST="$(CELLS_fast) $(4)" \
+	  $(PNR_RUN) flow/report_place.tcl
+
+endef
+
+.PHONY: lane-modes top-modes
+lane-modes: $(LANE_PLACED)
+	$(foreach mode,func shift,$(call mode_report,$(LANE_BUILD),mc_lane,$(LANE_CACHE)_$(SRAM_TAG_slow).lib,$(LANE_CACHE)_$(SRAM_TAG_fast).lib,$(mode)))
+
+top-modes: $(TOP_PLACED)
+	$(foreach mode,func shift,$(call mode_report,$(TOP_BUILD),ickworth_mc,$(TOP_MACROS_slow),$(TOP_MACROS_fast),$(mode)))
+
+# PICTURES
+# Drawn from the placed DEF by KLayout, cells coloured by unit.
+SRAM_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
+  $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
+
+.PHONY: pictures
+pictures: runs/ickworth_mc_place.png runs/mc_lane_place.png
+
+runs/mc_lane_place.png: $(LANE_PLACED) flow/picture.py
+	PICTURE_LEFS="$(SRAM_LEFS)" PICTURE_DEF=$(LANE_BUILD)/3_place.def PICTURE_WIDTH=240 PICTURE_PNG=$@ \
+	  klayout -zz -r flow/picture.py
+
+runs/ickworth_mc_place.png: $(TOP_PLACED) flow/picture.py
+	PICTURE_LEFS="$(SRAM_LEFS) views/mc_pll.lef $(LANE_BUILD)/views/mc_lane.lef" PICTURE_DEF=$(TOP_BUILD)/3_place.def \
+	  PICTURE_WIDTH=600 PICTURE_PNG=$@ klayout -zz -r flow/picture.py
