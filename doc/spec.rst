@@ -550,3 +550,33 @@ scan shift moves the divider flops.
 The divider inputs are static while EN is 1, so the path from the ring registers
 to the PLL's divider pins is a timing exception (a bound of one ring period, no hold
 check) and a static crossing.
+
+Sizes
+-----
+
+``SAMPLES_PER_CYCLE`` was set at the first synthesis of the lane, to the width whose
+cell count comes nearest the planned 16,000 cells a lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``SAMPLES_PER_CYCLE``
+     - Lane cells
+     - Registers
+   * - 2
+     - 22,961
+     - 5,098
+   * - 3
+     - 25,351
+     - about 5,100
+   * - 4
+     - 26,273
+     - about 5,100
+
+Every width is far above the plan, so we take 2 and correct the planned size. About
+5,100 registers a lane hold the window rows, the filter's row bank, the fill buffers,
+the residual block and the two block descriptors, and a register with its reset is the
+largest cell in the kit. The top synthesizes to 15,539 cells against the planned 14,000.
+The subsystem is therefore about 107,000 cells (4 x 22,961 + 15,539), not 78,000, and the
+outline in the floorplan document is derived from these measured areas. Nothing was
+added or removed to move the count.

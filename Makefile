@@ -1,0 +1,47 @@
+# Ickworth-MC: build, check and sign off both levels.
+# The tool invocations live in tools/tools.mk, included by flow/flow.mk.
+
+include flow/flow.mk
+-include model/murphi/model.mk
+
+PYTHON ?= python3
+SIGNOFF ?= signoff
+CI_OUT ?= build/ci
+
+.PHONY: cases test-model lock bench early floorplan-check ci signoff
+
+# MODEL AND CASES
+cases:
+	$(PYTHON) model/make_cases.py
+
+test-model:
+	$(PYTHON) -m pytest -q model scripts
+
+# SIGN-OFF CHECKS THAT NEED ONLY THE SOURCES
+lock:
+	$(SIGNOFF) lock
+
+bench:
+	$(SIGNOFF) run signoff/mc_lane.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/ickworth_mc.toml --only lock,design,bench
+
+# EARLY SIGN-OFF AND FLOORPLAN CHECK OF THE PLACED LEVELS
+early: lane-place top-place
+	$(SIGNOFF) run signoff/mc_lane.toml --early build/mc_lane/3_place.def --out $(CI_OUT)/mc_lane_early
+	$(SIGNOFF) run signoff/ickworth_mc.toml --early build/ickworth_mc/3_place.def --out $(CI_OUT)/ickworth_mc_early
+
+floorplan-check: lane-place top-place
+	$(PYTHON) scripts/check_floorplan.py --level mc_lane --def build/mc_lane/3_place.def \
+	  --netlist build/mc_lane/synth/synth.v --pending signoff/pending
+	$(PYTHON) scripts/check_floorplan.py --level ickworth_mc --def build/ickworth_mc/3_place.def \
+	  --netlist build/ickworth_mc/synth/synth.v --lef build/mc_lane/views/mc_lane.lef --pending signoff/pending
+
+# CONTINUOUS INTEGRATION
+# The function checks run from the sources alone; the flow then synthesizes and
+# places both levels, proves the lane's placed netlist equal to its RTL, and
+# holds both placed levels to their constraints and floorplan.
+ci-function:
+	$(SIGNOFF) run signoff/mc_lane.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/mc_lane
+	$(SIGNOFF) run signoff/ickworth_mc.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/ickworth_mc
+
+ci: lock test-model ci-function lane-place lane-eqcheck top-place early floorplan-check

@@ -1,0 +1,54 @@
+Runs
+====
+
+Each run that decided something has a record beside this table. Timing is at the
+slow corner for setup and the fast corner for hold, with 5% derates and 0.22 ns of
+setup uncertainty, clocks ideal before the clock tree. Utilization is synthesized cell
+area over free row area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - synth-width
+     - 6fb20ed
+     - ``mc_lane``
+     - synthesis at 2, 3 and 4 samples a cycle
+     - +0.06 (estimate)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 413,969 at 2
+   * - place-1
+     - 5d09afc
+     - ``mc_lane``
+     - global placement, func and shift
+     - +0.25 func, +29.8 shift
+     - 0
+     - -0.17
+     - not run
+     - not run
+     - 414,131 (54.2%)
+   * - place-1
+     - 5d09afc
+     - ``ickworth_mc``
+     - global placement, func and shift
+     - -0.13 func, +5.07 shift
+     - -0.13 func
+     - -0.26
+     - not run
+     - not run
+     - 224,367 in the strips (20.4% north, 31.3% south)
+
+Hold is read before the clock tree and its hold repair, so the figures above only
+show where buffers will go. No run has reached the clock tree, routing or DRC yet.
