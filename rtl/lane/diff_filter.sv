@@ -443,10 +443,11 @@ module diff_filter
   end
 
   // CHECKS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      luma_phase : assert (!(row_valid && !row_chroma) || (row_fx[2] == 1'b0 && row_fy[2] == 1'b0));
-    end
-  end
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
+  luma_phase : assert property (@(posedge clk) disable iff (in_reset)
+    !(row_valid && !row_chroma) || (row_fx[2] == 1'b0 && row_fy[2] == 1'b0));
 
 endmodule

@@ -148,10 +148,11 @@ module pix_out
   end
 
   // CHECKS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      skid_free : assert (!(pix_valid && !pix_ready && word_valid && skid_valid));
-    end
-  end
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
+  skid_free : assert property (@(posedge clk) disable iff (in_reset)
+    !(pix_valid && !pix_ready && word_valid && skid_valid));
 
 endmodule

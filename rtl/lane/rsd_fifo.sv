@@ -78,10 +78,11 @@ module rsd_fifo
   assign read_data = rows[read_row];
 
   // CHECKS
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (rst_n) begin
-      release_full : assert (!release_block || (count == 4'(ROWS)));
-    end
-  end
+  logic in_reset;
+
+  assign in_reset = !rst_n;
+
+  release_full : assert property (@(posedge clk) disable iff (in_reset)
+    !release_block || (count == 4'(ROWS)));
 
 endmodule
