@@ -30,3 +30,32 @@ fourstate-netlist:
 # Fails by design: the W channel's valid register loses its reset
 fourstate-bad:
 	$(FOURSTATE) --design rtl --patch tests/cases/fourstate_bad/axw_wvalid_no_reset.patch --out build/fourstate/bad
+
+# EQUIVALENCE
+# The placed netlist is proved against the RTL in functional mode, with the
+# scan chain's outputs taken off both sides. Only exit 0 is a proof: a real
+# fault can also end as 2, no answer within the wall budget.
+GATESYN_REFERENCE = $(GATESYN) ref
+EQCHECK ?= eqcheck
+EQCHECK_THREADS ?= 4
+EQCHECK_WALL ?= 600
+LANE_EQCHECK ?= $(LANE_BUILD)/eqcheck
+LANE_EQCHECK_LIBS = $(CELLS_slow) $(LANE_CACHE)_$(SRAM_TAG_slow).lib
+
+# The level's variables are set after this file is read.
+.SECONDEXPANSION:
+.PHONY: lane-netlist lane-eqcheck
+lane-netlist: $$(basename $$(LANE_PLACED)).v
+
+%/3_place.v: %/3_place.odb flow/write_netlist.tcl
+	NETLIST_ODB=$< NETLIST_OUT=$@ $(PNR_RUN) flow/write_netlist.tcl
+
+# EQCHECK_SWAP=INSTANCE=CELL puts one wrong cell into the checked copy.
+lane-eqcheck: $$(basename $$(LANE_PLACED)).v
+	$(PYTHON) tools/eqcheck_job.py --work $(LANE_EQCHECK) --netlist $< --stages $(LANE_BUILD)/synth/stages \
+	  --top mc_lane $(foreach lib,$(LANE_EQCHECK_LIBS),--liberty $(lib)) --clock clk --constant scan_en=0 \
+	  --remove-port scan_out --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL) $(if $(EQCHECK_SWAP),--swap '$(EQCHECK_SWAP)')
+	$(GATESYN_REFERENCE) --top mc_lane $(foreach lib,$(LANE_EQCHECK_LIBS),--lib $(lib)) --remove-port scan_out \
+	  --threads $(EQCHECK_THREADS) --findings $(LANE_EQCHECK)/in/ref.findings -o $(LANE_EQCHECK)/in/ref.v \
+	  $(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL)
+	cd "$$(realpath $(LANE_EQCHECK))" && $(EQCHECK) --config job.yaml

@@ -1,0 +1,130 @@
+#!/usr/bin/env python3
+import argparse
+import pathlib
+import re
+import shutil
+import sys
+
+
+def quoted(text):
+    return "'" + text.replace("'", "''") + "'"
+
+
+def listed(items):
+    return "[" + ", ".join(quoted(item) for item in items) + "]"
+
+
+def header_span(text, top):
+    match = re.search(r"^module\s+" + re.escape(top) + r"\s*\((.*?)\);", text, re.S | re.M)
+    if not match:
+        raise SystemExit(f"eqcheck_job: no module {top} in the netlist")
+    return match
+
+
+# An output that the reference lacks becomes an inner wire, so that whatever
+# else reads its net stays connected.
+def remove_output(text, top, port):
+    match = header_span(text, top)
+    names = [name.strip() for name in match.group(1).split(",")]
+    if port not in names:
+        raise SystemExit(f"eqcheck_job: {top} has no port {port}")
+    header = ",\n    ".join(name for name in names if name != port)
+    text = text[:match.start(1)] + header + text[match.end(1):]
+
+    declaration = re.compile(r"^(\s*)output(\s+\[\d+:\d+\])?\s+" + re.escape(port) + r"\s*;", re.M)
+    text, count = declaration.subn(lambda found: f"{found.group(1)}wire{found.group(2) or ''} {port};", text, count=1)
+    if count != 1:
+        raise SystemExit(f"eqcheck_job: {port} is not an output of {top}")
+    return text
+
+
+def swap_cell(text, instance, cell):
+    pattern = re.compile(r"^(\s*)(\S+)(\s+)(\S+)(\s*\()", re.M)
+    found = [match for match in pattern.finditer(text) if match.group(4) == instance]
+    if len(found) != 1:
+        raise SystemExit(f"eqcheck_job: instance {instance} found {len(found)} times")
+    match = found[0]
+    print(f"eqcheck_job: {instance} changed from {match.group(2)} to {cell}")
+    return text[:match.start(2)] + cell + text[match.end(2):]
+
+
+def job_text(options, netlist_name):
+    lines = [
+        "input_paths:",
+        f"  - {listed(['in/ref.v', 'in/ref.v.boxes'])}",
+        f"  - {listed(['in/' + netlist_name, 'in/ref.v.boxes'])}",
+        f"verilog_design1_top: {quoted(options.top)}",
+        f"verilog_design2_top: {quoted(options.top)}",
+        f"liberty_files: {listed(str(pathlib.Path(lib).resolve()) for lib in options.liberty)}",
+        "mode: replace",
+        "golden_x: free",
+        "coarse_cells: true",
+        f"clock: {listed(options.clock)}",
+    ]
+    if len(options.clock) > 1:
+        lines.append("control_rule: off")
+    if options.constant:
+        pairs = ", ".join(f"{quoted(name)}: {value}" for name, value in (item.split("=") for item in options.constant))
+        lines.append(f"constants: {{{pairs}}}")
+    lines += [
+        f"hints: {listed(['in/stages'])}",
+        f"threads: {options.threads}",
+        f"budget_wall_s: {options.wall}",
+        "report_json: report.json",
+        "log_file: eqcheck.log",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Lays out the inputs and the job file of one equivalence check.")
+    parser.add_argument("--work", required=True, help="working folder; the inputs go into its in/")
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--stages", required=True, help="inner stages of the synthesis run")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--liberty", action="append", default=[])
+    parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--constant", action="append", default=[], help="NAME=0|1, an input held")
+    parser.add_argument("--remove-port", action="append", default=[], help="an output that the reference lacks")
+    parser.add_argument("--swap", help="INSTANCE=CELL, a deliberate fault in the copy")
+    parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--wall", type=int, default=600)
+    options = parser.parse_args()
+
+    if not options.clock:
+        raise SystemExit("eqcheck_job: name every clock")
+    for item in options.constant:
+        if not re.fullmatch(r"[^=]+=[01]", item):
+            raise SystemExit(f"eqcheck_job: bad constant {item}")
+
+    # The checker refuses a path through a symbolic link and inputs in its own
+    # folder, so it gets the real path and its inputs one folder below.
+    work = pathlib.Path(options.work).resolve()
+    inputs = work / "in"
+    shutil.rmtree(inputs, ignore_errors=True)
+    for old in ("job.yaml", "report.json", "eqcheck.log"):
+        (work / old).unlink(missing_ok=True)
+    inputs.mkdir(parents=True)
+
+    # NETLIST COPY
+    netlist = pathlib.Path(options.netlist)
+    text = netlist.read_text()
+    for port in options.remove_port:
+        text = remove_output(text, options.top, port)
+    if options.swap:
+        instance, cell = options.swap.rsplit("=", 1)
+        text = swap_cell(text, instance, cell)
+    (inputs / netlist.name).write_text(text)
+
+    # HINTS
+    stages = pathlib.Path(options.stages)
+    if not (stages / "hints.lec").is_file():
+        raise SystemExit(f"eqcheck_job: no stages in {stages}")
+    shutil.copytree(stages, inputs / "stages")
+
+    (work / "job.yaml").write_text(job_text(options, netlist.name))
+    print(f"eqcheck_job: {work / 'job.yaml'}")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
