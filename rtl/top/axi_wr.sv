@@ -270,8 +270,13 @@ module axi_wr
   end
 
   always_ff @(posedge clk) begin
-    if (return_valid && return_index[1:0] != 2'd3) begin
-      beat_low[32 * return_index[1:0] +: 32] <= return_word;
+    if (return_valid) begin
+      case (return_index[1:0])
+        2'd0: beat_low[31:0] <= return_word;
+        2'd1: beat_low[63:32] <= return_word;
+        2'd2: beat_low[95:64] <= return_word;
+        default: ;
+      endcase
     end
   end
 
