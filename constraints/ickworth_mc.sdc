@@ -38,6 +38,9 @@ if {$mode eq "shift"} {
 if {$mode eq "func"} {
   # Shift paths are timed in shift mode only
   set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # Every flop takes its scan input while shifting
+  set_case_analysis 1 [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
@@ -88,10 +91,12 @@ set_input_delay {*}$core_side -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core_side -max 2.0 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_side -min 0.0 [get_ports {scan_out[*]}]
 if {$mode ne "shift"} {
-  # Outside shift the scan inputs are timed against core_clk alone. The ring
-  # flops that head the chains take scan data only in shift, where both
-  # domains run on ref_clk and shift mode times them.
-  set_false_path -from [get_ports {scan_en scan_in[*]}] -to [get_clocks ring_clk]
+  # Outside shift the scan inputs are timed against core_clk. The ring flops
+  # that head the chains take scan data only in shift, where both domains run
+  # on ref_clk and shift mode times them; here one ring period bounds them.
+  set_max_delay 40.0 -ignore_clock_latency -from [get_ports {scan_en scan_in[*]}] -to [get_clocks ring_clk]
+  # Hold has no meaning for a bounded crossing
+  set_false_path -hold -from [get_ports {scan_en scan_in[*]}] -to [get_clocks ring_clk]
 }
 
 # RESETS
@@ -106,19 +111,22 @@ if {$mode eq "shift"} {
   set reset_bound 7.482
 }
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+# Removal at an asynchronous reset pin has no meaning
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 
 # CROSSINGS
 # Every single-bit crossing (start request and acknowledge, status, PLL lock)
 # enters its domain through the first stage of a two-flop synchronizer. The
 # bound keeps each within one core period, and hold has no meaning there.
+# Their hold checks are dropped by the clock-pair and port exceptions below
+# and above, so a synchronizer fed from its own domain keeps its hold check.
 set synchronizer_inputs [get_pins -hierarchical {*.stage1*/D}]
 set_max_delay 7.482 -ignore_clock_latency -to $synchronizer_inputs
-set_false_path -hold -to $synchronizer_inputs
 
 # LOCK also clears the core's lock synchronizer at once, even with the PLL
 # clock stopped, so its paths to the clear pins are bounded the same way.
 set_max_delay 7.482 -ignore_clock_latency -through [get_pins u_pll/LOCK]
+# LOCK lands only on synchronizer stages and their clears
 set_false_path -hold -through [get_pins u_pll/LOCK]
 
 # The only other paths from the ring domain into the core are the picture
@@ -127,7 +135,15 @@ set_false_path -hold -through [get_pins u_pll/LOCK]
 # lockup latches, which shift only while both domains run on ref_clk. Both are
 # bounded like the request itself.
 set_max_delay 7.482 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Hold has no meaning for a bounded crossing
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+
+# From the core into the ring domain there are the status synchronizers,
+# bounded above, and the scan connections into the ring flops that head the
+# chains, which carry data only in shift. One ring period bounds the latter.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Hold has no meaning for a bounded crossing
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # PLL CONTROLS
 # EN and the dividers come from ring registers and are sampled by the PLL on
@@ -136,4 +152,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 # and no hold check applies.
 set pll_controls [get_pins {u_pll/EN u_pll/DIVR[*] u_pll/DIVF[*] u_pll/DIVQ[*]}]
 set_max_delay 40.0 -ignore_clock_latency -to $pll_controls
-set_false_path -hold -to $pll_controls
+if {$mode ne "shift"} {
+  # The controls are static while the PLL samples them
+  set_false_path -hold -to $pll_controls
+}

@@ -26,6 +26,9 @@ set_timing_derate -late -net_delay 1.05
 if {$mode eq "func"} {
   # Shift paths are timed in shift mode only
   set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # Every flop takes its scan input while shifting
+  set_case_analysis 1 [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
