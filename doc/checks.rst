@@ -274,3 +274,231 @@ passes and that the patched copy fails on ``axw_wvalid`` alone, in each of the t
 The register keeps its value while ``axw_wready`` is unknown and no beat is pushed, so it
 stays unknown for the whole run. In a single run that is not kept, the same fault put into
 the synthesized netlist (the flop's ``RESET_B`` tied high) failed in the same way.
+
+Flat timing
+-----------
+
+Sign-off times each level on its own, and the top sees the lanes only through their
+timing views. ``scripts/flat_timing.py`` times the whole subsystem flat: it reads the
+final netlists of both levels, links the top, and reads the top's parasitics and the
+lane's parasitics under each of ``u_lane0`` to ``u_lane3``. Every path across a lane
+edge is then timed through the lane's own cells and wires. It runs one session for each
+mode (``func``, ``shift``) and corner (slow, fast), because with several corners loaded
+a generated clock's latency would mix them.
+
+.. code-block:: sh
+
+   make flat-timing    # build/own_checks/flat_timing/MODE/CORNER/
+
+The inputs are the folders of the two levels' whole sign-off runs,
+``build/signoff/ickworth_mc`` and ``build/signoff/mc_lane``: ``layout/final.v`` and
+``parasitics/CORNER.spef`` of each. The constraints are the top's own SDC, read as sign-off
+reads it (tree built, clocks propagated, on-chip variation, recovery and removal checks).
+The Tcl session is ``scripts/flat_timing.tcl``, and the timer is the one that the make
+include names. Each SPEF is read once, ahead of the SDC, because OpenSTA adds a second
+read of a file under ``-path`` to the first and so doubles every lane net's load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, for each mode and corner
+     - Rule
+   * - ``design``
+     - The session links the top with every lane instance, and each instance holds cells.
+   * - ``setup``, ``hold``
+     - Worst slack at least 0 and no failing endpoint. The figure also gives the worst
+       slack of the paths that cross a lane edge.
+   * - ``parasitics``
+     - Every net that has a load has parasitics.
+   * - ``constrained``
+     - ``check_setup`` lists no unclocked register, no register with two clocks and no
+       unconstrained endpoint. A clock's source port and an input that drives nothing
+       are not endpoints.
+
+A missing netlist, SPEF, SDC or Liberty file stops the run with ``not available yet:
+FILE``. A SPEF whose divider is not ``/``, a block module that the top does not
+instantiate, a session that exits with an error or runs past an hour, and a summary
+that stops early or lacks a figure each fail.
+
+Clock tree across both levels
+-----------------------------
+
+``scripts/clock_check.py`` measures ``core_clk`` from ``u_pll/CLKOUT`` to every flop and
+SRAM clock pin of both levels, in the same flat session in ``func`` mode at the slow and
+fast corners. A cell that passes the clock on (clock gate, clock mux) is no sink, and the
+SRAMs' tied BIST clock pins carry no clock.
+
+.. code-block:: sh
+
+   make clock-check    # build/own_checks/clock_check/func/CORNER/sinks.tsv
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item, for each corner
+     - Rule
+   * - ``source``
+     - ``core_clk`` is defined on ``u_pll/CLKOUT`` alone.
+   * - ``sinks``
+     - The top and every lane instance hold sinks, and every clock pin of every macro
+       gets ``core_clk``.
+   * - ``insertion``
+     - The latest late arrival at any sink is at most 5.1 ns.
+   * - ``skew``
+     - The sinks' arrivals, each taken midway between early and late, spread by at most
+       0.7 ns.
+   * - ``clk_out``
+     - The arrival at ``clk_out`` is within 300 ps of the mean arrival at the port
+       registers, both midway between early and late.
+
+Insertion takes the late arrival, with the SDC's 5% derate, because it bounds the tree.
+Skew and the ``clk_out`` offset take the midway arrival, as sign-off does for its mean
+clock arrival, so the derate does not count twice. The port registers are the first
+registers fed by the ``syn_``, ``res_``, ``axr_`` and ``axw_`` inputs and the last
+registers before those outputs, because ``clk_out`` serves the blocks that drive these
+ports. The notes give each level's sink range and each lane's clock pin arrival, for the
+split between the top's tree and the lane's.
+
+PLL supply and keep-out
+-----------------------
+
+``scripts/vdda_ir.py`` reads the top's routed DEF, the kit's technology LEF and the PLL's
+abstract, and checks the analog pair and the keep-out in the routed geometry. It parses
+the DEF itself, one statement at a time, so it needs no layout tool.
+
+.. code-block:: sh
+
+   make vdda-ir        # build/ickworth_mc/final.def
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (key)
+     - Rule
+   * - analog nets (``analog_nets``)
+     - ``VDDA`` and ``VSSA`` are special nets of their use (POWER, GROUND), each joined
+       to its own top-level pin and the PLL pin of its name and to nothing else.
+   * - analog pair apart (``analog_apart``)
+     - Their shapes lie only on TopMetal2, with no via, and no shape or pin of another net
+       on TopMetal2 touches them.
+   * - keep-out supply wires (``keepout_grid``)
+     - Inside the PLL and its 30 um ring, on any routing layer, the only supply shapes
+       are ``VDDA`` and ``VSSA`` on TopMetal2.
+   * - keep-out signal wires (``keepout_wires``)
+     - Inside the PLL and its ring, below TopMetal2, only nets that join a PLL pin are
+       routed, on their pins' layers and within the pin access (from the ring's west edge
+       to the pins, over their span and 4 um beyond it).
+   * - drop on VDDA, VSSA (``drop_VDDA``, ``drop_VSSA``)
+     - The static drop at 8 mA is at most 2% of 1.2 V (24 mV) on each net.
+
+The drop is solved on the net's own TopMetal2 metal, cut into square cells of 0.5 um, with
+the technology LEF's sheet resistance (0.0145 ohm a square). The cells under the top-level
+pin are held at the supply, and the PLL's 8 mA is drawn evenly over the metal inside the
+PLL's pin. The worst cell of the pin is reported. A DEF without signal routing can't pass
+``keepout_wires``.
+
+IR drop split
+-------------
+
+The drops of the two levels add, so the lane holds 1% and the top 2% of each digital
+rail, and the sum stays within 3%. ``scripts/ir_split.py`` reads the items
+``drop/VDD`` and ``drop/VSS`` of the check ``ir`` in each level's ``report.json``. The
+top's figure is the drop at the lanes' supply pins, since sign-off counts a lane as a
+macro there, and the lane's is the drop below its pins.
+
+.. code-block:: sh
+
+   make ir-split       # build/signoff/LEVEL/report.json
+
+A report that is missing, not JSON, of another level, without the check ``ir`` or
+without either rail's item fails the items it feeds, and so do the totals.
+
+Results of the four checks
+--------------------------
+
+``make own-checks`` runs the four checks and fails if any fails. A known miss can stand in
+``signoff/pending`` as ``SCRIPT.ITEM`` (``flat_timing.setup/func/slow_1p08V_125C``,
+``vdda_ir.drop_VDDA``) with its reason, as for the floorplan check. Neither level is
+routed and signed off yet, so every target now stops at ``not available yet``. We ran each
+script on what exists:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script and input
+     - Result
+   * - ``vdda_ir.py`` on the placed top (``build/ickworth_mc/3_place.def``)
+     - 0.351 mV (0.029%) on each of ``VDDA`` and ``VSSA``, pair apart, keep-out free of
+       supply wires. ``keepout_wires`` FAIL, since the DEF holds no routing.
+   * - OpenROAD's ``analyze_power_grid`` on the same DEF, 9.6 mW at ``u_pll``
+     - 0.348 mV on each net, within 1% of the script's figure
+   * - ``flat_timing.py`` on the top after its clock tree, with wires estimated from the
+       placement, and the routed lane's sign-off run
+     - 136,374 cells, four lanes, 5 to 7 s a session. ``func`` meets setup and hold at
+       both corners (setup 0.039 ns slow, hold 0.073 ns fast). ``shift`` fails hold by up
+       to 1.464 ns (slow) at 97 endpoints, the ring's picture settings into
+       ``u_pic_ctrl``, where both trees run on ``ref_clk``. ``parasitics`` fails, since
+       the estimate leaves out the top's 904 tie-cell nets.
+   * - ``clock_check.py`` on the same
+     - 23,308 sinks, 13 of them on the 11 SRAMs. Insertion 3.398 ns, skew 0.402 ns and
+       ``clk_out`` +0.009 ns at the slow corner (1.470, 0.160 and -0.003 ns fast). Each
+       lane's sinks lie 1.51 to 1.90 ns behind its clock pin (slow).
+
+These runs show that the scripts read full-size data. Their figures are not sign-off
+figures, since the top's wires are estimated and its fast corner reuses the slow
+estimate.
+
+How they were seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each script has a test file beside it (``scripts/test_flat_timing.py``,
+``test_clock_check.py``, ``test_vdda_ir.py``, ``test_ir_split.py``) that runs on every
+landing. The cases are written by the generator in their folder. The DEF and report cases
+are kept there, and the tests check that they are what the generator writes. The flat
+timing and clock cases, a top of a few cells with one block instance in the shape of two
+sign-off runs, are written into a temporary folder at each test, so that no netlist or
+SPEF is kept. Under make the tests take the project's timer, and alone they take OpenSTA.
+Both gave the same slacks within 1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Result
+   * - ``flat_timing_bad/block_late_clock``
+     - twelve weak buffers in the block's clock path
+     - hold FAIL at both corners, ``-5.349 ns`` (slow) across the block's edge, while each
+       level meets its own budgets
+   * - ``clock_check_bad/top_forwarded_from_root``
+     - ``clk_out`` driven from ``u_pll/CLKOUT``, ahead of the tree
+     - ``clk_out`` FAIL at the slow corner, ``-0.433 ns from the mean of 2 port registers``
+   * - ``flat_timing_bad/block_late_clock`` (clock check)
+     - as above
+     - skew FAIL, 5.342 ns (slow) and 2.090 ns (fast), and insertion FAIL, 6.159 ns (slow)
+   * - ``vdda_ir_bad/analog_joined.def``
+     - a VDD strap on TopMetal2 runs into the keep-out and onto ``VDDA``
+     - analog pair apart and keep-out supply wires FAIL, ``VDDA touches VDD on TopMetal2``
+   * - ``vdda_ir_bad/keepout_wire.def``
+     - a bus crosses the keep-out on Metal4
+     - keep-out signal wires FAIL, ``1 other net inside: data_bus on Metal4``
+   * - ``vdda_ir_bad/vdda_meander.def``
+     - ``VDDA`` 1 um wide, about 500 squares
+     - drop on VDDA FAIL, 57.967 mV (4.831%)
+   * - ``vdda_ir_bad/truncated.def``
+     - file cut inside ``SPECIALNETS``
+     - every item FAIL, ``file ends before END DESIGN``
+   * - ``ir_split_bad/lane_over.json``
+     - the lane drops 1.21% on VDD
+     - ``mc_lane/VDD`` FAIL
+   * - ``ir_split_bad/top_not_run.json``
+     - the top's run left ``ir`` out
+     - both top items and both totals FAIL
+   * - ``ir_split_bad/top_broken_grid.json``
+     - ``drop/VSS`` ended in an error
+     - ``ickworth_mc/VSS`` and ``total/VSS`` FAIL
+
+The tests also cut a session's summary short, put an unreadable line into the sink list,
+give a SPEF the divider ``|``, remove a SPEF or a report, and give a timer that fails, and
+each of these fails. The drop solver is held to a straight strap, where the drop is three
+squares of sheet resistance, within 2%.

@@ -1,0 +1,42 @@
+# OWN SIGN-OFF CHECKS
+# Targets that sign-off does not judge, measured on the levels' whole sign-off
+# runs (build/signoff/LEVEL) and on the top's routed DEF.
+SIGNOFF_RUNS ?= build/signoff
+OWN_CHECKS ?= build/own_checks
+OWN_PENDING ?= signoff/pending
+
+FLAT_LIBS_slow = $(CELLS_slow) $(LANE_CACHE)_$(SRAM_TAG_slow).lib $(ROW_STORE)_$(SRAM_TAG_slow).lib \
+  $(WCB)_$(SRAM_TAG_slow).lib views/mc_pll_slow.lib
+FLAT_LIBS_fast = $(CELLS_fast) $(LANE_CACHE)_$(SRAM_TAG_fast).lib $(ROW_STORE)_$(SRAM_TAG_fast).lib \
+  $(WCB)_$(SRAM_TAG_fast).lib views/mc_pll_fast.lib
+FLAT_INPUTS = --top-run $(SIGNOFF_RUNS)/ickworth_mc --block-run $(SIGNOFF_RUNS)/mc_lane \
+  --corner slow_1p08V_125C "$(FLAT_LIBS_slow)" --corner fast_1p32V_m40C "$(FLAT_LIBS_fast)"
+PORT_REGISTER_PORTS = --port 'syn_*' --port 'res_*' --port 'axr_*' --port 'axw_*'
+
+# The checks' own tests time their small cases with the project's timer too.
+export FLAT_TIMER = $(PNR_RUN)
+
+.PHONY: flat-timing clock-check vdda-ir ir-split own-checks
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --timer "$(PNR_RUN)" $(FLAT_INPUTS) --out $(OWN_CHECKS)/flat_timing \
+	  --pending $(OWN_PENDING)
+
+clock-check:
+	$(PYTHON) scripts/clock_check.py --timer "$(PNR_RUN)" $(FLAT_INPUTS) --out $(OWN_CHECKS)/clock_check \
+	  $(PORT_REGISTER_PORTS) --forwarded clk_out --pending $(OWN_PENDING)
+
+vdda-ir:
+	$(PYTHON) scripts/vdda_ir.py --def $(TOP_BUILD)/final.def --pending $(OWN_PENDING)
+
+ir-split:
+	$(PYTHON) scripts/ir_split.py --lane-report $(SIGNOFF_RUNS)/mc_lane/report.json \
+	  --top-report $(SIGNOFF_RUNS)/ickworth_mc/report.json --pending $(OWN_PENDING)
+
+# Every check runs, and the target fails if any of them failed.
+own-checks:
+	status=0; \
+	for check in flat-timing clock-check vdda-ir ir-split; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
