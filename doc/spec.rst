@@ -580,3 +580,37 @@ largest cell in the kit. The top synthesizes to 15,539 cells against the planned
 The subsystem is therefore about 107,000 cells (4 x 22,961 + 15,539), not 78,000, and the
 outline in the floorplan document is derived from these measured areas. Nothing was
 added or removed to move the count.
+
+Timing exceptions
+-----------------
+
+Every exception in the constraints is written beside its reason there. The ones that
+need an argument beyond the clocking are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Why it holds
+   * - Divider and EN pins of the PLL: one ring period, no hold check (func)
+     - ``cfg_regs`` changes the dividers only while EN is 0 and raises EN four ring cycles
+       after a change, so the PLL never samples a moving divider. The assertion
+       ``divider_static`` in ``cfg_regs`` and the PLL simulation model, which stops with an
+       error on a divider change while EN is 1, hold this in every bench run.
+   * - Hold through ``u_pll/LOCK``
+     - LOCK reaches only the first stages and clears of the lock synchronizers in the
+       core and ring domains. In func no register runs on ``ref_clk``, and in shift EN is
+       held low by ``test_mode``, so LOCK is a constant 0 there (the PLL model drops LOCK
+       while EN is 0).
+   * - Ring to core, one core period, no hold check
+     - The picture settings are copied only after the start request has passed its
+       synchronizer and stay still until the acknowledge returns (``pic_ctrl``); the other
+       paths are synchronizer inputs. The bench's start and reset runs exercise the
+       handshake at random clock phases.
+   * - Core to ring and scan inputs to ring flops, one ring period, no hold check
+     - Outside synchronizers these are scan connections into the ring flops at the heads
+       of the chains, which carry data only in shift, where every flop runs on
+       ``ref_clk`` and shift mode times them.
+   * - Reset pins: one core period (one ``ref_clk`` period in shift), no removal check
+     - Both resets assert asynchronously and are released through synchronizers; in shift
+       the synchronizers are bypassed and the tester holds the pins still.
