@@ -59,3 +59,21 @@ lane-eqcheck: $$(basename $$(LANE_PLACED)).v
 	  --threads $(EQCHECK_THREADS) --findings $(LANE_EQCHECK)/in/ref.findings -o $(LANE_EQCHECK)/in/ref.v \
 	  $(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL)
 	cd "$$(realpath $(LANE_EQCHECK))" && $(EQCHECK) --config job.yaml
+
+# LANE CLOCK TREE
+# laypnr's tree builder spends skew on data paths unless -max_skew bounds it.
+# The lane's tree keeps within 0.3 ns, since the subsystem's 0.7 ns of skew
+# is shared with the top's tree. Left to itself the builder pads with the
+# smallest inverters, which took the routed tree to 1.96 ns against the
+# lane's 1.8 ns, so it gets the stronger ones only. The arguments replace
+# CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so they are repeated here.
+LANE_CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.3 \
+  -buf_list {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+
+# SCAN SHIFT SIMULATION
+# Four states with the kit's cell models. Timing checks are off, and the
+# script gives every flop a clock-to-output delay by SDF.
+POPPY ?= poppy
+PYTHON ?= python3
+SCAN_SHIFT_SIM = $(POPPY) sim --threads 4 --timescale 1ns/1ps -notimingchecks --top scan_shift_tb -f
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SHIFT_SIM)"
