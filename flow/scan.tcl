@@ -172,6 +172,25 @@ proc scan::plain {name} {
   string map {\\ ""} $name
 }
 
+proc scan::first_stage {flop} {
+  regexp {u_\w*sync\w*\.stage1} [plain [$flop getName]]
+}
+
+# A segment must not end on a synchronizer's first stage, whose output would
+# then reach a lockup latch or a port outside the scan mux, where the crossing
+# check fails it. The nearest other flop of the segment takes the last place.
+proc scan::off_first_stage {segment} {
+  if {![llength $segment] || ![first_stage [lindex $segment end]]} { return $segment }
+  for {set index [expr {[llength $segment] - 2}]} {$index >= 0} {incr index -1} {
+    set flop [lindex $segment $index]
+    if {![first_stage $flop]} {
+      return [concat [lreplace $segment $index $index] [list $flop]]
+    }
+  }
+  puts "scan: a segment of [llength $segment] synchronizer first stages ends a chain"
+  return $segment
+}
+
 proc scan::ring_flops {} {
   if {![llength [get_clocks -quiet ring_clk]]} { return {} }
   lmap cell [all_registers -clock ring_clk -cells] { plain [get_full_name $cell] }
@@ -197,11 +216,11 @@ proc scan::stitch {block} {
 
   for {set k 0} {$k < $chains} {incr k} {
     set net [port_net $block "scan_in\[$k\]"]
-    set segment [lindex $ring_segments $k]
+    set segment [off_first_stage [lindex $ring_segments $k]]
     if {[llength $segment]} {
       set net [lockup $block [link $block $net $segment] [lindex $segment end]]
     }
-    set net [link $block $net [lindex $core_segments $k]]
+    set net [link $block $net [off_first_stage [lindex $core_segments $k]]]
     [lindex $tails $k] connect $net
   }
   # Lockup latches and ties made after the grid need their supply pins joined.
