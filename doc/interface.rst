@@ -109,7 +109,10 @@ logic port.
 AXI4 has no ID signals: the read master and the write master each use one ID, which
 the fabric ties. Every burst is two beats of 16 bytes, INCR, aligned to 32 bytes
 (``ARLEN = AWLEN = 1``, ``ARSIZE = AWSIZE = 4``, ``ARBURST = AWBURST = 1``, ``WSTRB`` all
-ones). The fabric must return read data in the order of the requests. ``ARCACHE``,
+ones). The fabric must return read data in the order of the requests. Reads come in pairs,
+the reference tile and then the same tile of the background picture, and writes in
+pairs, the decoded tile and then the same tile of the background update. At most 32
+read bursts are outstanding. ``ARCACHE``,
 ``ARPROT`` and their write twins are the fabric's to tie.
 
 Syntax words
@@ -185,7 +188,9 @@ The addressed node answers a request in place. For a write it takes the data fra
 and forwards it unchanged; for a read it replaces the data frame with the
 register's value (0 for an unknown register). Frames that are responses already,
 or that name other nodes, pass unchanged. A second header that arrives in the data
-cycle is taken as data.
+cycle is taken as data. Frames that arrive in the first two ring cycles after
+``ring_rst_n`` rises are dropped, with nothing on ``ring_out``; a write to an unknown
+register also gets the error bit and forwards its data unchanged.
 
 Registers
 ~~~~~~~~~
