@@ -45,3 +45,16 @@ ci-function:
 	$(SIGNOFF) run signoff/ickworth_mc.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/ickworth_mc
 
 ci: lock test-model ci-function lane-place lane-eqcheck top-place early floorplan-check
+
+# SIGN-OFF
+# Every level from a clean checkout to GDS, the lane first, then the sign-off
+# command at each level and the project's own scripts. Its failures are the
+# next work; a miss stays listed in signoff/pending with its figure.
+signoff:
+	rm -rf build/mc_lane build/ickworth_mc
+	$(MAKE) -f flow/flow.mk lane-final
+	$(SIGNOFF) run signoff/mc_lane.toml
+	$(MAKE) -f flow/flow.mk top-final
+	$(SIGNOFF) run signoff/ickworth_mc.toml
+	$(MAKE) -f flow/flow.mk own-checks scan-shift fourstate fourstate-netlist
+	$(MAKE) floorplan-check
