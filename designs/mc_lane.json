@@ -87,7 +87,10 @@
   "spec": "doc/spec.rst",
   "model": "model/mc_model.py",
   "macros": [
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist",
+    "mc_pll"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
