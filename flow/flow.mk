@@ -126,3 +126,8 @@ runs/mc_lane_place.png: $(LANE_PLACED) flow/picture.py
 runs/ickworth_mc_place.png: $(TOP_PLACED) flow/picture.py
 	PICTURE_LEFS="$(SRAM_LEFS) views/mc_pll.lef $(LANE_BUILD)/views/mc_lane.lef" PICTURE_DEF=$(TOP_BUILD)/3_place.def \
 	  PICTURE_WIDTH=600 PICTURE_PNG=$@ klayout -zz -r flow/picture.py
+
+-include flow/lane_backend.mk
+-include flow/checks.mk
+-include flow/scan.mk
+-include flow/top_backend.mk

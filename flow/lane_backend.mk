@@ -1,0 +1,78 @@
+# LANE BACK END
+# Clock tree to GDS on the placed lane, in the stock flow's stages. Each
+# stage keeps its database, so a change reruns only the stages after it.
+LANE_RESULTS = $(LANE_BUILD)/results/ihp-sg13g2/mc_lane/base
+LANE_STAGE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/mc_lane/config.mk WORK_HOME=$(CURDIR)/$(LANE_BUILD)
+LANE_CTS = $(LANE_RESULTS)/4_cts.odb
+LANE_GRT = $(LANE_RESULTS)/5_1_grt.odb
+LANE_ROUTED = $(LANE_RESULTS)/5_route.odb
+LANE_ECO = $(LANE_RESULTS)/6_1_fill.odb
+LANE_FINISHED = $(LANE_RESULTS)/6_final.odb
+LANE_FINAL = $(LANE_BUILD)/final.def $(LANE_BUILD)/final.gds
+LANE_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+LANE_FINAL_VIEWS = $(LANE_BUILD)/views/final.done
+
+.PHONY: lane-cts lane-grt lane-route lane-eco lane-final lane-final-views lane-picture
+lane-cts: $(LANE_CTS)
+lane-grt: $(LANE_GRT)
+lane-route: $(LANE_ROUTED)
+lane-eco: $(LANE_ECO)
+lane-final: $(LANE_FINAL) $(LANE_FINAL_VIEWS)
+lane-final-views: $(LANE_FINAL_VIEWS)
+lane-picture: runs/mc_lane_route.png
+
+# CLOCK TREE
+# The tree's arguments are the layout tool's own (tools.mk).
+$(LANE_CTS): $(LANE_PLACED) flow/lane_clock_gates.tcl flow/post_cts.tcl constraints/mc_lane.sdc
+	CTS_ARGS="$(LANE_CTS_ARGS)" $(LANE_STAGE) do-cts
+
+# ROUTING
+$(LANE_GRT): $(LANE_CTS) flow/lane_edge.tcl flow/fastroute.tcl
+	$(LANE_STAGE) do-grt
+
+$(LANE_ROUTED): $(LANE_GRT)
+	$(LANE_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# ECO
+# Mends what still fails on the extracted wires. Its result stands in for
+# the stock flow's metal fill, so the final stage reads it.
+$(LANE_ECO): $(LANE_ROUTED) flow/lane_eco.tcl
+	ECO_IN=$(LANE_ROUTED) ECO_OUT=$@ ECO_SDC=$(LANE_RESULTS)/5_route.sdc ECO_DIR=$(LANE_BUILD)/reports/eco \
+	  ECO_SLOW="$(CELLS_slow) $(LANE_CACHE)_$(SRAM_TAG_slow).lib" ECO_FAST="$(CELLS_fast) $(LANE_CACHE)_$(SRAM_TAG_fast).lib" \
+	  ECO_RULES=$(LANE_RULES) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
+	  $(PNR_RUN) flow/lane_eco.tcl
+	cp $(LANE_RESULTS)/5_route.sdc $(LANE_RESULTS)/6_1_fill.sdc
+
+# FINAL
+# The final report writes the DEF and netlist, and KLayout merges the GDS.
+$(LANE_FINISHED): $(LANE_ECO)
+	$(LANE_STAGE) do-6_final.sdc do-6_report do-gds
+
+$(LANE_FINAL) &: $(LANE_FINISHED)
+	cp $(LANE_RESULTS)/6_final.def $(LANE_BUILD)/final.def
+	cp $(LANE_RESULTS)/6_final.gds $(LANE_BUILD)/final.gds
+
+# VIEWS
+# Abstract and timing views of the routed lane, where the top reads them.
+# Each corner is written in a session of its own.
+define lane_final_view
+	sed 's/^\*C_UNIT 1 PF/*C_UNIT $(2) PF/' $(LANE_BUILD)/views/mc_lane_nominal.spef > $(LANE_BUILD)/views/mc_lane_$(1).spef
+	VIEWS_CORNER=$(1) VIEWS_DIR=$(LANE_BUILD)/views VIEWS_ODB=$(LANE_FINISHED) VIEWS_SDC=constraints/mc_lane.sdc \
+	  VIEWS_SPEF=$(LANE_BUILD)/views/mc_lane_$(1).spef VIEWS_LIBS="$(CELLS_$(1)) $(LANE_CACHE)_$(SRAM_TAG_$(1)).lib" \
+	  $(PNR_RUN) flow/lane_views.tcl
+
+endef
+
+$(LANE_FINAL_VIEWS): $(LANE_FINISHED) flow/lane_views.tcl flow/lane_extract.tcl constraints/mc_lane.sdc
+	mkdir -p $(LANE_BUILD)/views
+	EXTRACT_ODB=$(LANE_FINISHED) EXTRACT_RULES=$(LANE_RULES) EXTRACT_SPEF=$(LANE_BUILD)/views/mc_lane_nominal.spef \
+	  $(PNR_RUN) flow/lane_extract.tcl
+	$(call lane_final_view,fast,0.88)
+	$(call lane_final_view,typ,1)
+	$(call lane_final_view,slow,1.12)
+	touch $@
+
+# PICTURE
+runs/mc_lane_route.png: $(LANE_BUILD)/final.def flow/picture.py
+	PICTURE_LEFS="$(SRAM_LEFS)" PICTURE_DEF=$(LANE_BUILD)/final.def PICTURE_WIDTH=240 PICTURE_PNG=$@ \
+	  klayout -zz -r flow/picture.py
