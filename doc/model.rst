@@ -104,10 +104,12 @@ Cases
      - Vectors far past every edge and corner, including -32768 and 32767, and
        windows partly outside the picture.
    * - ``mvpred``
-     - 5 x 3
-     - P_8x8 everywhere. Every block of the neighbour table picks A, B and C somewhere,
-       C is replaced by D in the last column and missing in the top row, and one
-       prediction needs the 17-bit distance sums.
+     - 5 x 4
+     - P_8x8 nearly everywhere. Every block of the neighbour table picks A, B and C
+       somewhere, C is replaced by D in the last column and missing in the top row, and
+       one prediction needs the 17-bit distance sums. A P_16x16 and a P_Skip macroblock
+       in the last column of rows 2 and 3 pick D, which differs from the block-3 vector
+       of the macroblock above, so a D register that is loaded too late shows.
    * - ``skip_uncoded``
      - 4 x 3
      - P_Skip and type 3 with non-zero ignored fields, and uncoded blocks mixed with
@@ -117,11 +119,16 @@ Cases
      - Two pictures. The second reads the first's decoded picture as its reference and
        its background update as its background, so its difference is zero everywhere.
    * - ``misses``
-     - 4 x 3
-     - With blocks dealt to the lanes in turn, lane 0 gets luma windows that jump
-       between six distant places, more lines than its 32 entries hold, while the
-       other lanes reread one window and hit. If stalls change the lane order, the
-       misses fall on more lanes.
+     - 6 x 4
+     - Every block is coded, so the residual router paces the dispatcher and block
+       ``b`` goes to lane ``b mod 4``. The first eight macroblocks fill lane 0's tag
+       store so that a block being read (MB6 Cb) has missed lines that the victim
+       pointer reaches first when the next block (MB7 Y2) misses: the older lines
+       between them are pinned by hits of the block before (MB6 Y0) and of the two
+       blocks themselves. A lane that pins a block's hits but not its misses hands
+       such a line to MB7 Y2 before MB6 Cb has read it. Later lane-0 luma blocks jump
+       between distant windows, more lines than 32 entries hold, while the other lanes
+       mostly reread one window and hit.
    * - ``small``
      - 2 x 1
      - One P_16x16 and one P_8x8 macroblock, for reset and back-pressure runs.

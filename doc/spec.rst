@@ -430,7 +430,9 @@ their outputs until ``blk_dispatch`` has loaded the macroblock's sixth block, wh
 saves a copy of the vectors. The row store's availability bit is written as 1 and
 never read, since availability follows from the position. ``blk_dispatch`` loads a
 descriptor only while none is waiting, so that the lane choice sees every lane's
-ready after the last transfer, and ``res_route`` holds the lanes of eight coded blocks.
+ready after the last transfer. ``res_route`` holds the lanes of eight coded blocks and
+``blk_dispatch`` one more in its route register, so a coded block is loaded only while
+fewer than nine earlier coded blocks still have rows to pass to their lanes.
 The front end takes about 34 cycles a macroblock with every lane ready.
 
 Read side

@@ -293,7 +293,7 @@ def case_edges():
 
 def case_mvpred():
     rng = Random(404)
-    width, height = 5, 3
+    width, height = 5, 4
     background = background_picture(width, height, rng)
     objects = random_objects(width, height, rng, 6, ("texture", "shift", "texture"))
     reference = paint_objects(background, objects, rng)
@@ -315,6 +315,18 @@ def case_mvpred():
     # B = (-32768, -32768), C = (0, 0) picks A, while 16-bit distances would pick C
     plans[1 * width + 1][2][3] = (32767, 32767)
     plans[1 * width + 2][2][0:3] = [(-32768, -32768), (0, 0), (5, -3)]
+
+    # P_16x16 at (4, 2) and P_Skip at (4, 3) in the last column, each picking C,
+    # which is D, while the block-3 vector above it differs from D:
+    # A = (0, 0), B = (60, 0), D = (100, 0) above (-90, 40), then
+    # A = (-50, 10), B = (120, 10), D = (140, 10) above (120, 10)
+    plans[1 * width + 3][2][3] = (100, 0)
+    plans[1 * width + 4][2][2:4] = [(60, 0), (-90, 40)]
+    plans[2 * width + 3][2][1] = (0, 0)
+    plans[2 * width + 3][2][3] = (140, 10)
+    plans[2 * width + 4] = (MB_16X16, 0x2D, [(120, 10)])
+    plans[3 * width + 3][2][1] = (-50, 10)
+    plans[3 * width + 4] = (MB_SKIP, 0, None)
 
     bases = (0x05, 0x06, 0x07, 0x08)
     return [PictureCase(width, height, bases, plans)], reference, background, rng
@@ -357,17 +369,69 @@ def case_two_pictures():
     return [first, second], reference, background, rng
 
 
+def luma_vector(x0, y0, left, top, fraction=(0, 0)):
+    # the 12 x 12 window starts at (left, top); fractions 0 to 2 keep it there
+    return (4 * (left + 2 - x0) + fraction[0], 4 * (top + 2 - y0) + fraction[1])
+
+
+def chroma_vector(x0, y0, left, top, fraction=(0, 0)):
+    return (8 * (left - x0) + fraction[0], 8 * (top - y0) + fraction[1])
+
+
 def case_misses():
     rng = Random(707)
-    width, height = 4, 3
+    width, height = 6, 4
     background = background_picture(width, height, rng)
-    objects = random_objects(width, height, rng, 6, ("texture", "shift"))
+    objects = random_objects(width, height, rng, 8, ("texture", "shift"))
+    objects += [(0, 0, 48, 40, "texture"), (64, 20, 32, 28, "texture")]
     reference = paint_objects(background, objects, rng)
 
-    # With every lane ready, block b goes to lane b mod 4. Lane 0's luma blocks
-    # jump between six far-apart windows, more lines than 32 entries hold, while
-    # the other lanes' luma blocks all read one window.
-    jumps = [(0, 0), (46, 30), (4, 34), (50, 2), (26, 16), (40, 38)]
+    # Every block is coded, so the residual router paces the dispatcher and block b goes
+    # to lane b mod 4; no lane-0 block up to MB7 misses more than eight lines, so lane 0
+    # has room at each turn. Lane 0's entries then hold MB0 Y0 (0), MB0 Cb (1 to 8), MB1 Y2
+    # (9 to 12), MB3 Y2 (13 to 20), MB4 Y0 (21 to 23), MB4 Cb (24 to 31) and, after the
+    # pointer wraps, MB5 Y2 (0 to 3). MB6 Cb is read while MB7 Y2 is looked up. It hits
+    # 24 to 31 first and then misses into 4 to 8 and 21 to 23, passing 9 to 20, which
+    # MB6 Y0 pins by its hits. MB7 Y2 hits 0 to 3 and then misses with 24 to 31 and 0 to 3
+    # pinned, so its first victim is entry 4 unless MB6 Cb pins the lines it missed.
+    # MB6 Cb reads entry 4 only after its eight hits, well after that lookup.
+    far = -400
+    fixed = {
+        # MB0: Y0 the top-left corner tile; Cb eight lines in a corner, a 2 x 2 group G,
+        # the top edge and another corner
+        (0, 0): (4 * far, 4 * far),
+        (0, 1): chroma_vector(4, 0, 12, 21, (5, 3)),
+        (0, 2): chroma_vector(0, 4, 20, -20, (2, 6)),
+        (0, 3): chroma_vector(4, 4, -40, 60, (7, 1)),
+        # MB1 Y2: the right column of window V, clamped at the right edge
+        (1, 2): luma_vector(16, 8, 92, 25, (2, 1)),
+        # MB2: Y0 hits the corner tile and Cb the lines of MB0 Cb
+        (2, 0): (4 * far, 4 * far),
+        (2, 1): chroma_vector(20, 0, 12, 21, (3, 4)),
+        (2, 2): chroma_vector(16, 4, 12, 21, (1, 5)),
+        (2, 3): chroma_vector(20, 4, -40, 60, (6, 2)),
+        # MB3 Y2: the two left columns of window V
+        (3, 2): luma_vector(48, 8, 74, 25, (1, 2)),
+        # MB4: Y0 is window V one tile row lower; Cb misses groups B (window V halved)
+        # and C, then hits them again
+        (4, 0): luma_vector(64, 0, 77, 29, (2, 1)),
+        (4, 1): chroma_vector(36, 0, 20, 5, (3, 1)),
+        (4, 2): chroma_vector(32, 4, 39, 15, (6, 2)),
+        (4, 3): chroma_vector(36, 4, 20, 5, (2, 7)),
+        # MB5 Y2: four lines at the top edge
+        (5, 2): luma_vector(80, 8, 34, -4, (2, 1)),
+        # MB6: Y0 is window V; Cb hits B and C, then misses eight new lines
+        (6, 0): luma_vector(0, 16, 77, 25, (1, 2)),
+        (6, 1): chroma_vector(4, 8, 20, 5, (5, 2)),
+        (6, 2): chroma_vector(0, 12, 4, 13, (3, 6)),
+        (6, 3): chroma_vector(4, 12, 28, 25, (1, 4)),
+        # MB7 Y2: hits the four top-edge lines, then misses
+        (7, 2): luma_vector(16, 24, 34, 1, (1, 2)),
+    }
+
+    # Later lane-0 luma blocks jump between distant windows; the other lanes'
+    # free blocks reread one window and hit.
+    jumps = [(0, 0), (78, 46), (6, 50), (82, 2), (40, 24), (64, 40)]
     jump = 0
     plans = []
     for index in range(width * height):
@@ -377,13 +441,15 @@ def case_misses():
         for block in range(4):
             x0 = 16 * column + 8 * (block & 1)
             y0 = 16 * row + 8 * (block >> 1)
-            if (6 * index + block) % 4 == 0:
+            if (index, block) in fixed:
+                targets.append(fixed[(index, block)])
+            elif index >= 8 and (6 * index + block) % 4 == 0:
                 left, top = jumps[jump % len(jumps)]
                 jump += 1
-                targets.append((4 * (left + 2 - x0) + rng.below(4), 4 * (top + 2 - y0) + rng.below(4)))
+                targets.append(luma_vector(x0, y0, left, top, (rng.below(4), rng.below(4))))
             else:
-                targets.append((4 * (20 - x0) + 1, 4 * (14 - y0) + 2))
-        plans.append((MB_8X8, random_cbp(rng), targets))
+                targets.append(luma_vector(x0, y0, 56, 44, (1, 2)))
+        plans.append((MB_8X8, 0x3F, targets))
 
     bases = (0x60, 0x61, 0x62, 0x63)
     return [PictureCase(width, height, bases, plans)], reference, background, rng
