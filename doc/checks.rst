@@ -502,3 +502,159 @@ The tests also cut a session's summary short, put an unreadable line into the si
 give a SPEF the divider ``|``, remove a SPEF or a report, and give a timer that fails, and
 each of these fails. The drop solver is held to a straight strap, where the drop is three
 squares of sheet resistance, within 2%.
+
+Scan chains and shift simulation
+--------------------------------
+
+``scripts/scan_shift.py`` reads a level's netlist after scan stitching, follows every chain
+from its ``scan_in`` port to its ``scan_out`` port, and then flushes a pattern through all
+chains at once in the simulator. The lane has four chains and the top sixteen. At the top
+the lane's own netlist is read too, because chain ``k`` runs through the top's segment into
+``u_lane(k div 4)`` and through the lane's chain ``k mod 4``.
+
+.. code-block:: sh
+
+   make scan-shift                           # both levels, placed databases
+   make scan-shift SCAN_STAGE=6_final        # routed databases, once they exist
+   make scan-shift-case SCAN_CASE=lane_good  # a small case from tests/cases/scan_bad/
+
+``make scan-shift`` writes each level's netlist from its database with
+``flow/write_netlist.tcl`` into ``build/scan_shift/LEVEL/``. The script prints one table of
+the chains and one of the flush, and ends with ``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``.
+It exits 1 on any failure. A missing netlist, kit file or simulator, a cell that no model
+describes, a simulator that exits with an error or runs past 30 minutes, and a bench that
+does not print every cycle each fail the run.
+
+Chain rules
+~~~~~~~~~~~
+
+The chain is followed through each scan flop's ``SCD`` pin to its ``Q``, looking through
+buffers, inverters and lockup latches. A flop's clock is traced back through buffers and
+clock gates to the cell or port that drives it, which at the top is one of the two test
+clock multiplexers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Level
+   * - Chain ``k`` reaches ``scan_out[k]`` and no other port, without a fork, a loop or an
+       open output, and holds at least one flop.
+     - both
+   * - Every scan flop lies on exactly one chain.
+     - both
+   * - Chain ``k`` passes exactly one lane, ``u_lane(k div 4)``, from its ``scan_in[k mod 4]``
+       to its ``scan_out[k mod 4]``, and the lane's output reaches the top's ``scan_out[k]``
+       with no top flop after it.
+     - top
+   * - The flops of one clock stand together. Where the clock changes there is a lockup
+       latch that opens while the earlier clock is low (``GATE_N``), clocked like the flop
+       ahead of it. The last top flop is on the clock of the lane's ``clk`` pin, so the
+       ring flops head the chain.
+     - top
+   * - A synchronizer's first stage (``u_*sync*.stage1``) is followed by a scan flop, never
+       by a lockup latch, a lane or a port.
+     - both
+   * - Every scan flop's ``SCE``, every clock gate's ``SCE`` and every lane's ``scan_en``
+       is driven from the ``scan_en`` port through buffers and an even number of inverters.
+     - both
+
+The length of a chain is its number of flops. At the top it is the top's flops plus the
+length of the lane chain that it passes, taken from the lane's netlist.
+
+Shift simulation
+~~~~~~~~~~~~~~~~
+
+``tests/scan_shift/scan_shift_tb.sv`` holds the level in shift mode: ``scan_en`` and
+``test_mode`` at 1, ``ref_clk`` (the lane's ``clk``) running at 27 MHz, both resets
+inactive, and every other input left open. The cells come from the kit's Verilog library,
+the SRAMs from the kit's models with ``FUNCTIONAL`` defined, and the PLL from its stub. The
+script writes an SDF file that gives every flop 0.1 ns from clock to output, and the
+simulator runs with timing checks off. Without that delay the models switch in zero time,
+and a flop behind a deeper clock branch or a clock gate could take its neighbour's new
+value at the same edge.
+
+Each chain gets its own random pattern, longer than the longest chain by 64 bits. A bit
+goes into ``scan_in`` before a rising edge, and ``scan_out`` is read at every falling edge.
+The flush of chain ``k`` passes when, from the ``L``-th edge on, ``scan_out[k]`` shows the
+bit that went in ``L`` edges earlier, with ``L`` the chain's length. On a failure the
+script looks for the delay that does fit, for the pattern of another chain, or reports that
+``scan_out`` stays unknown or constant.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist
+     - Chain lengths
+     - Flush
+     - ``scan_en`` tree
+   * - lane, placed
+     - 1,275, 1,275, 1,275 and 1,273
+     - PASS, 15 s
+     - 907 cells, 3 to 18 deep, fanout at most 8
+   * - lane, routed (first route)
+     - the same
+     - PASS, 18 s
+     - 1,003 cells, 1 to 14 deep, fanout at most 8
+   * - top, placed
+     - 1,473 (chains 0 to 2, 4 to 6, 8 to 10, 12 to 14), 1,471 (3, 7, 11), 1,448 (15)
+     - PASS, 90 s
+     - 626 cells, 3 to 21 deep, fanout at most 8
+
+Each top chain holds 16 ring flops (2 in chain 15), one lockup latch and 182 core flops
+(173 in chain 15), so a full load takes 1,473 shift cycles, 54.6 us at 27 MHz. The routed
+top has not been checked yet.
+
+The first stitching of the top failed the synchronizer rule twice: chain 2's ring segment
+ended on ``u_cfg_regs.u_error_sync.stage1`` and chain 3's on
+``u_clk_rst.u_joint_ring_sync.stage1``, each straight into its lockup latch. The flush
+passed, since shifting is not hurt by it. The stitching in ``flow/scan.tcl`` now moves the
+nearest other flop of the segment to its end, and the rule passes.
+
+The ``scan_en`` trees above are the placement repair's, which keeps every fanout at 8 or
+less but strings branches up to 21 cells deep. A tree built by location in the stitching
+hook did not survive placement, which removes buffers and rebuilds the trees of
+timing-driven nets. The top's clock tree stage rebuilds ``scan_en`` by location before the
+tree builder runs.
+
+How it was seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/scan_bad/make_scan_cases.py`` writes small netlists of both levels in the form
+that the layout tool writes. ``lane_good.v`` has four chains of 3, 4, 3 and 5 flops, one of
+them behind a clock gate, and ``scan_en`` through two inverters. ``top_good.v`` has 16 chains,
+each a ring flop, a lockup latch and two core flops ahead of a lane, with synchronizer first
+stages inside two of them. Each bad case differs from a good one in one fault.
+``scripts/test_scan_shift.py`` runs all of them on every landing, checks the good ones and the
+chain lengths at the top, and checks that the committed files are what the generator writes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Result
+   * - ``lane_chain_open.v``
+     - the second flop of chain 2 takes its scan input from a tie cell
+     - chains FAIL, ``chain 2 ends at net u_win_walk.row_2[0] after 1 flop`` and two flops on
+       no chain; flush FAIL, ``chain 2: scan_out stays 0``
+   * - ``top_lanes_crossed.v``
+     - chains 1 and 2 enter lane 0 at each other's inputs
+     - chains FAIL, ``chain 1 reaches scan_out[2]``; flush FAIL,
+       ``chain 1: scan_out[1] carries the pattern of scan_in[2]``, and the same for chain 2
+   * - ``top_sync_tail.v``
+     - chain 6 ends on ``u_clk_rst.u_core_reset_sync.stage1`` ahead of the lane
+     - chains FAIL; the flush passes
+   * - ``top_no_lockup.v``
+     - chain 9 goes from its ring flop to its core flop without a lockup latch
+     - chains FAIL, ``chain 9 changes clock ... without a lockup latch``; the flush passes
+
+The last two faults can only be seen in the structure, because the simulation runs both
+test clocks from one port with ideal wires. In a single run that is not kept, the crossed
+case was also put into the placed top netlist, with lane 0's ``scan_in[1]`` and
+``scan_in[2]`` swapped. Both lane chains there are 1,275 flops long, so the delays agree,
+and the flush failed on the patterns alone: ``chain 1: scan_out[1] carries the pattern of
+scan_in[2]``.

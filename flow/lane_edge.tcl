@@ -8,9 +8,10 @@ proc port_loads {net} {
 }
 
 # PORT BUFFERS
-# Every input that switches needs a buffer of its own at the port, and timing
-# repair after the tree took out some of them. Each input gets its buffer
-# back here, and every port buffer is kept as it is from here on.
+# Every input that switches needs a buffer of its own at the port. Timing
+# repair after the tree took out some of them, and hold repair put its delay
+# cells right at others. Each input without a plain buffer gets one here,
+# and every port buffer is kept as it is from here on.
 set inserted 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -57,4 +58,4 @@ foreach bterm [$block getBTerms] {
 
 global_connect
 detailed_placement
-puts "lane edge: $inserted port buffers put back, $added diodes beside the inputs' first gates"
+puts "lane edge: $inserted port buffers added, $added diodes beside the inputs' first gates"

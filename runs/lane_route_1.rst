@@ -17,7 +17,7 @@ placement included, takes under two minutes on four threads.
      - 159 gate copies, setup +0.56 ns and hold +0.10 ns on estimated wires
    * - Global route and repair
      - 8
-     - 69 port buffers put back, 383 edge diodes, 14 tracks over the adjusted capacity on 11 edges, each with free tracks
+     - 69 port buffers added, 383 edge diodes, 14 tracks over the adjusted capacity on 11 edges, each with free tracks
    * - Detailed route and antenna repair
      - 8
      - 0 violations, 17 antenna faults repaired, 0 left
@@ -70,9 +70,10 @@ Sign-off failed the first routed lane on one port::
          fail port_buffers: 1 ports meet logic with no buffer or pad between: fill_pic
 
 The repair after the tree had taken out the port buffer of ``fill_pic``, which
-feeds the fill buffers' gate enables. ``flow/lane_edge.tcl`` now puts a buffer
-back on every input that lost one (a 4-strength buffer, since these are kept as
-they are from then on) and keeps every port buffer. It also places an
+feeds the fill buffers' gate enables, and hold repair had put its delay cells
+right at 68 other inputs. ``flow/lane_edge.tcl`` now puts a plain buffer on
+every input that lacks one (a 4-strength buffer, since these are kept as they
+are from then on) and keeps every port buffer. It also places an
 ``sg13g2_antennanp`` beside the first gate of each input: the lane's abstract
 carries no gate area, so the top's antenna check can't see the gates that the
 top's long wires reach.
@@ -126,5 +127,6 @@ Open after this run
   budget to the lane's pin should allow for that figure.
 - Routing takes the flow's layer adjustment of 0.3 on every layer. Routing is
   8 s here, so the adjustments per layer were not tried.
-- The ECO stage found nothing to mend, so its repair and reroute have not run
-  on this design yet.
+- The ECO stage found nothing to mend. Its repair was tried on a copy of the
+  routed lane with a hold margin of 0.12 ns: 625 hold buffers, 1,214 nets
+  routed again with 0 violations, hold +0.136 ns and setup unchanged, in 9 s.

@@ -49,6 +49,56 @@ area over free row area.
      - not run
      - not run
      - 224,367 in the strips (20.4% north, 31.3% south)
+   * - scan-1
+     - c8cf8b8
+     - ``mc_lane``
+     - global placement, chains flushed
+     - +0.25
+     - 0
+     - -0.17
+     - not run
+     - not run
+     - as place-1
+   * - scan-1
+     - c8cf8b8
+     - ``ickworth_mc``
+     - global placement, chains flushed
+     - -0.37
+     - -1.55
+     - -0.26
+     - not run
+     - not run
+     - as place-1
+   * - lane-route-1
+     - c26d3c7
+     - ``mc_lane``
+     - routed, GDS and views; gate copies, skew bound 0.3 ns
+     - +0.23
+     - 0
+     - +0.07
+     - 0
+     - 0, 1 port without buffer
+     - 541,553 (72.0%)
+   * - lane-route-1
+     - c26d3c7
+     - ``mc_lane``
+     - routed, GDS and views; strong inverters, port buffers
+     - +0.54
+     - 0
+     - +0.07
+     - 0
+     - 0
+     - 543,598 (72.2%)
+   * - lane-signoff
+     - c26d3c7
+     - ``mc_lane``
+     - whole sign-off, func and shift; mutants fail
+     - +0.54 func, +30.1 shift
+     - 0
+     - +0.072 func, +0.073 shift
+     - 0
+     - 0
+     - 543,598 (72.2%)
 
 Hold is read before the clock tree and its hold repair, so the figures above only
 show where buffers will go. No run has reached the clock tree, routing or DRC yet.

@@ -6,14 +6,15 @@ export SDC_FILE = $(PROJECT_DIR)/constraints/ickworth_mc.sdc
 export CONSTRAINTS_SDC = $(SDC_FILE)
 
 # LIBRARIES
-# The lane enters as its abstract and timing views from the placed lane.
+# The lane enters as its abstract, timing views and GDS from the routed lane.
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 ROW_STORE = RM_IHPSG13_1P_256x64_c2_bm_bist
 WCB = RM_IHPSG13_2P_256x32_c2_bm_bist
-LANE_VIEWS ?= $(PROJECT_DIR)/build/mc_lane/views
+export LANE_VIEWS ?= $(PROJECT_DIR)/build/mc_lane/views
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(ROW_STORE).lef $(SRAM_DIR)/lef/$(WCB).lef \
   $(PROJECT_DIR)/views/mc_pll.lef $(LANE_VIEWS)/mc_lane.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(ROW_STORE).gds $(SRAM_DIR)/gds/$(WCB).gds
+export LANE_GDS ?= $(PROJECT_DIR)/build/mc_lane/final.gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(ROW_STORE).gds $(SRAM_DIR)/gds/$(WCB).gds $(LANE_GDS)
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(ROW_STORE)_slow_1p08V_125C.lib \
   $(SRAM_DIR)/lib/$(WCB)_slow_1p08V_125C.lib $(PROJECT_DIR)/views/mc_pll_slow.lib $(LANE_VIEWS)/mc_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(ROW_STORE)_fast_1p32V_m55C.lib \
@@ -43,15 +44,29 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/ickworth_mc/strips.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/ickworth_mc/strips_release.tcl
+# Timing-driven placement adds buffers of no region, which the regions would
+# push to the die's edges; repairs after placement buffer instead.
+export GPL_TIMING_DRIVEN = 0
 
 # CLOCK TREE
+# Own trunk and taps, reset and scan enable trees before the tree builder,
+# then taps balanced, SRAMs and clk_out joined to the register tree.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/top_clock_tree.tcl
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/top_post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SKIP_REPORT_METRICS = 1
+
+# ROUTING
+# Layer reservations and the diodes at the lanes' edges before global routing.
+# The global router leaves about one track too many in a few gcells of the
+# bands over the write-combining buffers, which detailed routing clears.
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top_global_route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

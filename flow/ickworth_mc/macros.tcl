@@ -1,7 +1,8 @@
 set south_strip 249.48  ;# 66 rows
-set wcb_west 120.0     ;# room for the AXI masters beside the west pins
-set wcb_gap 30.0
+set wcb_west 120.0        ;# room for the AXI masters beside the west pins
+set wcb_clearance 100.0   ;# from the PLL keep-out, for the clock and reset logic
 set pll_margin 30.0
+set pll_keepout 30.0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -36,23 +37,29 @@ foreach lane $lanes {
 }
 
 # ROW STORE
-# Against the north edge, pins facing down into the north strip.
+# Against the north edge at its west end, pins facing down into the north
+# strip. The band under its pin edge then carries only lane 0's north pins,
+# while the blocks and residuals for the other lanes run in the full strip.
 set store [instances_of RM_IHPSG13_1P_256x64*]
 lassign [macro_size $store] store_width store_height
-set store_x [expr {round(($die_width - $store_width) / 2 / 0.48) * 0.48}]
+set store_x 0.0
 place_macro -macro_name [$store getName] -location [list $store_x [expr {$die_height - $store_height}]] -orientation R0 -exact
 
 # WRITE-COMBINING BUFFERS
-# Against the south edge in MX with pins facing up, the decoded picture's westmost.
-set x $wcb_west
-foreach wcb [lsort -decreasing [lmap inst [instances_of RM_IHPSG13_2P_256x32*] { $inst getName }]] {
-  place_macro -macro_name $wcb -location [list $x 0.0] -orientation MX -exact
-  lassign [macro_size [$block findInst $wcb]] wcb_width
-  set x [expr {$x + $wcb_width + $wcb_gap}]
-}
+# Against the south edge in MX with pins facing up: the decoded picture's at
+# the west end, with the AXI masters between it and the west pins, and the
+# background update's at the east end, short of the PLL keep-out. The strip
+# above each is a band of about 90 um, so the middle of the strip stays at
+# full height for the wires that run along it.
+set pll [instances_of mc_pll]
+lassign [macro_size $pll] pll_width
+set decoded [$block findInst u_wcb_dec.u_ram.u_macro]
+set background [$block findInst u_wcb_bg.u_ram.u_macro]
+place_macro -macro_name [$decoded getName] -location [list $wcb_west 0.0] -orientation MX -exact
+lassign [macro_size $background] wcb_width
+set x [expr {round(($die_width - $pll_margin - $pll_width - $pll_keepout - $wcb_clearance - $wcb_width) / 0.48) * 0.48}]
+place_macro -macro_name [$background getName] -location [list $x 0.0] -orientation MX -exact
 
 # PLL
 # South-east corner, signal pins on its west side facing the strip.
-set pll [instances_of mc_pll]
-lassign [macro_size $pll] pll_width
 place_macro -macro_name [$pll getName] -location [list [expr {$die_width - $pll_margin - $pll_width}] $pll_margin] -orientation R0 -exact

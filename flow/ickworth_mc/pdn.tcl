@@ -26,8 +26,11 @@ define_pdn_grid -name lanes -macro -cells {mc_lane} -voltage_domains CORE
 add_pdn_connect -grid lanes -layers {TopMetal1 TopMetal2}
 
 # SRAMS
+# Metal5 straps join the SRAMs' upright Metal4 supply pins to TopMetal1. The
+# top's signals pass the SRAMs on Metal5 too, so the straps are three times
+# as far apart as in the lanes.
 define_pdn_grid -name srams -macro -cells {RM_IHPSG13_.*} -voltage_domains CORE -halo 2.0
-add_pdn_stripe -grid srams -layer Metal5 -width 2.0 -pitch 11.2 -offset 3.0
+add_pdn_stripe -grid srams -layer Metal5 -width 2.0 -pitch 33.6 -offset 3.0
 add_pdn_connect -grid srams -layers {Metal4 Metal5}
 add_pdn_connect -grid srams -layers {Metal5 TopMetal1}
 

@@ -5,7 +5,7 @@ proc port_names {patterns} {
   lmap port [get_ports $patterns] { get_name $port }
 }
 
-# The row store is centred on the north edge (macros.tcl).
+# The row store stands at the west end of the north edge (macros.tcl).
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set width [expr {[[$block getDieArea] dx] / double($dbu)}]
@@ -14,15 +14,16 @@ foreach inst [$block getInsts] {
     set store_width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
   }
 }
-set store_x1 [expr {($width - $store_width) / 2}]
-set store_x2 [expr {$store_x1 + $store_width}]
+set north_start [expr {$store_width + 40}]
+set north_middle [expr {($north_start + $width - 100) / 2}]
 
 # AXI, ring, core reset and clk_out take the south strip's part of the west
-# edge. Syntax and residual pins flank the row store. Test pins sit at the
-# west end of the south edge and the PLL reference at its east end.
+# edge. Syntax and then residual pins follow the row store along the north
+# edge. Test pins sit at the west end of the south edge and the PLL reference
+# at its east end.
 set_io_pin_constraint -region left:0-$south_strip -pin_names [port_names {axr_* axw_* ring_* core_rst_n clk_out}]
-set_io_pin_constraint -region top:100-[expr {$store_x1 - 40}] -pin_names [port_names syn_*]
-set_io_pin_constraint -region top:[expr {$store_x2 + 40}]-[expr {$width - 100}] -pin_names [port_names res_*]
+set_io_pin_constraint -region top:$north_start-$north_middle -pin_names [port_names syn_*]
+set_io_pin_constraint -region top:$north_middle-[expr {$width - 100}] -pin_names [port_names res_*]
 set_io_pin_constraint -region bottom:5-110 -pin_names [port_names {test_mode scan_*}]
 set_io_pin_constraint -region bottom:[expr {$width - $pll_clearance - 30}]-[expr {$width - $pll_clearance}] -pin_names ref_clk
 

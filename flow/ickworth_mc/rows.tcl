@@ -3,9 +3,10 @@ cut_rows -halo_width_x 10.0 -halo_width_y 10.0
 
 # PLL KEEP-OUT
 # A 30 um ring around the PLL holds no cells and no wires below TopMetal2 but
-# the PLL's own. Rows are removed from it, a placement blockage covers it, and
-# routing blockages cover it on Metal1 to Metal5 and TopMetal1, except for an
-# opening on Metal2 and Metal3 in front of the PLL's signal pins on its west side.
+# the PLL's own. Rows are removed from it and one site beyond, a placement
+# blockage covers it, and routing blockages cover it on Metal1 to Metal5 and
+# TopMetal1, except for an opening on Metal2 and Metal3 in front of the PLL's
+# signal pins on its west side.
 set keepout 30.0
 set opening_margin 4.0
 
@@ -34,11 +35,11 @@ foreach row [$block getRows] {
   set row_x1 [$box xMin]
   set row_x2 [$box xMax]
   odb::dbRow_destroy $row
-  set west_sites [expr {($x1 - $row_x1) / $site_width}]
+  set west_sites [expr {($x1 - $row_x1) / $site_width - 1}]
   if {$west_sites > 0} {
     odb::dbRow_create $block ${name}_west $site $row_x1 $origin_y $orient HORIZONTAL $west_sites $site_width
   }
-  set east_x [expr {$row_x1 + int(ceil(($x2 - $row_x1) / double($site_width))) * $site_width}]
+  set east_x [expr {$row_x1 + (int(ceil(($x2 - $row_x1) / double($site_width))) + 1) * $site_width}]
   set east_sites [expr {($row_x2 - $east_x) / $site_width}]
   if {$east_sites > 0} {
     odb::dbRow_create $block ${name}_east $site $east_x $origin_y $orient HORIZONTAL $east_sites $site_width
@@ -70,3 +71,17 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
   }
 }
+
+# CHANNELS
+# The channels between lanes carry the few wires between the strips and the
+# clock riser. Placement blockages keep logic out of them, because every cell
+# placed there pulls its strip's wires up the channel.
+set lanes [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mc_lane"} continue
+  set inst
+}]]
+foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
+  odb::dbBlockage_create $block [[$west getBBox] xMax] [[$west getBBox] yMin] [[$east getBBox] xMin] [[$east getBBox] yMax]
+}
+
+

@@ -1,0 +1,158 @@
+# LOAD
+# Setup is judged at the slow corner on maximum wires and hold at the fast
+# corner on minimum wires. The constraints are the flow's, with scan_en free,
+# so that shift paths are mended for hold too.
+define_corners slow fast
+foreach lib $::env(ECO_SLOW) { read_liberty -corner slow $lib }
+foreach lib $::env(ECO_FAST) { read_liberty -corner fast $lib }
+read_db $::env(ECO_IN)
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp}
+
+set out $::env(ECO_DIR)
+file mkdir $out
+
+# PARASITICS
+source [file join [file dirname [info script]] top_parasitics.tcl]
+proc extract {out} { extract_corners $out $::env(ECO_RULES) }
+
+proc report_state {out name} {
+  set report [open $out/$name.rpt w]
+  foreach corner {slow fast} {
+    puts $report "setup wns $corner [worst_slack -max -corner $corner]"
+    puts $report "setup tns $corner [total_negative_slack -max -corner $corner]"
+    puts $report "hold wns $corner [worst_slack -min -corner $corner]"
+    puts $report "hold tns $corner [total_negative_slack -min -corner $corner]"
+  }
+  close $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $out/$name.rpt
+  report_checks -corner slow -path_delay max -group_path_count 10 -format end >> $out/$name.rpt
+  report_checks -corner fast -path_delay min -group_path_count 10 -format end >> $out/$name.rpt
+  report_checks -corner slow -path_delay min -group_path_count 5 -format end >> $out/$name.rpt
+  report_checks -corner slow -path_delay max -fields {cap slew fanout} >> $out/$name.rpt
+}
+
+extract $out
+report_state $out before
+
+# CLOCK BALANCE
+# The taps were balanced on estimated wires. On extracted wires the lanes'
+# registers and the top's drift apart, so each register tap gains or loses
+# buffers in front of it, to come within half a buffer of the lanes' mean.
+source [file join [file dirname [info script]] top_clock_balance.tcl]
+set latency [clock_balance::lane_latency $::env(ECO_LANE_VIEWS)/mc_lane_slow.lib]
+set target [clock_balance::mean [lmap tap [clock_balance::taps lane] { clock_balance::tap_arrival $tap $latency }]]
+set steps {}
+foreach tap [clock_balance::taps register] {
+  foreach pad [clock_balance::pads $tap] {
+    lappend steps [expr {[clock_balance::arrival [clock_balance::output $pad]] - [clock_balance::arrival [$pad findITerm A]]}]
+  }
+}
+set pad_delay [expr {[llength $steps] ? [clock_balance::mean $steps] : 0.12}]
+set moves [dict create]
+foreach tap [clock_balance::taps register] {
+  set arrival [clock_balance::tap_arrival $tap $latency]
+  set count [expr {round(($target - $arrival) / $pad_delay)}]
+  if {$count < 0} { set count [expr {-min(-$count, [llength [clock_balance::pads $tap]])}] }
+  if {$count != 0} { dict set moves $tap $count }
+  puts [format "eco: %s at %.3f ns against the lanes' %.3f ns, %+d buffers of %.3f ns" $tap $arrival $target $count $pad_delay]
+}
+
+# ROUNDS
+# A round locks the cells that stand, makes its edits, places what is new or
+# resized and routes again only the nets that it touched, and the nets that
+# took the load of a removed buffer. The clock trunk and taps are dont_touch
+# and stay as they are.
+proc eco_round {out name edits} {
+  set block [ord::get_db_block]
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+  }
+  set rewired [uplevel 1 $edits]
+
+  set touched {}
+  foreach inst [$block getInsts] {
+    set inst_name [$inst getName]
+    if {[dict exists $before $inst_name] && [dict get $before $inst_name] eq [[$inst getMaster] getName]} continue
+    $inst setPlacementStatus PLACED
+    lappend touched $inst
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+  }
+
+  set nets {}
+  foreach net $rewired { dict set nets [$net getName] $net }
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set nets [$net getName] $net }
+    }
+  }
+  dict for {net_name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $out/route_drc_$name.rpt -verbose 1
+  if {[check_antennas]} {
+    repair_antennas
+    detailed_route -output_drc $out/route_drc_$name.rpt -verbose 1
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  puts "eco: $name, [llength $touched] cells new or resized, [dict size $nets] nets routed again"
+
+  extract $out
+  report_state $out $name
+}
+
+# CLOCK ROUND
+if {[dict size $moves]} {
+  eco_round $out clock {
+    set rewired {}
+    dict for {tap count} $moves {
+      for {set k 0} {$k < abs($count)} {incr k} {
+        if {$count > 0} {
+          clock_balance::add_pad $tap
+        } else {
+          lappend rewired [[[lindex [clock_balance::pads $tap] end] findITerm A] getNet]
+          clock_balance::remove_pad $tap
+        }
+      }
+    }
+    set rewired
+  }
+}
+
+# TIMING ROUND
+# Only failing ends and pins over their slew, capacitance or fanout limits
+# are mended, on the extracted wires.
+set failing [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+  + [sta::max_fanout_violation_count]}]
+foreach corner {slow fast} {
+  if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} { set failing 1 }
+}
+if {$failing} {
+  eco_round $out timing {
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin 0.05 -verbose
+    repair_timing -hold -hold_margin 0.05 -verbose
+    list
+  }
+} else {
+  puts "eco: no failing end and no pin over its limits"
+}
+report_state $out after
+
+write_db $::env(ECO_OUT)

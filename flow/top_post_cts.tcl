@@ -1,0 +1,138 @@
+source [file join [file dirname [info script]] top_clock_balance.tcl]
+
+set ::clock_pad_delay 0.12    ;# ns, a first guess until one is measured
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+
+# TAPS
+set register_taps [clock_balance::taps register]
+set lane_taps [clock_balance::taps lane]
+
+# LANE TAPS AGAINST REGISTER TAPS
+# Every tap that comes early gets buffers in front of it until it is within
+# half a buffer of the latest.
+set latency [clock_balance::lane_latency $::env(LANE_VIEWS)/mc_lane_slow.lib]
+set taps [concat $register_taps $lane_taps]
+set arrivals [dict create]
+foreach tap $taps { dict set arrivals $tap [clock_balance::tap_arrival $tap $latency] }
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+puts "clock balance: lane latency $latency ns, latest tap at [format %.3f $target] ns"
+
+foreach tap $taps {
+  set pads 0
+  set arrival [dict get $arrivals $tap]
+  set step $::clock_pad_delay
+  while {$target - $arrival > $step / 2 && $pads < 40} {
+    clock_balance::add_pad $tap
+    incr pads
+    estimate_parasitics -placement
+    set previous $arrival
+    set arrival [clock_balance::tap_arrival $tap $latency]
+    set step [expr {$arrival - $previous}]
+  }
+  puts "clock balance: $tap [format %.3f [dict get $arrivals $tap]] ns, $pads buffers, now [format %.3f $arrival] ns"
+}
+
+# SRAMS
+# Each SRAM clock pin joins the net of the register tree, near it and with
+# room under the fanout limit, that arrives closest to sram_lead before the
+# registers' mean. The SRAMs' read data take 5.6 ns at the slow corner while
+# their address and write data have time to spare, so their clock leads.
+set ::sram_lead 0.4    ;# ns
+set nets {}
+set sinks {}
+foreach tap $register_taps {
+  lassign [clock_balance::subtree [$block findInst $tap]] tap_nets tap_sinks
+  lappend nets {*}$tap_nets
+  lappend sinks {*}$tap_sinks
+}
+set target [expr {[clock_balance::mean [lmap iterm $sinks { clock_balance::arrival $iterm }]] - $::sram_lead}]
+set candidates [lmap net $nets {
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] >= $clock_balance::fanout} continue
+  list $net [clock_balance::arrival [lindex $loads 0]] {*}[clock_balance::location [$net getFirstOutput]]
+}]
+
+foreach iterm [concat {*}[lmap inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  lmap pin [$inst getITerms] {
+    if {![string match *_CLK [[$pin getMTerm] getName]] || [$pin getNet] ne "NULL"} continue
+    set pin
+  }
+}]] {
+  lassign [clock_balance::location $iterm] x y
+  set best ""
+  set best_cost inf
+  foreach entry $candidates {
+    lassign $entry net arrival nx ny
+    if {[llength [$net getITerms]] > $clock_balance::fanout} continue
+    # A millimetre of wire weighs as much as half a nanosecond off target.
+    set cost [expr {abs($arrival - $target) + 0.5e-3 * (abs($nx - $x) + abs($ny - $y))}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
+  }
+  $iterm connect $best
+  estimate_parasitics -placement
+  puts [format "clock balance: %s/%s on %s at %.3f ns, aim %.3f ns" [[$iterm getInst] getName] \
+    [[$iterm getMTerm] getName] [$best getName] [clock_balance::arrival $iterm] $target]
+}
+
+# CLK_OUT
+# The port buffer of clk_out joins the net of the register tree from which
+# clk_out arrives nearest the registers' mean arrival, since the port budgets
+# outside count from there.
+set clk_out_buffer [[[$block findBTerm clk_out] getNet] getFirstOutput]
+set clk_out_buffer [lindex [lmap iterm [[$clk_out_buffer getInst] getITerms] {
+  if {[$iterm isOutputSignal] || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+  set iterm
+}] 0]
+set sinks {}
+set candidates {}
+foreach tap $register_taps {
+  lassign [clock_balance::subtree [$block findInst $tap]] nets tap_sinks
+  lappend sinks {*}$tap_sinks
+  foreach net $nets {
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] < $clock_balance::fanout} { lappend candidates [list $net [clock_balance::arrival [lindex $loads 0]]] }
+  }
+}
+set mean [clock_balance::mean [lmap iterm $sinks { clock_balance::arrival $iterm }]]
+proc port_arrival {} { get_property [get_ports clk_out] arrival_max_rise }
+
+# The nearest candidates are tried in turn.
+lassign [clock_balance::location $clk_out_buffer] port_x port_y
+set nearest [lsort -real -index 1 [lmap entry $candidates {
+  lassign [clock_balance::location [[lindex $entry 0] getFirstOutput]] x y
+  list [lindex $entry 0] [expr {abs($x - $port_x) + abs($y - $port_y)}]
+}]]
+set best ""
+set best_error 1e9
+foreach entry [lrange $nearest 0 19] {
+  set net [lindex $entry 0]
+  if {[$clk_out_buffer getNet] ne "NULL"} { $clk_out_buffer disconnect }
+  $clk_out_buffer connect $net
+  estimate_parasitics -placement
+  set error [expr {abs([port_arrival] - $mean)}]
+  if {$error < $best_error} {
+    set best $net
+    set best_error $error
+  }
+}
+$clk_out_buffer disconnect
+$clk_out_buffer connect $best
+estimate_parasitics -placement
+puts "clock balance: clk_out from [$best getName] at [format %.3f [port_arrival]] ns,\
+  registers' mean [format %.3f $mean] ns"
+
+# REPAIR
+source [file join [file dirname [info script]] post_cts.tcl]
