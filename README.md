@@ -1,0 +1,99 @@
+# Ickworth-MC
+
+Ickworth-MC is the inter-prediction subsystem of a surveillance-profile AVS decoder,
+in IHP SG13G2 at 133.65 MHz (7.482 ns). It takes macroblock modes and motion-vector
+differences from the entropy decoder, forms the motion vectors, fetches reference and
+background tiles over AXI4 into four hardened lanes, filters the difference of the two
+pictures, adds the background and the residual back, and writes each reconstructed
+sample to the decoded picture and to the background update. It contains the decoder's
+PLL, and is built as a top (`ickworth_mc`) that places four copies of one partition
+(`mc_lane`).
+
+![Placed top: four lanes between the north strip (row store) and the south strip (write buffers, PLL)](runs/ickworth_mc_place.png)
+
+The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`,
+the floorplan in `doc/floorplan.rst`, the review table in `doc/design_review.rst`, and the
+project's own checks in `doc/checks.rst`. `runs/` keeps the run table and records.
+
+## Targets and results
+
+Figures come from the runs named in the last column, each recorded in `runs/` with the commit it ran on; the CI figures come from commit 0d6da6f, the lane sign-off from the routed lane of runs/lane_signoff.rst.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Macroblock rate (bench workload, 60-cycle read latency) | 540 cycles | 208 cycles | bench, `signoff --only bench` |
+| Setup at placement, slow corner, lane (func / shift) | WNS >= -0.37 ns | +0.25 / +29.8 ns | place-1 |
+| Setup at placement, slow corner, top (func / shift) | WNS >= -0.37 ns | -0.13 / +5.07 ns | place-1 |
+| Lane setup, routed, slow corner (func / shift) | >= 0 | +0.536 / +30.09 ns | lane sign-off |
+| Lane hold, routed, fast corner (func / shift) | >= 0 | +0.072 / +0.073 ns | lane sign-off |
+| Lane DRC, LVS, antennas | none | 0, clean, 0 | lane sign-off |
+| Lane static IR (VDD / VSS) | 1% | under 0.05% | lane sign-off |
+| Lane utilization at the first synthesis | 54% | 54.2% | place-1 |
+| Top strips utilization | 54% | 19% north, 33% south (miss) | CI placement |
+| Die outline | 3:2 | 2758.08 x 1840.86 um (1.498) | place-1 |
+| Channels between lanes | <= 40 um | 40 um | place-1 |
+| Lane cells (plan 16,000) | lock 32,000 x 1.5 | 22,961 | synth-width |
+| Top cells (plan 14,000) | lock 28,000 x 1.5 | 15,539 | place-1 |
+| Coverage, lines and branches | 90% | 100% / 99.7% | `signoff --only coverage` |
+| Mutants caught, all / control, top | 85% / 70% | 90% / 80% | CI |
+| Mutants caught, all / control, lane | 85% / 70% | 76.7% (miss) / 80% | CI |
+| Equivalence, lane placed netlist and RTL | proof | proved | CI (`make lane-eqcheck`) |
+| Clock insertion / skew from `u_pll/CLKOUT` | 5.1 / 0.7 ns | not measured on routed data | |
+| Static IR, top / VDDA at 8 mA | 2% / 2% | not measured on routed data | |
+
+## What is closed and what is open
+
+The subsystem is **not signed off**. The lane's whole sign-off run ends in SIGNOFF
+OPEN: every check passes (timing at every corner in both modes, DRC, LVS, antennas,
+grid, IR, power, gate-level simulation, equivalence, crossings) except the mutant bar,
+which stands in `signoff/pending`. The top is placed, has its clock tree and is routed
+with no router violations, but its whole sign-off run has not been made yet, so none of
+the top's layout, timing and deck results are claimed here.
+
+Closed:
+
+- Specification, interface, review table (19 cases), Python reference model, two
+  protocol models (`make model`), RTL of every unit, PLL views and model, and the
+  self-checking testbench (12 runs, all passing, 208 cycles a macroblock).
+- Constraints for both levels and modes; both levels placed on the designed floorplan
+  within 5% of the period; early sign-off passing at both levels.
+- CI (`make ci`): lock, model and script tests, design, bench and mutants at both
+  levels, the flow through placement, equivalence of the lane's placed netlist, early
+  sign-off and the floorplan check.
+- The lane through routing, GDS, views and a whole sign-off run (OPEN on mutants only).
+- Scan chains at both levels, checked by a shift of every chain.
+
+Open:
+
+- The top's whole sign-off run, and with it the flat timing, clock insertion and skew,
+  `clk_out` arrival, VDDA drop and IR split scripts, which need that run's reports.
+- The top's global route still overflows over the write-combining buffers before
+  detailed routing clears it (runs/top_route_1.rst).
+- Mutants at the lane level: 23 of 30 against 26 (pending, with the reason for each
+  survivor). At the top, 27 of 30 and 16 of 20 pass.
+- The top's strips are 19% (north) and 33% (south) utilized against 54%, set by the
+  macros, the PLL keep-out and the routing bands (pending).
+- The locked planned sizes differ from the requirements' estimates (pending `lock.cells`).
+- In shift, the placement report of the top counts the lanes' `rst_n` pins as
+  unconstrained (runs/place_1.rst).
+- Build stages are redone by file date, not by content, so a new checkout rebuilds
+  every stage.
+- RTL freeze and coverage in CI are not declared yet; coverage passes (100% of lines,
+  99.7% of branches) but is not part of `make ci`.
+
+## Building and checking
+
+The project needs the sign-off command `signoff` and the synthesis, layout, simulation and
+equivalence tools listed with their versions in `tools/README.rst`, with
+OpenROAD-flow-scripts, OpenROAD, KLayout and the IHP SG13G2 kit as installed on the
+team's machines. Only a `signoff run` that ends in SIGNOFF PASS signs a level off.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: lock, model and script tests, design, bench and mutant checks at both levels, both levels synthesized and placed, the lane's placed netlist proved equal to its RTL, early sign-off of both levels, and the floorplan check |
+| `make cases` | regenerates the test cases from the reference model |
+| `make model` | runs the two protocol models (not in CI; needs the `rumur` package) |
+| `make -f flow/flow.mk lane-place top-place` | synthesis and placement of each level into `build/` |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own scripts |
+
+`build/` holds every result and is never committed.
