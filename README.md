@@ -11,13 +11,16 @@ PLL, and is built as a top (`ickworth_mc`) that places four copies of one partit
 
 ![Placed top: four lanes between the north strip (row store) and the south strip (write buffers, PLL)](runs/ickworth_mc_place.png)
 
-The specification is `doc/spec.rst`, the ports and registers are in `doc/interface.rst`,
-the floorplan in `doc/floorplan.rst`, the review table in `doc/design_review.rst`, and the
-project's own checks in `doc/checks.rst`. `runs/` keeps the run table and records.
+The documents are in `doc/`: the specification (Ickworth-MC specification), the ports
+and registers (Ickworth-MC interface), the floorplan, the design review, the reference
+model and the project's own checks. `runs/` keeps the run table and a record of each run
+that decided something.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, each recorded in `runs/` with the commit it ran on; the CI figures come from commit 0d6da6f, the lane sign-off from the routed lane of runs/lane_signoff.rst.
+Figures come from the runs named in the last column, each recorded in `runs/` with the
+commit it ran on. The CI figures come from commit 0d6da6f, and the lane's from its
+whole sign-off run on the routed lane (record "Lane sign-off").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -75,7 +78,7 @@ Open:
   macros, the PLL keep-out and the routing bands (pending).
 - The locked planned sizes differ from the requirements' estimates (pending `lock.cells`).
 - In shift, the placement report of the top counts the lanes' `rst_n` pins as
-  unconstrained (runs/place_1.rst).
+  unconstrained (record "First placement of both levels").
 - Build stages are redone by file date, not by content, so a new checkout rebuilds
   every stage.
 - RTL freeze and coverage in CI are not declared yet; coverage passes (100% of lines,
