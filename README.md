@@ -71,7 +71,7 @@ Open:
 - The top's whole sign-off run, and with it the flat timing, clock insertion and skew,
   `clk_out` arrival, VDDA drop and IR split scripts, which need that run's reports.
 - The top's global route still overflows over the write-combining buffers before
-  detailed routing clears it (runs/top_route_1.rst).
+  detailed routing clears it (record "Top from placement to routing").
 - Mutants at the lane level: 23 of 30 against 26 (pending, with the reason for each
   survivor). At the top, 27 of 30 and 16 of 20 pass.
 - The top's strips are 19% (north) and 33% (south) utilized against 54%, set by the
@@ -87,7 +87,7 @@ Open:
 ## Building and checking
 
 The project needs the sign-off command `signoff` and the synthesis, layout, simulation and
-equivalence tools listed with their versions in `tools/README.rst`, with
+equivalence tools listed with their versions in the notes in `tools/`, with
 OpenROAD-flow-scripts, OpenROAD, KLayout and the IHP SG13G2 kit as installed on the
 team's machines. Only a `signoff run` that ends in SIGNOFF PASS signs a level off.
 
