@@ -100,5 +100,6 @@ area over free row area.
      - 0
      - 543,598 (72.2%)
 
-Hold is read before the clock tree and its hold repair, so the figures above only
-show where buffers will go. No run has reached the clock tree, routing or DRC yet.
+Hold at placement is read before the clock tree and its hold repair, so those figures
+only show where buffers will go. The top's routed runs are in their own record (Top from
+placement to routing); the top has had no whole sign-off run yet.
