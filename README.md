@@ -9,7 +9,7 @@ sample to the decoded picture and to the background update. It contains the deco
 PLL, and is built as a top (`ickworth_mc`) that places four copies of one partition
 (`mc_lane`).
 
-![Placed top: four lanes between the north strip (row store) and the south strip (write buffers, PLL)](runs/ickworth_mc_place.png)
+![Routed top: four lanes between the north strip (row store at the west end) and the south strip (write buffers, PLL in the south-east corner); cells coloured by unit](runs/ickworth_mc_route.png)
 
 The documents are in `doc/`: the specification (Ickworth-MC specification), the ports
 and registers (Ickworth-MC interface), the floorplan, the design review, the reference
