@@ -48,9 +48,9 @@ $(LANE_ECO): $(LANE_ROUTED) flow/lane_eco.tcl
 $(LANE_FINISHED): $(LANE_ECO)
 	$(LANE_STAGE) do-6_final.sdc do-6_report do-gds
 
-$(LANE_FINAL) &: $(LANE_FINISHED)
+$(LANE_FINAL) &: $(LANE_FINISHED) flow/lane_stream.py
 	cp $(LANE_RESULTS)/6_final.def $(LANE_BUILD)/final.def
-	cp $(LANE_RESULTS)/6_final.gds $(LANE_BUILD)/final.gds
+	STREAM_IN=$(LANE_RESULTS)/6_final.gds STREAM_OUT=$(LANE_BUILD)/final.gds klayout -zz -r flow/lane_stream.py
 
 # VIEWS
 # Abstract and timing views of the routed lane, where the top reads them.

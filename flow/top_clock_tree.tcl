@@ -112,16 +112,14 @@ $core_mux setLocation {*}[signal_tree::on_row \
 
 # REFERENCE
 # The ref_clk port drives the PLL's reference through the keep-out, whose
-# limit of slew is 0.5 ns, and both test clock multiplexers, so its port
-# buffer is a strong one, kept from later resizing.
-set reference [[[$block findBTerm ref_clk] getNet] getITerms]
-foreach iterm $reference {
-  set inst [$iterm getInst]
-  if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-    $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
-    $inst setDoNotTouch 1
-  }
-}
+# limit of slew is 0.5 ns, and both test clock multiplexers, so a strong
+# buffer beside the port drives them all.
+set reference [$block findBTerm ref_clk]
+set box [$reference getBBox]
+set reference_buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_ports ref_clk]] \
+  -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+  -buffer_name clock_reference -net_name clock_reference]
+[sta::sta_to_db_inst $reference_buffer] setDoNotTouch 1
 
 # SINKS
 # Lanes get a tap each on the trunk. SRAMs and the clk_out port buffer come

@@ -135,23 +135,66 @@ if {[dict size $moves]} {
   }
 }
 
-# TIMING ROUND
-# Only failing ends and pins over their slew, capacitance or fanout limits
-# are mended, on the extracted wires.
-set failing [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
-  + [sta::max_fanout_violation_count]}]
-foreach corner {slow fast} {
-  if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} { set failing 1 }
+# PORT BUFFERS
+# Repairs take a port's buffer out where it slows a path, and the scan chains
+# are stitched to their ports after the ports were buffered. Every switching
+# port gets a buffer again where it meets logic, and keeps it: an input's
+# drives all its loads, an output's sits behind its driver. Clock ports and
+# ports held by a tie cell are left as they are.
+proc bare_ports {} {
+  set block [ord::get_db_block]
+  set bare {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$bterm getName] in {ref_clk ring_clk}} continue
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_\d+$|^sg13g2_(antennanp|tiehi|tielo)$} $master]} continue
+      lappend bare [$bterm getName]
+      break
+    }
+  }
+  return $bare
 }
-if {$failing} {
-  eco_round $out timing {
+
+proc buffer_ports {ports} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach port $ports {
+    set box [[$block findBTerm $port] getBBox]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [get_ports $port]] \
+      -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
+      -buffer_name port_buffer -net_name port_buffer]
+    [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+  }
+}
+
+# TIMING ROUNDS
+# Only unbuffered ports, failing ends and pins over their slew, capacitance
+# or fanout limits are mended, on the extracted wires. The new wires of one
+# round can leave a few pins over their limits, so rounds go on while
+# something fails, three at most.
+proc failing {} {
+  set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
+    + [sta::max_fanout_violation_count]}]
+  foreach corner {slow fast} {
+    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} { incr count }
+  }
+  return $count
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set bare [bare_ports]
+  puts "eco: [llength $bare] ports meet logic unbuffered, [failing] failures of slack or limits"
+  if {![llength $bare] && ![failing]} break
+  eco_round $out timing_$round {
+    buffer_ports $bare
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 0.05 -verbose
     repair_timing -hold -hold_margin 0.05 -verbose
     list
   }
-} else {
-  puts "eco: no failing end and no pin over its limits"
 }
 report_state $out after
 

@@ -29,7 +29,7 @@ placement included, takes under two minutes on four threads.
      - nothing failing, database kept
    * - Final report and GDS merge
      - 10
-     - ``build/mc_lane/final.def`` and ``final.gds``
+     - ``build/mc_lane/final.def`` and ``final.gds``, the GDS written again without time stamps
    * - Views, one session a corner
      - 10
      - LEF, Liberty at fast, typical and slow, SPEF at each corner
@@ -77,6 +77,14 @@ are from then on) and keeps every port buffer. It also places an
 ``sg13g2_antennanp`` beside the first gate of each input: the lane's abstract
 carries no gate area, so the top's antenna check can't see the gates that the
 top's long wires reach.
+
+GDS
+---
+
+A rebuild first gave a GDS that differed from the last only in its time
+stamps. Sign-off keys the lane's own run, which the top's check of its levels
+looks up, to the file's contents, so ``flow/lane_stream.py`` now writes the
+merged GDS again without them. Two rebuilds give the same file.
 
 Results
 -------

@@ -19,7 +19,7 @@ that decided something.
 ## Targets and results
 
 Figures come from the runs named in the last column, each recorded in `runs/` with the
-commit it ran on. The CI figures come from commit 0d6da6f, and the lane's from its
+commit it ran on. The CI figures come from commit 0367327, and the lane's from its
 whole sign-off run on the routed lane (record "Lane sign-off").
 
 | Target | Limit | Measured | Run |
@@ -32,7 +32,7 @@ whole sign-off run on the routed lane (record "Lane sign-off").
 | Lane DRC, LVS, antennas | none | 0, clean, 0 | lane sign-off |
 | Lane static IR (VDD / VSS) | 1% | under 0.05% | lane sign-off |
 | Lane utilization at the first synthesis | 54% | 54.2% | place-1 |
-| Top strips utilization | 54% | 19% north, 33% south (miss) | CI placement |
+| Top strips utilization | 54% | 18.6% north, 43.3% south (miss) | CI placement |
 | Die outline | 3:2 | 2758.08 x 1840.86 um (1.498) | place-1 |
 | Channels between lanes | <= 40 um | 40 um | place-1 |
 | Lane cells (plan 16,000) | lock 32,000 x 1.5 | 22,961 | synth-width |
@@ -74,7 +74,7 @@ Open:
   detailed routing clears it (record "Top from placement to routing").
 - Mutants at the lane level: 23 of 30 against 26 (pending, with the reason for each
   survivor). At the top, 27 of 30 and 16 of 20 pass.
-- The top's strips are 19% (north) and 33% (south) utilized against 54%, set by the
+- The top's strips are 18.6% (north) and 43.3% (south) utilized against 54%, set by the
   macros, the PLL keep-out and the routing bands (pending).
 - The locked planned sizes differ from the requirements' estimates (pending `lock.cells`).
 - In shift, the placement report of the top counts the lanes' `rst_n` pins as
