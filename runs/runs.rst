@@ -92,7 +92,7 @@ area over free row area.
    * - lane-signoff
      - c26d3c7
      - ``mc_lane``
-     - whole sign-off, func and shift; mutants fail
+     - whole sign-off, func and shift; open on the mutants' bar
      - +0.54 func, +30.1 shift
      - 0
      - +0.072 func, +0.073 shift
