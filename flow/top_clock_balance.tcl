@@ -116,7 +116,7 @@ proc clock_balance::add_pad {tap} {
   $inst setDoNotTouch 0
   set pad [insert_buffer -buffer_cell $pad_cell -load_pins [list [sta::db_to_sta_pin [$inst findITerm A]]] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name clock_pad_$tap -net_name clock_pad_$tap]
+    -buffer_name clock_pad_$tap -net_name clock_pad_${tap}_net]
   $inst setDoNotTouch 1
   set pad [sta::sta_to_db_inst $pad]
   $pad setDoNotTouch 1
@@ -146,4 +146,84 @@ proc clock_balance::remove_pad {tap} {
   odb::dbInst_destroy $pad
   odb::dbNet_destroy $out
   return 1
+}
+
+# RING TREE IN SHIFT
+# In shift both test clock multiplexers pass ref_clk, so the ring domain's
+# registers and the core's run on one clock through two trees. The ring
+# tree's root gets buffers behind its multiplexer until the two trees arrive
+# together, counted from ref_clk at each multiplexer's input.
+proc clock_balance::tree_mean {multiplexer clock} {
+  set start [arrival [output $multiplexer]]
+  mean [lmap pin [all_registers -clock $clock -clock_pins] {
+    if {[string match {RM_*} [get_property [get_property $pin instance] ref_name]]} continue
+    if {[get_property [get_property $pin instance] ref_name] eq "mc_lane"} continue
+    expr {[get_property $pin arrival_max_rise] - $start}
+  }]
+}
+
+# How much later the ring tree's registers see ref_clk than the core's.
+proc clock_balance::shift_skew {} {
+  set core [clock_balance::multiplexer_of core]
+  set ring [clock_balance::multiplexer_of ring]
+  set core_in [arrival [$core findITerm A1]]
+  set ring_in [arrival [$ring findITerm A1]]
+  expr {$ring_in + [tree_mean $ring ring_clk] - $core_in - [tree_mean $core core_clk]}
+}
+
+# The test clock multiplexers by what they select in function: the PLL's
+# output for the core, the ring_clk port for the ring.
+proc clock_balance::multiplexer_of {domain} {
+  set block [ord::get_db_block]
+  set net [expr {$domain eq "core" ? [[[$block findInst u_pll] findITerm CLKOUT] getNet] : [[$block findBTerm ring_clk] getNet]}]
+  foreach iterm [$net getITerms] {
+    if {[string match sg13g2_mux2_* [[[$iterm getInst] getMaster] getName]]} { return [$iterm getInst] }
+  }
+  error "clock balance: no test clock multiplexer for the $domain clock"
+}
+
+proc clock_balance::ring_pads {} {
+  set found {}
+  set net [[output [multiplexer_of ring]] getNet]
+  while {1} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match clock_ring_pad* [[$iterm getInst] getName]]} { set next [$iterm getInst] }
+    }
+    if {$next eq ""} break
+    lappend found $next
+    set net [[output $next] getNet]
+  }
+  return $found
+}
+
+proc clock_balance::add_ring_pad {} {
+  variable pad_cell
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set multiplexer [multiplexer_of ring]
+  lassign [$multiplexer getLocation] x y
+  set pad [insert_buffer -buffer_cell $pad_cell -net [sta::db_to_sta_net [[output $multiplexer] getNet]] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name clock_ring_pad -net_name clock_ring_pad_net]
+  [sta::sta_to_db_inst $pad] setDoNotTouch 1
+}
+
+proc clock_balance::remove_ring_pad {} {
+  set pad [lindex [ring_pads] 0]
+  if {$pad eq ""} { return "" }
+  set in [[$pad findITerm A] getNet]
+  set out [[output $pad] getNet]
+  foreach load [lmap iterm [$out getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }] {
+    set inst [$load getInst]
+    set touch [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $load disconnect
+    $load connect $in
+    $inst setDoNotTouch $touch
+  }
+  $pad setDoNotTouch 0
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $out
+  return $in
 }

@@ -13,7 +13,7 @@ proc clock_buffer {name master x y} {
   $inst setLocation {*}[signal_tree::on_row $x $y [$master getWidth]]
   $inst setPlacementStatus PLACED
   lappend ::clock_trunk $inst
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   return $inst
@@ -118,7 +118,7 @@ set reference [$block findBTerm ref_clk]
 set box [$reference getBBox]
 set reference_buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects [get_ports ref_clk]] \
   -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
-  -buffer_name clock_reference -net_name clock_reference]
+  -buffer_name clock_reference -net_name clock_reference_net]
 [sta::sta_to_db_inst $reference_buffer] setDoNotTouch 1
 
 # SINKS
@@ -231,4 +231,5 @@ puts "clock tree: [llength $registers] registers on [llength $::clock_register_t
 # fanout limit of 8 in the kit's Liberty holds for clock nets too.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -clk_nets [concat $::clock_register_taps [list [$ring_net getName]]]]
+  -clk_nets [concat [lmap tap $::clock_register_taps { [[[$block findInst $tap] findITerm X] getNet] getName }] \
+    [list [$ring_net getName]]]]

@@ -41,7 +41,8 @@ report_state $out before
 # CLOCK BALANCE
 # The taps were balanced on estimated wires. On extracted wires the lanes'
 # registers and the top's drift apart, so each register tap gains or loses
-# buffers in front of it, to come within half a buffer of the lanes' mean.
+# buffers in front of it, to come within half a buffer of the lanes' mean,
+# and the ring tree's root likewise against the core tree in shift.
 source [file join [file dirname [info script]] top_clock_balance.tcl]
 set latency [clock_balance::lane_latency $::env(ECO_LANE_VIEWS)/mc_lane_slow.lib]
 set target [clock_balance::mean [lmap tap [clock_balance::taps lane] { clock_balance::tap_arrival $tap $latency }]]
@@ -53,6 +54,10 @@ foreach tap [clock_balance::taps register] {
 }
 set pad_delay [expr {[llength $steps] ? [clock_balance::mean $steps] : 0.12}]
 set moves [dict create]
+set shift_skew [clock_balance::shift_skew]
+set ring_move [expr {round(-$shift_skew / $pad_delay)}]
+if {$ring_move < 0} { set ring_move [expr {-min(-$ring_move, [llength [clock_balance::ring_pads]])}] }
+puts [format "eco: ring tree %+.3f ns against the core's in shift, %+d buffers" $shift_skew $ring_move]
 foreach tap [clock_balance::taps register] {
   set arrival [clock_balance::tap_arrival $tap $latency]
   set count [expr {round(($target - $arrival) / $pad_delay)}]
@@ -118,9 +123,16 @@ proc eco_round {out name edits} {
 }
 
 # CLOCK ROUND
-if {[dict size $moves]} {
+if {[dict size $moves] || $ring_move != 0} {
   eco_round $out clock {
     set rewired {}
+    for {set k 0} {$k < abs($ring_move)} {incr k} {
+      if {$ring_move > 0} {
+        clock_balance::add_ring_pad
+      } else {
+        lappend rewired [clock_balance::remove_ring_pad]
+      }
+    }
     dict for {tap count} $moves {
       for {set k 0} {$k < abs($count)} {incr k} {
         if {$count > 0} {
@@ -165,7 +177,7 @@ proc buffer_ports {ports} {
     set box [[$block findBTerm $port] getBBox]
     set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [get_ports $port]] \
       -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
-      -buffer_name port_buffer -net_name port_buffer]
+      -buffer_name port_buffer -net_name port_buffer_net]
     [sta::sta_to_db_inst $buffer] setDoNotTouch 1
   }
 }
@@ -191,7 +203,7 @@ for {set round 1} {$round <= 3} {incr round} {
   eco_round $out timing_$round {
     buffer_ports $bare
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 0.05 -verbose
+    repair_timing -setup -setup_margin 0.1 -verbose
     repair_timing -hold -hold_margin 0.05 -verbose
     list
   }

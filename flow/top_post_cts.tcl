@@ -35,6 +35,21 @@ foreach tap $taps {
   puts "clock balance: $tap [format %.3f [dict get $arrivals $tap]] ns, $pads buffers, now [format %.3f $arrival] ns"
 }
 
+# RING TREE
+# Balanced against the core tree for shift, where both run on ref_clk.
+set ring_pads 0
+set skew [clock_balance::shift_skew]
+set step $::clock_pad_delay
+while {-$skew > $step / 2 && $ring_pads < 40} {
+  clock_balance::add_ring_pad
+  incr ring_pads
+  estimate_parasitics -placement
+  set previous $skew
+  set skew [clock_balance::shift_skew]
+  set step [expr {$skew - $previous}]
+}
+puts "clock balance: ring tree $ring_pads buffers, [format %+.3f $skew] ns against the core tree in shift"
+
 # SRAMS
 # Each SRAM clock pin joins the net of the register tree, near it and with
 # room under the fanout limit, that arrives closest to sram_lead before the

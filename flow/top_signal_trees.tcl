@@ -89,7 +89,7 @@ proc signal_tree::new_buffer {name_stem master x y} {
   set inst [odb::dbInst_create $block $master "${name_stem}_$index"]
   $inst setLocation {*}[on_row $x $y [$master getWidth]]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "${name_stem}_$index"]
+  set net [odb::dbNet_create $block "${name_stem}_${index}_net"]
   [$inst findITerm X] connect $net
   return $inst
 }
