@@ -29,25 +29,30 @@ proc clock_balance::location {iterm} {
   list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
 }
 
-# Nets of the tree below a driver, and the clock pins at their ends.
+# Nets of the tree below a driver, the clock pins at their ends, and the nets
+# that carry the clock upright, behind an even number of the tree builder's
+# inverters.
 proc clock_balance::subtree {driver} {
   set nets {}
   set sinks {}
-  set queue [list [[output $driver] getNet]]
+  set upright {}
+  set queue [list [[output $driver] getNet] 0]
   while {[llength $queue]} {
-    set queue [lassign $queue net]
+    set queue [lassign $queue net inverted]
     lappend nets $net
+    if {!$inverted} { lappend upright $net }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
-        lappend queue [[output $inst] getNet]
+      if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> ]} {
+        set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
+        lappend queue [[output $inst] getNet] [expr {$inverted ^ $flip}]
       } else {
         lappend sinks $iterm
       }
     }
   }
-  list $nets $sinks
+  list $nets $sinks $upright
 }
 
 # Taps by the names that the clock tree step gave them.

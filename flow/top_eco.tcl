@@ -170,16 +170,31 @@ proc bare_ports {} {
   return $bare
 }
 
+# An input's new buffer gets a diode beside it on the pin's net, since the
+# diodes placed before routing now sit behind the buffer.
 proc buffer_ports {ports} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set diode [[ord::get_db] findMaster sg13g2_antennanp]
   foreach port $ports {
-    set box [[$block findBTerm $port] getBBox]
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [get_nets -of_objects [get_ports $port]] \
+    set bterm [$block findBTerm $port]
+    set box [$bterm getBBox]
+    set net [$bterm getNet]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -net [sta::db_to_sta_net $net] \
       -location [list [expr {[$box xCenter] / double($dbu)}] [expr {[$box yCenter] / double($dbu)}]] \
       -buffer_name port_buffer -net_name port_buffer_net]
-    [sta::sta_to_db_inst $buffer] setDoNotTouch 1
+    set buffer [sta::sta_to_db_inst $buffer]
+    $buffer setDoNotTouch 1
+    if {[$bterm getIoType] eq "INPUT"} {
+      set index 0
+      while {[$block findInst "port_diode_$index"] ne "NULL"} { incr index }
+      set inst [odb::dbInst_create $block $diode "port_diode_$index"]
+      $inst setLocation {*}[$buffer getLocation]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect [[$buffer findITerm A] getNet]
+    }
   }
+  global_connect
 }
 
 # TIMING ROUNDS

@@ -43,6 +43,20 @@ foreach lane [$block getInsts] {
     }
   }
 }
+set lane_diodes $added
+
+# PORT DIODES
+# The router's check takes a top-level input pin for a driver, and sign-off's
+# doesn't, so a long wire from an input pin to its first gate breaks the
+# rule there. Each gate behind an input pin gets a diode beside it.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal] || [[$load getInst] getMaster] eq $diode} continue
+    edge_diode $block $diode $net {*}[signal_tree::location $load]
+  }
+}
 global_connect
 detailed_placement
-puts "antenna: $added diodes at the lanes' edges"
+puts "antenna: $lane_diodes diodes at the lanes' edges, [expr {$added - $lane_diodes}] behind input pins"

@@ -51,16 +51,16 @@ while {-$skew > $step / 2 && $ring_pads < 40} {
 puts "clock balance: ring tree $ring_pads buffers, [format %+.3f $skew] ns against the core tree in shift"
 
 # SRAMS
-# Each SRAM clock pin joins the net of the register tree, near it and with
-# room under the fanout limit, that arrives closest to sram_lead before the
+# Each SRAM clock pin joins the upright net of the register tree, near it and
+# with room under the fanout limit, that arrives closest to sram_lead before the
 # registers' mean. The SRAMs' read data take 5.6 ns at the slow corner while
 # their address and write data have time to spare, so their clock leads.
 set ::sram_lead 0.4    ;# ns
 set nets {}
 set sinks {}
 foreach tap $register_taps {
-  lassign [clock_balance::subtree [$block findInst $tap]] tap_nets tap_sinks
-  lappend nets {*}$tap_nets
+  lassign [clock_balance::subtree [$block findInst $tap]] tap_nets tap_sinks upright
+  lappend nets {*}$upright
   lappend sinks {*}$tap_sinks
 }
 set target [expr {[clock_balance::mean [lmap iterm $sinks { clock_balance::arrival $iterm }]] - $::sram_lead}]
@@ -100,7 +100,7 @@ foreach iterm [concat {*}[lmap inst [$block getInsts] {
 }
 
 # CLK_OUT
-# The port buffer of clk_out joins the net of the register tree from which
+# The port buffer of clk_out joins the upright net of the register tree from which
 # clk_out arrives nearest the registers' mean arrival, since the port budgets
 # outside count from there.
 set clk_out_buffer [[[$block findBTerm clk_out] getNet] getFirstOutput]
@@ -111,9 +111,9 @@ set clk_out_buffer [lindex [lmap iterm [[$clk_out_buffer getInst] getITerms] {
 set sinks {}
 set candidates {}
 foreach tap $register_taps {
-  lassign [clock_balance::subtree [$block findInst $tap]] nets tap_sinks
+  lassign [clock_balance::subtree [$block findInst $tap]] nets tap_sinks upright
   lappend sinks {*}$tap_sinks
-  foreach net $nets {
+  foreach net $upright {
     set loads [lmap iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set iterm

@@ -99,7 +99,37 @@ area over free row area.
      - 0
      - 0
      - 543,598 (72.2%)
+   * - top-route-1
+     - 85c8530 and later
+     - ``ickworth_mc``
+     - routed, ECO, GDS merged with the lane's; flow's mode
+     - +0.10 (ECO)
+     - 0
+     - +0.10
+     - 7% of the die over, 0.8 tracks a crowded gcell; cleared in detailed routing
+     - 0
+     - 392,649
+   * - top-signoff-1
+     - 85c8530 and later
+     - ``ickworth_mc``
+     - whole sign-off; fails on clk_out, port antenna, lane scan inputs
+     - +0.025 func, +5.27 shift
+     - 0
+     - +0.029
+     - as top-route-1
+     - 0
+     - 389,380
+   * - top-signoff-2
+     - 85c8530 and later
+     - ``ickworth_mc``
+     - whole sign-off, func and shift; open on the lane's level
+     - +0.037 func, +5.28 shift
+     - 0
+     - +0.057 func, +0.039 shift
+     - as top-route-1
+     - 0
+     - 392,649
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
-only show where buffers will go. The top's routed runs are in their own record (Top from
-placement to routing); the top has had no whole sign-off run yet.
+only show where buffers will go. The top's routed runs and its whole sign-off run are in their own records (Top from
+placement to routing, Top sign-off).

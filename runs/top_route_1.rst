@@ -46,6 +46,8 @@ Fix
   120 um from the west edge.
 - The SRAMs' Metal5 straps are 33.6 um apart at the top, three times the lane's
   pitch, so that signals pass over the SRAMs on Metal5.
+- Every gate behind an input pin gets an antenna diode, as do the lanes' edges,
+  since sign-off's antenna check takes an input pin for no driver.
 - Global routing reserves 30% of Metal2 and 10 to 15% of the other layers.
 
 .. list-table:: Global routing of the top (overflow summed over gcell edges)
@@ -88,20 +90,84 @@ in ten iterations. An earlier start, at 8,440 of horizontal overflow, diverged
 Clock tree
 ----------
 
-The tree is the one of ``flow/top_clock_tree.tcl``: a trunk from a root buffer
-beside the core clock's multiplexer, which stands beside the PLL keep-out at
-the PLL's CLKOUT pin, to the centre of the four lane pins, west and east
+The tree is the one of ``flow/top_clock_tree.tcl``: a root buffer beside the
+core clock's multiplexer, which stands beside the PLL keep-out level with the
+PLL's CLKOUT pin, a trunk to the centre of the four lane pins, west and east
 branches to the lanes' taps, and one wire up the channel between lanes 1 and 2
 to a split in the north strip. The register taps, one for each lane column in
-each strip, get the tree builder's trees. Each register tap was then held
-against the lanes' pin arrival plus the lanes' mean latency (1.67 ns at the
-slow corner, midway between 1.47 and 1.87 in the lane's view) by buffers in
-front of it, and the SRAMs' clock pins hang on nets of the register tree that
-lead the registers by about 0.35 ns, since their read data take 5.6 ns at the
-slow corner.
+each strip, get the tree builder's trees. Each register tap is held against
+the lanes' pin arrival plus the lanes' own latency (1.48 ns at the slow
+corner, midway between 1.28 and 1.68 in the lane's view) by buffers in front
+of it. The SRAMs' clock pins hang on nets of the register tree that lead the
+registers by about 0.4 ns, since their read data take 5.6 ns at the slow
+corner. The ring tree gets 13 buffers at its root, so that in shift, where
+both trees run on ref_clk, it arrives with the core tree.
 
 The taps were balanced on estimated wires. On extracted wires they came apart
-by up to 0.19 ns, so the ECO balances them again before it mends timing.
+by up to 0.21 ns and the ring tree by 0.25 ns, so the ECO balances them again
+before it mends timing.
+
+Result
+------
+
+The flow (``make -f flow/flow.mk top-final``) rebuilds the top from its
+synthesized netlist to the merged GDS in under 6 minutes on four threads
+(synthesis adds about a minute):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - floorplan and placement
+     - 25 s
+   * - clock tree, signal trees and balance
+     - 28 s
+   * - global route and repair
+     - 31 s
+   * - detailed route
+     - 2 min 32 s
+   * - ECO (clock round and one timing round)
+     - 1 min 3 s
+   * - final report and GDS merge
+     - 13 s
+
+Timing in the flow's mode on extracted wires (capacitance scaled by 1.12 and
+0.88 for the corners)::
+
+   eco before   setup wns slow -0.615   hold wns fast +0.096
+   eco: ring tree -0.272 ns against the core's in shift, +2 buffers
+   eco: 25 ports meet logic unbuffered, 2 failures of slack or limits
+   eco: timing_1, 931 cells new or resized, 1462 nets routed again
+   eco after    setup wns slow +0.104   hold wns fast +0.097
+
+.. list-table:: Core clock from u_pll/CLKOUT
+   :header-rows: 1
+
+   * - Sinks
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - top registers
+     - 2.766 to 2.964, mean 2.869
+     - 1.048 to 1.131, mean 1.090
+   * - lane clock pins
+     - 1.372 to 1.397
+     - 0.507 to 0.521
+   * - lane registers (pin plus the view's latency)
+     - 2.65 to 3.08
+     - 1.05 to 1.21
+   * - SRAM clock pins
+     - 2.367 to 2.623
+     - 0.925 to 0.985
+   * - clk_out
+     - 2.907
+     - 1.098
+
+From these the insertion is at most 3.08 ns and the spread over both levels
+0.43 ns at the slow corner (0.16 ns at the fast one), against 5.1 and 0.7, and
+clk_out arrives 38 ps after the registers' mean (8 ps at the fast corner).
+These figures take the lane's latency from its view; the flat check of both
+levels was not run here.
 
 Open after this run
 -------------------

@@ -88,12 +88,49 @@ gds = "build/mc_lane/final.gds"
 lib = { slow = "build/mc_lane/views/mc_lane_slow.lib", typical = "build/mc_lane/views/mc_lane_typ.lib", fast = "build/mc_lane/views/mc_lane_fast.lib" }
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "lockup latches between each chain's ring segment and its core segment, open while the ring clock is low"
+
+[[allow]]
+what = "unread_input"
+names = ["axr_rlast"]
+reason = "every read burst is two beats, and the read master counts them itself"
+
+[[allow]]
 what = "constant_output"
 names = ["axr_arlen*", "axr_arsize*", "axr_arburst*", "axw_awlen*", "axw_awsize*", "axw_awburst*", "axw_wstrb*"]
 reason = "every burst is two aligned beats of 16 bytes, INCR, with all bytes written"
 
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_lane*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement, each chain's top segment ending at a lane's scan input, which the lane reads only while scan_en is high"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_regs.start_req", "u_pic_ctrl.start_ack", "u_pic_ctrl.core_done", "u_pic_ctrl.core_axi_err", "u_pll.LOCK"]
+reason = "start request and acknowledge, status and the PLL lock, each a level through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+reason = "the ring reset, released through its own synchronizer and with the core reset through the joint synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "u_pll.LOCK"]
+reason = "the core reset, released through its synchronizer, which a low LOCK also holds"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.snap_w", "u_cfg_regs.snap_h", "u_cfg_regs.snap_ref", "u_cfg_regs.snap_bgin", "u_cfg_regs.snap_dec", "u_cfg_regs.snap_bgout"]
+reason = "the start snapshot stays still from the start request to its acknowledge, and the core copies it on the synchronized request"
+
+[[crossing]]
+scheme = "static"
+from = ["u_cfg_regs.pll_en", "u_cfg_regs.pll_div"]
+to = ["u_pll.EN", "u_pll.DIVR", "u_pll.DIVF", "u_pll.DIVQ"]
+reason = "the ring node writes the dividers only while EN is 0 and sets EN four ring cycles after them, so the PLL samples settled values"

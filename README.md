@@ -41,17 +41,23 @@ whole sign-off run on the routed lane (record "Lane sign-off").
 | Mutants caught, all / control, top | 85% / 70% | 90% / 80% | CI |
 | Mutants caught, all / control, lane | 85% / 70% | 76.7% (miss) / 80% | CI |
 | Equivalence, lane placed netlist and RTL | proof | proved | CI (`make lane-eqcheck`) |
-| Clock insertion / skew from `u_pll/CLKOUT` | 5.1 / 0.7 ns | not measured on routed data | |
-| Static IR, top / VDDA at 8 mA | 2% / 2% | not measured on routed data | |
+| Clock insertion / skew from `u_pll/CLKOUT`, both levels | 5.1 / 0.7 ns | 3.306 / 0.820 ns (skew miss) | top sign-off, own check |
+| Top setup / hold, routed, func, worst corner | >= 0 | +0.037 / +0.057 ns | top sign-off |
+| Top DRC, LVS, antennas | none | 0, clean, 0 | top sign-off |
+| Static IR, top | 2% | 0.05% (fed on every TopMetal2 pin) | top sign-off |
+| VDDA drop at 8 mA | 2% | not run on the routed top | |
 
 ## What is closed and what is open
 
 The subsystem is **not signed off**. The lane's whole sign-off run ends in SIGNOFF
 OPEN: every check passes (timing at every corner in both modes, DRC, LVS, antennas,
 grid, IR, power, gate-level simulation, equivalence, crossings) except the mutant bar,
-which stands in `signoff/pending`. The top is placed, has its clock tree and is routed
-with no router violations, but its whole sign-off run has not been made yet, so none of
-the top's layout, timing and deck results are claimed here.
+which stands in `signoff/pending`. The top's whole sign-off run also ends in SIGNOFF
+OPEN: 29 checks pass (timing in both modes at every corner, DRC with the extra rules,
+LVS, antennas, IR), and only `levels` is open, because the lane is open. Two of the
+project's own checks miss: clock skew across both levels (0.820 ns against 0.7 at the
+slow corner) and flat setup (-0.032 ns on one AXI port path). Both are pending with
+their causes (record "Top sign-off").
 
 Closed:
 
@@ -68,8 +74,10 @@ Closed:
 
 Open:
 
-- The top's whole sign-off run, and with it the flat timing, clock insertion and skew,
-  `clk_out` arrival, VDDA drop and IR split scripts, which need that run's reports.
+- Clock skew across both levels (0.820 ns at slow, limit 0.7; insertion 3.306 ns, within
+  5.1) and flat setup (-0.032 ns), both pending. The VDDA drop and IR split scripts have
+  not been run on the routed top, and `make signoff` has not been run from a clean
+  checkout.
 - The top's global route still overflows over the write-combining buffers before
   detailed routing clears it (record "Top from placement to routing").
 - Mutants at the lane level: 23 of 30 against 26 (pending, with the reason for each
