@@ -5,7 +5,6 @@ SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 COMMON_RTL = rtl/common/clock_gate.sv rtl/common/clock_mux.sv rtl/common/sync_2ff.sv \
   rtl/common/sram_1p_256x32.sv rtl/common/sram_1p_256x64.sv rtl/common/sram_2p_256x32.sv
 RTL_PACKAGE ?= rtl/common/mc_pkg.sv
-FLOW_SCRIPTS = $(wildcard flow/*.tcl)
 VIEW_CORNERS = slow typ fast
 CELLS_slow = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib
 CELLS_typ = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib
@@ -13,6 +12,19 @@ CELLS_fast = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib
 SRAM_TAG_slow = slow_1p08V_125C
 SRAM_TAG_typ = typ_1p20V_25C
 SRAM_TAG_fast = fast_1p32V_m55C
+
+# CONTENT STAMPS
+# A stage depends on a stamp of its source inputs, which is rewritten only
+# when their content changes (scripts/content_stamp.py), so a checkout laid
+# anew, with new file dates, redoes no stage whose inputs are unchanged.
+STAMPS ?= build/stamps
+define content_stamp
+$(STAMPS)/$(1).sha: FORCE
+	+@$(PYTHON) scripts/content_stamp.py $$@ $(2)
+
+endef
+.PHONY: FORCE
+FORCE:
 
 # The stock flow takes the synthesized netlist as its own first result. Make
 # is told to leave that file alone, so it can't see a new one either, and each
@@ -46,13 +58,20 @@ lane-synth: $(LANE_BUILD)/synth/synth.v
 lane-place: $(LANE_PLACED)
 lane-views: $(LANE_VIEWS)
 
-$(LANE_BUILD)/synth/synth.v: $(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) constraints/mc_lane.sdc tools/synth.tcl
+PLACE_SCRIPTS = flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan.tcl \
+  flow/report_place.tcl
+$(eval $(call content_stamp,lane-synth,$(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) constraints/mc_lane.sdc tools/synth.tcl))
+$(eval $(call content_stamp,lane-place,flow/mc_lane/config.mk $(wildcard flow/mc_lane/*.tcl) $(PLACE_SCRIPTS) \
+  flow/tapcell.tcl constraints/mc_lane.sdc))
+$(eval $(call content_stamp,lane-views,flow/write_views.tcl constraints/mc_lane.sdc))
+
+$(LANE_BUILD)/synth/synth.v: $(STAMPS)/lane-synth.sha
 	$(SYNTHESIZE) top mc_lane out $(LANE_BUILD)/synth sdc constraints/mc_lane.sdc resets rst_n \
 	  sources "$(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL)" \
 	  liberty "$(LANE_CACHE)_slow_1p08V_125C.lib" \
 	  lef "$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"
 
-$(LANE_PLACED): $(LANE_BUILD)/synth/synth.v flow/mc_lane/config.mk $(wildcard flow/mc_lane/*.tcl) $(FLOW_SCRIPTS)
+$(LANE_PLACED): $(LANE_BUILD)/synth/synth.v $(STAMPS)/lane-place.sha
 	$(call place_level,$(LANE_BUILD),mc_lane)
 	$(call report_level,$(LANE_BUILD),mc_lane,$(LANE_CACHE)_$(SRAM_TAG_slow).lib,$(LANE_CACHE)_$(SRAM_TAG_fast).lib)
 
@@ -66,7 +85,7 @@ define lane_view
 
 endef
 
-$(LANE_VIEWS) &: $(LANE_PLACED) flow/write_views.tcl
+$(LANE_VIEWS) &: $(LANE_PLACED) $(STAMPS)/lane-views.sha
 	$(foreach corner,$(VIEW_CORNERS),$(call lane_view,$(corner)))
 
 # TOP
@@ -82,14 +101,18 @@ TOP_MACROS_fast = $(ROW_STORE)_$(SRAM_TAG_fast).lib $(WCB)_$(SRAM_TAG_fast).lib 
 top-synth: $(TOP_BUILD)/synth/synth.v
 top-place: $(TOP_PLACED)
 
-$(TOP_BUILD)/synth/synth.v: $(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL) $(LANE_VIEWS) \
-  constraints/ickworth_mc.sdc tools/synth.tcl $(wildcard views/mc_pll*)
+$(eval $(call content_stamp,top-synth,$(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL) \
+  constraints/ickworth_mc.sdc tools/synth.tcl $(wildcard views/mc_pll*)))
+$(eval $(call content_stamp,top-place,flow/ickworth_mc/config.mk $(wildcard flow/ickworth_mc/*.tcl) $(PLACE_SCRIPTS) \
+  constraints/ickworth_mc.sdc))
+
+$(TOP_BUILD)/synth/synth.v: $(STAMPS)/top-synth.sha $(LANE_VIEWS)
 	$(SYNTHESIZE) top ickworth_mc out $(TOP_BUILD)/synth sdc constraints/ickworth_mc.sdc \
 	  resets "core_rst_n ring_rst_n" blackboxes "mc_pll mc_lane" \
 	  sources "$(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL)" liberty "$(TOP_MACROS_slow)" \
 	  lef "$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef views/mc_pll.lef $(LANE_BUILD)/views/mc_lane.lef"
 
-$(TOP_PLACED): $(TOP_BUILD)/synth/synth.v flow/ickworth_mc/config.mk $(wildcard flow/ickworth_mc/*.tcl) $(FLOW_SCRIPTS)
+$(TOP_PLACED): $(TOP_BUILD)/synth/synth.v $(STAMPS)/top-place.sha
 	$(call place_level,$(TOP_BUILD),ickworth_mc,LANE_VIEWS=$(CURDIR)/$(LANE_BUILD)/views)
 	$(call report_level,$(TOP_BUILD),ickworth_mc,$(TOP_MACROS_slow),$(TOP_MACROS_fast))
 
@@ -116,14 +139,16 @@ top-modes: $(TOP_PLACED)
 SRAM_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \
   $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef
 
+$(eval $(call content_stamp,picture,flow/picture.py))
+
 .PHONY: pictures
 pictures: runs/ickworth_mc_place.png runs/mc_lane_place.png
 
-runs/mc_lane_place.png: $(LANE_PLACED) flow/picture.py
+runs/mc_lane_place.png: $(LANE_PLACED) $(STAMPS)/picture.sha
 	PICTURE_LEFS="$(SRAM_LEFS)" PICTURE_DEF=$(LANE_BUILD)/3_place.def PICTURE_WIDTH=240 PICTURE_PNG=$@ \
 	  klayout -zz -r flow/picture.py
 
-runs/ickworth_mc_place.png: $(TOP_PLACED) flow/picture.py
+runs/ickworth_mc_place.png: $(TOP_PLACED) $(STAMPS)/picture.sha
 	PICTURE_LEFS="$(SRAM_LEFS) views/mc_pll.lef $(LANE_BUILD)/views/mc_lane.lef" PICTURE_DEF=$(TOP_BUILD)/3_place.def \
 	  PICTURE_WIDTH=600 PICTURE_PNG=$@ klayout -zz -r flow/picture.py
 

@@ -12,22 +12,30 @@ LANE_FINAL = $(LANE_BUILD)/final.def $(LANE_BUILD)/final.gds
 LANE_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 LANE_FINAL_VIEWS = $(LANE_BUILD)/views/final.done
 
+$(eval $(call content_stamp,lane-cts,flow/lane_clock_gates.tcl flow/post_cts.tcl constraints/mc_lane.sdc))
+$(eval $(call content_stamp,lane-grt,flow/lane_edge.tcl flow/fastroute.tcl))
+$(eval $(call content_stamp,lane-eco,flow/lane_eco.tcl flow/cut_resistance.tcl))
+$(eval $(call content_stamp,lane-stream,flow/lane_stream.py))
+$(eval $(call content_stamp,lane-final-views,flow/lane_views.tcl flow/lane_extract.tcl flow/cut_resistance.tcl \
+  constraints/mc_lane.sdc))
+$(eval $(call content_stamp,lane-latency,flow/lane_latency.tcl constraints/mc_lane.sdc))
+
 .PHONY: lane-cts lane-grt lane-route lane-eco lane-final lane-final-views lane-picture
 lane-cts: $(LANE_CTS)
 lane-grt: $(LANE_GRT)
 lane-route: $(LANE_ROUTED)
 lane-eco: $(LANE_ECO)
-lane-final: $(LANE_FINAL) $(LANE_FINAL_VIEWS)
+lane-final: $(LANE_FINAL) $(LANE_FINAL_VIEWS) $(LANE_LATENCY)
 lane-final-views: $(LANE_FINAL_VIEWS)
 lane-picture: runs/mc_lane_route.png
 
 # CLOCK TREE
 # The tree's arguments are the layout tool's own (tools.mk).
-$(LANE_CTS): $(LANE_PLACED) flow/lane_clock_gates.tcl flow/post_cts.tcl constraints/mc_lane.sdc
+$(LANE_CTS): $(LANE_PLACED) $(STAMPS)/lane-cts.sha
 	CTS_ARGS="$(LANE_CTS_ARGS)" $(LANE_STAGE) do-cts
 
 # ROUTING
-$(LANE_GRT): $(LANE_CTS) flow/lane_edge.tcl flow/fastroute.tcl
+$(LANE_GRT): $(LANE_CTS) $(STAMPS)/lane-grt.sha
 	$(LANE_STAGE) do-grt
 
 $(LANE_ROUTED): $(LANE_GRT)
@@ -36,7 +44,7 @@ $(LANE_ROUTED): $(LANE_GRT)
 # ECO
 # Mends what still fails on the extracted wires. Its result stands in for
 # the stock flow's metal fill, so the final stage reads it.
-$(LANE_ECO): $(LANE_ROUTED) flow/lane_eco.tcl
+$(LANE_ECO): $(LANE_ROUTED) $(STAMPS)/lane-eco.sha
 	ECO_IN=$(LANE_ROUTED) ECO_OUT=$@ ECO_SDC=$(LANE_RESULTS)/5_route.sdc ECO_DIR=$(LANE_BUILD)/reports/eco \
 	  ECO_SLOW="$(CELLS_slow) $(LANE_CACHE)_$(SRAM_TAG_slow).lib" ECO_FAST="$(CELLS_fast) $(LANE_CACHE)_$(SRAM_TAG_fast).lib" \
 	  ECO_RULES=$(LANE_RULES) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
@@ -48,7 +56,7 @@ $(LANE_ECO): $(LANE_ROUTED) flow/lane_eco.tcl
 $(LANE_FINISHED): $(LANE_ECO)
 	$(LANE_STAGE) do-6_final.sdc do-6_report do-gds
 
-$(LANE_FINAL) &: $(LANE_FINISHED) flow/lane_stream.py
+$(LANE_FINAL) &: $(LANE_FINISHED) $(STAMPS)/lane-stream.sha
 	cp $(LANE_RESULTS)/6_final.def $(LANE_BUILD)/final.def
 	STREAM_IN=$(LANE_RESULTS)/6_final.gds STREAM_OUT=$(LANE_BUILD)/final.gds klayout -zz -r flow/lane_stream.py
 
@@ -63,7 +71,7 @@ define lane_final_view
 
 endef
 
-$(LANE_FINAL_VIEWS): $(LANE_FINISHED) flow/lane_views.tcl flow/lane_extract.tcl constraints/mc_lane.sdc
+$(LANE_FINAL_VIEWS): $(LANE_FINISHED) $(STAMPS)/lane-final-views.sha
 	mkdir -p $(LANE_BUILD)/views
 	EXTRACT_ODB=$(LANE_FINISHED) EXTRACT_RULES=$(LANE_RULES) EXTRACT_SPEF=$(LANE_BUILD)/views/mc_lane_nominal.spef \
 	  $(PNR_RUN) flow/lane_extract.tcl
@@ -72,7 +80,17 @@ $(LANE_FINAL_VIEWS): $(LANE_FINISHED) flow/lane_views.tcl flow/lane_extract.tcl 
 	$(call lane_final_view,slow,1.12)
 	touch $@
 
+# The lane's mean clock latency to its registers, at the slew that the top's
+# tap gives its clock pin (0.06 ns measured on the routed top), for the top's
+# clock balance.
+LANE_CLOCK_SLEW = 0.06
+LANE_LATENCY = $(LANE_BUILD)/views/mc_lane_slow.latency
+$(LANE_LATENCY): $(LANE_FINAL_VIEWS) $(STAMPS)/lane-latency.sha
+	LATENCY_OUT=$@ LATENCY_ODB=$(LANE_FINISHED) LATENCY_SDC=constraints/mc_lane.sdc \
+	  LATENCY_SPEF=$(LANE_BUILD)/views/mc_lane_slow.spef LATENCY_LIBS="$(CELLS_slow) $(LANE_CACHE)_$(SRAM_TAG_slow).lib" \
+	  LATENCY_CLOCK_SLEW=$(LANE_CLOCK_SLEW) $(PNR_RUN) flow/lane_latency.tcl
+
 # PICTURE
-runs/mc_lane_route.png: $(LANE_BUILD)/final.def flow/picture.py
+runs/mc_lane_route.png: $(LANE_BUILD)/final.def $(STAMPS)/picture.sha
 	PICTURE_LEFS="$(SRAM_LEFS)" PICTURE_DEF=$(LANE_BUILD)/final.def PICTURE_WIDTH=240 PICTURE_PNG=$@ \
 	  klayout -zz -r flow/picture.py

@@ -16,7 +16,9 @@ file mkdir $out
 # PARASITICS
 # The kit's extraction rules are nominal, so the corners scale their
 # capacitance by the spread of the kit's other rule sets.
+source [file join [file dirname [info script]] cut_resistance.tcl]
 proc extract {out} {
+  set_kit_cut_resistances
   extract_parasitics -ext_model_file $::env(ECO_RULES)
   write_spef $out/nominal.spef
   set file [open $out/nominal.spef]

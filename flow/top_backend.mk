@@ -14,6 +14,14 @@ TOP_GDS = $(TOP_RESULTS)/6_final.gds
 TOP_FINAL = $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
 TOP_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
+$(eval $(call content_stamp,top-cts,flow/top_clock_tree.tcl flow/top_signal_trees.tcl flow/top_post_cts.tcl \
+  flow/top_clock_balance.tcl flow/post_cts.tcl flow/top_report.tcl flow/top_parasitics.tcl flow/cut_resistance.tcl \
+  constraints/ickworth_mc.sdc))
+$(eval $(call content_stamp,top-grt,flow/top_global_route.tcl flow/top_signal_trees.tcl flow/fastroute.tcl))
+$(eval $(call content_stamp,top-eco,flow/top_eco.tcl flow/top_clock_balance.tcl flow/top_parasitics.tcl \
+  flow/cut_resistance.tcl constraints/ickworth_mc.sdc))
+$(eval $(call content_stamp,top-def,flow/top_write_def.tcl))
+
 .PHONY: top-cts top-grt top-route top-eco top-final top-picture top-floorplan-check top-signoff
 top-cts: $(TOP_CTS)
 top-grt: $(TOP_GRT)
@@ -32,14 +40,12 @@ endef
 # CLOCK TREE
 # Own trunk and taps, the reset and scan enable trees, the tree builder
 # below the taps, then the taps balanced against the lanes' latency.
-$(TOP_CTS): $(TOP_PLACED) $(LANE_VIEWS) flow/top_clock_tree.tcl flow/top_signal_trees.tcl flow/top_post_cts.tcl \
-  flow/top_clock_balance.tcl \
-  flow/post_cts.tcl constraints/ickworth_mc.sdc
+$(TOP_CTS): $(TOP_PLACED) $(LANE_VIEWS) $(LANE_LATENCY) $(STAMPS)/top-cts.sha
 	$(TOP_STAGE) do-cts
 	$(call top_report,$@,cts,placement)
 
 # ROUTING
-$(TOP_GRT): $(TOP_CTS) flow/top_global_route.tcl
+$(TOP_GRT): $(TOP_CTS) $(STAMPS)/top-grt.sha
 	$(TOP_STAGE) do-grt
 
 $(TOP_ROUTED): $(TOP_GRT)
@@ -50,7 +56,7 @@ $(TOP_ROUTED): $(TOP_GRT)
 # Balances the clock taps again and mends what still fails, on extracted
 # wires. Its result stands in for the stock flow's metal fill, so the final
 # stage reads it.
-$(TOP_ECO): $(TOP_ROUTED) flow/top_eco.tcl flow/top_clock_balance.tcl flow/top_parasitics.tcl
+$(TOP_ECO): $(TOP_ROUTED) $(LANE_LATENCY) $(STAMPS)/top-eco.sha
 	ECO_IN=$(TOP_ROUTED) ECO_OUT=$@ ECO_SDC=constraints/ickworth_mc.sdc ECO_DIR=$(TOP_BUILD)/reports/eco \
 	  ECO_LANE_VIEWS=$(LANE_BUILD)/views \
 	  ECO_SLOW="$(CELLS_slow) $(TOP_MACROS_slow)" ECO_FAST="$(CELLS_fast) $(TOP_MACROS_fast)" ECO_RULES=$(TOP_RULES) \
@@ -67,7 +73,7 @@ $(TOP_FINISHED): $(TOP_ECO)
 $(TOP_GDS): $(TOP_FINISHED) $(LANE_BUILD)/final.gds
 	$(TOP_STAGE) GDS_ALLOW_EMPTY='mc_pll|RM_IHPSG13_[12]P_BITKIT_.*' do-gds
 
-$(TOP_FINAL) &: $(TOP_FINISHED) $(TOP_GDS) flow/top_write_def.tcl
+$(TOP_FINAL) &: $(TOP_FINISHED) $(TOP_GDS) $(STAMPS)/top-def.sha
 	DEF_ODB=$(TOP_FINISHED) DEF_OUT=$(TOP_BUILD)/final.def $(PNR_RUN) flow/top_write_def.tcl
 	cp $(TOP_GDS) $(TOP_BUILD)/final.gds
 	$(call top_report,$(TOP_FINISHED),final,extracted)
@@ -78,7 +84,7 @@ top-floorplan-check: $(TOP_FINAL)
 	  --netlist $(TOP_BUILD)/synth/synth.v --lef $(LANE_BUILD)/views/mc_lane.lef --pending signoff/pending
 
 # PICTURE
-runs/ickworth_mc_route.png: $(TOP_BUILD)/final.def flow/picture.py
+runs/ickworth_mc_route.png: $(TOP_BUILD)/final.def $(STAMPS)/picture.sha
 	PICTURE_LEFS="$(SRAM_LEFS) views/mc_pll.lef $(LANE_BUILD)/views/mc_lane.lef" PICTURE_DEF=$(TOP_BUILD)/final.def \
 	  PICTURE_WIDTH=600 PICTURE_PNG=$@ klayout -zz -r flow/picture.py
 

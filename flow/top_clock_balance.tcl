@@ -64,23 +64,15 @@ proc clock_balance::taps {kind} {
   }]
 }
 
-# The lane's clock latency from clk to its registers, midway between the
-# shortest and the longest in its slow view, at the sharpest input edge, which
-# a tap beside the pin comes close to.
-proc clock_balance::lane_latency {library} {
-  set text [read [set file [open $library]]]
-  close $file
-  set start [string first "pin(\"clk\")" $text]
-  if {$start < 0} { set start [string first "pin(clk)" $text] }
-  set latencies {}
-  foreach side {min max} {
-    if {![regexp -start $start "${side}_clock_tree_path;\[^\}\]*?cell_rise\[^\{\]*\{\\s*values\\(\"(\[-0-9.\]+)\[,\"\]" \
-        $text -> latency]} {
-      error "clock balance: no $side clock tree path for clk in $library"
-    }
-    lappend latencies $latency
+# The lane's mean clock latency from clk to its registers, measured on the
+# routed lane at the edge that a tap gives its pin (flow/lane_latency.tcl).
+proc clock_balance::lane_latency {file} {
+  set text [read [set handle [open $file]]]
+  close $handle
+  if {![regexp -line {^mean ([0-9.]+)$} $text -> latency]} {
+    error "clock balance: no mean latency in $file"
   }
-  mean $latencies
+  return $latency
 }
 
 # A lane's registers see its pin's arrival plus the lane's own latency, and

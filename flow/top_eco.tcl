@@ -44,7 +44,7 @@ report_state $out before
 # buffers in front of it, to come within half a buffer of the lanes' mean,
 # and the ring tree's root likewise against the core tree in shift.
 source [file join [file dirname [info script]] top_clock_balance.tcl]
-set latency [clock_balance::lane_latency $::env(ECO_LANE_VIEWS)/mc_lane_slow.lib]
+set latency [clock_balance::lane_latency $::env(ECO_LANE_VIEWS)/mc_lane_slow.latency]
 set target [clock_balance::mean [lmap tap [clock_balance::taps lane] { clock_balance::tap_arrival $tap $latency }]]
 set steps {}
 foreach tap [clock_balance::taps register] {

@@ -1,7 +1,9 @@
 # The kit's extraction rules are nominal. The corners scale their
 # capacitance by the spread of the kit's other rule sets, as sign-off does.
+source [file join [file dirname [info script]] cut_resistance.tcl]
 proc extract_corners {out rules} {
   file mkdir $out
+  set_kit_cut_resistances
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rules
   write_spef $out/nominal.spef

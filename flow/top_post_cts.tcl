@@ -13,7 +13,7 @@ set lane_taps [clock_balance::taps lane]
 # LANE TAPS AGAINST REGISTER TAPS
 # Every tap that comes early gets buffers in front of it until it is within
 # half a buffer of the latest.
-set latency [clock_balance::lane_latency $::env(LANE_VIEWS)/mc_lane_slow.lib]
+set latency [clock_balance::lane_latency $::env(LANE_VIEWS)/mc_lane_slow.latency]
 set taps [concat $register_taps $lane_taps]
 set arrivals [dict create]
 foreach tap $taps { dict set arrivals $tap [clock_balance::tap_arrival $tap $latency] }
@@ -54,8 +54,10 @@ puts "clock balance: ring tree $ring_pads buffers, [format %+.3f $skew] ns again
 # Each SRAM clock pin joins the upright net of the register tree, near it and
 # with room under the fanout limit, that arrives closest to sram_lead before the
 # registers' mean. The SRAMs' read data take 5.6 ns at the slow corner while
-# their address and write data have time to spare, so their clock leads.
-set ::sram_lead 0.4    ;# ns
+# their address and write data have time to spare, so their clock leads. The
+# lead counts into the subsystem's 0.7 ns of skew, with the lanes' latest
+# registers about 0.2 ns after their mean: at 0.4 the skew was 0.82 ns.
+set ::sram_lead 0.3    ;# ns
 set nets {}
 set sinks {}
 foreach tap $register_taps {
