@@ -7,6 +7,7 @@ include flow/flow.mk
 PYTHON ?= python3
 SIGNOFF ?= signoff
 CI_OUT ?= build/ci
+SIGNOFF_JOBS ?= 4
 
 .PHONY: cases test-model lock bench early floorplan-check ci signoff
 
@@ -37,24 +38,31 @@ floorplan-check: lane-place top-place
 	  --netlist build/ickworth_mc/synth/synth.v --lef build/mc_lane/views/mc_lane.lef --pending signoff/pending
 
 # CONTINUOUS INTEGRATION
-# The function checks run from the sources alone; the flow then synthesizes and
-# places both levels, proves the lane's placed netlist equal to its RTL, and
-# holds both placed levels to their constraints and floorplan.
+# The function checks, coverage included, run from the sources alone; the
+# flow then synthesizes and places both levels, proves the lane's placed
+# netlist equal to its RTL, and holds both placed levels to their constraints
+# and floorplan.
 ci-function:
-	$(SIGNOFF) run signoff/mc_lane.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/mc_lane
-	$(SIGNOFF) run signoff/ickworth_mc.toml --only lock,design,bench,mutants -j 8 --out $(CI_OUT)/ickworth_mc
+	$(SIGNOFF) run signoff/mc_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/mc_lane
+	$(SIGNOFF) run signoff/ickworth_mc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ickworth_mc
 
 ci: lock test-model ci-function lane-place lane-eqcheck top-place early floorplan-check
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the lane first, then the sign-off
-# command at each level and the project's own scripts. Its failures are the
-# next work; a miss stays listed in signoff/pending with its figure.
+# command at each level and the project's own scripts on the final netlists
+# and layouts. Every step runs even after a failure, and the target fails if
+# any did; a miss stays listed in signoff/pending with its figure.
 signoff:
-	rm -rf build/mc_lane build/ickworth_mc
-	$(MAKE) -f flow/flow.mk lane-final
-	$(SIGNOFF) run signoff/mc_lane.toml
-	$(MAKE) -f flow/flow.mk top-final
-	$(SIGNOFF) run signoff/ickworth_mc.toml
-	$(MAKE) -f flow/flow.mk own-checks scan-shift fourstate fourstate-netlist
-	$(MAKE) floorplan-check
+	rm -rf build/mc_lane build/ickworth_mc build/signoff/mc_lane build/signoff/ickworth_mc
+	$(MAKE) -f flow/flow.mk lane-final lane-picture
+	status=0; \
+	$(SIGNOFF) run signoff/mc_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -f flow/flow.mk top-final top-picture || exit 1; \
+	$(SIGNOFF) run signoff/ickworth_mc.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -f flow/flow.mk own-checks || status=1; \
+	$(MAKE) -f flow/flow.mk scan-shift SCAN_STAGE=6_final || status=1; \
+	$(MAKE) -f flow/flow.mk fourstate fourstate-netlist || status=1; \
+	$(MAKE) -f flow/flow.mk top-floorplan-check || status=1; \
+	$(MAKE) floorplan-check || status=1; \
+	exit $$status
