@@ -63,7 +63,7 @@ export SKIP_REPORT_METRICS = 1
 
 # ROUTING
 # Layer reservations and the diodes at the lanes' edges before global routing.
-# The global router leaves about one track too many in a few gcells of the
+# The global router still leaves some overflow on Metal3 and Metal5 in the
 # bands over the write-combining buffers, which detailed routing clears.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

@@ -1,5 +1,8 @@
-set south_strip 249.48  ;# 66 rows
-set wcb_west 120.0        ;# room for the AXI masters beside the west pins
+# The PLL and its keep-out need 66 rows. Every wire along the strip passes
+# the write-combining buffers on Metal3 and Metal5 in the bands above them,
+# and six more rows, taken from the north strip, give those bands the tracks.
+set south_strip 272.16  ;# 72 rows
+set wcb_west 300.0        ;# AXI port registers at full strip height beside the west pins
 set wcb_clearance 100.0   ;# from the PLL keep-out, for the clock and reset logic
 set pll_margin 30.0
 set pll_keepout 30.0
@@ -49,8 +52,10 @@ place_macro -macro_name [$store getName] -location [list $store_x [expr {$die_he
 # Against the south edge in MX with pins facing up: the decoded picture's at
 # the west end, with the AXI masters between it and the west pins, and the
 # background update's at the east end, short of the PLL keep-out. The strip
-# above each is a band of about 90 um, so the middle of the strip stays at
-# full height for the wires that run along it.
+# above each is a band of about 135 um, so the middle of the strip stays at
+# full height for the wires that run along it. The AXI masters' port
+# registers (about 38,700 um2) take the full height of the first 300 um at
+# 60%, so that their 128-bit buses stay out of the decoded picture's band.
 set pll [instances_of mc_pll]
 lassign [macro_size $pll] pll_width
 set decoded [$block findInst u_wcb_dec.u_ram.u_macro]

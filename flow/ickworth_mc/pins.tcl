@@ -1,4 +1,4 @@
-set south_strip 249.48
+set south_strip 272.16    ;# as in macros.tcl
 set pll_clearance 270.0    ;# PLL, its margin and its keep-out from the east edge
 
 proc port_names {patterns} {
