@@ -39,9 +39,9 @@ floorplan-check: lane-place top-place
 
 # CONTINUOUS INTEGRATION
 # The function checks, coverage included, run from the sources alone; the
-# flow then synthesizes and places both levels, proves the lane's placed
-# netlist equal to its RTL, and holds both placed levels to their constraints
-# and floorplan.
+# flow then places the lane and proves its placed netlist equal to its RTL,
+# routes it to the views that the top reads, places the top, and holds both
+# placed levels to their constraints and floorplan.
 ci-function:
 	$(SIGNOFF) run signoff/mc_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/mc_lane
 	$(SIGNOFF) run signoff/ickworth_mc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ickworth_mc

@@ -51,12 +51,18 @@ LANE_RTL ?= $(sort $(wildcard rtl/lane/*.sv))
 LANE_BUILD ?= build/mc_lane
 LANE_PLACED = $(LANE_BUILD)/results/ihp-sg13g2/mc_lane/base/3_place.odb
 LANE_CACHE = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
-LANE_VIEWS = $(LANE_BUILD)/views/mc_lane.lef $(foreach corner,$(VIEW_CORNERS),$(LANE_BUILD)/views/mc_lane_$(corner).lib)
+LANE_PLACED_VIEWS = $(LANE_BUILD)/views_placed/mc_lane.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(LANE_BUILD)/views_placed/mc_lane_$(corner).lib)
+
+# The top reads the routed lane's views and mean clock latency (lane_backend.mk),
+# which the lane's final stage writes into views/.
+LANE_FINAL_VIEWS = $(LANE_BUILD)/views/final.done
+LANE_LATENCY = $(LANE_BUILD)/views/mc_lane_slow.latency
 
 .PHONY: lane-synth lane-place lane-views
 lane-synth: $(LANE_BUILD)/synth/synth.v
 lane-place: $(LANE_PLACED)
-lane-views: $(LANE_VIEWS)
+lane-views: $(LANE_PLACED_VIEWS)
 
 PLACE_SCRIPTS = flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan.tcl \
   flow/report_place.tcl
@@ -75,17 +81,18 @@ $(LANE_PLACED): $(LANE_BUILD)/synth/synth.v $(STAMPS)/lane-place.sha
 	$(call place_level,$(LANE_BUILD),mc_lane)
 	$(call report_level,$(LANE_BUILD),mc_lane,$(LANE_CACHE)_$(SRAM_TAG_slow).lib,$(LANE_CACHE)_$(SRAM_TAG_fast).lib)
 
-# The top reads the lane's abstract and timing views, made from the placed
-# lane in one session for each corner, because with several loaded the fast
-# view would take the slow clock-to-output.
+# Views of the placed lane, in a folder of their own, for a look at the top
+# before the lane is routed. Each corner is written in a session of its own,
+# because with several loaded the fast view would take the slow
+# clock-to-output.
 define lane_view
-	VIEWS_CORNER=$(1) VIEWS_DESIGN=mc_lane VIEWS_DIR=$(LANE_BUILD)/views VIEWS_ODB=$(LANE_PLACED) \
+	VIEWS_CORNER=$(1) VIEWS_DESIGN=mc_lane VIEWS_DIR=$(LANE_BUILD)/views_placed VIEWS_ODB=$(LANE_PLACED) \
 	  VIEWS_SDC=constraints/mc_lane.sdc VIEWS_LIBS="$(CELLS_$(1)) $(LANE_CACHE)_$(SRAM_TAG_$(1)).lib" \
 	  $(PNR_RUN) flow/write_views.tcl
 
 endef
 
-$(LANE_VIEWS) &: $(LANE_PLACED) $(STAMPS)/lane-views.sha
+$(LANE_PLACED_VIEWS) &: $(LANE_PLACED) $(STAMPS)/lane-views.sha
 	$(foreach corner,$(VIEW_CORNERS),$(call lane_view,$(corner)))
 
 # TOP
@@ -106,7 +113,7 @@ $(eval $(call content_stamp,top-synth,$(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) $
 $(eval $(call content_stamp,top-place,flow/ickworth_mc/config.mk $(wildcard flow/ickworth_mc/*.tcl) $(PLACE_SCRIPTS) \
   constraints/ickworth_mc.sdc))
 
-$(TOP_BUILD)/synth/synth.v: $(STAMPS)/top-synth.sha $(LANE_VIEWS)
+$(TOP_BUILD)/synth/synth.v: $(STAMPS)/top-synth.sha $(LANE_FINAL_VIEWS)
 	$(SYNTHESIZE) top ickworth_mc out $(TOP_BUILD)/synth sdc constraints/ickworth_mc.sdc \
 	  resets "core_rst_n ring_rst_n" blackboxes "mc_pll mc_lane" \
 	  sources "$(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL)" liberty "$(TOP_MACROS_slow)" \

@@ -10,7 +10,6 @@ LANE_ECO = $(LANE_RESULTS)/6_1_fill.odb
 LANE_FINISHED = $(LANE_RESULTS)/6_final.odb
 LANE_FINAL = $(LANE_BUILD)/final.def $(LANE_BUILD)/final.gds
 LANE_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-LANE_FINAL_VIEWS = $(LANE_BUILD)/views/final.done
 
 $(eval $(call content_stamp,lane-cts,flow/lane_clock_gates.tcl flow/post_cts.tcl constraints/mc_lane.sdc))
 $(eval $(call content_stamp,lane-grt,flow/lane_edge.tcl flow/fastroute.tcl))
@@ -84,7 +83,6 @@ $(LANE_FINAL_VIEWS): $(LANE_FINISHED) $(STAMPS)/lane-final-views.sha
 # tap gives its clock pin (0.06 ns measured on the routed top), for the top's
 # clock balance.
 LANE_CLOCK_SLEW = 0.06
-LANE_LATENCY = $(LANE_BUILD)/views/mc_lane_slow.latency
 $(LANE_LATENCY): $(LANE_FINAL_VIEWS) $(STAMPS)/lane-latency.sha
 	LATENCY_OUT=$@ LATENCY_ODB=$(LANE_FINISHED) LATENCY_SDC=constraints/mc_lane.sdc \
 	  LATENCY_SPEF=$(LANE_BUILD)/views/mc_lane_slow.spef LATENCY_LIBS="$(CELLS_slow) $(LANE_CACHE)_$(SRAM_TAG_slow).lib" \

@@ -40,7 +40,7 @@ endef
 # CLOCK TREE
 # Own trunk and taps, the reset and scan enable trees, the tree builder
 # below the taps, then the taps balanced against the lanes' latency.
-$(TOP_CTS): $(TOP_PLACED) $(LANE_VIEWS) $(LANE_LATENCY) $(STAMPS)/top-cts.sha
+$(TOP_CTS): $(TOP_PLACED) $(LANE_FINAL_VIEWS) $(LANE_LATENCY) $(STAMPS)/top-cts.sha
 	$(TOP_STAGE) do-cts
 	$(call top_report,$@,cts,placement)
 
