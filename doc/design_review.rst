@@ -5,8 +5,8 @@ The plan was reviewed twice against the requirements by reviewers who had no par
 it. The first round found the fourteen faults below, each fixed in the architecture
 before the specification was written. The second round added cases 15 to 19, which
 the specification settles. Each row names the test or run that shows the fix holds.
-A row whose run belongs to the first full pass (routing and sign-off) stays open until
-that run exists.
+Rows whose evidence is a routed layout name the run of the first full pass (routing
+and sign-off) that gives it.
 
 .. list-table::
    :header-rows: 1
@@ -61,13 +61,20 @@ that run exists.
      - high
      - ``clk_out`` is taken from a tree tap that arrives with the port registers' mean
        clock, within 300 ps.
-     - Open: the clock-tree script of the first full pass (slow and fast corners).
+     - Clock check across both levels on the final netlists and parasitics (record Clean
+       sign-off): ``clk_out`` within 0.040 ns of the port registers' mean at the slow
+       corner and 0.010 ns at the fast corner.
    * - 7
      - A 160 um north strip left 196 horizontal tracks for at least 260 wires under
        the row store.
      - high
-     - North strip about 230 um, with a 110 um routing band.
-     - Floorplan check script; open for the top's global route without overflow.
+     - North strip about 230 um, with a 110 um routing band. Since then the row store
+       stands at the west end of the north edge, so that its band carries only lane 0's
+       north pins, and the north strip is 207.90 um with an 89 um band.
+     - Floorplan check script. Global route of the top (run top-route-2) leaves no
+       gcell over capacity in the north strip. The south strip's bands over the write
+       buffers still hold 717 tracks of overflow, which detailed routing clears (open,
+       record Top from placement to routing, second pass).
    * - 8
      - The motion-vector predictor lacked the top-left neighbour D, which stands in
        for C at the right edge, and the row store had already overwritten it.
@@ -79,14 +86,16 @@ that run exists.
        lockup latch; hold failed by 1 to 2.5 ns.
      - medium
      - Ring flops head their top segments, followed by a lockup latch.
-     - Open: shift-mode timing at sign-off and the scan-shift simulation.
+     - Whole sign-off of both levels in shift mode and the shift of every chain of the
+       final netlists (record Clean sign-off).
    * - 10
      - The west edge had 297 pin places on Metal3 for about 450 pins.
      - medium
      - West pins on Metal3 and Metal5; write-combining buffers at least 100 um east of
-       the west edge.
-     - Floorplan check script (pin sides and layers); open for global route at the
-       west edge.
+       the west edge (300 um since the second routing pass).
+     - Floorplan check script (pin sides and layers). Global route of the top (run
+       top-route-2) leaves 2 tracks over capacity within 300 um of the west edge, which
+       detailed routing clears.
    * - 11
      - ``SAMPLES_PER_CYCLE`` above 2 cannot be fed by the read slots.
      - medium

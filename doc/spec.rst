@@ -578,10 +578,67 @@ cell count comes nearest the planned 16,000 cells a lane:
 Every width is far above the plan, so we take 2 and correct the planned size. About
 5,100 registers a lane hold the window rows, the filter's row bank, the fill buffers,
 the residual block and the two block descriptors, and a register with its reset is the
-largest cell in the kit. The top synthesizes to 15,539 cells against the planned 14,000.
-The subsystem is therefore about 107,000 cells (4 x 22,961 + 15,539), not 78,000, and the
-outline in the floorplan document is derived from these measured areas. Nothing was
-added or removed to move the count.
+largest cell in the kit. The lane counts include its two caches. The top synthesizes to
+15,527 cells against the planned 14,000, its macros left out. The subsystem is therefore
+about 107,000 cells (4 x 22,961 + 15,527), not 78,000. Nothing was added or removed to
+move the count.
+
+The outline is derived from the measured areas at 54% starting utilization. The lane at
+width 2 has 413,969 um2 of standard cells (run synth-width), so it needs
+413,969 / 0.54 = 766,609 um2 of free rows. Its free rows are its core, the outline less
+two sites at each side and one row at the top and bottom, less each cache with its 10 um
+halo (436.64 x 138.78 um, 60,597 um2). Four lanes of width W and three 40 um channels span
+the 3:2 die, and the lanes' height H is what the two strips leave of it::
+
+   die width  = 4 W + 3 x 40
+   die height = die width / 1.5
+   H          = die height - 272.16 - 207.32
+   free rows  = (W - 1.92) (H - 7.56) - 2 x 60,597
+
+The south strip is 72 rows (272.16 um): the PLL 30 um from the south edge and its 30 um
+keep-out reach 210 um, and the bands over the write-combining buffers take the rest. The
+north strip is at least 207.32 um, the row store's 118.78 um and a band of about 89 um for
+its pins and the lanes' north pins. The smallest width that holds the lane's cells, on
+the 0.48 um site, is W = 659.52 um, and H rounds up to 1,360.80 um on the 3.78 um row,
+with 768,697 um2 of free rows (53.9%). The die is then:
+
+- 4 x 659.52 + 3 x 40 = 2,758.08 um wide,
+- 2,758.08 / 1.5 = 1,838.72 um, rounded up to 487 rows, 1,840.86 um high (1.498:1),
+- 5.08 mm2 (5,077,239 um2), with a north strip of 1,840.86 - 272.16 - 1,360.80 = 207.90 um.
+
+The placed lane's own rows come to 764,407 um2 and hold its synthesized cells at 54.2%.
+
+The top cannot be sized the same way, because its strips are set by their macros, the
+keep-out and the routing bands, and their length by the four lanes. Its 265,921 um2 of
+standard cells would need 492,446 um2 of free rows at 54%, and the strips offer
+893,476 um2, since the channels between the lanes are closed to placement. The top
+therefore stands at 29.8%, and each strip misses the target (synthesized cells at their
+places in the placed top of run top-route-2):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Height
+     - Free rows
+     - Synthesized cells
+     - Utilization
+   * - north
+     - 207.90 um
+     - 437,630 um2
+     - 93,251 um2
+     - 21.3%
+   * - south
+     - 272.16 um
+     - 455,846 um2
+     - 170,396 um2
+     - 37.4%
+
+The north units would fill 54% of a band only about 63 um high across the die, less than
+the row store alone is high, and the south strip, which holds every other unit of the
+top, is as high as the PLL, its keep-out and the bands over the write buffers require.
+The strips are not padded with logic, and both misses stand in the pending list with
+this cause.
 
 Timing exceptions
 -----------------
@@ -616,3 +673,12 @@ need an argument beyond the clocking are these:
    * - Reset pins: one core period (one ``ref_clk`` period in shift), no removal check
      - Both resets assert asynchronously and are released through synchronizers; in shift
        the synchronizers are bypassed and the tester holds the pins still.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 44bc386, the last change to ``rtl/``. By then every bench run
+passes, coverage is 100% of lines at both levels and 100% (lane) and 99.7% (top) of
+branches with no exclusion, the coverage check is part of CI, and both levels have been
+routed to GDS and through sign-off. A later change to ``rtl/`` needs a reason from a
+report, a review or a failing test, and is listed here with it.

@@ -129,7 +129,41 @@ area over free row area.
      - as top-route-1
      - 0
      - 392,649
+   * - top-route-2
+     - ea683da
+     - ``ickworth_mc``
+     - routed on the measured lane latency, kit cut resistances, port buffers at their
+       ports, 72-row south strip; flow's mode
+     - +0.127 (ECO)
+     - 0
+     - +0.052
+     - 717 tracks in the bands over the write buffers (4.8% of the die over); cleared in
+       detailed routing
+     - 0
+     - 392,281
+   * - clean-signoff
+     - a57037c
+     - ``mc_lane``
+     - ``make signoff`` from a clean checkout; whole sign-off, func and shift; open on the
+       mutants' bar
+     - +0.536 func, +30.09 shift
+     - 0
+     - +0.072 func, +0.073 shift
+     - 0
+     - 0
+     - 543,598 (72.2%)
+   * - clean-signoff
+     - a57037c
+     - ``ickworth_mc``
+     - same run; whole sign-off, func and shift; open on the lane's level, failed on the
+       recorded wire length; own checks all pass but strip utilization
+     - +0.214 func, +5.35 shift
+     - 0
+     - +0.071 func, +0.057 shift
+     - as top-route-2
+     - 0
+     - 392,281
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
-only show where buffers will go. The top's routed runs and its whole sign-off run are in their own records (Top from
-placement to routing, Top sign-off).
+only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
+placement to routing, its second pass, Top sign-off and Clean sign-off).

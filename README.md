@@ -19,78 +19,87 @@ that decided something.
 ## Targets and results
 
 Figures come from the runs named in the last column, each recorded in `runs/` with the
-commit it ran on. The CI figures come from commit 0367327, and the lane's from its
-whole sign-off run on the routed lane (record "Lane sign-off").
+commit it ran on. The routed figures come from one `make signoff` from a clean checkout of
+commit a57037c (record "Clean sign-off"), whose lane and top are identical to runs
+lane-route-1 and top-route-2. CI (`make ci`) last ran green from a fresh clone with an
+empty HOME on commit a57037c, in 15 minutes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Macroblock rate (bench workload, 60-cycle read latency) | 540 cycles | 208 cycles | bench, `signoff --only bench` |
-| Setup at placement, slow corner, lane (func / shift) | WNS >= -0.37 ns | +0.25 / +29.8 ns | place-1 |
-| Setup at placement, slow corner, top (func / shift) | WNS >= -0.37 ns | -0.13 / +5.07 ns | place-1 |
-| Lane setup, routed, slow corner (func / shift) | >= 0 | +0.536 / +30.09 ns | lane sign-off |
-| Lane hold, routed, fast corner (func / shift) | >= 0 | +0.072 / +0.073 ns | lane sign-off |
-| Lane DRC, LVS, antennas | none | 0, clean, 0 | lane sign-off |
-| Lane static IR (VDD / VSS) | 1% | under 0.05% | lane sign-off |
-| Lane utilization at the first synthesis | 54% | 54.2% | place-1 |
-| Top strips utilization | 54% | 18.6% north, 43.3% south (miss) | CI placement |
-| Die outline | 3:2 | 2758.08 x 1840.86 um (1.498) | place-1 |
-| Channels between lanes | <= 40 um | 40 um | place-1 |
-| Lane cells (plan 16,000) | lock 32,000 x 1.5 | 22,961 | synth-width |
-| Top cells (plan 14,000) | lock 28,000 x 1.5 | 15,539 | place-1 |
-| Coverage, lines and branches | 90% | 100% / 99.7% | `signoff --only coverage` |
-| Mutants caught, all / control, top | 85% / 70% | 90% / 80% | CI |
-| Mutants caught, all / control, lane | 85% / 70% | 76.7% (miss) / 80% | CI |
+| Macroblock rate (bench workload, 60-cycle read latency) | 540 cycles | 208 cycles | clean sign-off, `bench` |
+| Coverage, lines and branches | 90% | 100% / 100% lane, 100% / 99.7% top | clean sign-off and CI, `coverage` |
+| Mutants caught, all / control, top | 85% / 70% | 90% / 80% | clean sign-off and CI |
+| Mutants caught, all / control, lane | 85% / 70% | 76.7% (miss, pending) / 80% | clean sign-off and CI |
+| Lane cells (plan 16,000) | lock 32,000 x 1.5 | 22,959 | clean sign-off, `size` |
+| Top cells (plan 14,000) | lock 28,000 x 1.5 | 15,519 | clean sign-off, `size` |
+| Lane utilization at the first synthesis | 54% | 54.2% | clean sign-off, floorplan check |
+| Top strips utilization, placed | 54% | 21.3% north, 37.4% south (miss, pending) | clean sign-off, floorplan check |
+| Die outline | 3:2 | 2758.08 x 1840.86 um (1.498) | clean sign-off, floorplan check |
+| Channels between lanes | <= 40 um | 40 um | clean sign-off, floorplan check |
+| Lane setup / hold, func, worst corner | >= 0 | +0.536 / +0.072 ns | clean sign-off |
+| Lane setup / hold, shift, worst corner | >= 0 | +30.09 / +0.073 ns | clean sign-off |
+| Top setup / hold, func, worst corner | >= 0 | +0.214 / +0.071 ns | clean sign-off |
+| Top setup / hold, shift, worst corner | >= 0 | +5.353 / +0.057 ns | clean sign-off |
+| Flat setup / hold across both levels, func | >= 0 | +0.214 / +0.072 ns | clean sign-off, own check |
+| Flat setup / hold across both levels, shift | >= 0 | +5.353 / +0.064 ns | clean sign-off, own check |
+| Clock insertion from `u_pll/CLKOUT`, both levels, slow | 5.1 ns | 3.244 ns | clean sign-off, own check |
+| Clock skew, both levels, slow / fast | 0.7 ns | 0.488 / 0.250 ns | clean sign-off, own check |
+| `clk_out` against the port registers' mean, slow / fast | 0.3 ns | +0.010 / -0.012 ns | clean sign-off, own check |
+| DRC, LVS, antennas, lane and top | none | 0, clean, 0 | clean sign-off |
+| Static IR, lane / top / sum (VDD) | 1% / 2% / 3% | 0.038% / 0.057% / 0.095% | clean sign-off, IR split |
+| VDDA drop at 8 mA | 2% | 0.029% (0.351 mV) | clean sign-off, own check |
+| Scan chains, every chain shifted on the final netlists | intact, in order | 4 lane and 16 top chains pass | clean sign-off, own check |
+| Control outputs after reset, four states | none unknown | none, RTL and netlist | clean sign-off, own check |
+| Global route of the top before detailed routing | no overflow | 717 tracks over in the bands over the write buffers (open) | top-route-2 |
 | Equivalence, lane placed netlist and RTL | proof | proved | CI (`make lane-eqcheck`) |
-| Clock insertion / skew from `u_pll/CLKOUT`, both levels | 5.1 / 0.7 ns | 3.306 / 0.820 ns (skew miss) | top sign-off, own check |
-| Top setup / hold, routed, func, worst corner | >= 0 | +0.037 / +0.057 ns | top sign-off |
-| Top DRC, LVS, antennas | none | 0, clean, 0 | top sign-off |
-| Static IR, top | 2% | 0.05% (fed on every TopMetal2 pin) | top sign-off |
-| VDDA drop at 8 mA | 2% | not run on the routed top | |
 
 ## What is closed and what is open
 
-The subsystem is **not signed off**. The lane's whole sign-off run ends in SIGNOFF
-OPEN: every check passes (timing at every corner in both modes, DRC, LVS, antennas,
-grid, IR, power, gate-level simulation, equivalence, crossings) except the mutant bar,
-which stands in `signoff/pending`. The top's whole sign-off run also ends in SIGNOFF
-OPEN: 29 checks pass (timing in both modes at every corner, DRC with the extra rules,
-LVS, antennas, IR), and only `levels` is open, because the lane is open. Two of the
-project's own checks miss: clock skew across both levels (0.820 ns against 0.7 at the
-slow corner) and flat setup (-0.032 ns on one AXI port path). Both are pending with
-their causes (record "Top sign-off").
+The subsystem is **not signed off**. The RTL is frozen at commit 44bc386 (see the
+specification, RTL freeze); later RTL changes need a reason from a report, a review or a
+failing test.
 
 Closed:
 
 - Specification, interface, review table (19 cases), Python reference model, two
   protocol models (`make model`), RTL of every unit, PLL views and model, and the
   self-checking testbench (12 runs, all passing, 208 cycles a macroblock).
-- Constraints for both levels and modes; both levels placed on the designed floorplan
-  within 5% of the period; early sign-off passing at both levels.
-- CI (`make ci`): lock, model and script tests, design, bench and mutants at both
-  levels, the flow through placement, equivalence of the lane's placed netlist, early
-  sign-off and the floorplan check.
-- The lane through routing, GDS, views and a whole sign-off run (OPEN on mutants only).
-- Scan chains at both levels, checked by a shift of every chain.
+- Constraints for both levels and modes. Both levels routed to GDS, with the top's GDS
+  merged with the lane's, and a whole sign-off run of each in both modes from a clean
+  checkout (`make signoff`, record "Clean sign-off"): every check of the lane passes but
+  the mutant bar, and every check of the top passes but `levels`, which is open because
+  the lane is open, and `record` (below).
+- The project's own checks on the final data: flat timing across both levels in both
+  modes at both corners, the clock check (insertion, skew, `clk_out`), the PLL supply and
+  keep-out, the IR split, the scan shift of every chain, four-state runs and the
+  floorplan checks. All pass but the top's strip utilization, which is pending.
+- CI (`make ci`): lock, model and script tests, design, bench, coverage and mutants at
+  both levels, the lane placed and proved equal to its RTL and routed to its views, the
+  top placed, early sign-off and the floorplan check.
 
 Open:
 
-- Clock skew across both levels (0.820 ns at slow, limit 0.7; insertion 3.306 ns, within
-  5.1) and flat setup (-0.032 ns), both pending. The VDDA drop and IR split scripts have
-  not been run on the routed top, and `make signoff` has not been run from a clean
-  checkout.
-- The top's global route still overflows over the write-combining buffers before
-  detailed routing clears it (record "Top from placement to routing").
+- The top's whole run in `make signoff` failed `record`, since `runs/signoff.csv` still
+  held the first routed top's wire length (3.09 m against 2.87 m). A whole run of the same
+  layout with `--record` (run top-signoff-3) renews the file; its verdict is in
+  `runs/runs.rst`.
 - Mutants at the lane level: 23 of 30 against 26 (pending, with the reason for each
-  survivor). At the top, 27 of 30 and 16 of 20 pass.
-- The top's strips are 18.6% (north) and 43.3% (south) utilized against 54%, set by the
+  survivor). Until the lane is signed off, the top's `levels` check stays open.
+- The top's strips are 21.3% (north) and 37.4% (south) utilized against 54%, set by the
   macros, the PLL keep-out and the routing bands (pending).
 - The locked planned sizes differ from the requirements' estimates (pending `lock.cells`).
+- Global routing of the top leaves 717 tracks over capacity in the bands over the two
+  write-combining buffers; detailed routing clears them (record "Top from placement to
+  routing, second pass").
+- The equivalence of the final netlists with the RTL rests on random cycles for 126
+  compare points of the lane and 46 of the top; the rest is proved.
+- Static IR is read with every top-level supply pin as an ideal source, and sign-off does
+  not check metal density; no metal fill is drawn.
 - In shift, the placement report of the top counts the lanes' `rst_n` pins as
-  unconstrained (record "First placement of both levels").
-- Build stages are redone by file date, not by content, so a new checkout rebuilds
-  every stage.
-- RTL freeze and coverage in CI are not declared yet; coverage passes (100% of lines,
-  99.7% of branches) but is not part of `make ci`.
+  unconstrained (record "First placement of both levels"); sign-off's `constrained` check
+  passes in both modes.
+- The misses case's eviction scenario depends on current lane timing (about 80 cycles of
+  margin) and exists only in lane 0.
 
 ## Building and checking
 
@@ -101,10 +110,12 @@ team's machines. Only a `signoff run` that ends in SIGNOFF PASS signs a level of
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model and script tests, design, bench and mutant checks at both levels, both levels synthesized and placed, the lane's placed netlist proved equal to its RTL, early sign-off of both levels, and the floorplan check |
+| `make ci` | the test command: lock, model and script tests, design, bench, coverage and mutant checks at both levels, the lane placed, proved equal to its RTL and routed to its views, the top placed, early sign-off of both levels, and the floorplan check |
 | `make cases` | regenerates the test cases from the reference model |
 | `make model` | runs the two protocol models (not in CI; needs the `rumur` package) |
 | `make -f flow/flow.mk lane-place top-place` | synthesis and placement of each level into `build/` |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own scripts |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own scripts (about 75 minutes on four threads) |
 
-`build/` holds every result and is never committed.
+`build/` holds every result and is never committed. Each stage depends on a digest of
+its source files (`scripts/content_stamp.py`), so a checkout laid anew over an old
+`build/` redoes only the stages whose inputs changed.
