@@ -163,6 +163,17 @@ area over free row area.
      - as top-route-2
      - 0
      - 392,281
+   * - top-signoff-3
+     - 59feb9e
+     - ``ickworth_mc``
+     - whole sign-off of the top of clean-signoff with ``--record``; open on the lane's
+       level only
+     - +0.214 func, +5.35 shift
+     - 0
+     - +0.071 func, +0.057 shift
+     - as top-route-2
+     - 0
+     - 392,281
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from

@@ -81,8 +81,8 @@ Open:
 
 - The top's whole run in `make signoff` failed `record`, since `runs/signoff.csv` still
   held the first routed top's wire length (3.09 m against 2.87 m). A whole run of the same
-  layout with `--record` (run top-signoff-3) renews the file; its verdict is in
-  `runs/runs.rst`.
+  layout with `--record` (run top-signoff-3) renewed the file and ended SIGNOFF OPEN, with
+  29 checks passing and only `levels` open.
 - Mutants at the lane level: 23 of 30 against 26 (pending, with the reason for each
   survivor). Until the lane is signed off, the top's `levels` check stays open.
 - The top's strips are 21.3% (north) and 37.4% (south) utilized against 54%, set by the
