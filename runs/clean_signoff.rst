@@ -135,6 +135,18 @@ placed, 20.6% and 36.8% routed), which stands in the pending list. The
 ``make signoff`` target ended with exit 2 because the top's run failed on
 ``record``.
 
+Second run
+----------
+
+``make signoff`` was run again from a fresh clone of commit 4b5b38d, which
+holds the renewed record. It ended with exit 0 in 80 minutes, with the same
+lane and top, byte for byte in their DEF, and the same figures::
+
+   SIGNOFF OPEN mc_lane (not signed off): 28 passed; open: mutants
+   SIGNOFF OPEN ickworth_mc (not signed off): 30 passed; open: levels
+
+Every own check passed but the top's strip utilization, which is pending.
+
 Not checked
 -----------
 

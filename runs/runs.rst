@@ -174,6 +174,17 @@ area over free row area.
      - as top-route-2
      - 0
      - 392,281
+   * - clean-signoff-2
+     - 4b5b38d
+     - both
+     - ``make signoff`` from a clean checkout again, exit 0; lane open on the mutants'
+       bar, top open on the lane's level only
+     - as clean-signoff
+     - 0
+     - as clean-signoff
+     - as top-route-2
+     - 0
+     - as clean-signoff
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from

@@ -19,10 +19,11 @@ that decided something.
 ## Targets and results
 
 Figures come from the runs named in the last column, each recorded in `runs/` with the
-commit it ran on. The routed figures come from one `make signoff` from a clean checkout of
-commit a57037c (record "Clean sign-off"), whose lane and top are identical to runs
-lane-route-1 and top-route-2. CI (`make ci`) last ran green from a fresh clone with an
-empty HOME on commit a57037c, in 15 minutes.
+commit it ran on. The routed figures come from `make signoff` from a clean checkout
+(record "Clean sign-off"), first of commit a57037c and again of commit 4b5b38d, where it
+ended with exit 0 in 80 minutes. Both runs built a lane and a top identical to runs
+lane-route-1 and top-route-2 and read the same figures. CI (`make ci`) last ran green from
+a fresh clone with an empty HOME on commit 4b5b38d, in 18 minutes.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -67,8 +68,8 @@ Closed:
 - Constraints for both levels and modes. Both levels routed to GDS, with the top's GDS
   merged with the lane's, and a whole sign-off run of each in both modes from a clean
   checkout (`make signoff`, record "Clean sign-off"): every check of the lane passes but
-  the mutant bar, and every check of the top passes but `levels`, which is open because
-  the lane is open, and `record` (below).
+  the mutant bar, and every check of the top (30) passes but `levels`, which is open
+  because the lane is open. Both end in SIGNOFF OPEN.
 - The project's own checks on the final data: flat timing across both levels in both
   modes at both corners, the clock check (insertion, skew, `clk_out`), the PLL supply and
   keep-out, the IR split, the scan shift of every chain, four-state runs and the
@@ -79,10 +80,6 @@ Closed:
 
 Open:
 
-- The top's whole run in `make signoff` failed `record`, since `runs/signoff.csv` still
-  held the first routed top's wire length (3.09 m against 2.87 m). A whole run of the same
-  layout with `--record` (run top-signoff-3) renewed the file and ended SIGNOFF OPEN, with
-  29 checks passing and only `levels` open.
 - Mutants at the lane level: 23 of 30 against 26 (pending, with the reason for each
   survivor). Until the lane is signed off, the top's `levels` check stays open.
 - The top's strips are 21.3% (north) and 37.4% (south) utilized against 54%, set by the
