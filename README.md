@@ -97,6 +97,8 @@ Open:
   passes in both modes.
 - The misses case's eviction scenario depends on current lane timing (about 80 cycles of
   margin) and exists only in lane 0.
+- The flow's extracted timing of the top still reads about 0.05 ns more setup slack than
+  sign-off's (record "Top from placement to routing, second pass").
 
 ## Building and checking
 
