@@ -32,7 +32,7 @@ a fresh clone with an empty HOME on commit 4b5b38d, in 18 minutes.
 | Mutants caught, all / control, top | 85% / 70% | 90% / 80% | clean sign-off and CI |
 | Mutants caught, all / control, lane | 85% / 70% | 76.7% (miss, pending) / 80% | clean sign-off and CI |
 | Lane cells (plan 16,000) | lock 32,000 x 1.5 | 22,959 | clean sign-off, `size` |
-| Top cells (plan 14,000) | lock 28,000 x 1.5 | 15,519 | clean sign-off, `size` |
+| Top cells (plan 14,000) | size check, planned 28,000 | 15,519 | clean sign-off, `size` |
 | Lane utilization at the first synthesis | 54% | 54.2% | clean sign-off, floorplan check |
 | Top strips utilization, placed | 54% | 21.3% north, 37.4% south (miss, pending) | clean sign-off, floorplan check |
 | Die outline | 3:2 | 2758.08 x 1840.86 um (1.498) | clean sign-off, floorplan check |
@@ -84,7 +84,7 @@ Open:
   survivor). Until the lane is signed off, the top's `levels` check stays open.
 - The top's strips are 21.3% (north) and 37.4% (south) utilized against 54%, set by the
   macros, the PLL keep-out and the routing bands (pending).
-- The locked planned sizes differ from the requirements' estimates (pending `lock.cells`).
+- The die is 5.08 mm2 against the specification's goal of 4.66 mm2 at most (pending).
 - Global routing of the top leaves 717 tracks over capacity in the bands over the two
   write-combining buffers; detailed routing clears them (record "Top from placement to
   routing, second pass").
