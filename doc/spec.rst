@@ -583,62 +583,74 @@ largest cell in the kit. The lane counts include its two caches. The top synthes
 about 107,000 cells (4 x 22,961 + 15,527), not 78,000. Nothing was added or removed to
 move the count.
 
-The outline is derived from the measured areas at 54% starting utilization. The lane at
-width 2 has 413,969 um2 of standard cells (run synth-width), so it needs
-413,969 / 0.54 = 766,609 um2 of free rows. Its free rows are its core, the outline less
-two sites at each side and one row at the top and bottom, less each cache with its 10 um
-halo (436.64 x 138.78 um, 60,597 um2). Four lanes of width W and three 40 um channels span
-the 3:2 die, and the lanes' height H is what the two strips leave of it::
+The outline is derived from the measured areas at 54% starting utilization, as
+``flow/floorplan_size.py`` does from the cell reports of both syntheses::
 
-   die width  = 4 W + 3 x 40
-   die height = die width / 1.5
-   H          = die height - 272.16 - 207.32
-   free rows  = (W - 1.92) (H - 7.56) - 2 x 60,597
+   python3 flow/floorplan_size.py build/mc_lane/synth/synth_cells.txt \
+     build/ickworth_mc/synth/synth_cells.txt --outline 628.80 1425.06 39.84 336.42
 
-The south strip is 72 rows (272.16 um): the PLL 30 um from the south edge and its 30 um
-keep-out reach 210 um, and the bands over the write-combining buffers take the rest. The
-north strip is at least 207.32 um, the row store's 118.78 um and a band of about 89 um for
-its pins and the lanes' north pins. The smallest width that holds the lane's cells, on
-the 0.48 um site, is W = 659.52 um, and H rounds up to 1,360.80 um on the 3.78 um row,
-with 768,697 um2 of free rows (53.9%). The die is then:
+Free rows are counted as the flow cuts them, in whole rows and sites, 10 um short of
+every macro and lane and outside the PLL keep-out.
 
-- 4 x 659.52 + 3 x 40 = 2,758.08 um wide,
-- 2,758.08 / 1.5 = 1,838.72 um, rounded up to 487 rows, 1,840.86 um high (1.498:1),
-- 5.08 mm2 (5,077,239 um2), with a north strip of 1,840.86 - 272.16 - 1,360.80 = 207.90 um.
+- The lane at width 2 has 413,969 um2 of standard cells (run synth-width), so it needs
+  766,610 um2 of free rows. Its core is the outline less two sites at each side and one
+  row at the top and bottom, and each cache with its halo cuts 436.80 um by 38 rows.
+  A lane of 628.80 x 1425.06 um (1,310 sites by 377 rows, 896,078 um2) has
+  763,118 um2 of free rows, so it stands at 54.25%.
+- The top has 265,945 um2 of standard cells, which need 492,492 um2 of free rows. They
+  all stand in one strip along the south edge (see the floorplan document), whose rows
+  lose the write-combining buffers (106,638 um2 each), the row store (106,496 um2), the
+  PLL and its keep-out (50,905 um2) and three rows under the lanes (29,208 um2). A strip
+  of 89 rows (336.42 um) across the die keeps 486,488 um2, so the top stands at 54.67%.
+- Four lanes and three channels of 39.84 um (83 sites) make the die
+  4 x 628.80 + 3 x 39.84 = 2,634.72 um wide, and the lanes on the strip make it
+  336.42 + 1,425.06 = 1,761.48 um high (466 rows): aspect 1.496, 4,641,007 um2. The
+  specification's goals are 4,660,000 um2 for the die and 900,000 um2 for the lane.
 
-The placed lane's own rows come to 764,407 um2 and hold its synthesized cells at 54.2%.
-
-The top cannot be sized the same way, because its strips are set by their macros, the
-keep-out and the routing bands, and their length by the four lanes. Its 265,921 um2 of
-standard cells would need 492,446 um2 of free rows at 54%, and the strips offer
-893,476 um2, since the channels between the lanes are closed to placement. The top
-therefore stands at 29.8%, and each strip misses the target (synthesized cells at their
-places in the placed top of run top-route-2):
+The strip's cells by unit, with the unnamed logic of flat synthesis counted in the unit
+that most of its loads belong to (``scripts/unit_areas.py``):
 
 .. list-table::
    :header-rows: 1
 
-   * - Strip
-     - Height
-     - Free rows
-     - Synthesized cells
-     - Utilization
-   * - north
-     - 207.90 um
-     - 437,630 um2
-     - 93,251 um2
-     - 21.3%
-   * - south
-     - 272.16 um
-     - 455,846 um2
-     - 170,396 um2
-     - 37.4%
+   * - Unit
+     - Cell area (um2)
+   * - ``mv_pred``
+     - 54,573
+   * - ``axi_wr``
+     - 52,849
+   * - ``axi_rd``
+     - 44,705
+   * - ``pix_merge``
+     - 35,033
+   * - ``cfg_regs``
+     - 24,443
+   * - ``blk_dispatch``
+     - 14,500
+   * - ``res_route``
+     - 12,644
+   * - ``syn_in``
+     - 12,169
+   * - ``pic_ctrl``
+     - 6,041
+   * - ``miss_arb``
+     - 4,837
+   * - ``ring_node``
+     - 2,863
+   * - ``clk_rst``
+     - 969
+   * - unattributed
+     - 319
 
-The north units would fill 54% of a band only about 63 um high across the die, less than
-the row store alone is high, and the south strip, which holds every other unit of the
-top, is as high as the PLL, its keep-out and the bands over the write buffers require.
-The strips are not padded with logic, and both misses stand in the pending list with
-this cause.
+The first outline of the architecture had a north strip with the row store and the
+front end. A strip must be at least as high as its tallest macro with its halo and pin
+band, so with the row store north the two strips could not fall below about 349 um,
+while the top's cells at 54% need about 336 um of strip. The PLL region fixes the south
+strip at 210 um or more whatever stands there. Splitting the units between two strips
+was tried at placement and failed on two counts (record Floorplan at 54%): every unit
+that could go north has wide, unregistered paths to units that must stay south beside
+their macros, and a north strip of 40 to 50 um cannot carry the block, residual and fill
+buses that run along it. One strip holds them all.
 
 Timing exceptions
 -----------------

@@ -141,6 +141,18 @@ lane-modes: $(LANE_PLACED)
 top-modes: $(TOP_PLACED)
 	$(foreach mode,func shift,$(call mode_report,$(TOP_BUILD),ickworth_mc,$(TOP_MACROS_slow),$(TOP_MACROS_fast),$(mode)))
 
+# FLOORPLAN JUDGEMENT
+# A global route of the placed top, before the clock tree, with the flow's
+# routing hook, for judging a floorplan at placement.
+.PHONY: top-place-grt
+top-place-grt: $(TOP_PLACED)
+	REPORT_ODB=$(TOP_PLACED) REPORT_SDC=constraints/ickworth_mc.sdc REPORT_DIR=$(TOP_BUILD)/reports/place_grt \
+	  REPORT_SLOW="$(CELLS_slow) $(TOP_MACROS_slow)" REPORT_FAST="$(CELLS_fast) $(TOP_MACROS_fast)" \
+	  FASTROUTE_TCL=flow/fastroute.tcl GLOBAL_ROUTE_HOOK=flow/top_global_route.tcl \
+	  $(PNR_RUN) flow/place_global_route.tcl > $(TOP_BUILD)/reports/place_grt.log
+	grep -E -A9 'GRT-0096' $(TOP_BUILD)/reports/place_grt.log
+	head -2 $(TOP_BUILD)/reports/place_grt/timing.rpt
+
 # PICTURES
 # Drawn from the placed DEF by KLayout, cells coloured by unit.
 SRAM_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef \

@@ -174,17 +174,14 @@ foreach iterm $registers {
 # An H along the south strip: the root buffer beside the multiplexer runs to
 # the centre of the four lane pins, which splits west and east to the middle
 # of each lane pair. Lane pins are equally far from the centre, so their taps
-# arrive together. A riser climbs the channel between lanes 1 and 2 to a
-# second split in the north strip.
+# arrive together. Where registers stand above the lanes, a riser climbs the
+# channel between lanes 1 and 2 to a second split there.
 lassign [signal_tree::location [$core_mux findITerm X]] root_x root_y
 set root [clock_buffer clock_trunk_root $::clock_trunk_cell $root_x $root_y]
 [$root findITerm A] connect $core_net
 set centre [clock_run clock_trunk_centre $root [mean $lane_pins_x] $south_y]
 set west [clock_run clock_trunk_west $centre [mean [lrange $lane_pins_x 0 1]] $south_y]
 set east [clock_run clock_trunk_east $centre [mean [lrange $lane_pins_x 2 3]] $south_y]
-# The channel holds no cells, so the riser is one wire from the centre to a
-# buffer in the north strip.
-set riser [clock_run clock_trunk_riser $centre $riser_x $north_y x inf]
 
 # TAPS
 set ::clock_lane_taps {}
@@ -212,6 +209,11 @@ foreach zone [lsort [dict keys $zones]] {
   } else {
     dict lappend north_branches $side $tap
   }
+}
+# The channel holds no cells, so the riser is one wire from the centre to a
+# buffer in the north strip.
+if {[dict size $north_branches]} {
+  set riser [clock_run clock_trunk_riser $centre $riser_x $north_y x inf]
 }
 dict for {side taps} $north_branches {
   set x [mean [lmap tap $taps { expr {[lindex [$tap getLocation] 0] / double($dbu)} }]]

@@ -11,7 +11,7 @@ ROOT = Path(__file__).resolve().parent.parent
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 UTILIZATION = 54.0
-UTILIZATION_TOLERANCE = 3.0
+UTILIZATION_CEILING = 60.0
 CHANNEL_MAX = 40.0
 EDGE_GAP_MAX = 30.0
 WCB_WEST_MIN = 100.0
@@ -33,17 +33,19 @@ PLL = "u_pll"
 CACHES = ["u_cache_ref/u_ram/u_macro", "u_cache_bg/u_ram/u_macro"]
 
 # Pin rules in order: name pattern, edge, part of the edge, layers.
-# The core supply pins are left to the power grid checks.
+# The core supply pins are left to the power grid checks. The lanes close
+# every layer, so a north pin of the top names the two lanes whose channel
+# it must stand over.
 PIN_RULES = {
     "ickworth_mc": [
         (r"VDDA$|VSSA$", "south", "east", None),
-        (r"syn_|res_", "north", None, None),
+        (r"syn_", "north", ("u_lane2", "u_lane3"), None),
+        (r"res_", "north", ("u_lane1", "u_lane2"), None),
         (r"axr_|axw_|ring_|core_rst_n$|clk_out$", "west", "south strip", {"Metal3", "Metal5"}),
         (r"ref_clk$", "south", "east", None),
         (r"test_mode$|scan_", "south", "west", None),
     ],
     "mc_lane": [
-        (r"blk_|rsd_", "north", None, None),
         (r".", "south", None, None),
     ],
 }
@@ -58,16 +60,19 @@ TRANSFORMS = {
 }
 ORIENT_NAMES = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270",
                 "FW": "MXR90", "FE": "MYR90"}
+# Items of each check, as key and title
 ITEMS = {
-    "placement": ("placement", "placement"), "outline": ("outline", "die outline"),
-    "top_utilization": ("utilization", "utilization"), "lane_utilization": ("utilization", "utilization"),
-    "lanes": ("lanes", "lanes"), "row_store": ("row_store", "row store"), "wcb": ("wcb", "write buffers"),
-    "pll": ("pll", "PLL place"), "keepout_cells": ("keepout_cells", "PLL keep-out cells"),
-    "keepout_routing": ("keepout_routing", "PLL keep-out routing"), "caches": ("caches", "caches"),
-    "pins": ("pins", "pin sides"), "chains": ("chains", "scan chains"),
-    "routing_layers": ("routing_layers", "routing layers"),
+    "placement": [("placement", "placement")], "outline": [("outline", "die outline")],
+    "top_utilization": [("utilization", "utilization")],
+    "lane_utilization": [("utilization", "utilization")],
+    "lanes": [("lanes", "lanes")], "row_store": [("row_store", "row store")], "wcb": [("wcb", "write buffers")],
+    "pll": [("pll", "PLL place")], "keepout_cells": [("keepout_cells", "PLL keep-out cells")],
+    "keepout_routing": [("keepout_routing", "PLL keep-out routing")], "caches": [("caches", "caches")],
+    "pins": [("pins", "pin sides")], "chains": [("chains", "scan chains")],
+    "routing_layers": [("routing_layers", "routing layers")],
 }
 DIRECTIONS = {"north": (0, 1), "south": (0, -1), "east": (1, 0), "west": (-1, 0)}
+OPPOSITE = {"north": "south", "south": "north", "east": "west", "west": "east"}
 
 TOKEN = re.compile(r'"[^"]*"|[^\s"]+')
 
@@ -686,14 +691,19 @@ class Check:
             checks += [self.check_lane_utilization, self.check_caches]
         checks += [self.check_pins, self.check_chains, self.check_routing_layers]
         for check in checks:
-            key, title = ITEMS[check.__name__.replace("check_", "")]
+            items = ITEMS[check.__name__.replace("check_", "")]
             if self.input_error and check != self.check_routing_layers:
-                self.add(key, title, False, "not run: inputs unread")
+                for key, title in items:
+                    self.add(key, title, False, "not run: inputs unread")
                 continue
+            done = len(self.items)
             try:
                 check()
             except (InputError, KeyError, ValueError, IndexError, OSError) as error:
-                self.add(key, title, False, f"could not run: {error}")
+                added = {item["key"] for item in self.items[done:]}
+                for key, title in items:
+                    if key not in added:
+                        self.add(key, title, False, f"could not run: {error}")
 
     # PLACEMENT
 
@@ -776,30 +786,33 @@ class Check:
             self.add(key, title, False, "no free row area")
             return
         percent = 100 * area / rows
-        passed = abs(percent - UTILIZATION) <= UTILIZATION_TOLERANCE
         figure = (f"{percent:.1f} % ({area:,.0f} um2 of {source} in {rows:,.0f} um2 of free rows; "
-                  f"target {UTILIZATION:.0f} +- {UTILIZATION_TOLERANCE:.0f})")
-        if not passed:
-            figure += "; miss against the target"
-        self.add(key, title, passed, figure)
+                  f"target {UTILIZATION:.0f} to {UTILIZATION_CEILING:.0f})")
+        if percent < UTILIZATION:
+            figure += f"; miss: {UTILIZATION - percent:.1f} points under the {UTILIZATION:.0f} % target"
+        elif percent > UTILIZATION_CEILING:
+            figure += f"; miss: {percent - UTILIZATION_CEILING:.1f} points over the {UTILIZATION_CEILING:.0f} % ceiling"
+        self.add(key, title, UTILIZATION <= percent <= UTILIZATION_CEILING, figure)
 
     def check_lane_utilization(self):
         cells, source = self.standard_cells()
         self.utilization("utilization", "utilization", cells, source, None)
 
     def check_top_utilization(self):
+        # The lanes stand against the north edge (the lanes item), so the south strip
+        # holds every free row of the top, and the top's figure is the strip's. That
+        # also counts the synthesized cells that the flow renamed or removed, which
+        # have no place in the DEF.
         cells, source = self.standard_cells()
-        lanes = [self.instance(name).box for name in LANES]
-        bottom, top = min(b[1] for b in lanes), max(b[3] for b in lanes)
-        self.utilization("utilization_north", "utilization north strip", cells, source, (top, float("inf")))
-        self.utilization("utilization_south", "utilization south strip", cells, source, (float("-inf"), bottom))
-        middle = sum(a for a, y in cells if y is not None and bottom <= y < top)
-        self.notes.append(f"lane row: {middle:,.0f} um2 of {source} in {self.free_row_area((bottom, top)):,.0f} um2 "
-                          "of free rows, not judged")
+        bottom = min(self.instance(name).box[1] for name in LANES)
+        self.utilization("utilization", "utilization", cells, source, None)
+        above = self.free_row_area((bottom, float("inf")))
+        if above > 0:
+            self.notes.append(f"{above:,.0f} um2 of free rows stand above the south strip")
         unplaced = [a for a, y in cells if y is None]
         if unplaced:
             self.notes.append(f"{len(unplaced)} synthesized cells ({sum(unplaced):,.0f} um2) have no namesake "
-                              "in the DEF and count in no strip")
+                              "in the DEF")
 
     # MACROS
 
@@ -814,8 +827,15 @@ class Check:
         for lane in lanes:
             if lane.component.orient != "N":
                 problems.append(f"{lane.component.name} in {ORIENT_NAMES[lane.component.orient]}")
+            gap = self.edge_gap(lane.box, "north")
+            if abs(gap) > GRID:
+                problems.append(f"{lane.component.name} top {gap:.2f} um from the north edge")
         if max(p.box[1] for p in lanes) - min(p.box[1] for p in lanes) > GRID:
             problems.append("not in one row")
+        for lane, edge in ((lanes[0], "west"), (lanes[-1], "east")):
+            gap = self.edge_gap(lane.box, edge)
+            if abs(gap) > GRID:
+                problems.append(f"{lane.component.name} {gap:.2f} um from the {edge} edge")
         channels = []
         for west, east in zip(lanes, lanes[1:]):
             channel = east.box[0] - west.box[2]
@@ -825,6 +845,8 @@ class Check:
         figure = "channels " + ", ".join(f"{c:.1f}" for c in channels) + f" um (at most {CHANNEL_MAX:.0f})"
         if problems:
             figure += "; " + "; ".join(problems)
+        else:
+            figure += ", tops on the north edge, west edge to east edge"
         self.add("lanes", "lanes", not problems, figure)
 
     def macro_against_edge(self, key, title, names, orient, edge, west_min=None):
@@ -836,6 +858,8 @@ class Check:
                            f"pins face {placed.pin_edge()}")
             if placed.component.orient != orient:
                 problems.append(f"{name} is not in {ORIENT_NAMES[orient]}")
+            if placed.pin_edge() != OPPOSITE[edge]:
+                problems.append(f"{name} has its pins facing {placed.pin_edge()}, not {OPPOSITE[edge]}")
             if not -GRID <= gap <= EDGE_GAP_MAX + GRID:
                 problems.append(f"{name} is {gap:.1f} um from the {edge} edge (at most {EDGE_GAP_MAX:.0f})")
             if west_min is not None:
@@ -846,7 +870,7 @@ class Check:
         self.add(key, title, not problems, "; ".join(problems or figures))
 
     def check_row_store(self):
-        self.macro_against_edge("row_store", "row store", [ROW_STORE], "N", "north")
+        self.macro_against_edge("row_store", "row store", [ROW_STORE], "FS", "south")
 
     def check_wcb(self):
         self.macro_against_edge("wcb", "write buffers", WCBS, "FS", "south", WCB_WEST_MIN)
@@ -925,9 +949,9 @@ class Check:
     def check_pins(self):
         die = self.design.die
         rules = PIN_RULES[self.level]
-        lane_bottom = None
+        lanes = {}
         if self.level == "ickworth_mc":
-            lane_bottom = min(self.instance(name).box[1] for name in LANES)
+            lanes = {name: self.instance(name).box for name in LANES}
         used = [0] * len(rules)
         problems = []
         checked = 0
@@ -948,7 +972,7 @@ class Check:
                     problems.append(f"{name} is not placed")
                     continue
                 box = pin_box(port)
-                x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+                x = (box[0] + box[2]) / 2
                 distances = {"west": box[0] - die[0], "east": die[2] - box[2],
                              "south": box[1] - die[1], "north": die[3] - box[3]}
                 edge = min(distances, key=distances.get)
@@ -960,8 +984,15 @@ class Check:
                     problems.append(f"{name} at x {x:.1f} um, not in the east third")
                 elif part == "west" and x > die[0] + (die[2] - die[0]) / 3:
                     problems.append(f"{name} at x {x:.1f} um, not in the west third")
-                elif part == "south strip" and y > lane_bottom:
-                    problems.append(f"{name} at y {y:.1f} um, above the south strip")
+                elif part == "south strip" and box[3] > min(b[1] for b in lanes.values()) + GRID:
+                    problems.append(f"{name} reaches y {box[3]:.1f} um, above the south strip")
+                elif isinstance(part, tuple):
+                    west, east = lanes[part[0]][2], lanes[part[1]][0]
+                    if box[0] < west - GRID or box[2] > east + GRID:
+                        over = [lane for lane, b in lanes.items() if box[0] < b[2] and box[2] > b[0]]
+                        where = f"over {over[0]}" if over else "beside"
+                        problems.append(f"{name} at x {x:.1f} um, {where}, not within the channel "
+                                        f"{part[0]}-{part[1]} ({west:.1f} to {east:.1f} um)")
                 port_layers = {layer for layer, _, _ in port["layers"]}
                 if layers and not port_layers <= layers:
                     problems.append(f"{name} on {', '.join(sorted(port_layers))}")

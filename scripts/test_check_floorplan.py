@@ -66,9 +66,19 @@ def test_unstitched_chains_are_not_checked(good):
 
 @pytest.mark.parametrize("level, name, item, message", [
     ("mc_lane", "lane_cache_upper.def", "caches",
-     "u_cache_bg.u_ram.u_macro reaches 818.8 um, above the lane's middle at 585.9 um"),
+     "u_cache_bg.u_ram.u_macro reaches 818.8 um, above the lane's middle at 708.8 um"),
     ("mc_lane", "lane_chain_open.def", "scan chains", "chain 2 ends at net scan_q_2_0 after 1 flop"),
+    ("mc_lane", "lane_block_north.def", "pin sides", "blk_valid on the north edge, not south"),
+    ("mc_lane", "lane_dense.def", "utilization", "points over the 60 % ceiling"),
     ("ickworth_mc", "top_keepout.def", "PLL keep-out cells", "keep-out holds 1 instance: u_clk_rst.core_mux_buffer"),
+    ("ickworth_mc", "top_south_sparse.def", "utilization", "50.0 %"),
+    ("ickworth_mc", "top_row_store_r0.def", "row store", "u_mv_pred/u_row_store/u_macro is not in MX"),
+    ("ickworth_mc", "top_ring_high.def", "pin sides", "ring_clk reaches y 354.1 um, above the south strip"),
+    ("ickworth_mc", "top_syntax_over_lane.def", "pin sides",
+     "syn_valid at x 1900.0 um, over u_lane2, not within the channel u_lane2-u_lane3 (1966.1 to 2005.9 um)"),
+    ("ickworth_mc", "top_lanes_low.def", "lanes", "u_lane0 top 7.56 um from the north edge"),
+    ("ickworth_mc", "top_lanes_narrow.def", "lanes",
+     "u_lane0 9.60 um from the west edge; u_lane3 9.60 um from the east edge"),
 ])
 def test_bad_layout_fails(level, name, item, message):
     code, output = run(level, CASES / name)
@@ -77,12 +87,28 @@ def test_bad_layout_fails(level, name, item, message):
     assert message in table(output)[item][1], output
 
 
-def test_unreadable_def_fails_every_item():
-    code, output = run("mc_lane", CASES / "lane_truncated.def")
+def test_strip_under_target_names_the_miss():
+    code, output = run("ickworth_mc", CASES / "top_south_sparse.def")
+    assert code == 1, output
+    assert "miss: 4.0 points under the 54 % target" in table(output)["utilization"][1], output
+
+
+def test_row_store_facing_the_edge_fails():
+    code, output = run("ickworth_mc", CASES / "top_row_store_r0.def")
+    figure = table(output)["row store"][1]
+    assert "is not in MX" in figure and "pins facing south, not north" in figure, output
+
+
+@pytest.mark.parametrize("level, name", [("mc_lane", "lane_truncated.def"), ("ickworth_mc", "top_truncated.def")])
+def test_unreadable_def_fails_every_item(level, name):
+    code, output = run(level, CASES / name)
     assert code == 1, output
     assert "inputs: FAIL" in output and "no END NETS" in output, output
     rows = table(output)
     assert all(status == "FAIL" for title, (status, _) in rows.items() if title != "routing layers"), output
+    if level == "ickworth_mc":
+        assert "utilization" in set(rows), output
+        assert "utilization north strip" not in rows, output
 
 
 def test_routing_layer_above_metal5_fails(good):

@@ -25,15 +25,18 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 
 # FLOORPLAN
-# Sizes from the first synthesis (Ickworth-MC floorplan, Outline).
-export DIE_AREA = 0 0 2758.08 1840.86
-export CORE_AREA = 0 0 2758.08 1840.86
+# Sizes from the frozen netlists at 54% (Ickworth-MC floorplan, Outline).
+export DIE_AREA = 0 0 2634.72 1761.48
+export CORE_AREA = 0 0 2634.72 1761.48
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/ickworth_mc/pins.tcl
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
+# Pins on every track, so that each channel's span of the north edge holds
+# the syntax or residual pins.
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/ickworth_mc/macros.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/ickworth_mc/rows.tcl
@@ -44,11 +47,9 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/ickworth_mc/strips.tcl
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/ickworth_mc/strips_release.tcl
-# Timing-driven placement adds buffers of no region, which the regions would
-# push to the die's edges; repairs after placement buffer instead.
-export GPL_TIMING_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/ickworth_mc/pre_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/ickworth_mc/post_place.tcl
+export GPL_TIMING_DRIVEN = 1
 
 # CLOCK TREE
 # Own trunk and taps, reset and scan enable trees before the tree builder,

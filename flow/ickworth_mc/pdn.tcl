@@ -9,13 +9,34 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Metal1 rails and TopMetal1 straps in the strips and channels, TopMetal2 straps
+# Metal1 rails and TopMetal1 straps in the strip and channels, TopMetal2 straps
 # across the whole die as the supply pins. The grid keeps off the PLL and its
 # keep-out. Their lower layers are blocked already, and TopMetal2 is blocked
-# there only while the grid is built, for the analog supply.
+# there only while the grid is built, for the analog supply. Each TopMetal1
+# strap drops a via stack to every rail through the signal layers, so the
+# pairs of straps stand a quarter of a lane pitch apart (about 167 um): the strip's
+# drop is a small part of its share, and the stacks take fewer of the tracks
+# that its buses need. One pair runs up the middle of each channel, where it
+# joins the TopMetal2 straps over the lanes to the strip's grid.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lane_x {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "mc_lane"} { lappend lane_x [expr {[[$inst getBBox] xMin] / double($dbu)}] }
+}
+set lane_x [lsort -real $lane_x]
+set lane_width [expr {[[[ord::get_db] findMaster mc_lane] getWidth] / double($dbu)}]
+set lane_pitch [expr {[lindex $lane_x 1] - [lindex $lane_x 0]}]
+set strap_width 4.0
+set strap_pitch [expr {$lane_pitch / 4}]
+set channel_middle [expr {[lindex $lane_x 0] + $lane_width + ($lane_pitch - $lane_width) / 2}]
+set strap_spacing 2.0
+# The offset places the centre of each pair's first strap, and the second
+# stands one width and spacing beyond it.
+set strap_offset [expr {fmod($channel_middle - ($strap_width + $strap_spacing) / 2, $strap_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 12.0
+add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 20.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

@@ -5,10 +5,12 @@ cut_rows -halo_width_x 10.0 -halo_width_y 10.0
 # A 30 um ring around the PLL holds no cells and no wires below TopMetal2 but
 # the PLL's own. Rows are removed from it and one site beyond, a placement
 # blockage covers it, and routing blockages cover it on Metal1 to Metal5 and
-# TopMetal1, except for an opening on Metal2 and Metal3 in front of the PLL's
-# signal pins on its west side.
+# TopMetal1, around the PLL's body on Metal2 and Metal3, whose pins stand on
+# its west edge. Metal3 keeps a slot of one pin's height and a track either
+# side in front of each signal pin, so that only the pin's own wire can enter
+# the ring.
 set keepout 30.0
-set opening_margin 4.0
+set slot_margin 0.5
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -48,40 +50,45 @@ foreach row [$block getRows] {
 
 odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 
-set pin_y1 $y2
-set pin_y2 $y1
+set slots {}
 foreach iterm [$pll getITerms] {
   if {[[$iterm getMTerm] getSigType] ni {SIGNAL CLOCK}} continue
   set box [$iterm getBBox]
-  set pin_y1 [expr {min($pin_y1, [$box yMin])}]
-  set pin_y2 [expr {max($pin_y2, [$box yMax])}]
+  lappend slots [list [expr {[$box yMin] - round($slot_margin * $dbu)}] [expr {[$box yMax] + round($slot_margin * $dbu)}]]
 }
-set open_y1 [expr {$pin_y1 - round($opening_margin * $dbu)}]
-set open_y2 [expr {$pin_y2 + round($opening_margin * $dbu)}]
+set slots [lsort -integer -index 0 $slots]
 
 foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
   set layer [$tech findLayer $name]
-  if {$name in {Metal2 Metal3}} {
-    odb::dbObstruction_create $block $layer $x1 $y1 [$body xMin] $open_y1
-    odb::dbObstruction_create $block $layer $x1 $open_y2 [$body xMin] $y2
-    odb::dbObstruction_create $block $layer [$body xMin] $y1 $x2 [$body yMin]
-    odb::dbObstruction_create $block $layer [$body xMin] [$body yMax] $x2 $y2
-    odb::dbObstruction_create $block $layer [$body xMax] [$body yMin] $x2 [$body yMax]
-  } else {
+  if {$name ni {Metal2 Metal3}} {
     odb::dbObstruction_create $block $layer $x1 $y1 $x2 $y2
+    continue
   }
+  odb::dbObstruction_create $block $layer [$body xMin] $y1 $x2 [$body yMin]
+  odb::dbObstruction_create $block $layer [$body xMin] [$body yMax] $x2 $y2
+  odb::dbObstruction_create $block $layer [$body xMax] [$body yMin] $x2 [$body yMax]
+  set y $y1
+  foreach slot [expr {$name eq "Metal3" ? $slots : {}}] {
+    lassign $slot low high
+    if {$low > $y} { odb::dbObstruction_create $block $layer $x1 $y [$body xMin] $low }
+    set y [expr {max($y, $high)}]
+  }
+  odb::dbObstruction_create $block $layer $x1 $y [$body xMin] $y2
 }
 
 # CHANNELS
-# The channels between lanes carry the few wires between the strips and the
-# clock riser. Placement blockages keep logic out of them, because every cell
-# placed there pulls its strip's wires up the channel.
+# The channels between lanes carry only wires. They keep no rows, so that no
+# cell can stand there and the grid drops no rails or via stacks onto their
+# tracks.
 set lanes [lsort -command {apply {{a b} { expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]} }}} [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "mc_lane"} continue
   set inst
 }]]
 foreach west [lrange $lanes 0 end-1] east [lrange $lanes 1 end] {
-  odb::dbBlockage_create $block [[$west getBBox] xMax] [[$west getBBox] yMin] [[$east getBBox] xMin] [[$east getBBox] yMax]
+  set channel_x1 [[$west getBBox] xMax]
+  set channel_x2 [[$east getBBox] xMin]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= $channel_x1 && [$box xMax] <= $channel_x2} { odb::dbRow_destroy $row }
+  }
 }
-
-

@@ -17,9 +17,9 @@ export ADDITIONAL_LIBS = $(ADDITIONAL_TYP_LIBS)
 export CORNERS = slow fast
 
 # FLOORPLAN
-# Sizes from the first synthesis (Ickworth-MC floorplan, Outline).
-export DIE_AREA = 0 0 659.52 1360.8
-export CORE_AREA = 0.96 3.78 658.56 1357.02
+# Sizes from the frozen netlist at 54% (Ickworth-MC floorplan, Outline).
+export DIE_AREA = 0 0 628.80 1425.06
+export CORE_AREA = 0.96 3.78 627.84 1421.28
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl

@@ -5,7 +5,7 @@ DIVIDERCHAR "/" ;
 MACRO mc_lane
   CLASS BLOCK ;
   ORIGIN 0 0 ;
-  SIZE 560.0 BY 1000.0 ;
+  SIZE 628.8 BY 1417.5 ;
   PIN scan_in[0]
     DIRECTION INPUT ;
     USE SIGNAL ;

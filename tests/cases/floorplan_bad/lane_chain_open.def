@@ -3,12 +3,12 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN mc_lane ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 590400 1171800 ) ;
-ROW ROW_0 CoreSite 960 3780 N DO 393 BY 1 STEP 480 0 ;
-ROW ROW_1 CoreSite 960 7560 FS DO 393 BY 1 STEP 480 0 ;
+DIEAREA ( 0 0 ) ( 628800 1417500 ) ;
+ROW ROW_0 CoreSite 960 3780 N DO 372 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 960 7560 FS DO 372 BY 1 STEP 480 0 ;
 COMPONENTS 15 ;
-    - u_cache_ref.u_ram.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 86880 64260 ) FS ;
-    - u_cache_bg.u_ram.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 86880 264600 ) N ;
+    - u_cache_ref.u_ram.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 108000 64260 ) FS ;
+    - u_cache_bg.u_ram.u_macro RM_IHPSG13_1P_256x32_c2_bm_bist + FIXED ( 108000 264600 ) N ;
     - u_tag_store.entry_q\[0\]$_DFF_PN0_ sg13g2_sdfrbpq_1 + PLACED ( 960 3780 ) N ;
     - u_tag_store.entry_q\[1\]$_DFF_PN0_ sg13g2_sdfrbpq_1 + PLACED ( 17760 3780 ) N ;
     - u_tag_store.entry_q\[2\]$_DFF_PN0_ sg13g2_sdfrbpq_1 + PLACED ( 34560 3780 ) N ;
@@ -23,12 +23,13 @@ COMPONENTS 15 ;
     - u_tag_store.entry_q\[11\]$_DFF_PN0_ sg13g2_sdfrbpq_1 + PLACED ( 84960 7560 ) N ;
     - u_scan_buffer sg13g2_buf_1 + PLACED ( 101760 3780 ) N ;
 END COMPONENTS
-PINS 23 ;
-    - blk_valid + NET blk_valid + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 200000 1171440 ) N ;
-    - blk_data[0] + NET blk_data[0] + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 202000 1171440 ) N ;
-    - rsd_valid + NET rsd_valid + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 204000 1171440 ) N ;
-    - rsd_data[0] + NET rsd_data[0] + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 206000 1171440 ) N ;
-    - blk_ready + NET blk_ready + DIRECTION OUTPUT + USE SIGNAL + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 210000 1171440 ) N ;
+PINS 24 ;
+    - rsd_valid + NET rsd_valid + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 160000 360 ) N ;
+    - rsd_data[0] + NET rsd_data[0] + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 162000 360 ) N ;
+    - rsd_ready + NET rsd_ready + DIRECTION OUTPUT + USE SIGNAL + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 170000 360 ) N ;
+    - blk_valid + NET blk_valid + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 180000 360 ) N ;
+    - blk_data[0] + NET blk_data[0] + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 182000 360 ) N ;
+    - blk_ready + NET blk_ready + DIRECTION OUTPUT + USE SIGNAL + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 190000 360 ) N ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 200000 360 ) N ;
     - rst_n + NET rst_n + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 202000 360 ) N ;
     - fill_valid + NET fill_valid + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 204000 360 ) N ;
@@ -48,11 +49,12 @@ PINS 23 ;
     - scan_in[3] + NET scan_in[3] + DIRECTION INPUT + USE SIGNAL + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 262000 360 ) N ;
     - scan_out[3] + NET scan_out[3] + DIRECTION OUTPUT + USE SIGNAL + LAYER Metal2 ( -100 -360 ) ( 100 360 ) + PLACED ( 264000 360 ) N ;
 END PINS
-NETS 32 ;
-    - blk_valid ( PIN blk_valid ) ;
-    - blk_data[0] ( PIN blk_data[0] ) ;
+NETS 33 ;
     - rsd_valid ( PIN rsd_valid ) ;
     - rsd_data[0] ( PIN rsd_data[0] ) ;
+    - rsd_ready ( PIN rsd_ready ) ;
+    - blk_valid ( PIN blk_valid ) ;
+    - blk_data[0] ( PIN blk_data[0] ) ;
     - blk_ready ( PIN blk_ready ) ;
     - clk ( PIN clk ) ;
     - rst_n ( PIN rst_n ) ;

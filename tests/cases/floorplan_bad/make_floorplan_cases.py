@@ -10,9 +10,14 @@ NAND = ("sg13g2_nand2_1", 1.92)
 LATCH = ("sg13g2_dlhq_1", 8.16)
 ROW_HEIGHT = 3.78
 SITE = 0.48
-UTILIZATION = 0.54
+UTILIZATION = 0.57  # inside the check's 54 to 60 % window
+SPARSE = 0.50        # below the window
+DENSE = 0.65         # above it
 
-LANE_SIZE = (560.0, 1000.0)
+LANE_SIZE = (628.80, 1417.50)
+CHANNEL = 39.84
+SOUTH_STRIP = 343.98
+DIE_SIZE = (4 * LANE_SIZE[0] + 3 * CHANNEL, SOUTH_STRIP + LANE_SIZE[1])
 PLL_SIZE = (180.0, 150.0)
 PLL_PINS = ["REF", "EN", "CLKOUT", "LOCK"]
 PLL_PIN_Y = 40.0
@@ -77,20 +82,23 @@ class Def:
         return "\n".join(lines) + "\n"
 
 
-def sites_for(area, rows):
-    return round(area / (UTILIZATION * rows * SITE * ROW_HEIGHT))
+def sites_for(area, rows, utilization=UTILIZATION):
+    return round(area / (utilization * rows * SITE * ROW_HEIGHT))
 
 
 # LANE
 
-def lane(stitched=True, upper_cache_y=264.6, open_chain=None):
-    design = Def("mc_lane", 590.4, 1171.8)
-    design.component("u_cache_ref.u_ram.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", 86.88, 64.26, "FS", "FIXED")
-    design.component("u_cache_bg.u_ram.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", 86.88, upper_cache_y, "N", "FIXED")
+def lane(stitched=True, upper_cache_y=264.6, open_chain=None, block_edge="south", fill=UTILIZATION):
+    design = Def("mc_lane", *LANE_SIZE)
+    design.component("u_cache_ref.u_ram.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", 108.0, 64.26, "FS", "FIXED")
+    design.component("u_cache_bg.u_ram.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", 108.0, upper_cache_y, "N", "FIXED")
 
-    for index, name in enumerate(["blk_valid", "blk_data[0]", "rsd_valid", "rsd_data[0]"]):
-        design.pin(name, "north", 200 + 2 * index, "Metal2")
-    design.pin("blk_ready", "north", 210, "Metal2", "OUTPUT")
+    for index, name in enumerate(["rsd_valid", "rsd_data[0]"]):
+        design.pin(name, "south", 160 + 2 * index, "Metal2")
+    design.pin("rsd_ready", "south", 170, "Metal2", "OUTPUT")
+    for index, name in enumerate(["blk_valid", "blk_data[0]"]):
+        design.pin(name, block_edge, 180 + 2 * index, "Metal2")
+    design.pin("blk_ready", block_edge, 190, "Metal2", "OUTPUT")
     south = ["clk", "rst_n", "fill_valid", "fill_data[0]", "miss_ready", "pix_ready", "scan_en"]
     for index, name in enumerate(south):
         design.pin(name, "south", 200 + 2 * index, "Metal2")
@@ -102,7 +110,7 @@ def lane(stitched=True, upper_cache_y=264.6, open_chain=None):
 
     # Twelve scan flops in two rows, three a chain, with a buffer inside chain 0
     cell_area = 12 * FLOP[1] * ROW_HEIGHT + BUFFER[1] * ROW_HEIGHT
-    sites = sites_for(cell_area, 2)
+    sites = sites_for(cell_area, 2, fill)
     for row in range(2):
         design.row(0.96, ROW_HEIGHT * (row + 1), sites)
     for k in range(4):
@@ -153,16 +161,19 @@ def abstracts():
     return "\n".join(lines) + "\n"
 
 
-def top(intruder=False):
-    design = Def("ickworth_mc", 2481.6, 1654.4)
-    lane_width, lane_height = LANE_SIZE
-    lane_y = 300.0
+def top(intruder=False, south_fill=UTILIZATION, row_store_orient="FS", ring_y=60.0,
+        syntax_x=1980.0, lane_drop=0.0, edge_gap=0.0):
+    design = Def("ickworth_mc", DIE_SIZE[0] + 2 * edge_gap, DIE_SIZE[1])
+    lane_width = LANE_SIZE[0]
+    lane_y = SOUTH_STRIP - lane_drop
     for index in range(4):
-        design.component(f"u_lane{index}", "mc_lane", 60 + index * (lane_width + 40), lane_y, "N", "FIXED")
-    design.component("u_mv_pred.u_row_store.u_macro", "RM_IHPSG13_1P_256x64_c2_bm_bist", 400, 1654.4 - 118.78 - 5,
-                     "N", "FIXED")
-    design.component("u_wcb_dec.u_ram.u_macro", "RM_IHPSG13_2P_256x32_c2_bm_bist", 120, 5, "FS", "FIXED")
-    design.component("u_wcb_bg.u_ram.u_macro", "RM_IHPSG13_2P_256x32_c2_bm_bist", 840, 5, "FS", "FIXED")
+        design.component(f"u_lane{index}", "mc_lane", edge_gap + index * (lane_width + CHANNEL), lane_y, "N", "FIXED")
+
+    # South edge macros, pins facing the strip, with 20 um between them
+    design.component("u_wcb_dec.u_ram.u_macro", "RM_IHPSG13_2P_256x32_c2_bm_bist", 120, 0, "FS", "FIXED")
+    design.component("u_wcb_bg.u_ram.u_macro", "RM_IHPSG13_2P_256x32_c2_bm_bist", 842.88, 0, "FS", "FIXED")
+    design.component("u_mv_pred.u_row_store.u_macro", "RM_IHPSG13_1P_256x64_c2_bm_bist", 1565.76, 0,
+                     row_store_orient, "FIXED")
     pll_x, pll_y = design.width - 30 - PLL_SIZE[0], 30.0
     design.component("u_pll", "mc_pll", pll_x, pll_y, "N", "FIXED")
 
@@ -179,18 +190,25 @@ def top(intruder=False):
             pieces = [ring]
         design.blockages.append(f"    - LAYER {layer} " + " ".join(f"RECT {rect(*piece)}" for piece in pieces) + " ;")
 
-    for index, name in enumerate(["syn_valid", "syn_data[0]", "res_valid", "res_data[0]"]):
-        design.pin(name, "north", 1300 + 2 * index, "Metal2")
-    design.pin("syn_ready", "north", 1310, "Metal2", "OUTPUT")
-    west = ["axr_arready", "axr_rdata[0]", "axw_awready", "axw_bresp[0]", "ring_clk", "ring_rst_n",
-            "ring_in_valid", "core_rst_n"]
+    # North pins over their channels: syntax between lanes 2 and 3, residuals between lanes 1 and 2
+    for index, name in enumerate(["syn_valid", "syn_data[0]"]):
+        design.pin(name, "north", syntax_x + 2 * index, "Metal2")
+    design.pin("syn_ready", "north", 1986, "Metal2", "OUTPUT")
+    for index, name in enumerate(["res_valid", "res_data[0]"]):
+        design.pin(name, "north", 1310 + 2 * index, "Metal2")
+    design.pin("res_ready", "north", 1316, "Metal2", "OUTPUT")
+
+    west = ["axr_arready", "axr_rdata[0]", "axw_awready", "axw_bresp[0]", "core_rst_n"]
     for index, name in enumerate(west):
         design.pin(name, "west", 20 + 2 * index, "Metal3" if index % 2 else "Metal5")
-    for index, name in enumerate(["axr_arvalid", "axw_awvalid", "ring_out_valid", "clk_out"]):
+    for index, name in enumerate(["axr_arvalid", "axw_awvalid", "clk_out"]):
         design.pin(name, "west", 40 + 2 * index, "Metal3", "OUTPUT")
-    design.pin("ref_clk", "south", 2200, "Metal2")
-    design.pin("VDDA", "south", 2336.6, "TopMetal2", "INOUT", "POWER")
-    design.pin("VSSA", "south", 2356.6, "TopMetal2", "INOUT", "GROUND")
+    for index, name in enumerate(["ring_clk", "ring_rst_n", "ring_in_valid"]):
+        design.pin(name, "west", ring_y + 2 * index, "Metal3" if index % 2 else "Metal5")
+    design.pin("ring_out_valid", "west", ring_y + 8, "Metal3", "OUTPUT")
+    design.pin("ref_clk", "south", design.width - 285, "Metal2")
+    design.pin("VDDA", "south", design.width - 311.6, "TopMetal2", "INOUT", "POWER")
+    design.pin("VSSA", "south", design.width - 291.6, "TopMetal2", "INOUT", "GROUND")
     design.pin("test_mode", "south", 10, "Metal2")
     design.pin("scan_en", "south", 12, "Metal2")
     for k in range(16):
@@ -199,12 +217,13 @@ def top(intruder=False):
 
     # South strip: the top segments of the 16 chains, with a lockup latch in chain 0
     south_area = 16 * FLOP[1] * ROW_HEIGHT + LATCH[1] * ROW_HEIGHT
-    sites = sites_for(south_area, 2)
+    sites = sites_for(south_area, 2, south_fill)
+    south_x, south_y = 1560, 150
     for row in range(2):
-        design.row(1560, 150 + ROW_HEIGHT * row, sites)
+        design.row(south_x, south_y + ROW_HEIGHT * row, sites)
     for k in range(16):
-        name = f"u_ring_node.q\\[{k}\\]"
-        design.component(name, FLOP[0], 1560 + (k % 8) * FLOP[1], 150 + ROW_HEIGHT * (k // 8))
+        name = f"u_axi_rd.q\\[{k}\\]"
+        design.component(name, FLOP[0], south_x + (k % 8) * FLOP[1], south_y + ROW_HEIGHT * (k // 8))
         design.connect(f"scan_in[{k}]", name, "SCD")
         lane_name = f"u_lane{k // 4}"
         if k == 0:
@@ -215,14 +234,7 @@ def top(intruder=False):
             design.connect(f"scan_segment_{k}", name, "Q")
         design.connect(f"scan_segment_{k}", lane_name, f"scan_in[{k % 4}]")
         design.connect(f"scan_out[{k}]", lane_name, f"scan_out[{k % 4}]")
-    design.component("u_scan_lockup", LATCH[0], 1560 + 8 * FLOP[1], 150)
-
-    # North strip: a row of plain cells
-    count = 20
-    sites = sites_for(count * NAND[1] * ROW_HEIGHT, 1)
-    design.row(100, 1400, sites)
-    for index in range(count):
-        design.component(f"u_syn_in.gate_{index}", NAND[0], 100 + index * NAND[1], 1400)
+    design.component("u_scan_lockup", LATCH[0], south_x + 8 * FLOP[1], south_y)
 
     if intruder:
         design.component("u_clk_rst.core_mux_buffer", BUFFER[0], pll_x - 20, pll_y + 60)
@@ -239,11 +251,40 @@ CONFIG = """export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = {top}
 """
 
+README = """Generated by tests/cases/floorplan_bad/make_floorplan_cases.py (python3 tests/cases/floorplan_bad/make_floorplan_cases.py from the repository root); do not edit.
+
+The generator also writes good layouts of both levels, which the test keeps in a scratch folder. They follow the flow's floorplan, with four lanes against the north edge and one south strip below them. Each case here differs from a good layout in one fault and fails exactly one item of scripts/check_floorplan.py, but for the truncated files, which fail every item that reads the layout.
+
+- lane_cache_upper.def: the background cache reaches above the lane's middle.
+- lane_chain_open.def: chain 2 is open after its first flop.
+- lane_block_north.def: the block descriptor pins are on the north edge.
+- lane_dense.def: the lane's rows are filled to 65%.
+- lane_truncated.def, top_truncated.def: the file ends inside NETS.
+- top_keepout.def: a buffer stands in the PLL keep-out.
+- top_south_sparse.def: the south strip, which holds every free row of the top, is filled to 50%.
+- top_row_store_r0.def: the row store is in R0, its pins facing the south edge.
+- top_ring_high.def: the ring pins are on the west edge beside lane 0, above the south strip.
+- top_syntax_over_lane.def: two syntax pins stand over lane 2 instead of the channel between lanes 2 and 3.
+- top_lanes_low.def: the lanes stand two rows below the north edge.
+- top_lanes_narrow.def: the die is 19.2 um wider than the lanes and channels, which stand 9.6 um from the west and east edges.
+- config_topmetal.mk: the router may use TopMetal1 for signals.
+"""
+
 CASES = {
+    "README.txt": lambda: README,
     "lane_cache_upper.def": lambda: lane(upper_cache_y=700.0),
     "lane_chain_open.def": lambda: lane(open_chain=(2, 1)),
     "lane_truncated.def": lambda: truncated(lane()),
     "top_keepout.def": lambda: top(intruder=True),
+    "top_south_sparse.def": lambda: top(south_fill=SPARSE),
+    "top_row_store_r0.def": lambda: top(row_store_orient="N"),
+    "top_ring_high.def": lambda: top(ring_y=SOUTH_STRIP + 10),
+    "top_syntax_over_lane.def": lambda: top(syntax_x=1900.0),
+    "top_lanes_low.def": lambda: top(lane_drop=2 * ROW_HEIGHT),
+    "top_lanes_narrow.def": lambda: top(edge_gap=20 * SITE),
+    "lane_block_north.def": lambda: lane(block_edge="north"),
+    "lane_dense.def": lambda: lane(fill=DENSE),
+    "top_truncated.def": lambda: truncated(top()),
     "abstracts.lef": abstracts,
     "config.mk": lambda: CONFIG.format(top="Metal5"),
     "config_topmetal.mk": lambda: CONFIG.format(top="TopMetal1"),
