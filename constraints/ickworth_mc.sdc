@@ -103,8 +103,8 @@ if {$mode ne "shift"} {
 # Both resets assert asynchronously and are released through their own
 # synchronizers. A bound of one core period keeps the assertion fast and
 # timed, and a removal check at the port means nothing. In shift the
-# synchronizers are bypassed and the pins reach every flop directly, while the
-# tester holds them still, so the bound there is one ref_clk period.
+# synchronizers are bypassed and the ring reset reaches its flops directly,
+# while the tester holds it still, so the bound there is one ref_clk period.
 if {$mode eq "shift"} {
   set reset_bound 37.037
 } else {
@@ -113,6 +113,14 @@ if {$mode eq "shift"} {
 set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 # Removal at an asynchronous reset pin has no meaning
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+if {$mode eq "shift"} {
+  # The core reset is held released while the chains shift, as the scan shift
+  # simulation holds it, because through the bypassed synchronizer it would
+  # clear every core flop and the lanes at once. The lanes' views check their
+  # rst_n as setup and hold, and a bound from the port alone leaves that hold
+  # check with no path.
+  set_case_analysis 1 [get_ports core_rst_n]
+}
 
 # CROSSINGS
 # Every single-bit crossing (start request and acknowledge, status, PLL lock)

@@ -15,7 +15,7 @@ $(eval $(call content_stamp,lane-cts,flow/lane_clock_gates.tcl flow/post_cts.tcl
 $(eval $(call content_stamp,lane-grt,flow/lane_edge.tcl flow/fastroute.tcl))
 $(eval $(call content_stamp,lane-eco,flow/lane_eco.tcl flow/cut_resistance.tcl))
 $(eval $(call content_stamp,lane-stream,flow/lane_stream.py))
-$(eval $(call content_stamp,lane-final-views,flow/lane_views.tcl flow/lane_extract.tcl flow/cut_resistance.tcl \
+$(eval $(call content_stamp,lane-final-views,flow/lane_views.tcl flow/lane_extract.tcl flow/extract.tcl flow/extract_layout.tcl flow/cut_resistance.tcl \
   constraints/mc_lane.sdc))
 $(eval $(call content_stamp,lane-latency,flow/lane_latency.tcl constraints/mc_lane.sdc))
 

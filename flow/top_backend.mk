@@ -15,11 +15,11 @@ TOP_FINAL = $(TOP_BUILD)/final.def $(TOP_BUILD)/final.gds
 TOP_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 
 $(eval $(call content_stamp,top-cts,flow/top_clock_tree.tcl flow/top_signal_trees.tcl flow/top_post_cts.tcl \
-  flow/top_clock_balance.tcl flow/post_cts.tcl flow/top_report.tcl flow/top_parasitics.tcl flow/cut_resistance.tcl \
-  constraints/ickworth_mc.sdc))
+  flow/top_clock_balance.tcl flow/post_cts.tcl flow/top_report.tcl flow/top_parasitics.tcl flow/extract.tcl flow/extract_layout.tcl \
+  flow/cut_resistance.tcl constraints/ickworth_mc.sdc))
 $(eval $(call content_stamp,top-grt,flow/top_global_route.tcl flow/top_signal_trees.tcl flow/fastroute.tcl))
 $(eval $(call content_stamp,top-eco,flow/top_eco.tcl flow/top_clock_balance.tcl flow/top_parasitics.tcl \
-  flow/cut_resistance.tcl constraints/ickworth_mc.sdc))
+  flow/extract.tcl flow/extract_layout.tcl flow/cut_resistance.tcl constraints/ickworth_mc.sdc))
 $(eval $(call content_stamp,top-def,flow/top_write_def.tcl))
 
 .PHONY: top-cts top-grt top-route top-eco top-final top-picture top-floorplan-check top-signoff
@@ -35,6 +35,19 @@ define top_report
 	REPORT_ODB=$(1) REPORT_SDC=constraints/ickworth_mc.sdc REPORT_DIR=$(TOP_BUILD)/reports/$(2) REPORT_RULES=$(TOP_RULES) \
 	  REPORT_PARASITICS=$(3) REPORT_SLOW="$(CELLS_slow) $(TOP_MACROS_slow)" REPORT_FAST="$(CELLS_fast) $(TOP_MACROS_fast)" \
 	  $(PNR_RUN) flow/top_report.tcl
+endef
+
+# Timing of the final layout as sign-off reads it: sign-off's timer, one mode
+# and one corner a session, on the layout and parasitics that the final
+# report extracted. The layout tool's own timer differed from it by up to
+# 0.02 ns at the far end of long clock wires.
+SIGNOFF_TIMER = openroad -no_splash -no_init -threads $(PNR_THREADS) -exit
+define top_signoff_report
+	SIGNOFF_MODE=$(1) REPORT_CORNERS=$(2) REPORT_SDC=constraints/ickworth_mc.sdc \
+	  REPORT_DIR=$(TOP_BUILD)/reports/final/$(1)_$(2) REPORT_PARASITICS=$(TOP_BUILD)/reports/final \
+	  REPORT_SLOW="$(CELLS_slow) $(TOP_MACROS_slow)" REPORT_FAST="$(CELLS_fast) $(TOP_MACROS_fast)" \
+	  $(SIGNOFF_TIMER) flow/top_report.tcl
+
 endef
 
 # CLOCK TREE
@@ -56,12 +69,14 @@ $(TOP_ROUTED): $(TOP_GRT)
 # Balances the clock taps again and mends what still fails, on extracted
 # wires. Its result stands in for the stock flow's metal fill, so the final
 # stage reads it.
+ECO_SETTINGS = ECO_SDC=constraints/ickworth_mc.sdc ECO_LANE_VIEWS=$(LANE_BUILD)/views \
+  ECO_SLOW="$(CELLS_slow) $(TOP_MACROS_slow)" ECO_FAST="$(CELLS_fast) $(TOP_MACROS_fast)" ECO_RULES=$(TOP_RULES) \
+  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 $(TOP_ECO): $(TOP_ROUTED) $(LANE_LATENCY) $(STAMPS)/top-eco.sha
-	ECO_IN=$(TOP_ROUTED) ECO_OUT=$@ ECO_SDC=constraints/ickworth_mc.sdc ECO_DIR=$(TOP_BUILD)/reports/eco \
-	  ECO_LANE_VIEWS=$(LANE_BUILD)/views \
-	  ECO_SLOW="$(CELLS_slow) $(TOP_MACROS_slow)" ECO_FAST="$(CELLS_fast) $(TOP_MACROS_fast)" ECO_RULES=$(TOP_RULES) \
-	  FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
-	  $(PNR_RUN) flow/top_eco.tcl
+	ECO_IN=$(TOP_ROUTED) ECO_OUT=$(TOP_RESULTS)/6_0_eco_func.odb ECO_DIR=$(TOP_BUILD)/reports/eco \
+	  $(ECO_SETTINGS) $(PNR_RUN) flow/top_eco.tcl
+	ECO_PASS=shift SIGNOFF_MODE=shift ECO_IN=$(TOP_RESULTS)/6_0_eco_func.odb ECO_OUT=$@ \
+	  ECO_DIR=$(TOP_BUILD)/reports/eco_shift $(ECO_SETTINGS) $(PNR_RUN) flow/top_eco.tcl
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
 
 # FINAL
@@ -77,6 +92,7 @@ $(TOP_FINAL) &: $(TOP_FINISHED) $(TOP_GDS) $(STAMPS)/top-def.sha
 	DEF_ODB=$(TOP_FINISHED) DEF_OUT=$(TOP_BUILD)/final.def $(PNR_RUN) flow/top_write_def.tcl
 	cp $(TOP_GDS) $(TOP_BUILD)/final.gds
 	$(call top_report,$(TOP_FINISHED),final,extracted)
+	$(foreach mode,func shift,$(foreach corner,slow fast,$(call top_signoff_report,$(mode),$(corner))))
 
 # The floorplan check holds the routed top to the keep-out, pins and blockages.
 top-floorplan-check: $(TOP_FINAL)

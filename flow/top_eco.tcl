@@ -1,7 +1,11 @@
 # LOAD
 # Setup is judged at the slow corner on maximum wires and hold at the fast
-# corner on minimum wires. The constraints are the flow's, with scan_en free,
-# so that shift paths are mended for hold too.
+# corner on minimum wires. The first pass reads the flow's constraints, with
+# scan_en free, so that most shift paths are mended for hold too. The flow's
+# constraints time the scan inputs against the ring flops at the heads of the
+# chains only in shift, where ref_clk clocks both domains, so a second pass
+# (ECO_PASS shift, with SIGNOFF_MODE shift) reads the shift mode's and mends
+# what fails there, without touching the clock.
 define_corners slow fast
 foreach lib $::env(ECO_SLOW) { read_liberty -corner slow $lib }
 foreach lib $::env(ECO_FAST) { read_liberty -corner fast $lib }
@@ -38,32 +42,38 @@ proc report_state {out name} {
 extract $out
 report_state $out before
 
+set pass [expr {[info exists ::env(ECO_PASS)] ? $::env(ECO_PASS) : "func"}]
+
 # CLOCK BALANCE
 # The taps were balanced on estimated wires. On extracted wires the lanes'
 # registers and the top's drift apart, so each register tap gains or loses
 # buffers in front of it, to come within half a buffer of the lanes' mean,
 # and the ring tree's root likewise against the core tree in shift.
-source [file join [file dirname [info script]] top_clock_balance.tcl]
-set latency [clock_balance::lane_latency $::env(ECO_LANE_VIEWS)/mc_lane_slow.latency]
-set target [clock_balance::mean [lmap tap [clock_balance::taps lane] { clock_balance::tap_arrival $tap $latency }]]
-set steps {}
-foreach tap [clock_balance::taps register] {
-  foreach pad [clock_balance::pads $tap] {
-    lappend steps [expr {[clock_balance::arrival [clock_balance::output $pad]] - [clock_balance::arrival [$pad findITerm A]]}]
-  }
-}
-set pad_delay [expr {[llength $steps] ? [clock_balance::mean $steps] : 0.12}]
 set moves [dict create]
-set shift_skew [clock_balance::shift_skew]
-set ring_move [expr {round(-$shift_skew / $pad_delay)}]
-if {$ring_move < 0} { set ring_move [expr {-min(-$ring_move, [llength [clock_balance::ring_pads]])}] }
-puts [format "eco: ring tree %+.3f ns against the core's in shift, %+d buffers" $shift_skew $ring_move]
-foreach tap [clock_balance::taps register] {
-  set arrival [clock_balance::tap_arrival $tap $latency]
-  set count [expr {round(($target - $arrival) / $pad_delay)}]
-  if {$count < 0} { set count [expr {-min(-$count, [llength [clock_balance::pads $tap]])}] }
-  if {$count != 0} { dict set moves $tap $count }
-  puts [format "eco: %s at %.3f ns against the lanes' %.3f ns, %+d buffers of %.3f ns" $tap $arrival $target $count $pad_delay]
+set ring_move 0
+if {$pass eq "func"} {
+  source [file join [file dirname [info script]] top_clock_balance.tcl]
+  set latency [clock_balance::lane_latency $::env(ECO_LANE_VIEWS)/mc_lane_slow.latency]
+  set target [clock_balance::mean [lmap tap [clock_balance::taps lane] { clock_balance::tap_arrival $tap $latency }]]
+  set steps {}
+  foreach tap [clock_balance::taps register] {
+    foreach pad [clock_balance::pads $tap] {
+      lappend steps [expr {[clock_balance::arrival [clock_balance::output $pad]] - [clock_balance::arrival [$pad findITerm A]]}]
+    }
+  }
+  set pad_delay [expr {[llength $steps] ? [clock_balance::mean $steps] : 0.12}]
+  set moves [dict create]
+  set shift_skew [clock_balance::shift_skew]
+  set ring_move [expr {round(-$shift_skew / $pad_delay)}]
+  if {$ring_move < 0} { set ring_move [expr {-min(-$ring_move, [llength [clock_balance::ring_pads]])}] }
+  puts [format "eco: ring tree %+.3f ns against the core's in shift, %+d buffers" $shift_skew $ring_move]
+  foreach tap [clock_balance::taps register] {
+    set arrival [clock_balance::tap_arrival $tap $latency]
+    set count [expr {round(($target - $arrival) / $pad_delay)}]
+    if {$count < 0} { set count [expr {-min(-$count, [llength [clock_balance::pads $tap]])}] }
+    if {$count != 0} { dict set moves $tap $count }
+    puts [format "eco: %s at %.3f ns against the lanes' %.3f ns, %+d buffers of %.3f ns" $tap $arrival $target $count $pad_delay]
+  }
 }
 
 # ROUNDS
