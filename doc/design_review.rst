@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed twice against the requirements by reviewers who had no part in
-it. The first round found the fourteen faults below, each fixed in the architecture
-before the specification was written. The second round added cases 15 to 19, which
-the specification settles. Each row names the test or run that shows the fix holds.
-Rows whose evidence is a routed layout name the run of the first full pass (routing
-and sign-off) that gives it.
+The plan was reviewed three times against the requirements by reviewers who had no
+part in it. The first round found the fourteen faults below, each fixed in the
+architecture before the specification was written. The second round added cases 15 to
+19, which the specification settles. The third round reviewed the floorplan at 54%
+(one strip along the south edge, lanes against the north edge) on its placed trial,
+before it was routed, and added cases 20 to 24. Each row names the test or run that
+shows the fix holds.
 
 .. list-table::
    :header-rows: 1
@@ -68,13 +69,12 @@ and sign-off) that gives it.
      - A 160 um north strip left 196 horizontal tracks for at least 260 wires under
        the row store.
      - high
-     - North strip about 230 um, with a 110 um routing band. Since then the row store
-       stands at the west end of the north edge, so that its band carries only lane 0's
-       north pins, and the north strip is 207.90 um with an 89 um band.
-     - Floorplan check script. Global route of the top (run top-route-2) leaves no
-       gcell over capacity in the north strip. The south strip's bands over the write
-       buffers still hold 717 tracks of overflow, which detailed routing clears (open,
-       record Top from placement to routing, second pass).
+     - The north strip is gone: the row store stands on the south edge and the lanes
+       against the north edge, so the 336.42 um south strip carries every bus of the top
+       (record Floorplan at 54%).
+     - Floorplan check script. Global route of the top after the clock tree (run
+       top-route-3) leaves 228 tracks over capacity, all at the junction of the two
+       write buffers, which detailed routing clears (open).
    * - 8
      - The motion-vector predictor lacked the top-left neighbour D, which stands in
        for C at the right edge, and the row store had already overwritten it.
@@ -91,11 +91,10 @@ and sign-off) that gives it.
    * - 10
      - The west edge had 297 pin places on Metal3 for about 450 pins.
      - medium
-     - West pins on Metal3 and Metal5; write-combining buffers at least 100 um east of
-       the west edge (300 um since the second routing pass).
+     - West pins on Metal3 and Metal5 along the south strip's 336.42 um of the west
+       edge; write-combining buffers at least 100 um east of the west edge.
      - Floorplan check script (pin sides and layers). Global route of the top (run
-       top-route-2) leaves 2 tracks over capacity within 300 um of the west edge, which
-       detailed routing clears.
+       top-route-3) leaves 2 tracks over capacity within 400 um of the west edge.
    * - 11
      - ``SAMPLES_PER_CYCLE`` above 2 cannot be fed by the read slots.
      - medium
@@ -160,3 +159,40 @@ and sign-off) that gives it.
      - One AXI ID; ``axi_rd`` queues the destination of each burst, so RREADY comes from
        a register.
      - Every bench run (read path); flow timing of the ``axr_`` ports.
+   * - 20
+     - The global route of the placed trial ran nine foreign nets through the PLL
+       keep-out, in the opening that the routing blockage left in front of the PLL's
+       pins on Metal2 and Metal3.
+     - high
+     - Metal2 is closed in the ring, and Metal3 keeps one slot a pin, the pin's height
+       and a track either side.
+     - Floorplan check of the routed top (PLL keep-out routing); run top-route-3.
+   * - 21
+     - 323 of lane 3's 471 pins stood over the PLL keep-out, and the band between the
+       keep-out and the lane was the tightest area of the die (128% of what detailed
+       routing can fill).
+     - medium
+     - The lane's block, fill and miss pins stand in its west 380 um, so lane 3's lie
+       west of the keep-out.
+     - Global route of the placed top (record Floorplan at 54%): no overflow east of
+       x = 1,600 um.
+   * - 22
+     - At 91 rows the strip held 506,541 um2 of free rows, 52.5% for the top's cells,
+       because the macros on the die's edge cut no rows below them.
+     - medium
+     - Strip of 89 rows and a lane two rows taller; die unchanged.
+     - ``flow/floorplan_size.py`` and the floorplan check (55.1% for the placed top).
+   * - 23
+     - The channels kept rows, rails and via stacks of the core grid, which took about
+       20 of the 82 vertical tracks a layer that the syntax and residual wires need.
+     - low
+     - No rows in the channels. One pair of TopMetal1 straps runs up each channel, with
+       no via stack below it.
+     - Floorplan check (syntax and residual pins over their channels); run top-route-3.
+   * - 24
+     - The lane's clock latency (1.64 to 2.09 ns at the slow corner) exceeds the
+       architecture's first split of 1.8 ns for the lane's tree.
+     - low
+     - The split is only a plan: the limits are 5.1 ns of insertion and 0.7 ns of skew
+       across both levels, which the flat clock check measures.
+     - Clock check across both levels on the final netlists (sign-off record).

@@ -1,210 +1,226 @@
 Ickworth-MC floorplan
 =====================
 
-The subsystem is laid out at two levels. Each lane is hardened once and placed
-four times in R0, in a row across the die, between a north strip and a south
-strip that hold the top's own logic and SRAMs. The lane is sized so that the
-standard cells of its synthesis fill 54% of its free row area, which is the
-core's rows less the macros and the 10 um by which rows stop short of each
-macro. The lanes then fix the die, and the strips are set by their macros, so
-the top's utilization is measured against the same target rather than chosen.
+The four lanes are copies of one hardened partition, ``mc_lane``, placed in R0 in a
+row against the north edge of the die. Below them a single strip along the south
+edge holds the whole top. The row store and both write-combining buffers stand on the
+south edge, the PLL in the south-east corner, and every unit of the top above these
+macros. Every lane pin faces the strip on the lane's south edge. The channels between
+the lanes hold no cells, and the syntax and residual wires run down them from the
+north edge to the strip.
 
-``flow/floorplan_size.py`` does the arithmetic from the synthesis cell reports
-of both levels::
+The flow's hooks find every lane, macro, pin group and the PLL by query, so a change
+of size moves them with the outline. The figures below are those of the routed lane
+of run lane-route-3 and of the routed top of run top-route-3, which is built on that
+lane's views.
 
-   python3 flow/floorplan_size.py build/mc_lane/synth/synth_cells.txt \
-     build/ickworth_mc/synth/synth_cells.txt
+Outline
+-------
 
-   lane cells 413969 um2, free rows 768697 um2, utilization 53.9%
-   lane 659.52 x 1360.8 um
-   die 2758.08 x 1840.86 um (aspect 1.498), south strip 272.16 um, north strip 207.90 um
-   top cells 265921 um2, free rows 1098369 um2, utilization 24.2%
+The outline is derived in the specification (Ickworth-MC specification, Sizes) from
+the synthesized cell areas at 54% utilization. The lane and the strip are sized so that
+each holds its synthesized cells at 54% or just above, and four lanes with three
+channels on top of the strip make the 3:2 die.
 
-Its figure for the top counts the channels and the halos around the lanes as
-free, so the Utilization section below takes the top's figures from the
-placed layout instead. The flow's hooks find every macro, pin group and the
-PLL by query, so a change of size moves them with the outline.
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Outline (um)
+     - Grid
+     - Area (um2)
+     - Set in
+   * - Die
+     - 2634.72 x 1761.48 (aspect 1.496), core on the die edge
+     - 5,489 sites, 466 rows
+     - 4,641,007
+     - ``flow/ickworth_mc/config.mk``
+   * - Lane
+     - 628.80 x 1425.06, core (0.96, 3.78) to (627.84, 1421.28)
+     - 1,310 sites, 377 rows
+     - 896,078
+     - ``flow/mc_lane/config.mk``
+   * - South strip
+     - the die width x 336.42
+     - 89 rows
+     -
+     - ``flow/ickworth_mc/macros.tcl``
+   * - Channels
+     - 39.84 wide
+     - 83 sites
+     -
+     - ``flow/ickworth_mc/macros.tcl``
+
+The first floorplan had a north and a south strip, each running the width of the die
+at the height of its tallest object, and the placed top of run top-route-2 filled only
+21.3% and 37.4% of their rows. With the row store on the south edge no part of the top
+needs a strip in the north, and one strip pools the horizontal tracks of every bus of
+the top (record Floorplan at 54%).
 
 Lane
 ----
 
-Outline
-~~~~~~~
+Rows
+~~~~
 
-The die is 3:2, and four lanes with three channels of 40 um span its width, so
-the lane's width fixes its height::
-
-   die width  = 4 W + 3 x 40
-   die height = die width / 1.5
-   H          = die height - south strip - north strip
-
-The south strip is 272.16 um and the north strip at least 207.32 um (see Top). The
-lane's core is its outline less two sites (0.96 um) at each side and one row at
-the top and bottom, and its free rows are that core less each cache with its
-halo (436.64 x 138.78 um, 60,597 um2). The lane's width is then the smallest
-for which the free rows hold the synthesized cells at 54%, rounded up to the
-0.48 um site, and its height is rounded up to the 3.78 um row. Synthesis of the
-lane gives these figures at each filter width:
-
-.. list-table::
-   :header-rows: 1
-
-   * - ``SAMPLES_PER_CYCLE``
-     - Cells
-     - Registers
-     - Standard-cell area
-     - Lane outline at 54%
-   * - 2
-     - 22,961
-     - 5,098
-     - 413,969 um2
-     - 659.52 x 1360.80 um
-   * - 3
-     - 25,351
-     - 5,117
-     - 436,815 um2
-     - 672.96 x 1398.60 um
-   * - 4
-     - 26,273
-     - 5,086
-     - 444,351 um2
-     - 677.28 x 1409.94 um
-
-The cell counts include the two caches. The lane is built at the package's
-width of 2 (run synth-width), in an outline of 659.52 x 1360.80 um with its core
-from (0.96, 3.78) to (658.56, 1357.02) um (``flow/mc_lane/config.mk``). At width
-2 the lane needs 413,969 / 0.54 = 766,609 um2 of free rows, and the model gives
-768,697 um2 (53.9%). The placed lane's own rows come to 764,407 um2, which hold
-414,131 um2 of synthesized cells at 54.2% by the floorplan check.
-
-Flops are 60% of the synthesized area (249,765 um2). The swap to scan flops adds
-14.5 um2 a flop, about 74,000 um2, and placement adds buffers, so the placed
-lane's cells fill 67.7% of its free rows and the routed lane's 70.8%, with the
-clock tree, hold buffers, port buffers and diodes. Sign-off reports 543,598 um2
-of cells, 72.2% of the core with the caches (run lane-signoff).
+The lane's core is its outline less two sites at each side and one row at the bottom
+and top. Rows stop 10 um short of each cache. The routed lane has 763,118 um2 of free
+rows, exactly what the sizing model counts.
 
 Caches
 ~~~~~~
 
-Both caches (416.64 x 118.78 um) are centred across the lane in its lower
-half, which leaves columns of 121.44 um on either side.
-``flow/mc_lane/macros.tcl`` asks for a 60 um band below the reference cache and
-an 80 um band between the two, and puts each cache on the row grid:
+Both caches (416.64 x 118.78 um) are centred across the lane in its lower half at
+x = 106.08 um, which leaves a column of 106.08 um on either side.
+``flow/mc_lane/macros.tcl`` asks for a 60 um band below the reference cache and an
+80 um band between the two, and puts each cache on the row grid:
 
-.. list-table::
+.. list-table:: Caches in lane-route-3
    :header-rows: 1
 
    * - Macro
      - Orientation
-     - Place (lower left)
+     - Place (lower left, um)
      - Pins face
    * - ``u_cache_ref/u_ram/u_macro``
      - MX
-     - 121.44, 64.26 um
+     - 106.08, 64.26
      - north
    * - ``u_cache_bg/u_ram/u_macro``
      - R0
-     - 121.44, 264.60 um
+     - 106.08, 264.60
      - south
 
-The 81.56 um band between the two pin edges holds the tag store and the
-lockstep read pipe, so that the address, write data and read data of both
-caches stay short and alike. The 64 um band below holds the fill buffers and
-the output registers along the south pins, and the columns beside the caches
-join it to the datapath above. The caches end at 383.38 um, well below the
-lane's middle at 680.4 um.
+The band between the two pin edges is 81.56 um high and the band below 60.48 um. The
+caches end at 383.38 um, well below the middle of the lane at 712.53 um.
+
+The band between the caches was meant for the tag store and the lockstep read pipe,
+and the band below for the fill buffers and the output registers. Nothing holds the
+placer to that, and in the routed lane the units stand as follows:
+
+.. list-table:: Registers of each unit in lane-route-3 (10th to 90th percentile of their places)
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - x (um)
+     - y (um)
+   * - ``fill_write``
+     - 535
+     - 14 to 380
+     - 15 to 276
+   * - ``rsd_fifo``
+     - 581
+     - 431 to 605
+     - 45 to 503
+   * - ``blk_queue``
+     - 331
+     - 12 to 290
+     - 401 to 514
+   * - ``pix_out``
+     - 161
+     - 452 to 609
+     - 525 to 677
+   * - ``recon``
+     - 43
+     - 414 to 611
+     - 541 to 699
+   * - ``win_walk``
+     - 1,688
+     - 48 to 530
+     - 548 to 937
+   * - ``diff_filter``
+     - 1,023
+     - 291 to 572
+     - 953 to 1391
+   * - ``tag_store``
+     - 736
+     - 7 to 239
+     - 1013 to 1383
+
+The band between the caches holds fill-buffer and residual registers (130 and 53 of
+them), and the tag store stands near the top of the lane, about 800 um above the
+caches. The lane still meets timing (see Lane port budgets).
 
 Pins
 ~~~~
 
-``blk_*`` and ``rsd_*`` are on the north edge. Every other pin, the clock and
-reset included, is on the south edge, so that data flow north to south.
-``flow/mc_lane/pins.tcl`` sets only the edges and keeps each data bus in bit
-order. The pin placer chooses the places, on Metal2 and Metal4. In the routed
-lane (x from the lane's west edge):
+Every lane pin is on the south edge, facing the strip. ``flow/mc_lane/pins.tcl`` puts
+the block, fill and miss pins in the west 380 um of the edge, and the clock, reset,
+residual, pixel and scan pins from 385 um to the east end. In lane 3 the east part of
+the edge stands over the PLL keep-out, where the band between the keep-out and the lane
+is the narrowest of the top, and these three buses are the widest. Each data bus is
+kept in bit order, and the pin placer chooses the places on Metal2 and Metal4.
 
-.. list-table::
+.. list-table:: Lane pins in lane-route-3 (x of the pin centres from the west edge of the lane)
    :header-rows: 1
 
    * - Pins
+     - Count
      - Edge
      - Layers
      - Span (um)
-   * - ``rsd_*``
-     - north
-     - Metal2
-     - 115.68 to 277.92
-   * - ``blk_*``
-     - north
-     - Metal2, Metal4
-     - 417.12 to 573.60
-   * - ``pix_*``
-     - south
-     - Metal4
-     - 28.32 to 92.64
-   * - ``fill_*``
-     - south
-     - Metal2, Metal4
-     - 63.84 to 396.00
-   * - ``scan_en``, ``rst_n``, ``clk``
-     - south
-     - Metal2
-     - 314.40, 321.12, 423.84
    * - ``miss_*``
-     - south
-     - Metal2
-     - 530.40 to 587.04
-   * - ``scan_in``, ``scan_out``
+     - 26
      - south
      - Metal2, Metal4
-     - 27.36 to 603.36
+     - 38.88 to 166.56
+   * - ``fill_*``
+     - 138
+     - south
+     - Metal2, Metal4
+     - 43.68 to 351.84
+   * - ``blk_*``
+     - 166
+     - south
+     - Metal2, Metal4
+     - 61.92 to 218.40
+   * - ``scan_in``, ``scan_out``
+     - 8
+     - south
+     - Metal2, Metal4
+     - 385.44 to 616.80
+   * - ``scan_en``, ``rst_n``, ``clk``
+     - 3
+     - south
+     - Metal4, Metal2, Metal2
+     - 387.36, 388.32, 392.16
+   * - ``rsd_*``
+     - 74
+     - south
+     - Metal2, Metal4
+     - 388.32 to 584.16
+   * - ``pix_*``
+     - 56
+     - south
+     - Metal2, Metal4
+     - 452.64 to 563.04
 
 Power
 ~~~~~
 
-Metal1 rails run along the rows. TopMetal1 straps 4 um wide at a 50 um pitch
-cross them and are the lane's supply pins. The SRAMs' supply pins run upright
-on Metal4, so Metal5 straps 2 um wide at an 11.2 um pitch cross each cache and
-join its pins to the TopMetal1 straps above.
+Metal1 rails run along the rows. TopMetal1 straps 4 um wide cross them, VSS from
+x = 12.96 um and VDD from 37.96 um, each every 50 um (13 VSS and 12 VDD straps), and
+they are the lane supply pins. The caches' supply pins run upright on Metal4, so
+Metal5 straps 2 um wide, every 11.2 um for each net, run across each cache and join
+its pins to the TopMetal1 straps above. The top reaches the lane only through vias
+from its TopMetal2 straps onto these pins. The lane's static IR drop is judged by
+sign-off and stands in the sign-off record.
 
 Lane port budgets
 -----------------
 
-Every data port of the lane is registered inside the lane, and the top drives
-every lane input from a register and takes every lane output into a register.
-A path across the lane boundary is therefore one register-to-register path,
-split at the lane pin, with 7.482 - 0.22 = 7.26 ns to share. The top's side
-carries the long wires: the fill bus and the block and residual buses are
-shared by four lanes over up to 1.5 mm, and the lanes' outputs travel as far
-to the south strip. The lane's side is a port buffer and the short wire from
-the pin to a register near it.
+Every data port of the lane is registered inside the lane, and the top drives every
+lane input from a register and takes every lane output into a register. A path across
+the lane boundary is therefore one register-to-register path, split at the lane pin,
+with 7.482 - 0.22 = 7.262 ns to share. The top gets the larger share because its side
+carries the long wires. Blocks run from the dispatch at the east end of the strip to
+lane 0, and fills from the read master at the west end to lane 3, each up to about
+2 mm with four loads. The lane side is a port buffer and a short wire to a register
+near the pin.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Part of the path (slow corner)
-     - Top side
-     - Lane side
-   * - Clock to output of the launching register
-     - 0.45 ns
-     - 0.45 ns
-   * - Wire and repeaters, up to 1.5 mm with four loads
-     - 1.2 ns
-     -
-   * - Port buffer and wire inside the lane, up to 0.3 mm
-     -
-     - 0.4 ns
-   * - Skew between the levels' registers (clock target)
-     - 0.7 ns
-     -
-   * - Setup of the capturing register
-     - 0.2 ns
-     - 0.2 ns
-
-For a lane input the top's side needs about 2.4 ns and the lane's about 0.6 ns,
-and for a lane output about 2.1 ns and 0.85 ns, so the top gets the larger
-share. Every budget counts from the lane's mean register clock. The figures
-below are those of ``constraints/mc_lane.sdc``.
+The budgets of ``constraints/mc_lane.sdc`` count from the lane's register nearest its
+mean clock arrival:
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +228,7 @@ below are those of ``constraints/mc_lane.sdc``.
    * - Lane ports
      - Input delay (min, max)
      - Output delay (min, max)
-     - Time left inside the lane
+     - Time left inside the lane at 7.482 ns
    * - ``blk_*``, ``rsd_*``, ``fill_*``, ``miss_*``, ``pix_*``
      - 0.0, 4.5 ns
      - 0.0, 4.5 ns
@@ -230,259 +246,338 @@ below are those of ``constraints/mc_lane.sdc``.
      -
      - 4.26 ns for the lane's enable tree
 
-``rst_n`` comes from the top's core reset synchronizer and ``scan_en`` from the
-top's port through the top's buffer tree. Both fan out to every flop of the lane,
-so the lane keeps most of the cycle for its own tree. The top's ``scan_en`` port
-has 1.0 ns and its ``scan_in`` and ``scan_out`` ports 2.0 ns
-(``constraints/ickworth_mc.sdc``), which leaves the top's tree 2.0 ns to the
-four lanes. A minimum of 0.0 ns on both sides means that no data may change
-before the mean clock edge, which is what each level's hold repair holds.
+``rst_n`` comes from the top's core reset synchronizer and ``scan_en`` from the top's
+port through the top's buffer tree. Both fan out to every flop of the lane, so the lane
+keeps most of the cycle for its own tree. The top's ``scan_en`` port has 1.0 ns and
+its ``scan_in`` and ``scan_out`` ports 2.0 ns (``constraints/ickworth_mc.sdc``), which
+leaves the top tree 2.0 ns to the four lanes. A minimum of 0.0 ns on both sides means
+that no data may change before the mean clock edge, which is what each level's hold
+repair holds.
 
-Inputs are driven by ``sg13g2_buf_2`` and the clock by ``sg13g2_buf_8``, a
-leaf buffer of the top's tree. Outputs see 15 fF, a repeater at the pin. The
-lane's timing views are written without the drivers, because the timing model
-would count a driving cell into every arc.
+Inputs are driven by ``sg13g2_buf_2`` and the clock by ``sg13g2_buf_8``, the lane tap
+of the top tree. Outputs see 15 fF, a repeater at the pin. The lane's timing views are
+written without the drivers, because the timing model would count a driving cell into
+every arc.
 
-Both sides hold in the routed layouts. The lane's worst setup path in run
-lane-signoff has 0.536 ns to spare (``fill_pic`` to a copy of a fill buffer's
-clock gate), and its port registers' clocks spread 0.156 ns about their mean.
-The top's worst in the clean sign-off run has 0.214 ns, from the picture
-width in ``pic_ctrl`` to the motion-vector median, and the flat check across
-both levels finds 0.262 ns on its worst path through a lane's edge.
+The routed lane holds its side. Its final ECO report (lane-route-3, the flow's
+constraints, setup at the slow corner and hold at the fast one) gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Worst path
+     - Slack
+   * - Setup
+     - ``u_diff_filter.h_group[0]`` to ``u_diff_filter.beat_pred[21]``
+     - +0.182 ns
+   * - Setup at the ports
+     - no port among the five worst endpoints, the fifth at +0.22 ns
+     - +0.22 ns or more
+   * - Recovery
+     - ``rst_n`` to ``u_win_walk.u_miss_queue.store[7][23]``, 3.30 ns through the reset
+       tree
+     - +0.46 ns
+   * - Hold
+     - to ``u_cache_ref/u_ram/u_macro/A_ADDR[1]``
+     - +0.086 ns
+
+The top does not keep to its share on every pin. Neither the flow nor sign-off holds
+it to the lane budgets, because the top times each lane path through the lane timing
+view to the lane's register. We took the registers of a lane to see the clock at its
+pin plus its mean latency of 1.8525 ns. In the func mode timing of top-route-3 at the
+slow corner, 83 of the 1,504 lane inputs (72 block data and 11 fill inputs) get their
+data more than 4.5 ns after that mean, the latest being lane 0's ``blk_data[114]`` at
+5.32 ns. At 7 of the 336 lane outputs (``blk_ready``, ``rsd_ready`` and
+``miss_valid``) the top side takes more than 4.5 ns, up to 5.76 ns behind lane 1's
+``blk_ready``. These paths meet because the lane side of each is shorter than its
+2.76 ns. The worst setup path of the top in the final report is one of them, from
+``u_blk_dispatch.blk_data[73]`` to lane 0 with 0.105 ns to spare. A lane that used its
+whole share on these pins would fail at the top.
 
 Top
 ---
 
-Outline and strips
-~~~~~~~~~~~~~~~~~~
+Strip and macros
+~~~~~~~~~~~~~~~~
 
-The die is 4 x 659.52 + 3 x 40 = 2758.08 um wide. A height of 2758.08 / 1.5 =
-1838.72 um rounds up to 487 rows, so the die is 2758.08 x 1840.86 um (1.498:1,
-5.08 mm2), with its core on the die edge (``flow/ickworth_mc/config.mk``).
+The lanes stand on the 89 strip rows at y = 336.42 um and reach the north edge. The
+strip holds every unit of the top. Its macros stand against the south edge in MX, pins
+facing up into the strip, and the PLL in the south-east corner
+(``flow/ickworth_mc/macros.tcl``):
 
-The south strip is 72 rows (272.16 um). The PLL, 30 um from the south edge with
-its 30 um keep-out ring, reaches 210 um and sets the first 66 rows. Six more
-rows give the bands over the write-combining buffers the horizontal tracks that
-every wire along the strip needs (record Top from placement to routing, second
-pass), and leave 62.16 um above the ring. Lane 3 runs to the east edge over the
-keep-out, and its clock pin, its ``miss_*`` pins and one scan pair lie above
-the ring, so their wires use that band. The north strip takes the rest of the
-3:2 outline, 1840.86 - 272.16 - 1360.80 = 207.90 um: the row store's 118.78 um
-and a band of about 89 um in front of its pins for its own wires and the lanes'
-north pins.
+- The decoded picture's write buffer starts 100 um from the west edge, so that the AXI
+  masters' port registers stand beside the west pins.
+- The background update's buffer follows 60 um to the east. Both buffers spread their
+  data pins over their whole width, so the output merge writes them across 1.4 mm, and
+  the gap, with rows down to the die edge, gives that junction tracks and cells.
+- The row store follows 30 um further east, with the motion-vector predictor above it.
+- The PLL stands 30 um from the south and east edges, and its keep-out takes the strip's
+  east end from x = 2394.72 um up to 210 um.
 
-.. list-table::
+.. list-table:: Places in top-route-3
    :header-rows: 1
 
-   * - Macro
+   * - Instance
      - Orientation
      - Place (lower left, um)
    * - ``u_lane0`` to ``u_lane3``
      - R0
-     - x = 0, 699.52, 1399.04, 2098.56, y = 272.16
-   * - ``u_mv_pred/u_row_store/u_macro``
-     - R0
-     - 0, 1722.08 (north-west corner)
+     - x = 0, 668.64, 1337.28, 2005.92, y = 336.42
    * - ``u_wcb_dec/u_ram/u_macro``
      - MX
-     - 300.00, 0
+     - 100.00, 0
    * - ``u_wcb_bg/u_ram/u_macro``
      - MX
-     - 1715.04, 0
+     - 863.04, 0
+   * - ``u_mv_pred/u_row_store/u_macro``
+     - MX
+     - 1596.00, 0
    * - ``u_pll``
      - R0
-     - 2548.08, 30.00
+     - 2424.72, 30.00
 
-Every SRAM faces its pins to the strip's logic. The row store stands at the
-west end of the north edge, so that the band under its pin edge carries only
-lane 0's north pins and the blocks and residuals for the other lanes run in the
-strip's full height. The decoded picture's write-combining buffer starts 300 um
-from the west edge, so that the AXI masters' port registers (about 38,700 um2)
-stand at the strip's full height beside the west pins and their 128-bit buses
-stay out of the band over the buffer. The background update's buffer stands at
-the east end of the strip, 100 um short of the keep-out for the clock and reset
-logic there. Each buffer leaves a band of about 135 um above it. The row store
-and the background buffer took these places in the record Top from placement to
-routing, where the first floorplan, with both buffers at the west end and the
-row store in the middle, did not route, and the strip's height and the decoded
-picture's buffer theirs in that record's second pass.
+The row store ends at 2380.48 um, 14.24 um short of the keep-out. Above the macros'
+halos the strip keeps 47 rows (178 um) over the write buffers, 51 rows (193 um) over
+the row store and 30 rows (113 um) over the PLL region.
 
-Rows, channels and strip regions
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Global placement is timing-driven, at a density of 0.60. The units land where their
+pins and macros draw them:
 
-Rows run across the die and stop 10 um short of every macro and lane, and they
-are removed from the PLL keep-out and one site beyond it
-(``flow/ickworth_mc/rows.tcl``). The channels between the lanes therefore still
-hold rows, about 20 um wide and 79,688 um2 in all, but a hard placement blockage
-covers each channel from the lanes' south edge to their north edge. The routed
-top of run top-route-2 has no cell in the channels. They carry the wires
-between the strips and the clock riser, because the lanes' abstract closes every
-layer from Metal1 to TopMetal1 over the lanes.
-
-During global placement two regions hold every cell in the strip of its unit
-(``flow/ickworth_mc/strips.tcl``):
-
-.. list-table::
+.. list-table:: Registers of each unit in top-route-3 (x from the west edge, 10th to 90th percentile)
    :header-rows: 1
 
-   * - Strip
-     - Units
-   * - south
-     - ``axi_rd``, ``axi_wr``, ``miss_arb``, ``pix_merge``, ``wcb_dec``, ``wcb_bg``,
-       ``ring_node``, ``cfg_regs``, ``pic_ctrl``, ``clk_rst``
-   * - north
-     - ``syn_in``, ``mv_pred``, ``blk_dispatch``, ``res_route``
+   * - Unit
+     - Registers
+     - x (um)
+   * - ``axi_wr``
+     - 635
+     - 30 to 1233
+   * - ``ring_node``, ``clk_rst``
+     - 43
+     - 223 to 312
+   * - ``cfg_regs``
+     - 209
+     - 328 to 635
+   * - ``axi_rd``
+     - 587
+     - 56 to 990
+   * - ``pic_ctrl``
+     - 87
+     - 499 to 1096
+   * - ``miss_arb``
+     - 53
+     - 896 to 1110
+   * - ``res_route``
+     - 179
+     - 1210 to 1846
+   * - ``pix_merge``
+     - 460
+     - 1483 to 1822
+   * - ``syn_in``
+     - 174
+     - 1295 to 2028
+   * - ``blk_dispatch``
+     - 181
+     - 1843 to 2211
+   * - ``mv_pred``
+     - 537
+     - 2095 to 2567
 
-A register belongs to its unit by name. Other cells join the strip where most
-of the cells that they drive stand, working back from the registers, so that a
-path changes strip once, at the register that launches it. The port buffers
-belong to no region, and the regions leave them a 40 um band along the west
-edge and one along the north edge. The south region ends at the keep-out. The
-regions go after global placement (``flow/ickworth_mc/strips_release.tcl``),
-because later steps add buffers of no region, and the scan chains are stitched
-again on the cells' places.
+The junction of the two write buffers is the most crowded part of the die. The global
+route of the placed top leaves 157 tracks over capacity on 127 gcell edges, 140 of them
+between x = 800 and 1200 um, and none within 400 um of the west edge. After the clock
+tree it leaves 228 tracks on 194 gcell edges, and detailed routing clears them all.
 
-The ports are buffered after these regions are set, so the port buffers join
-no region. Global placement left many of them over the lanes, and legalizing
-took those to the nearest rows, often in the far strip: in the first routed top
-(run top-signoff-2) 53 output paths of the west and south edges left the south
-strip for a buffer in the north strip and came back, crossing the lane row
-twice. ``strips_release.tcl`` therefore moves each port's buffer to its port
-before legalizing. In the routed top of run top-route-2 every unit's cells stand
-in their strip, and 69 nets have pins in both strips, none of them a port's. They
-are the block and residual paths from the south strip's read side to the north
-units, with their repair buffers, and the clock riser.
+Rows and channels
+~~~~~~~~~~~~~~~~~
+
+Rows run across the die and stop 10 um short of every macro and lane
+(``flow/ickworth_mc/rows.tcl``). They are removed from the PLL keep-out and one site
+beyond it, and from the channels, so that no cell can stand in a channel and the grid
+drops no rails or via stacks onto its tracks. The highest rows end at 325.08 um, below
+the lanes' halo, and in top-route-3 no instance stands above 326.42 um. The channels
+carry only wires, because the lanes' abstract closes every layer from Metal1 to
+TopMetal1 over the lanes.
+
+In the 60 um between the write buffers, rows run down to the die edge
+(813.12 to 852.96 um). The grid generator removes the row slivers that no strap can
+reach, in the 10 um between the halos of the background buffer and the row store and
+in the 4 um between the row store's halo and the keep-out, up to the top of the row
+store's halo. The top therefore has 484,104 um2 of free rows, where the sizing model of
+``flow/floorplan_size.py`` counts 486,488 um2, since the model keeps those slivers and
+the channel pieces of the three rows under the lanes' halo.
+
+The macro placer leaves soft blockages over the halos and between a halo and the die's
+edge, and ``flow/ickworth_mc/pre_place.tcl`` removes them, because the rows are cut
+already and the blockages took rows of the strip beside the PLL region. Global
+placement leaves port buffers over the lanes, so ``flow/ickworth_mc/post_place.tcl``
+moves each port's buffer to its port before legalizing.
 
 PLL keep-out
 ~~~~~~~~~~~~
 
-The ring 30 um around the PLL, from (2518.08, 0) to the east edge and up to
-210 um, holds no cells and no wires below TopMetal2 but the PLL's own. Rows are
-removed from it and a placement blockage covers it. Routing blockages cover the
-PLL and its ring on Metal1 to Metal5 and TopMetal1, except on Metal2 and Metal3
-between the ring's west edge and the PLL's pins, over the pins' span and 4 um
-beyond it (62.75 to 147.25 um). The core grid keeps off the PLL and its ring on
-every layer. ``VDDA`` and ``VSSA`` run straight up on TopMetal2, 10 um wide, from
-their pins on the south edge to the PLL's supply pins, and never touch the core
-grid. The PLL supply and keep-out check passes on the routed top of run
-top-route-2, with 20 PLL nets inside the ring, all within the pin access, and a drop
-of 0.351 mV (0.029%) on each of ``VDDA`` and ``VSSA`` at 8 mA.
+The ring 30 um around the PLL, from x = 2394.72 um to the east edge and from the south
+edge up to 210 um, holds no cells and no wires below TopMetal2 but the PLL's own. Rows
+are removed from it and a placement blockage covers it. Routing blockages cover the
+ring on Metal1, Metal4, Metal5 and TopMetal1, and on Metal2 and Metal3 around the PLL's
+body, whose own obstructions cover the rest. Between the ring's west edge and the
+PLL's pins Metal2 is closed, and Metal3 keeps one slot in front of each of the twenty
+signal pins, the pin's 0.5 um height and 0.5 um either side, so that only the pin's
+own wire can enter the ring. The core grid keeps off the PLL and its ring on every
+layer.
+
+``VDDA`` and ``VSSA`` run straight up on TopMetal2, 10 um wide, from their pins on the
+south edge to the PLL supply pins, and never touch the core grid. The ``ref_clk``
+port drives the PLL input ``REF`` through a strong buffer (``sg13g2_buf_8``), because
+``REF`` allows 0.5 ns of slew and the same net feeds both test clock multiplexers. The
+buffer is placed at the port, but no rows are left there, so in top-route-3 it stands
+above the row store at (2356.80, 132.30) um.
+
+In top-route-3 the floorplan check finds the keep-out empty and every layer covered,
+and the PLL supply and keep-out check (``scripts/vdda_ir.py``) finds inside the ring
+only the 20 PLL nets, on Metal3 within the pin access, and only ``VDDA`` and ``VSSA``
+among the supply wires. It computes a drop of 0.351 mV (0.029%) on each of ``VDDA`` and
+``VSSA`` at 8 mA.
 
 Pins
 ~~~~
 
 ``flow/ickworth_mc/pins.tcl`` gives each group a stretch of its edge, and the pin
-placer chooses the places within it. Stretches run from the west end of the
-north and south edges and from the south end of the west edge.
+placer chooses the places within it, with pins allowed on every track. The lanes reach
+the north edge, so the syntax and residual pins stand over the channels, whose wires
+run straight down to ``syn_in`` and ``res_route``. The syntax pins take the channel
+between lanes 2 and 3, beside the motion-vector predictor, and the residual pins the
+one between lanes 1 and 2. Stretches along the north and south edges are measured
+from the west end, and along the west edge from the south end.
 
-.. list-table::
+.. list-table:: Top pins in top-route-3
    :header-rows: 1
 
    * - Pins
+     - Count
      - Edge
      - Layers
      - Stretch (um)
      - Placed (um)
    * - ``axr_*``, ``axw_*``, ``ring_*``, ``core_rst_n``, ``clk_out``
+     - 416
      - west
      - Metal3, Metal5
-     - the south strip, 0 to 272.16
-     - 2.10 to 271.74
+     - the strip, 0 to 336.42
+     - 1.68 to 323.40
    * - ``syn_*``
+     - 66
      - north
      - Metal2, Metal4
-     - 40 um east of the row store (824.48) to 1741.28
-     - 1705.44 to 1740.96
+     - the channel between lanes 2 and 3, 1966.08 to 2005.92
+     - 1966.56 to 1989.60
    * - ``res_*``
+     - 74
      - north
      - Metal2, Metal4
-     - 1741.28 to 100 um from the east edge (2658.08)
-     - 1971.36 to 2070.24
+     - the channel between lanes 1 and 2, 1297.44 to 1337.28
+     - 1297.92 to 1336.80
    * - ``test_mode``, ``scan_*``
+     - 34
      - south
      - Metal2, Metal4
-     - 5 to 110, west of the write-combining buffers
-     - 80.16 to 108.96
+     - 5 to 110
+     - 20.64 to 99.36
    * - ``ref_clk``
+     - 1
      - south
      - Metal2
-     - the 30 um that end 30 um west of the keep-out, 2458.08 to 2488.08
-     - 2458.08
+     - 2369.72 to 2389.72, ending 5 um west of the keep-out
+     - 2380.80
    * - ``VDDA``, ``VSSA``
+     - 2
      - south
      - TopMetal2
-     - under the PLL's supply pins
-     - 10 x 10 um pins centred at 2613.08 and 2663.08
+     - under the PLL supply pins
+     - 10 x 10 um pins centred at 2489.72 and 2539.72
 
-The syntax and residual pins gather over a small part of their stretches, near
-the middle of the north edge, where the registers of ``syn_in`` and
-``res_route`` stand.
+The west edge holds 416 pins, the north edge 140 and the south edge 37.
 
 Power
 ~~~~~
 
-Metal1 rails run along the strips' and channels' rows under TopMetal1 straps
-4 um wide at a 50 um pitch. TopMetal2 straps 6 um wide at a 60 um pitch run
-across the whole die and are the top's supply pins. Over the lanes the top adds
-only vias from TopMetal2 to the lanes' TopMetal1 strap pins. The row store and
-the write-combining buffers get Metal5 straps 2 um wide like the caches, but at
-a 33.6 um pitch, three times the lane's, so that the top's signals can pass
-over the SRAMs on Metal5. While the grid is built a TopMetal2 blockage keeps it
-off the keep-out, and ``flow/ickworth_mc/analog_supply.tcl`` then removes that
-blockage and draws the analog pair.
+Metal1 rails run along the strip rows. TopMetal1 straps 4 um wide stand in VSS and
+VDD pairs, 2 um apart, every 167.16 um, a quarter of the lane pitch of 668.64 um. Each
+strap in the strip drops a via stack to every rail through the signal layers. At this
+spacing the strip's drop is still a small part of its share, and the stacks take fewer
+of the tracks that its buses need. The pairs are placed so that one runs up the middle
+of each channel (x = 648.72, 1317.36 and 1986.00 um), where it has no rails below it
+and joins the TopMetal2 straps over the lanes to the strip's grid. In
+top-route-3 the strip's pairs run from the south edge to the lanes' halo, the pair
+over the PLL region starts above the keep-out, and the channel pairs run up to the
+last TopMetal2 strap of their net near the north edge. The grid also has one more
+pair that ``flow/ickworth_mc/pdn.tcl`` does not ask for, at x = 42.50 and 49.34 um from
+the south edge to about 150 um, over the rows west of the decoded picture's buffer,
+which no regular pair reaches.
+
+TopMetal2 straps 6 um wide run east to west across the whole die, each net every 60 um
+(29 of each), and are the top's supply pins. Over the lanes the top adds only vias
+from them to the lanes' TopMetal1 strap pins. Over the PLL region they stop at
+x = 2392.72 um, 2 um short of the keep-out. The row store and the write-combining
+buffers get Metal5 straps 2 um wide like the caches, but every 33.6 um for each net,
+three times the lane's pitch, so that the top's signals can pass over the SRAMs on
+Metal5. While the grid is built a TopMetal2 blockage keeps it off the keep-out, and
+``flow/ickworth_mc/analog_supply.tcl`` then removes that blockage and draws the analog
+pair. The static IR drop of the core supply is judged by sign-off and stands in the
+sign-off record.
 
 Clock tree
 ~~~~~~~~~~
 
-The core clock leaves the test clock multiplexer of ``clk_rst``, which is placed
-beside the keep-out level with the PLL's ``CLKOUT`` pin, so that the PLL drives
-a short wire within its limit of 0.1 pF. ``flow/top_clock_tree.tcl`` builds the
-upper part of the tree by hand, after the reset and scan enable trees are
-rebuilt by location:
+The core clock leaves the test clock multiplexer of ``clk_rst``, which is placed beside
+the keep-out near the PLL pin ``CLKOUT``, so that the PLL drives a short wire within
+its limit of 0.1 pF. In top-route-3 it stands at (2386.08, 132.30) um, about 40 um west
+of the pin. ``flow/top_clock_tree.tcl`` builds the upper part of the tree by hand, after
+it has rebuilt the reset and scan enable trees by location:
 
-- A root buffer beside the multiplexer drives a trunk of ``sg13g2_buf_16``, at
-  most 600 um apart, that runs 20 um below the lanes' south edge to the centre
-  of the four lane clock pins and splits there to the middle of each pair of
-  lanes.
-- Each lane's ``clk`` pin has a tap of its own, an ``sg13g2_buf_8``, the driver
-  that the lane's timing views assume. The four pins are equally far from the
-  centre along the trunk.
-- A riser leaves the centre as one wire up the channel between lanes 1 and 2,
-  since the channel holds no cells, to a buffer 20 um above the lanes that feeds
-  a west and an east branch in the north strip.
-- The top's registers are grouped by lane column and strip, with one register
-  tap (``sg13g2_buf_16``) for each group, and the tree builder builds only below
-  these taps and on the ring clock, with clusters of 8 and buffers 100 um apart.
+- A root buffer beside the multiplexer, at (2379.36, 166.32) um, drives a trunk of
+  ``sg13g2_buf_16``, at most 600 um apart. The trunk runs 20 um below the lanes' south
+  edge (on the row at 317.52 um) to a buffer at the centre of the four lane clock pins
+  (x = 1395.36 um), and splits there to the middle of each pair of lanes, with two
+  buffers each way.
+- Each lane's ``clk`` pin, 392.16 um from the west edge of the lane, has a tap of its own,
+  an ``sg13g2_buf_8``, the driver that the lane timing views assume. The two pins of
+  a pair are equally far from the end of their branch, so the four taps arrive
+  together.
+- The top's registers are grouped by lane column, with one tap (``sg13g2_buf_16``) for
+  each. Columns 0 and 1 hang on the west branch and columns 2 and 3 on the east. The
+  script builds a riser up the channel between lanes 1 and 2 only for registers above
+  the lanes, and since the lanes reach the north edge there is none.
+- The tree builder works only below these taps and on the ring clock, with clusters of
+  8 and buffers 100 um apart.
 
-In the routed top of run top-route-2 the multiplexer stands at (2508.00,
-139.86) um, the trunk at y = 253.26 um, and the riser's buffer and the north
-branches at y = 1648 to 1656 um. There are seven register taps, one in each
-lane column of the south strip and three in the north strip. The tree builder
-added 556 cells to the core and ring trees.
+In top-route-3 the four register taps carry 739, 695, 746 and 723 registers, and the
+tree builder added 483 cells below them and 45 on the ring clock's 258 sinks.
 
 ``flow/top_post_cts.tcl`` balances the taps on estimated wires, and
 ``flow/top_eco.tcl`` does it again on extracted wires before it mends timing:
 
-- A lane's registers see the arrival at its pin plus the lane's mean clock
-  latency, which ``flow/lane_latency.tcl`` measures on the routed lane at the
-  0.06 ns clock slew that a tap gives the pin. It is 1.686 ns at the slow corner
-  (1.454 to 1.854 ns), with the late derate of the lane's constraints. Every tap
-  that comes early gets ``sg13g2_buf_4`` in front of it until it is within half
-  a buffer of the latest.
+- A lane's registers see the arrival at its pin plus the lane's mean clock latency,
+  which ``flow/lane_latency.tcl`` measures on the routed lane at the 0.06 ns clock
+  slew that a tap gives the pin. In lane-route-3 it is 1.8525 ns at the slow corner
+  (1.691 to 2.001 ns), with the late derate of the lane's constraints.
+- After the tree builder, every tap that comes early gets ``sg13g2_buf_4`` in front of
+  it until it is within half a buffer of the latest. On extracted wires each register
+  tap then gains or loses buffers to come within half a buffer of the lanes' mean.
 - The ring tree's root gets buffers until, in shift, where both trees run on
   ``ref_clk``, the ring registers see the clock with the core's.
-- Each SRAM clock pin joins the net of the register tree, behind an even number
-  of inverters, that arrives nearest 0.3 ns before the registers' mean. The
-  SRAMs' read data take 5.6 ns at the slow corner while their address and write
-  data have time to spare. The lead counts into the 0.7 ns of skew.
-- The port buffer of ``clk_out`` joins the upright net from which ``clk_out``
-  arrives nearest the registers' mean, since the port budgets outside count
-  from there.
+- Each SRAM clock pin joins the net of the register tree, behind an even number of
+  inverters, that arrives nearest 0.3 ns before the registers' mean. The SRAMs' read
+  data take 5.6 ns at the slow corner while their address and write data have time to
+  spare. The lead counts into the 0.7 ns of skew.
+- The port buffer of ``clk_out`` joins the upright net from which ``clk_out`` arrives
+  nearest the registers' mean, since the port budgets outside count from there.
 
-The layout of run top-route-2 has 60 buffers in front of the register taps,
-none in front of the lane taps and 17 at the ring tree's root. Arrivals from
-``u_pll/CLKOUT`` in the flow's final report of that run, with the lanes'
-registers taken as their pin plus the measured latency:
+The layout of top-route-3 has 36 buffers in front of the register taps (9, 9, 10 and
+8), none in front of the lane taps and 17 at the ring tree's root. Arrivals from
+``u_pll/CLKOUT`` in the final timing report of top-route-3 (the flow's constraints,
+late at the slow corner and early at the fast one):
 
 .. list-table::
    :header-rows: 1
@@ -490,105 +585,130 @@ registers taken as their pin plus the measured latency:
    * - Sinks
      - Slow corner (ns)
      - Fast corner (ns)
-   * - top registers
-     - 2.957 to 3.189, mean 3.065
-     - 1.185 to 1.262, mean 1.225
+   * - top registers (2,903 clock pins)
+     - 3.077 to 3.239, mean 3.134
+     - 1.198 to 1.274, mean 1.230
    * - lane clock pins
-     - 1.360 to 1.410
-     - 0.550 to 0.575
-   * - lane registers (pin plus latency)
-     - 2.81 to 3.26
+     - 1.310 to 1.335
+     - 0.525 to 0.540
+   * - lane registers (pin plus the lane's latency)
+     - 3.00 to 3.34, mean 3.18
      -
    * - SRAM clock pins
-     - 2.738 to 2.922
-     - 1.070 to 1.160
+     - 2.785 to 2.812
+     - 1.086 to 1.104
    * - ``clk_out``
-     - 3.097
-     - 1.225
+     - 3.124
+     - 1.226
 
-On sign-off's parasitics the flat clock check across both levels (record
-Clean sign-off) gives an insertion of 3.244 ns against 5.1 ns, a skew of
-0.488 ns at the slow corner and 0.250 ns at the fast one against 0.7 ns, and
-``clk_out`` within 0.012 ns of the 750 port registers' mean. At the slow corner
-the top's sinks lie at 2.601 to 3.030 ns, the row store's clock first, and the
-lanes' registers at 2.663 to 3.090 ns. The first routed top (run top-signoff-2), balanced on the
-lane's view (1.48 ns, midway between its extremes) with a lead of 0.4 ns, missed
-its skew at 0.820 ns.
+The func mode reports, read with sign-off's timer, give every arrival about 0.02 ns
+later at the slow corner and the same figures within 0.001 ns at the fast one. On these
+figures the latest sink sees the clock 3.34 ns after ``CLKOUT``, against the limit of
+5.1 ns. The registers of both levels lie within 0.34 ns of each other at the slow
+corner, and within 0.55 ns with the SRAMs' lead. The SRAM clock pins arrive 0.32 to
+0.35 ns before the top registers' mean, and ``clk_out`` 0.010 ns before it at the slow
+corner and 0.004 ns at the fast one. The lanes' registers are estimated from their
+pin's arrival and the lane's own latency, measured apart from the top. The flat clock
+check across both levels runs on the levels' sign-off outputs, and its figures stand in
+the sign-off record.
 
 Utilization
-~~~~~~~~~~~
+-----------
 
-The strips are set by their macros, the PLL keep-out and the routing bands,
-not by the top's cells, and the width of four lanes sets their length.
-Synthesis of the top gives 15,527 cells and 265,921 um2 of standard cells, which
-would need 492,446 um2 of free rows at 54%. The strips offer 893,476 um2, since
-the channels' rows are closed, so the top stands at 29.8%. By strip, counting
-each synthesized cell at the place of its namesake, the floorplan check reads
-on run top-route-2:
+Both levels are held to the specification's starting utilization. The synthesized
+standard-cell area must fill at least 54% of the free row area, and the floorplan
+check allows up to 60%. The lanes reach the north edge, so the strip holds every free
+row of the top and the top's figure is the strip's. The check counts each synthesized
+cell at its own area:
 
 .. list-table::
    :header-rows: 1
 
-   * - Strip
-     - Height
-     - Free rows
-     - Synthesized cells, placed
-     - Synthesized cells, routed
-   * - north
-     - 207.90 um
-     - 437,630 um2
-     - 93,251 um2 (21.3%)
-     - 89,972 um2 (20.6%)
-   * - south
-     - 272.16 um
-     - 455,846 um2
-     - 170,396 um2 (37.4%)
-     - 167,658 um2 (36.8%)
+   * - Level
+     - Run and DEF
+     - Free rows (um2)
+     - Synthesized cells (um2)
+     - Utilization
+   * - ``mc_lane``
+     - lane-route-3, placed and routed
+     - 763,118
+     - 414,131
+     - 54.3%
+   * - ``ickworth_mc``
+     - top-route-3, placed and routed
+     - 484,104
+     - 266,653
+     - 55.1%
 
-The routed figures for synthesized cells are lower because the repair steps
-renamed or removed some of them (919 cells, 8,399 um2, have no namesake in the
-routed DEF). Both strips miss the 54% target. The north units need only about
-173,000 um2 of rows at 54%, a band of some 63 um across the die, less than the
-row store alone is high. The south strip holds every south unit, since the
-channels are closed, and still misses because the keep-out, the write-combining
-buffers and the bands over them set its height. We do not pad the strips with
-logic, and the misses stand in the pending list with this cause. Sign-off's own
-utilization figure counts the lanes and SRAMs as cells and says nothing about the
-strips.
+The top's figure also counts the synthesized cells that the flow renamed or removed,
+930 of them (7,947 um2) in the placed DEF and 1,061 (9,050 um2) in the routed one. The
+specification's sizing model gives 54.25% for the lane and 54.67% for the top. The
+earlier floorplan's misses (21.3% north and 37.4% south on the placed top of run
+top-route-2) are gone.
+
+The cells that are placed take more room than the synthesized ones, with the scan
+flops, buffers, clock trees, hold buffers and diodes. Run without the netlist, the
+same check counts them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Placed
+     - Routed
+   * - ``mc_lane`` (lane-route-3)
+     - 516,692 um2, 67.7%
+     - 540,889 um2, 70.9%
+   * - ``ickworth_mc`` (top-route-3)
+     - 344,526 um2, 71.2%
+     - 365,008 um2, 75.4%
+
+The figures come from these commands, and from the same with ``final.def`` for the
+routed layouts::
+
+   python3 scripts/check_floorplan.py --level mc_lane --def build/mc_lane/3_place.def \
+     --netlist build/mc_lane/synth/synth.v
+   python3 scripts/check_floorplan.py --level ickworth_mc --def build/ickworth_mc/3_place.def \
+     --netlist build/ickworth_mc/synth/synth.v --lef build/mc_lane/views/mc_lane.lef
+
+Without ``--netlist`` the check reports its utilization item as failed, since these
+placed figures lie above its 60% ceiling. We give them only as the density that the
+placer and router worked at.
 
 PLL views
 ---------
 
-``views/mc_pll.lef`` is a 180 x 150 um block. Its twenty signal pins lie on
-its west edge, 4 um apart, each on Metal2 and Metal3, with ``REF`` southmost
-and ``CLKOUT`` northmost. ``VDDA`` and ``VSSA`` are 10 x 20 um pins on
-TopMetal2 at its south edge. Its obstructions cover Metal1 to TopMetal1, except
-a 1.5 um strip along the west edge on Metal2 and Metal3 over the pins' span and
-4 um beyond it.
+``views/mc_pll.lef`` is a 180 x 150 um block. Its twenty signal pins lie on its west
+edge, 4 um apart, each on Metal2 and Metal3, with ``REF`` southmost and ``CLKOUT``
+northmost. ``VDDA`` and ``VSSA`` are 10 x 20 um pins on TopMetal2 at its south edge.
+Its obstructions cover Metal1 to TopMetal1, except a 1.5 um strip along the west edge
+on Metal2 and Metal3 over the pins' span and 4 um beyond it.
 
-The Liberty views (slow, typical, fast) give ``EN`` and the dividers setup and
-hold checks against the rising edge of ``REF``, and ``LOCK`` an output arc from
-it. The checks make the PLL's control pins timing endpoints, so the PLL-control
-exception and the crossing bounds have real paths to cover, and a wire to them
-that nothing bounds shows as a fault rather than passing untimed. ``CLKOUT``
-has no arc from ``REF``: the core clock is defined on it, and a path through
-the PLL would tie the core clock to the reference. All input pins carry a
-capacitance (``REF`` 4 fF, the others 3 fF). The figures are our own bounds
-until the PLL's owners give theirs.
+The Liberty views (slow, typical, fast) give ``EN`` and the dividers setup and hold
+checks against the rising edge of ``REF``, and ``LOCK`` an output arc from it. The
+checks make the PLL control pins timing endpoints, so the PLL-control exception and
+the crossing bounds have real paths to cover, and a wire to them that nothing bounds
+shows as a fault rather than passing untimed. ``CLKOUT`` has no arc from ``REF``,
+because the core clock is defined on it and a path through the PLL would tie the core
+clock to the reference. All input pins carry a capacitance (``REF`` 4 fF, the others
+3 fF), and ``REF`` allows 0.5 ns of slew. The figures are our own bounds until the
+PLL's owners give theirs.
 
 Scan chains in the layout
 -------------------------
 
-Every flop is swapped for its scan twin after the floorplan, before the power
-grid, with ``scan_en`` on its scan enable. The chains are stitched again after
-the first global placement, by location: the flops are split into as many
-vertical stripes as chains, and each chain climbs the west half of its stripe
-and comes down the east half, so that it starts and ends near the south edge.
-At the top they are stitched once more after global placement, once the strip
-regions have placed every cell in its strip.
+Every flop is swapped for its scan twin after the floorplan, before the power grid,
+with ``scan_en`` on its scan enable. The chains are stitched by location after the
+first global placement. The flops are split into as many vertical stripes as chains,
+and each chain climbs the west half of its stripe and comes down the east half, so
+that it starts and ends near the south edge, where the scan pins and the lanes' pins
+are. At the top they are stitched once more after global placement, once each port's
+buffer stands at its port.
 
 At the top, chain ``k`` runs from ``scan_in[k]`` through the top's segment to
 ``scan_in[k mod 4]`` of lane ``k div 4``. The ring-domain flops head the top's
-segments, followed by a lockup latch (``sg13g2_dllrq_1``) that opens while the
-ring clock is low, because in shift the ring and core clocks reach their flops
-through different trees.
+segments, each followed by a lockup latch (``sg13g2_dllrq_1``) that opens while the
+ring clock is low, because in shift the ring and core clocks reach their flops through
+different trees. The floorplan check finds 16 chains of 175 to 198 top flops (3,145 in
+all) in top-route-3, with 16 lockup latches, and 4 chains of 1,273 to 1,275 flops
+(5,098 in all) in lane-route-3.

@@ -117,7 +117,7 @@ Result
 ------
 
 Candidate 4 is the committed floorplan. After the clock tree the flow's global
-route leaves 228 tracks over capacity on 172 gcell edges (6 edges short of tracks),
+route leaves 228 tracks over capacity on 194 gcell edges (6 edges short of tracks),
 against 717 in the first pass, all in the junction of the two write buffers.
 Detailed routing clears them. Lanes 54.25% and top 54.67% by ``flow/floorplan_size.py``,
 and the floorplan check reads 55.1% for the placed top (it counts the cells at
