@@ -2,6 +2,7 @@
 # The tool invocations live in tools/tools.mk, included by flow/flow.mk.
 
 include flow/flow.mk
+include flow/handoff.mk
 -include model/murphi/model.mk
 
 PYTHON ?= python3

@@ -134,3 +134,12 @@ scheme = "static"
 from = ["u_cfg_regs.pll_en", "u_cfg_regs.pll_div"]
 to = ["u_pll.EN", "u_pll.DIVR", "u_pll.DIVF", "u_pll.DIVQ"]
 reason = "the ring node writes the dividers only while EN is 0 and sets EN four ring cycles after them, so the PLL samples settled values"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/ickworth_mc.lef"
+built = "build/handoff/lef/ickworth_mc.lef"
+
+[[rebuilt]]
+committed = "views/ickworth_mc_*.lib"
+built = "build/handoff/liberty/ickworth_mc_*.lib"
