@@ -40,57 +40,34 @@
     "sync": false
   },
   "bench": {
-    "top": "tb",
+    "top": "lane_tb",
     "files": [
-      "rtl/top/axi_rd.sv",
-      "rtl/top/axi_wr.sv",
-      "rtl/top/blk_dispatch.sv",
-      "rtl/top/cfg_regs.sv",
-      "rtl/top/clk_rst.sv",
-      "rtl/top/ickworth_mc.sv",
-      "rtl/top/mc_pll.sv",
-      "rtl/top/miss_arb.sv",
-      "rtl/top/mv_median.sv",
-      "rtl/top/mv_pred.sv",
-      "rtl/top/pic_ctrl.sv",
-      "rtl/top/pix_merge.sv",
-      "rtl/top/res_route.sv",
-      "rtl/top/ring_node.sv",
-      "rtl/top/syn_in.sv",
-      "rtl/top/wcb.sv",
-      "tb/tb_axi_memory.sv",
-      "tb/tb_handshake_check.sv",
-      "tb/tb_stream_source.sv",
-      "tb/tb.sv"
+      "tb/lane_ref.sv",
+      "tb/lane_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/lane_model"
     ],
-    "seconds": 40,
-    "instance": "dut.u_lane0",
+    "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=stalls",
-      "+test=core_reset",
-      "+test=ring_reset",
-      "+test=start_in_reset",
-      "+test=axi_errors",
+      "+test=ports",
+      "+test=victims",
       "+test=phases",
       "+test=edges",
-      "+test=mvpred",
-      "+test=two_pictures",
-      "+test=misses",
-      "+test=skip_uncoded"
+      "+test=stream +seed=1",
+      "+test=stream +seed=2",
+      "+test=stream +seed=3",
+      "+test=backpressure",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=model"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mc_model.py",
   "macros": [
-    "RM_IHPSG13_1P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x64_c2_bm_bist",
-    "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "mc_pll"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

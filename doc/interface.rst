@@ -394,3 +394,108 @@ input and output is registered inside the lane.
 
 A luma block's ``blk_data`` carries its own vector in all four places. The fill
 beat's ``fill_data`` is the R beat as it came from memory.
+
+Lane reset
+~~~~~~~~~~
+
+While ``rst_n`` is low, every output of the lane is 0 (``miss_data``, ``pix_data`` and
+``scan_out`` included), and every input but the clock is ignored. The outputs keep these
+values until the first rising edge after ``rst_n`` rises. ``blk_ready`` and ``rsd_ready``
+rise at that edge, so a descriptor or residual row offered in the first cycle after reset is
+taken at the second edge. After reset the lane holds no tag, its replacement pointer is 0,
+and the sender of fill beats holds one credit for each picture. Outside reset,
+``miss_data`` and ``pix_data`` have no defined value while their valid is low.
+
+We count edges from the first rising edge after reset, which is edge 1. Odd edges end a
+read slot of the caches and even edges end a write slot.
+
+Fill lines and credits
+~~~~~~~~~~~~~~~~~~~~~~
+
+A line is beat 0 and then beat 1 of one picture for one entry. Beat 0 is sent only while
+the sender holds a credit for that picture, and beat 1 may follow after any gap. Each
+picture's lines come in the order of the misses. The two pictures are independent, so a
+miss's background line may come before its reference line, although the top always sends
+the reference line first.
+
+For a line whose beat 0 reaches the lane at edge ``a`` and beat 1 at edge ``b``:
+
+- word 0 is written at the first write slot after ``a``, and words 1 to 3 at the three
+  write slots that follow,
+- word 4 is written at the first write slot after both ``b`` and the edge of word 3, and
+  words 5 to 7 at the three write slots that follow,
+- ``fill_credit`` for the picture is high in the one cycle after the edge of word 7 and
+  low in every other cycle.
+
+The entry is filled at the later of its two lines' word 7 edges, and a read in the
+following read slot sees it. A miss is outstanding from its transfer until its entry is
+filled.
+
+Misses
+~~~~~~
+
+Misses leave in the order of the lookups that found them. Each carries the entry that the
+replacement rule gives (Ickworth-MC specification, section Tag store and lookup), from a
+pointer that is 0 after reset and that a first-of-picture block does not move. The rule
+counts the pins of the previous block until its last read leaves, which the ports do not
+show. That block pins its lines at least while one of them is not filled, and no longer
+once all its words have left. Between the two, either outcome is correct.
+
+Output words
+~~~~~~~~~~~~
+
+Blocks leave in the order of their descriptors, sixteen words each. A luma block gives
+words 0 to 7 of its upper tile and then of its lower tile. A chroma block gives its
+quadrants 0 to 3 in turn, each as its four rows from the top, so quadrant 0 gives words 0,
+2, 4 and 6 of the upper tile and quadrant 1 gives words 1, 3, 5 and 7.
+
+Capacity
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Held by the lane
+     - At most
+     - Made up of
+   * - blocks whose reads have not finished
+     - 4
+     - two in ``blk_queue``, the block being looked up and the block being read
+   * - residual rows
+     - 8
+     - the rows of one coded block
+   * - outstanding misses
+     - 8
+     - misses sent and not yet filled
+
+``blk_ready`` is high whenever the lane holds no block, and ``rsd_ready`` whenever it also
+holds no residual row.
+
+First output word
+~~~~~~~~~~~~~~~~~
+
+The 7-cycle rule for hits is seen only inside the lane, where an assertion holds it. At
+the ports it fixes when an idle lane gives a block's first output word. Take a block whose
+descriptor is transferred at edge ``t`` when every word of the earlier blocks has left,
+with ``pix_ready`` high until its first word and, if it is coded, its eight residual rows
+taken before ``t``. The lane takes the block at ``t + 2``, and its first read leaves at
+the first read slot from ``t + 4``. If the block's windows lie in one line, that read also
+waits for the first read slot after the line is filled. The first output word is
+transferred ``F`` edges after the first read, with ``F`` set by the number of cache words
+that one row of the first unit's window covers after clamping:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Plane
+     - Words a row
+     - ``F``
+   * - luma
+     - 1, 2, 3, 4
+     - 28, 34, 40, 50
+   * - chroma
+     - 1, 2
+     - 12, 16
+
+These figures hold for a block whose lines are all filled before its first read, and for
+a block whose windows lie in one line.

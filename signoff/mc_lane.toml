@@ -35,22 +35,17 @@ load_ff = 15
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
-# The lane is tested where it stands, in the top's bench, which also needs
-# the top's memories and the PLL's model.
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-[[macro]]
-name = "mc_pll"
-lef = "views/mc_pll.lef"
-lib = { slow = "views/mc_pll_slow.lib", typical = "views/mc_pll_typ.lib", fast = "views/mc_pll_fast.lib" }
-model = ["tb/mc_pll_model.sv"]
-
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# HAND-OFF VIEWS
+[[rebuilt]]
+committed = "views/mc_lane.lef"
+built = "build/handoff/lef/mc_lane.lef"
+
+[[rebuilt]]
+committed = "views/mc_lane_*.lib"
+built = "build/handoff/liberty/mc_lane_*.lib"
