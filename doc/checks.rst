@@ -36,25 +36,27 @@ Rules
    * - die outline (``outline``)
      - top
      - Width over height is 1.5 within 1%.
-   * - utilization (``utilization``, ``utilization_north``, ``utilization_south``)
+   * - utilization (``utilization``)
      - both
-     - Standard-cell area over free row area is 54% within 3 points, in the lane and in
-       each of the top's two strips. Free row area is the DEF's rows less macros and hard
-       placement blockages. The strips lie below and above the lanes, and a cell counts
-       where its centre is. With ``--netlist`` the synthesized cells count, each at the
-       place of its namesake in the DEF; without it the placed cells count. The band of
-       the lane row is reported and not judged.
+     - Standard-cell area over free row area is at least 54% and at most 60%, in the lane
+       and in the top. Free row area is the DEF's rows less macros and hard placement
+       blockages. The lanes stand against the north edge (item lanes), so every free row
+       of the top lies in its one strip along the south edge, and the top's figure is
+       the strip's. With ``--netlist`` the synthesized cells count, those that the flow
+       renamed or removed too; without it the placed cells count.
    * - lanes (``lanes``)
      - top
      - ``u_lane0`` to ``u_lane3`` stand in R0 in one row, in that order from west to east,
-       with channels of 0 to 40 um.
+       with channels of 0 to 40 um, their tops on the north edge, the first on the west
+       edge and the last on the east edge.
    * - row store (``row_store``)
      - top
-     - ``u_mv_pred/u_row_store/u_macro`` is in R0 and within 30 um of the north edge.
+     - ``u_mv_pred/u_row_store/u_macro`` is in MX within 30 um of the south edge, its pins
+       facing north.
    * - write buffers (``wcb``)
      - top
      - ``u_wcb_dec/u_ram/u_macro`` and ``u_wcb_bg/u_ram/u_macro`` are in MX, within 30 um of
-       the south edge and at least 100 um from the west edge.
+       the south edge, pins facing north, and at least 100 um from the west edge.
    * - PLL place (``pll``)
      - top
      - ``u_pll`` is in R0, 30 um (within 1 um) from the south and east edges.
@@ -64,9 +66,9 @@ Rules
    * - PLL keep-out routing (``keepout_routing``)
      - top
      - On Metal1 to TopMetal1 the PLL and its ring are covered by the DEF's layer blockages
-       and the PLL's own rectangular obstructions. The only opening allowed is on the
-       PLL's pin layers, from the ring's west edge to the pins, over the pins' span and
-       4 um beyond it on each side.
+       and the PLL's own rectangular obstructions. The only openings allowed are on the
+       PLL's pin layers, from the ring's west edge to the pins, within the pins' span and
+       4 um beyond it on each side (the flow opens only one slot a pin on Metal3).
    * - caches (``caches``)
      - lane
      - Both caches lie below the lane's mid-height, stacked with a band between them.
@@ -88,9 +90,12 @@ Rules
    * - Pins
      - Edge
      - Further rule
-   * - ``syn_*``, ``res_*``
+   * - ``syn_*``
      - north
-     -
+     - over the channel between ``u_lane2`` and ``u_lane3``
+   * - ``res_*``
+     - north
+     - over the channel between ``u_lane1`` and ``u_lane2``
    * - ``axr_*``, ``axw_*``, ``ring_*``, ``core_rst_n``, ``clk_out``
      - west
      - below the lanes, on Metal3 or Metal5
@@ -100,15 +105,13 @@ Rules
    * - ``test_mode``, ``scan_*``
      - south
      - west third of the edge
-   * - lane ``blk_*``, ``rsd_*``
-     - north
-     -
-   * - every other lane pin
+   * - every lane pin
      - south
      -
 
 A pin belongs to the edge that its shape is nearest, and its shape must come within
-2 um of that edge. The thirds of an edge and the strip are judged at the shape's centre.
+2 um of that edge. The thirds of an edge are judged at the shape's centre, and the
+strip and the channels by the whole shape.
 The core supply pins are left to the power grid checks. A top pin that no rule names fails, and
 so does a rule that no pin matches.
 
@@ -142,16 +145,40 @@ CHECKED, and that the committed files are what the generator writes.
      - Result
    * - ``lane_cache_upper.def``
      - background cache moved to 700 um
-     - caches FAIL, ``u_cache_bg.u_ram.u_macro reaches 818.8 um, above the lane's middle at 585.9 um``
+     - caches FAIL
    * - ``lane_chain_open.def``
      - one flop's ``SCD`` left open in chain 2
-     - scan chains FAIL, ``chain 2 ends at net scan_q_2_0 after 1 flop`` and two flops on no chain
-   * - ``lane_truncated.def``
+     - scan chains FAIL, ``chain 2 ends at net scan_q_2_0 after 1 flop``
+   * - ``lane_block_north.def``
+     - block descriptor pins on the north edge
+     - pin sides FAIL
+   * - ``lane_dense.def``
+     - lane rows filled to 65%
+     - utilization FAIL, over the 60% ceiling
+   * - ``lane_truncated.def``, ``top_truncated.def``
      - file cut inside ``NETS``
      - every design item FAIL, ``no END NETS``
    * - ``top_keepout.def``
      - a buffer inside the PLL ring
      - PLL keep-out cells FAIL, ``keep-out holds 1 instance: u_clk_rst.core_mux_buffer``
+   * - ``top_south_sparse.def``
+     - the strip filled to 50%
+     - utilization FAIL, ``miss: 4.0 points under the 54 % target``
+   * - ``top_row_store_r0.def``
+     - row store in R0, pins facing the south edge
+     - row store FAIL
+   * - ``top_ring_high.def``
+     - ring pins on the west edge beside lane 0
+     - pin sides FAIL
+   * - ``top_syntax_over_lane.def``
+     - two syntax pins over lane 2
+     - pin sides FAIL
+   * - ``top_lanes_low.def``
+     - lanes two rows below the north edge
+     - lanes FAIL
+   * - ``top_lanes_narrow.def``
+     - lanes 9.6 um in from the west and east edges
+     - lanes FAIL
    * - ``config_topmetal.mk``
      - ``MAX_ROUTING_LAYER = TopMetal1``
      - routing layers FAIL, ``MAX_ROUTING_LAYER TopMetal1 lies outside Metal1-Metal5``

@@ -685,6 +685,10 @@ need an argument beyond the clocking are these:
    * - Reset pins: one core period (one ``ref_clk`` period in shift), no removal check
      - Both resets assert asynchronously and are released through synchronizers; in shift
        the synchronizers are bypassed and the tester holds the pins still.
+   * - ``core_rst_n`` held at 1 in shift (case analysis)
+     - The chains shift only with the core reset released, as the scan shift simulation
+       holds it. Through the bypassed synchronizer it would clear every core flop and the
+       lanes at once, and the lanes' views check their ``rst_n`` as setup and hold.
 
 RTL freeze
 ----------
