@@ -122,13 +122,19 @@ Cases
      - 6 x 4
      - Every block is coded, so the residual router paces the dispatcher and block
        ``b`` goes to lane ``b mod 4``. The first eight macroblocks fill lane 0's tag
-       store so that a block being read (MB6 Cb) has missed lines that the victim
-       pointer reaches first when the next block (MB7 Y2) misses: the older lines
-       between them are pinned by hits of the block before (MB6 Y0) and of the two
-       blocks themselves. A lane that pins a block's hits but not its misses hands
-       such a line to MB7 Y2 before MB6 Cb has read it. Later lane-0 luma blocks jump
-       between distant windows, more lines than 32 entries hold, while the other lanes
-       mostly reread one window and hit.
+       store so that a block being read has missed lines that the victim pointer
+       reaches first when the next block misses. Later lane-0 luma blocks jump between
+       distant windows, more lines than 32 entries hold. The top bench no longer runs
+       this case; ``lane_evict`` below took its place.
+   * - ``lane_evict``
+     - 6 x 4
+     - Written by its own script (``tests/cases/lane_evict/make_case.py``) from the
+       model. In every lane a block S fills twelve entries, two blocks fill sixteen
+       more, and a block P hits eight of S's lines after missing its top-left tile X,
+       whose read burst the bench holds back until the next block K has asked for its
+       first tile D. The victim pointer then stands on S's first line, which P still
+       needs: a lane that does not pin P's hits hands it to D, and P's words come out
+       wrong. The bench's ``misses`` run uses this case in all four lanes.
    * - ``small``
      - 2 x 1
      - One P_16x16 and one P_8x8 macroblock, for reset and back-pressure runs.
