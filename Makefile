@@ -55,11 +55,13 @@ ci: lock test-model handoff-bad ci-function lane-place lane-eqcheck top-place ea
 # and layouts. Every step runs even after a failure, and the target fails if
 # any did; a miss stays listed in signoff/pending with its figure.
 signoff:
-	rm -rf build/mc_lane build/ickworth_mc build/signoff/mc_lane build/signoff/ickworth_mc
+	rm -rf build/mc_lane build/ickworth_mc build/signoff/mc_lane build/signoff/ickworth_mc build/handoff
 	$(MAKE) -f flow/flow.mk lane-final lane-picture
 	status=0; \
+	$(MAKE) handoff-lane-views || status=1; \
 	$(SIGNOFF) run signoff/mc_lane.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -f flow/flow.mk top-final top-picture || exit 1; \
+	$(MAKE) handoff-top-views || status=1; \
 	$(SIGNOFF) run signoff/ickworth_mc.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -f flow/flow.mk own-checks || status=1; \
 	$(MAKE) -f flow/flow.mk scan-shift SCAN_STAGE=6_final || status=1; \

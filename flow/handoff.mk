@@ -39,6 +39,16 @@ $(eval $(call content_stamp,handoff,flow/handoff_extract.tcl flow/extract.tcl fl
   scripts/handoff_manifest.py scripts/flat_timing.py scripts/flat_timing.tcl constraints/mc_lane.sdc \
   constraints/ickworth_mc.sdc $(HANDOFF_PLL)))
 
+# VIEWS THAT SIGN-OFF COMPARES
+# Sign-off's rebuilt check holds the committed LEF and Liberty of each level to
+# these, so make signoff builds them before it signs a level off.
+HANDOFF_REBUILT_mc_lane = $(HANDOFF)/lef/mc_lane.lef $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/liberty/mc_lane_$(corner).lib)
+HANDOFF_REBUILT_ickworth_mc = $(HANDOFF)/lef/ickworth_mc.lef \
+  $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/liberty/ickworth_mc_$(corner).lib)
+.PHONY: handoff-lane-views handoff-top-views
+handoff-lane-views: $(HANDOFF_REBUILT_mc_lane)
+handoff-top-views: $(HANDOFF_REBUILT_ickworth_mc)
+
 # GDS
 # The top's final GDS holds the four lanes already. It is checked against
 # the lane's own and copied, both without time stamps.
