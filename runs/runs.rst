@@ -185,7 +185,51 @@ area over free row area.
      - as top-route-2
      - 0
      - as clean-signoff
+   * - floorplan-54
+     - f308967
+     - ``ickworth_mc``
+     - placement and a global route of the placed top, nine candidates of the floorplan
+       at 54% (record Floorplan at 54%)
+     - -5.06 to -0.07
+     - not kept
+     - not judged
+     - 63,429 to 157
+     - not run
+     - 265,921 synthesized (55.1%)
+   * - lane-route-3
+     - 58d0f92
+     - ``mc_lane``
+     - routed, ECO, GDS and views at 628.80 x 1425.06 um, every pin south
+     - +0.182
+     - 0
+     - +0.086
+     - 5,488 after the tree
+     - 0
+     - 542,979 (72.2%)
+   * - top-route-3
+     - 58d0f92
+     - ``ickworth_mc``
+     - routed, ECO in func and shift, GDS; one strip, 2634.72 x 1761.48 um; timing read
+       with sign-off's timer
+     - +0.106 func, +4.84 shift
+     - 0
+     - +0.101 func, +0.079 shift
+     - 228 after the tree
+     - 0
+     - as release-1.0
+   * - release-1.0
+     - fe3f055
+     - both
+     - ``make signoff`` from a clean checkout, exit 0, then ``make handoff``; SIGNOFF PASS
+       at both levels, every own check passes
+     - lane +0.274, top +0.106 func; top +4.843 shift
+     - 0
+     - lane +0.082, top +0.101 func; top +0.079 shift
+     - as top-route-3
+     - 0
+     - lane 542,979, top 377,223
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
-placement to routing, its second pass, Top sign-off and Clean sign-off).
+placement to routing, its second pass, Top sign-off, Clean sign-off, Floorplan at 54%,
+Lane and top at 54% and Release 1.0).

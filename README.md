@@ -9,96 +9,79 @@ sample to the decoded picture and to the background update. It contains the deco
 PLL, and is built as a top (`ickworth_mc`) that places four copies of one partition
 (`mc_lane`).
 
-![Routed top: four lanes between the north strip (row store at the west end) and the south strip (write buffers, PLL in the south-east corner); cells coloured by unit](runs/ickworth_mc_route.png)
+![Routed top: four lanes against the north edge, and below them one strip with the two write buffers, the row store and the PLL on the south edge; cells coloured by unit](runs/ickworth_mc_route.png)
 
 The documents are in `doc/`: the specification (Ickworth-MC specification), the ports
-and registers (Ickworth-MC interface), the floorplan, the design review, the reference
-model and the project's own checks. `runs/` keeps the run table and a record of each run
-that decided something.
+and registers (Ickworth-MC interface), the floorplan, the integration notes, the design
+review, the reference model and the project's own checks. `runs/` keeps the run table
+and a record of each run that decided something.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, each recorded in `runs/` with the
-commit it ran on. The routed figures come from `make signoff` from a clean checkout
-(record "Clean sign-off"), first of commit a57037c and again of commit 4b5b38d, where it
-ended with exit 0 in 80 minutes. Both runs built a lane and a top identical to runs
-lane-route-1 and top-route-2 and read the same figures. CI (`make ci`) last ran green from
-a fresh clone with an empty HOME on commit 4b5b38d, in 18 minutes.
+Figures come from the runs named in the last column, each recorded in `runs/`. The
+routed figures come from `make signoff` from a clean checkout of commit fe3f055 (record
+"Release 1.0"), which rebuilt a lane and a top identical, byte for byte in their DEF, to
+runs lane-route-3 and top-route-3. CI (`make ci`) last ran green from a fresh clone with
+an empty HOME on commit a1b712f, and the tagged release (`v1.0`) differs from it only in
+documents and run records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Macroblock rate (bench workload, 60-cycle read latency) | 540 cycles | 208 cycles | clean sign-off, `bench` |
-| Coverage, lines and branches | 90% | 100% / 100% lane, 100% / 99.7% top | clean sign-off and CI, `coverage` |
-| Mutants caught, all / control, top | 85% / 70% | 90% / 80% | clean sign-off and CI |
-| Mutants caught, all / control, lane | 85% / 70% | 76.7% (miss, pending) / 80% | clean sign-off and CI |
-| Lane cells (plan 16,000) | lock 32,000 x 1.5 | 22,959 | clean sign-off, `size` |
-| Top cells (plan 14,000) | size check, planned 28,000 | 15,519 | clean sign-off, `size` |
-| Lane utilization at the first synthesis | 54% | 54.2% | clean sign-off, floorplan check |
-| Top strips utilization, placed | 54% | 21.3% north, 37.4% south (miss, pending) | clean sign-off, floorplan check |
-| Die outline | 3:2 | 2758.08 x 1840.86 um (1.498) | clean sign-off, floorplan check |
-| Channels between lanes | <= 40 um | 40 um | clean sign-off, floorplan check |
-| Lane setup / hold, func, worst corner | >= 0 | +0.536 / +0.072 ns | clean sign-off |
-| Lane setup / hold, shift, worst corner | >= 0 | +30.09 / +0.073 ns | clean sign-off |
-| Top setup / hold, func, worst corner | >= 0 | +0.214 / +0.071 ns | clean sign-off |
-| Top setup / hold, shift, worst corner | >= 0 | +5.353 / +0.057 ns | clean sign-off |
-| Flat setup / hold across both levels, func | >= 0 | +0.214 / +0.072 ns | clean sign-off, own check |
-| Flat setup / hold across both levels, shift | >= 0 | +5.353 / +0.064 ns | clean sign-off, own check |
-| Clock insertion from `u_pll/CLKOUT`, both levels, slow | 5.1 ns | 3.244 ns | clean sign-off, own check |
-| Clock skew, both levels, slow / fast | 0.7 ns | 0.488 / 0.250 ns | clean sign-off, own check |
-| `clk_out` against the port registers' mean, slow / fast | 0.3 ns | +0.010 / -0.012 ns | clean sign-off, own check |
-| DRC, LVS, antennas, lane and top | none | 0, clean, 0 | clean sign-off |
-| Static IR, lane / top / sum (VDD) | 1% / 2% / 3% | 0.038% / 0.057% / 0.095% | clean sign-off, IR split |
-| VDDA drop at 8 mA | 2% | 0.029% (0.351 mV) | clean sign-off, own check |
-| Scan chains, every chain shifted on the final netlists | intact, in order | 4 lane and 16 top chains pass | clean sign-off, own check |
-| Control outputs after reset, four states | none unknown | none, RTL and netlist | clean sign-off, own check |
-| Global route of the top before detailed routing | no overflow | 717 tracks over in the bands over the write buffers (open) | top-route-2 |
-| Equivalence, lane placed netlist and RTL | proof | proved | CI (`make lane-eqcheck`) |
+| Macroblock rate (bench workload, 60-cycle read latency) | 540 cycles | 208 cycles | release 1.0, `bench` |
+| Coverage, lines and branches | 90% | 100% / 100% lane, 100% / 99.7% top | release 1.0, `coverage` |
+| Mutants caught, all / control, lane | 85% / 70% | 86.7% / 80% (lane bench) | release 1.0, `mutants` |
+| Mutants caught, all / control, top | 85% / 70% | 86.7% / 85% | release 1.0, `mutants` |
+| Die | 4,660,000 um2, 3:2 | 2634.72 x 1761.48 um, 4,641,007 um2 (1.496) | release 1.0, floorplan check |
+| Lane | 900,000 um2 | 628.80 x 1425.06 um, 896,078 um2 | release 1.0, `goals` |
+| Utilization, synthesized cells over free rows | 54% | lane 54.3%, top 55.1% | release 1.0, floorplan check |
+| Channels between lanes | <= 40 um | 39.84 um | release 1.0, floorplan check |
+| Lane setup / hold, func, worst corner | >= 0 | +0.274 / +0.082 ns | release 1.0 |
+| Lane setup / hold, shift, worst corner | >= 0 | +29.83 / +0.082 ns | release 1.0 |
+| Top setup / hold, func, worst corner | >= 0 | +0.106 / +0.101 ns | release 1.0 |
+| Top setup / hold, shift, worst corner | >= 0 | +4.843 / +0.079 ns | release 1.0 |
+| Flat setup / hold across both levels, func | >= 0 | +0.109 / +0.020 ns | release 1.0, own check |
+| Flat setup / hold across both levels, shift | >= 0 | +4.842 / +0.034 ns | release 1.0, own check |
+| Clock insertion from `u_pll/CLKOUT`, both levels, slow | 5.1 ns | 3.329 ns | release 1.0, own check |
+| Clock skew, both levels, slow / fast | 0.7 ns | 0.518 / 0.288 ns | release 1.0, own check |
+| `clk_out` against the port registers' mean, slow / fast | 0.3 ns | +0.002 / -0.003 ns | release 1.0, own check |
+| DRC, LVS, antennas, lane and top | none | 0, clean, 0 | release 1.0 |
+| Static IR, lane / top / sum (VDD) | 1% / 2% / 3% | 0.035% / 0.239% / 0.275% | release 1.0, IR split |
+| VDDA drop at 8 mA | 2% | 0.029% (0.351 mV) | release 1.0, own check |
+| Scan chains, every chain shifted on the final netlists | intact, in order | 4 lane and 16 top chains pass | release 1.0, own check |
+| Control outputs after reset, four states | none unknown | none, RTL and netlist | release 1.0, own check |
+| Global route before detailed routing | no overflow | top 228 and lane 5,488 tracks over after the clock tree (open) | top-route-3, lane-route-3 |
+| Flow's timing against sign-off's, same layout | within 0.01 ns | equal | record "Lane and top at 54%" |
 
-## What is closed and what is open
+## Status
 
-The subsystem is **not signed off**. The RTL is frozen at commit 44bc386 (see the
-specification, RTL freeze); later RTL changes need a reason from a report, a review or a
-failing test.
+Both levels are **signed off**: `make signoff` from a clean checkout of commit fe3f055
+ended in SIGNOFF PASS for `mc_lane` (29 checks) and for `ickworth_mc` (30 checks), and
+every one of the project's own checks passed (record "Release 1.0"). `signoff/pending`
+is empty. The RTL is frozen at commit 44bc386 (see the specification, RTL freeze).
 
-Closed:
+Open, and known weaknesses:
 
-- Specification, interface, review table (19 cases), Python reference model, two
-  protocol models (`make model`), RTL of every unit, PLL views and model, and the
-  self-checking testbench (12 runs, all passing, 208 cycles a macroblock).
-- Constraints for both levels and modes. Both levels routed to GDS, with the top's GDS
-  merged with the lane's, and a whole sign-off run of each in both modes from a clean
-  checkout (`make signoff`, record "Clean sign-off"): every check of the lane passes but
-  the mutant bar, and every check of the top (30) passes but `levels`, which is open
-  because the lane is open. Both end in SIGNOFF OPEN.
-- The project's own checks on the final data: flat timing across both levels in both
-  modes at both corners, the clock check (insertion, skew, `clk_out`), the PLL supply and
-  keep-out, the IR split, the scan shift of every chain, four-state runs and the
-  floorplan checks. All pass but the top's strip utilization, which is pending.
-- CI (`make ci`): lock, model and script tests, design, bench, coverage and mutants at
-  both levels, the lane placed and proved equal to its RTL and routed to its views, the
-  top placed, early sign-off and the floorplan check.
-
-Open:
-
-- Mutants at the lane level: 23 of 30 against 26 (pending, with the reason for each
-  survivor). Until the lane is signed off, the top's `levels` check stays open.
-- The top's strips are 21.3% (north) and 37.4% (south) utilized against 54%, set by the
-  macros, the PLL keep-out and the routing bands (pending).
-- The die is 5.08 mm2 against the specification's goal of 4.66 mm2 at most (pending).
-- Global routing of the top leaves 717 tracks over capacity in the bands over the two
-  write-combining buffers; detailed routing clears them (record "Top from placement to
-  routing, second pass").
-- The equivalence of the final netlists with the RTL rests on random cycles for 126
-  compare points of the lane and 46 of the top; the rest is proved.
+- Global routing of both levels leaves tracks over capacity after the clock tree: 228 at
+  the top, at the junction of the two write buffers, and 5,488 in the lane, in the
+  columns beside the caches through which every wire between the lane's south pins and
+  its logic above the caches must pass. Detailed routing started with them and cleared
+  them at both levels (records "Floorplan at 54%" and "Lane and top at 54%"); none of
+  the attempts on the lane (four variants) took it under 4,400 tracks.
+- Four mutants of each of the lane's two draws survive the lane bench: registers that
+  lose their reset but are written before use or settle in reset, and one change that is
+  probably equivalent at the ports. Four and three of the top's survive. All four draws
+  are over their bars, and the record "Release 1.0" lists the lane's survivors with the
+  test that was tried.
+- The equivalence of the final netlists with the RTL rests on random cycles for 128
+  compare points of the lane and 47 of the top; the rest is proved.
 - Static IR is read with every top-level supply pin as an ideal source, and sign-off does
-  not check metal density; no metal fill is drawn.
-- In shift, the placement report of the top counts the lanes' `rst_n` pins as
-  unconstrained (record "First placement of both levels"); sign-off's `constrained` check
-  passes in both modes.
-- The misses case's eviction scenario depends on current lane timing (about 80 cycles of
-  margin) and exists only in lane 0.
-- The flow's extracted timing of the top still reads about 0.05 ns more setup slack than
-  sign-off's (record "Top from placement to routing, second pass").
+  not check metal density; no metal fill is drawn (see the integration notes).
+- The lane's timing views carry no power, so the top's power figure leaves the lanes out.
+- The top keeps to the lane's own 4.5 ns input budget on all but 83 lane inputs (up to
+  5.32 ns after the lane's mean clock); they pass flat timing because the lane's side is
+  short, and nothing holds the two budgets to each other.
+- The lane's clock latency (1.69 to 2.00 ns) is over the architecture's first split of
+  1.8 ns; the limits across both levels hold (review case 24).
 
 ## Building and checking
 
@@ -109,12 +92,24 @@ team's machines. Only a `signoff run` that ends in SIGNOFF PASS signs a level of
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model and script tests, design, bench, coverage and mutant checks at both levels, the lane placed, proved equal to its RTL and routed to its views, the top placed, early sign-off of both levels, and the floorplan check |
+| `make ci` | the test command: lock, model and script tests, the hand-off checks on their bad cases, design, bench, coverage and mutant checks at both levels, the lane placed, proved equal to its RTL and routed to its views, the top placed, early sign-off of both levels, and the floorplan check |
 | `make cases` | regenerates the test cases from the reference model |
 | `make model` | runs the two protocol models (not in CI; needs the `rumur` package) |
 | `make -f flow/flow.mk lane-place top-place` | synthesis and placement of each level into `build/` |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own scripts (about 75 minutes on four threads) |
+| `make -f flow/flow.mk top-place-grt` | a global route of the placed top, for judging a floorplan |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own scripts (83 minutes with `SIGNOFF_JOBS=8`) |
+| `make handoff` | the hand-off views of both levels into `build/handoff`, after `make signoff` (about 3 minutes) |
 
 `build/` holds every result and is never committed. Each stage depends on a digest of
 its source files (`scripts/content_stamp.py`), so a checkout laid anew over an old
 `build/` redoes only the stages whose inputs changed.
+
+## Release 1.0
+
+The tag `v1.0` marks the release. `make signoff` ran from a clean checkout of commit
+fe3f055 and `make handoff` after it; later commits up to the tag change only documents,
+run records and `runs/signoff.csv`, which that run wrote. Both levels are signed off
+and nothing stands in `signoff/pending`. The hand-off is what `make handoff` builds:
+the subsystem GDS with the four lanes, the lane's GDS, LEF and Liberty (three corners)
+of both levels, netlists, SPEF, SDC by mode, the PLL views and the flat timing reports;
+the integration notes describe them. The open items above stay open at the release.
