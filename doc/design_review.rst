@@ -195,4 +195,5 @@ shows the fix holds.
      - low
      - The split is only a plan: the limits are 5.1 ns of insertion and 0.7 ns of skew
        across both levels, which the flat clock check measures.
-     - Clock check across both levels on the final netlists (sign-off record).
+     - Clock check across both levels on the final netlists (record Release 1.0):
+       insertion 3.329 ns, skew 0.518 ns.

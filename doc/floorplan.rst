@@ -204,8 +204,8 @@ x = 12.96 um and VDD from 37.96 um, each every 50 um (13 VSS and 12 VDD straps),
 they are the lane supply pins. The caches' supply pins run upright on Metal4, so
 Metal5 straps 2 um wide, every 11.2 um for each net, run across each cache and join
 its pins to the TopMetal1 straps above. The top reaches the lane only through vias
-from its TopMetal2 straps onto these pins. The lane's static IR drop is judged by
-sign-off and stands in the sign-off record.
+from its TopMetal2 straps onto these pins. Sign-off reads a static drop of 0.035% on
+``VDD`` in the lane (record Release 1.0).
 
 Lane port budgets
 -----------------
@@ -524,8 +524,9 @@ buffers get Metal5 straps 2 um wide like the caches, but every 33.6 um for each 
 three times the lane's pitch, so that the top's signals can pass over the SRAMs on
 Metal5. While the grid is built a TopMetal2 blockage keeps it off the keep-out, and
 ``flow/ickworth_mc/analog_supply.tcl`` then removes that blockage and draws the analog
-pair. The static IR drop of the core supply is judged by sign-off and stands in the
-sign-off record.
+pair. Sign-off reads a static drop of 0.239% on ``VDD`` and 0.214% on ``VSS`` at the top
+(record Release 1.0), four times the first floorplan's, since the strip's straps are
+sparser; the share is 2%.
 
 Clock tree
 ~~~~~~~~~~
@@ -609,8 +610,9 @@ corner, and within 0.55 ns with the SRAMs' lead. The SRAM clock pins arrive 0.32
 0.35 ns before the top registers' mean, and ``clk_out`` 0.010 ns before it at the slow
 corner and 0.004 ns at the fast one. The lanes' registers are estimated from their
 pin's arrival and the lane's own latency, measured apart from the top. The flat clock
-check across both levels runs on the levels' sign-off outputs, and its figures stand in
-the sign-off record.
+check across both levels on the levels' sign-off outputs (record Release 1.0) gives an
+insertion of 3.329 ns, a skew of 0.518 ns at the slow corner and 0.288 ns at the fast
+one, and ``clk_out`` within 0.003 ns of the 750 port registers' mean.
 
 Utilization
 -----------

@@ -11,11 +11,10 @@ memory fabric (AXI4 read and write masters) and the register ring. The PLL makes
 drive the syntax, residual and AXI ports.
 
 The figures below belong to the routed layouts of runs top-route-3 (the top) and
-lane-route-3 (the lane). Top figures come from the sign-off run top-route-3 (partial
-sign-off), from the flow's final timing reports and from the project's own checks of
-that layout. Figures that only the whole sign-off of both levels gives are in the
-release record. The subsystem is not signed off at this release (see Open and
-estimated items).
+lane-route-3 (the lane), which the release run (record Release 1.0, ``make signoff`` from
+a clean checkout) rebuilt byte for byte and signed off at both levels. Figures marked
+top-route-3 (partial sign-off) come from an earlier sign-off run of the same top layout
+and equal the release run's.
 
 Outline and pins
 ----------------
@@ -153,15 +152,15 @@ below the straps.
      - Sum (3%)
      - Runs
    * - ``VDD``
-     - release record
+     - 0.035%
      - 0.239% (2.87 mV)
-     - release record
-     - top-route-3 (partial sign-off)
+     - 0.275%
+     - release 1.0, IR split
    * - ``VSS``
-     - release record
+     - 0.025%
      - 0.214% (2.56 mV)
-     - release record
-     - top-route-3 (partial sign-off)
+     - 0.239%
+     - release 1.0, IR split
    * - ``VDDA``, ``VSSA`` at 8 mA (2%)
      -
      - 0.029% (0.351 mV)
@@ -173,14 +172,14 @@ give it no power. The project's PLL supply check stands in for it with the quote
 
 As budgets, the lane's 1% and the top's 2% take the whole 3%, and nothing is left for
 the chip's grid. The share that the block leaves to the chip's grid, from its supply
-pads to any point of our TopMetal2 straps, is 3% less the sum in the release record.
+pads to any point of our TopMetal2 straps, is 3% less that sum: 2.725% on ``VDD``.
 That share also covers the drop along the straps themselves, which sign-off does not
 see. A strap of 439 squares at the 0.0145 ohm a square that the PLL supply check takes
 is 6.37 ohm. With a net's current spread evenly over its 29 straps, the drop along
 them is about 27 mV per ampere with each strap fed at both ends and about 110 mV per
 ampere with each strap fed at its west end alone. For the top's own 30.2 mW (25 mA)
-that is 0.7 mV and 2.8 mV. The lanes' current comes on top of this, and their power is
-given by the release record. We recommend feeding both ends. On the analog pair the chip
+that is 0.7 mV and 2.8 mV. The lanes' current comes on top of this, 27.0 mW a lane on the
+workload (record Release 1.0). We recommend feeding both ends. On the analog pair the chip
 may use the remaining 2% less 0.029%, about 23.6 mV on each of ``VDDA`` and ``VSSA``.
 
 Metal fill and density
@@ -306,9 +305,9 @@ drives only a short wire to the test clock multiplexer, beside the keep-out, wit
    * - insertion from ``u_pll/CLKOUT`` to any flop or SRAM, skew over both levels, and
        ``clk_out`` against the mean of the port registers
      - 5.1 ns, 0.7 ns, 0.3 ns
-     - release record
-     - release record
-     - clock check across both levels
+     - 3.329 ns, 0.518 ns, +0.002 ns
+     - 1.502 ns, 0.288 ns, -0.003 ns
+     - release 1.0, clock check across both levels
 
 On the flow's figures the lanes' registers see the clock 3.02 to 3.36 ns after
 ``u_pll/CLKOUT`` at the slow corner (pin plus latency), against 3.10 to 3.26 ns for the
@@ -509,8 +508,8 @@ Both sides hold in the routed layouts. In the flow's report after the lane's ECO
 lane-route-3) the lane's worst setup path has +0.182 ns at the slow corner and its worst
 hold path +0.086 ns at the fast corner. The top's worst path into a lane pin has
 +0.106 ns of setup at the slow corner (``u_lane0/blk_data[73]``, timed against the
-lane's views). The same paths timed flat across both levels, in func and shift, are in
-the release record.
+lane's views). Timed flat across both levels (release 1.0) the worst setup is +0.109 ns
+(func, slow) and the worst hold +0.020 ns (func, fast), +4.842 and +0.034 ns in shift.
 
 Timing exceptions
 -----------------
@@ -585,9 +584,9 @@ In the routed layouts the top's segments hold 175 to 198 flops (3,145 in all) an
 lane's chains 1,273 to 1,275 flops (5,098 a lane), by the floorplan and scan check. A
 chain is therefore at most 1,473 flops long, and a full load at 27 MHz on ``ref_clk``
 takes at most 54.6 us. At the top, shift timing has +4.843 ns of setup at the slow
-corner and +0.079 ns of hold at the fast corner (top-route-3, partial sign-off). The
-lane's shift timing and the shift simulation of every chain on the final netlists of
-both levels are in the release record.
+corner and +0.079 ns of hold at the fast corner (top-route-3, partial sign-off), and
+the lane +29.83 and +0.082 ns (release 1.0). The shift simulation of every chain on the
+final netlists of both levels passes (release 1.0).
 
 In shift the tester must hold:
 
@@ -693,19 +692,14 @@ In the names ``LEVEL`` is ``ickworth_mc`` or ``mc_lane``, ``CORNER`` is ``slow``
 - The flat timing check runs on the hand-off's own netlists and parasitics. When it
   fails, the other views are still built and ``make handoff`` fails at the end.
 
-The hand-off set of this layout, with its manifest and the result of its flat timing
-check, is given by the release record.
+The release run's hand-off set holds 44 files, with flat timing passing (record
+Release 1.0).
 
 Open and estimated items
 ------------------------
 
-- The subsystem is not signed off. The whole sign-off of both levels has not run on
-  these layouts. The top's figures rest on top-route-3 (partial sign-off), which left
-  out the testbench, coverage, mutant, gate-level simulation, rebuilt views and levels
-  checks, and whose DRC and goals checks did not finish. Its LVS matched the top but
-  could not judge the inside of the lanes without the lane's own sign-off. The lane's
-  IR drop, the flat timing and clock checks across both levels, the scan shift
-  simulation, DRC, LVS and the hand-off set are given by the release record.
+- Both levels are signed off at this release (SIGNOFF PASS, record Release 1.0);
+  nothing stands in the pending list. The items below stay open.
 - The lanes' timing views carry no power, so the top's power (30.2 mW) leaves out the
   lanes. The top's IR check is not affected, since the lanes draw their current
   straight from the TopMetal2 straps, which it holds at the supply.
