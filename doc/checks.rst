@@ -474,10 +474,10 @@ script on what exists:
 These runs show that the scripts read full-size data. Their figures are not sign-off
 figures, since the top's wires are estimated and its fast corner reuses the slow
 estimate. ``make signoff`` runs all four on the routed levels after their whole sign-off
-runs, and in its run from a clean checkout (record Clean sign-off) each of them passed:
-flat timing in both modes at both corners (worst setup 0.214 ns, worst hold 0.064 ns),
-insertion 3.244 ns, skew 0.488 ns, ``clk_out`` within 0.012 ns, 0.029% on ``VDDA`` and a
-drop of 0.095% summed over both levels.
+runs, and in the release run from a clean checkout (record Release 1.0) each of them
+passed: flat timing in both modes at both corners (worst setup 0.109 ns, worst hold
+0.020 ns), insertion 3.329 ns, skew 0.518 ns, ``clk_out`` within 0.003 ns, 0.029% on
+``VDDA`` and a drop of 0.275% summed over both levels.
 
 How they were seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -62,9 +62,9 @@ shows the fix holds.
      - high
      - ``clk_out`` is taken from a tree tap that arrives with the port registers' mean
        clock, within 300 ps.
-     - Clock check across both levels on the final netlists and parasitics (record Clean
-       sign-off): ``clk_out`` within 0.040 ns of the port registers' mean at the slow
-       corner and 0.010 ns at the fast corner.
+     - Clock check across both levels on the final netlists and parasitics (record
+       Release 1.0): ``clk_out`` within 0.002 ns of the port registers' mean at the slow
+       corner and 0.003 ns at the fast corner.
    * - 7
      - A 160 um north strip left 196 horizontal tracks for at least 260 wires under
        the row store.
@@ -87,7 +87,7 @@ shows the fix holds.
      - medium
      - Ring flops head their top segments, followed by a lockup latch.
      - Whole sign-off of both levels in shift mode and the shift of every chain of the
-       final netlists (record Clean sign-off).
+       final netlists (record Release 1.0).
    * - 10
      - The west edge had 297 pin places on Metal3 for about 450 pins.
      - medium
