@@ -123,6 +123,31 @@ estimate at each corner, since it rests on the PLL's abstract timing model. The
 committed views under ``views/`` equal the built ones (sign-off's ``rebuilt`` at both
 levels).
 
+.. list-table:: Hand-off files of the release run (``build/handoff``)
+   :header-rows: 1
+
+   * - Folder
+     - Files
+   * - ``gds/``
+     - ``ickworth_mc.gds``, ``mc_lane.gds``
+   * - ``lef/``
+     - ``ickworth_mc.lef``, ``mc_lane.lef``
+   * - ``liberty/``
+     - ``ickworth_mc_fast.lib``, ``ickworth_mc_slow.lib``, ``ickworth_mc_typ.lib``, ``mc_lane_fast.lib``, ``mc_lane_slow.lib``, ``mc_lane_typ.lib``
+   * - ``netlist/``
+     - ``ickworth_mc.pg.v``, ``ickworth_mc.v``, ``mc_lane.pg.v``, ``mc_lane.v``
+   * - ``spef/``
+     - ``ickworth_mc_max.spef``, ``ickworth_mc_min.spef``, ``mc_lane_max.spef``, ``mc_lane_min.spef``
+   * - ``sdc/``
+     - ``ickworth_mc_func.sdc``, ``ickworth_mc_shift.sdc``, ``mc_lane_func.sdc``, ``mc_lane_shift.sdc``
+   * - ``pll/``
+     - ``mc_pll.lef``, ``mc_pll.sv``, ``mc_pll_fast.lib``, ``mc_pll_model.sv``, ``mc_pll_slow.lib``, ``mc_pll_typ.lib``
+   * - ``flat_timing/``
+     - ``func/fast_1p32V_m40C/checks.rpt``, ``func/fast_1p32V_m40C/paths.rpt``, ``func/fast_1p32V_m40C/summary.txt``, ``func/slow_1p08V_125C/checks.rpt``, ``func/slow_1p08V_125C/paths.rpt``, ``func/slow_1p08V_125C/summary.txt``, ``report.txt``, ``shift/fast_1p32V_m40C/checks.rpt``, ``shift/fast_1p32V_m40C/paths.rpt``, ``shift/fast_1p32V_m40C/summary.txt``, ``shift/slow_1p08V_125C/checks.rpt``, ``shift/slow_1p08V_125C/paths.rpt``, ``shift/slow_1p08V_125C/summary.txt``
+   * - ``reports/``
+     - ``gds.txt``, ``ickworth_mc_ports.txt``, ``mc_lane_ports.txt``
+
+
 Not checked, and weaknesses
 ---------------------------
 
