@@ -22,8 +22,7 @@ Figures come from the runs named in the last column, each recorded in `runs/`. T
 routed figures come from `make signoff` from a clean checkout of commit fe3f055 (record
 "Release 1.0"), which rebuilt a lane and a top identical, byte for byte in their DEF, to
 runs lane-route-3 and top-route-3. CI (`make ci`) last ran green from a fresh clone with
-an empty HOME on commit a1b712f, and the tagged release (`v1.0`) differs from it only in
-documents and run records.
+an empty HOME on the tagged release (`v1.0`, commit 22a2a33).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
