@@ -5,8 +5,10 @@ Release 1.0
 fe3f055, with ``build/`` empty, and ``make handoff`` after it in the same folder. The
 layout had moved since the last record of the sign-off figures (the floorplan at 54%),
 so each level's whole sign-off wrote its figures into ``runs/signoff.csv`` instead of
-comparing them, and that file is committed from this run. Later commits change only
-documents and run records.
+comparing them, and that file is committed from this run. The release commit 22a2a33,
+tagged ``v1.0``, differs from fe3f055 only in documents, run records and that file.
+``make signoff SIGNOFF_JOBS=8`` and ``make handoff`` then ran again from a fresh clone of
+the tag (see Run at the release commit below).
 
 It rebuilt the lane from its RTL to GDS and views, built the lane's hand-off LEF and
 Liberty, ran the lane's whole sign-off, rebuilt the top on the routed lane, built its
@@ -147,6 +149,23 @@ levels).
    * - ``reports/``
      - ``gds.txt``, ``ickworth_mc_ports.txt``, ``mc_lane_ports.txt``
 
+
+Run at the release commit
+-------------------------
+
+From a fresh clone of ``v1.0`` (22a2a33), ``make signoff SIGNOFF_JOBS=8`` took 70 minutes
+and ended with exit 0, now comparing each level's figures with ``runs/signoff.csv``::
+
+   PASS  record       14 of 14 items passed
+   SIGNOFF PASS mc_lane: 30 passed; not applicable: lock, frozen, levels, faults
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS ickworth_mc: 31 passed; not applicable: lock, frozen, faults
+
+Every own check passed again, and the routed top's DEF is the same file as in the run
+on fe3f055. ``make handoff`` built the same 44 files. All but the four SPEF files are
+byte for byte those of the first run; the SPEF files differ in their header's date.
+
+CI (``make ci``) ran green from a fresh clone of the tag with an empty HOME.
 
 Not checked, and weaknesses
 ---------------------------

@@ -53,10 +53,10 @@ an empty HOME on the tagged release (`v1.0`, commit 22a2a33).
 
 ## Status
 
-Both levels are **signed off**: `make signoff` from a clean checkout of commit fe3f055
-ended in SIGNOFF PASS for `mc_lane` (29 checks) and for `ickworth_mc` (30 checks), and
-every one of the project's own checks passed (record "Release 1.0"). `signoff/pending`
-is empty. The RTL is frozen at commit 44bc386 (see the specification, RTL freeze).
+Both levels are **signed off**: `make signoff` from a clean checkout of the release
+commit (`v1.0`, 22a2a33) ended in SIGNOFF PASS for `mc_lane` (30 checks) and for
+`ickworth_mc` (31 checks), the record check included, and every one of the project's own
+checks passed (record "Release 1.0"). `signoff/pending` is empty. The RTL is frozen at commit 44bc386 (see the specification, RTL freeze).
 
 Open, and known weaknesses:
 
@@ -105,10 +105,13 @@ its source files (`scripts/content_stamp.py`), so a checkout laid anew over an o
 
 ## Release 1.0
 
-The tag `v1.0` marks the release. `make signoff` ran from a clean checkout of commit
-fe3f055 and `make handoff` after it; later commits up to the tag change only documents,
-run records and `runs/signoff.csv`, which that run wrote. Both levels are signed off
-and nothing stands in `signoff/pending`. The hand-off is what `make handoff` builds:
+The tag `v1.0` marks the release commit, 22a2a33. `make signoff` ran from a clean
+checkout of commit fe3f055 with `--record`, which wrote `runs/signoff.csv` for the new
+layout, and the release commit differs from it only in documents, run records and that
+file. `make signoff` and `make handoff` then ran again from a clean checkout of the tag:
+SIGNOFF PASS at both levels, every own check passing, 44 hand-off files. Both levels are
+signed off and nothing stands in `signoff/pending`. Commits after the tag change only
+documents and run records. The hand-off is what `make handoff` builds:
 the subsystem GDS with the four lanes, the lane's GDS, LEF and Liberty (three corners)
 of both levels, netlists, SPEF, SDC by mode, the PLL views and the flat timing reports;
 the integration notes describe them. The open items above stay open at the release.
