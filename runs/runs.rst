@@ -228,6 +228,17 @@ area over free row area.
      - as top-route-3
      - 0
      - lane 542,979, top 377,223
+   * - release-1.0 at the tag
+     - 22a2a33
+     - both
+     - ``make signoff`` from a clean checkout of ``v1.0``, exit 0, record check included,
+       then ``make handoff``; SIGNOFF PASS at both levels
+     - as release-1.0
+     - 0
+     - as release-1.0
+     - as top-route-3
+     - 0
+     - as release-1.0
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
