@@ -44,14 +44,14 @@ LANE_EQCHECK_LIBS = $(CELLS_slow) $(LANE_CACHE)_$(SRAM_TAG_slow).lib
 
 # The level's variables are set after this file is read.
 .SECONDEXPANSION:
-.PHONY: lane-netlist lane-eqcheck
+.PHONY: lane-netlist lane-equivalence
 lane-netlist: $$(basename $$(LANE_PLACED)).v
 
 %/3_place.v: %/3_place.odb flow/write_netlist.tcl
 	NETLIST_ODB=$< NETLIST_OUT=$@ $(PNR_RUN) flow/write_netlist.tcl
 
 # EQCHECK_SWAP=INSTANCE=CELL puts one wrong cell into the checked copy.
-lane-eqcheck: $$(basename $$(LANE_PLACED)).v
+lane-equivalence: $$(basename $$(LANE_PLACED)).v
 	$(PYTHON) tools/eqcheck_job.py --work $(LANE_EQCHECK) --netlist $< --stages $(LANE_BUILD)/synth/stages \
 	  --top mc_lane $(foreach lib,$(LANE_EQCHECK_LIBS),--liberty $(lib)) --clock clk --constant scan_en=0 \
 	  --remove-port scan_out --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL) $(if $(EQCHECK_SWAP),--swap '$(EQCHECK_SWAP)')
@@ -77,3 +77,10 @@ POPPY ?= poppy
 PYTHON ?= python3
 SCAN_SHIFT_SIM = $(POPPY) sim --threads 4 --timescale 1ns/1ps -notimingchecks --top scan_shift_tb -f
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SHIFT_SIM)"
+
+# TOOLS PRESENT
+.PHONY: tools-present
+tools-present:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
