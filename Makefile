@@ -47,7 +47,7 @@ ci-function:
 	$(SIGNOFF) run signoff/mc_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/mc_lane
 	$(SIGNOFF) run signoff/ickworth_mc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ickworth_mc
 
-ci: lock test-model handoff-bad ci-function lane-place lane-eqcheck top-place early floorplan-check
+ci: lock test-model handoff-bad ci-function lane-place lane-equivalence top-place early floorplan-check
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the lane first, then the sign-off

@@ -5,7 +5,7 @@ The reference model, ``model/mc_model.py``, computes bit for bit every picture t
 Ickworth-MC writes. Given a picture's syntax words, its residual rows and its reference
 and background pictures, it returns the reconstructed picture, which is both the
 decoded picture and the background update. It is plain Python 3 with the standard
-library only, and all eight cases are generated in about two seconds.
+library only, and ``make cases`` writes its seven cases in about a second.
 
 What the model covers
 ---------------------
@@ -118,14 +118,6 @@ Cases
      - 4 x 2
      - Two pictures. The second reads the first's decoded picture as its reference and
        its background update as its background, so its difference is zero everywhere.
-   * - ``misses``
-     - 6 x 4
-     - Every block is coded, so the residual router paces the dispatcher and block
-       ``b`` goes to lane ``b mod 4``. The first eight macroblocks fill lane 0's tag
-       store so that a block being read has missed lines that the victim pointer
-       reaches first when the next block misses. Later lane-0 luma blocks jump between
-       distant windows, more lines than 32 entries hold. The top bench no longer runs
-       this case; ``lane_evict`` below took its place.
    * - ``lane_evict``
      - 6 x 4
      - Written by its own script (``tests/cases/lane_evict/make_case.py``) from the

@@ -463,54 +463,6 @@ def test_workload_case_shape(built_cases):
         assert statistics.counts["clamp_" + side] > 0
 
 
-def lane_lookups(blocks, width, height, pin_misses):
-    # Victim walk of one lane, without time: each block is looked up while the one
-    # before it is read, and a miss takes the first entry from the round-robin
-    # pointer that neither block pins.
-    tags = [None] * 32
-    pointer = 0
-    pins = set()
-    walk = []
-    for block in blocks:
-        reading = pins
-        pins = set()
-        lookups = []
-        for x0, y0, vector in block.units():
-            left, top, size, _, _ = model.unit_window(block.plane, x0, y0, vector)
-            for tile in model.window_tiles(block.plane, left, top, size, width, height):
-                if tile in tags:
-                    entry = tags.index(tile)
-                    pins.add(entry)
-                    lookups.append((entry, True))
-                    continue
-                order = list(range(pointer, 32)) + list(range(pointer))
-                entry = [e for e in order if e not in reading | pins][0]
-                tags[entry] = tile
-                pointer = (entry + 1) % 32
-                if pin_misses:
-                    pins.add(entry)
-                lookups.append((entry, False))
-        walk.append(lookups)
-    return walk
-
-
-def test_misses_case_needs_pins_on_missed_lines(built_cases):
-    # Every block is coded, so block b goes to lane b mod 4. In lane 0, MB6 Cb
-    # (its eleventh block) reads its missed lines only after its eight hits, and
-    # MB7 Y2, looked up meanwhile, would take the first of them if it were unpinned.
-    results, _ = built_cases["misses"]
-    picture, _, _, decoded = results[0]
-    assert all(plan[1] == 0x3F for plan in picture.plans)
-    lane = decoded.blocks[0::4][:12]
-    kept = lane_lookups(lane, picture.width, picture.height, True)
-    lost = lane_lookups(lane, picture.width, picture.height, False)
-    assert kept[:11] == lost[:11]
-    first_miss = [entry for entry, hit in kept[10] if not hit][0]
-    assert [hit for _, hit in kept[10]][:8] == [True] * 8
-    assert first_miss in [entry for entry, hit in lost[11] if not hit]
-    assert not {entry for entry, _ in kept[10]} & {entry for entry, hit in kept[11] if not hit}
-
-
 def test_edges_case_clamps_every_side(built_cases):
     _, statistics = built_cases["edges"]
     for side in ("left", "right", "top", "bottom"):

@@ -912,7 +912,7 @@ class Check:
         pll = self.instance(PLL)
         ring = grow(pll.box, KEEPOUT)
         inside = sorted(p.component.name for name, p in self.placed.items() if name != PLL and overlaps(p.box, ring))
-        figure = "keep-out is empty"
+        figure = f"no instance but {PLL} overlaps the PLL and its {KEEPOUT:.0f} um ring"
         if inside:
             figure = f"keep-out holds {plural(len(inside), 'instance')}: " + ", ".join(inside[:3])
         self.add("keepout_cells", "PLL keep-out cells", not inside, figure)
@@ -922,13 +922,15 @@ class Check:
         ring = grow(pll.box, KEEPOUT)
         pin_shapes = [(layer, pll.shape(rect)) for name in pll.macro.signal_pins()
                       for layer, rect, _ in pll.macro.pins[name]["shapes"]]
-        pin_layers = {layer for layer, _ in pin_shapes}
+        pin_layers = sorted({layer for layer, _ in pin_shapes})
         window = None
         if pin_shapes:
             boxes = [rect for _, rect in pin_shapes]
-            window = (ring[0], min(b[1] for b in boxes) - PIN_ACCESS_MARGIN,
-                      max(b[2] for b in boxes) + PIN_ACCESS_MARGIN, max(b[3] for b in boxes) + PIN_ACCESS_MARGIN)
+            window = (ring[0], max(min(b[1] for b in boxes) - PIN_ACCESS_MARGIN, ring[1]),
+                      max(b[2] for b in boxes) + PIN_ACCESS_MARGIN,
+                      min(max(b[3] for b in boxes) + PIN_ACCESS_MARGIN, ring[3]))
         problems = []
+        access = []
         for layer in KEEPOUT_LAYERS:
             rectangles = [r for b in self.design.blockages if b["kind"] == "LAYER" and b["layer"] == layer
                           for r in b["rects"]]
@@ -939,9 +941,15 @@ class Check:
             exempt = [window] if window and layer in pin_layers else []
             area = uncovered_area(ring, rectangles, exempt)
             if area > GRID:
-                problems.append(f"{layer} open over {area:.1f} um2")
-        figure = (f"blockages cover PLL and {KEEPOUT:.0f} um ring on {KEEPOUT_LAYERS[0]} to {KEEPOUT_LAYERS[-1]}"
-                  + (f", pin access left open on {', '.join(sorted(pin_layers))}" if pin_layers else ""))
+                problems.append(f"{layer} open over {area:.1f} um2" + (" outside the pin access" if exempt else ""))
+            if exempt:
+                ring_access = (window[0], window[1], pll.box[0], window[3])
+                access.append(f"{layer} {uncovered_area(ring_access, rectangles, []):.1f} um2")
+        figure = f"PLL and {KEEPOUT:.0f} um ring blocked on {KEEPOUT_LAYERS[0]} to {KEEPOUT_LAYERS[-1]}"
+        if window:
+            figure += (f" but for the pin access on {', '.join(pin_layers)} (x {window[0]:.1f} to {window[2]:.1f}, "
+                       f"y {window[1]:.1f} to {window[3]:.1f} um), whose part in the ring is open over "
+                       + ", ".join(access))
         self.add("keepout_routing", "PLL keep-out routing", not problems, "; ".join(problems) if problems else figure)
 
     # PINS

@@ -92,6 +92,7 @@ team's machines. Only a `signoff run` that ends in SIGNOFF PASS signs a level of
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: lock, model and script tests, the hand-off checks on their bad cases, design, bench, coverage and mutant checks at both levels, the lane placed, proved equal to its RTL and routed to its views, the top placed, early sign-off of both levels, and the floorplan check |
+| `make tools-present` | fails when a tool that `tools/` names is not installed (CI runs it first) |
 | `make cases` | regenerates the test cases from the reference model |
 | `make model` | runs the two protocol models (not in CI; needs the `rumur` package) |
 | `make -f flow/flow.mk lane-place top-place` | synthesis and placement of each level into `build/` |
