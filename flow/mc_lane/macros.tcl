@@ -1,17 +1,18 @@
-set south_band 60.0   ;# fill buffers and output registers along the south pins
-set shared_band 80.0  ;# tag store and read pipe between the caches' pin edges
+set channel 40.0   ;# between the caches: the far cache's ties and its wires
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_x [expr {[$core xMin] / double($dbu)}]
 set core_y [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
 set core_width [expr {[$core dx] / double($dbu)}]
 set row_height 3.78
 set site_width 0.48
+set halo 10.0
 
 proc on_grid {value origin pitch} {
-  expr {$origin + ceil(($value - $origin) / $pitch - 1e-6) * $pitch}
+  expr {$origin + floor(($value - $origin) / $pitch + 1e-6) * $pitch}
 }
 
 set caches {}
@@ -20,23 +21,53 @@ foreach inst [$block getInsts] {
     dict set caches [$inst getName] $inst
   }
 }
-set lower [lsearch -inline -glob [dict keys $caches] u_cache_ref*]
-set upper [lsearch -inline -glob [dict keys $caches] u_cache_bg*]
-if {$lower eq "" || $upper eq ""} {
+set far [lsearch -inline -glob [dict keys $caches] u_cache_bg*]
+set near [lsearch -inline -glob [dict keys $caches] u_cache_ref*]
+if {$far eq "" || $near eq ""} {
   error "macros.tcl: expected u_cache_ref and u_cache_bg macros, found [dict keys $caches]"
 }
 
-set master [[dict get $caches $lower] getMaster]
+set master [[dict get $caches $far] getMaster]
 set cache_width [expr {[$master getWidth] / double($dbu)}]
 set cache_height [expr {[$master getHeight] / double($dbu)}]
 
 # CACHES
-# Stacked in the lower half and centred across the lane. The reference cache
-# is flipped so that its pins face up into the shared band, where the
-# background cache's pins face down.
+# Both against the north edge, centred, pins facing south. Every unit lies
+# between them and the lane's south pins, so that only the far cache's own
+# nets pass the near cache.
 set x [on_grid [expr {$core_x + ($core_width - $cache_width) / 2}] $core_x $site_width]
-set lower_y [on_grid [expr {$core_y + $south_band}] $core_y $row_height]
-set upper_y [on_grid [expr {$lower_y + $cache_height + $shared_band}] $core_y $row_height]
+set far_y [on_grid [expr {$core_top - $cache_height}] $core_y $row_height]
+set near_y [on_grid [expr {$far_y - $channel - $cache_height}] $core_y $row_height]
 
-place_macro -macro_name $lower -location [list $x $lower_y] -orientation MX -exact
-place_macro -macro_name $upper -location [list $x $upper_y] -orientation R0 -exact
+place_macro -macro_name $far -location [list $x $far_y] -orientation R0 -exact
+place_macro -macro_name $near -location [list $x $near_y] -orientation R0 -exact
+
+# CHANNEL
+# The far cache's tie cells stand between the caches, at its pins, and no
+# other cell does, so its tie nets stay out of the columns.
+set region [odb::dbRegion_create $block far_cache_ties]
+$region setRegionType EXCLUSIVE
+odb::dbBox_create $region [expr {round($x * $dbu)}] [expr {round(($near_y + $cache_height + $halo) * $dbu)}] \
+  [expr {round(($x + $cache_width) * $dbu)}] [expr {round(($far_y - $halo) * $dbu)}]
+set group [odb::dbGroup_create $region far_cache_ties]
+set unit [lindex [split $far .] 0]
+set ties 0
+foreach inst [$block getInsts] {
+  if {[string match $unit.* [$inst getName]] && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    $group addInst $inst
+    incr ties
+  }
+}
+if {$ties == 0} { error "macros.tcl: no tie cells found in $unit" }
+puts "macros.tcl: $ties tie cells of $unit between the caches"
+
+# COLUMNS
+# The columns beside the caches carry every wire between the far cache and
+# the logic below. With cells beside the caches, global routing overflowed
+# at the near cache's lower corners, and the cells beside the far cache
+# drew another 300 nets past the near one, so the columns take no cells.
+set column_bottom [expr {round(($near_y - $halo) * $dbu)}]
+set cache_west [expr {round(($x - $halo) * $dbu)}]
+set cache_east [expr {round(($x + $cache_width + $halo) * $dbu)}]
+odb::dbBlockage_create $block [$core xMin] $column_bottom $cache_west [$core yMax]
+odb::dbBlockage_create $block $cache_east $column_bottom [$core xMax] [$core yMax]

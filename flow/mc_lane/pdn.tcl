@@ -10,11 +10,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # Metal1 rails under TopMetal1 straps. The straps are the lane's supply pins,
-# which the top joins from TopMetal2.
+# which the top joins from TopMetal2. Each strap drops a via stack to every
+# rail through the signal layers, and those stacks took a fifth of the
+# vertical tracks beside the caches, so the pairs stand 100 um apart and each
+# via of a stack has two columns of cuts.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 50.0 -offset 12.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 100.0 -offset 12.0
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # CACHES
 # The SRAMs' supply pins run upright on Metal4. Metal5 straps cross them and
