@@ -47,7 +47,8 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases/lane_model"
+      "tests/cases/lane_model",
+      "tests/cases/lane_workload"
     ],
     "seconds": 10,
     "plusargs": [
@@ -61,7 +62,8 @@
       "+test=backpressure",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=model"
+      "+test=model",
+      "+test=workload"
     ]
   },
   "spec": "doc/spec.rst",

@@ -5,7 +5,7 @@ The reference model, ``model/mc_model.py``, computes bit for bit every picture t
 Ickworth-MC writes. Given a picture's syntax words, its residual rows and its reference
 and background pictures, it returns the reconstructed picture, which is both the
 decoded picture and the background update. It is plain Python 3 with the standard
-library only, and ``make cases`` writes its seven cases in about a second.
+library only, and ``make cases`` writes every case in a few seconds.
 
 What the model covers
 ---------------------
@@ -130,6 +130,11 @@ Cases
    * - ``small``
      - 2 x 1
      - One P_16x16 and one P_8x8 macroblock, for reset and back-pressure runs.
+   * - ``lane_workload``
+     - 120 x 2
+     - The lane bench's ``workload`` run: every fourth block of the first 80
+       macroblocks of ``workload``, as lane 0 takes them, with the words that the lane
+       must write. Sign-off measures the lane's power on it.
 
 Regenerating
 ------------

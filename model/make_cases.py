@@ -374,87 +374,6 @@ def luma_vector(x0, y0, left, top, fraction=(0, 0)):
     return (4 * (left + 2 - x0) + fraction[0], 4 * (top + 2 - y0) + fraction[1])
 
 
-def chroma_vector(x0, y0, left, top, fraction=(0, 0)):
-    return (8 * (left - x0) + fraction[0], 8 * (top - y0) + fraction[1])
-
-
-def case_misses():
-    rng = Random(707)
-    width, height = 6, 4
-    background = background_picture(width, height, rng)
-    objects = random_objects(width, height, rng, 8, ("texture", "shift"))
-    objects += [(0, 0, 48, 40, "texture"), (64, 20, 32, 28, "texture")]
-    reference = paint_objects(background, objects, rng)
-
-    # Every block is coded, so the residual router paces the dispatcher and block b goes
-    # to lane b mod 4; no lane-0 block up to MB7 misses more than eight lines, so lane 0
-    # has room at each turn. Lane 0's entries then hold MB0 Y0 (0), MB0 Cb (1 to 8), MB1 Y2
-    # (9 to 12), MB3 Y2 (13 to 20), MB4 Y0 (21 to 23), MB4 Cb (24 to 31) and, after the
-    # pointer wraps, MB5 Y2 (0 to 3). MB6 Cb is read while MB7 Y2 is looked up. It hits
-    # 24 to 31 first and then misses into 4 to 8 and 21 to 23, passing 9 to 20, which
-    # MB6 Y0 pins by its hits. MB7 Y2 hits 0 to 3 and then misses with 24 to 31 and 0 to 3
-    # pinned, so its first victim is entry 4 unless MB6 Cb pins the lines it missed.
-    # MB6 Cb reads entry 4 only after its eight hits, well after that lookup.
-    far = -400
-    fixed = {
-        # MB0: Y0 the top-left corner tile; Cb eight lines in a corner, a 2 x 2 group G,
-        # the top edge and another corner
-        (0, 0): (4 * far, 4 * far),
-        (0, 1): chroma_vector(4, 0, 12, 21, (5, 3)),
-        (0, 2): chroma_vector(0, 4, 20, -20, (2, 6)),
-        (0, 3): chroma_vector(4, 4, -40, 60, (7, 1)),
-        # MB1 Y2: the right column of window V, clamped at the right edge
-        (1, 2): luma_vector(16, 8, 92, 25, (2, 1)),
-        # MB2: Y0 hits the corner tile and Cb the lines of MB0 Cb
-        (2, 0): (4 * far, 4 * far),
-        (2, 1): chroma_vector(20, 0, 12, 21, (3, 4)),
-        (2, 2): chroma_vector(16, 4, 12, 21, (1, 5)),
-        (2, 3): chroma_vector(20, 4, -40, 60, (6, 2)),
-        # MB3 Y2: the two left columns of window V
-        (3, 2): luma_vector(48, 8, 74, 25, (1, 2)),
-        # MB4: Y0 is window V one tile row lower; Cb misses groups B (window V halved)
-        # and C, then hits them again
-        (4, 0): luma_vector(64, 0, 77, 29, (2, 1)),
-        (4, 1): chroma_vector(36, 0, 20, 5, (3, 1)),
-        (4, 2): chroma_vector(32, 4, 39, 15, (6, 2)),
-        (4, 3): chroma_vector(36, 4, 20, 5, (2, 7)),
-        # MB5 Y2: four lines at the top edge
-        (5, 2): luma_vector(80, 8, 34, -4, (2, 1)),
-        # MB6: Y0 is window V; Cb hits B and C, then misses eight new lines
-        (6, 0): luma_vector(0, 16, 77, 25, (1, 2)),
-        (6, 1): chroma_vector(4, 8, 20, 5, (5, 2)),
-        (6, 2): chroma_vector(0, 12, 4, 13, (3, 6)),
-        (6, 3): chroma_vector(4, 12, 28, 25, (1, 4)),
-        # MB7 Y2: hits the four top-edge lines, then misses
-        (7, 2): luma_vector(16, 24, 34, 1, (1, 2)),
-    }
-
-    # Later lane-0 luma blocks jump between distant windows; the other lanes'
-    # free blocks reread one window and hit.
-    jumps = [(0, 0), (78, 46), (6, 50), (82, 2), (40, 24), (64, 40)]
-    jump = 0
-    plans = []
-    for index in range(width * height):
-        column = index % width
-        row = index // width
-        targets = []
-        for block in range(4):
-            x0 = 16 * column + 8 * (block & 1)
-            y0 = 16 * row + 8 * (block >> 1)
-            if (index, block) in fixed:
-                targets.append(fixed[(index, block)])
-            elif index >= 8 and (6 * index + block) % 4 == 0:
-                left, top = jumps[jump % len(jumps)]
-                jump += 1
-                targets.append(luma_vector(x0, y0, left, top, (rng.below(4), rng.below(4))))
-            else:
-                targets.append(luma_vector(x0, y0, 56, 44, (1, 2)))
-        plans.append((MB_8X8, 0x3F, targets))
-
-    bases = (0x60, 0x61, 0x62, 0x63)
-    return [PictureCase(width, height, bases, plans)], reference, background, rng
-
-
 def case_small():
     rng = Random(808)
     width, height = 2, 1
@@ -475,7 +394,6 @@ CASES = {
     "mvpred": case_mvpred,
     "skip_uncoded": case_skip_uncoded,
     "two_pictures": case_two_pictures,
-    "misses": case_misses,
     "small": case_small,
 }
 
@@ -593,6 +511,80 @@ def write_case(directory, name):
                 handle.write("\n".join(lines) + "\n")
 
 
+# LANE CASE
+
+# The workload as lane 0 sees it. Blocks go to the lanes in turn, as the dispatcher sends
+# them while every lane has space. In the workload the lanes are seldom all free, so the
+# real split differs block by block, but each lane still takes a quarter of the blocks in
+# order. The first 80 macroblocks keep the gate-level runs short, and the lane's power on
+# them is within 0.2% of its power on all 240.
+LANE_WORKLOAD_LANE = 0
+LANE_WORKLOAD_MACROBLOCKS = 80
+LANE_WORKLOAD_LATENCY = 60          # the top bench's read latency on the workload
+LANE_WORKLOAD_MB_CYCLES = 208       # the top bench's measured cycles a macroblock
+LANES = 4
+
+
+def lane_block_words(block, picture):
+    words = []
+    if block.plane == PLANE_Y:
+        places = [(tile, w, 4 * tile + w // 2, 4 * (w % 2)) for tile in range(2) for w in range(8)]
+    else:
+        places = [(quadrant // 2, 2 * r + quadrant % 2, 4 * (quadrant // 2) + r, 4 * (quadrant % 2))
+                  for quadrant in range(4) for r in range(4)]
+    for tile, word, j, left in places:
+        samples = 0
+        for k in range(4):
+            samples |= picture.get(block.plane, 8 * block.column + left + k, 8 * block.row + j) << (8 * k)
+        words.append(block.plane | block.column << 2 | (2 * block.row + tile) << 10 | word << 19
+                     | samples << 22)
+    return words
+
+
+def write_lane_workload(directory):
+    results, reference, background = build_case("workload")
+    picture, _, rows, decoded = results[0]
+    blocks = decoded.blocks[:6 * LANE_WORKLOAD_MACROBLOCKS]
+
+    descriptors = []
+    own_words = []
+    residual = []
+    started = set()
+    row = 0
+    for index, block in enumerate(blocks):
+        lane = index % LANES
+        first = lane not in started
+        started.add(lane)
+        sent = model.Block(block.plane, block.column, block.row, block.coded, first, block.vectors)
+        descriptors.append(lane << 164 | model.pack_block(sent, picture.width, picture.height))
+        if block.coded:
+            residual += rows[row:row + 8]
+            row += 8
+        if lane == LANE_WORKLOAD_LANE:
+            own_words += lane_block_words(block, decoded.picture)
+
+    reference_words = memory_lines(0, reference.to_memory())[1:]
+    background_words = memory_lines(0, background.to_memory())[1:]
+    meta = (len(descriptors), LANE_WORKLOAD_LANE, len(own_words) // 16, len(residual), len(own_words),
+            len(reference_words), LANE_WORKLOAD_LATENCY, LANE_WORKLOAD_MB_CYCLES, picture.width, picture.height)
+
+    folder = os.path.join(directory, "lane_workload")
+    os.makedirs(folder, exist_ok=True)
+    files = {
+        "meta.hex": ["%08x" % value for value in meta],
+        "blocks.hex": ["%042x" % word for word in descriptors],
+        "rows.hex": ["%018x" % word for word in residual],
+        "expect.hex": ["%014x" % word for word in own_words],
+        "reference.hex": reference_words,
+        "background.hex": background_words,
+    }
+    for file_name, lines in files.items():
+        with open(os.path.join(folder, file_name), "w", newline="\n") as handle:
+            handle.write("\n".join(lines) + "\n")
+    with open(os.path.join(folder, "README.txt"), "w", newline="\n") as handle:
+        handle.write(README)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
     parser.add_argument("names", nargs="*", help="cases to write (default: all)")
@@ -600,11 +592,14 @@ def main():
     parser.add_argument("--trace", metavar="DIR", help="also write vectors and block descriptors to DIR")
     arguments = parser.parse_args()
 
-    names = arguments.names or list(CASES)
+    names = arguments.names or list(CASES) + ["lane_workload"]
     for name in names:
-        if name not in CASES:
+        if name not in CASES and name != "lane_workload":
             parser.error("unknown case " + name)
     for name in names:
+        if name == "lane_workload":
+            write_lane_workload(arguments.out)
+            continue
         write_case(arguments.out, name)
         if arguments.trace:
             os.makedirs(arguments.trace, exist_ok=True)

@@ -41,6 +41,10 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
+# The top counts each lane at this run's power, so it must be the subsystem's workload
+[power]
+workload = "test=workload"
+
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "views/mc_lane.lef"
