@@ -39,11 +39,14 @@ Rules
    * - utilization (``utilization``)
      - both
      - Standard-cell area over free row area is at least 54% and at most 60%, in the lane
-       and in the top. Free row area is the DEF's rows less macros and hard placement
-       blockages. The lanes stand against the north edge (item lanes), so every free row
-       of the top lies in its one strip along the south edge, and the top's figure is
-       the strip's. With ``--netlist`` the synthesized cells count, those that the flow
-       renamed or removed too; without it the placed cells count.
+       and in the top. Free row area is the DEF's rows less macros, hard placement
+       blockages and the rows of every exclusive region (``REGIONS`` with ``TYPE FENCE``),
+       because only the region's own group in ``GROUPS`` may use them. The cells of that
+       group are left out of the cell area too, and the figure states both. The lanes
+       stand against the north edge (item lanes), so every free row of the top lies in its
+       one strip along the south edge, and the top's figure is the strip's. With
+       ``--netlist`` the synthesized cells count, those that the flow renamed or removed
+       too; without it the placed cells count.
    * - lanes (``lanes``)
      - top
      - ``u_lane0`` to ``u_lane3`` stand in R0 in one row, in that order from west to east,
@@ -71,8 +74,7 @@ Rules
        4 um beyond it on each side (the flow opens only one slot a pin on Metal3).
    * - caches (``caches``)
      - lane
-     - Both caches lie below the lane's mid-height, stacked with a band between them.
-       The lower one's pins face north and the upper one's face south.
+     - See below.
    * - pin sides (``pins``)
      - both
      - See the table below.
@@ -115,6 +117,26 @@ strip and the channels by the whole shape.
 The core supply pins are left to the power grid checks. A top pin that no rule names fails, and
 so does a rule that no pin matches.
 
+In the lane both caches stand against the north edge, so that every unit lies between
+them and the lane's south pins. The far cache is ``u_cache_bg/u_ram/u_macro`` and the
+near cache ``u_cache_ref/u_ram/u_macro``, and the core is taken as the extent of the
+DEF's rows. The caches item passes when all of these hold:
+
+- Both caches are in R0 with their pins facing south, at the same x, and the far
+  cache's centre is within one site (0.48 um) of the core's centre.
+- The far cache's top is at most one row (3.78 um) under the core's top.
+- The channel between the near cache's top and the far cache's bottom is at least
+  20 um high. Across the caches' width it holds no instance but the tie cells
+  (``sg13g2_tie*``) of ``u_cache_bg``.
+- The columns beside the caches, from 10 um below the near cache up to the core's top
+  and from the core's west and east edges to 10 um off the caches, hold no instance
+  and are covered by hard placement blockages.
+
+The figure gives both caches' positions, the far cache's distance from the core's top,
+the channel's height, the number of ties and of other instances in the channel, and the
+number of instances in the columns. The item is meant for the placed DEF, because a
+routed DEF adds filler and antenna cells, which the channel and column rules count.
+
 A scan chain is followed from ``scan_in[k]`` through each scan flop's ``SCD`` pin to its
 ``Q``, looking through buffers, inverters and lockup latches, until it reaches
 ``scan_out[k]``. The lane has 4 chains and the top 16, and at the top chain ``k`` must
@@ -143,9 +165,21 @@ CHECKED, and that the committed files are what the generator writes.
    * - Case
      - Fault
      - Result
-   * - ``lane_cache_upper.def``
-     - background cache moved to 700 um
+   * - ``lane_far_cache_low.def``
+     - far cache two rows lower
+     - caches FAIL, ``top 9.74 um under the core's top``
+   * - ``lane_near_cache_mx.def``
+     - near cache in MX, pins facing north
      - caches FAIL
+   * - ``lane_channel_buffer.def``
+     - a buffer in the fenced channel
+     - caches FAIL, ``channel holds 1 instance other than ties of u_cache_bg``
+   * - ``lane_column_cell.def``
+     - a NAND in the west column beside the near cache
+     - caches FAIL
+   * - ``lane_column_unblocked.def``
+     - east column blockage 10 um short of the column's top
+     - caches FAIL, ``east column open over 951.2 um2``
    * - ``lane_chain_open.def``
      - one flop's ``SCD`` left open in chain 2
      - scan chains FAIL, ``chain 2 ends at net scan_q_2_0 after 1 flop``
@@ -161,6 +195,12 @@ CHECKED, and that the committed files are what the generator writes.
    * - ``top_keepout.def``
      - a buffer inside the PLL ring
      - PLL keep-out cells FAIL, ``keep-out holds 1 instance: u_clk_rst.core_mux_buffer``
+   * - ``top_keepout_metal4.def``
+     - no Metal4 blockage over the ring
+     - PLL keep-out routing FAIL, ``Metal4 open over 23400.0 um2``
+   * - ``top_keepout_metal2_gap.def``
+     - Metal2 opening 6 um above the pin access
+     - PLL keep-out routing FAIL, ``Metal2 open over 189.0 um2 outside the pin access``
    * - ``top_south_sparse.def``
      - the strip filled to 50%
      - utilization FAIL, ``miss: 4.0 points under the 54 % target``
@@ -439,6 +479,180 @@ macro there, and the lane's is the drop below its pins.
 
 A report that is missing, not JSON, of another level, without the check ``ir`` or
 without either rail's item fails the items it feeds, and so do the totals.
+
+Lane budgets at the top
+-----------------------
+
+The lane is signed off against its own constraints, in which every data port has an
+input or output delay counted from the lane's mean register clock arrival. These delays
+are the lane's budgets. They stand in ``constraints/mc_lane_budgets.tcl``, one entry per
+interface, which ``constraints/mc_lane.sdc`` sources, and ``scripts/lane_budget.py``
+holds the routed top to the same numbers at every pin of ``u_lane0`` to ``u_lane3``.
+
+.. code-block:: sh
+
+   make lane-budget    # build/own_checks/lane_budget/report.txt
+
+The script runs ``flow/lane_budget.tcl`` in sign-off's timer, one session for each of
+``func`` and ``shift`` at the slow and fast corners. Each session reads the top's final
+extraction (``layout*.lef``, ``layout.def`` and ``CORNER.spef`` in
+``build/ickworth_mc/reports/final``), the cells, SRAMs, PLL and lane views of its corner
+and the top's own constraints, with the tree built and clocks propagated. The lane's
+mean clock latency from ``clk`` to its registers comes from ``mc_lane_slow.latency`` and
+``mc_lane_fast.latency`` beside the lane's views. ``flow/lane_latency.tcl`` writes each
+of them on the routed lane in a session of its own, with the mean of the late arrivals
+and the mean of the early ones.
+
+Arithmetic
+~~~~~~~~~~
+
+The mean register clock ``M`` of a lane copy is the arrival at its ``clk`` pin plus the
+lane's mean latency, both late for the max figures and both early for the min figures.
+For an input the figures are the latest and the earliest data arrival at the pin less
+``M``.
+
+For an output the figure is the output delay ``D``, counted from ``M``, that the top's
+required times at the pin amount to. Under an output delay ``D`` the lane's data must
+leave by ``M + T - u_setup - D`` and must not leave before ``M + u_hold - D``. Setting
+these equal to the top's required times ``R`` gives
+
+.. code-block:: text
+
+   D max = M + T - u_setup - R max
+   D min = M + u_hold - R min
+
+``T`` is the period of the clock at the lanes' ``clk`` pins (``core_clk`` in ``func``,
+``ref_clk`` in ``shift``) and ``u`` its uncertainty. ``R`` is the arrival plus the slack
+for max and the arrival less the slack for min, at the worse edge. The top's own
+uncertainty, setup time and clock arrival at the capturing register are all inside
+``R``, so ``D`` is the whole delay outside the lane.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (pending key)
+     - Fails when
+   * - interface, direction, mode and corner (``blk/input/func/slow``)
+     - a max figure is over its max budget or a min figure under its min budget
+   * - ``budgets``
+     - a lane pin has no budget or two, or a budget matches no pin
+   * - ``pins/MODE/CORNER``
+     - a pin of the lane's abstract (``clk`` and supplies aside) on a lane of the DEF
+       has no figure, a figure names no such pin or the wrong direction, or a pin takes
+       data of a clock other than its lane's
+   * - ``run/MODE/CORNER``
+     - the session exits with an error, runs past an hour, or writes a figure file that
+       holds a line the script does not know or stops before ``end``
+
+A pin that no path reaches in a mode is listed as unconstrained, never as 0, and the
+report notes the pins that no session times. A missing layout, SPEF, SDC, Liberty,
+latency or abstract file stops the run with ``not available yet: FILE``. A known miss
+can stand in ``signoff/pending`` as ``lane_budget.KEY`` with its reason.
+
+The report has one table per interface, with the worst max and min figure of each
+direction, mode and corner, its budget, margin and pin, the number of pins over budget,
+and the five worst pins of the interface.
+
+Results
+~~~~~~~
+
+We ran the check on the routed lane and top of the release revision. Each session took
+16 to 19 s. The max figures at the slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget (ns)
+     - Worst max (ns)
+     - Pins over
+     - Worst pin
+   * - ``blk`` inputs
+     - 4.5
+     - 5.320
+     - 72
+     - ``u_lane0/blk_data[114]``
+   * - ``blk`` output
+     - 4.5
+     - 5.758
+     - 4
+     - ``u_lane1/blk_ready``
+   * - ``rsd`` inputs, output
+     - 4.5
+     - 4.229, 4.874
+     - 0, 3
+     - ``u_lane3/rsd_ready``
+   * - ``fill`` inputs
+     - 4.5
+     - 5.128
+     - 11
+     - ``u_lane3/fill_entry[3]``
+   * - ``fill_credit``
+     - 4.5
+     - 2.969
+     - 0
+     - ``u_lane3/fill_credit[1]``
+   * - ``miss`` input, outputs
+     - 4.5
+     - 3.199, 5.265
+     - 0, 1
+     - ``u_lane3/miss_valid``
+   * - ``pix`` input, outputs
+     - 4.5
+     - 4.108, 4.425
+     - 0, 0
+     - ``u_lane0/pix_valid``
+   * - ``rst_n``
+     - 3.0
+     - 3.196 (``func``)
+     - 2
+     - ``u_lane3/rst_n``
+   * - ``scan_in``, ``scan_out``
+     - 4.5
+     - 1.966, 5.560
+     - 0, 4
+     - ``u_lane2/scan_out[0]``
+
+In ``shift`` the worst figures of each row are within 0.011 ns (max) and 0.044 ns (min)
+of these, since both modes share the tree, though single pins differ by up to 0.21 ns. At
+the fast corner every max figure is at most 3.285 ns, and the least min figure is 0.081 ns
+(``u_lane0/fill_data[58]``), so no hold budget is missed. The check fails 13 items, all
+at the slow corner. ``scan_en`` is held constant by case analysis in both sign-off modes,
+so no session times its pins. In the flow's mode, which leaves it free, it reaches the
+lanes 3.317 ns after their mean clock (``u_lane3``), over its 3.0 ns.
+
+The block and fill inputs agree with the release's own count (72 and 11 bits, up to
+5.32 ns). The release's flat timing met setup and hold in both modes, so every pin over
+budget still meets timing, because the lane's side of these paths is shorter than its
+share.
+
+How it was seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/test_lane_budget.py`` runs the comparison on every landing, without a timer, on
+``tests/cases/lane_budget/figures_func_slow.txt``. That file is written by hand in the
+session's form, one lane and one pin of each port group, all within the lane's budgets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Result
+   * - the lane's own budgets
+     - PASS, ``scan_en`` listed as unconstrained
+   * - ``tight_budgets.tcl``, block inputs held to 4.0 ns
+     - ``blk/input/func/slow`` FAIL, 4.348 ns at ``u_lane1/blk_data[0]``, margin -0.348 ns
+   * - a min figure of -0.020 ns on ``pix_data[0]``
+     - ``pix/output/func/slow`` FAIL
+   * - a figure with a comma, a pin left out, no ``end``
+     - ``run/func/slow`` or ``pins/func/slow`` FAIL
+   * - a pin that also takes data of ``ring_clk``
+     - ``pins/func/slow`` FAIL
+   * - the ``rst_n`` entry left out of the table
+     - ``budgets`` FAIL, ``input rst_n has no budget``
+
+The tests also run the script with a stand-in timer that writes the case's figures, one
+that exits with an error, and without a SPEF, and check the pending rows.
 
 Results of the four checks
 --------------------------

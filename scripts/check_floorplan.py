@@ -30,7 +30,11 @@ LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 ROW_STORE = "u_mv_pred/u_row_store/u_macro"
 WCBS = ["u_wcb_dec/u_ram/u_macro", "u_wcb_bg/u_ram/u_macro"]
 PLL = "u_pll"
-CACHES = ["u_cache_ref/u_ram/u_macro", "u_cache_bg/u_ram/u_macro"]
+FAR_CACHE = "u_cache_bg/u_ram/u_macro"
+NEAR_CACHE = "u_cache_ref/u_ram/u_macro"
+CACHE_CHANNEL_MIN = 20.0
+COLUMN_MARGIN = 10.0  # columns start this far off the near cache, as its halo does
+TIE_MASTER = "sg13g2_tie"
 
 # Pin rules in order: name pattern, edge, part of the edge, layers.
 # The core supply pins are left to the power grid checks. The lanes close
@@ -279,8 +283,8 @@ class Component:
 
 
 class Design:
-    SKIPPED_SECTIONS = {"VIAS", "STYLES", "NONDEFAULTRULES", "REGIONS", "PINPROPERTIES", "SLOTS",
-                        "FILLS", "SPECIALNETS", "SCANCHAINS", "GROUPS", "PROPERTYDEFINITIONS"}
+    SKIPPED_SECTIONS = {"VIAS", "STYLES", "NONDEFAULTRULES", "PINPROPERTIES", "SLOTS",
+                        "FILLS", "SPECIALNETS", "SCANCHAINS", "PROPERTYDEFINITIONS"}
     STATEMENTS = {"VERSION", "DIVIDERCHAR", "BUSBITCHARS", "DESIGN", "UNITS", "DIEAREA", "ROW",
                   "TRACKS", "GCELLGRID", "TECHNOLOGY", "HISTORY", "NAMESCASESENSITIVE",
                   "COMPONENTMASKSHIFT"}
@@ -295,6 +299,8 @@ class Design:
         self.pins = {}
         self.blockages = []
         self.nets = {}
+        self.regions = {}
+        self.groups = {}
         tokens = tokenize(path)
         index = 0
         ended = False
@@ -310,7 +316,7 @@ class Design:
                 index = skip_to_end(tokens, index + 1, "ENDEXT", path)
             elif keyword in self.SKIPPED_SECTIONS:
                 index = skip_to_end(tokens, index + 1, keyword, path)
-            elif keyword in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS"):
+            elif keyword in ("COMPONENTS", "PINS", "BLOCKAGES", "NETS", "REGIONS", "GROUPS"):
                 index = self.read_section(tokens, index, keyword)
             else:
                 raise InputError(f"{path}: cannot read statement '{' '.join(tokens[index:index + 4])}'")
@@ -451,6 +457,33 @@ class Design:
         if not rectangles:
             raise ValueError("blockage without RECT")
         self.blockages.append({"kind": kind, "layer": layer, "soft": soft, "rects": rectangles})
+
+    def read_regions(self, words):
+        at = words.index("+") if "+" in words else len(words)
+        corners = self.points(words[1:at])
+        if not corners or len(corners) % 2:
+            raise ValueError("region without a pair of corners")
+        rectangles = [(min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1]))
+                      for a, b in zip(corners[0::2], corners[1::2])]
+        kind = None
+        for option in self.options(words, at):
+            if option[0] == "TYPE":
+                kind = option[1]
+            elif option[0] != "PROPERTY":
+                raise ValueError(f"option {option[0]}")
+        self.regions[words[0]] = {"rects": rectangles, "type": kind}
+
+    def read_groups(self, words):
+        at = words.index("+") if "+" in words else len(words)
+        region = None
+        for option in self.options(words, at):
+            if option[0] == "REGION":
+                if option[1] == "(":
+                    raise ValueError("region given by corners, not by name")
+                region = option[1]
+            elif option[0] not in ("PROPERTY", "SOFT"):
+                raise ValueError(f"option {option[0]}")
+        self.groups[words[0]] = {"members": words[1:at], "region": region}
 
     def read_nets(self, words):
         connections = []
@@ -729,20 +762,49 @@ class Check:
 
     # UTILIZATION
 
+    def row_box(self, row):
+        site_width, site_height = self.lef.sites[row["site"]]
+        (count_x, count_y), (step_x, step_y) = row["count"], row["step"]
+        return (row["x"], row["y"], row["x"] + (count_x - 1) * step_x + site_width,
+                row["y"] + (count_y - 1) * step_y + site_height)
+
+    # The DEF states no core area, so the rows' extent stands for it.
+    def core(self):
+        if not self.design.rows:
+            raise InputError(f"{self.args.def_file} has no rows")
+        boxes = [self.row_box(row) for row in self.design.rows]
+        core = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+        top_row = max(self.design.rows, key=lambda row: self.row_box(row)[3])
+        return core, self.lef.sites[top_row["site"]]
+
     def blockers(self):
         result = [p.box for p in self.placed.values() if p.macro.is_block()]
         result += [r for b in self.design.blockages if b["kind"] == "PLACEMENT" and not b["soft"] for r in b["rects"]]
         return result
 
-    def free_row_area(self, band):
+    def fences(self):
+        members = {}
+        for name, group in self.design.groups.items():
+            if group["region"] is not None and group["region"] not in self.design.regions:
+                raise InputError(f"group {name} names region {group['region']}, which REGIONS lacks")
+            for pattern in group["members"]:
+                matcher = re.compile(".*".join(re.escape(part) for part in canonical(pattern).split("*")))
+                found = {n for n in self.design.components if matcher.fullmatch(n)}
+                if not found:
+                    raise InputError(f"group {name} names {pattern}, which COMPONENTS lacks")
+                members.setdefault(group["region"], set()).update(found)
+        return [(name, region["rects"], members.get(name, set()))
+                for name, region in self.design.regions.items() if region["type"] == "FENCE"]
+
+    # An EXCLUSIVE region (TYPE FENCE) takes only its group's cells, so its rows
+    # are not free to the rest of the level.
+    def free_row_area(self, band, fenced=True):
         blockers = self.blockers()
+        if fenced:
+            blockers += [r for _, rectangles, _ in self.fences() for r in rectangles]
         total = 0.0
         for row in self.design.rows:
-            site_width, site_height = self.lef.sites[row["site"]]
-            (count_x, count_y), (step_x, step_y) = row["count"], row["step"]
-            x0, y0 = row["x"], row["y"]
-            x1 = x0 + (count_x - 1) * step_x + site_width
-            y1 = y0 + (count_y - 1) * step_y + site_height
+            x0, y0, x1, y1 = self.row_box(row)
             if not band[0] <= (y0 + y1) / 2 < band[1]:
                 continue
             spans = sorted((max(b[0], x0), min(b[2], x1)) for b in blockers if overlaps(b, (x0, y0, x1, y1)))
@@ -757,8 +819,8 @@ class Check:
 
     def standard_cells(self):
         if not self.args.netlist:
-            return [(p.macro.width * p.macro.height, (p.box[1] + p.box[3]) / 2)
-                    for p in self.placed.values() if p.macro.is_standard_cell()], "placed cells"
+            return [(name, p.macro.width * p.macro.height, (p.box[1] + p.box[3]) / 2)
+                    for name, p in self.placed.items() if p.macro.is_standard_cell()], "placed cells"
         try:
             text = Path(self.args.netlist).read_text()
         except OSError as error:
@@ -774,19 +836,32 @@ class Check:
                 continue
             if macro.is_standard_cell():
                 placed = self.placed.get(canonical(name))
-                cells.append((macro.width * macro.height, (placed.box[1] + placed.box[3]) / 2 if placed else None))
+                cells.append((canonical(name), macro.width * macro.height,
+                              (placed.box[1] + placed.box[3]) / 2 if placed else None))
         if unknown:
             raise InputError(f"{self.args.netlist} instantiates {', '.join(sorted(unknown)[:3])}, which no LEF holds")
         return cells, "synthesized cells"
 
     def utilization(self, key, title, cells, source, band):
-        rows = self.free_row_area(band or (float("-inf"), float("inf")))
-        area = sum(a for a, y in cells if band is None or y is not None and band[0] <= y < band[1])
+        everywhere = (float("-inf"), float("inf"))
+        rows = self.free_row_area(band or everywhere)
+        fenced = self.free_row_area(band or everywhere, fenced=False) - rows
+        members = set().union(*(names for _, _, names in self.fences()))
+        counted = [(name, a, y) for name, a, y in cells
+                   if band is None or y is not None and band[0] <= y < band[1]]
+        area = sum(a for name, a, _ in counted if name not in members)
         if rows <= 0:
             self.add(key, title, False, "no free row area")
             return
         percent = 100 * area / rows
-        figure = (f"{percent:.1f} % ({area:,.0f} um2 of {source} in {rows:,.0f} um2 of free rows; "
+        fence = ""
+        if fenced > GRID:
+            left_out = [a for name, a, _ in counted if name in members]
+            fence = f", {fenced:,.0f} um2 fenced for {', '.join(region for region, _, _ in self.fences())}"
+            if left_out:
+                fence += f" and its {plural(len(left_out), 'cell')} ({sum(left_out):,.0f} um2)"
+            fence += " left out"
+        figure = (f"{percent:.1f} % ({area:,.0f} um2 of {source} in {rows:,.0f} um2 of free rows{fence}; "
                   f"target {UTILIZATION:.0f} to {UTILIZATION_CEILING:.0f})")
         if percent < UTILIZATION:
             figure += f"; miss: {UTILIZATION - percent:.1f} points under the {UTILIZATION:.0f} % target"
@@ -809,7 +884,7 @@ class Check:
         above = self.free_row_area((bottom, float("inf")))
         if above > 0:
             self.notes.append(f"{above:,.0f} um2 of free rows stand above the south strip")
-        unplaced = [a for a, y in cells if y is None]
+        unplaced = [a for _, a, y in cells if y is None]
         if unplaced:
             self.notes.append(f"{len(unplaced)} synthesized cells ({sum(unplaced):,.0f} um2) have no namesake "
                               "in the DEF")
@@ -876,22 +951,70 @@ class Check:
         self.macro_against_edge("wcb", "write buffers", WCBS, "FS", "south", WCB_WEST_MIN)
 
     def check_caches(self):
-        caches = sorted((self.instance(name) for name in CACHES), key=lambda p: p.box[1])
-        lower, upper = caches
-        middle = (self.design.die[1] + self.design.die[3]) / 2
-        problems = [f"{p.component.name} reaches {p.box[3]:.1f} um, above the lane's middle at {middle:.1f} um"
-                    for p in caches if p.box[3] > middle + GRID]
-        if lower.pin_edge() != "north":
-            problems.append(f"lower cache {lower.component.name} has its pins facing {lower.pin_edge()}")
-        if upper.pin_edge() != "south":
-            problems.append(f"upper cache {upper.component.name} has its pins facing {upper.pin_edge()}")
-        band = upper.box[1] - lower.box[3]
-        if band < GRID or not overlaps((lower.box[0], 0, lower.box[2], 1), (upper.box[0], 0, upper.box[2], 1)):
-            problems.append("caches are not stacked with a band between them")
-        figure = (f"band {band:.1f} um between {lower.component.name} "
-                  f"({ORIENT_NAMES[lower.component.orient]}) and {upper.component.name} "
-                  f"({ORIENT_NAMES[upper.component.orient]}), tops at {lower.box[3]:.1f} and {upper.box[3]:.1f} um")
-        self.add("caches", "caches", not problems, "; ".join(problems) if problems else figure)
+        far, near = self.instance(FAR_CACHE), self.instance(NEAR_CACHE)
+        core, (site_width, row_height) = self.core()
+        problems = []
+
+        # Stack
+        for cache in (far, near):
+            if cache.component.orient != "N" or cache.pin_edge() != "south":
+                problems.append(f"{cache.component.name} is in {ORIENT_NAMES[cache.component.orient]} with its pins "
+                                f"facing {cache.pin_edge()}, not in R0 facing south")
+        if abs(far.box[0] - near.box[0]) > GRID:
+            problems.append(f"caches at x {far.box[0]:.2f} and {near.box[0]:.2f} um, not one above the other")
+        offset = (far.box[0] + far.box[2] - core[0] - core[2]) / 2
+        if abs(offset) > site_width + GRID:
+            problems.append(f"{far.component.name} centre {offset:+.2f} um off the core's centre "
+                            f"(at most one site, {site_width:.2f} um)")
+        top_gap = core[3] - far.box[3]
+        if not -GRID <= top_gap <= row_height + GRID:
+            problems.append(f"{far.component.name} top {top_gap:.2f} um under the core's top at {core[3]:.2f} um "
+                            f"(0 to {row_height:.2f})")
+        height = far.box[1] - near.box[3]
+        if height < CACHE_CHANNEL_MIN - GRID:
+            problems.append(f"channel {height:.2f} um between the caches (at least {CACHE_CHANNEL_MIN:.0f})")
+
+        # Channel and columns
+        channel = (min(far.box[0], near.box[0]), near.box[3], max(far.box[2], near.box[2]), far.box[1])
+        columns = {"west": (core[0], near.box[1] - COLUMN_MARGIN, near.box[0] - COLUMN_MARGIN, core[3]),
+                   "east": (near.box[2] + COLUMN_MARGIN, near.box[1] - COLUMN_MARGIN, core[2], core[3])}
+        columns = {side: box for side, box in columns.items() if box[2] - box[0] > GRID}
+        unit = FAR_CACHE.split("/")[0]
+        ties, others, in_columns = [], [], []
+        for name, placed in sorted(self.placed.items()):
+            if name in (FAR_CACHE, NEAR_CACHE) or placed.component.status == "UNPLACED":
+                continue
+            if height > GRID and overlaps(placed.box, channel):
+                if name.startswith(unit + "/") and placed.component.master.startswith(TIE_MASTER):
+                    ties.append(name)
+                else:
+                    others.append(placed.component)
+            if any(overlaps(placed.box, column) for column in columns.values()):
+                in_columns.append(placed.component.name)
+        if others:
+            problems.append(f"channel holds {plural(len(others), 'instance')} other than ties of {unit}: "
+                            + ", ".join(f"{c.name} ({c.master})" for c in others[:3]))
+        hard = [r for b in self.design.blockages if b["kind"] == "PLACEMENT" and not b["soft"] for r in b["rects"]]
+        for side, column in columns.items():
+            area = uncovered_area(column, hard, [])
+            if area > GRID:
+                problems.append(f"{side} column open over {area:.1f} um2 without a hard placement blockage")
+        if in_columns:
+            problems.append(f"{plural(len(in_columns), 'instance')} in the columns beside the caches: "
+                            + ", ".join(in_columns[:3]))
+
+        orients = (f"both {ORIENT_NAMES[far.component.orient]}" if far.component.orient == near.component.orient
+                   else f"{ORIENT_NAMES[far.component.orient]} and {ORIENT_NAMES[near.component.orient]}")
+        facing = far.pin_edge() if far.pin_edge() == near.pin_edge() else f"{far.pin_edge()} and {near.pin_edge()}"
+        spans = " and ".join(f"x {box[0]:.2f} to {box[2]:.2f}" for box in columns.values())
+        figure = (f"{far.component.name} at ({far.box[0]:.2f}, {far.box[1]:.2f}) um, top {top_gap:.2f} um under "
+                  f"the core's; {near.component.name} at ({near.box[0]:.2f}, {near.box[1]:.2f}) um; "
+                  f"{orients} with pins facing {facing}, centre {offset:+.2f} um off the core's; "
+                  f"channel {height:.2f} um (at least {CACHE_CHANNEL_MIN:.0f}) with {plural(len(ties), 'tie')} "
+                  f"of {unit} and {plural(len(others), 'other instance')}; columns {spans} um, "
+                  f"y {near.box[1] - COLUMN_MARGIN:.2f} to {core[3]:.2f} um, "
+                  f"with {plural(len(in_columns), 'instance')}")
+        self.add("caches", "caches", not problems, "; ".join(problems + [figure]))
 
     # PLL
 

@@ -65,12 +65,23 @@ def test_unstitched_chains_are_not_checked(good):
 
 
 @pytest.mark.parametrize("level, name, item, message", [
-    ("mc_lane", "lane_cache_upper.def", "caches",
-     "u_cache_bg.u_ram.u_macro reaches 818.8 um, above the lane's middle at 708.8 um"),
+    ("mc_lane", "lane_far_cache_low.def", "caches",
+     "u_cache_bg.u_ram.u_macro top 9.74 um under the core's top at 1413.72 um (0 to 3.78)"),
+    ("mc_lane", "lane_near_cache_mx.def", "caches",
+     "u_cache_ref.u_ram.u_macro is in MX with its pins facing north, not in R0 facing south"),
+    ("mc_lane", "lane_channel_buffer.def", "caches",
+     "channel holds 1 instance other than ties of u_cache_bg: u_win_walk.channel_buffer (sg13g2_buf_1)"),
+    ("mc_lane", "lane_column_cell.def", "caches",
+     "1 instance in the columns beside the caches: u_win_walk.column_nand"),
+    ("mc_lane", "lane_column_unblocked.def", "caches",
+     "east column open over 951.2 um2 without a hard placement blockage"),
     ("mc_lane", "lane_chain_open.def", "scan chains", "chain 2 ends at net scan_q_2_0 after 1 flop"),
     ("mc_lane", "lane_block_north.def", "pin sides", "blk_valid on the north edge, not south"),
     ("mc_lane", "lane_dense.def", "utilization", "points over the 60 % ceiling"),
     ("ickworth_mc", "top_keepout.def", "PLL keep-out cells", "keep-out holds 1 instance: u_clk_rst.core_mux_buffer"),
+    ("ickworth_mc", "top_keepout_metal4.def", "PLL keep-out routing", "Metal4 open over 23400.0 um2"),
+    ("ickworth_mc", "top_keepout_metal2_gap.def", "PLL keep-out routing",
+     "Metal2 open over 189.0 um2 outside the pin access"),
     ("ickworth_mc", "top_south_sparse.def", "utilization", "50.0 %"),
     ("ickworth_mc", "top_row_store_r0.def", "row store", "u_mv_pred/u_row_store/u_macro is not in MX"),
     ("ickworth_mc", "top_ring_high.def", "pin sides", "ring_clk reaches y 354.1 um, above the south strip"),
@@ -85,6 +96,20 @@ def test_bad_layout_fails(level, name, item, message):
     assert code == 1, output
     assert failing(output) == {item}, output
     assert message in table(output)[item][1], output
+
+
+def test_good_lane_reports_its_caches(good):
+    code, output = run("mc_lane", good / "lane.def")
+    caches = table(output)["caches"][1]
+    assert "channel 43.76 um (at least 20) with 4 ties of u_cache_bg and 0 other instances" in caches, output
+    assert "top 2.18 um under the core's" in caches and "with 0 instances" in caches, output
+
+
+def test_fenced_rows_are_left_out_of_the_lane_utilization(good):
+    code, output = run("mc_lane", good / "lane.def")
+    figure = table(output)["utilization"][1]
+    assert "1,350 um2 of free rows, 7,874 um2 fenced for far_cache_ties and its 4 cells (29 um2) left out" in figure, \
+        output
 
 
 def test_strip_under_target_names_the_miss():

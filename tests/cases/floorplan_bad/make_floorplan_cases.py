@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import math
 import sys
 from pathlib import Path
 
@@ -15,6 +16,12 @@ SPARSE = 0.50        # below the window
 DENSE = 0.65         # above it
 
 LANE_SIZE = (628.80, 1417.50)
+LANE_CORE = (0.96, 627.84, 374 * ROW_HEIGHT)  # west, east, top
+CACHE = ("RM_IHPSG13_1P_256x32_c2_bm_bist", 416.64, 118.78)
+CACHE_X = 106.08
+FAR_ROW = 342      # far cache's bottom row, its top 2.18 um under the core's
+NEAR_ROW = 299     # 43.76 um of channel above the near cache
+HALO = 10.0
 CHANNEL = 39.84
 SOUTH_STRIP = 343.98
 DIE_SIZE = (4 * LANE_SIZE[0] + 3 * CHANNEL, SOUTH_STRIP + LANE_SIZE[1])
@@ -43,9 +50,11 @@ class Def:
         self.pins = []
         self.blockages = []
         self.nets = {}
+        self.regions = []
+        self.groups = []
 
-    def row(self, x, y, sites):
-        orient = "N" if len(self.rows) % 2 == 0 else "FS"
+    def row(self, x, y, sites, orient=None):
+        orient = orient or ("N" if len(self.rows) % 2 == 0 else "FS")
         self.rows.append(f"ROW ROW_{len(self.rows)} CoreSite {dbu(x)} {dbu(y)} {orient} DO {sites} BY 1 STEP 480 0 ;")
 
     def component(self, name, master, x, y, orient="N", status="PLACED"):
@@ -71,14 +80,17 @@ class Def:
         lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {self.name} ;",
                  "UNITS DISTANCE MICRONS 1000 ;", f"DIEAREA ( 0 0 ) ( {dbu(self.width)} {dbu(self.height)} ) ;"]
         lines += self.rows
-        for keyword, entries in (("COMPONENTS", self.components), ("PINS", self.pins),
+        for keyword, entries in (("REGIONS", self.regions), ("COMPONENTS", self.components), ("PINS", self.pins),
                                  ("BLOCKAGES", self.blockages)):
             if entries:
                 lines += [f"{keyword} {len(entries)} ;"] + entries + [f"END {keyword}"]
         lines.append(f"NETS {len(self.nets)} ;")
         for net, pins in self.nets.items():
             lines.append(f"    - {net} {' '.join(pins)} ;")
-        lines += ["END NETS", "END DESIGN"]
+        lines.append("END NETS")
+        if self.groups:
+            lines += [f"GROUPS {len(self.groups)} ;"] + self.groups + ["END GROUPS"]
+        lines.append("END DESIGN")
         return "\n".join(lines) + "\n"
 
 
@@ -88,10 +100,19 @@ def sites_for(area, rows, utilization=UTILIZATION):
 
 # LANE
 
-def lane(stitched=True, upper_cache_y=264.6, open_chain=None, block_edge="south", fill=UTILIZATION):
+def grid_row(design, k, west, east):
+    design.row(west, k * ROW_HEIGHT, round((east - west) / SITE), "N" if k % 2 else "FS")
+
+
+def lane(stitched=True, open_chain=None, block_edge="south", fill=UTILIZATION, far_drop=0.0, near_orient="N",
+         channel_cell=False, column_cell=False, east_column_short=0.0):
     design = Def("mc_lane", *LANE_SIZE)
-    design.component("u_cache_ref.u_ram.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", 108.0, 64.26, "FS", "FIXED")
-    design.component("u_cache_bg.u_ram.u_macro", "RM_IHPSG13_1P_256x32_c2_bm_bist", 108.0, upper_cache_y, "N", "FIXED")
+    west, east, top = LANE_CORE
+    master, cache_width, cache_height = CACHE
+    far_y = FAR_ROW * ROW_HEIGHT - far_drop
+    near_y = NEAR_ROW * ROW_HEIGHT
+    design.component("u_cache_ref.u_ram.u_macro", master, CACHE_X, near_y, near_orient, "FIXED")
+    design.component("u_cache_bg.u_ram.u_macro", master, CACHE_X, far_y, "N", "FIXED")
 
     for index, name in enumerate(["rsd_valid", "rsd_data[0]"]):
         design.pin(name, "south", 160 + 2 * index, "Metal2")
@@ -112,12 +133,12 @@ def lane(stitched=True, upper_cache_y=264.6, open_chain=None, block_edge="south"
     cell_area = 12 * FLOP[1] * ROW_HEIGHT + BUFFER[1] * ROW_HEIGHT
     sites = sites_for(cell_area, 2, fill)
     for row in range(2):
-        design.row(0.96, ROW_HEIGHT * (row + 1), sites)
+        design.row(west, ROW_HEIGHT * (row + 1), sites)
     for k in range(4):
         for position in range(3):
             index = 3 * k + position
             name = f"u_tag_store.entry_q\\[{index}\\]$_DFF_PN0_"
-            design.component(name, FLOP[0], 0.96 + (index % 6) * FLOP[1], ROW_HEIGHT * (index // 6 + 1))
+            design.component(name, FLOP[0], west + (index % 6) * FLOP[1], ROW_HEIGHT * (index // 6 + 1))
             design.connect("scan_en", name, "SCE")
             if not stitched:
                 continue
@@ -129,7 +150,47 @@ def lane(stitched=True, upper_cache_y=264.6, open_chain=None, block_edge="south"
             if open_chain != (k, position):
                 design.connect(source, name, "SCD")
             design.connect(f"scan_q_{k}_{position}" if position < 2 else f"scan_out[{k}]", name, "Q")
-    design.component("u_scan_buffer", BUFFER[0], 0.96 + 6 * FLOP[1], ROW_HEIGHT)
+    design.component("u_scan_buffer", BUFFER[0], west + 6 * FLOP[1], ROW_HEIGHT)
+
+    # Top row beside the far cache, cut at the halo on the site grid, in the blocked columns
+    sites_west = math.floor((CACHE_X - HALO - west) / SITE)
+    sites_east = math.ceil((CACHE_X + cache_width + HALO - west) / SITE)
+    pieces = [(west, west + sites_west * SITE), (west + sites_east * SITE, east)]
+    top_row = round(top / ROW_HEIGHT) - 1
+    for start, end in pieces:
+        grid_row(design, top_row, start, end)
+
+    # Channel: rows fenced for the far cache's ties
+    fence = (CACHE_X, near_y + cache_height + HALO, CACHE_X + cache_width, FAR_ROW * ROW_HEIGHT - HALO)
+    design.regions.append(f"    - far_cache_ties {rect(*fence)} + TYPE FENCE ;")
+    fence_rows = range(math.ceil(fence[1] / ROW_HEIGHT), math.floor(fence[3] / ROW_HEIGHT))
+    for k in fence_rows:
+        grid_row(design, k, CACHE_X, CACHE_X + cache_width)
+    ties = []
+    for index, x in enumerate((110.88, 210.24, 310.08, 409.92)):
+        name = f"u_cache_bg.u_ram.u_macro_{index + 5}"
+        tie, pin = ("sg13g2_tiehi", "L_HI") if index % 2 else ("sg13g2_tielo", "L_LO")
+        design.component(name, tie, x, fence_rows[-1] * ROW_HEIGHT, "FS")
+        design.connect(f"tie_{index}", name, pin)
+        design.connect(f"tie_{index}", "u_cache_bg.u_ram.u_macro", f"A_BIST_BM[{index}]")
+        ties.append(name)
+    design.groups.append(f"    - far_cache_ties {' '.join(ties)} + REGION far_cache_ties ;")
+    if channel_cell:
+        design.component("u_win_walk.channel_buffer", BUFFER[0], 250.08, fence_rows[2] * ROW_HEIGHT, "FS")
+
+    # Columns beside both caches, cut into rows and blocked up to the core's top
+    column_y = (near_y - HALO, top)
+    for start, end in pieces:
+        for k in (320, 321):
+            grid_row(design, k, start, end)
+    design.blockages.append(f"    - PLACEMENT RECT {rect(west, column_y[0], CACHE_X - HALO, column_y[1])} ;")
+    for name, y in (("u_cache_ref.u_ram.u_macro", near_y), ("u_cache_bg.u_ram.u_macro", far_y)):
+        halo = rect(CACHE_X - HALO, y - HALO, CACHE_X + cache_width + HALO, y + cache_height + HALO)
+        design.blockages.append(f"    - PLACEMENT + SOFT + COMPONENT {name} RECT {halo} ;")
+    east_column = (CACHE_X + cache_width + HALO, column_y[0] + east_column_short, east, column_y[1])
+    design.blockages.append(f"    - PLACEMENT RECT {rect(*east_column)} ;")
+    if column_cell:
+        design.component("u_win_walk.column_nand", NAND[0], 48.0, 320 * ROW_HEIGHT)
     return design.text()
 
 
@@ -162,7 +223,7 @@ def abstracts():
 
 
 def top(intruder=False, south_fill=UTILIZATION, row_store_orient="FS", ring_y=60.0,
-        syntax_x=1980.0, lane_drop=0.0, edge_gap=0.0):
+        syntax_x=1980.0, lane_drop=0.0, edge_gap=0.0, open_layer=None, access_overrun=0.0):
     design = Def("ickworth_mc", DIE_SIZE[0] + 2 * edge_gap, DIE_SIZE[1])
     lane_width = LANE_SIZE[0]
     lane_y = SOUTH_STRIP - lane_drop
@@ -183,9 +244,12 @@ def top(intruder=False, south_fill=UTILIZATION, row_store_orient="FS", ring_y=60
               pll_y + PLL_PIN_Y + PLL_PIN_PITCH * (len(PLL_PINS) - 1) + 4.25)
     design.blockages.append(f"    - PLACEMENT RECT {rect(*ring)} ;")
     for layer in KEEPOUT_LAYERS:
+        if layer == open_layer:
+            continue
         if layer in ("Metal2", "Metal3"):
-            pieces = [(ring[0], ring[1], ring[2], window[1]), (ring[0], window[3], ring[2], ring[3]),
-                      (window[2], window[1], ring[2], window[3])]
+            window_top = window[3] + (access_overrun if layer == "Metal2" else 0.0)
+            pieces = [(ring[0], ring[1], ring[2], window[1]), (ring[0], window_top, ring[2], ring[3]),
+                      (window[2], window[1], ring[2], window_top)]
         else:
             pieces = [ring]
         design.blockages.append(f"    - LAYER {layer} " + " ".join(f"RECT {rect(*piece)}" for piece in pieces) + " ;")
@@ -253,14 +317,20 @@ export MAX_ROUTING_LAYER = {top}
 
 README = """Generated by tests/cases/floorplan_bad/make_floorplan_cases.py (python3 tests/cases/floorplan_bad/make_floorplan_cases.py from the repository root); do not edit.
 
-The generator also writes good layouts of both levels, which the test keeps in a scratch folder. They follow the flow's floorplan, with four lanes against the north edge and one south strip below them. Each case here differs from a good layout in one fault and fails exactly one item of scripts/check_floorplan.py, but for the truncated files, which fail every item that reads the layout.
+The generator also writes good layouts of both levels, which the test keeps in a scratch folder. They follow the flow's floorplan. At the top four lanes stand against the north edge with one south strip below them. In the lane both caches stand against the north edge in R0, with a channel fenced for the far cache's ties between them and blocked columns beside both caches. Each case here differs from a good layout in one fault and fails exactly one item of scripts/check_floorplan.py, but for the truncated files, which fail every item that reads the layout.
 
-- lane_cache_upper.def: the background cache reaches above the lane's middle.
+- lane_far_cache_low.def: the far cache (u_cache_bg) stands two rows lower, 9.74 um under the core's top.
+- lane_near_cache_mx.def: the near cache (u_cache_ref) is in MX, its pins facing north.
+- lane_channel_buffer.def: a buffer stands in the fenced channel between the caches.
+- lane_column_cell.def: a NAND stands in the west column beside the near cache.
+- lane_column_unblocked.def: the east column's blockage starts 10 um above the column's foot.
 - lane_chain_open.def: chain 2 is open after its first flop.
 - lane_block_north.def: the block descriptor pins are on the north edge.
 - lane_dense.def: the lane's rows are filled to 65%.
 - lane_truncated.def, top_truncated.def: the file ends inside NETS.
 - top_keepout.def: a buffer stands in the PLL keep-out.
+- top_keepout_metal4.def: the keep-out has no Metal4 blockage.
+- top_keepout_metal2_gap.def: the Metal2 opening at the PLL pins reaches 6 um above the pin access.
 - top_south_sparse.def: the south strip, which holds every free row of the top, is filled to 50%.
 - top_row_store_r0.def: the row store is in R0, its pins facing the south edge.
 - top_ring_high.def: the ring pins are on the west edge beside lane 0, above the south strip.
@@ -272,10 +342,16 @@ The generator also writes good layouts of both levels, which the test keeps in a
 
 CASES = {
     "README.txt": lambda: README,
-    "lane_cache_upper.def": lambda: lane(upper_cache_y=700.0),
+    "lane_far_cache_low.def": lambda: lane(far_drop=2 * ROW_HEIGHT),
+    "lane_near_cache_mx.def": lambda: lane(near_orient="FS"),
+    "lane_channel_buffer.def": lambda: lane(channel_cell=True),
+    "lane_column_cell.def": lambda: lane(column_cell=True),
+    "lane_column_unblocked.def": lambda: lane(east_column_short=HALO),
     "lane_chain_open.def": lambda: lane(open_chain=(2, 1)),
     "lane_truncated.def": lambda: truncated(lane()),
     "top_keepout.def": lambda: top(intruder=True),
+    "top_keepout_metal4.def": lambda: top(open_layer="Metal4"),
+    "top_keepout_metal2_gap.def": lambda: top(access_overrun=6.0),
     "top_south_sparse.def": lambda: top(south_fill=SPARSE),
     "top_row_store_r0.def": lambda: top(row_store_orient="N"),
     "top_ring_high.def": lambda: top(ring_y=SOUTH_STRIP + 10),
