@@ -45,25 +45,30 @@ set_load 0.015 [all_outputs]
 source /opt/signoff/sdc.tcl
 set lane_clock [at_mean_arrival clk]
 
-set_input_delay {*}$lane_clock -max 4.5 [get_ports {blk_valid blk_data[*] rsd_valid rsd_data[*]}]
-set_input_delay {*}$lane_clock -min 0.0 [get_ports {blk_valid blk_data[*] rsd_valid rsd_data[*]}]
-set_output_delay {*}$lane_clock -max 4.5 [get_ports {blk_ready rsd_ready}]
-set_output_delay {*}$lane_clock -min 0.0 [get_ports {blk_ready rsd_ready}]
+# The budgets stand in a table beside these constraints. The flow reads a
+# copy of this file from its results folder, so there the table is looked for
+# beside the original.
+set budget_table [file join [file dirname [info script]] mc_lane_budgets.tcl]
+if {![file exists $budget_table] && [info exists ::env(SDC_FILE)]} {
+  set budget_table [file join [file dirname $::env(SDC_FILE)] mc_lane_budgets.tcl]
+}
+source $budget_table
 
-set_input_delay {*}$lane_clock -max 4.5 [get_ports {fill_valid fill_pic fill_beat fill_entry[*] fill_data[*] miss_ready pix_ready}]
-set_input_delay {*}$lane_clock -min 0.0 [get_ports {fill_valid fill_pic fill_beat fill_entry[*] fill_data[*] miss_ready pix_ready}]
-set_output_delay {*}$lane_clock -max 4.5 [get_ports {fill_credit[*] miss_valid miss_data[*] pix_valid pix_data[*]}]
-set_output_delay {*}$lane_clock -min 0.0 [get_ports {fill_credit[*] miss_valid miss_data[*] pix_valid pix_data[*]}]
+proc set_lane_budget {interface clock} {
+  dict for {direction budget} [set ::lane_budget::$interface] {
+    set ports [get_ports [dict get $budget ports]]
+    set_${direction}_delay {*}$clock -max [dict get $budget max] $ports
+    set_${direction}_delay {*}$clock -min [dict get $budget min] $ports
+  }
+}
 
-set_input_delay {*}$lane_clock -max 3.0 [get_ports rst_n]
-set_input_delay {*}$lane_clock -min 0.0 [get_ports rst_n]
+foreach interface {blk blk_data rsd rsd_data fill fill_data fill_credit miss miss_data pix pix_data rst_n} {
+  set_lane_budget $interface $lane_clock
+}
 
 # SCAN
 if {$mode ne "func"} {
-  set_input_delay {*}$lane_clock -max 3.0 [get_ports scan_en]
-  set_input_delay {*}$lane_clock -min 0.0 [get_ports scan_en]
+  set_lane_budget scan_en $lane_clock
 }
-set_input_delay {*}$lane_clock -max 4.5 [get_ports {scan_in[*]}]
-set_input_delay {*}$lane_clock -min 0.0 [get_ports {scan_in[*]}]
-set_output_delay {*}$lane_clock -max 4.5 [get_ports {scan_out[*]}]
-set_output_delay {*}$lane_clock -min 0.0 [get_ports {scan_out[*]}]
+set_lane_budget scan_in $lane_clock
+set_lane_budget scan_out $lane_clock

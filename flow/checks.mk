@@ -1,6 +1,7 @@
 # OWN SIGN-OFF CHECKS
 # Targets that sign-off does not judge, measured on the levels' whole sign-off
-# runs (build/signoff/LEVEL) and on the top's routed DEF.
+# runs (build/signoff/LEVEL), on the top's routed DEF and on its final
+# extraction.
 SIGNOFF_RUNS ?= build/signoff
 OWN_CHECKS ?= build/own_checks
 OWN_PENDING ?= signoff/pending
@@ -16,7 +17,7 @@ PORT_REGISTER_PORTS = --port 'syn_*' --port 'res_*' --port 'axr_*' --port 'axw_*
 # The checks' own tests time their small cases with the project's timer too.
 export FLAT_TIMER = $(PNR_RUN)
 
-.PHONY: flat-timing clock-check vdda-ir ir-split own-checks
+.PHONY: flat-timing clock-check vdda-ir ir-split lane-budget own-checks
 
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --timer "$(PNR_RUN)" $(FLAT_INPUTS) --out $(OWN_CHECKS)/flat_timing \
@@ -33,10 +34,18 @@ ir-split:
 	$(PYTHON) scripts/ir_split.py --lane-report $(SIGNOFF_RUNS)/mc_lane/report.json \
 	  --top-report $(SIGNOFF_RUNS)/ickworth_mc/report.json --pending $(OWN_PENDING)
 
+# The lane's budgets against the routed top, on the extraction that the final
+# report made, with sign-off's timer as the final timing reports use it.
+lane-budget:
+	$(PYTHON) scripts/lane_budget.py --timer "$(SIGNOFF_TIMER)" --layout $(TOP_BUILD)/reports/final \
+	  --lane-views $(LANE_BUILD)/views --corner slow "$(CELLS_slow) $(TOP_MACROS_slow)" \
+	  --corner fast "$(CELLS_fast) $(TOP_MACROS_fast)" --out $(OWN_CHECKS)/lane_budget/report.txt \
+	  --pending $(OWN_PENDING)
+
 # Every check runs, and the target fails if any of them failed.
 own-checks:
 	status=0; \
-	for check in flat-timing clock-check vdda-ir ir-split; do \
+	for check in flat-timing clock-check vdda-ir ir-split lane-budget; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status

@@ -49,6 +49,7 @@ endef
 # LANE
 LANE_RTL ?= $(sort $(wildcard rtl/lane/*.sv))
 LANE_BUILD ?= build/mc_lane
+LANE_CONSTRAINTS = constraints/mc_lane.sdc constraints/mc_lane_budgets.tcl
 LANE_PLACED = $(LANE_BUILD)/results/ihp-sg13g2/mc_lane/base/3_place.odb
 LANE_CACHE = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x32_c2_bm_bist
 LANE_PLACED_VIEWS = $(LANE_BUILD)/views_placed/mc_lane.lef \
@@ -59,6 +60,11 @@ LANE_PLACED_VIEWS = $(LANE_BUILD)/views_placed/mc_lane.lef \
 LANE_FINAL_VIEWS = $(LANE_BUILD)/views/final.done
 LANE_LATENCY = $(LANE_BUILD)/views/mc_lane_slow.latency
 
+# The top's flow reads the lane's budget views instead, which put the lane's
+# port budgets at its pins, so that the top closes to them (lane_backend.mk).
+LANE_BUDGET_VIEWS = $(LANE_BUILD)/budget_views
+LANE_BUDGET_DONE = $(LANE_BUDGET_VIEWS)/views.done
+
 .PHONY: lane-synth lane-place lane-views
 lane-synth: $(LANE_BUILD)/synth/synth.v
 lane-place: $(LANE_PLACED)
@@ -66,10 +72,10 @@ lane-views: $(LANE_PLACED_VIEWS)
 
 PLACE_SCRIPTS = flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan.tcl \
   flow/report_place.tcl
-$(eval $(call content_stamp,lane-synth,$(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) constraints/mc_lane.sdc tools/synth.tcl))
+$(eval $(call content_stamp,lane-synth,$(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) $(LANE_CONSTRAINTS) tools/synth.tcl))
 $(eval $(call content_stamp,lane-place,flow/mc_lane/config.mk $(wildcard flow/mc_lane/*.tcl) $(PLACE_SCRIPTS) \
-  flow/tapcell.tcl constraints/mc_lane.sdc))
-$(eval $(call content_stamp,lane-views,flow/write_views.tcl constraints/mc_lane.sdc))
+  flow/tapcell.tcl $(LANE_CONSTRAINTS)))
+$(eval $(call content_stamp,lane-views,flow/write_views.tcl $(LANE_CONSTRAINTS)))
 
 $(LANE_BUILD)/synth/synth.v: $(STAMPS)/lane-synth.sha
 	$(SYNTHESIZE) top mc_lane out $(LANE_BUILD)/synth sdc constraints/mc_lane.sdc resets rst_n \
@@ -103,6 +109,8 @@ ROW_STORE = $(SRAM_DIR)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist
 WCB = $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist
 TOP_MACROS_slow = $(ROW_STORE)_$(SRAM_TAG_slow).lib $(WCB)_$(SRAM_TAG_slow).lib views/mc_pll_slow.lib $(LANE_BUILD)/views/mc_lane_slow.lib
 TOP_MACROS_fast = $(ROW_STORE)_$(SRAM_TAG_fast).lib $(WCB)_$(SRAM_TAG_fast).lib views/mc_pll_fast.lib $(LANE_BUILD)/views/mc_lane_fast.lib
+TOP_FLOW_MACROS_slow = $(filter-out $(LANE_BUILD)/views/%,$(TOP_MACROS_slow)) $(LANE_BUDGET_VIEWS)/mc_lane_slow.lib
+TOP_FLOW_MACROS_fast = $(filter-out $(LANE_BUILD)/views/%,$(TOP_MACROS_fast)) $(LANE_BUDGET_VIEWS)/mc_lane_fast.lib
 
 .PHONY: top-synth top-place
 top-synth: $(TOP_BUILD)/synth/synth.v
@@ -113,14 +121,14 @@ $(eval $(call content_stamp,top-synth,$(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) $
 $(eval $(call content_stamp,top-place,flow/ickworth_mc/config.mk $(wildcard flow/ickworth_mc/*.tcl) $(PLACE_SCRIPTS) \
   constraints/ickworth_mc.sdc))
 
-$(TOP_BUILD)/synth/synth.v: $(STAMPS)/top-synth.sha $(LANE_FINAL_VIEWS)
+$(TOP_BUILD)/synth/synth.v: $(STAMPS)/top-synth.sha $(LANE_BUDGET_DONE)
 	$(SYNTHESIZE) top ickworth_mc out $(TOP_BUILD)/synth sdc constraints/ickworth_mc.sdc \
 	  resets "core_rst_n ring_rst_n" blackboxes "mc_pll mc_lane" \
-	  sources "$(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL)" liberty "$(TOP_MACROS_slow)" \
+	  sources "$(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL)" liberty "$(TOP_FLOW_MACROS_slow)" \
 	  lef "$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef views/mc_pll.lef $(LANE_BUILD)/views/mc_lane.lef"
 
 $(TOP_PLACED): $(TOP_BUILD)/synth/synth.v $(STAMPS)/top-place.sha
-	$(call place_level,$(TOP_BUILD),ickworth_mc,LANE_VIEWS=$(CURDIR)/$(LANE_BUILD)/views)
+	$(call place_level,$(TOP_BUILD),ickworth_mc,LANE_VIEWS=$(CURDIR)/$(LANE_BUDGET_VIEWS))
 	$(call report_level,$(TOP_BUILD),ickworth_mc,$(TOP_MACROS_slow),$(TOP_MACROS_fast))
 
 # TIMING BY MODE

@@ -37,6 +37,8 @@ close $file
 # clock arrival over the extracted tree.
 read_spef $::env(HANDOFF_SPEF)
 set ::clock_tree_built 1
+# The copy looks for the lane's budget table beside the original.
+set ::env(SDC_FILE) $::env(HANDOFF_SDC)
 read_sdc $out/${design}_${corner}_without_drivers.sdc
 set_propagated_clock [all_clocks]
 

@@ -11,20 +11,20 @@ LANE_FINISHED = $(LANE_RESULTS)/6_final.odb
 LANE_FINAL = $(LANE_BUILD)/final.def $(LANE_BUILD)/final.gds
 LANE_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-$(eval $(call content_stamp,lane-cts,flow/lane_clock_gates.tcl flow/post_cts.tcl constraints/mc_lane.sdc))
+$(eval $(call content_stamp,lane-cts,flow/lane_clock_gates.tcl flow/post_cts.tcl $(LANE_CONSTRAINTS)))
 $(eval $(call content_stamp,lane-grt,flow/lane_edge.tcl flow/fastroute.tcl))
 $(eval $(call content_stamp,lane-eco,flow/lane_eco.tcl flow/cut_resistance.tcl))
 $(eval $(call content_stamp,lane-stream,flow/lane_stream.py))
 $(eval $(call content_stamp,lane-final-views,flow/lane_views.tcl flow/lane_extract.tcl flow/extract.tcl flow/extract_layout.tcl flow/cut_resistance.tcl \
-  constraints/mc_lane.sdc))
-$(eval $(call content_stamp,lane-latency,flow/lane_latency.tcl constraints/mc_lane.sdc))
+  $(LANE_CONSTRAINTS)))
+$(eval $(call content_stamp,lane-latency,flow/lane_latency.tcl $(LANE_CONSTRAINTS)))
 
 .PHONY: lane-cts lane-grt lane-route lane-eco lane-final lane-final-views lane-picture
 lane-cts: $(LANE_CTS)
 lane-grt: $(LANE_GRT)
 lane-route: $(LANE_ROUTED)
 lane-eco: $(LANE_ECO)
-lane-final: $(LANE_FINAL) $(LANE_FINAL_VIEWS) $(LANE_LATENCY)
+lane-final: $(LANE_FINAL) $(LANE_FINAL_VIEWS) $(LANE_LATENCY) $(LANE_LATENCY_FAST) $(LANE_BUDGET_DONE)
 lane-final-views: $(LANE_FINAL_VIEWS)
 lane-picture: runs/mc_lane_route.png
 
@@ -81,12 +81,42 @@ $(LANE_FINAL_VIEWS): $(LANE_FINISHED) $(STAMPS)/lane-final-views.sha
 
 # The lane's mean clock latency to its registers, at the slew that the top's
 # tap gives its clock pin (0.06 ns measured on the routed top), for the top's
-# clock balance.
+# clock balance and the lane budget check. Each corner is measured in a
+# session of its own, at the same slew.
 LANE_CLOCK_SLEW = 0.06
-$(LANE_LATENCY): $(LANE_FINAL_VIEWS) $(STAMPS)/lane-latency.sha
+LANE_LATENCY_FAST = $(LANE_BUILD)/views/mc_lane_fast.latency
+define lane_latency
 	LATENCY_OUT=$@ LATENCY_ODB=$(LANE_FINISHED) LATENCY_SDC=constraints/mc_lane.sdc \
-	  LATENCY_SPEF=$(LANE_BUILD)/views/mc_lane_slow.spef LATENCY_LIBS="$(CELLS_slow) $(LANE_CACHE)_$(SRAM_TAG_slow).lib" \
+	  LATENCY_SPEF=$(LANE_BUILD)/views/mc_lane_$(1).spef LATENCY_LIBS="$(CELLS_$(1)) $(LANE_CACHE)_$(SRAM_TAG_$(1)).lib" \
 	  LATENCY_CLOCK_SLEW=$(LANE_CLOCK_SLEW) $(PNR_RUN) flow/lane_latency.tcl
+endef
+
+$(LANE_LATENCY): $(LANE_FINAL_VIEWS) $(STAMPS)/lane-latency.sha
+	$(call lane_latency,slow)
+
+$(LANE_LATENCY_FAST): $(LANE_FINAL_VIEWS) $(STAMPS)/lane-latency.sha
+	$(call lane_latency,fast)
+
+# BUDGET VIEWS
+# The lane's own views with every port arc replaced by its budget, counted
+# from the lane's mean clock latency at that corner: setup and hold at the
+# inputs, and at the outputs the latest arrival that the budget allows
+# (slow) or the earliest (fast). The top's flow closes against these, and
+# its final timing reads the lane's own views.
+$(eval $(call content_stamp,lane-budget-views,flow/lane_budget_views.py scripts/lane_budget.py $(LANE_CONSTRAINTS)))
+define budget_view
+	$(PYTHON) flow/lane_budget_views.py --lib $(LANE_BUILD)/views/mc_lane_$(1).lib --budgets constraints/mc_lane_budgets.tcl \
+	  --latency $(LANE_BUILD)/views/mc_lane_$(1).latency --period 7.482 --setup-uncertainty 0.22 --hold-uncertainty 0.05 \
+	  --side $(2) --out $(LANE_BUDGET_VIEWS)/mc_lane_$(1).lib
+endef
+
+$(LANE_BUDGET_DONE): $(LANE_FINAL_VIEWS) $(LANE_LATENCY) $(LANE_LATENCY_FAST) $(STAMPS)/lane-budget-views.sha
+	rm -rf $(LANE_BUDGET_VIEWS)
+	mkdir -p $(LANE_BUDGET_VIEWS)
+	cp $(LANE_BUILD)/views/mc_lane.lef $(LANE_BUILD)/views/mc_lane_typ.lib $(LANE_LATENCY) $(LANE_LATENCY_FAST) $(LANE_BUDGET_VIEWS)
+	$(call budget_view,slow,late)
+	$(call budget_view,fast,early)
+	touch $@
 
 # PICTURE
 runs/mc_lane_route.png: $(LANE_BUILD)/final.def $(STAMPS)/picture.sha

@@ -16,20 +16,30 @@ read_spef $::env(LATENCY_SPEF)
 set_clock_latency -source 0 [all_clocks]
 set_input_transition $::env(LATENCY_CLOCK_SLEW) [get_ports clk]
 
-set arrivals {}
+# Late arrivals serve the top's clock balance and setup, early ones hold
+set late {}
+set early {}
 foreach pin [all_registers -edge_triggered -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival eq "" || $arrival > 1e9} { error "lane latency: no clock arrival at [get_full_name $pin]" }
-  lappend arrivals $arrival
+  set late_arrival [get_property $pin arrival_max_rise]
+  set early_arrival [get_property $pin arrival_min_rise]
+  foreach arrival [list $late_arrival $early_arrival] {
+    if {$arrival eq "" || abs($arrival) > 1e9} { error "lane latency: no clock arrival at [get_full_name $pin]" }
+  }
+  lappend late $late_arrival
+  lappend early $early_arrival
 }
-if {![llength $arrivals]} { error "lane latency: no register clock pins" }
-set mean [expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}]
+if {![llength $late]} { error "lane latency: no register clock pins" }
+set mean [expr {[tcl::mathop::+ {*}$late] / double([llength $late])}]
+set early_mean [expr {[tcl::mathop::+ {*}$early] / double([llength $early])}]
 set file [open $out w]
 puts $file "# Mean clock latency from clk to the lane's registers, in ns, written by flow/lane_latency.tcl"
-puts $file "# at a clock slew of $::env(LATENCY_CLOCK_SLEW) ns on clk."
-puts $file [format "registers %d" [llength $arrivals]]
+puts $file "# at a clock slew of $::env(LATENCY_CLOCK_SLEW) ns on clk, from late arrivals and then from early ones."
+puts $file [format "registers %d" [llength $late]]
 puts $file [format "mean %.4f" $mean]
-puts $file [format "min %.4f" [tcl::mathfunc::min {*}$arrivals]]
-puts $file [format "max %.4f" [tcl::mathfunc::max {*}$arrivals]]
+puts $file [format "min %.4f" [tcl::mathfunc::min {*}$late]]
+puts $file [format "max %.4f" [tcl::mathfunc::max {*}$late]]
+puts $file [format "early mean %.4f" $early_mean]
+puts $file [format "early min %.4f" [tcl::mathfunc::min {*}$early]]
+puts $file [format "early max %.4f" [tcl::mathfunc::max {*}$early]]
 close $file
-puts "lane latency: [llength $arrivals] registers, mean [format %.3f $mean] ns"
+puts "lane latency: [llength $late] registers, mean [format %.3f $mean] ns, early mean [format %.3f $early_mean] ns"

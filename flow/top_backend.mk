@@ -4,7 +4,7 @@
 # stages after it. The lanes enter as the routed lane's views and GDS.
 TOP_RESULTS = $(TOP_BUILD)/results/ihp-sg13g2/ickworth_mc/base
 TOP_STAGE = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/ickworth_mc/config.mk WORK_HOME=$(CURDIR)/$(TOP_BUILD) \
-  LANE_VIEWS=$(CURDIR)/$(LANE_BUILD)/views LANE_GDS=$(CURDIR)/$(LANE_BUILD)/final.gds
+  LANE_VIEWS=$(CURDIR)/$(LANE_BUDGET_VIEWS) LANE_GDS=$(CURDIR)/$(LANE_BUILD)/final.gds
 TOP_CTS = $(TOP_RESULTS)/4_cts.odb
 TOP_GRT = $(TOP_RESULTS)/5_1_grt.odb
 TOP_ROUTED = $(TOP_RESULTS)/5_route.odb
@@ -53,7 +53,7 @@ endef
 # CLOCK TREE
 # Own trunk and taps, the reset and scan enable trees, the tree builder
 # below the taps, then the taps balanced against the lanes' latency.
-$(TOP_CTS): $(TOP_PLACED) $(LANE_FINAL_VIEWS) $(LANE_LATENCY) $(STAMPS)/top-cts.sha
+$(TOP_CTS): $(TOP_PLACED) $(LANE_BUDGET_DONE) $(STAMPS)/top-cts.sha
 	$(TOP_STAGE) do-cts
 	$(call top_report,$@,cts,placement)
 
@@ -69,10 +69,10 @@ $(TOP_ROUTED): $(TOP_GRT)
 # Balances the clock taps again and mends what still fails, on extracted
 # wires. Its result stands in for the stock flow's metal fill, so the final
 # stage reads it.
-ECO_SETTINGS = ECO_SDC=constraints/ickworth_mc.sdc ECO_LANE_VIEWS=$(LANE_BUILD)/views \
-  ECO_SLOW="$(CELLS_slow) $(TOP_MACROS_slow)" ECO_FAST="$(CELLS_fast) $(TOP_MACROS_fast)" ECO_RULES=$(TOP_RULES) \
+ECO_SETTINGS = ECO_SDC=constraints/ickworth_mc.sdc ECO_LANE_VIEWS=$(LANE_BUDGET_VIEWS) \
+  ECO_SLOW="$(CELLS_slow) $(TOP_FLOW_MACROS_slow)" ECO_FAST="$(CELLS_fast) $(TOP_FLOW_MACROS_fast)" ECO_RULES=$(TOP_RULES) \
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
-$(TOP_ECO): $(TOP_ROUTED) $(LANE_LATENCY) $(STAMPS)/top-eco.sha
+$(TOP_ECO): $(TOP_ROUTED) $(LANE_BUDGET_DONE) $(STAMPS)/top-eco.sha
 	ECO_IN=$(TOP_ROUTED) ECO_OUT=$(TOP_RESULTS)/6_0_eco_func.odb ECO_DIR=$(TOP_BUILD)/reports/eco \
 	  $(ECO_SETTINGS) $(PNR_RUN) flow/top_eco.tcl
 	ECO_PASS=shift SIGNOFF_MODE=shift ECO_IN=$(TOP_RESULTS)/6_0_eco_func.odb ECO_OUT=$@ \
