@@ -16,8 +16,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # strap drops a via stack to every rail through the signal layers, so the
 # pairs of straps stand a quarter of a lane pitch apart (about 167 um): the strip's
 # drop is a small part of its share, and the stacks take fewer of the tracks
-# that its buses need. One pair runs up the middle of each channel, where it
-# joins the TopMetal2 straps over the lanes to the strip's grid.
+# that its buses need. Each via of a stack has two columns of cuts, because
+# stacks as wide as the strap took every vertical track under it and half
+# of the horizontal ones beside it, where global routing overflowed. One
+# pair runs up the middle of each channel, where it joins the TopMetal2
+# straps over the lanes to the strip's grid.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lane_x {}
@@ -38,7 +41,7 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 20.0
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # LANES
