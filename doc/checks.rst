@@ -128,14 +128,14 @@ DEF's rows. The caches item passes when all of these hold:
 - The channel between the near cache's top and the far cache's bottom is at least
   20 um high. Across the caches' width it holds no instance but the tie cells
   (``sg13g2_tie*``) of ``u_cache_bg``.
-- The columns beside the caches, from 10 um below the near cache up to the core's top
-  and from the core's west and east edges to 10 um off the caches, hold no instance
-  and are covered by hard placement blockages.
+- The corridors beside the caches, 30 um wide and 10 um off the caches, from 10 um
+  below the near cache up to the core's top, hold no instance and are covered by hard
+  placement blockages.
 
 The figure gives both caches' positions, the far cache's distance from the core's top,
 the channel's height, the number of ties and of other instances in the channel, and the
-number of instances in the columns. The item is meant for the placed DEF, because a
-routed DEF adds filler and antenna cells, which the channel and column rules count.
+number of instances in the corridors. The item is meant for the placed DEF, because a
+routed DEF adds filler and antenna cells, which the channel and corridor rules count.
 
 A scan chain is followed from ``scan_in[k]`` through each scan flop's ``SCD`` pin to its
 ``Q``, looking through buffers, inverters and lockup latches, until it reaches
@@ -175,11 +175,11 @@ CHECKED, and that the committed files are what the generator writes.
      - a buffer in the fenced channel
      - caches FAIL, ``channel holds 1 instance other than ties of u_cache_bg``
    * - ``lane_column_cell.def``
-     - a NAND in the west column beside the near cache
+     - a NAND in the west corridor beside the near cache
      - caches FAIL
    * - ``lane_column_unblocked.def``
-     - east column blockage 10 um short of the column's top
-     - caches FAIL, ``east column open over 951.2 um2``
+     - east corridor blockage starting 10 um above the corridor's foot
+     - caches FAIL, ``east corridor open over 300.0 um2``
    * - ``lane_chain_open.def``
      - one flop's ``SCD`` left open in chain 2
      - scan chains FAIL, ``chain 2 ends at net scan_q_2_0 after 1 flop``
@@ -747,6 +747,151 @@ The tests also cut a session's summary short, put an unreadable line into the si
 give a SPEF the divider ``|``, remove a SPEF or a report, and give a timer that fails, and
 each of these fails. The drop solver is held to a straight strap, where the drop is three
 squares of sheet resistance, within 2%.
+
+Equivalence with the RTL
+------------------------
+
+Sign-off's ``rtl`` check compares each level's final netlist with the RTL, register
+by register. A compare point that its SAT search cannot decide is left to 64 random
+runs of 20,000 cycles, and the check still passes with a note. At release 1.0 this
+was the case for 128 of the lane's 15,680 points and 47 of the top's 12,134. Every
+point that is left over is the next state of a register. All outputs, clocks, resets
+and macro inputs are proved. ``points.txt`` in the check's folder lists them.
+
+Points left to random cycles
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Registers
+     - Bits
+     - Logic in front of them
+   * - lane
+     - ``u_diff_filter.gen_group[*].gen_slot[*].slot``, bits 5 to 16 (bit 4 of one slot
+       too)
+     - 97
+     - shared filter of the horizontal pass: the reference minus background difference,
+       then a sum of nine shifted and selected taps
+   * - lane
+     - ``u_diff_filter.beat_pred``, all 22 bits
+     - 22
+     - the same sums in the vertical pass, with the background sample and the rounding
+       constant added below the shift
+   * - lane
+     - ``u_win_walk.head_col_high``, ``head_row_high``, ``unit_col_high``,
+       ``unit_row_high``
+     - 9
+     - window ends of ``window_axis``: origin plus vector plus lead plus width, clamped
+       by the signs of the same sum and of the sum less the plane size
+   * - top
+     - ``u_axi_rd.area`` and ``u_axi_wr.area``, bits 6 to 12
+     - 14
+     - picture width times height (8 by 8 bits)
+   * - top
+     - ``u_syn_in.mb_total``, bits 6 to 12
+     - 7
+     - the same product
+   * - top
+     - ``u_axi_rd.mul_product``, bits 7 to 13
+     - 7
+     - tile row times width (9 by 8 bits)
+   * - top
+     - ``u_axi_wr.tile_index``, bits 5 to 16
+     - 12
+     - tile row times tiles per row, plus the tile column
+   * - top
+     - ``u_cfg_regs.span``, bits 0 to 6
+     - 7
+     - width times height times 3, plus 511, shifted right by 9
+
+Each group is arithmetic that synthesis builds in another form than the RTL's
+reading in the check. Synthesis turns sums and differences that feed each other into
+one tree of adders with a single carry network at its end, and builds products from
+partial-product rows or radix-4 digits, as timing asks. The check's reference, as its
+script reads the RTL, has a carry chain for each operator. The two forms share no
+inner nets, so the search has nothing to cut at and runs out within its budget on the middle bits. The low bits of
+each sum are proved, because their cones are small. Synthesis also builds the clamps of
+``window_axis`` from the sums that they test, not as a separate compare and select.
+
+Another 18 RTL bits have no partner in the netlist (``u_pix_out.held`` entries 6 and
+7, and bit 35 of ``u_win_walk.slot_desc``). Nothing reads them: with two samples a
+cycle, entries 6 and 7 are always taken from the incoming beat, and the clear flag is
+read from the incoming descriptor only. Synthesis removes them as unused, even with
+every register kept, and the check reports them as found only in the RTL. They are
+not compare points.
+
+Synthesis settings tried
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change of the RTL was ruled out, so we tried synthesis settings alone: the option
+that leaves out the rewrites that are hardest to prove, area as the goal, and a low
+effort. Each lane netlist was written as an unplaced DEF and
+given to the ``rtl`` check as the final netlist. On the release netlist from synthesis
+this gives 123 points. The five more in the final netlist come from the resizing and
+buffering in layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane synthesis
+     - Random points
+     - Cells
+     - Area (um2)
+     - Estimated slack (ns)
+     - Check time
+   * - release setting, final netlist
+     - 128
+     - 22,961
+     - 512,946
+     - +0.06
+     - 147 s
+   * - release setting, synthesized netlist
+     - 123
+     - 22,961
+     - 512,946
+     - +0.06
+     - 171 s
+   * - no rewrites that are hard to prove
+     - 131
+     - 22,866 (-0.4%)
+     - 511,732 (-0.2%)
+     - +0.02
+     - 161 s
+   * - area as the goal
+     - 123 (the same netlist)
+     - 22,961
+     - 512,946
+     - +0.06
+     - not run again
+   * - low effort
+     - 120
+     - 23,201 (+1.0%)
+     - 516,876 (+0.8%)
+     - +0.17
+     - 149 s
+
+The slack is the synthesis estimate of the layout at the 7.48 ns clock. Synthesis takes
+3 to 7 s in every case. No setting moves the 118 filter points by more than one, since
+the filter's sums are one tree in every build, and only the few window points change.
+At the top the setting without the hard-to-prove rewrites gave 48 points against 47, for 72 more cells
+(15,684, +0.5%) and an estimated slack of +0.02 ns against +0.11 ns. None of these
+settings is proposed, and the synthesis script stays as it is.
+
+Full proof by the equivalence checker
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The equivalence checker of ``tools/`` reads the inner stages that synthesis writes
+as hints, so it can follow the adder trees. It proved the lane's synthesized netlist
+equal to the RTL (exit 0, 9 s), with ``scan_en`` held at 0 and ``scan_out`` taken off.
+Sign-off's ``equiv`` check proved the final netlist equal to the synthesized one (all 6
+items, 14 s). Together the two proofs cover the 128 lane points. CI also proves the placed lane
+netlist equal to the RTL with the same checker (``make -f flow/flow.mk lane-equivalence``). On the final netlist
+itself the checker gave no answer (exit 2, after 7 minutes of its 600 s budget). It
+found no partner for the clock gate copies that layout adds, and 133 points stayed
+undecided. The top has no such proof yet, so its 47 points
+still rest on the random runs. These runs were made on the netlists of release 1.0.
 
 Scan chains and shift simulation
 --------------------------------

@@ -1,10 +1,11 @@
 Lane floorplan from its data flow
 =================================
 
-Runs lane-fp-1 to lane-fp-15 judged floorplans of the lane at global routing after the
+Runs lane-fp-1 to lane-fp-19 judged floorplans of the lane at global routing after the
 clock tree, from the frozen netlist, each by ``make -f flow/flow.mk lane-grt`` on four
-threads in a copy of the repository with only the floorplan scripts changed. The
-committed one is lane-fp-15 (commit a3daca3).
+threads in a copy of the repository with only the floorplan scripts changed.
+lane-fp-15 was committed first (commit a3daca3); lane-fp-17, with corridors of 30 um in
+place of empty columns, replaced it.
 
 Cause
 -----
@@ -134,6 +135,30 @@ Candidates
      - 0
      - +0.595
      - 58.2%
+   * - lane-fp-16
+     - as lane-fp-15, but only a corridor of 20 um beside each cache without cells
+     - 159
+     - 6
+     - +0.227
+     - 55.8%
+   * - lane-fp-17
+     - corridors of 30 um
+     - 183
+     - 0
+     - +0.294
+     - 56.3%
+   * - lane-fp-18
+     - corridors of 40 um
+     - 188
+     - 0
+     - 
+     - 56.7%
+   * - lane-fp-19
+     - corridors of 60 um
+     - 120
+     - 0
+     - 
+     - 57.6%
 
 Overflow is the total of the global router's final congestion report; utilization is
 the floorplan check's, synthesized cells over the rows left to them. Fifteen runs are
@@ -164,17 +189,29 @@ What each step showed
   (lane-fp-15) leaves only the far cache's 76 live nets across the near one, and no
   overflow.
 
+Corridors in place of empty columns
+-----------------------------------
+
+lane-fp-15 left 59,000 um2 of the lane's rows to wires alone, so the synthesized cells
+filled 58.8% of the rows left to them, against the specification's starting 54%. It also
+left no place for a buffer on the far cache's nets: in the first sign-off of the rebuilt
+lane, the far cache's ``A_DIN[16]`` and ``A_DIN[20]`` saw a slew of 0.675 ns against the
+SRAM's 0.595 ns, at the end of 300 um of wire from a driver below the near cache. Runs
+lane-fp-16 to lane-fp-19 keep only a corridor beside each cache free of cells and give
+the rest of each column back (these four ran with the lane's new budgets, so their cell
+area is 417,876 um2). A corridor of 30 um is the narrowest without overflow.
+
 Committed floorplan
 -------------------
 
-lane-fp-15, in ``flow/mc_lane/macros.tcl`` and ``flow/mc_lane/pdn.tcl``: both caches
+lane-fp-17, in ``flow/mc_lane/macros.tcl`` and ``flow/mc_lane/pdn.tcl``: both caches
 centred against the north edge in R0, the far one (``u_cache_bg``) at the top, a 40 um
-channel fenced for its ties, no cells in the columns beside the caches, and TopMetal1
-strap pairs every 100 um with two-column via stacks. The outline is unchanged and still
-sized at 54% (see the specification, Sizes). The columns and the channel take
-59,000 um2 of the 763,118 um2 of rows, so the synthesized cells fill 58.8% of the rows
-left to them (floorplan check on the placed lane), inside the check's window of 54 to
-60%.
+channel fenced for its ties, a corridor of 30 um without cells beside each cache from
+10 um below the near cache to the core's top, and TopMetal1 strap pairs every 100 um with
+two-column via stacks. The outline is unchanged and still sized at 54% (see the
+specification, Sizes). The corridors and the channel take about 28,000 um2 of the rows,
+so the synthesized cells fill 56.3% of the rows left to them (floorplan check on the
+placed lane), inside the check's window of 54 to 60% but over the starting 54%.
 
 The lane's clock latency fell with it, since the tree no longer climbs past the caches:
 1.31 to 1.59 ns at the slow corner in the first full build and 1.20 to 1.45 ns with the

@@ -33,7 +33,8 @@ PLL = "u_pll"
 FAR_CACHE = "u_cache_bg/u_ram/u_macro"
 NEAR_CACHE = "u_cache_ref/u_ram/u_macro"
 CACHE_CHANNEL_MIN = 20.0
-COLUMN_MARGIN = 10.0  # columns start this far off the near cache, as its halo does
+COLUMN_MARGIN = 10.0  # corridors start this far off the near cache, as its halo does
+CORRIDOR = 30.0  # width of the cell-free corridor beside each cache
 TIE_MASTER = "sg13g2_tie"
 
 # Pin rules in order: name pattern, edge, part of the edge, layers.
@@ -974,13 +975,15 @@ class Check:
         if height < CACHE_CHANNEL_MIN - GRID:
             problems.append(f"channel {height:.2f} um between the caches (at least {CACHE_CHANNEL_MIN:.0f})")
 
-        # Channel and columns
+        # Channel and corridors
         channel = (min(far.box[0], near.box[0]), near.box[3], max(far.box[2], near.box[2]), far.box[1])
-        columns = {"west": (core[0], near.box[1] - COLUMN_MARGIN, near.box[0] - COLUMN_MARGIN, core[3]),
-                   "east": (near.box[2] + COLUMN_MARGIN, near.box[1] - COLUMN_MARGIN, core[2], core[3])}
-        columns = {side: box for side, box in columns.items() if box[2] - box[0] > GRID}
+        corridors = {"west": (max(core[0], near.box[0] - COLUMN_MARGIN - CORRIDOR), near.box[1] - COLUMN_MARGIN,
+                            near.box[0] - COLUMN_MARGIN, core[3]),
+                   "east": (near.box[2] + COLUMN_MARGIN, near.box[1] - COLUMN_MARGIN,
+                            min(core[2], near.box[2] + COLUMN_MARGIN + CORRIDOR), core[3])}
+        corridors = {side: box for side, box in corridors.items() if box[2] - box[0] > GRID}
         unit = FAR_CACHE.split("/")[0]
-        ties, others, in_columns = [], [], []
+        ties, others, in_corridors = [], [], []
         for name, placed in sorted(self.placed.items()):
             if name in (FAR_CACHE, NEAR_CACHE) or placed.component.status == "UNPLACED":
                 continue
@@ -989,31 +992,31 @@ class Check:
                     ties.append(name)
                 else:
                     others.append(placed.component)
-            if any(overlaps(placed.box, column) for column in columns.values()):
-                in_columns.append(placed.component.name)
+            if any(overlaps(placed.box, corridor) for corridor in corridors.values()):
+                in_corridors.append(placed.component.name)
         if others:
             problems.append(f"channel holds {plural(len(others), 'instance')} other than ties of {unit}: "
                             + ", ".join(f"{c.name} ({c.master})" for c in others[:3]))
         hard = [r for b in self.design.blockages if b["kind"] == "PLACEMENT" and not b["soft"] for r in b["rects"]]
-        for side, column in columns.items():
-            area = uncovered_area(column, hard, [])
+        for side, corridor in corridors.items():
+            area = uncovered_area(corridor, hard, [])
             if area > GRID:
-                problems.append(f"{side} column open over {area:.1f} um2 without a hard placement blockage")
-        if in_columns:
-            problems.append(f"{plural(len(in_columns), 'instance')} in the columns beside the caches: "
-                            + ", ".join(in_columns[:3]))
+                problems.append(f"{side} corridor open over {area:.1f} um2 without a hard placement blockage")
+        if in_corridors:
+            problems.append(f"{plural(len(in_corridors), 'instance')} in the corridors beside the caches: "
+                            + ", ".join(in_corridors[:3]))
 
         orients = (f"both {ORIENT_NAMES[far.component.orient]}" if far.component.orient == near.component.orient
                    else f"{ORIENT_NAMES[far.component.orient]} and {ORIENT_NAMES[near.component.orient]}")
         facing = far.pin_edge() if far.pin_edge() == near.pin_edge() else f"{far.pin_edge()} and {near.pin_edge()}"
-        spans = " and ".join(f"x {box[0]:.2f} to {box[2]:.2f}" for box in columns.values())
+        spans = " and ".join(f"x {box[0]:.2f} to {box[2]:.2f}" for box in corridors.values())
         figure = (f"{far.component.name} at ({far.box[0]:.2f}, {far.box[1]:.2f}) um, top {top_gap:.2f} um under "
                   f"the core's; {near.component.name} at ({near.box[0]:.2f}, {near.box[1]:.2f}) um; "
                   f"{orients} with pins facing {facing}, centre {offset:+.2f} um off the core's; "
                   f"channel {height:.2f} um (at least {CACHE_CHANNEL_MIN:.0f}) with {plural(len(ties), 'tie')} "
-                  f"of {unit} and {plural(len(others), 'other instance')}; columns {spans} um, "
+                  f"of {unit} and {plural(len(others), 'other instance')}; corridors {spans} um, "
                   f"y {near.box[1] - COLUMN_MARGIN:.2f} to {core[3]:.2f} um, "
-                  f"with {plural(len(in_columns), 'instance')}")
+                  f"with {plural(len(in_corridors), 'instance')}")
         self.add("caches", "caches", not problems, "; ".join(problems + [figure]))
 
     # PLL

@@ -72,9 +72,9 @@ def test_unstitched_chains_are_not_checked(good):
     ("mc_lane", "lane_channel_buffer.def", "caches",
      "channel holds 1 instance other than ties of u_cache_bg: u_win_walk.channel_buffer (sg13g2_buf_1)"),
     ("mc_lane", "lane_column_cell.def", "caches",
-     "1 instance in the columns beside the caches: u_win_walk.column_nand"),
+     "1 instance in the corridors beside the caches: u_win_walk.column_nand"),
     ("mc_lane", "lane_column_unblocked.def", "caches",
-     "east column open over 951.2 um2 without a hard placement blockage"),
+     "east corridor open over 300.0 um2 without a hard placement blockage"),
     ("mc_lane", "lane_chain_open.def", "scan chains", "chain 2 ends at net scan_q_2_0 after 1 flop"),
     ("mc_lane", "lane_block_north.def", "pin sides", "blk_valid on the north edge, not south"),
     ("mc_lane", "lane_dense.def", "utilization", "points over the 60 % ceiling"),
@@ -108,7 +108,7 @@ def test_good_lane_reports_its_caches(good):
 def test_fenced_rows_are_left_out_of_the_lane_utilization(good):
     code, output = run("mc_lane", good / "lane.def")
     figure = table(output)["utilization"][1]
-    assert "1,350 um2 of free rows, 7,874 um2 fenced for far_cache_ties and its 4 cells (29 um2) left out" in figure, \
+    assert "1,847 um2 of free rows, 7,874 um2 fenced for far_cache_ties and its 4 cells (29 um2) left out" in figure, \
         output
 
 

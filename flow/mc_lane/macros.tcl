@@ -32,9 +32,8 @@ set cache_width [expr {[$master getWidth] / double($dbu)}]
 set cache_height [expr {[$master getHeight] / double($dbu)}]
 
 # CACHES
-# Both against the north edge, centred, pins facing south. Every unit lies
-# between them and the lane's south pins, so that only the far cache's own
-# nets pass the near cache.
+# Both against the north edge, centred, pins facing south, so that the units
+# lie between them and the lane's south pins.
 set x [on_grid [expr {$core_x + ($core_width - $cache_width) / 2}] $core_x $site_width]
 set far_y [on_grid [expr {$core_top - $cache_height}] $core_y $row_height]
 set near_y [on_grid [expr {$far_y - $channel - $cache_height}] $core_y $row_height]
@@ -61,13 +60,17 @@ foreach inst [$block getInsts] {
 if {$ties == 0} { error "macros.tcl: no tie cells found in $unit" }
 puts "macros.tcl: $ties tie cells of $unit between the caches"
 
-# COLUMNS
-# The columns beside the caches carry every wire between the far cache and
-# the logic below. With cells beside the caches, global routing overflowed
-# at the near cache's lower corners, and the cells beside the far cache
-# drew another 300 nets past the near one, so the columns take no cells.
-set column_bottom [expr {round(($near_y - $halo) * $dbu)}]
-set cache_west [expr {round(($x - $halo) * $dbu)}]
-set cache_east [expr {round(($x + $cache_width + $halo) * $dbu)}]
-odb::dbBlockage_create $block [$core xMin] $column_bottom $cache_west [$core yMax]
-odb::dbBlockage_create $block $cache_east $column_bottom [$core xMax] [$core yMax]
+# CORRIDORS
+# Beside the caches a corridor of 30 um on each side carries the far cache's
+# nets past the near one and takes no cells. Cells in it drew further nets
+# across the near cache's level, and global routing overflowed where the
+# columns open into the logic, at the near cache's lower corners. The rest
+# of each column keeps its rows for buffers and logic.
+set corridor 30.0
+set corridor_bottom [expr {round(($near_y - $halo) * $dbu)}]
+set west_outer [expr {round(($x - $halo - $corridor) * $dbu)}]
+set west_inner [expr {round(($x - $halo) * $dbu)}]
+set east_inner [expr {round(($x + $cache_width + $halo) * $dbu)}]
+set east_outer [expr {round(($x + $cache_width + $halo + $corridor) * $dbu)}]
+odb::dbBlockage_create $block $west_outer $corridor_bottom $west_inner [$core yMax]
+odb::dbBlockage_create $block $east_inner $corridor_bottom $east_outer [$core yMax]
