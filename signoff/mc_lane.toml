@@ -14,16 +14,94 @@ sdc = ["constraints/mc_lane.sdc"]
 name = "shift"
 sdc = ["constraints/mc_lane.sdc"]
 
+# PORT BUDGETS
+# The lane budgets of the specification (Lane budgets), as constraints/mc_lane_budgets.tcl sets them.
 [[timing.port]]
-name = ["blk_*", "rsd_*", "fill_*", "miss_*", "pix_*", "scan_in*", "scan_out*"]
-input_ns = [0.0, 4.5]
-output_ns = [0.0, 4.5]
+name = ["blk_valid", "blk_ready"]
+input_ns = [0.0, 4.6]
+output_ns = [0.0, 6.4]
 driver = "sg13g2_buf_2"
 load_ff = 15
 
 [[timing.port]]
-name = ["rst_n", "scan_en"]
+name = "blk_data*"
+input_ns = [0.0, 5.8]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = ["rsd_valid", "rsd_ready"]
+input_ns = [0.0, 3.1]
+output_ns = [0.0, 6.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "rsd_data*"
+input_ns = [0.0, 4.6]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = ["fill_valid", "fill_pic", "fill_beat", "fill_entry*"]
+input_ns = [0.0, 4.8]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "fill_data*"
+input_ns = [0.0, 5.8]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "fill_credit*"
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = ["miss_ready", "miss_valid"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 5.9]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "miss_data*"
+output_ns = [0.0, 4.1]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = ["pix_ready", "pix_valid"]
+input_ns = [0.0, 4.8]
+output_ns = [0.0, 4.9]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "pix_data*"
+output_ns = [0.0, 3.6]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 3.8]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = "scan_en"
 input_ns = [0.0, 3.0]
+driver = "sg13g2_buf_2"
+load_ff = 15
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_ns = [0.0, 2.3]
+output_ns = [0.0, 5.9]
 driver = "sg13g2_buf_2"
 load_ff = 15
 
