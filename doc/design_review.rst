@@ -6,8 +6,11 @@ part in it. The first round found the fourteen faults below, each fixed in the
 architecture before the specification was written. The second round added cases 15 to
 19, which the specification settles. The third round reviewed the floorplan at 54%
 (one strip along the south edge, lanes against the north edge) on its placed trial,
-before it was routed, and added cases 20 to 24. Each row names the test or run that
-shows the fix holds.
+before it was routed, and added cases 20 to 24. Release 1.0 was then reviewed for what a
+chip team needs before it accepts the hand-off (cases 25 to 28), and the changes of
+release 1.1 (the lane's floorplan, its budgets and the grids' via stacks) were reviewed
+against the requirements by a reviewer who had no part in them (cases 29 to 34). Each row
+names the test or run that shows the fix holds.
 
 .. list-table::
    :header-rows: 1
@@ -197,3 +200,83 @@ shows the fix holds.
        across both levels, which the flat clock check measures.
      - Clock check across both levels on the final netlists (record Release 1.0):
        insertion 3.329 ns, skew 0.518 ns.
+   * - 25
+     - The top drove 72 block and 11 fill bits into lane inputs up to 5.32 ns after the
+       lane's mean clock, against the lane's input budget of 4.5 ns, and every lane bus
+       had the same budget whatever the distance of its source. The lane was signed off
+       in a context that the top did not give it.
+     - high
+     - Budgets by port group, derived from the routed top (specification, Lane budgets);
+       the top's flow closes against budget views of the lane.
+     - Budget check in ``make signoff`` on every pin of every lane copy, both modes and
+       corners (record Release 1.1).
+   * - 26
+     - Every wire between the lane's south pins and its logic above the caches passed the
+       cache level in two 106 um columns: 601 nets, and 5,488 tracks over capacity at
+       global routing.
+     - high
+     - Caches against the north edge with every unit below them, corridors beside them,
+       narrow via stacks under the lane's straps.
+     - Global route of the lane after the tree: no overflow (record Lane floorplan from
+       its data flow).
+   * - 27
+     - Global routing of the top left 228 tracks over capacity at the junction of the two
+       write buffers.
+     - medium
+     - Narrow via stacks under the strip's straps; seven floorplan candidates at the
+       junction did not help. 168 tracks stay over capacity along the strip, which
+       detailed routing clears (open).
+     - Record Top junction; global route of the top of release 1.1.
+   * - 28
+     - Smaller findings: tool names in CI and a make target; a test of a build script; a
+       generated case that no bench ran; a keep-out message that named Metal2 open; the
+       top's power without the lanes' workload power; equivalence resting on random
+       cycles for 128 and 47 points.
+     - low
+     - Presence check and step names in ``tools/``; the test and the case removed; the
+       message says what is checked; the lane's power measured on its share of the
+       workload; the points and their cause in the checks document.
+     - CI; floorplan check's bad cases; lane sign-off's power on ``+test=workload``.
+   * - 29
+     - With the columns beside the caches empty, the lane's cells filled 58.8% of the rows
+       left to them, against the starting utilization of 54%, while the plan still said
+       54%.
+     - high
+     - Corridors of 30 um instead of empty columns (56.3%); the outline stays sized at
+       54%, since a lane large enough for 54% after the corridors (about 31,000 um2 more
+       rows) would take it over its 900,000 um2 goal and the die over 4,660,000 um2. The
+       figure is listed as a miss of the starting 54%.
+     - Floorplan check on the placed lane (utilization); global route without overflow.
+   * - 30
+     - The plan gave two lane latencies (1.27 ns in the specification, 1.8525 ns in the
+       floorplan's clock section), and none of release 1.1's clock figures. Balanced to
+       the old latency, a lane's registers would be clocked about 0.53 ns early.
+     - medium
+     - The lane latency is measured on each routed lane and read by the top's balance
+       from the lane's views; the documents quote release 1.1's figures.
+     - Flat clock check across both levels and budget check (record Release 1.1).
+   * - 31
+     - The static drop quoted was release 1.0's, though both grids changed.
+     - low
+     - Quoted from release 1.1's sign-off.
+     - IR check and IR split (record Release 1.1).
+   * - 32
+     - ``blk_data``'s budget of 5.8 ns did not follow the stated rule from the release's own
+       arrival (5.541 + 0.3 rounds to 5.9).
+     - low
+     - The rule is stated on the builds that set the budgets (latest 5.493 ns); the
+       release's arrivals stay within the budgets without the margin.
+     - Budget check.
+   * - 33
+     - The read side said a lane needs 15 line pairs a macroblock at worst; the throughput
+       figures give 80 over four lanes, 20.
+     - low
+     - Corrected to 20 (27 possible).
+     - Specification, Read side and Throughput.
+   * - 34
+     - The top's grid holds a strap pair at x = 42.50 and 49.34 um that its script does
+       not ask for; the AXI port registers' rows depend on it.
+     - low
+     - None in this release: the pair is drawn on every build, and sign-off's supply
+       check finds every rail connected. Listed as open.
+     - Sign-off's power grid check of the top.

@@ -10,9 +10,11 @@ the lanes hold no cells, and the syntax and residual wires run down them from th
 north edge to the strip.
 
 The flow's hooks find every lane, macro, pin group and the PLL by query, so a change
-of size moves them with the outline. The figures below are those of the routed lane
-of run lane-route-3 and of the routed top of run top-route-3, which is built on that
-lane's views.
+of size moves them with the outline. The lane's caches, its power grid, the lane port
+budgets and the top's power grid describe release 1.1 (runs lane-route-4 and
+top-route-4, record Release 1.1). The other figures below are those of release 1.0, the
+routed lane of run lane-route-3 and the routed top of run top-route-3; the top's
+floorplan and the lane's pins did not change between them.
 
 Outline
 -------
@@ -70,77 +72,88 @@ rows, exactly what the sizing model counts.
 Caches
 ~~~~~~
 
-Both caches (416.64 x 118.78 um) are centred across the lane in its lower half at
-x = 106.08 um, which leaves a column of 106.08 um on either side.
-``flow/mc_lane/macros.tcl`` asks for a 60 um band below the reference cache and an
-80 um band between the two, and puts each cache on the row grid:
+Data enter the lane at its south edge and leave it there, and the caches sit at the far
+end of that path: blocks and fills come in, the tag store and the read walk address the
+caches, and the filter, reconstruction and pixel output carry the samples back to the
+pins. Nothing needs to stand beyond the caches, so both stand against the north edge,
+centred across the lane, in R0 with their pins facing south (``flow/mc_lane/macros.tcl``):
 
-.. list-table:: Caches in lane-route-3
+.. list-table:: Caches in lane-route-4 (lower left corners, um)
    :header-rows: 1
 
    * - Macro
      - Orientation
-     - Place (lower left, um)
+     - Place
      - Pins face
-   * - ``u_cache_ref/u_ram/u_macro``
-     - MX
-     - 106.08, 64.26
-     - north
-   * - ``u_cache_bg/u_ram/u_macro``
+   * - ``u_cache_bg/u_ram/u_macro`` (far)
      - R0
-     - 106.08, 264.60
+     - 106.08, 1300.32
+     - south
+   * - ``u_cache_ref/u_ram/u_macro`` (near)
+     - R0
+     - 106.08, 1137.78
      - south
 
-The band between the two pin edges is 81.56 um high and the band below 60.48 um. The
-caches end at 383.38 um, well below the middle of the lane at 712.53 um.
+- The far cache's top is 2.18 um under the core's top. A 43.76 um channel separates the
+  two, and an exclusive region holds the far cache's 110 tie cells there, at its pins, and
+  no other cell.
+- A corridor of 30 um beside each cache (x 66.08 to 96.08 and 532.72 to 562.72 um, from
+  10 um below the near cache to the core's top) takes no cells. The corridors carry the far
+  cache's nets past the near one, and the rest of each column keeps its rows. About 180
+  nets cross a cache's level (``flow/cache_crossings.py``), against 601 when the caches
+  stood in the lower part of the lane with logic above them.
+- With cells right beside the caches, global routing overflowed where the columns open
+  into the logic, at the near cache's lower corners. With no cells in the whole columns it
+  did not, but 59,000 um2 of rows were then left to wires and the far cache's nets had no
+  place for a buffer (record Lane floorplan from its data flow).
 
-The band between the caches was meant for the tag store and the lockstep read pipe,
-and the band below for the fill buffers and the output registers. Nothing holds the
-placer to that, and in the routed lane the units stand as follows:
+Every unit then lies between the near cache and the pins, and the placer orders them by
+the data flow:
 
-.. list-table:: Registers of each unit in lane-route-3 (10th to 90th percentile of their places)
+.. list-table:: Registers of each unit in lane-route-4 (10th to 90th percentile of their places)
    :header-rows: 1
 
    * - Unit
      - Registers
      - x (um)
      - y (um)
-   * - ``fill_write``
-     - 535
-     - 14 to 380
-     - 15 to 276
-   * - ``rsd_fifo``
-     - 581
-     - 431 to 605
-     - 45 to 503
    * - ``blk_queue``
      - 331
-     - 12 to 290
-     - 401 to 514
+     - 20 to 228
+     - 23 to 155
+   * - ``fill_write``
+     - 535
+     - 288 to 435
+     - 34 to 280
+   * - ``rsd_fifo``
+     - 581
+     - 458 to 606
+     - 53 to 329
    * - ``pix_out``
      - 161
-     - 452 to 609
-     - 525 to 677
+     - 510 to 611
+     - 378 to 533
    * - ``recon``
      - 43
-     - 414 to 611
-     - 541 to 699
-   * - ``win_walk``
-     - 1,688
-     - 48 to 530
-     - 548 to 937
-   * - ``diff_filter``
-     - 1,023
-     - 291 to 572
-     - 953 to 1391
+     - 508 to 601
+     - 491 to 590
    * - ``tag_store``
      - 736
-     - 7 to 239
-     - 1013 to 1383
+     - 19 to 375
+     - 605 to 850
+   * - ``diff_filter``
+     - 1,023
+     - 240 to 583
+     - 654 to 1074
+   * - ``win_walk``
+     - 1,688
+     - 32 to 410
+     - 238 to 1066
 
-The band between the caches holds fill-buffer and residual registers (130 and 53 of
-them), and the tag store stands near the top of the lane, about 800 um above the
-caches. The lane still meets timing (see Lane port budgets).
+The port registers of the block, fill and residual queues stand at the pins, the tag
+store and the filter below the caches, and the pixel output between the filter and the
+pins. The outline is unchanged and still sized at 54%. The corridors and the channel take
+about 28,000 um2 of rows, so the synthesized cells fill 56.3% of the rows left to them.
 
 Pins
 ~~~~
@@ -199,101 +212,31 @@ kept in bit order, and the pin placer chooses the places on Metal2 and Metal4.
 Power
 ~~~~~
 
-Metal1 rails run along the rows. TopMetal1 straps 4 um wide cross them, VSS from
-x = 12.96 um and VDD from 37.96 um, each every 50 um (13 VSS and 12 VDD straps), and
-they are the lane supply pins. The caches' supply pins run upright on Metal4, so
-Metal5 straps 2 um wide, every 11.2 um for each net, run across each cache and join
-its pins to the TopMetal1 straps above. The top reaches the lane only through vias
-from its TopMetal2 straps onto these pins. Sign-off reads a static drop of 0.035% on
-``VDD`` in the lane (record Release 1.0).
+Metal1 rails run along the rows. TopMetal1 straps 4 um wide cross them in VSS and VDD
+pairs, VSS from x = 12.96 um and VDD from 62.96 um, each every 100 um, and they are the
+lane supply pins. Each strap drops a via stack to every rail, and each via of a stack has
+two columns of cuts. Stacks as wide as the strap took every vertical track under it on
+Metal2 to Metal5; with the pairs every 50 um that was a fifth of the vertical tracks
+beside the caches. The caches' supply pins run upright on Metal4, so Metal5 straps 2 um
+wide, every 11.2 um for each net, run across each cache and join its pins to the
+TopMetal1 straps above. The top reaches the lane only through vias from its TopMetal2
+straps onto these pins.
 
 Lane port budgets
 -----------------
 
-Every data port of the lane is registered inside the lane, and the top drives every
-lane input from a register and takes every lane output into a register. A path across
-the lane boundary is therefore one register-to-register path, split at the lane pin,
-with 7.482 - 0.22 = 7.262 ns to share. The top gets the larger share because its side
-carries the long wires. Blocks run from the dispatch at the east end of the strip to
-lane 0, and fills from the read master at the west end to lane 3, each up to about
-2 mm with four loads. The lane side is a port buffer and a short wire to a register
-near the pin.
+The budgets are derived in the specification (Lane budgets) and stand in
+``constraints/mc_lane_budgets.tcl``, which the lane's constraints source. Inputs are
+driven by ``sg13g2_buf_2`` and the clock by ``sg13g2_buf_8``, the lane tap of the top
+tree. Outputs see 15 fF, a repeater at the pin. The lane's timing views are written
+without the drivers, because the timing model would count a driving cell into every arc.
 
-The budgets of ``constraints/mc_lane.sdc`` count from the lane's register nearest its
-mean clock arrival:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Lane ports
-     - Input delay (min, max)
-     - Output delay (min, max)
-     - Time left inside the lane at 7.482 ns
-   * - ``blk_*``, ``rsd_*``, ``fill_*``, ``miss_*``, ``pix_*``
-     - 0.0, 4.5 ns
-     - 0.0, 4.5 ns
-     - 2.76 ns
-   * - ``scan_in``, ``scan_out``
-     - 0.0, 4.5 ns
-     - 0.0, 4.5 ns
-     - 2.76 ns
-   * - ``rst_n``
-     - 0.0, 3.0 ns
-     -
-     - 4.26 ns for the lane's reset tree
-   * - ``scan_en`` (not in func)
-     - 0.0, 3.0 ns
-     -
-     - 4.26 ns for the lane's enable tree
-
-``rst_n`` comes from the top's core reset synchronizer and ``scan_en`` from the top's
-port through the top's buffer tree. Both fan out to every flop of the lane, so the lane
-keeps most of the cycle for its own tree. The top's ``scan_en`` port has 1.0 ns and
-its ``scan_in`` and ``scan_out`` ports 2.0 ns (``constraints/ickworth_mc.sdc``), which
-leaves the top tree 2.0 ns to the four lanes. A minimum of 0.0 ns on both sides means
-that no data may change before the mean clock edge, which is what each level's hold
-repair holds.
-
-Inputs are driven by ``sg13g2_buf_2`` and the clock by ``sg13g2_buf_8``, the lane tap
-of the top tree. Outputs see 15 fF, a repeater at the pin. The lane's timing views are
-written without the drivers, because the timing model would count a driving cell into
-every arc.
-
-The routed lane holds its side. Its final ECO report (lane-route-3, the flow's
-constraints, setup at the slow corner and hold at the fast one) gives:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Check
-     - Worst path
-     - Slack
-   * - Setup
-     - ``u_diff_filter.h_group[0]`` to ``u_diff_filter.beat_pred[21]``
-     - +0.182 ns
-   * - Setup at the ports
-     - no port among the five worst endpoints, the fifth at +0.22 ns
-     - +0.22 ns or more
-   * - Recovery
-     - ``rst_n`` to ``u_win_walk.u_miss_queue.store[7][23]``, 3.30 ns through the reset
-       tree
-     - +0.46 ns
-   * - Hold
-     - to ``u_cache_ref/u_ram/u_macro/A_ADDR[1]``
-     - +0.086 ns
-
-The top does not keep to its share on every pin. Neither the flow nor sign-off holds
-it to the lane budgets, because the top times each lane path through the lane timing
-view to the lane's register. We took the registers of a lane to see the clock at its
-pin plus its mean latency of 1.8525 ns. In the func mode timing of top-route-3 at the
-slow corner, 83 of the 1,504 lane inputs (72 block data and 11 fill inputs) get their
-data more than 4.5 ns after that mean, the latest being lane 0's ``blk_data[114]`` at
-5.32 ns. At 7 of the 336 lane outputs (``blk_ready``, ``rsd_ready`` and
-``miss_valid``) the top side takes more than 4.5 ns, up to 5.76 ns behind lane 1's
-``blk_ready``. These paths meet because the lane side of each is shorter than its
-2.76 ns. The worst setup path of the top in the final report is one of them, from
-``u_blk_dispatch.blk_data[73]`` to lane 0 with 0.105 ns to spare. A lane that used its
-whole share on these pins would fail at the top.
+The top's flow reads the lane's budget views (``flow/lane_budget_views.py``): the lane's
+own views with every port arc replaced by its budget, counted from the lane's mean clock
+latency at that corner. Until then the top timed each lane path through the lane's view
+to the lane's register, so nothing held it to its share, and 83 inputs and 7 outputs
+were over the 4.5 ns that every port group then had. The top's final timing and sign-off
+read the lane's own views, and the budget check holds the routed top to the budgets.
 
 Top
 ---
@@ -504,9 +447,11 @@ Power
 
 Metal1 rails run along the strip rows. TopMetal1 straps 4 um wide stand in VSS and
 VDD pairs, 2 um apart, every 167.16 um, a quarter of the lane pitch of 668.64 um. Each
-strap in the strip drops a via stack to every rail through the signal layers. At this
-spacing the strip's drop is still a small part of its share, and the stacks take fewer
-of the tracks that its buses need. The pairs are placed so that one runs up the middle
+strap in the strip drops a via stack to every rail through the signal layers, and each
+via of a stack has two columns of cuts. At this spacing the strip's drop is still a small
+part of its share, and the stacks take fewer of the tracks that its buses need. Stacks as
+wide as the strap took every vertical track under a strap and half of the horizontal ones
+beside it, and global routing overflowed there at the junction of the write buffers. The pairs are placed so that one runs up the middle
 of each channel (x = 648.72, 1317.36 and 1986.00 um), where it has no rails below it
 and joins the TopMetal2 straps over the lanes to the strip's grid. In
 top-route-3 the strip's pairs run from the south edge to the lanes' halo, the pair

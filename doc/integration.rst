@@ -470,46 +470,76 @@ Lane budgets
 
 Every data port of the lane is registered inside the lane, and the top drives each
 lane input from a register and takes each lane output into a register. A path across
-the lane's edge is one register-to-register path of 7.482 - 0.22 = 7.26 ns, split at the
-lane pin. The top's side carries the long wires, which serve four lanes along the
-strip, and the lane's side only a port buffer and a short wire. On
-our estimates the top needs about 2.4 ns of an input path (clock to output, 1.2 ns of
-wire and repeaters, 0.7 ns of skew between the levels) and the lane about 0.6 ns
-(0.4 ns of port buffer and wire, setup). For an output the lane needs about 0.85 ns and
-the top about 2.1 ns. The top therefore gets the larger share:
+the lane's edge is one register-to-register path of 7.482 - 0.22 = 7.262 ns, split at the
+lane pin. The budgets are derived in the specification (Lane budgets) from the routed
+top's latest arrivals and requirements at the farthest lane, with 0.3 ns of margin, and
+stand in ``constraints/mc_lane_budgets.tcl``. As built at release 1.1, counted from the
+lane's mean register clock:
 
 .. list-table::
    :header-rows: 1
 
    * - Lane ports
-     - Outside the lane (min, max)
-     - Left inside the lane
-   * - ``blk_*``, ``rsd_*``, ``fill_*``, ``miss_*``, ``pix_*``, ``scan_in``, ``scan_out``
-     - 0.0, 4.5 ns
-     - 2.76 ns
-   * - ``rst_n``, ``scan_en``
+     - Input delay (min, max)
+     - Output delay (min, max)
+   * - ``blk_valid``, ``blk_ready``
+     - 0.0, 4.6 ns
+     - 0.0, 6.4 ns
+   * - ``blk_data``
+     - 0.0, 5.8 ns
+     -
+   * - ``rsd_valid``, ``rsd_ready``
+     - 0.0, 3.1 ns
+     - 0.0, 6.0 ns
+   * - ``rsd_data``
+     - 0.0, 4.6 ns
+     -
+   * - ``fill_valid``, ``fill_pic``, ``fill_beat``, ``fill_entry``
+     - 0.0, 4.8 ns
+     -
+   * - ``fill_data``
+     - 0.0, 5.8 ns
+     -
+   * - ``fill_credit``
+     -
+     - 0.0, 3.6 ns
+   * - ``miss_ready``, ``miss_valid``
+     - 0.0, 3.3 ns
+     - 0.0, 5.9 ns
+   * - ``miss_data``
+     -
+     - 0.0, 4.1 ns
+   * - ``pix_ready``, ``pix_valid``
+     - 0.0, 4.8 ns
+     - 0.0, 4.9 ns
+   * - ``pix_data``
+     -
+     - 0.0, 3.6 ns
+   * - ``rst_n``
+     - 0.0, 3.8 ns
+     -
+   * - ``scan_en``
      - 0.0, 3.0 ns
-     - 4.26 ns for the lane's reset and enable trees
+     -
+   * - ``scan_in``, ``scan_out``
+     - 0.0, 2.3 ns
+     - 0.0, 5.9 ns
 
-Both budgets count from the lane's mean register clock. ``rst_n`` and ``scan_en`` reach
-all flops of the lane, so the lane keeps most of the cycle for its tree. The top's
-``scan_en`` port has 1.0 ns, which leaves the top's tree 2.0 ns to the four lanes. Every
-lane pin is on the lane's south edge, facing the strip, with the block, fill and miss
-pins in the lane's west 380 um.
+The same budgets hold in ``shift``, at 37.037 ns. The lane closes to them in both modes,
+and the routed top keeps every pin of every copy within them in both modes at both
+corners (budget check, record Release 1.1): its least margin is 0.259 ns on a maximum
+(``u_lane0/blk_data[131]``) and 0.145 ns on a minimum (``u_lane0/fill_data[100]``).
+The top's flow reads budget views of the lane, whose port arcs are these budgets, so a
+change of the top is closed against the budgets and not against the lane's own timing.
+``scan_en`` is held constant in both sign-off modes, so only the lane's own budget
+applies to it. Every lane pin is on the lane's south edge, facing the strip, with the
+block, fill and miss pins in the lane's west 380 um.
 
-The lane's clock latency from its ``clk`` pin to its registers is 1.691 to 2.001 ns
-(mean 1.853 ns) at the slow corner, measured on the routed lane of run lane-route-3 at
-the clock slew that the top's tap gives the pin. That is more than the first split of
-1.8 ns for the lane's tree, which was only a plan. The specification's limits on
-insertion and skew apply across both levels, and the top balances its taps against the
-lane's mean latency.
-
-Both sides hold in the routed layouts. In the flow's report after the lane's ECO (run
-lane-route-3) the lane's worst setup path has +0.182 ns at the slow corner and its worst
-hold path +0.086 ns at the fast corner. The top's worst path into a lane pin has
-+0.106 ns of setup at the slow corner (``u_lane0/blk_data[73]``, timed against the
-lane's views). Timed flat across both levels (release 1.0) the worst setup is +0.109 ns
-(func, slow) and the worst hold +0.020 ns (func, fast), +4.842 and +0.034 ns in shift.
+The lane's clock latency from its ``clk`` pin to its registers is 1.227 to 1.443 ns
+(mean 1.271 ns) at the slow corner, measured on the routed lane of run lane-route-4 at
+the clock slew that the top's tap gives the pin, within the first split of 1.8 ns. The
+top balances its taps against the lane's mean latency, so a lane's clock pin sees the
+clock 1.31 to 1.36 ns after ``u_pll/CLKOUT``.
 
 Timing exceptions
 -----------------

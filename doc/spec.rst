@@ -441,8 +441,8 @@ Read side
 ``miss_arb`` grants lanes' misses in round-robin order. A lane is granted at most once
 in any 20 cycles (the fill spacing), so that one lane's four or more outstanding
 misses cannot take the read channel in a group while the other lanes wait. With every
-line missed, a lane can take 27 line pairs in 540 cycles, against the 15 that the worst
-macroblock needs on average per lane.
+line missed, a lane can take 27 line pairs in 540 cycles, against the 20 that the worst
+macroblock needs on average per lane (80 over four lanes, see Throughput).
 
 ``miss_arb`` gives a registered one-cycle grant, at most one every two cycles.
 ``axi_rd`` issues, for each granted miss, two bursts on the AR channel: the reference
@@ -651,6 +651,202 @@ was tried at placement and failed on two counts (record Floorplan at 54%): every
 that could go north has wide, unregistered paths to units that must stay south beside
 their macros, and a north strip of 40 to 50 um cannot carry the block, residual and fill
 buses that run along it. One strip holds them all.
+
+Lane budgets
+------------
+
+Every data port of the lane is registered inside the lane, and the top drives every lane
+input from a register and takes every lane output into a register (clock, reset and scan
+ports aside). A path across the lane boundary is therefore one register-to-register path
+of ``core_clk``, split at the lane pin. At the slow corner it has the period less the setup
+uncertainty, 7.482 - 0.22 = 7.262 ns, to share. A budget is the top's part of that path, as
+an input or output delay counted from the mean clock arrival at the lane's registers; the
+lane keeps the rest. Both levels are timed with the same 5% derates.
+
+Clock split
+~~~~~~~~~~~
+
+The architecture's first split gives the lane's own tree 1.8 ns and the top 2.8 ns to each
+lane's clock pin. The routed lane's tree reaches its registers 1.23 to 1.44 ns after its
+clock pin (mean 1.27 ns, slow corner), and the top's tree reaches the four clock pins
+1.31 to 1.36 ns after ``u_pll/CLKOUT``. The top balances each lane's clock pin against the
+lane's mean latency (``flow/top_clock_balance.tcl``), so the lane's registers are clocked
+with the top's own within the skew limit. A budget then holds the top's clock-to-output,
+logic and wire to the farthest lane, and the skew between the two clocks.
+
+Rule
+~~~~
+
+- The maximum of each port group is the latest arrival (inputs) or requirement (outputs)
+  that the routed top gave at any of the four lanes, over the three builds that set the
+  budgets (release 1.0's top and two tops on the new lane floorplan, all built against the
+  lane's own views), plus a margin of 0.3 ns, rounded up to 0.1 ns. The margin covers a
+  rebuild of the top, whose placement moved these figures by up to 0.9 ns between those
+  builds. The release's own figures are in the table below; since the top's flow now closes
+  against the budgets, they stay within them without that margin.
+- Where the lane's side then had less than 0.2 ns left, the budget was lowered to leave it
+  that (``blk_ready``, ``rsd_ready``, the fill control inputs and ``miss_ready``).
+- Every minimum is 0.0 ns: no data may change before the mean clock edge at the lane's
+  registers. The top's earliest arrival at the fast corner is 0.145 ns after that edge, and
+  a higher minimum would buy the lane little.
+- ``scan_en`` keeps the lane's own 3.0 ns. The top holds it constant by case analysis in
+  both sign-off modes, so no top path reaches its pin there.
+
+The lane's constraints (``constraints/mc_lane_budgets.tcl``) set the budgets. The top's
+flow reads budget views of the lane, whose port arcs put each budget at the lane's pin,
+so that the top's repair closes to them. The top's final timing reads the lane's own views,
+and a budget check (see the checks document) holds every pin of every copy to its budget
+in both modes at both corners.
+
+.. list-table:: Budgets and the routed figures at the release (ns, func; the top's latest at
+   the slow corner, its earliest at the fast one; lane slack on its own constraints)
+   :header-rows: 1
+
+   * - Ports
+     - Direction
+     - Budget max
+     - Top's latest
+     - Lane setup slack
+     - Top's earliest
+     - Lane hold slack
+   * - ``blk_valid``
+     - in
+     - 4.6
+     - 3.709
+     - +0.205
+     - 0.301
+     - +0.249
+   * - ``blk_data``
+     - in
+     - 5.8
+     - 5.541
+     - +0.415
+     - 0.153
+     - +0.089
+   * - ``blk_ready``
+     - out
+     - 6.4
+     - 5.521
+     - +0.268
+     - 0.354
+     - +0.188
+   * - ``rsd_valid``
+     - in
+     - 3.1
+     - 1.901
+     - +1.117
+     - 0.202
+     - +0.254
+   * - ``rsd_data``
+     - in
+     - 4.6
+     - 3.571
+     - +1.130
+     - 0.159
+     - +0.085
+   * - ``rsd_ready``
+     - out
+     - 6.0
+     - 4.871
+     - +0.733
+     - 0.295
+     - +0.167
+   * - ``fill_valid``, ``fill_pic``, ``fill_beat``, ``fill_entry``
+     - in
+     - 4.8
+     - 4.037
+     - +0.767
+     - 0.176
+     - +0.158
+   * - ``fill_data``
+     - in
+     - 5.8
+     - 5.191
+     - +0.294
+     - 0.145
+     - +0.086
+   * - ``fill_credit``
+     - out
+     - 3.6
+     - 2.668
+     - +2.760
+     - 0.345
+     - +0.243
+   * - ``miss_ready``
+     - in
+     - 3.3
+     - 2.128
+     - +1.203
+     - 0.278
+     - +0.194
+   * - ``miss_valid``
+     - out
+     - 5.9
+     - 4.503
+     - +0.589
+     - 0.359
+     - +0.242
+   * - ``miss_data``
+     - out
+     - 4.1
+     - 3.500
+     - +1.996
+     - 0.321
+     - +0.288
+   * - ``pix_ready``
+     - in
+     - 4.8
+     - 4.064
+     - +0.356
+     - 0.316
+     - +0.188
+   * - ``pix_valid``
+     - out
+     - 4.9
+     - 4.036
+     - +1.242
+     - 0.367
+     - +0.321
+   * - ``pix_data``
+     - out
+     - 3.6
+     - 2.915
+     - +2.413
+     - 0.160
+     - +0.275
+   * - ``rst_n``
+     - in
+     - 3.8
+     - 3.230
+     - +0.340
+     - 0.632
+     - +0.153
+   * - ``scan_in``
+     - in
+     - 2.3
+     - 1.308
+     - +3.988
+     - 0.172
+     - +0.092
+   * - ``scan_out``
+     - out
+     - 5.9
+     - 4.349
+     - +0.471
+     - 0.248
+     - +0.166
+   * - ``scan_en``
+     - in
+     - 3.0
+     - not timed
+     - 
+     - not timed
+     - 
+
+Every minimum budget is 0.0 ns. In ``shift`` the same budgets apply at 37.037 ns, and the
+top's figures are within 0.01 ns of those above. Of the lane's setup slack, what the lane
+uses is 7.262 ns less the budget and the slack; the sum of both sides' use stays under
+7.262 ns on every group, which flat timing across both levels also shows.
 
 Timing exceptions
 -----------------
