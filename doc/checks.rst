@@ -556,75 +556,48 @@ and the five worst pins of the interface.
 Results
 ~~~~~~~
 
-We ran the check on the routed lane and top of the release revision. Each session took
-16 to 19 s. The max figures at the slow corner:
+On release 1.0's routed lane and top, with 4.5 ns on every lane bus and 3.0 ns on
+``rst_n``, the check failed 13 items, all at the slow corner: 72 ``blk_data`` and 11 fill
+inputs up to 5.320 ns (``u_lane0/blk_data[114]``), and ``blk_ready``, ``rsd_ready``,
+``miss_valid`` and ``scan_out`` outputs up to 5.758 ns (``u_lane1/blk_ready``). They met
+timing only because the lane's side of these paths was shorter than its share.
+
+On release 1.1, with the budgets of the specification (Lane budgets) and the top's flow
+closed against them, every item passes (record Release 1.1). Each session takes 16 to
+19 s. The least margins, func at the slow corner for the max and at the fast corner for
+the min:
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Budget (ns)
+   * - Ports
+     - Budget max (ns)
      - Worst max (ns)
-     - Pins over
-     - Worst pin
-   * - ``blk`` inputs
-     - 4.5
-     - 5.320
-     - 72
-     - ``u_lane0/blk_data[114]``
-   * - ``blk`` output
-     - 4.5
-     - 5.758
-     - 4
-     - ``u_lane1/blk_ready``
-   * - ``rsd`` inputs, output
-     - 4.5
-     - 4.229, 4.874
-     - 0, 3
-     - ``u_lane3/rsd_ready``
-   * - ``fill`` inputs
-     - 4.5
-     - 5.128
-     - 11
-     - ``u_lane3/fill_entry[3]``
-   * - ``fill_credit``
-     - 4.5
-     - 2.969
-     - 0
-     - ``u_lane3/fill_credit[1]``
-   * - ``miss`` input, outputs
-     - 4.5
-     - 3.199, 5.265
-     - 0, 1
-     - ``u_lane3/miss_valid``
-   * - ``pix`` input, outputs
-     - 4.5
-     - 4.108, 4.425
-     - 0, 0
-     - ``u_lane0/pix_valid``
+     - Least min (ns)
+   * - ``blk_data``
+     - 5.8
+     - 5.481 (``u_lane0/blk_data[138]``)
+     - 0.132 (``u_lane3/blk_data[39]``)
+   * - ``fill_data``
+     - 5.8
+     - 5.177 (``u_lane3/fill_data[67]``)
+     - 0.139 (``u_lane0/fill_data[127]``)
    * - ``rst_n``
-     - 3.0
-     - 3.196 (``func``)
-     - 2
-     - ``u_lane3/rst_n``
-   * - ``scan_in``, ``scan_out``
-     - 4.5
-     - 1.966, 5.560
-     - 0, 4
-     - ``u_lane2/scan_out[0]``
+     - 3.8
+     - 3.357 (``u_lane0/rst_n``)
+     - 0.933
+   * - ``fill`` control
+     - 4.8
+     - 4.179 (``u_lane3/fill_entry[3]``)
+     - 0.276
+   * - ``blk_ready``
+     - 6.4
+     - 5.669 (``u_lane0/blk_ready``)
+     - 0.277
 
-In ``shift`` the worst figures of each row are within 0.011 ns (max) and 0.044 ns (min)
-of these, since both modes share the tree, though single pins differ by up to 0.21 ns. At
-the fast corner every max figure is at most 3.285 ns, and the least min figure is 0.081 ns
-(``u_lane0/fill_data[58]``), so no hold budget is missed. The check fails 13 items, all
-at the slow corner. ``scan_en`` is held constant by case analysis in both sign-off modes,
-so no session times its pins. In the flow's mode, which leaves it free, it reaches the
-lanes 3.317 ns after their mean clock (``u_lane3``), over its 3.0 ns.
-
-The block and fill inputs agree with the release's own count (72 and 11 bits, up to
-5.32 ns). The release's flat timing met setup and hold in both modes, so every pin over
-budget still meets timing, because the lane's side of these paths is shorter than its
-share.
+In ``shift`` the figures are within 0.01 ns of these. ``scan_en`` is held constant by case
+analysis in both sign-off modes, so no session times its pins, and the report lists them
+as unconstrained.
 
 How it was seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -654,14 +627,15 @@ session's form, one lane and one pin of each port group, all within the lane's b
 The tests also run the script with a stand-in timer that writes the case's figures, one
 that exits with an error, and without a SPEF, and check the pending rows.
 
-Results of the four checks
---------------------------
+Results of the own checks
+-------------------------
 
-``make own-checks`` runs the four checks and fails if any fails. A known miss can stand in
+``make own-checks`` runs flat timing, the clock check, the PLL supply check, the IR split
+and the lane budget check, and fails if any fails. A known miss can stand in
 ``signoff/pending`` as ``SCRIPT.ITEM`` (``flat_timing.setup/func/slow_1p08V_125C``,
-``vdda_ir.drop_VDDA``) with its reason, as for the floorplan check. Neither level is
-routed and signed off yet, so every target now stops at ``not available yet``. We ran each
-script on what exists:
+``vdda_ir.drop_VDDA``) with its reason, as for the floorplan check. Before either level
+was routed, every target stopped at ``not available yet``, and we ran each of the first
+four scripts on what existed:
 
 .. list-table::
    :header-rows: 1

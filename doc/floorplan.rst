@@ -117,42 +117,45 @@ the data flow:
      - Registers
      - x (um)
      - y (um)
-   * - ``blk_queue``
-     - 331
-     - 20 to 228
-     - 23 to 155
-   * - ``fill_write``
-     - 535
-     - 288 to 435
-     - 34 to 280
-   * - ``rsd_fifo``
-     - 581
-     - 458 to 606
-     - 53 to 329
    * - ``pix_out``
      - 161
-     - 510 to 611
-     - 378 to 533
+     - 462 to 611
+     - 23 to 136
+   * - ``blk_queue``
+     - 331
+     - 21 to 234
+     - 23 to 163
+   * - ``fill_write``
+     - 535
+     - 284 to 432
+     - 49 to 306
+   * - ``rsd_fifo``
+     - 581
+     - 422 to 600
+     - 189 to 431
    * - ``recon``
      - 43
-     - 508 to 601
-     - 491 to 590
+     - 458 to 593
+     - 102 to 484
    * - ``tag_store``
      - 736
-     - 19 to 375
-     - 605 to 850
+     - 36 to 445
+     - 624 to 816
    * - ``diff_filter``
      - 1,023
-     - 240 to 583
-     - 654 to 1074
+     - 216 to 598
+     - 760 to 1259
    * - ``win_walk``
      - 1,688
-     - 32 to 410
-     - 238 to 1066
+     - 22 to 487
+     - 257 to 1108
 
-The port registers of the block, fill and residual queues stand at the pins, the tag
-store and the filter below the caches, and the pixel output between the filter and the
-pins. The outline is unchanged and still sized at 54%. The corridors and the channel take
+The block, fill and pixel port registers stand at the pins, the residual queue and the
+reconstruction just above them, the window walk over most of the lane's height, and the
+tag store and the filter below the caches. Some of the filter's registers stand beside
+the near cache, outside the corridors.
+
+The outline is unchanged and still sized at 54%. The corridors and the channel take
 about 28,000 um2 of rows, so the synthesized cells fill 56.3% of the rows left to them.
 
 Pins
@@ -562,11 +565,12 @@ one, and ``clk_out`` within 0.003 ns of the 750 port registers' mean.
 Utilization
 -----------
 
-Both levels are held to the specification's starting utilization. The synthesized
+Both outlines are sized at the specification's starting utilization. The synthesized
 standard-cell area must fill at least 54% of the free row area, and the floorplan
 check allows up to 60%. The lanes reach the north edge, so the strip holds every free
 row of the top and the top's figure is the strip's. The check counts each synthesized
-cell at its own area:
+cell at its own area, and leaves out rows under hard placement blockages and in fences
+(release 1.1):
 
 .. list-table::
    :header-rows: 1
@@ -577,21 +581,25 @@ cell at its own area:
      - Synthesized cells (um2)
      - Utilization
    * - ``mc_lane``
-     - lane-route-3, placed and routed
-     - 763,118
-     - 414,131
-     - 54.3%
+     - lane-route-4, placed
+     - 742,551
+     - 417,876
+     - 56.3%
    * - ``ickworth_mc``
-     - top-route-3, placed and routed
+     - top-route-4, placed and routed
      - 484,104
-     - 266,653
-     - 55.1%
+     - 265,476
+     - 54.8%
 
-The top's figure also counts the synthesized cells that the flow renamed or removed,
-930 of them (7,947 um2) in the placed DEF and 1,061 (9,050 um2) in the routed one. The
-specification's sizing model gives 54.25% for the lane and 54.67% for the top. The
-earlier floorplan's misses (21.3% north and 37.4% south on the placed top of run
-top-route-2) are gone.
+The lane's rows are those of release 1.0 (763,118 um2) less the corridors beside its
+caches and the channel fenced for the far cache's ties. Its cells grew by 3,745 um2 with
+the budgets of release 1.1. A lane at 54% after the corridors would need about
+31,000 um2 more rows, which would take it over its 900,000 um2 goal, so the lane stays
+2.3 points over the starting figure (open).
+
+The top's figure also counts the synthesized cells that the flow renamed or removed. The
+specification's sizing model gives 54.25% for the lane and 54.67% for the top, on the
+cell areas of release 1.0.
 
 The cells that are placed take more room than the synthesized ones, with the scan
 flops, buffers, clock trees, hold buffers and diodes. Run without the netlist, the
@@ -603,12 +611,12 @@ same check counts them:
    * - Level
      - Placed
      - Routed
-   * - ``mc_lane`` (lane-route-3)
-     - 516,692 um2, 67.7%
-     - 540,889 um2, 70.9%
-   * - ``ickworth_mc`` (top-route-3)
-     - 344,526 um2, 71.2%
-     - 365,008 um2, 75.4%
+   * - ``mc_lane`` (lane-route-4)
+     - 519,298 um2, 69.9%
+     - 533,588 um2, 71.9%
+   * - ``ickworth_mc`` (top-route-4)
+     - 342,938 um2, 70.8%
+     - 366,280 um2, 75.7%
 
 The figures come from these commands, and from the same with ``final.def`` for the
 routed layouts::

@@ -527,19 +527,19 @@ lane's mean register clock:
 
 The same budgets hold in ``shift``, at 37.037 ns. The lane closes to them in both modes,
 and the routed top keeps every pin of every copy within them in both modes at both
-corners (budget check, record Release 1.1): its least margin is 0.259 ns on a maximum
-(``u_lane0/blk_data[131]``) and 0.145 ns on a minimum (``u_lane0/fill_data[100]``).
+corners (budget check, record Release 1.1): its least margin is 0.319 ns on a maximum
+(``u_lane0/blk_data[138]``) and 0.132 ns on a minimum (``u_lane3/blk_data[39]``).
 The top's flow reads budget views of the lane, whose port arcs are these budgets, so a
 change of the top is closed against the budgets and not against the lane's own timing.
 ``scan_en`` is held constant in both sign-off modes, so only the lane's own budget
 applies to it. Every lane pin is on the lane's south edge, facing the strip, with the
 block, fill and miss pins in the lane's west 380 um.
 
-The lane's clock latency from its ``clk`` pin to its registers is 1.227 to 1.443 ns
-(mean 1.271 ns) at the slow corner, measured on the routed lane of run lane-route-4 at
+The lane's clock latency from its ``clk`` pin to its registers is 1.171 to 1.295 ns
+(mean 1.213 ns) at the slow corner, measured on the routed lane of run lane-route-4 at
 the clock slew that the top's tap gives the pin, within the first split of 1.8 ns. The
 top balances its taps against the lane's mean latency, so a lane's clock pin sees the
-clock 1.31 to 1.36 ns after ``u_pll/CLKOUT``.
+clock 1.32 to 1.34 ns after ``u_pll/CLKOUT``.
 
 Timing exceptions
 -----------------

@@ -667,9 +667,9 @@ Clock split
 ~~~~~~~~~~~
 
 The architecture's first split gives the lane's own tree 1.8 ns and the top 2.8 ns to each
-lane's clock pin. The routed lane's tree reaches its registers 1.23 to 1.44 ns after its
-clock pin (mean 1.27 ns, slow corner), and the top's tree reaches the four clock pins
-1.31 to 1.36 ns after ``u_pll/CLKOUT``. The top balances each lane's clock pin against the
+lane's clock pin. The routed lane's tree reaches its registers 1.17 to 1.30 ns after its
+clock pin (mean 1.21 ns, slow corner), and the top's tree reaches the four clock pins
+1.32 to 1.34 ns after ``u_pll/CLKOUT``. The top balances each lane's clock pin against the
 lane's mean latency (``flow/top_clock_balance.tcl``), so the lane's registers are clocked
 with the top's own within the skew limit. A budget then holds the top's clock-to-output,
 logic and wire to the farthest lane, and the skew between the two clocks.
@@ -687,7 +687,7 @@ Rule
 - Where the lane's side then had less than 0.2 ns left, the budget was lowered to leave it
   that (``blk_ready``, ``rsd_ready``, the fill control inputs and ``miss_ready``).
 - Every minimum is 0.0 ns: no data may change before the mean clock edge at the lane's
-  registers. The top's earliest arrival at the fast corner is 0.145 ns after that edge, and
+  registers. The top's earliest arrival at the fast corner is 0.132 ns after that edge, and
   a higher minimum would buy the lane little.
 - ``scan_en`` keeps the lane's own 3.0 ns. The top holds it constant by case analysis in
   both sign-off modes, so no top path reaches its pin there.
@@ -712,129 +712,129 @@ in both modes at both corners.
    * - ``blk_valid``
      - in
      - 4.6
-     - 3.709
-     - +0.205
-     - 0.301
-     - +0.249
+     - 2.496
+     - +0.510
+     - 0.289
+     - +0.183
    * - ``blk_data``
      - in
      - 5.8
-     - 5.541
-     - +0.415
-     - 0.153
-     - +0.089
+     - 5.481
+     - +0.439
+     - 0.132
+     - +0.083
    * - ``blk_ready``
      - out
      - 6.4
-     - 5.521
-     - +0.268
-     - 0.354
-     - +0.188
+     - 5.669
+     - +0.271
+     - 0.277
+     - +0.195
    * - ``rsd_valid``
      - in
      - 3.1
-     - 1.901
-     - +1.117
-     - 0.202
-     - +0.254
+     - 2.392
+     - +1.233
+     - 0.294
+     - +0.273
    * - ``rsd_data``
      - in
      - 4.6
-     - 3.571
-     - +1.130
-     - 0.159
-     - +0.085
+     - 3.992
+     - +1.033
+     - 0.167
+     - +0.080
    * - ``rsd_ready``
      - out
      - 6.0
-     - 4.871
-     - +0.733
-     - 0.295
-     - +0.167
+     - 4.798
+     - +0.541
+     - 0.446
+     - +0.216
    * - ``fill_valid``, ``fill_pic``, ``fill_beat``, ``fill_entry``
      - in
      - 4.8
-     - 4.037
-     - +0.767
-     - 0.176
-     - +0.158
+     - 4.179
+     - +0.548
+     - 0.276
+     - +0.189
    * - ``fill_data``
      - in
      - 5.8
-     - 5.191
-     - +0.294
-     - 0.145
-     - +0.086
+     - 5.177
+     - +0.393
+     - 0.139
+     - +0.080
    * - ``fill_credit``
      - out
      - 3.6
-     - 2.668
-     - +2.760
-     - 0.345
-     - +0.243
+     - 2.809
+     - +2.711
+     - 0.269
+     - +0.265
    * - ``miss_ready``
      - in
      - 3.3
-     - 2.128
-     - +1.203
-     - 0.278
-     - +0.194
+     - 1.717
+     - +1.126
+     - 0.364
+     - +0.198
    * - ``miss_valid``
      - out
      - 5.9
-     - 4.503
-     - +0.589
-     - 0.359
-     - +0.242
+     - 5.148
+     - +0.497
+     - 0.346
+     - +0.263
    * - ``miss_data``
      - out
      - 4.1
-     - 3.500
-     - +1.996
+     - 3.429
+     - +1.975
      - 0.321
-     - +0.288
+     - +0.292
    * - ``pix_ready``
      - in
      - 4.8
-     - 4.064
-     - +0.356
-     - 0.316
-     - +0.188
+     - 3.436
+     - +0.678
+     - 0.267
+     - +0.132
    * - ``pix_valid``
      - out
      - 4.9
-     - 4.036
-     - +1.242
-     - 0.367
-     - +0.321
+     - 4.226
+     - +1.670
+     - 0.344
+     - +0.227
    * - ``pix_data``
      - out
      - 3.6
-     - 2.915
-     - +2.413
-     - 0.160
-     - +0.275
+     - 2.507
+     - +2.479
+     - 0.248
+     - +0.190
    * - ``rst_n``
      - in
      - 3.8
-     - 3.230
-     - +0.340
-     - 0.632
-     - +0.153
+     - 3.357
+     - +0.850
+     - 0.933
+     - +0.144
    * - ``scan_in``
      - in
      - 2.3
-     - 1.308
-     - +3.988
-     - 0.172
-     - +0.092
+     - 1.334
+     - +4.124
+     - 0.161
+     - +0.075
    * - ``scan_out``
      - out
      - 5.9
-     - 4.349
-     - +0.471
-     - 0.248
-     - +0.166
+     - 4.858
+     - +0.611
+     - 0.397
+     - +0.183
    * - ``scan_en``
      - in
      - 3.0

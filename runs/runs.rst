@@ -239,6 +239,39 @@ area over free row area.
      - as top-route-3
      - 0
      - as release-1.0
+   * - lane-fp-1 to lane-fp-19
+     - a3daca3, c521465
+     - ``mc_lane``
+     - global route after the tree of nineteen lane floorplans (record Lane floorplan from
+       its data flow)
+     - -0.085 to +0.595 at global route
+     - not kept
+     - not judged
+     - 1,628 to 0
+     - not run
+     - 53.9% to 58.2%
+   * - top-jn-1 to top-jn-8
+     - 7616493, e932fb4
+     - ``ickworth_mc``
+     - global route after the tree of seven floorplans of the write-buffer junction and
+       the strip's narrow via stacks (record Top junction)
+     - +0.071 to +0.460 after the tree
+     - not kept
+     - not judged
+     - 19,148 to 168
+     - not run
+     - 54.8% to 55.8%
+   * - lane-route-4
+     - 3678a69
+     - ``mc_lane``
+     - routed, GDS and views: caches against the north edge, corridors, budgets by port
+       group
+     - +0.085 (flow), +0.156 (sign-off)
+     - 0
+     - +0.052 (flow), +0.055 (sign-off)
+     - 0 after the tree
+     - 0
+     - 536,476 (56.3% synthesized)
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
