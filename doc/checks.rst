@@ -661,11 +661,12 @@ four scripts on what existed:
 
 These runs show that the scripts read full-size data. Their figures are not sign-off
 figures, since the top's wires are estimated and its fast corner reuses the slow
-estimate. ``make signoff`` runs all four on the routed levels after their whole sign-off
-runs, and in the release run from a clean checkout (record Release 1.0) each of them
-passed: flat timing in both modes at both corners (worst setup 0.109 ns, worst hold
-0.020 ns), insertion 3.329 ns, skew 0.518 ns, ``clk_out`` within 0.003 ns, 0.029% on
-``VDDA`` and a drop of 0.275% summed over both levels.
+estimate. ``make signoff`` runs all five on the routed levels after their whole sign-off
+runs, and in the release run of release 1.1 from a clean checkout (record Release 1.1)
+each of them passed: flat timing in both modes at both corners (worst setup 0.156 ns,
+worst hold 0.055 ns), insertion 2.617 ns, skew 0.412 ns, ``clk_out`` within 0.023 ns,
+0.029% on ``VDDA``, a drop of 0.817% on ``VDD`` and 0.822% on ``VSS`` summed over both
+levels, and every lane pin within its budget.
 
 How they were seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -224,7 +224,7 @@ names the test or run that shows the fix holds.
        write buffers.
      - medium
      - Narrow via stacks under the strip's straps; seven floorplan candidates at the
-       junction did not help. 168 tracks stay over capacity along the strip, which
+       junction did not help. 263 tracks stay over capacity along the strip, which
        detailed routing clears (open).
      - Record Top junction; global route of the top of release 1.1.
    * - 28

@@ -223,7 +223,9 @@ Metal2 to Metal5; with the pairs every 50 um that was a fifth of the vertical tr
 beside the caches. The caches' supply pins run upright on Metal4, so Metal5 straps 2 um
 wide, every 11.2 um for each net, run across each cache and join its pins to the
 TopMetal1 straps above. The top reaches the lane only through vias from its TopMetal2
-straps onto these pins.
+straps onto these pins. Sign-off reads a static drop of 0.302% on ``VDD`` and 0.227% on
+``VSS`` in the lane (record Release 1.1), against 0.035% with the pairs every 50 um and
+full stacks, and the lane's share is 1%.
 
 Lane port budgets
 -----------------
@@ -472,9 +474,8 @@ buffers get Metal5 straps 2 um wide like the caches, but every 33.6 um for each 
 three times the lane's pitch, so that the top's signals can pass over the SRAMs on
 Metal5. While the grid is built a TopMetal2 blockage keeps it off the keep-out, and
 ``flow/ickworth_mc/analog_supply.tcl`` then removes that blockage and draws the analog
-pair. Sign-off reads a static drop of 0.239% on ``VDD`` and 0.214% on ``VSS`` at the top
-(record Release 1.0), four times the first floorplan's, since the strip's straps are
-sparser; the share is 2%.
+pair. Sign-off reads a static drop of 0.515% on ``VDD`` and 0.595% on ``VSS`` at the top
+(record Release 1.1), against 0.239% and 0.214% with full stacks; the share is 2%.
 
 Clock tree
 ~~~~~~~~~~
@@ -509,8 +510,9 @@ tree builder added 483 cells below them and 45 on the ring clock's 258 sinks.
 
 - A lane's registers see the arrival at its pin plus the lane's mean clock latency,
   which ``flow/lane_latency.tcl`` measures on the routed lane at the 0.06 ns clock
-  slew that a tap gives the pin. In lane-route-3 it is 1.8525 ns at the slow corner
-  (1.691 to 2.001 ns), with the late derate of the lane's constraints.
+  slew that a tap gives the pin. In lane-route-4 it is 1.213 ns at the slow corner
+  (1.171 to 1.295 ns), with the late derate of the lane's constraints, and the top's
+  flow reads it from the lane's views (``flow/top_clock_balance.tcl``).
 - After the tree builder, every tap that comes early gets ``sg13g2_buf_4`` in front of
   it until it is within half a buffer of the latest. On extracted wires each register
   tap then gains or loses buffers to come within half a buffer of the lanes' mean.
@@ -523,10 +525,9 @@ tree builder added 483 cells below them and 45 on the ring clock's 258 sinks.
 - The port buffer of ``clk_out`` joins the upright net from which ``clk_out`` arrives
   nearest the registers' mean, since the port budgets outside count from there.
 
-The layout of top-route-3 has 36 buffers in front of the register taps (9, 9, 10 and
-8), none in front of the lane taps and 17 at the ring tree's root. Arrivals from
-``u_pll/CLKOUT`` in the final timing report of top-route-3 (the flow's constraints,
-late at the slow corner and early at the fast one):
+The arrivals from ``u_pll/CLKOUT`` in the clock check across both levels on the release
+run's sign-off outputs (top-route-4 and lane-route-4, late at the slow corner and early at
+the fast one):
 
 .. list-table::
    :header-rows: 1
@@ -535,32 +536,26 @@ late at the slow corner and early at the fast one):
      - Slow corner (ns)
      - Fast corner (ns)
    * - top registers (2,903 clock pins)
-     - 3.077 to 3.239, mean 3.134
-     - 1.198 to 1.274, mean 1.230
+     - 2.480 to 2.587, mean 2.539
+     - 0.972 to 1.026, mean 1.004
    * - lane clock pins
-     - 1.310 to 1.335
-     - 0.525 to 0.540
-   * - lane registers (pin plus the lane's latency)
-     - 3.00 to 3.34, mean 3.18
-     -
-   * - SRAM clock pins
-     - 2.785 to 2.812
-     - 1.086 to 1.104
+     - 1.320 to 1.344
+     - 0.525 to 0.537
+   * - lane registers and caches (20,400 clock pins)
+     - 2.468 to 2.617, mean 2.520
+     - 0.993 to 1.077, mean 1.020
+   * - top SRAM clock pins
+     - 2.185 to 2.260
+     - 0.857 to 0.896
    * - ``clk_out``
-     - 3.124
-     - 1.226
+     - 2.440
+     - 1.060
 
-The func mode reports, read with sign-off's timer, give every arrival about 0.02 ns
-later at the slow corner and the same figures within 0.001 ns at the fast one. On these
-figures the latest sink sees the clock 3.34 ns after ``CLKOUT``, against the limit of
-5.1 ns. The registers of both levels lie within 0.34 ns of each other at the slow
-corner, and within 0.55 ns with the SRAMs' lead. The SRAM clock pins arrive 0.32 to
-0.35 ns before the top registers' mean, and ``clk_out`` 0.010 ns before it at the slow
-corner and 0.004 ns at the fast one. The lanes' registers are estimated from their
-pin's arrival and the lane's own latency, measured apart from the top. The flat clock
-check across both levels on the levels' sign-off outputs (record Release 1.0) gives an
-insertion of 3.329 ns, a skew of 0.518 ns at the slow corner and 0.288 ns at the fast
-one, and ``clk_out`` within 0.003 ns of the 750 port registers' mean.
+The latest sink sees the clock 2.617 ns after ``CLKOUT``, against the limit of 5.1 ns, and
+the skew across both levels is 0.412 ns at the slow corner and 0.231 ns at the fast one
+(limit 0.7 ns). ``clk_out`` arrives 0.023 ns after the port registers' mean at the slow
+corner and 0.004 ns at the fast one. Release 1.0's tree, with the lane at 1.85 ns of
+latency, reached 3.329 ns of insertion and 0.518 ns of skew (record Release 1.0).
 
 Utilization
 -----------

@@ -10,11 +10,11 @@ memory fabric (AXI4 read and write masters) and the register ring. The PLL makes
 133.65 MHz core clock inside the block, and ``clk_out`` forwards it to the blocks that
 drive the syntax, residual and AXI ports.
 
-The figures below belong to the routed layouts of runs top-route-3 (the top) and
-lane-route-3 (the lane), which the release run (record Release 1.0, ``make signoff`` from
-a clean checkout) rebuilt byte for byte and signed off at both levels. Figures marked
-top-route-3 (partial sign-off) come from an earlier sign-off run of the same top layout
-and equal the release run's.
+The figures below belong to the routed layouts of runs top-route-4 (the top) and
+lane-route-4 (the lane) of release 1.1, which the release run (record Release 1.1,
+``make signoff`` from a clean checkout) rebuilt byte for byte and signed off at both
+levels, unless a row names a run of release 1.0 (top-route-3, lane-route-3). The top's
+floorplan, pins and ports did not change between the two releases.
 
 Outline and pins
 ----------------
@@ -140,7 +140,7 @@ IR drop
 The specification allows 3% static drop on each digital rail and 2% on the PLL supply
 at 8 mA. Within the block the 3% is split into 1% for the lane and 2% for the top, since
 their drops add. Sign-off holds all TopMetal2 pin shapes of the top at the supply (84
-shapes on ``VDD`` and 83 on ``VSS`` in top-route-3), so the figures below are the drop
+shapes on ``VDD`` and 83 on ``VSS`` in top-route-4), so the figures below are the drop
 below the straps.
 
 .. list-table::
@@ -152,34 +152,36 @@ below the straps.
      - Sum (3%)
      - Runs
    * - ``VDD``
-     - 0.035%
-     - 0.239% (2.87 mV)
-     - 0.275%
-     - release 1.0, IR split
+     - 0.302%
+     - 0.515%
+     - 0.817%
+     - release 1.1, IR split
    * - ``VSS``
-     - 0.025%
-     - 0.214% (2.56 mV)
-     - 0.239%
-     - release 1.0, IR split
+     - 0.227%
+     - 0.595% (7.13 mV)
+     - 0.822%
+     - release 1.1, IR split
    * - ``VDDA``, ``VSSA`` at 8 mA (2%)
      -
      - 0.029% (0.351 mV)
      -
-     - PLL supply check on top-route-3
+     - PLL supply check on top-route-4
 
 Sign-off's IR check reads 0 mV on ``VDDA`` and ``VSSA``, because the PLL's Liberty views
 give it no power. The project's PLL supply check stands in for it with the quoted 8 mA.
 
 As budgets, the lane's 1% and the top's 2% take the whole 3%, and nothing is left for
 the chip's grid. The share that the block leaves to the chip's grid, from its supply
-pads to any point of our TopMetal2 straps, is 3% less that sum: 2.725% on ``VDD``.
+pads to any point of our TopMetal2 straps, is 3% less that sum: 2.18% on ``VDD``.
 That share also covers the drop along the straps themselves, which sign-off does not
 see. A strap of 439 squares at the 0.0145 ohm a square that the PLL supply check takes
 is 6.37 ohm. With a net's current spread evenly over its 29 straps, the drop along
 them is about 27 mV per ampere with each strap fed at both ends and about 110 mV per
-ampere with each strap fed at its west end alone. For the top's own 30.2 mW (25 mA)
-that is 0.7 mV and 2.8 mV. The lanes' current comes on top of this, 27.0 mW a lane on the
-workload (record Release 1.0). We recommend feeding both ends. On the analog pair the chip
+ampere with each strap fed at its west end alone. The subsystem draws 146.5 mW on the
+workload (122 mA), the sum of two runs: the top's own 30.0 mW from its sign-off and
+29.12 mW for each lane from the lane's sign-off on its share of the workload (record
+Release 1.1). That is 3.3 mV and 13.4 mV along the straps. We recommend feeding both
+ends. On the analog pair the chip
 may use the remaining 2% less 0.029%, about 23.6 mV on each of ``VDDA`` and ``VSSA``.
 
 Metal fill and density
@@ -262,34 +264,39 @@ drives only a short wire to the test clock multiplexer, beside the keep-out, wit
      - Run
    * - top's registers from ``u_pll/CLKOUT``
      -
-     - 3.097 to 3.259 ns, mean 3.155 ns
-     - 1.198 to 1.273 ns, mean 1.230 ns
-     - top-route-3 (flow's final report)
-   * - SRAM clock pins from ``u_pll/CLKOUT``
+     - 2.480 to 2.587 ns, mean 2.539 ns
+     - 0.972 to 1.026 ns, mean 1.004 ns
+     - top-route-4 (clock check, release 1.1)
+   * - top SRAM clock pins from ``u_pll/CLKOUT``
      -
-     - 2.806 to 2.832 ns
-     - 1.086 to 1.104 ns
-     - top-route-3 (flow's final report)
+     - 2.185 to 2.260 ns
+     - 0.857 to 0.896 ns
+     - top-route-4 (clock check, release 1.1)
    * - ``clk_out`` from ``u_pll/CLKOUT``
      -
-     - 3.144 ns
-     - 1.226 ns
-     - top-route-3 (flow's final report)
+     - 2.440 ns
+     - 1.060 ns
+     - top-route-4 (clock check, release 1.1)
    * - lane clock pins from ``u_pll/CLKOUT``
      -
-     - 1.330 to 1.356 ns
-     - 0.525 to 0.540 ns
-     - top-route-3 (flow's final report)
+     - 1.320 to 1.344 ns
+     - 0.525 to 0.537 ns
+     - top-route-4 (budget check, release 1.1)
    * - a lane's registers behind its clock pin
      -
-     - 1.691 to 2.001 ns, mean 1.853 ns
+     - 1.171 to 1.295 ns, mean 1.213 ns
+     - mean 0.554 ns
+     - lane-route-4
+   * - lane registers from ``u_pll/CLKOUT``
      -
-     - lane-route-3
-   * - port registers of ``core_clk``, mean and latest against it
-     - 0.5 ns against the mean
-     - 2.995 ns, 0.099 ns
-     - 1.298 ns, 0.046 ns
-     - top-route-3 (partial sign-off)
+     - 2.468 to 2.617 ns, mean 2.520 ns
+     - 0.993 to 1.077 ns, mean 1.020 ns
+     - top-route-4 (clock check, release 1.1)
+   * - port registers of ``core_clk``, mean, and ``clk_out`` against it
+     - 0.3 ns
+     - 2.417 ns, +0.023 ns
+     - 1.055 ns, +0.004 ns
+     - top-route-4 (clock check, release 1.1)
    * - ``ring_clk`` from its port to the ring's port registers, mean and latest
        against it
      - 1.2 ns against the mean
@@ -722,21 +729,24 @@ In the names ``LEVEL`` is ``ickworth_mc`` or ``mc_lane``, ``CORNER`` is ``slow``
 - The flat timing check runs on the hand-off's own netlists and parasitics. When it
   fails, the other views are still built and ``make handoff`` fails at the end.
 
-The release run's hand-off set holds 44 files, with flat timing passing (record
-Release 1.0).
+The hand-off set of release 1.0 held 44 files, with flat timing passing (record
+Release 1.0); the set of release 1.1 is listed in its record.
 
 Open and estimated items
 ------------------------
 
-- Both levels are signed off at this release (SIGNOFF PASS, record Release 1.0);
+- Both levels are signed off at this release (SIGNOFF PASS, record Release 1.1);
   nothing stands in the pending list. The items below stay open.
-- The lanes' timing views carry no power, so the top's power (30.2 mW) leaves out the
-  lanes. The top's IR check is not affected, since the lanes draw their current
-  straight from the TopMetal2 straps, which it holds at the supply.
-- Global routing of the top after the clock tree leaves 228 tracks over capacity at the
-  junction of the two write-combining buffers, which detailed routing clears.
-- In sign-off's comparison of the top's final netlist with the RTL, 47 of 12,134
-  compare points rest on 20,000 random cycles, and the rest are proved.
+- The lanes' timing views carry no power. The top's power check adds each lane's power
+  from the lane's own sign-off on its share of the workload, so the subsystem's
+  146.5 mW is the sum of two runs, not one simulation of the whole.
+- Global routing of the top after the clock tree leaves 263 tracks over capacity along
+  the strip, which detailed routing clears.
+- The lane's cells fill 56.3% of its free rows, over the starting 54% (see the floorplan
+  document, Utilization).
+- In sign-off's comparison of the final netlists with the RTL, 129 of 15,680 compare
+  points of the lane and 46 of 12,134 of the top rest on 20,000 random cycles, and the
+  rest are proved.
 - Eight syntax and residual inputs have no antenna diode at the first gate behind the
   pin (Outline and pins).
 - Shapes of the layout reach up to 0.63 um beyond the south edge of the outline
@@ -748,7 +758,5 @@ Open and estimated items
   reference requirements and layout are not in the project.
 - The kit gives nominal extraction rules only, so the slow and fast parasitics are the
   nominal capacitance scaled by 1.12 and 0.88 (note of sign-off's corners check).
-- The lane's clock latency of up to 2.0 ns exceeds the first split of 1.8 ns for its
-  tree (Lane budgets).
 - No capture mode is constrained, no scan pattern set exists, and the SRAMs have no
   test access.

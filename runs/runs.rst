@@ -272,8 +272,31 @@ area over free row area.
      - 0 after the tree
      - 0
      - 536,476 (56.3% synthesized)
+   * - top-route-4
+     - 3678a69
+     - ``ickworth_mc``
+     - routed, ECO in func and shift, GDS; closed against the lane's budget views;
+       narrow via stacks in the strip
+     - +0.163 func, +5.305 shift
+     - 0
+     - +0.094 func, +0.094 shift
+     - 263 after the tree
+     - 0
+     - 378,598 (54.8% synthesized)
+   * - release-1.1
+     - 80cd871
+     - both
+     - ``make signoff`` from a clean checkout with ``--record``, exit 0, 40 minutes; SIGNOFF
+       PASS at both levels, every own check passes, the lane budget check included
+     - lane +0.156, top +0.163 func; top +5.305 shift
+     - 0
+     - lane +0.055, top +0.094 func; top +0.094 shift
+     - lane 0, top 263
+     - 0
+     - lane 536,476, top 378,598
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
 placement to routing, its second pass, Top sign-off, Clean sign-off, Floorplan at 54%,
-Lane and top at 54% and Release 1.0).
+Lane and top at 54%, Release 1.0, Lane floorplan from its data flow, Top junction and
+Release 1.1).

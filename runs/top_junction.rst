@@ -244,8 +244,9 @@ takes every vertical track under it and part of the horizontal ones beside it, i
 row it crosses. ``flow/ickworth_mc/pdn.tcl`` now gives each via of the stacks two columns
 of cuts, as the lane's grid does (record Lane floorplan from its data flow). On the lane
 of release 1.1, with the top rebuilt from synthesis, the global route after the tree
-ends with 168 tracks over capacity (Metal2 11, Metal3 69, Metal4 15, Metal5 73), against
-228 and 799 in two builds of the old grid on the same floorplan. The gap's mouth and the
+ends with 168 tracks over capacity (Metal2 11, Metal3 69, Metal4 15, Metal5 73), and 263
+on the release's own lane (top-route-4: Metal2 12, Metal3 94, Metal4 14, Metal5 143),
+against 228, 586 and 799 in three builds of the old grid on the same floorplan. The gap's mouth and the
 junction column are gone. What is left lies along the strip at x = 600 to 1,000 um and
 1,400 to 1,600 um, at every height of the strip, where the buses of the table above run.
 Detailed routing clears it, as before.
@@ -263,8 +264,9 @@ emptying the gap, reordering the buffers and placing the merge between them
 move the overflow or add to it.
 
 Only ``strapcut``, which removes the junction pair's stacks, clears the junction
-column, and it does so by removing rails. Narrow stacks (top-jn-8) keep the grid whole
-and took the overflow to 168 tracks. Zero is not reached: the strip carries about 800
+column, and it does so by removing rails. Narrow stacks (top-jn-8) keep the grid whole,
+and the overflow was 168 and 263 tracks in the two builds with them; a build's placement
+moves it by about 100 tracks either way, so the gain is not certain. Zero is not reached: the strip carries about 800
 crossing nets along most of its length, near what Metal3 and Metal5 hold between the
 macros' halos and the lanes. The overflow stays open with that figure and cause.
 

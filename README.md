@@ -19,68 +19,68 @@ and a record of each run that decided something.
 ## Targets and results
 
 Figures come from the runs named in the last column, each recorded in `runs/`. The
-routed figures come from `make signoff` from a clean checkout of commit fe3f055 (record
-"Release 1.0"), which rebuilt a lane and a top identical, byte for byte in their DEF, to
-runs lane-route-3 and top-route-3. CI (`make ci`) last ran green from a fresh clone with
-an empty HOME on the tagged release (`v1.0`, commit 22a2a33).
+routed figures come from `make signoff` from a clean checkout of commit 80cd871 (record
+"Release 1.1"), which rebuilt a lane and a top identical, byte for byte in their DEF, to
+runs lane-route-4 and top-route-4. CI (`make ci`) last ran green from a fresh clone with
+an empty HOME on commit 3678a69, which differs from 80cd871 only in documents.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Macroblock rate (bench workload, 60-cycle read latency) | 540 cycles | 208 cycles | release 1.0, `bench` |
-| Coverage, lines and branches | 90% | 100% / 100% lane, 100% / 99.7% top | release 1.0, `coverage` |
-| Mutants caught, all / control, lane | 85% / 70% | 86.7% / 80% (lane bench) | release 1.0, `mutants` |
-| Mutants caught, all / control, top | 85% / 70% | 86.7% / 85% | release 1.0, `mutants` |
-| Die | 4,660,000 um2, 3:2 | 2634.72 x 1761.48 um, 4,641,007 um2 (1.496) | release 1.0, floorplan check |
-| Lane | 900,000 um2 | 628.80 x 1425.06 um, 896,078 um2 | release 1.0, `goals` |
-| Utilization, synthesized cells over free rows | 54% | lane 54.3%, top 55.1% | release 1.0, floorplan check |
-| Channels between lanes | <= 40 um | 39.84 um | release 1.0, floorplan check |
-| Lane setup / hold, func, worst corner | >= 0 | +0.274 / +0.082 ns | release 1.0 |
-| Lane setup / hold, shift, worst corner | >= 0 | +29.83 / +0.082 ns | release 1.0 |
-| Top setup / hold, func, worst corner | >= 0 | +0.106 / +0.101 ns | release 1.0 |
-| Top setup / hold, shift, worst corner | >= 0 | +4.843 / +0.079 ns | release 1.0 |
-| Flat setup / hold across both levels, func | >= 0 | +0.109 / +0.020 ns | release 1.0, own check |
-| Flat setup / hold across both levels, shift | >= 0 | +4.842 / +0.034 ns | release 1.0, own check |
-| Clock insertion from `u_pll/CLKOUT`, both levels, slow | 5.1 ns | 3.329 ns | release 1.0, own check |
-| Clock skew, both levels, slow / fast | 0.7 ns | 0.518 / 0.288 ns | release 1.0, own check |
-| `clk_out` against the port registers' mean, slow / fast | 0.3 ns | +0.002 / -0.003 ns | release 1.0, own check |
-| DRC, LVS, antennas, lane and top | none | 0, clean, 0 | release 1.0 |
-| Static IR, lane / top / sum (VDD) | 1% / 2% / 3% | 0.035% / 0.239% / 0.275% | release 1.0, IR split |
-| VDDA drop at 8 mA | 2% | 0.029% (0.351 mV) | release 1.0, own check |
-| Scan chains, every chain shifted on the final netlists | intact, in order | 4 lane and 16 top chains pass | release 1.0, own check |
-| Control outputs after reset, four states | none unknown | none, RTL and netlist | release 1.0, own check |
-| Global route before detailed routing | no overflow | top 228 and lane 5,488 tracks over after the clock tree (open) | top-route-3, lane-route-3 |
+| Macroblock rate (bench workload, 60-cycle read latency) | 540 cycles | 208 cycles | release 1.1, `bench` |
+| Coverage, lines and branches | 90% | 100% / 100% lane, 100% / 99.7% top | release 1.1, `coverage` |
+| Mutants caught, all / control, lane | 85% / 70% | 86.7% / 80% (lane bench) | release 1.1, `mutants` |
+| Mutants caught, all / control, top | 85% / 70% | 86.7% / 85% | release 1.1, `mutants` |
+| Die | 4,660,000 um2, 3:2 | 2634.72 x 1761.48 um, 4,641,007 um2 (1.496) | release 1.1, floorplan check |
+| Lane | 900,000 um2 | 628.80 x 1425.06 um, 896,078 um2 | release 1.1, `goals` |
+| Utilization, synthesized cells over free rows | 54% | lane 56.3% (open), top 54.8% | release 1.1, floorplan check |
+| Channels between lanes | <= 40 um | 39.84 um | release 1.1, floorplan check |
+| Lane setup / hold, func, worst corner | >= 0 | +0.156 / +0.055 ns | release 1.1 |
+| Lane setup / hold, shift, worst corner | >= 0 | +29.71 / +0.055 ns | release 1.1 |
+| Top setup / hold, func, worst corner | >= 0 | +0.163 / +0.094 ns | release 1.1 |
+| Top setup / hold, shift, worst corner | >= 0 | +5.305 / +0.094 ns | release 1.1 |
+| Lane budgets at every pin of every copy, both modes and corners | within | least margin 0.319 ns (max), 0.132 ns (min) | release 1.1, own check |
+| Flat setup / hold across both levels, func | >= 0 | +0.156 / +0.055 ns | release 1.1, own check |
+| Flat setup / hold across both levels, shift | >= 0 | +5.305 / +0.055 ns | release 1.1, own check |
+| Clock insertion from `u_pll/CLKOUT`, both levels, slow | 5.1 ns | 2.617 ns | release 1.1, own check |
+| Clock skew, both levels, slow / fast | 0.7 ns | 0.412 / 0.231 ns | release 1.1, own check |
+| `clk_out` against the port registers' mean, slow / fast | 0.3 ns | +0.023 / +0.004 ns | release 1.1, own check |
+| DRC, LVS, antennas, lane and top | none | 0, clean, 0 | release 1.1 |
+| Static IR, lane / top / sum (VDD) | 1% / 2% / 3% | 0.302% / 0.515% / 0.817% | release 1.1, IR split |
+| Static IR, lane / top / sum (VSS) | 1% / 2% / 3% | 0.227% / 0.595% / 0.822% | release 1.1, IR split |
+| VDDA drop at 8 mA | 2% | 0.029% (0.351 mV) | release 1.1, own check |
+| Power on the workload, top plus four lanes (sum of two runs) | none | 146.5 mW (30.0 + 4 x 29.12) | release 1.1, `power` |
+| Scan chains, every chain shifted on the final netlists | intact, in order | 4 lane and 16 top chains pass | release 1.1, own check |
+| Control outputs after reset, four states | none unknown | none, RTL and netlist | release 1.1, own check |
+| Global route before detailed routing | no overflow | lane 0; top 263 tracks over after the clock tree (open) | lane-route-4, top-route-4 |
 | Flow's timing against sign-off's, same layout | within 0.01 ns | equal | record "Lane and top at 54%" |
 
 ## Status
 
-Both levels are **signed off**: `make signoff` from a clean checkout of the release
-commit (`v1.0`, 22a2a33) ended in SIGNOFF PASS for `mc_lane` (30 checks) and for
-`ickworth_mc` (31 checks), the record check included, and every one of the project's own
-checks passed (record "Release 1.0"). `signoff/pending` is empty. The RTL is frozen at commit 44bc386 (see the specification, RTL freeze).
+Both levels are **signed off**: `make signoff` from a clean checkout of commit 80cd871
+ended in SIGNOFF PASS for `mc_lane` (29 checks) and for `ickworth_mc` (30 checks), and
+every one of the project's own checks passed, the lane budget check included (record
+"Release 1.1"). `signoff/pending` is empty. The RTL is frozen at commit 44bc386 (see the
+specification, RTL freeze).
 
 Open, and known weaknesses:
 
-- Global routing of both levels leaves tracks over capacity after the clock tree: 228 at
-  the top, at the junction of the two write buffers, and 5,488 in the lane, in the
-  columns beside the caches through which every wire between the lane's south pins and
-  its logic above the caches must pass. Detailed routing started with them and cleared
-  them at both levels (records "Floorplan at 54%" and "Lane and top at 54%"); none of
-  the attempts on the lane (four variants) took it under 4,400 tracks.
-- Four mutants of each of the lane's two draws survive the lane bench: registers that
-  lose their reset but are written before use or settle in reset, and one change that is
-  probably equivalent at the ports. Four and three of the top's survive. All four draws
-  are over their bars, and the record "Release 1.0" lists the lane's survivors with the
-  test that was tried.
-- The equivalence of the final netlists with the RTL rests on random cycles for 128
-  compare points of the lane and 47 of the top; the rest is proved.
+- Global routing of the top leaves 263 tracks over capacity after the clock tree, along
+  the strip where about 800 nets cross each cut. Seven floorplan candidates at the write
+  buffers' junction and narrower via stacks under the strip's straps did not reach zero
+  (record "Top junction"); detailed routing starts with the overflow and clears it.
+- The lane's cells fill 56.3% of its free rows, over the starting 54%: the corridors
+  beside its caches take rows, and a lane large enough for 54% would exceed its
+  900,000 um2 goal (review case 29).
+- Eight of the lane's drawn mutants and seven of the top's survive, registers that lose
+  a reset they do not need and changes the benches do not see at the ports; all four
+  draws are over their bars (record "Release 1.1").
+- The equivalence of the final netlists with the RTL rests on random cycles for 129
+  compare points of the lane and 46 of the top, adder trees that synthesis builds in
+  another form (checks document, Equivalence with the RTL); no synthesis setting
+  proves them.
 - Static IR is read with every top-level supply pin as an ideal source, and sign-off does
   not check metal density; no metal fill is drawn (see the integration notes).
-- The lane's timing views carry no power, so the top's power figure leaves the lanes out.
-- The top keeps to the lane's own 4.5 ns input budget on all but 83 lane inputs (up to
-  5.32 ns after the lane's mean clock); they pass flat timing because the lane's side is
-  short, and nothing holds the two budgets to each other.
-- The lane's clock latency (1.69 to 2.00 ns) is over the architecture's first split of
-  1.8 ns; the limits across both levels hold (review case 24).
+- The top's grid holds one strap pair that its script does not ask for (review case 34).
 
 ## Building and checking
 
@@ -97,12 +97,24 @@ team's machines. Only a `signoff run` that ends in SIGNOFF PASS signs a level of
 | `make model` | runs the two protocol models (not in CI; needs the `rumur` package) |
 | `make -f flow/flow.mk lane-place top-place` | synthesis and placement of each level into `build/` |
 | `make -f flow/flow.mk top-place-grt` | a global route of the placed top, for judging a floorplan |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own scripts (83 minutes with `SIGNOFF_JOBS=8`) |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own scripts (40 minutes with `SIGNOFF_JOBS=8`) |
 | `make handoff` | the hand-off views of both levels into `build/handoff`, after `make signoff` (about 3 minutes) |
 
 `build/` holds every result and is never committed. Each stage depends on a digest of
 its source files (`scripts/content_stamp.py`), so a checkout laid anew over an old
 `build/` redoes only the stages whose inputs changed.
+
+## Release 1.1
+
+Release 1.1 fixes the lane's budgets and floorplan. The lane's port budgets are set by
+port group from the routed top (specification, Lane budgets), the top's flow closes
+against them, and an own check holds every pin of every lane copy to them. The lane's
+caches stand against its north edge with every unit below them, and its global route
+has no overflow. `make signoff` ran from a clean checkout of commit 80cd871 with
+`--record`, which wrote `runs/signoff.csv` for the new layouts: SIGNOFF PASS at both
+levels and every own check passing (record "Release 1.1"). The tag `v1.1` marks the
+release commit; the record says what ran on it. The hand-off is what `make handoff`
+builds, as for release 1.0, and the integration notes give the budgets as built.
 
 ## Release 1.0
 
