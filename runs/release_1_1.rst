@@ -139,6 +139,28 @@ Release 1.0's record said that the top's power left the lanes out. It did not: t
 power check added each lane's power from the lane's own sign-off, which then came from
 the lane bench's port run.
 
+Run at the release commit
+-------------------------
+
+The release commit 293f074, tagged ``v1.1``, differs from 80cd871 only in documents, run
+records and ``runs/signoff.csv``. From a fresh clone of the tag, ``make signoff
+SIGNOFF_JOBS=8`` ended with exit 0, now comparing each level's figures with
+``runs/signoff.csv``::
+
+   PASS  record       14 of 14 items passed
+   SIGNOFF PASS mc_lane: 30 passed; not applicable: lock, frozen, levels, faults
+   PASS  record       16 of 16 items passed
+   SIGNOFF PASS ickworth_mc: 31 passed; not applicable: lock, frozen, faults
+
+Every own check passed again, the lane budget check included, and the routed lane's and
+top's DEF are the same files as in the run on 80cd871. ``make handoff`` then built 44
+files into ``build/handoff`` with flat timing passing (``MANIFEST.txt``: 44 files, 3
+estimated pin groups, flat timing PASS): the subsystem's GDS with the four lanes and the
+lane's own, LEF and Liberty at three corners of both levels, netlists, SPEF, SDC by mode,
+the PLL views and the flat timing reports, as for release 1.0.
+
+CI (``make ci``) ran green from a fresh clone of the tag with an empty HOME.
+
 Not checked, and weaknesses
 ---------------------------
 
@@ -159,3 +181,14 @@ Not checked, and weaknesses
   of 0.3 ns on the maximum has no statistical basis beyond those builds.
 - ``scan_en`` reaches the lanes under case analysis in both sign-off modes, so the budget
   check does not time it at the top.
+- The lane's workload run gives lane 0 every fourth block of the workload's first 80
+  macroblocks at the workload's pace. In the top's run the dispatcher sends each block to
+  a lane with space, so a lane's share differs (about 7.0 missed lines a block in the
+  lane run against 6.3 in the top's lanes). Its traffic timing was taken from the top's
+  run; the run checks every output word against the model. Glitch power is left out at
+  both levels.
+- The lane's equivalence has a full proof outside sign-off: the equivalence checker
+  proves the synthesized netlist equal to the RTL with synthesis's stages as hints, and
+  sign-off's ``equiv`` proves the final netlist equal to the synthesized one. CI runs the
+  checker on the placed netlist; the final netlist's own run ended without an answer. The
+  top has no such proof.

@@ -294,6 +294,17 @@ area over free row area.
      - lane 0, top 263
      - 0
      - lane 536,476, top 378,598
+   * - release-1.1 at the tag
+     - 293f074
+     - both
+     - ``make signoff`` from a clean checkout of ``v1.1``, exit 0, record check included,
+       then ``make handoff`` (44 files); SIGNOFF PASS at both levels
+     - as release-1.1
+     - 0
+     - as release-1.1
+     - as release-1.1
+     - 0
+     - as release-1.1
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from

@@ -22,7 +22,7 @@ Figures come from the runs named in the last column, each recorded in `runs/`. T
 routed figures come from `make signoff` from a clean checkout of commit 80cd871 (record
 "Release 1.1"), which rebuilt a lane and a top identical, byte for byte in their DEF, to
 runs lane-route-4 and top-route-4. CI (`make ci`) last ran green from a fresh clone with
-an empty HOME on commit 3678a69, which differs from 80cd871 only in documents.
+an empty HOME on the tagged release (`v1.1`, commit 293f074).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -56,10 +56,10 @@ an empty HOME on commit 3678a69, which differs from 80cd871 only in documents.
 
 ## Status
 
-Both levels are **signed off**: `make signoff` from a clean checkout of commit 80cd871
-ended in SIGNOFF PASS for `mc_lane` (29 checks) and for `ickworth_mc` (30 checks), and
-every one of the project's own checks passed, the lane budget check included (record
-"Release 1.1"). `signoff/pending` is empty. The RTL is frozen at commit 44bc386 (see the
+Both levels are **signed off**: `make signoff` from a clean checkout of the release
+commit (`v1.1`, 293f074) ended in SIGNOFF PASS for `mc_lane` (30 checks) and for
+`ickworth_mc` (31 checks), the record check included, and every one of the project's own
+checks passed, the lane budget check included (record "Release 1.1"). `signoff/pending` is empty. The RTL is frozen at commit 44bc386 (see the
 specification, RTL freeze).
 
 Open, and known weaknesses:
@@ -113,8 +113,12 @@ caches stand against its north edge with every unit below them, and its global r
 has no overflow. `make signoff` ran from a clean checkout of commit 80cd871 with
 `--record`, which wrote `runs/signoff.csv` for the new layouts: SIGNOFF PASS at both
 levels and every own check passing (record "Release 1.1"). The tag `v1.1` marks the
-release commit; the record says what ran on it. The hand-off is what `make handoff`
-builds, as for release 1.0, and the integration notes give the budgets as built.
+release commit, 293f074, which differs from 80cd871 only in documents, run records and
+that file. `make signoff` and `make handoff` then ran again from a clean checkout of the
+tag: SIGNOFF PASS at both levels with the record check, every own check passing, 44
+hand-off files with flat timing passing. Commits after the tag change only documents and
+run records. The hand-off is what `make handoff` builds, as for release 1.0, and the
+integration notes give the budgets as built.
 
 ## Release 1.0
 
