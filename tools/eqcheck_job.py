@@ -48,6 +48,36 @@ def swap_cell(text, instance, cell):
     return text[:match.start(2)] + cell + text[match.end(2):]
 
 
+# A clock from a black box's output pin is made a top input on every side,
+# because the checker takes clocks at top inputs alone. Nothing is lost, since
+# a box output is free in the check anyway.
+def box_clock_port(clock):
+    return clock.replace("/", "_")
+
+
+def cut_box_output(text, top, clock):
+    instance, pin = clock.split("/")
+    port = box_clock_port(clock)
+    if re.search(r"\b" + re.escape(port) + r"\b", text):
+        raise SystemExit(f"eqcheck_job: {port} is already a name in {top}")
+    start = re.search(r"^\s*\S+\s+" + re.escape(instance) + r"\s*\(", text, re.M)
+    if not start:
+        raise SystemExit(f"eqcheck_job: no instance {instance} in {top}")
+    connection = re.compile(r"\." + re.escape(pin) + r"\s*\(([^()]+)\)")
+    found = connection.search(text, start.end(), text.index(");", start.end()))
+    if not found:
+        raise SystemExit(f"eqcheck_job: {instance} has no pin {pin} connected")
+    net = found.group(1).strip()
+    text = text[:found.start(1)] + text[found.end(1):]
+
+    match = header_span(text, top)
+    text = text[:match.start(1)] + f"{port}, " + text[match.start(1):]
+    match = header_span(text, top)
+    end = text.index("\nendmodule", match.end())
+    return text[:match.end()] + f"\n  input {port};" + text[match.end():end] + \
+        f"\n  assign {net} = {port};" + text[end:]
+
+
 def job_text(options, netlist_name):
     lines = [
         "input_paths:",
@@ -57,9 +87,9 @@ def job_text(options, netlist_name):
         f"verilog_design2_top: {quoted(options.top)}",
         f"liberty_files: {listed(str(pathlib.Path(lib).resolve()) for lib in options.liberty)}",
         "mode: replace",
-        "golden_x: free",
+        f"golden_x: {options.golden_x}",
         "coarse_cells: true",
-        f"clock: {listed(options.clock)}",
+        f"clock: {listed(box_clock_port(clock) for clock in options.clock)}",
     ]
     if len(options.clock) > 1:
         lines.append("control_rule: off")
@@ -83,7 +113,9 @@ def main():
     parser.add_argument("--stages", required=True, help="inner stages of the synthesis run")
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", action="append", default=[])
-    parser.add_argument("--clock", action="append", default=[])
+    parser.add_argument("--reference", help="the reference from gatesyn ref, with its .boxes beside it")
+    parser.add_argument("--clock", action="append", default=[], help="a top input, or INSTANCE/PIN of a black box")
+    parser.add_argument("--golden-x", choices=["free", "dont_care"], default="free")
     parser.add_argument("--constant", action="append", default=[], help="NAME=0|1, an input held")
     parser.add_argument("--remove-port", action="append", default=[], help="an output that the reference lacks")
     parser.add_argument("--swap", help="INSTANCE=CELL, a deliberate fault in the copy")
@@ -93,6 +125,9 @@ def main():
 
     if not options.clock:
         raise SystemExit("eqcheck_job: name every clock")
+    box_clocks = [clock for clock in options.clock if "/" in clock]
+    if box_clocks and not options.reference:
+        raise SystemExit("eqcheck_job: a clock at a box pin needs --reference")
     for item in options.constant:
         if not re.fullmatch(r"[^=]+=[01]", item):
             raise SystemExit(f"eqcheck_job: bad constant {item}")
@@ -111,6 +146,8 @@ def main():
     text = netlist.read_text()
     for port in options.remove_port:
         text = remove_output(text, options.top, port)
+    for clock in box_clocks:
+        text = cut_box_output(text, options.top, clock)
     if options.swap:
         instance, cell = options.swap.rsplit("=", 1)
         text = swap_cell(text, instance, cell)
@@ -121,6 +158,22 @@ def main():
     if not (stages / "hints.lec").is_file():
         raise SystemExit(f"eqcheck_job: no stages in {stages}")
     shutil.copytree(stages, inputs / "stages")
+
+    # REFERENCE
+    # The stages name the black boxes too, so each gets their ports.
+    if options.reference:
+        reference = pathlib.Path(options.reference)
+        text = reference.read_text()
+        for clock in box_clocks:
+            text = cut_box_output(text, options.top, clock)
+        (inputs / "ref.v").write_text(text)
+        boxes = pathlib.Path(str(reference) + ".boxes").read_text()
+        (inputs / "ref.v.boxes").write_text(boxes)
+        for stage in sorted((inputs / "stages").glob("*.v")):
+            text = stage.read_text()
+            for clock in box_clocks:
+                text = cut_box_output(text, options.top, clock)
+            stage.write_text(text + boxes)
 
     (work / "job.yaml").write_text(job_text(options, netlist.name))
     print(f"eqcheck_job: {work / 'job.yaml'}")

@@ -60,6 +60,29 @@ lane-equivalence: $$(basename $$(LANE_PLACED)).v
 	  $(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL)
 	cd "$$(realpath $(LANE_EQCHECK))" && $(EQCHECK) --config job.yaml
 
+# The top's synthesized netlist, with the lanes, the SRAMs and the PLL compared
+# at their pins. The core clock comes from the PLL's CLKOUT pin, which the job
+# script turns into a top input on both sides, and with three clocks the
+# checker runs with its control rule off. The reference is written first for
+# that reason. The RTL reads mbv_cbp past its six bits, which synthesis leaves
+# free, so the job takes x as a don't-care.
+TOP_EQCHECK ?= $(TOP_BUILD)/eqcheck
+TOP_EQCHECK_LIBS = $(CELLS_slow) $(ROW_STORE)_$(SRAM_TAG_slow).lib $(WCB)_$(SRAM_TAG_slow).lib
+TOP_EQCHECK_CLOCKS = u_pll/CLKOUT ring_clk ref_clk
+
+.PHONY: top-equivalence
+top-equivalence: $$(TOP_BUILD)/synth/synth.v
+	mkdir -p $(TOP_EQCHECK)/reference
+	$(GATESYN_REFERENCE) --top ickworth_mc $(foreach lib,$(TOP_EQCHECK_LIBS),--lib $(lib)) \
+	  --blackbox mc_pll --blackbox mc_lane --remove-port scan_out --threads $(EQCHECK_THREADS) \
+	  --findings $(TOP_EQCHECK)/reference/ref.findings -o $(TOP_EQCHECK)/reference/ref.v \
+	  $(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL)
+	$(PYTHON) tools/eqcheck_job.py --work $(TOP_EQCHECK) --netlist $< --stages $(TOP_BUILD)/synth/stages \
+	  --reference $(TOP_EQCHECK)/reference/ref.v --top ickworth_mc $(foreach lib,$(TOP_EQCHECK_LIBS),--liberty $(lib)) \
+	  $(foreach clock,$(TOP_EQCHECK_CLOCKS),--clock $(clock)) --constant scan_en=0 --remove-port scan_out \
+	  --golden-x dont_care --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL) $(if $(EQCHECK_SWAP),--swap '$(EQCHECK_SWAP)')
+	cd "$$(realpath $(TOP_EQCHECK))" && $(EQCHECK) --config job.yaml
+
 # LANE CLOCK TREE
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds it.
 # The lane's tree keeps within 0.3 ns, since the subsystem's 0.7 ns of skew
