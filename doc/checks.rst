@@ -38,8 +38,8 @@ Rules
      - Width over height is 1.5 within 1%.
    * - utilization (``utilization``)
      - both
-     - Standard-cell area over free row area is at least 54% and at most 60%, in the lane
-       and in the top. Free row area is the DEF's rows less macros, hard placement
+     - Standard-cell area over free row area is 54.0% to 55.0%, in the lane and in the
+       top. Free row area is the DEF's rows less macros, hard placement
        blockages and the rows of every exclusive region (``REGIONS`` with ``TYPE FENCE``),
        because only the region's own group in ``GROUPS`` may use them. The cells of that
        group are left out of the cell area too, and the figure states both. The lanes
@@ -117,25 +117,23 @@ strip and the channels by the whole shape.
 The core supply pins are left to the power grid checks. A top pin that no rule names fails, and
 so does a rule that no pin matches.
 
-In the lane both caches stand against the north edge, so that every unit lies between
-them and the lane's south pins. The far cache is ``u_cache_bg/u_ram/u_macro`` and the
-near cache ``u_cache_ref/u_ram/u_macro``, and the core is taken as the extent of the
-DEF's rows. The caches item passes when all of these hold:
+In the lane both caches are turned and stand one against each side edge of the core at
+its north end, their pin edges facing each other across the lane. The west cache is
+``u_cache_ref/u_ram/u_macro`` and the east cache ``u_cache_bg/u_ram/u_macro``. The core
+is taken as the extent of the DEF's rows, and its centre line runs halfway between its
+west and east edges. The caches item passes when all of these hold:
 
-- Both caches are in R0 with their pins facing south, at the same x, and the far
-  cache's centre is within one site (0.48 um) of the core's centre.
-- The far cache's top is at most one row (3.78 um) under the core's top.
-- The channel between the near cache's top and the far cache's bottom is at least
-  20 um high. Across the caches' width it holds no instance but the tie cells
-  (``sg13g2_tie*``) of ``u_cache_bg``.
-- The corridors beside the caches, 30 um wide and 10 um off the caches, from 10 um
-  below the near cache up to the core's top, hold no instance and are covered by hard
-  placement blockages.
+- Both caches are turned (R90, R270, MXR90 or MYR90), the west one with its pins facing
+  east and the east one with its pins facing west.
+- Each cache stands within one site (0.48 um) of its side edge of the core.
+- Each cache's top is at most one row (3.78 um) under the core's top.
+- The distances of the two pin edges from the centre line differ by at most one site,
+  and both caches stand at the same y.
+- The east cache is the west one mirrored about a vertical line (MXR90 for R90, R270
+  for MYR90), so that each data bit's pins stand at the same height on both.
 
-The figure gives both caches' positions, the far cache's distance from the core's top,
-the channel's height, the number of ties and of other instances in the channel, and the
-number of instances in the corridors. The item is meant for the placed DEF, because a
-routed DEF adds filler and antenna cells, which the channel and corridor rules count.
+The figure gives each cache's position, orientation and pin direction, the distance of
+its pin edge from the centre line and the gap between its top and the core's top.
 
 A scan chain is followed from ``scan_in[k]`` through each scan flop's ``SCD`` pin to its
 ``Q``, looking through buffers, inverters and lockup latches, until it reaches
@@ -157,7 +155,8 @@ How it was seen to fail
 for them and two routing settings. Each bad case differs from a passing layout in one
 fault, and ``scripts/test_check_floorplan.py`` runs all of them on every landing. It also
 checks that the generator's passing layouts pass, that an unstitched lane reads NOT
-CHECKED, and that the committed files are what the generator writes.
+CHECKED, that a fenced region's rows and cells are left out of the lane's utilization,
+and that the committed files are what the generator writes.
 
 .. list-table::
    :header-rows: 1
@@ -165,21 +164,20 @@ CHECKED, and that the committed files are what the generator writes.
    * - Case
      - Fault
      - Result
-   * - ``lane_far_cache_low.def``
-     - far cache two rows lower
-     - caches FAIL, ``top 9.74 um under the core's top``
-   * - ``lane_near_cache_mx.def``
-     - near cache in MX, pins facing north
-     - caches FAIL
-   * - ``lane_channel_buffer.def``
-     - a buffer in the fenced channel
-     - caches FAIL, ``channel holds 1 instance other than ties of u_cache_bg``
-   * - ``lane_column_cell.def``
-     - a NAND in the west corridor beside the near cache
-     - caches FAIL
-   * - ``lane_column_unblocked.def``
-     - east corridor blockage starting 10 um above the corridor's foot
-     - caches FAIL, ``east corridor open over 300.0 um2``
+   * - ``lane_cache_r0.def``
+     - west cache in R0, pins facing south
+     - caches FAIL, ``u_cache_ref.u_ram.u_macro is in R0, not turned``
+   * - ``lane_east_cache_r90.def``
+     - east cache in R90 like the west one, pins facing east
+     - caches FAIL, ``u_cache_bg.u_ram.u_macro has its pins facing east, not west towards
+       the centre line`` and ``is not the mirror of u_cache_ref.u_ram.u_macro in R90, which
+       is MXR90``
+   * - ``lane_east_cache_low.def``
+     - east cache one row lower
+     - caches FAIL, ``caches at y 994.14 and 990.36 um, not at the same y``
+   * - ``lane_cache_off_edge.def``
+     - west cache 20 um off the west core edge
+     - caches FAIL, ``u_cache_ref.u_ram.u_macro stands 20.00 um off the west core edge``
    * - ``lane_chain_open.def``
      - one flop's ``SCD`` left open in chain 2
      - scan chains FAIL, ``chain 2 ends at net scan_q_2_0 after 1 flop``
@@ -187,8 +185,8 @@ CHECKED, and that the committed files are what the generator writes.
      - block descriptor pins on the north edge
      - pin sides FAIL
    * - ``lane_dense.def``
-     - lane rows filled to 65%
-     - utilization FAIL, over the 60% ceiling
+     - lane rows filled to 56.3%, as in the lane of release 1.1
+     - utilization FAIL, ``miss: 1.3 points over the 55 % ceiling``
    * - ``lane_truncated.def``, ``top_truncated.def``
      - file cut inside ``NETS``
      - every design item FAIL, ``no END NETS``
@@ -865,8 +863,91 @@ items, 14 s). Together the two proofs cover the 128 lane points. CI also proves 
 netlist equal to the RTL with the same checker (``make -f flow/flow.mk lane-equivalence``). On the final netlist
 itself the checker gave no answer (exit 2, after 7 minutes of its 600 s budget). It
 found no partner for the clock gate copies that layout adds, and 133 points stayed
-undecided. The top has no such proof yet, so its 47 points
-still rest on the random runs. These runs were made on the netlists of release 1.0.
+undecided. These runs were made on the netlists of release 1.0.
+
+Full proof of the top
+~~~~~~~~~~~~~~~~~~~~~
+
+``make -f flow/flow.mk top-equivalence`` proves the top's synthesized netlist equal to
+the RTL with the same checker, with the stages of the top's synthesis as hints. The four
+lanes, the three SRAMs and the PLL are compared at their pins, ``scan_en`` is held at 0
+and ``scan_out`` is taken off both sides. ``test_mode`` is not held, so both settings of
+the test clock multiplexers are covered. The job differs from the lane's in three ways:
+
+- The core clock comes from the PLL's ``CLKOUT`` pin, and the checker accepts clocks at
+  top inputs only (exit 4 on ``u_pll/CLKOUT``). The job script cuts that pin in the
+  reference, the netlist and every stage, and drives its net from a new top input,
+  ``u_pll_CLKOUT``. Nothing is lost, because the output of a black box is a free input of
+  the check in any case. With three clocks (``u_pll_CLKOUT``, ``ring_clk`` and
+  ``ref_clk``) the checker runs with its control rule off.
+- The stages instantiate the lanes and the PLL, so each stage gets the black boxes' port
+  list. Without it the checker left every stage out.
+- An unknown value of the RTL may take any value in the netlist (``golden_x:
+  dont_care``). The dispatcher reads its coded flag as ``mbv_cbp[index]``, and
+  ``index`` counts 0 to 5, so a read at 6 or 7 is x in the reference and is left free
+  by synthesis. The check starts from every power-up state, and from one with
+  ``index`` at 6 or 7 no netlist can follow every value of that x.
+
+We ran it on the synthesized top of release 1.1 (15,498 cells, 3,145 registers), the
+netlist that sign-off's ``equiv`` check compared with the final one, with a wall budget
+of 1,200 s on 4 threads (run top-eq-1). The other jobs below are that job file changed
+by hand, each run in a folder of its own. The same target passed again on the
+synthesized top of release 1.2, in 71 s with the reference (run top-eq-2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Job
+     - Exit
+     - Wall time
+     - Result
+   * - as the target writes it
+     - 0
+     - 4.3 s
+     - 260 outputs and 2,448 black-box pins proved, the hints used
+   * - the same without hints
+     - 0
+     - 2.8 s
+     - the same points
+   * - ``golden_x: free``
+     - 2
+     - 85 s
+     - 180 points undecided, all in ``u_blk_dispatch`` (164 bits of ``blk_data``, the
+       four ``blk_valid``, ``lanes_started``, ``index``, ``next_lane``, ``rl_lane`` and
+       ``rl_valid``); the suspect net is the complement of the coded flag
+   * - ``golden_x: free``, both resets low for 4 cycles, registers without reset chosen
+       after it
+     - 2
+     - 157 s
+     - the same 180 points, no relation between the registers found
+   * - NAND2 into the ``axw_wvalid`` register made NOR2
+     - 1
+     - 11 s
+     - difference at ``axw_wvalid``, that cell named as the suspect
+   * - NAND2 in the product of picture width and height (bit 9 of ``area``) made NOR2
+     - 2
+     - 384 s
+     - 23 points differ with no trace, that cell named as the suspect
+
+The wall times are the checker's own. The faults went in through ``EQCHECK_SWAP`` (cells ``_25069_`` and ``_14188_``),
+each with ``TOP_EQCHECK`` set to a folder of its own, and both failed the target. The
+second ends as 2, because the checker names the cell but finds no run from power-up that
+shows the difference at a port, as with the deep fault in the lane.
+
+Sign-off's ``equiv`` check proved release 1.1's final top netlist equal to this
+synthesized one (all 6 items, 54.5 s). Together the two proofs cover the 46 top points
+that release 1.1's ``rtl`` check left to random cycles. What stays unproved at the top:
+
+- glitches on clocks and resets and the crossings between the three clocks, which the
+  control rule would check;
+- every x of the reference, which the proof lets take any value. Under ``golden_x:
+  free`` only the coded flag at ``index`` 6 and 7 stood in the way, and the dispatcher
+  can't reach those after a reset;
+- the inside of the lanes, the SRAMs and the PLL, whose clock output can take any
+  waveform in the proof;
+- scan shift and the ``scan_out`` ports, which the scan shift simulation covers;
+- the placed and final netlists themselves, which no run of the checker has read. CI
+  does not run the target.
 
 Scan chains and shift simulation
 --------------------------------

@@ -9,8 +9,9 @@ architecture before the specification was written. The second round added cases 
 before it was routed, and added cases 20 to 24. Release 1.0 was then reviewed for what a
 chip team needs before it accepts the hand-off (cases 25 to 28), and the changes of
 release 1.1 (the lane's floorplan, its budgets and the grids' via stacks) were reviewed
-against the requirements by a reviewer who had no part in them (cases 29 to 34). Each row
-names the test or run that shows the fix holds.
+against the requirements by a reviewer who had no part in them (cases 29 to 34). The
+lane floorplan of release 1.2, with the caches turned at the side edges, had the same
+review (cases 35 to 37). Each row names the test or run that shows the fix holds.
 
 .. list-table::
    :header-rows: 1
@@ -277,6 +278,38 @@ names the test or run that shows the fix holds.
      - The top's grid holds a strap pair at x = 42.50 and 49.34 um that its script does
        not ask for; the AXI port registers' rows depend on it.
      - low
-     - None in this release: the pair is drawn on every build, and sign-off's supply
-       check finds every rail connected. Listed as open.
-     - Sign-off's power grid check of the top.
+     - Found in release 1.2: pdngen's last step adds the pair, because no pair of the
+       pitch crosses the rows west of the decoded picture's write buffer. Without it 677
+       cells lose VDD and 696 lose VSS, and sign-off's grid check fails. A pair asked for
+       in the script runs the strip's whole height, and took the top's global route from
+       136 to 319 tracks over and its setup to -0.367 ns, so the script states the pair
+       and its reason instead of drawing it.
+     - Sign-off's grid check of the top; record Release 1.2.
+   * - 35
+     - The plan's lane utilization rested on no stated cell area: with the
+       specification's 413,969 um2 the side plan's 777,322 um2 of rows give 53.26%, and
+       the band needs 752,671 to 766,609 um2. A pin-edge halo of 30 um would put the lane
+       at 54.46%.
+     - high
+     - The plan now gives the release 1.1 cells (417,876 um2, 53.8%). The wider halo is
+       not taken: the congestion map shows the gcells in front of the pin edges the least
+       loaded in the lane, and detailed routing reached every turned pin with no
+       violation. The miss stays listed in the pending list.
+     - Floorplan check on the placed lane (utilization, pending); record Lane caches at
+       the side edges.
+   * - 36
+     - The plan said 389 um of rows lie between the caches; rows stop 10 um short of
+       each, so they run from x = 130.08 to 498.72 um, 368.64 um.
+     - low
+     - Corrected.
+     - Floorplan, Caches.
+   * - 37
+     - In the cache band the rails between the caches reach their last strap 82.9 um
+       (west) and 81.8 um (east) from their ends, fed from one side, against at most
+       50 um elsewhere, so the worst rail drop there is about 2.8 times the lane's usual
+       one.
+     - low
+     - Confirmed on VSS, whose straps stand there: sign-off's worst VSS node of the lane
+       is at (140.3, 1274.2) um, 0.218% against the lane's share of 1%. No strap is
+       added, since the drop is a fifth of the share.
+     - Sign-off's IR check of the lane (run lane-side-1).

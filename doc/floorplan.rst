@@ -66,8 +66,8 @@ Rows
 ~~~~
 
 The lane's core is its outline less two sites at each side and one row at the bottom
-and top. Rows stop 10 um short of each cache. The routed lane has 763,118 um2 of free
-rows, exactly what the sizing model counts.
+and top. Rows stop 10 um short of each cache. The placed lane has 777,322 um2 of free
+rows by the floorplan check's count.
 
 Caches
 ~~~~~~
@@ -75,88 +75,92 @@ Caches
 Data enter the lane at its south edge and leave it there, and the caches sit at the far
 end of that path: blocks and fills come in, the tag store and the read walk address the
 caches, and the filter, reconstruction and pixel output carry the samples back to the
-pins. Nothing needs to stand beyond the caches, so both stand against the north edge,
-centred across the lane, in R0 with their pins facing south (``flow/mc_lane/macros.tcl``):
+pins. Nothing needs to stand beyond the caches, so both stand at the north end of the
+lane. They are turned, one against each side edge, with their pin edges facing each
+other across the lane (``flow/mc_lane/macros.tcl``):
 
-.. list-table:: Caches in lane-route-4 (lower left corners, um)
+.. list-table:: Caches in lane-side-1 (lower left corners, um)
    :header-rows: 1
 
    * - Macro
      - Orientation
      - Place
      - Pins face
-   * - ``u_cache_bg/u_ram/u_macro`` (far)
-     - R0
-     - 106.08, 1300.32
-     - south
-   * - ``u_cache_ref/u_ram/u_macro`` (near)
-     - R0
-     - 106.08, 1137.78
-     - south
+   * - ``u_cache_ref/u_ram/u_macro``
+     - R90
+     - 0.96, 1001.70
+     - east
+   * - ``u_cache_bg/u_ram/u_macro``
+     - MXR90
+     - 508.80, 1001.70
+     - west
 
-- The far cache's top is 2.18 um under the core's top. A 43.76 um channel separates the
-  two, and an exclusive region holds the far cache's 110 tie cells there, at its pins, and
-  no other cell.
-- A corridor of 30 um beside each cache (x 66.08 to 96.08 and 532.72 to 562.72 um, from
-  10 um below the near cache to the core's top) takes no cells. The corridors carry the far
-  cache's nets past the near one, and the rest of each column keeps its rows. About 180
-  nets cross a cache's level (``flow/cache_crossings.py``), against 601 when the caches
-  stood in the lower part of the lane with logic above them.
-- With cells right beside the caches, global routing overflowed where the columns open
-  into the logic, at the near cache's lower corners. With no cells in the whole columns it
-  did not, but 59,000 um2 of rows were then left to wires and the far cache's nets had no
-  place for a buffer (record Lane floorplan from its data flow).
+- A turned cache is 118.78 um wide and 416.64 um tall. Both tops are 2.94 um under the
+  core's top, and the pin edges stand 194.66 and 194.40 um from the lane's centre line,
+  and the rows between them, which stop 10 um short of each cache, run 368.64 um from
+  x = 130.08 to 498.72 um.
+- The east cache is the west one mirrored, so each pin stands at the same height on both.
+  The lockstep reads of the two caches therefore reach the subtractor from equal
+  distances, and the address and control nets reach both from the middle.
+- No net of one cache passes the other, and no other net has to pass a cache: the nets
+  whose pins lie on both sides of a cache fall from 109 in release 1.1 to 0
+  (``flow/cache_crossings.py``). The corridors, the fenced tie channel and the
+  unbuffered 300 um of the far cache's nets of release 1.1 are gone.
+- The halos stay at the 10 um that the rows stop short. The congestion map of the global
+  route shows the gcells in front of each pin edge less loaded than the band between the
+  caches (Metal3 demand 3.2 to 3.8 against 5.9 on average), so the pin edges need no
+  wider halo (record Lane caches at the side edges).
 
-Every unit then lies between the near cache and the pins, and the placer orders them by
-the data flow:
+Every unit then lies below or between the caches, and the placer orders them by the data
+flow:
 
-.. list-table:: Registers of each unit in lane-route-4 (10th to 90th percentile of their places)
+.. list-table:: Registers of each unit in lane-side-1 (10th to 90th percentile of their places)
    :header-rows: 1
 
    * - Unit
      - Registers
      - x (um)
      - y (um)
-   * - ``pix_out``
-     - 161
-     - 462 to 611
-     - 23 to 136
    * - ``blk_queue``
      - 331
-     - 21 to 234
-     - 23 to 163
+     - 21 to 240
+     - 26 to 163
    * - ``fill_write``
      - 535
-     - 284 to 432
-     - 49 to 306
+     - 298 to 456
+     - 34 to 295
    * - ``rsd_fifo``
      - 581
-     - 422 to 600
-     - 189 to 431
+     - 451 to 605
+     - 76 to 378
+   * - ``pix_out``
+     - 161
+     - 513 to 611
+     - 431 to 605
    * - ``recon``
      - 43
-     - 458 to 593
-     - 102 to 484
+     - 510 to 585
+     - 544 to 654
    * - ``tag_store``
      - 736
-     - 36 to 445
-     - 624 to 816
-   * - ``diff_filter``
-     - 1,023
-     - 216 to 598
-     - 760 to 1259
+     - 22 to 392
+     - 669 to 915
    * - ``win_walk``
      - 1,688
-     - 22 to 487
-     - 257 to 1108
+     - 48 to 402
+     - 257 to 1312
+   * - ``diff_filter``
+     - 1,023
+     - 208 to 580
+     - 730 to 1331
 
-The block, fill and pixel port registers stand at the pins, the residual queue and the
-reconstruction just above them, the window walk over most of the lane's height, and the
-tag store and the filter below the caches. Some of the filter's registers stand beside
-the near cache, outside the corridors.
+The block and fill port registers stand at the pins, the residual queue, the pixel
+output and the reconstruction above them on the east side, the tag store just below the
+caches, and the read walk and the filter up between the two pin edges.
 
-The outline is unchanged and still sized at 54%. The corridors and the channel take
-about 28,000 um2 of rows, so the synthesized cells fill 56.3% of the rows left to them.
+The outline is unchanged. Without the corridors and the channel the synthesized cells of
+release 1.1 (417,876 um2) fill 53.8% of the 777,322 um2 of rows, 0.2 points under the
+band of the specification (see Utilization).
 
 Pins
 ~~~~
@@ -220,12 +224,16 @@ pairs, VSS from x = 12.96 um and VDD from 62.96 um, each every 100 um, and they 
 lane supply pins. Each strap drops a via stack to every rail, and each via of a stack has
 two columns of cuts. Stacks as wide as the strap took every vertical track under it on
 Metal2 to Metal5; with the pairs every 50 um that was a fifth of the vertical tracks
-beside the caches. The caches' supply pins run upright on Metal4, so Metal5 straps 2 um
-wide, every 11.2 um for each net, run across each cache and join its pins to the
-TopMetal1 straps above. The top reaches the lane only through vias from its TopMetal2
-straps onto these pins. Sign-off reads a static drop of 0.302% on ``VDD`` and 0.227% on
-``VSS`` in the lane (record Release 1.1), against 0.035% with the pairs every 50 um and
-full stacks, and the lane's share is 1%.
+beside the caches. The turned caches' supply pins run across the lane on Metal4, every
+11.24 um, so the TopMetal1 straps cross them and join them by via stacks. Each cache has
+a VSS strap near each end and a VDD strap over its array supply (``VDDARRAY!``). Its
+periphery supply (``VDD!``) is joined through the four ``VDD!`` pins that run the cache's
+whole width; the short ``VDD!`` pins beside the pin edge, ports of the same pin, have no
+strap of their own. Straps with VDD first would put one over them, but that grid took
+the top's global route from 136 to 333 tracks over (record Lane caches at the side
+edges). The top reaches the lane only through vias from its TopMetal2 straps onto these
+pins. Sign-off reads a static drop of 0.184% on ``VDD`` and 0.218% on ``VSS`` in the
+lane (run lane-side-1), and the lane's share is 1%.
 
 Lane port budgets
 -----------------

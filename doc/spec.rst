@@ -592,6 +592,12 @@ The outline is derived from the measured areas at 54% starting utilization, as
 Free rows are counted as the flow cuts them, in whole rows and sites, 10 um short of
 every macro and lane and outside the PLL keep-out.
 
+The starting utilization of 54% is met when a level's synthesized cells fill 54.0% to
+55.0% of its free rows, as the floorplan check counts them on the placed level
+(``scripts/check_floorplan.py``, item utilization). Rows under a hard placement blockage
+or a fence count as not free. The band holds both ways: below it the outline is larger
+than the cells need, above it the placer has less room than the floorplan was sized for.
+
 - The lane at width 2 has 413,969 um2 of standard cells (run synth-width), so it needs
   766,610 um2 of free rows. Its core is the outline less two sites at each side and one
   row at the top and bottom, and each cache with its halo cuts 436.80 um by 38 rows.

@@ -11,7 +11,7 @@ ROOT = Path(__file__).resolve().parent.parent
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 UTILIZATION = 54.0
-UTILIZATION_CEILING = 60.0
+UTILIZATION_CEILING = 55.0
 CHANNEL_MAX = 40.0
 EDGE_GAP_MAX = 30.0
 WCB_WEST_MIN = 100.0
@@ -30,12 +30,8 @@ LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 ROW_STORE = "u_mv_pred/u_row_store/u_macro"
 WCBS = ["u_wcb_dec/u_ram/u_macro", "u_wcb_bg/u_ram/u_macro"]
 PLL = "u_pll"
-FAR_CACHE = "u_cache_bg/u_ram/u_macro"
-NEAR_CACHE = "u_cache_ref/u_ram/u_macro"
-CACHE_CHANNEL_MIN = 20.0
-COLUMN_MARGIN = 10.0  # corridors start this far off the near cache, as its halo does
-CORRIDOR = 30.0  # width of the cell-free corridor beside each cache
-TIE_MASTER = "sg13g2_tie"
+WEST_CACHE = "u_cache_ref/u_ram/u_macro"
+EAST_CACHE = "u_cache_bg/u_ram/u_macro"
 
 # Pin rules in order: name pattern, edge, part of the edge, layers.
 # The core supply pins are left to the power grid checks. The lanes close
@@ -952,72 +948,52 @@ class Check:
         self.macro_against_edge("wcb", "write buffers", WCBS, "FS", "south", WCB_WEST_MIN)
 
     def check_caches(self):
-        far, near = self.instance(FAR_CACHE), self.instance(NEAR_CACHE)
+        west, east = self.instance(WEST_CACHE), self.instance(EAST_CACHE)
         core, (site_width, row_height) = self.core()
-        problems = []
+        centre = (core[0] + core[2]) / 2
+        distances = {"west": centre - west.box[2], "east": east.box[0] - centre}
+        problems, figures = [], []
+        for cache, side in ((west, "west"), (east, "east")):
+            name = cache.component.name
+            orient = ORIENT_NAMES[cache.component.orient]
+            facing = OPPOSITE[side]
 
-        # Stack
-        for cache in (far, near):
-            if cache.component.orient != "N" or cache.pin_edge() != "south":
-                problems.append(f"{cache.component.name} is in {ORIENT_NAMES[cache.component.orient]} with its pins "
-                                f"facing {cache.pin_edge()}, not in R0 facing south")
-        if abs(far.box[0] - near.box[0]) > GRID:
-            problems.append(f"caches at x {far.box[0]:.2f} and {near.box[0]:.2f} um, not one above the other")
-        offset = (far.box[0] + far.box[2] - core[0] - core[2]) / 2
-        if abs(offset) > site_width + GRID:
-            problems.append(f"{far.component.name} centre {offset:+.2f} um off the core's centre "
-                            f"(at most one site, {site_width:.2f} um)")
-        top_gap = core[3] - far.box[3]
-        if not -GRID <= top_gap <= row_height + GRID:
-            problems.append(f"{far.component.name} top {top_gap:.2f} um under the core's top at {core[3]:.2f} um "
-                            f"(0 to {row_height:.2f})")
-        height = far.box[1] - near.box[3]
-        if height < CACHE_CHANNEL_MIN - GRID:
-            problems.append(f"channel {height:.2f} um between the caches (at least {CACHE_CHANNEL_MIN:.0f})")
+            # Turn and pin edge
+            if cache.matrix[0] != 0:
+                problems.append(f"{name} is in {orient}, not turned (R90, R270, MXR90 or MYR90)")
+            if cache.pin_edge() != facing:
+                problems.append(f"{name} has its pins facing {cache.pin_edge()}, not {facing} towards the "
+                                "centre line")
 
-        # Channel and corridors
-        channel = (min(far.box[0], near.box[0]), near.box[3], max(far.box[2], near.box[2]), far.box[1])
-        corridors = {"west": (max(core[0], near.box[0] - COLUMN_MARGIN - CORRIDOR), near.box[1] - COLUMN_MARGIN,
-                            near.box[0] - COLUMN_MARGIN, core[3]),
-                   "east": (near.box[2] + COLUMN_MARGIN, near.box[1] - COLUMN_MARGIN,
-                            min(core[2], near.box[2] + COLUMN_MARGIN + CORRIDOR), core[3])}
-        corridors = {side: box for side, box in corridors.items() if box[2] - box[0] > GRID}
-        unit = FAR_CACHE.split("/")[0]
-        ties, others, in_corridors = [], [], []
-        for name, placed in sorted(self.placed.items()):
-            if name in (FAR_CACHE, NEAR_CACHE) or placed.component.status == "UNPLACED":
-                continue
-            if height > GRID and overlaps(placed.box, channel):
-                if name.startswith(unit + "/") and placed.component.master.startswith(TIE_MASTER):
-                    ties.append(name)
-                else:
-                    others.append(placed.component)
-            if any(overlaps(placed.box, corridor) for corridor in corridors.values()):
-                in_corridors.append(placed.component.name)
-        if others:
-            problems.append(f"channel holds {plural(len(others), 'instance')} other than ties of {unit}: "
-                            + ", ".join(f"{c.name} ({c.master})" for c in others[:3]))
-        hard = [r for b in self.design.blockages if b["kind"] == "PLACEMENT" and not b["soft"] for r in b["rects"]]
-        for side, corridor in corridors.items():
-            area = uncovered_area(corridor, hard, [])
-            if area > GRID:
-                problems.append(f"{side} corridor open over {area:.1f} um2 without a hard placement blockage")
-        if in_corridors:
-            problems.append(f"{plural(len(in_corridors), 'instance')} in the corridors beside the caches: "
-                            + ", ".join(in_corridors[:3]))
+            # Side edge and north end
+            gap = cache.box[0] - core[0] if side == "west" else core[2] - cache.box[2]
+            if not -GRID <= gap <= site_width + GRID:
+                problems.append(f"{name} stands {gap:.2f} um off the {side} core edge "
+                                f"(at most one site, {site_width:.2f} um)")
+            top_gap = core[3] - cache.box[3]
+            if not -GRID <= top_gap <= row_height + GRID:
+                problems.append(f"{name} top {top_gap:.2f} um under the core's top at {core[3]:.2f} um "
+                                f"(0 to one row, {row_height:.2f} um)")
+            figures.append(f"{name} at ({cache.box[0]:.2f}, {cache.box[1]:.2f}) um in {orient}, pins facing "
+                           f"{cache.pin_edge()}, pin edge {distances[side]:.2f} um {side} of the centre line, "
+                           f"top {top_gap:.2f} um under the core's")
 
-        orients = (f"both {ORIENT_NAMES[far.component.orient]}" if far.component.orient == near.component.orient
-                   else f"{ORIENT_NAMES[far.component.orient]} and {ORIENT_NAMES[near.component.orient]}")
-        facing = far.pin_edge() if far.pin_edge() == near.pin_edge() else f"{far.pin_edge()} and {near.pin_edge()}"
-        spans = " and ".join(f"x {box[0]:.2f} to {box[2]:.2f}" for box in corridors.values())
-        figure = (f"{far.component.name} at ({far.box[0]:.2f}, {far.box[1]:.2f}) um, top {top_gap:.2f} um under "
-                  f"the core's; {near.component.name} at ({near.box[0]:.2f}, {near.box[1]:.2f}) um; "
-                  f"{orients} with pins facing {facing}, centre {offset:+.2f} um off the core's; "
-                  f"channel {height:.2f} um (at least {CACHE_CHANNEL_MIN:.0f}) with {plural(len(ties), 'tie')} "
-                  f"of {unit} and {plural(len(others), 'other instance')}; corridors {spans} um, "
-                  f"y {near.box[1] - COLUMN_MARGIN:.2f} to {core[3]:.2f} um, "
-                  f"with {plural(len(in_corridors), 'instance')}")
-        self.add("caches", "caches", not problems, "; ".join(problems + [figure]))
+        # Equal distances from the centre line
+        difference = abs(distances["west"] - distances["east"])
+        if difference > site_width + GRID:
+            problems.append(f"pin edges {distances['west']:.2f} and {distances['east']:.2f} um from the centre line "
+                            f"at x {centre:.2f} um, {difference:.2f} um apart (at most one site, {site_width:.2f} um)")
+        if abs(west.box[1] - east.box[1]) > GRID:
+            problems.append(f"caches at y {west.box[1]:.2f} and {east.box[1]:.2f} um, not at the same y")
+
+        # The mirror image about a vertical line keeps every pin at its height.
+        a, b, c, d = west.matrix
+        mirror = next(name for name, matrix in TRANSFORMS.items() if matrix == (-a, -b, c, d))
+        if east.component.orient != mirror:
+            problems.append(f"{east.component.name} in {ORIENT_NAMES[east.component.orient]} is not the mirror of "
+                            f"{west.component.name} in {ORIENT_NAMES[west.component.orient]}, which is "
+                            f"{ORIENT_NAMES[mirror]}")
+        self.add("caches", "caches", not problems, "; ".join(problems + figures))
 
     # PLL
 

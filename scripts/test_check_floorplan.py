@@ -65,19 +65,21 @@ def test_unstitched_chains_are_not_checked(good):
 
 
 @pytest.mark.parametrize("level, name, item, message", [
-    ("mc_lane", "lane_far_cache_low.def", "caches",
-     "u_cache_bg.u_ram.u_macro top 9.74 um under the core's top at 1413.72 um (0 to 3.78)"),
-    ("mc_lane", "lane_near_cache_mx.def", "caches",
-     "u_cache_ref.u_ram.u_macro is in MX with its pins facing north, not in R0 facing south"),
-    ("mc_lane", "lane_channel_buffer.def", "caches",
-     "channel holds 1 instance other than ties of u_cache_bg: u_win_walk.channel_buffer (sg13g2_buf_1)"),
-    ("mc_lane", "lane_column_cell.def", "caches",
-     "1 instance in the corridors beside the caches: u_win_walk.column_nand"),
-    ("mc_lane", "lane_column_unblocked.def", "caches",
-     "east corridor open over 300.0 um2 without a hard placement blockage"),
+    ("mc_lane", "lane_cache_r0.def", "caches",
+     "u_cache_ref.u_ram.u_macro is in R0, not turned (R90, R270, MXR90 or MYR90); "
+     "u_cache_ref.u_ram.u_macro has its pins facing south, not east towards the centre line"),
+    ("mc_lane", "lane_east_cache_r90.def", "caches",
+     "u_cache_bg.u_ram.u_macro has its pins facing east, not west towards the centre line; "
+     "u_cache_bg.u_ram.u_macro in R90 is not the mirror of u_cache_ref.u_ram.u_macro in R90, which is MXR90"),
+    ("mc_lane", "lane_east_cache_low.def", "caches",
+     "u_cache_bg.u_ram.u_macro top 6.72 um under the core's top at 1413.72 um (0 to one row, 3.78 um); "
+     "caches at y 994.14 and 990.36 um, not at the same y"),
+    ("mc_lane", "lane_cache_off_edge.def", "caches",
+     "u_cache_ref.u_ram.u_macro stands 20.00 um off the west core edge (at most one site, 0.48 um); "
+     "pin edges 174.66 and 194.40 um from the centre line at x 314.40 um, 19.74 um apart"),
     ("mc_lane", "lane_chain_open.def", "scan chains", "chain 2 ends at net scan_q_2_0 after 1 flop"),
     ("mc_lane", "lane_block_north.def", "pin sides", "blk_valid on the north edge, not south"),
-    ("mc_lane", "lane_dense.def", "utilization", "points over the 60 % ceiling"),
+    ("mc_lane", "lane_dense.def", "utilization", "56.3 %"),
     ("ickworth_mc", "top_keepout.def", "PLL keep-out cells", "keep-out holds 1 instance: u_clk_rst.core_mux_buffer"),
     ("ickworth_mc", "top_keepout_metal4.def", "PLL keep-out routing", "Metal4 open over 23400.0 um2"),
     ("ickworth_mc", "top_keepout_metal2_gap.def", "PLL keep-out routing",
@@ -101,15 +103,23 @@ def test_bad_layout_fails(level, name, item, message):
 def test_good_lane_reports_its_caches(good):
     code, output = run("mc_lane", good / "lane.def")
     caches = table(output)["caches"][1]
-    assert "channel 43.76 um (at least 20) with 4 ties of u_cache_bg and 0 other instances" in caches, output
-    assert "top 2.18 um under the core's" in caches and "with 0 instances" in caches, output
+    assert ("u_cache_ref.u_ram.u_macro at (0.96, 994.14) um in R90, pins facing east, pin edge 194.66 um west of "
+            "the centre line, top 2.94 um under the core's") in caches, output
+    assert ("u_cache_bg.u_ram.u_macro at (508.80, 994.14) um in MXR90, pins facing west, pin edge 194.40 um east of "
+            "the centre line, top 2.94 um under the core's") in caches, output
+
+
+def test_lane_over_ceiling_names_the_miss():
+    code, output = run("mc_lane", CASES / "lane_dense.def")
+    assert code == 1, output
+    assert "miss: 1.3 points over the 55 % ceiling" in table(output)["utilization"][1], output
 
 
 def test_fenced_rows_are_left_out_of_the_lane_utilization(good):
-    code, output = run("mc_lane", good / "lane.def")
+    code, output = run("mc_lane", good / "lane_fenced.def")
+    assert code == 0, output
     figure = table(output)["utilization"][1]
-    assert "1,847 um2 of free rows, 7,874 um2 fenced for far_cache_ties and its 4 cells (29 um2) left out" in figure, \
-        output
+    assert "5,175 um2 of free rows, 755 um2 fenced for tie_fence and its 4 cells (29 um2) left out" in figure, output
 
 
 def test_strip_under_target_names_the_miss():

@@ -20,9 +20,10 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 4.0 -pitch 100.0 -offset 12.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 
 # CACHES
-# The SRAMs' supply pins run upright on Metal4. Metal5 straps cross them and
-# reach the TopMetal1 straps above.
+# The caches stand turned, so their Metal4 supply pins run across the lane and
+# the TopMetal1 straps cross them. Each cache has a VSS strap at each end and a
+# VDD strap over its array supply. Its periphery supply reaches the grid
+# through the four VDD! pins that run its whole width, since a VDD strap over
+# the periphery pins took the top's global routing over its limit.
 define_pdn_grid -name caches -macro -cells {RM_IHPSG13_1P_256x32.*} -voltage_domains CORE -halo 2.0
-add_pdn_stripe -grid caches -layer Metal5 -width 2.0 -pitch 11.2 -offset 3.0
-add_pdn_connect -grid caches -layers {Metal4 Metal5}
-add_pdn_connect -grid caches -layers {Metal5 TopMetal1}
+add_pdn_connect -grid caches -layers {Metal4 TopMetal1}

@@ -11,18 +11,14 @@ NAND = ("sg13g2_nand2_1", 1.92)
 LATCH = ("sg13g2_dlhq_1", 8.16)
 ROW_HEIGHT = 3.78
 SITE = 0.48
-UTILIZATION = 0.57  # inside the check's 54 to 60 % window
-SPARSE = 0.50        # below the window
-DENSE = 0.65         # above it
+UTILIZATION = 0.545  # inside the check's 54 to 55 % band
+SPARSE = 0.50         # below the band
+DENSE = 0.563         # above it, as the lane of release 1.1 with its corridors
 
 LANE_SIZE = (628.80, 1417.50)
 LANE_CORE = (0.96, 627.84, 374 * ROW_HEIGHT)  # west, east, top
 CACHE = ("RM_IHPSG13_1P_256x32_c2_bm_bist", 416.64, 118.78)
-CACHE_X = 106.08
-FAR_ROW = 342      # far cache's bottom row, its top 2.18 um under the core's
-NEAR_ROW = 299     # 43.76 um of channel above the near cache
-HALO = 10.0
-CORRIDOR = 30.0  # cell-free corridor beside each cache, as flow/mc_lane/macros.tcl draws it
+HALO = 10.0  # rows stop this far short of a macro
 CHANNEL = 39.84
 SOUTH_STRIP = 343.98
 DIE_SIZE = (4 * LANE_SIZE[0] + 3 * CHANNEL, SOUTH_STRIP + LANE_SIZE[1])
@@ -105,15 +101,31 @@ def grid_row(design, k, west, east):
     design.row(west, k * ROW_HEIGHT, round((east - west) / SITE), "N" if k % 2 else "FS")
 
 
-def lane(stitched=True, open_chain=None, block_edge="south", fill=UTILIZATION, far_drop=0.0, near_orient="N",
-         channel_cell=False, column_cell=False, east_column_short=0.0):
+def cache_box(x, y, orient):
+    _, length, depth = CACHE
+    width, height = (depth, length) if orient in ("W", "E", "FW", "FE") else (length, depth)
+    return (x, y, x + width, y + height)
+
+
+def on_sites(value, west, rounding):
+    return west + rounding(round((value - west) / SITE, 6)) * SITE
+
+
+def lane(stitched=True, open_chain=None, block_edge="south", fill=UTILIZATION, west_orient="W", east_orient="FW",
+         west_shift=0.0, east_drop=0.0, fence=False):
     design = Def("mc_lane", *LANE_SIZE)
     west, east, top = LANE_CORE
-    master, cache_width, cache_height = CACHE
-    far_y = FAR_ROW * ROW_HEIGHT - far_drop
-    near_y = NEAR_ROW * ROW_HEIGHT
-    design.component("u_cache_ref.u_ram.u_macro", master, CACHE_X, near_y, near_orient, "FIXED")
-    design.component("u_cache_bg.u_ram.u_macro", master, CACHE_X, far_y, "N", "FIXED")
+    master, length, depth = CACHE
+
+    # Caches turned against the side edges at the north end, the east one mirrored
+    cache_y = math.floor(round((top - length) / ROW_HEIGHT, 6)) * ROW_HEIGHT
+    east_x = on_sites(east - depth, west, math.floor)
+    caches = [("u_cache_ref.u_ram.u_macro", west + west_shift, cache_y, west_orient),
+              ("u_cache_bg.u_ram.u_macro", east_x, cache_y - east_drop, east_orient)]
+    boxes = []
+    for name, x, y, orient in caches:
+        design.component(name, master, x, y, orient, "FIXED")
+        boxes.append(cache_box(x, y, orient))
 
     for index, name in enumerate(["rsd_valid", "rsd_data[0]"]):
         design.pin(name, "south", 160 + 2 * index, "Metal2")
@@ -153,55 +165,29 @@ def lane(stitched=True, open_chain=None, block_edge="south", fill=UTILIZATION, f
             design.connect(f"scan_q_{k}_{position}" if position < 2 else f"scan_out[{k}]", name, "Q")
     design.component("u_scan_buffer", BUFFER[0], west + 6 * FLOP[1], ROW_HEIGHT)
 
-    # Top row beside the far cache, cut at the halo on the site grid: cells outside the
-    # corridors, none in them
-    sites_west = math.floor((CACHE_X - HALO - west) / SITE)
-    sites_east = math.ceil((CACHE_X + cache_width + HALO - west) / SITE)
-    corridor_west = west + math.floor((CACHE_X - HALO - CORRIDOR - west) / SITE) * SITE
-    corridor_east = west + math.ceil((CACHE_X + cache_width + HALO + CORRIDOR - west) / SITE) * SITE
-    pieces = [(corridor_west, west + sites_west * SITE), (west + sites_east * SITE, corridor_east)]
-    outer = [(west, corridor_west), (corridor_east, east)]
+    # One row across the core under the caches, and the top row between them,
+    # which stops 10 um short of each cache that reaches it
     top_row = round(top / ROW_HEIGHT) - 1
-    for side, (start, end) in enumerate(outer):
-        grid_row(design, top_row, start, end)
-        for index in range(round(fill * (end - start) / NAND[1])):
-            design.component(f"u_blk_queue.nand_{side}_{index}", NAND[0], start + index * NAND[1],
-                             top_row * ROW_HEIGHT)
-    for start, end in pieces:
-        grid_row(design, top_row, start, end)
+    reaching = [box[1] - HALO < top and box[3] + HALO > top_row * ROW_HEIGHT for box in boxes]
+    start = on_sites(boxes[0][2] + HALO, west, math.ceil) if reaching[0] else west
+    end = on_sites(boxes[1][0] - HALO, west, math.floor) if reaching[1] else east
+    for unit, k, first, last in (("u_win_walk", 200, west, east), ("u_blk_queue", top_row, start, end)):
+        grid_row(design, k, first, last)
+        for index in range(round(fill * (last - first) / NAND[1])):
+            design.component(f"{unit}.nand_{index}", NAND[0], first + index * NAND[1], k * ROW_HEIGHT)
 
-    # Channel: rows fenced for the far cache's ties
-    fence = (CACHE_X, near_y + cache_height + HALO, CACHE_X + cache_width, FAR_ROW * ROW_HEIGHT - HALO)
-    design.regions.append(f"    - far_cache_ties {rect(*fence)} + TYPE FENCE ;")
-    fence_rows = range(math.ceil(fence[1] / ROW_HEIGHT), math.floor(fence[3] / ROW_HEIGHT))
-    for k in fence_rows:
-        grid_row(design, k, CACHE_X, CACHE_X + cache_width)
-    ties = []
-    for index, x in enumerate((110.88, 210.24, 310.08, 409.92)):
-        name = f"u_cache_bg.u_ram.u_macro_{index + 5}"
-        tie, pin = ("sg13g2_tiehi", "L_HI") if index % 2 else ("sg13g2_tielo", "L_LO")
-        design.component(name, tie, x, fence_rows[-1] * ROW_HEIGHT, "FS")
-        design.connect(f"tie_{index}", name, pin)
-        design.connect(f"tie_{index}", "u_cache_bg.u_ram.u_macro", f"A_BIST_BM[{index}]")
-        ties.append(name)
-    design.groups.append(f"    - far_cache_ties {' '.join(ties)} + REGION far_cache_ties ;")
-    if channel_cell:
-        design.component("u_win_walk.channel_buffer", BUFFER[0], 250.08, fence_rows[2] * ROW_HEIGHT, "FS")
-
-    # Corridors beside both caches, cut into rows and blocked up to the core's top
-    column_y = (near_y - HALO, top)
-    for start, end in pieces:
-        for k in (320, 321):
-            grid_row(design, k, start, end)
-    design.blockages.append(f"    - PLACEMENT RECT {rect(CACHE_X - HALO - CORRIDOR, column_y[0], CACHE_X - HALO, column_y[1])} ;")
-    for name, y in (("u_cache_ref.u_ram.u_macro", near_y), ("u_cache_bg.u_ram.u_macro", far_y)):
-        halo = rect(CACHE_X - HALO, y - HALO, CACHE_X + cache_width + HALO, y + cache_height + HALO)
-        design.blockages.append(f"    - PLACEMENT + SOFT + COMPONENT {name} RECT {halo} ;")
-    east_column = (CACHE_X + cache_width + HALO, column_y[0] + east_column_short,
-                   CACHE_X + cache_width + HALO + CORRIDOR, column_y[1])
-    design.blockages.append(f"    - PLACEMENT RECT {rect(*east_column)} ;")
-    if column_cell:
-        design.component("u_win_walk.column_nand", NAND[0], CACHE_X - HALO - 20.16, 320 * ROW_HEIGHT)
+    # Rows fenced for a group of ties, which the utilization leaves out
+    if fence:
+        fence_box = (200.16, 100 * ROW_HEIGHT, 300.0, 102 * ROW_HEIGHT)
+        design.regions.append(f"    - tie_fence {rect(*fence_box)} + TYPE FENCE ;")
+        for k in (100, 101):
+            grid_row(design, k, fence_box[0], fence_box[2])
+        ties = []
+        for index in range(4):
+            name = f"u_tag_store.tie_{index}"
+            design.component(name, "sg13g2_tielo", fence_box[0] + 20 * index, 100 * ROW_HEIGHT, "FS")
+            ties.append(name)
+        design.groups.append(f"    - tie_fence {' '.join(ties)} + REGION tie_fence ;")
     return design.text()
 
 
@@ -328,16 +314,15 @@ export MAX_ROUTING_LAYER = {top}
 
 README = """Generated by tests/cases/floorplan_bad/make_floorplan_cases.py (python3 tests/cases/floorplan_bad/make_floorplan_cases.py from the repository root); do not edit.
 
-The generator also writes good layouts of both levels, which the test keeps in a scratch folder. They follow the flow's floorplan. At the top four lanes stand against the north edge with one south strip below them. In the lane both caches stand against the north edge in R0, with a channel fenced for the far cache's ties between them and blocked corridors beside both caches. Each case here differs from a good layout in one fault and fails exactly one item of scripts/check_floorplan.py, but for the truncated files, which fail every item that reads the layout.
+The generator also writes good layouts of both levels, which the test keeps in a scratch folder. They follow the flow's floorplan. At the top four lanes stand against the north edge with one south strip below them. In the lane both caches are turned and stand against the side edges of the core at its north end, the west one (u_cache_ref) in R90 with its pins facing east and the east one (u_cache_bg) mirrored in MXR90 with its pins facing west. Rows stop 10 um short of each cache. A further good lane has two rows fenced for a group of tie cells. Each case here differs from a good layout in one fault and fails exactly one item of scripts/check_floorplan.py, but for the truncated files, which fail every item that reads the layout.
 
-- lane_far_cache_low.def: the far cache (u_cache_bg) stands two rows lower, 9.74 um under the core's top.
-- lane_near_cache_mx.def: the near cache (u_cache_ref) is in MX, its pins facing north.
-- lane_channel_buffer.def: a buffer stands in the fenced channel between the caches.
-- lane_column_cell.def: a NAND stands in the west corridor beside the near cache.
-- lane_column_unblocked.def: the east corridor's blockage starts 10 um above the corridor's foot.
+- lane_cache_r0.def: the west cache is in R0, its pins facing south.
+- lane_east_cache_r90.def: the east cache is in R90 like the west one instead of mirrored, its pins facing east, away from the centre line.
+- lane_east_cache_low.def: the east cache stands one row lower than the west one, 6.72 um under the core's top.
+- lane_cache_off_edge.def: the west cache stands 20 um off the west core edge.
 - lane_chain_open.def: chain 2 is open after its first flop.
 - lane_block_north.def: the block descriptor pins are on the north edge.
-- lane_dense.def: the lane's rows are filled to 65%.
+- lane_dense.def: the lane's rows are filled to 56.3%, as in the lane of release 1.1.
 - lane_truncated.def, top_truncated.def: the file ends inside NETS.
 - top_keepout.def: a buffer stands in the PLL keep-out.
 - top_keepout_metal4.def: the keep-out has no Metal4 blockage.
@@ -353,11 +338,10 @@ The generator also writes good layouts of both levels, which the test keeps in a
 
 CASES = {
     "README.txt": lambda: README,
-    "lane_far_cache_low.def": lambda: lane(far_drop=2 * ROW_HEIGHT),
-    "lane_near_cache_mx.def": lambda: lane(near_orient="FS"),
-    "lane_channel_buffer.def": lambda: lane(channel_cell=True),
-    "lane_column_cell.def": lambda: lane(column_cell=True),
-    "lane_column_unblocked.def": lambda: lane(east_column_short=HALO),
+    "lane_cache_r0.def": lambda: lane(west_orient="N"),
+    "lane_east_cache_r90.def": lambda: lane(east_orient="W"),
+    "lane_east_cache_low.def": lambda: lane(east_drop=ROW_HEIGHT),
+    "lane_cache_off_edge.def": lambda: lane(west_shift=20.0),
     "lane_chain_open.def": lambda: lane(open_chain=(2, 1)),
     "lane_truncated.def": lambda: truncated(lane()),
     "top_keepout.def": lambda: top(intruder=True),
@@ -380,6 +364,7 @@ CASES = {
 GOOD = {
     "lane.def": lane,
     "lane_unstitched.def": lambda: lane(stitched=False),
+    "lane_fenced.def": lambda: lane(fence=True),
     "top.def": top,
 }
 

@@ -4,8 +4,8 @@ BUSBITCHARS "[]" ;
 DESIGN ickworth_mc ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 2634720 1761480 ) ;
-ROW ROW_0 CoreSite 1560000 150000 N DO 506 BY 1 STEP 480 0 ;
-ROW ROW_1 CoreSite 1560000 153780 FS DO 506 BY 1 STEP 480 0 ;
+ROW ROW_0 CoreSite 1560000 150000 N DO 529 BY 1 STEP 480 0 ;
+ROW ROW_1 CoreSite 1560000 153780 FS DO 529 BY 1 STEP 480 0 ;
 COMPONENTS 26 ;
     - u_lane0 mc_lane + FIXED ( 0 343980 ) N ;
     - u_lane1 mc_lane + FIXED ( 668640 343980 ) N ;
