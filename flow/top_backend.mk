@@ -73,6 +73,7 @@ ECO_SETTINGS = ECO_SDC=constraints/ickworth_mc.sdc ECO_LANE_VIEWS=$(LANE_BUDGET_
   ECO_SLOW="$(CELLS_slow) $(TOP_FLOW_MACROS_slow)" ECO_FAST="$(CELLS_fast) $(TOP_FLOW_MACROS_fast)" ECO_RULES=$(TOP_RULES) \
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
 $(TOP_ECO): $(TOP_ROUTED) $(LANE_BUDGET_DONE) $(STAMPS)/top-eco.sha
+	rm -rf $(TOP_BUILD)/reports/eco $(TOP_BUILD)/reports/eco_shift
 	ECO_IN=$(TOP_ROUTED) ECO_OUT=$(TOP_RESULTS)/6_0_eco_func.odb ECO_DIR=$(TOP_BUILD)/reports/eco \
 	  $(ECO_SETTINGS) $(PNR_RUN) flow/top_eco.tcl
 	ECO_PASS=shift SIGNOFF_MODE=shift ECO_IN=$(TOP_RESULTS)/6_0_eco_func.odb ECO_OUT=$@ \

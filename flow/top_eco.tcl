@@ -229,7 +229,13 @@ for {set round 1} {$round <= 3} {incr round} {
     buffer_ports $bare
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 0.1 -verbose
-    repair_timing -hold -hold_margin 0.05 -verbose
+
+    # Hold is mended only where it fails. Padding ends that already met put
+    # delay cells into the full corner at the AXI pins, where legalization
+    # moved one 470 um away and its path lost 1 ns of setup.
+    if {[worst_slack -min -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
+      repair_timing -hold -hold_margin 0.05 -verbose
+    }
     list
   }
 }
