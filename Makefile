@@ -47,7 +47,7 @@ ci-function:
 	$(SIGNOFF) run signoff/mc_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/mc_lane
 	$(SIGNOFF) run signoff/ickworth_mc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ickworth_mc
 
-ci: lock test-model handoff-bad ci-function lane-place lane-equivalence top-place early floorplan-check
+ci: lock test-model handoff-bad ci-function lane-place lane-equivalence top-place top-equivalence early floorplan-check
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the lane first, then the sign-off
@@ -64,6 +64,7 @@ signoff:
 	$(MAKE) handoff-top-views || status=1; \
 	$(SIGNOFF) run signoff/ickworth_mc.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -f flow/flow.mk own-checks || status=1; \
+	$(MAKE) -f flow/flow.mk lane-equivalence top-equivalence || status=1; \
 	$(MAKE) -f flow/flow.mk scan-shift SCAN_STAGE=6_final || status=1; \
 	$(MAKE) -f flow/flow.mk fourstate fourstate-netlist || status=1; \
 	$(MAKE) -f flow/flow.mk top-floorplan-check || status=1; \

@@ -39,6 +39,12 @@ set strap_spacing 2.0
 set strap_offset [expr {fmod($channel_middle - ($strap_width + $strap_spacing) / 2, $strap_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+# No pair of this pitch crosses the rows between the west edge and the decoded
+# picture's write buffer, so pdngen's last step adds one pair of its own over
+# them, at x 42.50 and 49.34 um and only as tall as those rows. Without it 677
+# cells there lose VDD and 696 lose VSS. A pair asked for here would run the
+# strip's whole height, and its stacks over the AXI masters took global
+# routing from 136 to 319 tracks over.
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 20.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
