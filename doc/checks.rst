@@ -561,9 +561,11 @@ inputs up to 5.320 ns (``u_lane0/blk_data[114]``), and ``blk_ready``, ``rsd_read
 timing only because the lane's side of these paths was shorter than its share.
 
 On release 1.1, with the budgets of the specification (Lane budgets) and the top's flow
-closed against them, every item passes (record Release 1.1). Each session takes 16 to
-19 s. The least margins, func at the slow corner for the max and at the fast corner for
-the min:
+closed against them, every item passed (record Release 1.1), with least margins of
+0.319 ns on a maximum and 0.132 ns on a minimum. On release 1.2, whose lane has its
+caches at the side edges and 0.39 ns more clock latency, every item passes again (record
+Release 1.2). Each session takes 16 to 19 s. The least margins, func at the slow corner
+for the max and at the fast corner for the min:
 
 .. list-table::
    :header-rows: 1
@@ -572,26 +574,30 @@ the min:
      - Budget max (ns)
      - Worst max (ns)
      - Least min (ns)
-   * - ``blk_data``
-     - 5.8
-     - 5.481 (``u_lane0/blk_data[138]``)
-     - 0.132 (``u_lane3/blk_data[39]``)
-   * - ``fill_data``
-     - 5.8
-     - 5.177 (``u_lane3/fill_data[67]``)
-     - 0.139 (``u_lane0/fill_data[127]``)
-   * - ``rst_n``
-     - 3.8
-     - 3.357 (``u_lane0/rst_n``)
-     - 0.933
    * - ``fill`` control
      - 4.8
-     - 4.179 (``u_lane3/fill_entry[3]``)
-     - 0.276
-   * - ``blk_ready``
-     - 6.4
-     - 5.669 (``u_lane0/blk_ready``)
-     - 0.277
+     - 4.708 (``u_lane3/fill_entry[1]``)
+     - 0.337
+   * - ``blk_data``
+     - 5.8
+     - 5.541 (``u_lane0/blk_data[118]``)
+     - 0.233 (``u_lane3/blk_data[73]``)
+   * - ``rst_n``
+     - 3.8
+     - 3.551 (``u_lane3/rst_n``)
+     - 1.050
+   * - ``rsd_data``
+     - 4.6
+     - 4.255 (``u_lane3/rsd_data[27]``)
+     - 0.274
+   * - ``miss_data``
+     - 4.1
+     - 3.577 (``u_lane3/miss_data[14]``)
+     - 0.164 (``u_lane1/miss_data[2]``)
+   * - ``fill_data``
+     - 5.8
+     - 5.057 (``u_lane3/fill_data[35]``)
+     - 0.244
 
 In ``shift`` the figures are within 0.01 ns of these. ``scan_en`` is held constant by case
 analysis in both sign-off modes, so no session times its pins, and the report lists them
@@ -660,10 +666,10 @@ four scripts on what existed:
 These runs show that the scripts read full-size data. Their figures are not sign-off
 figures, since the top's wires are estimated and its fast corner reuses the slow
 estimate. ``make signoff`` runs all five on the routed levels after their whole sign-off
-runs, and in the release run of release 1.1 from a clean checkout (record Release 1.1)
-each of them passed: flat timing in both modes at both corners (worst setup 0.156 ns,
-worst hold 0.055 ns), insertion 2.617 ns, skew 0.412 ns, ``clk_out`` within 0.023 ns,
-0.029% on ``VDDA``, a drop of 0.817% on ``VDD`` and 0.822% on ``VSS`` summed over both
+runs, and in the release run of release 1.2 from a clean checkout (record Release 1.2)
+each of them passed: flat timing in both modes at both corners (worst setup 0.071 ns,
+worst hold 0.024 ns), insertion 3.032 ns, skew 0.363 ns, ``clk_out`` within 0.024 ns,
+0.029% on ``VDDA``, a drop of 0.732% on ``VDD`` and 0.723% on ``VSS`` summed over both
 levels, and every lane pin within its budget.
 
 How they were seen to fail

@@ -10,11 +10,12 @@ the lanes hold no cells, and the syntax and residual wires run down them from th
 north edge to the strip.
 
 The flow's hooks find every lane, macro, pin group and the PLL by query, so a change
-of size moves them with the outline. The lane's caches, its power grid, the lane port
-budgets and the top's power grid describe release 1.1 (runs lane-route-4 and
-top-route-4, record Release 1.1). The other figures below are those of release 1.0, the
-routed lane of run lane-route-3 and the routed top of run top-route-3; the top's
-floorplan and the lane's pins did not change between them.
+of size moves them with the outline. The lane's caches, its power grid, the utilization
+and the clock figures describe release 1.2 (runs lane-side-1 and top-route-5, record
+Release 1.2), and the lane port budgets and the top's power grid release 1.1 (record
+Release 1.1). The other figures below are those of release 1.0, the routed lane of run
+lane-route-3 and the routed top of run top-route-3; the top's floorplan and the lane's
+pins did not change between them.
 
 Outline
 -------
@@ -518,9 +519,10 @@ tree builder added 483 cells below them and 45 on the ring clock's 258 sinks.
 
 - A lane's registers see the arrival at its pin plus the lane's mean clock latency,
   which ``flow/lane_latency.tcl`` measures on the routed lane at the 0.06 ns clock
-  slew that a tap gives the pin. In lane-route-4 it is 1.213 ns at the slow corner
-  (1.171 to 1.295 ns), with the late derate of the lane's constraints, and the top's
-  flow reads it from the lane's views (``flow/top_clock_balance.tcl``).
+  slew that a tap gives the pin. In lane-side-1 it is 1.603 ns at the slow corner
+  (1.542 to 1.655 ns), with the late derate of the lane's constraints, and the top's
+  flow reads it from the lane's views (``flow/top_clock_balance.tcl``). Release 1.1's
+  lane, with its caches stacked at the centre, had 1.213 ns.
 - After the tree builder, every tap that comes early gets ``sg13g2_buf_4`` in front of
   it until it is within half a buffer of the latest. On extracted wires each register
   tap then gains or loses buffers to come within half a buffer of the lanes' mean.
@@ -533,9 +535,9 @@ tree builder added 483 cells below them and 45 on the ring clock's 258 sinks.
 - The port buffer of ``clk_out`` joins the upright net from which ``clk_out`` arrives
   nearest the registers' mean, since the port budgets outside count from there.
 
-The arrivals from ``u_pll/CLKOUT`` in the clock check across both levels on the release
-run's sign-off outputs (top-route-4 and lane-route-4, late at the slow corner and early at
-the fast one):
+The arrivals from ``u_pll/CLKOUT`` in the clock check across both levels on the
+sign-off outputs of release 1.2 (top-route-5 and lane-side-1, late at the slow corner and
+early at the fast one):
 
 .. list-table::
    :header-rows: 1
@@ -543,37 +545,34 @@ the fast one):
    * - Sinks
      - Slow corner (ns)
      - Fast corner (ns)
-   * - top registers (2,903 clock pins)
-     - 2.480 to 2.587, mean 2.539
-     - 0.972 to 1.026, mean 1.004
+   * - top registers and SRAMs (2,908 clock pins)
+     - 2.524 to 2.888
+     - 1.101 to 1.272
    * - lane clock pins
-     - 1.320 to 1.344
-     - 0.525 to 0.537
+     - 1.251 to 1.275
+     - 0.558 to 0.572
    * - lane registers and caches (20,400 clock pins)
-     - 2.468 to 2.617, mean 2.520
-     - 0.993 to 1.077, mean 1.020
-   * - top SRAM clock pins
-     - 2.185 to 2.260
-     - 0.857 to 0.896
+     - 2.713 to 2.847
+     - 1.197 to 1.263
    * - ``clk_out``
-     - 2.440
-     - 1.060
+     - 2.865
+     - 1.264
 
-The latest sink sees the clock 2.617 ns after ``CLKOUT``, against the limit of 5.1 ns, and
-the skew across both levels is 0.412 ns at the slow corner and 0.231 ns at the fast one
-(limit 0.7 ns). ``clk_out`` arrives 0.023 ns after the port registers' mean at the slow
-corner and 0.004 ns at the fast one. Release 1.0's tree, with the lane at 1.85 ns of
-latency, reached 3.329 ns of insertion and 0.518 ns of skew (record Release 1.0).
+The latest sink sees the clock 3.032 ns after ``CLKOUT`` with the late derate, against
+the limit of 5.1 ns, and the skew across both levels is 0.363 ns at the slow corner and
+0.171 ns at the fast one (limit 0.7 ns). ``clk_out`` arrives 0.024 ns after the port
+registers' mean at the slow corner and 0.015 ns at the fast one. Release 1.1 reached
+2.617 ns and 0.412 ns with the lane at 1.213 ns; the lane's later tree moves every top
+tap later with it.
 
 Utilization
 -----------
 
 Both outlines are sized at the specification's starting utilization. The synthesized
-standard-cell area must fill at least 54% of the free row area, and the floorplan
-check allows up to 60%. The lanes reach the north edge, so the strip holds every free
-row of the top and the top's figure is the strip's. The check counts each synthesized
-cell at its own area, and leaves out rows under hard placement blockages and in fences
-(release 1.1):
+standard-cell area must fill 54.0% to 55.0% of the free row area. The lanes reach the
+north edge, so the strip holds every free row of the top and the top's figure is the
+strip's. The check counts each synthesized cell at its own area, and leaves out rows
+under hard placement blockages and in fences (release 1.2):
 
 .. list-table::
    :header-rows: 1
@@ -584,23 +583,28 @@ cell at its own area, and leaves out rows under hard placement blockages and in 
      - Synthesized cells (um2)
      - Utilization
    * - ``mc_lane``
-     - lane-route-4, placed
-     - 742,551
+     - lane-side-1, placed
+     - 777,322
      - 417,876
-     - 56.3%
+     - 53.8% (open)
    * - ``ickworth_mc``
-     - top-route-4, placed and routed
+     - top-route-5, placed
      - 484,104
-     - 265,476
-     - 54.8%
+     - 266,202
+     - 55.0% (54.99%)
 
-The lane's rows are those of release 1.0 (763,118 um2) less the corridors beside its
-caches and the channel fenced for the far cache's ties. Its cells grew by 3,745 um2 with
-the budgets of release 1.1. A lane at 54% after the corridors would need about
-31,000 um2 more rows, which would take it over its 900,000 um2 goal, so the lane stays
-2.3 points over the starting figure (open).
+The lane's rows are those of release 1.0 (763,118 um2) plus what the side plan gives
+back: the turned caches cut fewer rows with their halos than the stacked ones did, and
+the corridors and the fenced channel of release 1.1 are gone. Its cells grew by
+3,745 um2 with the budgets of release 1.1, about half of it from the budgets and half
+from synthesis's run-to-run spread. The outline is fixed, so the lane stays 0.2 points
+under the band; neither a wider halo on the pin edges, which the congestion map does not
+ask for, nor area recovery, which lowers the figure further, is taken (record Lane
+caches at the side edges).
 
-The top's figure also counts the synthesized cells that the flow renamed or removed. The
+The top's figure also counts the synthesized cells that the flow renamed or removed.
+Its synthesis reads the lane's budget views, so its cells moved with the lane's new
+latency, from 265,476 to 266,202 um2, which leaves it at the top of the band. The
 specification's sizing model gives 54.25% for the lane and 54.67% for the top, on the
 cell areas of release 1.0.
 
@@ -614,12 +618,12 @@ same check counts them:
    * - Level
      - Placed
      - Routed
-   * - ``mc_lane`` (lane-route-4)
-     - 519,298 um2, 69.9%
-     - 533,588 um2, 71.9%
-   * - ``ickworth_mc`` (top-route-4)
-     - 342,938 um2, 70.8%
-     - 366,280 um2, 75.7%
+   * - ``mc_lane`` (lane-side-1)
+     - 519,920 um2, 66.9%
+     - 539,953 um2, 69.5%
+   * - ``ickworth_mc`` (top-route-5)
+     - 344,083 um2, 71.1%
+     - 370,063 um2, 76.4%
 
 The figures come from these commands, and from the same with ``final.def`` for the
 routed layouts::
@@ -630,7 +634,7 @@ routed layouts::
      --netlist build/ickworth_mc/synth/synth.v --lef build/mc_lane/views/mc_lane.lef
 
 Without ``--netlist`` the check reports its utilization item as failed, since these
-placed figures lie above its 60% ceiling. We give them only as the density that the
+placed figures lie above its 55% ceiling. We give them only as the density that the
 placer and router worked at.
 
 PLL views

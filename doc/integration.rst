@@ -140,7 +140,7 @@ IR drop
 The specification allows 3% static drop on each digital rail and 2% on the PLL supply
 at 8 mA. Within the block the 3% is split into 1% for the lane and 2% for the top, since
 their drops add. Sign-off holds all TopMetal2 pin shapes of the top at the supply (84
-shapes on ``VDD`` and 83 on ``VSS`` in top-route-4), so the figures below are the drop
+shapes on ``VDD`` and 83 on ``VSS`` in top-route-4, the same grid in top-route-5), so the figures below are the drop
 below the straps.
 
 .. list-table::
@@ -152,20 +152,20 @@ below the straps.
      - Sum (3%)
      - Runs
    * - ``VDD``
-     - 0.302%
-     - 0.515%
-     - 0.817%
-     - release 1.1, IR split
+     - 0.184%
+     - 0.548% (6.57 mV)
+     - 0.732%
+     - release 1.2, IR split
    * - ``VSS``
-     - 0.227%
-     - 0.595% (7.13 mV)
-     - 0.822%
-     - release 1.1, IR split
+     - 0.218%
+     - 0.504%
+     - 0.723%
+     - release 1.2, IR split
    * - ``VDDA``, ``VSSA`` at 8 mA (2%)
      -
      - 0.029% (0.351 mV)
      -
-     - PLL supply check on top-route-4
+     - PLL supply check on top-route-5
 
 Sign-off's IR check reads 0 mV on ``VDDA`` and ``VSSA``, because the PLL's Liberty views
 give it no power. The project's PLL supply check stands in for it with the quoted 8 mA.
@@ -177,10 +177,10 @@ That share also covers the drop along the straps themselves, which sign-off does
 see. A strap of 439 squares at the 0.0145 ohm a square that the PLL supply check takes
 is 6.37 ohm. With a net's current spread evenly over its 29 straps, the drop along
 them is about 27 mV per ampere with each strap fed at both ends and about 110 mV per
-ampere with each strap fed at its west end alone. The subsystem draws 146.5 mW on the
-workload (122 mA), the sum of two runs: the top's own 30.0 mW from its sign-off and
-29.12 mW for each lane from the lane's sign-off on its share of the workload (record
-Release 1.1). That is 3.3 mV and 13.4 mV along the straps. We recommend feeding both
+ampere with each strap fed at its west end alone. The subsystem draws 152.6 mW on the
+workload (127 mA), the sum of two runs: the top's own 30.2 mW from its sign-off and
+30.59 mW for each lane from the lane's sign-off on its share of the workload (record
+Release 1.2). That is 3.4 mV and 14.0 mV along the straps. We recommend feeding both
 ends. On the analog pair the chip
 may use the remaining 2% less 0.029%, about 23.6 mV on each of ``VDDA`` and ``VSSA``.
 
@@ -274,29 +274,29 @@ drives only a short wire to the test clock multiplexer, beside the keep-out, wit
      - top-route-4 (clock check, release 1.1)
    * - ``clk_out`` from ``u_pll/CLKOUT``
      -
-     - 2.440 ns
-     - 1.060 ns
-     - top-route-4 (clock check, release 1.1)
+     - 2.865 ns
+     - 1.264 ns
+     - top-route-5 (clock check, release 1.2)
    * - lane clock pins from ``u_pll/CLKOUT``
      -
-     - 1.320 to 1.344 ns
-     - 0.525 to 0.537 ns
-     - top-route-4 (budget check, release 1.1)
+     - 1.251 to 1.275 ns
+     - 0.558 to 0.572 ns
+     - top-route-5 (clock check, release 1.2)
    * - a lane's registers behind its clock pin
      -
-     - 1.171 to 1.295 ns, mean 1.213 ns
-     - mean 0.554 ns
-     - lane-route-4
+     - 1.542 to 1.655 ns, mean 1.603 ns
+     - mean 0.637 ns
+     - lane-side-1
    * - lane registers from ``u_pll/CLKOUT``
      -
-     - 2.468 to 2.617 ns, mean 2.520 ns
-     - 0.993 to 1.077 ns, mean 1.020 ns
-     - top-route-4 (clock check, release 1.1)
+     - 2.713 to 2.847 ns
+     - 1.197 to 1.263 ns
+     - top-route-5 (clock check, release 1.2)
    * - port registers of ``core_clk``, mean, and ``clk_out`` against it
      - 0.3 ns
-     - 2.417 ns, +0.023 ns
-     - 1.055 ns, +0.004 ns
-     - top-route-4 (clock check, release 1.1)
+     - 2.841 ns, +0.024 ns
+     - 1.249 ns, +0.015 ns
+     - top-route-5 (clock check, release 1.2)
    * - ``ring_clk`` from its port to the ring's port registers, mean and latest
        against it
      - 1.2 ns against the mean
@@ -312,13 +312,13 @@ drives only a short wire to the test clock multiplexer, beside the keep-out, wit
    * - insertion from ``u_pll/CLKOUT`` to any flop or SRAM, skew over both levels, and
        ``clk_out`` against the mean of the port registers
      - 5.1 ns, 0.7 ns, 0.3 ns
-     - 3.329 ns, 0.518 ns, +0.002 ns
-     - 1.502 ns, 0.288 ns, -0.003 ns
-     - release 1.0, clock check across both levels
+     - 3.032 ns, 0.363 ns, +0.024 ns
+     - 1.335 ns, 0.171 ns, +0.015 ns
+     - release 1.2, clock check across both levels
 
-On the flow's figures the lanes' registers see the clock 3.02 to 3.36 ns after
+In release 1.0, on the flow's figures, the lanes' registers saw the clock 3.02 to 3.36 ns after
 ``u_pll/CLKOUT`` at the slow corner (pin plus latency), against 3.10 to 3.26 ns for the
-top's registers, and ``clk_out`` arrives within 0.011 ns of the top registers' mean.
+top's registers, and ``clk_out`` arrived within 0.011 ns of the top registers' mean.
 
 The timing of the reference itself
 (jitter, duty cycle) and the PLL's lock time are the PLL owners' figures and have not
@@ -534,19 +534,20 @@ lane's mean register clock:
 
 The same budgets hold in ``shift``, at 37.037 ns. The lane closes to them in both modes,
 and the routed top keeps every pin of every copy within them in both modes at both
-corners (budget check, record Release 1.1): its least margin is 0.319 ns on a maximum
-(``u_lane0/blk_data[138]``) and 0.132 ns on a minimum (``u_lane3/blk_data[39]``).
+corners (budget check, record Release 1.2): its least margin is 0.092 ns on a maximum
+(``u_lane3/fill_entry[1]``) and 0.164 ns on a minimum (``u_lane1/miss_data[2]``).
 The top's flow reads budget views of the lane, whose port arcs are these budgets, so a
 change of the top is closed against the budgets and not against the lane's own timing.
 ``scan_en`` is held constant in both sign-off modes, so only the lane's own budget
 applies to it. Every lane pin is on the lane's south edge, facing the strip, with the
 block, fill and miss pins in the lane's west 380 um.
 
-The lane's clock latency from its ``clk`` pin to its registers is 1.171 to 1.295 ns
-(mean 1.213 ns) at the slow corner, measured on the routed lane of run lane-route-4 at
-the clock slew that the top's tap gives the pin, within the first split of 1.8 ns. The
-top balances its taps against the lane's mean latency, so a lane's clock pin sees the
-clock 1.32 to 1.34 ns after ``u_pll/CLKOUT``.
+The lane's clock latency from its ``clk`` pin to its registers is 1.542 to 1.655 ns
+(mean 1.603 ns) at the slow corner, measured on the routed lane of run lane-side-1 at
+the clock slew that the top's tap gives the pin, within the first split of 1.8 ns. It
+was 1.213 ns before the caches moved to the lane's side edges. The top balances its taps
+against the lane's mean latency, so a lane's clock pin sees the clock 1.25 to 1.28 ns
+after ``u_pll/CLKOUT``.
 
 Timing exceptions
 -----------------
@@ -735,18 +736,22 @@ Release 1.0); the set of release 1.1 is listed in its record.
 Open and estimated items
 ------------------------
 
-- Both levels are signed off at this release (SIGNOFF PASS, record Release 1.1);
-  nothing stands in the pending list. The items below stay open.
+- Both levels are signed off at this release (SIGNOFF PASS, record Release 1.2). The
+  pending list holds one row of the project's own floorplan check, the lane's
+  utilization. The items below stay open.
 - The lanes' timing views carry no power. The top's power check adds each lane's power
   from the lane's own sign-off on its share of the workload, so the subsystem's
-  146.5 mW is the sum of two runs, not one simulation of the whole.
-- Global routing of the top after the clock tree leaves 263 tracks over capacity along
+  152.6 mW is the sum of two runs, not one simulation of the whole.
+- Global routing of the top after the clock tree leaves 136 tracks over capacity along
   the strip, which detailed routing clears.
-- The lane's cells fill 56.3% of its free rows, over the starting 54% (see the floorplan
-  document, Utilization).
-- In sign-off's comparison of the final netlists with the RTL, 129 of 15,680 compare
-  points of the lane and 46 of 12,134 of the top rest on 20,000 random cycles, and the
-  rest are proved.
+- The lane's cells fill 53.8% of its free rows, under the specification's band of 54.0%
+  to 55.0% (see the floorplan document, Utilization).
+- In sign-off's comparison of the final netlists with the RTL, 129 compare points of the
+  lane and 46 of the top rest on 20,000 random cycles. Both levels are also proved in two
+  stages: the equivalence checker proves the lane's placed netlist and the top's
+  synthesized netlist equal to the RTL, and sign-off's own equivalence check each final
+  netlist equal to the synthesized one (see
+  the checks document, Equivalence with the RTL).
 - Eight syntax and residual inputs have no antenna diode at the first gate behind the
   pin (Outline and pins).
 - Shapes of the layout reach up to 0.63 um beyond the south edge of the outline

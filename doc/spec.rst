@@ -602,7 +602,10 @@ than the cells need, above it the placer has less room than the floorplan was si
   766,610 um2 of free rows. Its core is the outline less two sites at each side and one
   row at the top and bottom, and each cache with its halo cuts 436.80 um by 38 rows.
   A lane of 628.80 x 1425.06 um (1,310 sites by 377 rows, 896,078 um2) has
-  763,118 um2 of free rows, so it stands at 54.25%.
+  763,118 um2 of free rows, so it stands at 54.25%. With the budgets of release 1.1 its
+  cells came to 417,876 um2, and with the caches turned at the side edges in release 1.2
+  each cache with its halo cuts 129.12 um by 114 rows, which leaves 777,322 um2 of free
+  rows: 53.8%, under the band (see the floorplan document, Utilization).
 - The top has 265,945 um2 of standard cells, which need 492,492 um2 of free rows. They
   all stand in one strip along the south edge (see the floorplan document), whose rows
   lose the write-combining buffers (106,638 um2 each), the row store (106,496 um2), the

@@ -305,9 +305,93 @@ area over free row area.
      - as release-1.1
      - 0
      - as release-1.1
+   * - lane-side-1
+     - 771c82e
+     - ``mc_lane``
+     - routed, GDS, views and layout sign-off (``--only``): caches turned at the side
+       edges (record Lane caches at the side edges)
+     - +0.19 (global route), +0.231 (sign-off)
+     - 0
+     - +0.053 (sign-off)
+     - 0 after the tree
+     - 0
+     - 542,050 (53.8% synthesized)
+   * - lane-side-2
+     - on 771c82e, not kept
+     - ``mc_lane``
+     - global route after the tree: lane-side-1 with 10 um more blocked along each pin edge
+     - +0.13
+     - 0
+     - not judged
+     - 0
+     - not run
+     - 54.3% synthesized
+   * - lane-side-3
+     - on 771c82e, not kept
+     - ``mc_lane``
+     - routed, GDS, and the top to its global route: lane-side-1 with the TopMetal1
+       pairs starting with VDD
+     - not judged
+     - not judged
+     - not judged
+     - lane 0, top 333 after the tree
+     - not run
+     - 53.8% synthesized
+   * - lane-area-0 to lane-area-3
+     - on 293f074, not kept
+     - ``mc_lane``
+     - synthesis settings for area, each to global route on release 1.1's floorplan
+     - +0.19 to +0.27
+     - 0
+     - not judged
+     - 0
+     - not run
+     - synthesized 511,532 to 516,690 with the caches
+   * - top-route-5, first ECO
+     - 771c82e
+     - ``ickworth_mc``
+     - routed and ECO on the lane of lane-side-1, hold padded where it met
+     - -1.009 (flow, func)
+     - -3.921
+     - +0.023
+     - 136 after the tree
+     - 0
+     - not judged
+   * - top-route-5
+     - c100736
+     - ``ickworth_mc``
+     - ECO again with hold repaired only where it fails, GDS, layout sign-off
+       (``--only``)
+     - +0.079 func (sign-off)
+     - 0
+     - +0.023 func (sign-off)
+     - 136 after the tree
+     - 0
+     - 382,390 (55.0% synthesized)
+   * - top-strap-1
+     - on c100736, not kept
+     - ``ickworth_mc``
+     - routed and ECO with the west strap pair asked for in the grid script
+     - -0.367 (flow, func)
+     - not judged
+     - +0.050
+     - 319 after the tree
+     - not run
+     - not judged
+   * - top-eq-1, top-eq-2
+     - f0e3d5c
+     - ``ickworth_mc``
+     - the synthesized top proved equal to its RTL (release 1.1's netlist, then release
+       1.2's)
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 15,498 and 15,535 cells
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
 placement to routing, its second pass, Top sign-off, Clean sign-off, Floorplan at 54%,
-Lane and top at 54%, Release 1.0, Lane floorplan from its data flow, Top junction and
-Release 1.1).
+Lane and top at 54%, Release 1.0, Lane floorplan from its data flow, Top junction, Release 1.1, Lane caches at
+the side edges and Release 1.2).
