@@ -898,7 +898,7 @@ We ran it on the synthesized top of release 1.1 (15,498 cells, 3,145 registers),
 netlist that sign-off's ``equiv`` check compared with the final one, with a wall budget
 of 1,200 s on 4 threads (run top-eq-1). The other jobs below are that job file changed
 by hand, each run in a folder of its own. The same target passed again on the
-synthesized top of release 1.2, in 71 s with the reference (run top-eq-2).
+synthesized top of release 1.2, in the release run (run top-eq-2, record Release 1.2).
 
 .. list-table::
    :header-rows: 1

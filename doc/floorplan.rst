@@ -590,8 +590,8 @@ under hard placement blockages and in fences (release 1.2):
    * - ``ickworth_mc``
      - top-route-5, placed
      - 484,104
-     - 266,202
-     - 55.0% (54.99%)
+     - 265,820
+     - 54.9%
 
 The lane's rows are those of release 1.0 (763,118 um2) plus what the side plan gives
 back: the turned caches cut fewer rows with their halos than the stacked ones did, and
@@ -604,7 +604,7 @@ caches at the side edges).
 
 The top's figure also counts the synthesized cells that the flow renamed or removed.
 Its synthesis reads the lane's budget views, so its cells moved with the lane's new
-latency, from 265,476 to 266,202 um2, which leaves it at the top of the band. The
+latency, from 265,476 to 265,820 um2, near the top of the band. The
 specification's sizing model gives 54.25% for the lane and 54.67% for the top, on the
 cell areas of release 1.0.
 

@@ -746,8 +746,8 @@ Open and estimated items
   the strip, which detailed routing clears.
 - The lane's cells fill 53.8% of its free rows, under the specification's band of 54.0%
   to 55.0% (see the floorplan document, Utilization).
-- In sign-off's comparison of the final netlists with the RTL, 129 compare points of the
-  lane and 46 of the top rest on 20,000 random cycles. Both levels are also proved in two
+- In sign-off's comparison of the final netlists with the RTL, 132 compare points of the
+  lane and 48 of the top rest on 20,000 random cycles. Both levels are also proved in two
   stages: the equivalence checker proves the lane's placed netlist and the top's
   synthesized netlist equal to the RTL, and sign-off's own equivalence check each final
   netlist equal to the synthesized one (see

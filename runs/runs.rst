@@ -367,7 +367,7 @@ area over free row area.
      - +0.023 func (sign-off)
      - 136 after the tree
      - 0
-     - 382,390 (55.0% synthesized)
+     - 382,390 (54.9% synthesized)
    * - top-strap-1
      - on c100736, not kept
      - ``ickworth_mc``

@@ -19,68 +19,81 @@ and a record of each run that decided something.
 ## Targets and results
 
 Figures come from the runs named in the last column, each recorded in `runs/`. The
-routed figures come from `make signoff` from a clean checkout of commit 80cd871 (record
-"Release 1.1"), which rebuilt a lane and a top identical, byte for byte in their DEF, to
-runs lane-route-4 and top-route-4. CI (`make ci`) last ran green from a fresh clone with
-an empty HOME on the tagged release (`v1.1`, commit 293f074).
+routed figures come from `make signoff` from a clean checkout of commit 72db83b (record
+"Release 1.2"), which rebuilt a lane and a top identical, byte for byte in their DEF, to
+runs lane-side-1 and top-route-5. CI (`make ci`) last ran green from a fresh clone with
+an empty HOME on the tagged release (`v1.2`, record "Release 1.2").
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Macroblock rate (bench workload, 60-cycle read latency) | 540 cycles | 208 cycles | release 1.1, `bench` |
-| Coverage, lines and branches | 90% | 100% / 100% lane, 100% / 99.7% top | release 1.1, `coverage` |
-| Mutants caught, all / control, lane | 85% / 70% | 86.7% / 80% (lane bench) | release 1.1, `mutants` |
-| Mutants caught, all / control, top | 85% / 70% | 86.7% / 85% | release 1.1, `mutants` |
-| Die | 4,660,000 um2, 3:2 | 2634.72 x 1761.48 um, 4,641,007 um2 (1.496) | release 1.1, floorplan check |
-| Lane | 900,000 um2 | 628.80 x 1425.06 um, 896,078 um2 | release 1.1, `goals` |
-| Utilization, synthesized cells over free rows | 54% | lane 56.3% (open), top 54.8% | release 1.1, floorplan check |
-| Channels between lanes | <= 40 um | 39.84 um | release 1.1, floorplan check |
-| Lane setup / hold, func, worst corner | >= 0 | +0.156 / +0.055 ns | release 1.1 |
-| Lane setup / hold, shift, worst corner | >= 0 | +29.71 / +0.055 ns | release 1.1 |
-| Top setup / hold, func, worst corner | >= 0 | +0.163 / +0.094 ns | release 1.1 |
-| Top setup / hold, shift, worst corner | >= 0 | +5.305 / +0.094 ns | release 1.1 |
-| Lane budgets at every pin of every copy, both modes and corners | within | least margin 0.319 ns (max), 0.132 ns (min) | release 1.1, own check |
-| Flat setup / hold across both levels, func | >= 0 | +0.156 / +0.055 ns | release 1.1, own check |
-| Flat setup / hold across both levels, shift | >= 0 | +5.305 / +0.055 ns | release 1.1, own check |
-| Clock insertion from `u_pll/CLKOUT`, both levels, slow | 5.1 ns | 2.617 ns | release 1.1, own check |
-| Clock skew, both levels, slow / fast | 0.7 ns | 0.412 / 0.231 ns | release 1.1, own check |
-| `clk_out` against the port registers' mean, slow / fast | 0.3 ns | +0.023 / +0.004 ns | release 1.1, own check |
-| DRC, LVS, antennas, lane and top | none | 0, clean, 0 | release 1.1 |
-| Static IR, lane / top / sum (VDD) | 1% / 2% / 3% | 0.302% / 0.515% / 0.817% | release 1.1, IR split |
-| Static IR, lane / top / sum (VSS) | 1% / 2% / 3% | 0.227% / 0.595% / 0.822% | release 1.1, IR split |
-| VDDA drop at 8 mA | 2% | 0.029% (0.351 mV) | release 1.1, own check |
-| Power on the workload, top plus four lanes (sum of two runs) | none | 146.5 mW (30.0 + 4 x 29.12) | release 1.1, `power` |
-| Scan chains, every chain shifted on the final netlists | intact, in order | 4 lane and 16 top chains pass | release 1.1, own check |
-| Control outputs after reset, four states | none unknown | none, RTL and netlist | release 1.1, own check |
-| Global route before detailed routing | no overflow | lane 0; top 263 tracks over after the clock tree (open) | lane-route-4, top-route-4 |
+| Macroblock rate (bench workload, 60-cycle read latency) | 540 cycles | 208 cycles | release 1.2, `bench` |
+| Coverage, lines and branches | 90% | 100% / 100% lane, 100% / 99.7% top | release 1.2, `coverage` |
+| Mutants caught, all / control, lane | 85% / 70% | 86.7% / 80% (lane bench) | release 1.2, `mutants` |
+| Mutants caught, all / control, top | 85% / 70% | 86.7% / 85% | release 1.2, `mutants` |
+| Die | 4,660,000 um2, 3:2 | 2634.72 x 1761.48 um, 4,641,007 um2 (1.496) | release 1.2, floorplan check |
+| Lane | 900,000 um2 | 628.80 x 1425.06 um, 896,078 um2 | release 1.2, `goals` |
+| Utilization, synthesized cells over free rows | 54.0% to 55.0% | lane 53.8% (open), top 54.9% | release 1.2, floorplan check |
+| Channels between lanes | <= 40 um | 39.84 um | release 1.2, floorplan check |
+| Lane setup / hold, func, worst corner | >= 0 | +0.231 / +0.053 ns | release 1.2 |
+| Lane setup / hold, shift, worst corner | >= 0 | +29.79 / +0.053 ns | release 1.2 |
+| Top setup / hold, func, worst corner | >= 0 | +0.079 / +0.023 ns | release 1.2 |
+| Top setup / hold, shift, worst corner | >= 0 | +5.212 / +0.023 ns | release 1.2 |
+| Lane budgets at every pin of every copy, both modes and corners | within | least margin 0.092 ns (max), 0.164 ns (min) | release 1.2, own check |
+| Flat setup / hold across both levels, func | >= 0 | +0.071 / +0.024 ns | release 1.2, own check |
+| Flat setup / hold across both levels, shift | >= 0 | +5.212 / +0.024 ns | release 1.2, own check |
+| Clock insertion from `u_pll/CLKOUT`, both levels, slow | 5.1 ns | 3.032 ns | release 1.2, own check |
+| Clock skew, both levels, slow / fast | 0.7 ns | 0.363 / 0.171 ns | release 1.2, own check |
+| `clk_out` against the port registers' mean, slow / fast | 0.3 ns | +0.024 / +0.015 ns | release 1.2, own check |
+| DRC, LVS, antennas, lane and top | none | 0, clean, 0 | release 1.2 |
+| Static IR, lane / top / sum (VDD) | 1% / 2% / 3% | 0.184% / 0.548% / 0.732% | release 1.2, IR split |
+| Static IR, lane / top / sum (VSS) | 1% / 2% / 3% | 0.218% / 0.504% / 0.723% | release 1.2, IR split |
+| VDDA drop at 8 mA | 2% | 0.029% (0.351 mV) | release 1.2, own check |
+| Power on the workload, top plus four lanes (sum of two runs) | none | 152.6 mW (30.2 + 4 x 30.59) | release 1.2, `power` |
+| Scan chains, every chain shifted on the final netlists | intact, in order | 4 lane and 16 top chains pass | release 1.2, own check |
+| Control outputs after reset, four states | none unknown | none, RTL and netlist | release 1.2, own check |
+| Equivalence with the RTL | proved | lane (placed) and top (synthesized) proved, final netlists proved equal to them | release 1.2, `lane-equivalence`, `top-equivalence`, `equiv` |
+| Global route before detailed routing | no overflow | lane 0; top 136 tracks over after the clock tree (open) | lane-side-1, top-route-5 |
 | Flow's timing against sign-off's, same layout | within 0.01 ns | equal | record "Lane and top at 54%" |
 
 ## Status
 
 Both levels are **signed off**: `make signoff` from a clean checkout of the release
-commit (`v1.1`, 293f074) ended in SIGNOFF PASS for `mc_lane` (30 checks) and for
-`ickworth_mc` (31 checks), the record check included, and every one of the project's own
-checks passed, the lane budget check included (record "Release 1.1"). `signoff/pending` is empty. The RTL is frozen at commit 44bc386 (see the
+commit (`v1.2`) ended in SIGNOFF PASS for `mc_lane` and for `ickworth_mc`, with
+sign-off's lock check run against the locked limits and benches and the record check
+included, and every one of the project's own checks passed (record "Release 1.2").
+`signoff/pending` holds one row of the project's own floorplan check, the lane's
+utilization, which stays open. The RTL is frozen at commit 44bc386 (see the
 specification, RTL freeze).
 
 Open, and known weaknesses:
 
-- Global routing of the top leaves 263 tracks over capacity after the clock tree, along
-  the strip where about 800 nets cross each cut. Seven floorplan candidates at the write
-  buffers' junction and narrower via stacks under the strip's straps did not reach zero
-  (record "Top junction"); detailed routing starts with the overflow and clears it.
-- The lane's cells fill 56.3% of its free rows, over the starting 54%: the corridors
-  beside its caches take rows, and a lane large enough for 54% would exceed its
-  900,000 um2 goal (review case 29).
+- The lane's synthesized cells fill 53.8% of its free rows, 0.2 points under the
+  specification's band of 54.0% to 55.0%. With the caches turned at the side edges the
+  fixed outline has more rows than the cells need; a wider halo on the pin edges, which
+  the congestion map does not ask for, and area recovery in synthesis, which lowers the
+  figure, were tried and not taken (record "Lane caches at the side edges").
+- The top stands at 54.9%, near the upper edge of the band; its synthesized cells move
+  with the lane's budget views.
+- Global routing of the top leaves 136 tracks over capacity after the clock tree, along
+  the strip where about 800 nets cross each cut; detailed routing starts with the
+  overflow and clears it. Builds of other lane grids gave 319 and 333.
+- The top's hold margin is thin: +0.023 ns at the fast corner, on the flow's ECO.
+- The caches' periphery supply pins beside the pin edge have no strap of their own; the
+  periphery reaches the grid through the four supply pins that run each cache's width
+  (floorplan, Lane power).
+- The top grid's strap pair at x = 42.50 and 49.34 um is added by the grid generator over
+  the rows west of the write buffer; the grid script states it and its reason but does
+  not draw it, since a pair drawn by the script runs the strip's whole height and raised
+  the top's overflow (review case 34).
 - Eight of the lane's drawn mutants and seven of the top's survive, registers that lose
   a reset they do not need and changes the benches do not see at the ports; all four
-  draws are over their bars (record "Release 1.1").
-- The equivalence of the final netlists with the RTL rests on random cycles for 129
-  compare points of the lane and 46 of the top, adder trees that synthesis builds in
-  another form (checks document, Equivalence with the RTL); no synthesis setting
-  proves them.
+  draws are over their bars.
+- Sign-off's own comparison with the RTL rests on random cycles for 132 compare points
+  of the lane and 48 of the top (adder trees); the two-stage proofs cover them, but the
+  top's leaves out clock glitches and crossings, and CI does not prove the final
+  netlists (checks document, Equivalence with the RTL).
 - Static IR is read with every top-level supply pin as an ideal source, and sign-off does
   not check metal density; no metal fill is drawn (see the integration notes).
-- The top's grid holds one strap pair that its script does not ask for (review case 34).
 
 ## Building and checking
 
@@ -91,18 +104,32 @@ team's machines. Only a `signoff run` that ends in SIGNOFF PASS signs a level of
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model and script tests, the hand-off checks on their bad cases, design, bench, coverage and mutant checks at both levels, the lane placed, proved equal to its RTL and routed to its views, the top placed, early sign-off of both levels, and the floorplan check |
+| `make ci` | the test command: lock, model and script tests, the hand-off checks on their bad cases, design, bench, coverage and mutant checks at both levels, the lane placed, proved equal to its RTL and routed to its views, the top placed and its synthesized netlist proved equal to its RTL, early sign-off of both levels, and the floorplan check |
 | `make tools-present` | fails when a tool that `tools/` names is not installed (CI runs it first) |
 | `make cases` | regenerates the test cases from the reference model |
 | `make model` | runs the two protocol models (not in CI; needs the `rumur` package) |
 | `make -f flow/flow.mk lane-place top-place` | synthesis and placement of each level into `build/` |
 | `make -f flow/flow.mk top-place-grt` | a global route of the placed top, for judging a floorplan |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own scripts (40 minutes with `SIGNOFF_JOBS=8`) |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own scripts (about 35 minutes with `SIGNOFF_JOBS=8`) |
 | `make handoff` | the hand-off views of both levels into `build/handoff`, after `make signoff` (about 3 minutes) |
 
 `build/` holds every result and is never committed. Each stage depends on a digest of
 its source files (`scripts/content_stamp.py`), so a checkout laid anew over an old
 `build/` redoes only the stages whose inputs changed.
+
+## Release 1.2
+
+Release 1.2 turns the lane's two caches and stands one against each side edge at the
+north end, their pin edges facing the lane's centre line, so that no net passes a cache
+and the corridors and the fenced tie channel of release 1.1 are gone (record "Lane caches
+at the side edges"). The specification states the starting utilization as a band of
+54.0% to 55.0%, which the floorplan check holds; the lane stands 0.2 points under it. The
+top's ECO repairs hold only where it fails, the top's synthesized netlist is proved equal
+to its RTL, and the hand-off views follow the new lane. `make signoff` ran from a clean
+checkout of commit 72db83b with `--record`, with sign-off's lock check run, which wrote
+`runs/signoff.csv` (record "Release 1.2"). The tag `v1.2` marks the release commit, which
+differs from 72db83b only in documents, run records and that file; `make signoff` and
+`make handoff` ran again from a clean checkout of the tag.
 
 ## Release 1.1
 
