@@ -389,6 +389,19 @@ area over free row area.
      - not routed
      - not run
      - 15,498 and 15,535 cells
+   * - release-1.2
+     - 72db83b
+     - both
+     - ``make signoff`` from a clean checkout with ``--record`` and the lock check run,
+       exit 0; SIGNOFF PASS at both levels, every own check passes, the lane's
+       utilization pending (a first run from 2795fc2 failed the rebuilt check on stale
+       views)
+     - lane +0.231, top +0.079 func; top +5.212 shift
+     - 0
+     - lane +0.053, top +0.023 func; top +0.023 shift
+     - lane 0, top 136
+     - 0
+     - lane 542,048, top 382,392
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
