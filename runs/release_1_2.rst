@@ -146,3 +146,19 @@ The top's hold margin fell to 0.023 ns, the least of the release: its ECO now re
 only where it fails, and nothing failed. Clock insertion rose with the lane's longer tree
 and stays well inside 5.1 ns. What failed or went unchecked is listed in the README's
 open items.
+
+At the tag
+----------
+
+The tag ``v1.2`` marks commit de6b718, which differs from 72db83b only in documents, run
+records, the layout pictures and ``runs/signoff.csv``. From a fresh clone of the tag,
+beside the locked limits, ``make signoff SIGNOFF_JOBS=8`` ended with exit 0 and
+``make handoff`` with exit 0::
+
+   SIGNOFF PASS mc_lane: 31 passed; not applicable: frozen, levels, faults
+   SIGNOFF PASS ickworth_mc: 32 passed; not applicable: frozen, faults
+   build/handoff/MANIFEST.txt: 44 files, 3 estimated pin groups, flat timing PASS
+
+The record check passed at both levels against the committed ``runs/signoff.csv``, and
+the lock check ran at both. CI (``.ci/run``) passed on a fresh clone of the tag with an
+empty HOME in 13 minutes 31 seconds.

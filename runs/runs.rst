@@ -402,6 +402,18 @@ area over free row area.
      - lane 0, top 136
      - 0
      - lane 542,048, top 382,392
+   * - release-1.2 at the tag
+     - de6b718
+     - both
+     - ``make signoff`` from a clean checkout of ``v1.2``, exit 0, lock and record checks
+       included, then ``make handoff`` (44 files, flat timing passing); SIGNOFF PASS at
+       both levels
+     - as release-1.2
+     - 0
+     - as release-1.2
+     - as release-1.2
+     - 0
+     - as release-1.2
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from

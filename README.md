@@ -76,8 +76,15 @@ Open, and known weaknesses:
   with the lane's budget views.
 - Global routing of the top leaves 136 tracks over capacity after the clock tree, along
   the strip where about 800 nets cross each cut; detailed routing starts with the
-  overflow and clears it. Builds of other lane grids gave 319 and 333.
+  overflow and clears it. A build on the lane with VDD-first straps gave 333, and one
+  with the west strap pair drawn by the grid script 319.
 - The top's hold margin is thin: +0.023 ns at the fast corner, on the flow's ECO.
+- Synthesis counts the lane's port budgets from the clock source, since there is no tree
+  yet, so three outputs that leave straight from a register read as missed and it
+  speeds up the rest of the lane, about 1,940 um2 of buffers. Setting the clock latency
+  to zero in synthesis removes it, but the layout's repairs put the buffers back and the
+  lane's utilization would fall further, so it is not taken (record "Lane caches at the
+  side edges").
 - The caches' periphery supply pins beside the pin edge have no strap of their own; the
   periphery reaches the grid through the four supply pins that run each cache's width
   (floorplan, Lane power).
