@@ -746,6 +746,79 @@ that could go north has wide, unregistered paths to units that must stay south b
 their macros, and a north strip of 40 to 50 um cannot carry the block, residual and fill
 buses that run along it. One strip holds them all.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a late change to the control logic can
+be made in the metal layers alone. A group holds the cells that the changes this design
+is likely to take are built from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Kit cell
+     - Serves
+   * - 2 flops with reset
+     - ``sg13g2_dfrbpq_1``
+     - a sticky status or enable bit, or with the second a two-flop synchronizer or a
+       one-cycle delay of a decode term
+   * - 2 inverters
+     - ``sg13g2_inv_1``
+     - a polarity, the clear term of a sticky bit, an inverter pair as a hold delay
+   * - NAND2, NOR2, AND2, OR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - a decode term (an address or a state), an enable, a set term
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - an edge or toggle detect, a compare against one bit
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - one more leg of a read mux or a next-state select
+   * - AOI21, OAI21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - a sticky bit's next state (set, or hold and not clear) in one cell
+   * - strong buffer
+     - ``sg13g2_buf_8``
+     - a drive or slew fix on a long or heavy net, or a hold delay
+   * - 3 low and 1 high tie cells
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - the spares' inputs
+
+Every spare input is tied through the group's own tie cells, each of which drives at
+most eight inputs (the kit's fanout limit), and every output is left open. The flops'
+clock, data and reset pins are tied inactive (clock and data low, ``RESET_B`` high). A
+group takes 244.95 um2 of cells, 64.80 um of row, and stands in two rows of about
+32 um one above the other.
+
+The groups stand on a grid of 100 um in both directions, centred on the level's rows:
+over the lane's core (6 columns by 14 rows, 64.40 um and 51.19 um from its edges) and
+over the top's strip (26 columns by 3 rows, 71.20 um and 68.21 um from its edges). A
+point of the grid whose group finds no two free row pieces within 25 um is left out.
+That leaves 76 groups in the lane, 8 points falling in the caches, and 51 in the
+strip, 27 falling in the macros and the PLL keep-out. No row point is then more than
+100 um from a group, and a change in a control unit finds every kind within one grid
+step. The grid is even rather than denser at the control units, since those units
+(the lane's tag store, read walk and queues, the top's register block, dispatch and
+AXI masters) are spread across each level and its spares are the nearest anyway.
+
+The spares take 2% to 4% of a level's standard-cell area, counted on the routed layout
+without fill. On release 1.3's layouts (531,917 um2 in the lane and 376,602 um2 at the
+top) the lane's 76 groups (18,616 um2) are 3.5% and the top's 51 groups (12,492 um2)
+3.3%. The utilization band (see Sizes) counts synthesized cells, so the spares are not
+in it. The floorplan check reports the density with the spares beside it.
+
+Every spare has a name that starts with ``spare_``, followed by its grid column and row
+and its kind: ``spare_3_7_nand2``, ``spare_3_7_dff0``, and the tie nets
+``spare_3_7_lo0`` to ``spare_3_7_lo2`` and ``spare_3_7_hi0``. A spare is unused while
+its inputs are all on its group's tie nets.
+
+The groups are placed after global placement (``flow/spares.tcl``) as fixed cells, so
+that legalization, the repairs, the clock tree and fill work around them. The gates and
+the tie cells are also kept from the repairs (dont_touch). The flops are left free of
+it, because the tree builder stops on a dont_touch flop. The groups are placed after
+the scan chains are stitched, so no spare flop is on a chain.
+
 Lane budgets
 ------------
 

@@ -71,7 +71,7 @@ lane-place: $(LANE_PLACED)
 lane-views: $(LANE_PLACED_VIEWS)
 
 PLACE_SCRIPTS = flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan.tcl \
-  flow/report_place.tcl
+  flow/spares.tcl flow/report_place.tcl
 $(eval $(call content_stamp,lane-synth,$(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) $(LANE_CONSTRAINTS) tools/synth.tcl))
 $(eval $(call content_stamp,lane-place,flow/mc_lane/config.mk $(wildcard flow/mc_lane/*.tcl) $(PLACE_SCRIPTS) \
   flow/tapcell.tcl $(LANE_CONSTRAINTS)))

@@ -19,7 +19,7 @@ set_input_transition $::env(LATENCY_CLOCK_SLEW) [get_ports clk]
 # Late arrivals serve the top's clock balance and setup, early ones hold
 set late {}
 set early {}
-foreach pin [all_registers -edge_triggered -clock_pins] {
+foreach pin [all_registers -clock [all_clocks] -edge_triggered -clock_pins] {
   set late_arrival [get_property $pin arrival_max_rise]
   set early_arrival [get_property $pin arrival_min_rise]
   foreach arrival [list $late_arrival $early_arrival] {

@@ -12,6 +12,7 @@ ASPECT = 1.5
 ASPECT_TOLERANCE = 0.01
 UTILIZATION = 54.0
 UTILIZATION_CEILING = 55.0
+SPARE_PREFIX = "spare_"  # Ickworth-MC specification, Spare cells
 CHANNEL_MAX = 40.0
 EDGE_GAP_MAX = 30.0
 WCB_WEST_MIN = 100.0
@@ -860,6 +861,13 @@ class Check:
             fence += " left out"
         figure = (f"{percent:.1f} % ({area:,.0f} um2 of {source} in {rows:,.0f} um2 of free rows{fence}; "
                   f"target {UTILIZATION:.0f} to {UTILIZATION_CEILING:.0f})")
+
+        # Spare cells stand outside the band and are reported beside it
+        spares = [p.macro.width * p.macro.height for name, p in self.placed.items()
+                  if name.startswith(SPARE_PREFIX) and p.macro.is_standard_cell()]
+        if spares:
+            figure += (f"; with {plural(len(spares), 'spare cell')} ({sum(spares):,.0f} um2) "
+                       f"{100 * (area + sum(spares)) / rows:.1f} %")
         if percent < UTILIZATION:
             figure += f"; miss: {UTILIZATION - percent:.1f} points under the {UTILIZATION:.0f} % target"
         elif percent > UTILIZATION_CEILING:

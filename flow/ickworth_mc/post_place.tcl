@@ -24,3 +24,6 @@ puts "placement: $moved port buffers moved to their ports"
 # The chains were stitched by the rough placement. They are stitched again
 # on the cells' places now.
 source $::env(PROJECT_DIR)/flow/scan_stitch.tcl
+
+# Spare cells, after the last stitch so that no spare flop joins a chain
+source $::env(PROJECT_DIR)/flow/spares.tcl

@@ -37,6 +37,7 @@ export MAX_ROUTING_LAYER = Metal5
 # PLACEMENT
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE = 8
