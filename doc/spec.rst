@@ -819,6 +819,30 @@ the tie cells are also kept from the repairs (dont_touch). The flops are left fr
 it, because the tree builder stops on a dont_touch flop. The groups are placed after
 the scan chains are stitched, so no spare flop is on a chain.
 
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A late change to a level is made on the routed database of the release that it
+changes, the base, and touches only the metal layers. The flow rebuilds the base from
+that release's own committed files and checks that its DEF equals the release run's,
+byte for byte. The changed RTL is then synthesized as usual, and that netlist is what
+sign-off's equivalence check compares the final netlist with.
+
+The ECO stage takes the registers and outputs whose next state differs between the
+new netlist and the base's, and their fan-in cones in the new netlist down to nets
+whose function the base already has. It maps that patch onto the spare kinds, takes
+for each patch cell the nearest unused spare of its kind, cuts the spare's inputs from
+its tie net, and connects the patch. A new flop takes its clock from a nearby leaf of
+its clock's tree and its reset from the net of a register that resets as it does,
+with no driver over the fanout limit of eight. Only the changed nets are routed again,
+on Metal1 to Metal5. No cell is added, removed or moved, and fill stays.
+
+Sign-off then holds the changed level to the base with its frozen check: the same
+cells in the same places on the base layers, the same ports, pins and outline. The
+ECO report lists the spares used, the nets cut and added, the wire added on each
+layer, the spares left by kind and region, and the slack of the new paths in both
+modes and at both corners.
+
 Lane budgets
 ------------
 
