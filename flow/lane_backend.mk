@@ -41,10 +41,13 @@ $(LANE_ROUTED): $(LANE_GRT)
 	$(LANE_STAGE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ECO
-# Mends what still fails on the extracted wires. Its result stands in for
-# the stock flow's metal fill, so the final stage reads it.
+# Mends what still fails on the extracted wires, and hold under the flow's
+# own margin. Its result stands in for the stock flow's metal fill, so the
+# final stage reads it.
+LANE_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/mc_lane/config.mk)
 $(LANE_ECO): $(LANE_ROUTED) $(STAMPS)/lane-eco.sha
 	ECO_IN=$(LANE_ROUTED) ECO_OUT=$@ ECO_SDC=$(LANE_RESULTS)/5_route.sdc ECO_DIR=$(LANE_BUILD)/reports/eco \
+	  ECO_HOLD_MARGIN=$(LANE_HOLD_MARGIN) \
 	  ECO_SLOW="$(CELLS_slow) $(LANE_CACHE)_$(SRAM_TAG_slow).lib" ECO_FAST="$(CELLS_fast) $(LANE_CACHE)_$(SRAM_TAG_fast).lib" \
 	  ECO_RULES=$(LANE_RULES) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 	  $(PNR_RUN) flow/lane_eco.tcl

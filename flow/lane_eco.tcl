@@ -50,9 +50,15 @@ extract $out
 report_state $out before
 
 # REPAIR
-# Only the failing ends are mended. Cells that stay are locked, so that the
-# placer moves only new and resized ones, and only their nets are routed again.
-set failing [expr {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < 0}]
+# Setup is mended where it fails. Hold is held to the flow's own margin here,
+# because this is the first stage that times the fast corner on minimum
+# wires. The repairs before routing estimate both corners on one set of wire
+# values, which gave the cache write data 0.09 ns more hold slack than the
+# extracted wires leave.
+# Cells that stay are locked, so that the placer moves only new and resized
+# ones, and only their nets are routed again.
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set failing [expr {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < $hold_margin}]
 if {$failing} {
   set block [ord::get_db_block]
   set before {}
@@ -66,7 +72,7 @@ if {$failing} {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
   repair_timing -setup -setup_margin 0.02 -verbose
-  repair_timing -hold -hold_margin 0.02 -verbose
+  repair_timing -hold -hold_margin $hold_margin -verbose
 
   set touched {}
   foreach inst [$block getInsts] {
@@ -105,7 +111,7 @@ if {$failing} {
   extract $out
   report_state $out after
 } else {
-  puts "eco: no failing end, the routed database is kept"
+  puts "eco: no end fails or holds under $hold_margin ns, the routed database is kept"
 }
 
 write_db $::env(ECO_OUT)
