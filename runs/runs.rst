@@ -470,6 +470,17 @@ area over free row area.
      - as release-1.3
      - 0
      - as release-1.3
+   * - lane-hold-1
+     - b012a73
+     - ``mc_lane``
+     - routed and ECO on lane-outline-1, sign-off's slack check only (record Lane hold
+       margin at the caches)
+     - +0.115 (sign-off)
+     - 0
+     - +0.122 (sign-off)
+     - 0 after the tree
+     - router 0, sign-off not run
+     - 640,267 placed (635,961 before the ECO)
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
