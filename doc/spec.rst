@@ -809,8 +809,11 @@ top) the lane's 76 groups (18,616 um2) are 3.5% and the top's 51 groups (12,492 
 in it. The floorplan check reports the density with the spares beside it.
 
 Every spare has a name that starts with ``spare_``, followed by its grid column and row
-and its kind: ``spare_3_7_nand2``, ``spare_3_7_dff0``, and the tie nets
-``spare_3_7_lo0`` to ``spare_3_7_lo2`` and ``spare_3_7_hi0``. A spare is unused while
+and its kind: ``spare_3_7_nand2``, ``spare_3_7_dff0``, the tie cells
+``spare_3_7_tielo0`` to ``spare_3_7_tielo2`` and ``spare_3_7_tiehi0``, and their nets
+``spare_3_7_lo0`` to ``spare_3_7_lo2`` and ``spare_3_7_hi0``. A net never shares an
+instance's name, since a parasitics file could not then tell a node of the net from a
+pin of the cell. A spare is unused while
 its inputs are all on its group's tie nets.
 
 The groups are placed after global placement (``flow/spares.tcl``) as fixed cells, so

@@ -12,10 +12,10 @@ set spare_rows {
     {dff0 sg13g2_dfrbpq_1 {D lo0 CLK lo0 RESET_B hi0}}
     {inv0 sg13g2_inv_1 {A lo0}}
     {nand2 sg13g2_nand2_1 {A lo0 B lo0}}
-    {lo0 sg13g2_tielo {}}
+    {tielo0 sg13g2_tielo {}}
     {and2 sg13g2_and2_1 {A lo0 B lo0}}
     {xor2 sg13g2_xor2_1 {A lo1 B lo1}}
-    {lo1 sg13g2_tielo {}}
+    {tielo1 sg13g2_tielo {}}
     {a21oi sg13g2_a21oi_1 {A1 lo1 A2 lo1 B1 lo1}}
     {mux2 sg13g2_mux2_1 {A0 lo1 A1 lo1 S lo1}}
   }
@@ -23,10 +23,10 @@ set spare_rows {
     {dff1 sg13g2_dfrbpq_1 {D lo2 CLK lo2 RESET_B hi0}}
     {inv1 sg13g2_inv_1 {A lo2}}
     {nor2 sg13g2_nor2_1 {A lo2 B lo2}}
-    {lo2 sg13g2_tielo {}}
+    {tielo2 sg13g2_tielo {}}
     {or2 sg13g2_or2_1 {A lo2 B lo2}}
     {buf8 sg13g2_buf_8 {A lo2}}
-    {hi0 sg13g2_tiehi {}}
+    {tiehi0 sg13g2_tiehi {}}
     {o21ai sg13g2_o21ai_1 {A1 hi0 A2 hi0 B1 hi0}}
   }
 }
@@ -165,7 +165,7 @@ for {set column 0} {$column < $columns} {incr column} {
         $inst setLocation $x $y
         $inst setPlacementStatus FIRM
         if {[dict exists $tie_pins $cell_name]} {
-          [$inst findITerm [dict get $tie_pins $cell_name]] connect [dict get $nets $kind]
+          [$inst findITerm [dict get $tie_pins $cell_name]] connect [dict get $nets [string range $kind 3 end]]
         }
         foreach {pin tie} $pins {
           [$inst findITerm $pin] connect [dict get $nets $tie]
