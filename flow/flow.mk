@@ -70,11 +70,11 @@ lane-synth: $(LANE_BUILD)/synth/synth.v
 lane-place: $(LANE_PLACED)
 lane-views: $(LANE_PLACED_VIEWS)
 
-PLACE_SCRIPTS = flow/tracks.tcl flow/fastroute.tcl flow/scan_swap.tcl flow/scan_stitch.tcl flow/scan.tcl \
-  flow/report_place.tcl
+PLACE_SCRIPTS = flow/tracks.tcl flow/fastroute.tcl flow/fixed_pins.tcl flow/rough_place.tcl flow/scan_swap.tcl \
+  flow/scan_stitch.tcl flow/scan.tcl flow/report_place.tcl
 $(eval $(call content_stamp,lane-synth,$(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) $(LANE_CONSTRAINTS) tools/synth.tcl))
-$(eval $(call content_stamp,lane-place,flow/mc_lane/config.mk $(wildcard flow/mc_lane/*.tcl) $(PLACE_SCRIPTS) \
-  flow/tapcell.tcl $(LANE_CONSTRAINTS)))
+$(eval $(call content_stamp,lane-place,flow/mc_lane/config.mk flow/mc_lane/pins.csv $(wildcard flow/mc_lane/*.tcl) \
+  $(PLACE_SCRIPTS) flow/tapcell.tcl $(LANE_CONSTRAINTS)))
 $(eval $(call content_stamp,lane-views,flow/write_views.tcl $(LANE_CONSTRAINTS)))
 
 $(LANE_BUILD)/synth/synth.v: $(STAMPS)/lane-synth.sha
@@ -118,8 +118,8 @@ top-place: $(TOP_PLACED)
 
 $(eval $(call content_stamp,top-synth,$(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL) \
   constraints/ickworth_mc.sdc tools/synth.tcl $(wildcard views/mc_pll*)))
-$(eval $(call content_stamp,top-place,flow/ickworth_mc/config.mk $(wildcard flow/ickworth_mc/*.tcl) $(PLACE_SCRIPTS) \
-  constraints/ickworth_mc.sdc))
+$(eval $(call content_stamp,top-place,flow/ickworth_mc/config.mk flow/ickworth_mc/pins.csv \
+  $(wildcard flow/ickworth_mc/*.tcl) $(PLACE_SCRIPTS) constraints/ickworth_mc.sdc))
 
 $(TOP_BUILD)/synth/synth.v: $(STAMPS)/top-synth.sha $(LANE_BUDGET_DONE)
 	$(SYNTHESIZE) top ickworth_mc out $(TOP_BUILD)/synth sdc constraints/ickworth_mc.sdc \

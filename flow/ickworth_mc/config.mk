@@ -32,12 +32,14 @@ export CORE_AREA = 0 0 2642.40 1746.36
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
-export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/ickworth_mc/pins.tcl
-export IO_PLACER_H = Metal3 Metal5
-export IO_PLACER_V = Metal2 Metal4
-# Pins on every track, so that each channel's span of the north edge holds
-# the syntax or residual pins.
-export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+# Pins from the table, FIRM from the floorplan on. The IO placement step
+# erases FOOTPRINT_TCL, a floorplan setting, and still calls the pin placer,
+# which then finds no pin to place.
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/fixed_pins.tcl
+export PIN_TABLE = $(PROJECT_DIR)/flow/ickworth_mc/pins.csv
+# The platform adds its pad library to every stage when FOOTPRINT_TCL is
+# set, and the GDS merge would take the pads in too.
+export LOAD_ADDITIONAL_FILES = 0
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/ickworth_mc/macros.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/ickworth_mc/rows.tcl
@@ -48,6 +50,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/rough_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/ickworth_mc/pre_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/ickworth_mc/post_place.tcl
 export GPL_TIMING_DRIVEN = 1

@@ -24,9 +24,14 @@ export CORE_AREA = 0.96 3.78 629.76 1406.16
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/fastroute.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
-export IO_CONSTRAINTS = $(PROJECT_DIR)/flow/mc_lane/pins.tcl
-export IO_PLACER_H = Metal3
-export IO_PLACER_V = Metal2 Metal4
+# Pins from the table, FIRM from the floorplan on. The IO placement step
+# erases FOOTPRINT_TCL, a floorplan setting, and still calls the pin placer,
+# which then finds no pin to place.
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/fixed_pins.tcl
+export PIN_TABLE = $(PROJECT_DIR)/flow/mc_lane/pins.csv
+# The platform adds its pad library to every stage when FOOTPRINT_TCL is
+# set, and the GDS merge would take the pads in too.
+export LOAD_ADDITIONAL_FILES = 0
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/mc_lane/macros.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/tapcell.tcl
@@ -36,6 +41,7 @@ export MAX_ROUTING_LAYER = Metal5
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/rough_place.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 
 # CLOCK TREE
