@@ -49,3 +49,16 @@ own-checks:
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
+
+# PIN TABLES
+# Every pin of the routed level against its committed table, or of another
+# stage's DEF with PIN_STAGE (3_place for the placed levels).
+PIN_STAGE ?= final
+
+.PHONY: lane-pins top-pins
+
+lane-pins:
+	$(PYTHON) scripts/check_pins.py --def $(LANE_BUILD)/$(PIN_STAGE).def --table flow/mc_lane/pins.csv
+
+top-pins:
+	$(PYTHON) scripts/check_pins.py --def $(TOP_BUILD)/$(PIN_STAGE).def --table flow/ickworth_mc/pins.csv
