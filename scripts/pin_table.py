@@ -5,7 +5,10 @@ import re
 import sys
 from pathlib import Path
 
+import pin_freeze
+
 OUTPUT = "doc/integration_pins.rst"
+TABLE = "flow/ickworth_mc/pins.csv"
 
 # INTERFACES
 # A top pin belongs to the first interface that names it.
@@ -62,122 +65,22 @@ def contains(outer, inner):
     return outer[0] <= inner[0] and outer[1] <= inner[1] and outer[2] >= inner[2] and outer[3] >= inner[3]
 
 
-# DEF
+# PIN TABLE
 
-def read_def(path):
-    """Design name, die rectangle and pins (name, net and a list of (layer, rect)) from a DEF."""
-    design = None
-    units = None
-    die = None
-    header_count = None
-    text = []
-    in_pins = False
-    ended = False
-    with open(path) as stream:
-        for line in stream:
-            words = line.split()
-            if not words:
-                continue
-            if in_pins:
-                if words[:2] == ["END", "PINS"]:
-                    ended = True
-                    break
-                text.append(line)
-                continue
-            if words[0] == "DESIGN":
-                design = words[1]
-            elif words[:3] == ["UNITS", "DISTANCE", "MICRONS"]:
-                units = float(words[3])
-            elif words[0] == "DIEAREA":
-                numbers = [float(word) for word in words if re.fullmatch(r"-?\d+(\.\d+)?", word)]
-                if len(numbers) < 4:
-                    raise InputError(f"{path}: DIEAREA has fewer than two points")
-                xs, ys = numbers[0::2], numbers[1::2]
-                die = (min(xs), min(ys), max(xs), max(ys))
-            elif words[0] == "PINS":
-                header_count = int(words[1])
-                in_pins = True
-    if units is None:
-        raise InputError(f"{path}: no UNITS DISTANCE MICRONS")
-    if die is None:
-        raise InputError(f"{path}: no DIEAREA")
-    if header_count is None:
-        raise InputError(f"{path}: no PINS section")
-    if not ended:
-        raise InputError(f"{path}: file ends before END PINS")
-
-    die = tuple(value / units for value in die)
+def read_pin_table(path):
+    """The same from a level's pin table, its shapes in um from the die's origin."""
+    try:
+        design, die, table = pin_freeze.read_table(path)
+    except pin_freeze.InputError as error:
+        raise InputError(str(error))
     pins = []
-    for statement in " ".join(text).split(";"):
-        tokens = TOKEN.findall(statement)
-        if not tokens:
-            continue
-        if tokens[0] != "-":
-            raise InputError(f"{path}: PINS holds a statement that is not a pin: {' '.join(tokens[:6])}")
-        pins.append(def_pin(tokens, units, path))
-    if len(pins) != header_count:
-        raise InputError(f"{path}: PINS announces {header_count} pins and holds {len(pins)}")
-    return design, die, pins
-
-
-def points(tokens, units):
-    """The ( x y ) points among DEF tokens, in um."""
-    found = []
-    index = 0
-    while index + 3 < len(tokens):
-        if tokens[index] == "(" and tokens[index + 3] == ")":
-            found.append((float(tokens[index + 1]) / units, float(tokens[index + 2]) / units))
-            index += 4
-        else:
-            index += 1
-    return found
-
-
-def def_pin(tokens, units, path):
-    name = tokens[1]
-    net = name
-    ports = [{"shapes": [], "place": None}]
-    index = 2
-    while index < len(tokens):
-        word = tokens[index]
-        if word != "+":
-            index += 1
-            continue
-        keyword = tokens[index + 1] if index + 1 < len(tokens) else ""
-        if keyword == "NET":
-            net = tokens[index + 2]
-        elif keyword == "PORT":
-            if ports[-1]["shapes"] or ports[-1]["place"]:
-                ports.append({"shapes": [], "place": None})
-        elif keyword in ("LAYER", "POLYGON"):
-            layer = tokens[index + 2]
-            end = index + 3
-            while end < len(tokens) and tokens[end] != "+":
-                end += 1
-            corners = points(tokens[index + 3:end], units)
-            if len(corners) < 2:
-                raise InputError(f"{path}: pin {name} has a {keyword} shape without two points")
-            xs, ys = [x for x, _ in corners], [y for _, y in corners]
-            ports[-1]["shapes"].append((layer, (min(xs), min(ys), max(xs), max(ys))))
-        elif keyword in ("PLACED", "FIXED", "COVER"):
-            x, y = float(tokens[index + 3]) / units, float(tokens[index + 4]) / units
-            orient = tokens[index + 6]
-            if orient not in ("N", "S", "E", "W", "FN", "FS", "FE", "FW"):
-                raise InputError(f"{path}: pin {name} has the orientation {orient}")
-            ports[-1]["place"] = ((x, y), orient)
-        index += 2
-
-    shapes = []
-    for port in ports:
-        if not port["shapes"]:
-            continue
-        if port["place"] is None:
-            raise InputError(f"{path}: pin {name} is not placed")
-        origin, orient = port["place"]
-        shapes.extend((layer, place_rect(rect, origin, orient)) for layer, rect in port["shapes"])
-    if not shapes:
-        raise InputError(f"{path}: pin {name} has no shape")
-    return {"name": name, "net": net, "shapes": shapes}
+    for pin in table:
+        shapes = []
+        for layer, rect, place, orient in pin["shapes"]:
+            shapes.append((layer, place_rect(tuple(value / 1000 for value in rect),
+                                             tuple(value / 1000 for value in place), orient)))
+        pins.append({"name": pin["name"], "net": pin["name"], "shapes": shapes})
+    return design, tuple(value / 1000 for value in die), pins
 
 
 # LEF
@@ -377,21 +280,21 @@ def render(source, command, design, die, pins):
 def main():
     parser = argparse.ArgumentParser(description="Table of the top's pins by interface, edge and layer")
     source = parser.add_mutually_exclusive_group(required=True)
-    source.add_argument("--def", dest="def_file", help="placed or routed DEF of the top")
+    source.add_argument("--table", help=f"pin table of the top, usually {TABLE}")
     source.add_argument("--lef", help="abstract of the top")
     parser.add_argument("--macro", default=DESIGN, help="macro to read from --lef")
     parser.add_argument("-o", "--output", help=f"reStructuredText file to write (else standard output), usually {OUTPUT}")
     arguments = parser.parse_args()
 
-    path = arguments.def_file or arguments.lef
-    command = "python3 scripts/pin_table.py " + (f"--def {path}" if arguments.def_file else f"--lef {path} --macro {arguments.macro}")
+    path = arguments.table or arguments.lef
+    command = "python3 scripts/pin_table.py " + (f"--table {path}" if arguments.table else f"--lef {path} --macro {arguments.macro}")
     if arguments.output:
         command += f" -o {arguments.output}"
     try:
         if not Path(path).is_file():
             raise InputError(f"{path}: no such file")
-        if arguments.def_file:
-            design, die, pins = read_def(path)
+        if arguments.table:
+            design, die, pins = read_pin_table(path)
         else:
             design, die, pins = read_lef(path, arguments.macro)
         if design != DESIGN:
