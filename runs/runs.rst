@@ -470,9 +470,30 @@ area over free row area.
      - as release-1.3
      - 0
      - as release-1.3
+   * - pins-1
+     - 3ec4870
+     - ``mc_lane``
+     - routed views, pins from the table, pin check passes placed and routed
+     - +0.044
+     - 0
+     - +0.012
+     - 0
+     - 0
+     - 417,876 (54.2%)
+   * - pins-1
+     - 3ec4870
+     - ``ickworth_mc``
+     - global placement on pins-1's lane, pins from the table, pin check passes
+     - -0.253
+     - -0.738
+     - -0.194
+     - not run
+     - not run
+     - 265,322 (54.6%)
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
 placement to routing, its second pass, Top sign-off, Clean sign-off, Floorplan at 54%,
 Lane and top at 54%, Release 1.0, Lane floorplan from its data flow, Top junction, Release 1.1, Lane caches at
-the side edges, Release 1.2, Outline for the side-cache lane and Release 1.3).
+the side edges, Release 1.2, Outline for the side-cache lane, Release 1.3 and Pins fixed
+from release 1.3).
