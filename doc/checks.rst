@@ -234,6 +234,90 @@ top), to the die width that the PLL keep-out needs (2,620.80 um), and to the ban
 channel and aspect limits. With the narrow pieces counted as free
 (``MIN_ROW_PIECE = 0.0``) four of its eight tests fail, the strip's count among them.
 
+Pin tables
+----------
+
+The pins of both levels are fixed, so that an ECO on metal only finds them where the
+chip's and the top's wiring expects them. ``scripts/check_pins.py`` compares every pin of
+a placed or routed DEF with the level's committed table (``flow/mc_lane/pins.csv``,
+``flow/ickworth_mc/pins.csv``), which ``scripts/pin_freeze.py`` wrote once from release
+1.3's placed DEFs. Like the floorplan check it parses the text itself and needs no
+layout tool::
+
+   make -f flow/flow.mk lane-pins top-pins                     # routed DEFs
+   make -f flow/flow.mk lane-pins top-pins PIN_STAGE=3_place   # placed DEFs
+
+A table has one row for each pin shape: the pin, its direction and use, the layer, the
+rectangle about the pin's place, the place and the orientation, in um with three
+decimals, which holds the DEF's grid of 1 nm exactly. Its first line says which script
+wrote it from which release's placement, and a second one gives the design and its die.
+A signal pin has one row and a supply pin one row for each strap.
+
+The check passes when the DEF has the table's design, die and pins and each pin has the
+table's direction, use, layer, shape, place and orientation. It prints one FAIL line for
+each field that differs, each pin that only one side has, and each supply strap that
+only one side has, and exits 1. The placement status is not compared, because release
+1.3 wrote its pins PLACED and the flow now writes them FIXED. A file that is missing or
+can't be read, a table value off the database grid, or a pin shape that the table can't
+hold (a polygon, a via, a second port) fails the check.
+
+Results
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - DEF
+     - Table
+     - Result
+   * - release 1.3, lane, placed and routed
+     - ``flow/mc_lane/pins.csv``
+     - PASS, 473 pins and 484 shapes
+   * - release 1.3, top, placed and routed
+     - ``flow/ickworth_mc/pins.csv``
+     - PASS, 595 pins and 878 shapes
+   * - pins-1, lane, placed and routed
+     - ``flow/mc_lane/pins.csv``
+     - PASS, 473 pins and 484 shapes
+   * - pins-1, top, placed
+     - ``flow/ickworth_mc/pins.csv``
+     - PASS, 595 pins and 878 shapes
+
+The routed top of pins-1 has not been built, so ``top-pins`` on ``final.def`` has not
+run (record Pins fixed from release 1.3).
+
+How it was seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``tests/cases/pins_bad`` holds a small lane, its table frozen by the script and one DEF
+for each fault. ``scripts/test_check_pins.py`` runs them all on every landing, checks that
+the good DEF passes PLACED and FIXED, that the committed files are what the generator
+and the script write, that a missing DEF and a table edited off the grid fail, and that
+the flow's two tables read with 471 and 591 signal pins of one shape each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Fault
+     - Lines
+   * - ``moved.def``
+     - ``miss_valid`` one track east
+     - ``miss_valid: place (9.600, 0.360) in the DEF, (8.640, 0.360) in the table``
+   * - ``layer.def``
+     - ``fill_data[0]`` on Metal4
+     - its layer and its shape
+   * - ``shape.def``
+     - ``pix_data[0]`` 0.36 um longer
+     - its shape
+   * - ``renamed.def``
+     - ``rst_n`` renamed ``rst_n_sync``
+     - ``rst_n: in the table, not in the DEF`` and ``rst_n_sync: in the DEF, not in the
+       table``
+   * - ``strap.def``
+     - the second ``VDD`` strap 10 um further west
+     - the strap in the DEF and the strap in the table
+
 Four-state reset simulation
 ---------------------------
 

@@ -9,8 +9,10 @@ macros. Every lane pin faces the strip on the lane's south edge. The channels be
 the lanes hold no cells, and the syntax and residual wires run down them from the
 north edge to the strip.
 
-The flow's hooks find every lane, macro, pin group and the PLL by query, so a change
-of size moves them with the outline. The outline, the lane's caches, its power grid, the
+The flow's hooks find every lane, macro and the PLL by query, so a change of size
+moves them with the outline. The pins are the exception: they stand where a table of
+release 1.3's placement puts them (see the two Pins sections), so a new outline needs
+a new table. The outline, the pin places, the lane's caches, its power grid, the
 utilization and the clock figures describe release 1.3 (runs lane-outline-1 and
 top-outline-1, record Outline for the side-cache lane), and the lane port budgets and
 the top's power grid release 1.1 (record Release 1.1). The other figures below are those of release 1.0, the routed lane of run
@@ -169,14 +171,24 @@ band. The lane is now 1.92 um wider and 15.12 um (four rows) lower, and the cell
 Pins
 ~~~~
 
-Every lane pin is on the south edge, facing the strip. ``flow/mc_lane/pins.tcl`` puts
-the block, fill and miss pins in the west 380 um of the edge, and the clock, reset,
-residual, pixel and scan pins from 385 um to the east end. In lane 3 the east part of
-the edge stands over the PLL keep-out, where the band between the keep-out and the lane
-is the narrowest of the top, and these three buses are the widest. Each data bus is
-kept in bit order, and the pin placer chooses the places on Metal2 and Metal4.
+Every lane pin is on the south edge, facing the strip. The block, fill and miss pins
+take the west 380 um of the edge, and the clock, reset, residual, pixel and scan pins
+the part from 385 um to the east end. In lane 3 the east part of the edge stands over
+the PLL keep-out, where the band between the keep-out and the lane is the narrowest of
+the top, and these three buses are the widest. Each data bus is in bit order.
 
-.. list-table:: Lane pins in lane-route-3 (x of the pin centres from the west edge of the lane)
+The pins are fixed. Up to release 1.3 the pin placer chose their places on Metal2 and
+Metal4 within these two parts, in every build, and the pixel, residual and miss buses
+moved by up to 50 um when the outline changed. For an ECO on metal only the pins must
+stay where they are, so ``scripts/pin_freeze.py`` took every pin of release 1.3's placed
+lane once into ``flow/mc_lane/pins.csv``, one row for each shape with its layer, its
+rectangle about the pin's place, the place and the orientation. The flow places each
+signal pin from that table in the floorplan (``flow/fixed_pins.tcl``), and stops with a
+line for each port that the table lacks and each row that names no port. The power grid
+draws the supply pins, and the table holds them too, so that the pin check covers the
+lane's whole pin set (Project checks, Pin tables).
+
+.. list-table:: Lane pins in the table (x of the pin centres from the west edge of the lane)
    :header-rows: 1
 
    * - Pins
@@ -188,37 +200,37 @@ kept in bit order, and the pin placer chooses the places on Metal2 and Metal4.
      - 26
      - south
      - Metal2, Metal4
-     - 38.88 to 166.56
-   * - ``fill_*``
-     - 138
-     - south
-     - Metal2, Metal4
-     - 43.68 to 351.84
+     - 10.08 to 47.52
    * - ``blk_*``
      - 166
      - south
      - Metal2, Metal4
-     - 61.92 to 218.40
+     - 45.60 to 261.60
+   * - ``fill_*``
+     - 138
+     - south
+     - Metal2, Metal4
+     - 257.76 to 379.68
    * - ``scan_in``, ``scan_out``
      - 8
      - south
      - Metal2, Metal4
-     - 385.44 to 616.80
+     - 385.44 to 598.56
    * - ``scan_en``, ``rst_n``, ``clk``
      - 3
      - south
-     - Metal4, Metal2, Metal2
-     - 387.36, 388.32, 392.16
+     - Metal2, Metal2, Metal4
+     - 387.36, 392.16, 392.16
    * - ``rsd_*``
      - 74
      - south
-     - Metal2, Metal4
-     - 388.32 to 584.16
+     - Metal2
+     - 428.64 to 564.96
    * - ``pix_*``
      - 56
      - south
      - Metal2, Metal4
-     - 452.64 to 563.04
+     - 459.36 to 559.20
 
 Power
 ~~~~~
@@ -405,15 +417,17 @@ among the supply wires. It computes a drop of 0.351 mV (0.029%) on each of ``VDD
 Pins
 ~~~~
 
-``flow/ickworth_mc/pins.tcl`` gives each group a stretch of its edge, and the pin
-placer chooses the places within it, with pins allowed on every track. The lanes reach
-the north edge, so the syntax and residual pins stand over the channels, whose wires
-run straight down to ``syn_in`` and ``res_route``. The syntax pins take the channel
-between lanes 2 and 3, beside the motion-vector predictor, and the residual pins the
-one between lanes 1 and 2. Stretches along the north and south edges are measured
-from the west end, and along the west edge from the south end.
+Each group has a stretch of its edge. The lanes reach the north edge, so the syntax
+and residual pins stand over the channels, whose wires run straight down to ``syn_in``
+and ``res_route``. The syntax pins take the channel between lanes 2 and 3, beside the
+motion-vector predictor, and the residual pins the one between lanes 1 and 2. Up to
+release 1.3 the pin placer chose the places within each stretch, with pins allowed on
+every track. Since then they are fixed as in the lane: ``flow/ickworth_mc/pins.csv``
+holds every pin of release 1.3's placed top, and the flow places the signal pins from
+it in the floorplan. Stretches along the north and south edges are measured from the
+west end, and along the west edge from the south end.
 
-.. list-table:: Top pins in top-route-3
+.. list-table:: Top pins in the table
    :header-rows: 1
 
    * - Pins
@@ -427,7 +441,7 @@ from the west end, and along the west edge from the south end.
      - west
      - Metal3, Metal5
      - the strip, 0 to 336.42
-     - 1.68 to 323.40
+     - 1.68 to 324.24
    * - ``syn_*``
      - 66
      - north
@@ -445,7 +459,7 @@ from the west end, and along the west edge from the south end.
      - south
      - Metal2, Metal4
      - 5 to 110
-     - 20.64 to 99.36
+     - 52.80 to 99.36
    * - ``ref_clk``
      - 1
      - south
@@ -457,7 +471,7 @@ from the west end, and along the west edge from the south end.
      - south
      - TopMetal2
      - under the PLL supply pins
-     - 10 x 10 um pins centred at 2489.72 and 2539.72
+     - 10 x 10 um pins centred at 2497.40 and 2547.40
 
 The west edge holds 416 pins, the north edge 140 and the south edge 37.
 
@@ -664,7 +678,8 @@ Scan chains in the layout
 
 Every flop is swapped for its scan twin after the floorplan, before the power grid,
 with ``scan_en`` on its scan enable. The chains are stitched by location after the
-first global placement. The flops are split into as many vertical stripes as chains,
+first global placement, which runs as a hook since every pin is placed from the
+floorplan on, and which the fixed pins draw as well (``flow/rough_place.tcl``). The flops are split into as many vertical stripes as chains,
 and each chain climbs the west half of its stripe and comes down the east half, so
 that it starts and ends near the south edge, where the scan pins and the lanes' pins
 are. At the top they are stitched once more after global placement, once each port's

@@ -60,8 +60,11 @@ under the PLL. Another orientation would turn these away from their partners, an
 analog pins have to stay near the chip's analog supply on the south side.
 
 Signal pins are on Metal2 and Metal4 along the north and south edges and on Metal3 and
-Metal5 along the west edge. The table below is generated from the routed DEF, so it
-can be made again for any later layout.
+Metal5 along the west edge. Every pin of the block and of the lane stands at a fixed
+place, taken once from release 1.3's placement into a table for each level
+(``flow/ickworth_mc/pins.csv``, ``flow/mc_lane/pins.csv``). The flow places the pins
+from these tables, and a later layout or an ECO on metal only keeps them, which the pin
+check holds each routed DEF to. The summary below is generated from the top's table.
 
 .. include:: integration_pins.rst
 

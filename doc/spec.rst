@@ -698,7 +698,8 @@ band's middle, 0.27 and 0.24 points from it, which leaves room for the top's cel
 move either way. The same lane with a channel one site narrower comes as near and
 keeps the aspect nearer 3:2 by 0.001, but the channels carry the top's wires between
 the lanes, so the derived outline keeps them at 39.84 um. The lane's pins stay on its
-south edge in the same groups and regions (``flow/mc_lane/pins.tcl``), and the caches
+south edge in the same groups and regions (the table ``flow/mc_lane/pins.csv`` now
+fixes their places), and the caches
 stay where release 1.2 put them relative to the core's corners.
 
 The strip's cells by unit, with the unnamed logic of flat synthesis counted in the unit

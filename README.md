@@ -77,7 +77,12 @@ Open, and known weaknesses:
   cache's write data, under the flow's own hold margin of 0.1 ns (review case 42).
 - The pin placer moved the lane's pixel, residual and miss pins by up to 50 um along the
   south edge with the new outline. Their budgets, derived again by the specification's
-  rule with this build added, did not change (specification, Lane budgets).
+  rule with this build added, did not change (specification, Lane budgets). Since the
+  release the pins of both levels are fixed at release 1.3's places, from a committed
+  table for each level (record "Pins fixed from release 1.3"). The levels built that way
+  (run pins-1) place their cells differently, the lane's clock tree is 0.18 ns longer and
+  its hold margin in the flow +0.012 ns, and the top has not been routed nor either level
+  signed off on them.
 - Synthesis counts the lane's port budgets from the clock source, since there is no tree
   yet, so three outputs that leave straight from a register read as missed and it
   speeds up the rest of the lane, about 1,940 um2 of buffers. Setting the clock latency
@@ -116,6 +121,7 @@ team's machines. Only a `signoff run` that ends in SIGNOFF PASS signs a level of
 | `make model` | runs the two protocol models (not in CI; needs the `rumur` package) |
 | `make -f flow/flow.mk lane-place top-place` | synthesis and placement of each level into `build/` |
 | `make -f flow/flow.mk top-place-grt` | a global route of the placed top, for judging a floorplan |
+| `make -f flow/flow.mk lane-pins top-pins` | the routed levels' pins against their committed tables (`PIN_STAGE=3_place` for the placed levels) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own scripts (about 35 minutes with `SIGNOFF_JOBS=8`) |
 | `make handoff` | the hand-off views of both levels into `build/handoff`, after `make signoff` (about 3 minutes) |
 
