@@ -37,6 +37,7 @@ floorplan-check: lane-place top-place
 	  --netlist build/mc_lane/synth/synth.v --pending signoff/pending
 	$(PYTHON) scripts/check_floorplan.py --level ickworth_mc --def build/ickworth_mc/3_place.def \
 	  --netlist build/ickworth_mc/synth/synth.v --lef build/mc_lane/views/mc_lane.lef --pending signoff/pending
+	$(MAKE) -f flow/flow.mk lane-pins top-pins PIN_STAGE=3_place
 
 # CONTINUOUS INTEGRATION
 # The function checks, coverage included, run from the sources alone; the
@@ -68,5 +69,6 @@ signoff:
 	$(MAKE) -f flow/flow.mk scan-shift SCAN_STAGE=6_final || status=1; \
 	$(MAKE) -f flow/flow.mk fourstate fourstate-netlist || status=1; \
 	$(MAKE) -f flow/flow.mk top-floorplan-check || status=1; \
+	$(MAKE) -f flow/flow.mk lane-pins top-pins || status=1; \
 	$(MAKE) floorplan-check || status=1; \
 	exit $$status
