@@ -234,6 +234,27 @@ top), to the die width that the PLL keep-out needs (2,620.80 um), and to the ban
 channel and aspect limits. With the narrow pieces counted as free
 (``MIN_ROW_PIECE = 0.0``) four of its eight tests fail, the strip's count among them.
 
+Spare cells in the checks
+-------------------------
+
+The spare groups (specification, Spare cells) are placed after the last stitch of the
+scan chains, so every check that reads the chains, the registers or the netlist meets
+them. They are treated as follows, and each was run on a layout with the spares:
+
+- The floorplan and scan check counts only the flops on chains (5,098 in the lane, as
+  before). The utilization item counts synthesized cells, so the spares stay out of the
+  band, and it reports the density with the spares beside it.
+- The scan shift simulation shifts each chain and compares what comes out. No spare
+  flop is on a chain, so none is shifted or judged.
+- Sign-off's equivalence and RTL comparisons match registers by name. A spare flop
+  drives nothing and is in neither reference, so no compared output or register depends
+  on it. Both passed on the lane and the top with their spares.
+- The four-state reset simulation starts every register unknown. A spare flop is never
+  reset (its ``RESET_B`` is tied high and its clock low), so it stays unknown, and it
+  reaches no control output that the check judges.
+- The lane's clock latency for the top counts the registers on a clock, which leaves
+  the spare flops out, since their clock pins are tied.
+
 Pin tables
 ----------
 

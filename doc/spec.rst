@@ -778,7 +778,8 @@ is likely to take are built from:
      - one more leg of a read mux or a next-state select
    * - AOI21, OAI21
      - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
-     - a sticky bit's next state (set, or hold and not clear) in one cell
+     - a sticky bit's next state (set, or hold and not clear), with an inverter, since
+       the flops have Q alone
    * - strong buffer
      - ``sg13g2_buf_8``
      - a drive or slew fix on a long or heavy net, or a hold delay
@@ -797,16 +798,18 @@ over the lane's core (6 columns by 14 rows, 64.40 um and 51.19 um from its edges
 over the top's strip (26 columns by 3 rows, 71.20 um and 68.21 um from its edges). A
 point of the grid whose group finds no two free row pieces within 25 um is left out.
 That leaves 76 groups in the lane, 8 points falling in the caches, and 51 in the
-strip, 27 falling in the macros and the PLL keep-out. No row point is then more than
-100 um from a group, and a change in a control unit finds every kind within one grid
-step. The grid is even rather than denser at the control units, since those units
+strip, 27 falling in the macros and the PLL keep-out. No row point of the lane is more
+than 82 um from a group. In the strip the rows between the two write-combining buffers
+(x = 813 to 853 um) are up to 166 um from one, since the grid points beside them fall
+in the buffers, and a change to the reset and lock logic there reaches a little
+further. The grid is even rather than denser at the control units, since those units
 (the lane's tag store, read walk and queues, the top's register block, dispatch and
 AXI masters) are spread across each level and its spares are the nearest anyway.
 
-The spares take 2% to 4% of a level's standard-cell area, counted on the routed layout
-without fill. On release 1.3's layouts (531,917 um2 in the lane and 376,602 um2 at the
-top) the lane's 76 groups (18,616 um2) are 3.5% and the top's 51 groups (12,492 um2)
-3.3%. The utilization band (see Sizes) counts synthesized cells, so the spares are not
+The spares take 2% to 4% of a level's standard-cell area, counted from the routed DEF
+at LEF sizes, without fill and without the spares. On the first layouts with spares
+(538,220 um2 of other cells in the lane and 377,660 um2 at the top) the lane's 76
+groups (18,616 um2) are 3.5% and the top's 51 groups (12,492 um2) 3.3%. The utilization band (see Sizes) counts synthesized cells, so the spares are not
 in it. The floorplan check reports the density with the spares beside it.
 
 Every spare has a name that starts with ``spare_``, followed by its grid column and row
