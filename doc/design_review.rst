@@ -12,7 +12,8 @@ release 1.1 (the lane's floorplan, its budgets and the grids' via stacks) were r
 against the requirements by a reviewer who had no part in them (cases 29 to 34). The
 lane floorplan of release 1.2, with the caches turned at the side edges, had the same
 review (cases 35 to 37), and so had the outline of release 1.3, derived again for that
-plan (cases 38 to 43). Each row names the test or run that shows the fix holds.
+plan (cases 38 to 43). The spare-cell plan and the plan for metal-only changes of
+release 1.4 were reviewed before the first such change ran (cases 44 to 51). Each row names the test or run that shows the fix holds.
 
 .. list-table::
    :header-rows: 1
@@ -354,9 +355,11 @@ plan (cases 38 to 43). Each row names the test or run that shows the fix holds.
        background cache's ``A_DIN[15]`` and 0.066 ns at the reference cache, against
        0.053 and 0.128 ns in release 1.2, both under the flow's hold margin of 0.1 ns.
      - low
-     - Sign-off passes at both corners, and flat timing holds both levels together. The
-       thin margin is listed as open.
-     - Sign-off's slack check of the lane; flat timing.
+     - Release 1.4 found the cause: the last hold repair before routing times the fast
+       corner on estimated wires, 0.09 ns kinder than the extracted ones on this path,
+       and the lane's ECO mended only failing ends. The ECO now holds hold to the flow's
+       margin of 0.1 ns on the extracted wires (record Lane hold margin at the caches).
+     - Sign-off's slack check of the lane (runs lane-hold-1 and release 1.4).
    * - 43
      - The lane's clock root inverter now stands 149 um from the ``clk`` pin (9 um in
        release 1.2), which raises the pin's capacitance in the lane's slow timing view
@@ -367,3 +370,67 @@ plan (cases 38 to 43). Each row names the test or run that shows the fix holds.
        0.06 ns in the ECO's report, and the clock check reads the arrivals across both
        levels flat.
      - Clock check across both levels; sign-off's electrical check of the top.
+   * - 44
+     - The spares' tie cells carried the names of their tie nets (``spare_0_0_hi0`` for
+       both). The netlist reader refused the final netlists ("Cannot add cell"), so
+       sign-off's equivalence, RTL, structure and gate-level checks ended in error at
+       both levels.
+     - high
+     - The tie cells are named ``tielo0`` to ``tiehi0`` and the nets keep ``lo0`` to
+       ``hi0`` (specification, Spare cells).
+     - Sign-off's structure, equiv, rtl and gatesim checks of both levels with the
+       spares; release 1.4.
+   * - 45
+     - The lane's clock tree leaves no room for a new flop: 378 of its 381 leaves drive
+       eight sinks, the fanout limit, and the nearest leaf with room is a median 412 um
+       from a spare group. A metal-only change that adds a lane flop would break the
+       fanout limit or need a clock wire of hundreds of um. At the top, 16 groups are
+       over 100 um from such a leaf.
+     - high for a lane change
+     - Not fixed in release 1.4. The change of release 1.4.1 is in the top, where a
+       ring-clock leaf with seven sinks stands 39 um from the group beside the register
+       block. A change that needs a lane flop first needs the lane's tree built with
+       room at its leaves. Listed as open.
+     - Review count on the lane's routed DEF; the ECO report of release 1.4.1.
+   * - 46
+     - A new net cannot take an antenna diode, since the change adds no cell and the
+       groups hold none. The read leg of START_LOST needs a net of about 290 um into a
+       gate of 0.2262 um2: a ratio of 256 on Metal3 against 200.
+     - medium
+     - The ECO takes the nearest spares so that its nets stay short, and the router may
+       change layers. Sign-off's antenna check of the changed top decides it.
+     - Sign-off's antenna check, release 1.4.1.
+   * - 47
+     - The check that the rebuilt base equals the release had nothing committed to
+       compare with, so from a clean checkout it could not run.
+     - medium
+     - The release record commits the SHA-256 of each level's release DEF, and the
+       base's rebuild compares its DEFs with them.
+     - The base rebuild in release 1.4.1's ``make signoff``.
+   * - 48
+     - The plan said no row point stands more than 100 um from a group. Between the two
+       write-combining buffers (x = 813 to 853 um) the strip's rows are up to 166 um from
+       one, with ``u_clk_rst.lock_lost`` and the core reset synchronizer among them.
+     - low
+     - The statement is corrected; the lane's worst is 82 um.
+     - Review count on the top's DEF.
+   * - 49
+     - The group's flops have Q alone, so an AOI21 or OAI21 cannot make a sticky bit's
+       next state in one cell. START_LOST takes nine gates and the flop of one group,
+       both inverters among them.
+     - low
+     - The table says so. A group holds START_LOST.
+     - The ECO report of release 1.4.1.
+   * - 50
+     - The four-state reset simulation runs on the synthesized netlists, so it never
+       sees the patch, and a patch flop without its reset would not show there.
+     - low
+     - Sign-off's equivalence check compares resets register by register, so the patch
+       flop's reset is proved against the changed RTL's.
+     - Sign-off's equiv check of release 1.4.1.
+   * - 51
+     - The standard-cell areas behind the spares' share (531,917 and 376,602 um2) could
+       not be repeated from the release 1.3 layouts.
+     - low
+     - The share is counted on the layouts with spares, by a stated rule: 3.5% and 3.3%.
+     - Specification, Spare cells.

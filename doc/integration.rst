@@ -738,6 +738,50 @@ In the names ``LEVEL`` is ``ickworth_mc`` or ``mc_lane``, ``CORNER`` is ``slow``
 The hand-off set of release 1.0 held 44 files, with flat timing passing (record
 Release 1.0); the set of release 1.1 is listed in its record.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Both levels hold spare cells for a change in the metal layers alone (see the
+specification, Spare cells). A group has two flops with reset (``sg13g2_dfrbpq_1``),
+two inverters, one each of NAND2, NOR2, AND2, OR2, XOR2, MUX2, AOI21 and OAI21, one
+``sg13g2_buf_8``, and the four tie cells that hold their inputs. The groups stand on a
+100 um grid, fixed, and every spare name starts with ``spare_``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Groups
+     - Flops
+     - Gates
+     - Area
+   * - ``mc_lane`` (each copy)
+     - 76
+     - 152
+     - 988
+     - 18,616 um2
+   * - ``ickworth_mc`` (strip)
+     - 51
+     - 102
+     - 663
+     - 12,492 um2
+
+A change is made on the routed database of the release that it changes:
+
+- The base is rebuilt from that release's committed files and compared with the SHA-256
+  of its release DEFs, which the release record keeps.
+- The changed RTL is synthesized as usual. The ECO stage derives the patch from that
+  netlist, maps it onto the nearest unused spares, cuts their tie connections, connects
+  the patch and routes only the changed nets, adding, removing and moving no cell.
+- Sign-off's frozen check holds the changed level to the base's DEF: the same cells in
+  the same places with fill (``base_layers``), the same ports, pins and outline. Its
+  equivalence check compares the final netlist with the resynthesized RTL.
+
+The pins of both levels stand fixed in their tables (Outline and pins), so a change
+never moves them. A change that needs a new flop in the lane has no clock leaf with room
+nearby, since the lane's tree leaves drive eight sinks, the fanout limit (review
+case 45).
+
 Open and estimated items
 ------------------------
 
