@@ -89,8 +89,10 @@ top-equivalence: $$(TOP_BUILD)/synth/synth.v
 # is shared with the top's tree. Left to itself the builder pads with the
 # smallest inverters, which took the routed tree to 1.96 ns against the
 # lane's 1.8 ns, so it gets the stronger ones only. The arguments replace
-# CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so they are repeated here.
-LANE_CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.3 \
+# CTS_CLUSTER_SIZE and CTS_BUF_DISTANCE, so they are repeated here. A leaf
+# takes seven sinks, one under the kit's fanout limit, so that a spare flop
+# can join any leaf in a change on metal only.
+LANE_CTS_ARGS = -sink_clustering_size 7 -distance_between_buffers 100 -max_skew 0.3 \
   -buf_list {sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 
 # SCAN SHIFT SIMULATION
