@@ -216,10 +216,15 @@ proc failing {} {
   set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
   foreach corner {slow fast} {
-    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < 0} { incr count }
+    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < $::hold_floor} { incr count }
   }
   return $count
 }
+
+# Shift paths keep the hold margin, since a later change on metal only moves
+# their wires: one trial took a scan input's hold from +0.011 to -0.022 ns.
+# Their setup is 30 ns long, so the delay costs nothing.
+set ::hold_floor [expr {$pass eq "shift" ? 0.05 : 0}]
 
 for {set round 1} {$round <= 3} {incr round} {
   set bare [bare_ports]
@@ -230,10 +235,10 @@ for {set round 1} {$round <= 3} {incr round} {
     repair_design -slew_margin 10 -cap_margin 10
     repair_timing -setup -setup_margin 0.1 -verbose
 
-    # Hold is mended only where it fails. Padding ends that already met put
+    # In func, hold is mended only where it fails. Padding ends that met put
     # delay cells into the full corner at the AXI pins, where legalization
     # moved one 470 um away and its path lost 1 ns of setup.
-    if {[worst_slack -min -corner slow] < 0 || [worst_slack -min -corner fast] < 0} {
+    if {[worst_slack -min -corner slow] < $::hold_floor || [worst_slack -min -corner fast] < $::hold_floor} {
       repair_timing -hold -hold_margin 0.05 -verbose
     }
     list

@@ -46,7 +46,9 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
 
 # CLOCK TREE
-export CTS_CLUSTER_SIZE = 8
+# Seven sinks a leaf, so that a spare flop can join any leaf (see the tree's
+# arguments)
+export CTS_CLUSTER_SIZE = 7
 export CTS_BUF_DISTANCE = 100
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/lane_clock_gates.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
