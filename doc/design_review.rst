@@ -387,11 +387,14 @@ release 1.4 were reviewed before the first such change ran (cases 44 to 51). Eac
        fanout limit or need a clock wire of hundreds of um. At the top, 16 groups are
        over 100 um from such a leaf.
      - high for a lane change
-     - Not fixed in release 1.4. The change of release 1.4.1 is in the top, where a
-       ring-clock leaf with seven sinks stands 39 um from the group beside the register
-       block. A change that needs a lane flop first needs the lane's tree built with
-       room at its leaves. Listed as open.
-     - Review count on the lane's routed DEF; the ECO report of release 1.4.1.
+     - The lane's tree takes seven sinks a leaf, so every leaf has room for one more
+       (all 914 leaves of release 1.4 drive one to seven). The top's tree keeps eight:
+       with seven its clock came 0.14 ns later and the AXI outputs missed setup by up
+       to 1.5 ns. A ring-clock leaf with seven sinks stands 39 um from the group beside
+       the top's register block; at other places in the top a new flop may find no
+       leaf with room nearby, which is listed as open.
+     - Count of the lane's leaves on its routed DEF (release 1.4); the ECO report of
+       release 1.4.1.
    * - 46
      - A new net cannot take an antenna diode, since the change adds no cell and the
        groups hold none. The read leg of START_LOST needs a net of about 290 um into a

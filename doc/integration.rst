@@ -778,9 +778,9 @@ A change is made on the routed database of the release that it changes:
   equivalence check compares the final netlist with the resynthesized RTL.
 
 The pins of both levels stand fixed in their tables (Outline and pins), so a change
-never moves them. A change that needs a new flop in the lane has no clock leaf with room
-nearby, since the lane's tree leaves drive eight sinks, the fanout limit (review
-case 45).
+never moves them. Every leaf of the lane's clock tree drives seven sinks or fewer, one
+under the fanout limit, so a new lane flop can join the nearest leaf. The top's leaves
+take up to eight, and a new top flop must find a leaf with room (review case 45).
 
 Open and estimated items
 ------------------------
