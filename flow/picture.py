@@ -1,6 +1,7 @@
 # Layout picture of a placed DEF: klayout -zz -r flow/picture.py, with PICTURE_DEF,
 # PICTURE_LEFS (space-separated), PICTURE_PNG and PICTURE_WIDTH set. Cells are
-# coloured by the unit that holds them, macros are grey, the outline is black.
+# coloured by the unit that holds them, spare cells and the outline are black, macros
+# are grey.
 import os
 import re
 
@@ -37,6 +38,7 @@ layout.dbu = 1.0 / units
 top = layout.create_cell("picture")
 outline = layout.layer(1, 0)
 macro_layer = layout.layer(2, 0)
+spare_layer = layout.layer(3, 0)
 unit_layers = {}
 for entry in section.split(";"):
     match = pattern.search(entry)
@@ -52,6 +54,9 @@ for entry in section.split(";"):
     if master in macro_names:
         top.shapes(macro_layer).insert(box)
         continue
+    if instance.startswith("spare_"):
+        top.shapes(spare_layer).insert(box)
+        continue
     unit = instance.replace("\\", "").split(".")[0].split("/")[0]
     unit = unit if unit.startswith("u_") else "other"
     if unit not in unit_layers:
@@ -66,19 +71,24 @@ view.set_config("grid-visible", "false")
 index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
 view.select_cell(view.cellview(index).layout().cell("picture").cell_index(), index)
-def add(layer, fill, frame, dither):
+def add(layer, fill, frame, dither, width=1):
     info = view.cellview(index).layout().get_info(layer)
     properties = pya.LayerPropertiesNode()
     properties.source = f"{info.layer}/{info.datatype}@1"
     properties.fill_color = fill
     properties.frame_color = frame
     properties.dither_pattern = dither
+    properties.width = width
     view.insert_layer(view.end_layers(), properties)
 add(outline, 0x000000, 0x000000, 1)
 add(macro_layer, 0x909090, 0x404040, 0)
 for number, layer in enumerate(unit_layers.values()):
     colour = COLOURS[number % len(COLOURS)]
     add(layer, colour, colour, 0)
+
+# Spare cells are drawn black, each with a frame of a few um so that a group
+# shows at the picture's scale
+add(spare_layer, 0x000000, 0x000000, 0, 4)
 view.max_hier()
 view.zoom_box(pya.DBox(die[0] / units, die[1] / units, die[2] / units, die[3] / units).enlarged(5, 5))
 width = int(os.environ.get("PICTURE_WIDTH", "800"))
