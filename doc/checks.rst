@@ -254,6 +254,10 @@ them. They are treated as follows, and each was run on a layout with the spares:
   reaches no control output that the check judges.
 - The lane's clock latency for the top counts the registers on a clock, which leaves
   the spare flops out, since their clock pins are tied.
+- Flat timing fails on any register that no clock reaches, but leaves out the clock pins
+  of cells named ``spare_`` and reports their count (710 across both levels: 102 at the
+  top and 152 in each lane). A register of the design with its clock cut still fails
+  the check beside them (``scripts/test_flat_timing.py``).
 
 Pin tables
 ----------

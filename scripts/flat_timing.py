@@ -10,6 +10,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 SCRIPT = Path(__file__).resolve().parent / "flat_timing.tcl"
+SPARE_PREFIX = "spare_"  # Ickworth-MC specification, Spare cells
 TIMEOUT = 3600  # seconds a session
 
 SUMMARY_KEYS = ["cells", "setup_wns", "setup_tns", "setup_failing", "setup_boundary",
@@ -183,12 +184,19 @@ def read_pending(path):
     return rows
 
 
+def spare_pin(name):
+    """A pin of a spare cell, whose clock and inputs are tied by design."""
+    return name.rsplit("/", 1)[0].split("/")[-1].startswith(SPARE_PREFIX)
+
+
 def unconstrained(out, exempt):
-    """What check_setup lists, less the clock source ports and the inputs that drive nothing."""
+    """What check_setup lists, less the clock source ports, the inputs that drive nothing
+    and the spare flops' tied clock pins, which come back as a count."""
     path = out / "checks.rpt"
     if not path.is_file():
         raise InputError("the session wrote no checks.rpt")
     counts = {}
+    spares = 0
     kind = None
     for line in path.read_text().splitlines():
         heading = re.match(r"Warning: There (?:is|are) (\d+) (.*?)\.?$", line)
@@ -197,11 +205,13 @@ def unconstrained(out, exempt):
             counts.setdefault(kind, [])
         elif line.startswith(" ") and kind and line.strip():
             name = line.split()[0]
-            if not (kind.startswith("unconstrained") and name in exempt):
+            if kind.startswith("unclocked") and spare_pin(name):
+                spares += 1
+            elif not (kind.startswith("unconstrained") and name in exempt):
                 counts[kind].append(name)
         elif line.strip() and not line.startswith(("wrote ", "generated-by")):
             raise InputError(f"cannot read '{line.strip()}' in checks.rpt")
-    return {kind: names for kind, names in counts.items() if names}
+    return {kind: names for kind, names in counts.items() if names}, spares
 
 
 def judge(report, values, label, out):
@@ -227,10 +237,11 @@ def judge(report, values, label, out):
     report.add(f"parasitics/{label}", bare == 0,
                f"{plural(bare, 'loaded net')} without parasitics" + (f" ({names[0]})" if names else ""))
     exempt = {line.split()[1] for line in values.get("clock_source", [])} | set(values.get("unloaded_input", []))
-    gaps = unconstrained(out, exempt)
+    gaps, spares = unconstrained(out, exempt)
     report.add(f"constrained/{label}", not gaps,
-               "; ".join(f"{kind}: {len(names)} ({names[0]})" for kind, names in gaps.items())
-               if gaps else "every endpoint timed, every register clocked by one clock")
+               ("; ".join(f"{kind}: {len(names)} ({names[0]})" for kind, names in gaps.items())
+                if gaps else "every endpoint timed, every register clocked by one clock")
+               + (f"; {plural(spares, 'spare flop')} with a tied clock left out" if spares else ""))
 
 
 def parse_arguments(description, modes_default):

@@ -113,3 +113,27 @@ def test_cut_summary_fails(tmp_path, line):
     summary.write_text(line)
     with pytest.raises(flat_timing.InputError):
         flat_timing.read_summary(summary)
+
+
+def checks_module():
+    spec = importlib.util.spec_from_file_location("flat_timing", SCRIPT)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
+def test_spare_flops_are_left_out_of_unclocked_pins(tmp_path):
+    (tmp_path / "checks.rpt").write_text("Warning: There are 2 unclocked register/latch pins.\n"
+                                         "  spare_0_0_dff0/CLK\n  u_lane0/spare_3_1_dff1/CLK\n")
+    gaps, spares = checks_module().unconstrained(tmp_path, set())
+    assert gaps == {} and spares == 2
+
+
+def test_unclocked_register_beside_spares_fails(tmp_path):
+    (tmp_path / "checks.rpt").write_text("Warning: There are 2 unclocked register/latch pins.\n"
+                                         "  spare_0_0_dff0/CLK\n  u_cfg_regs.reject$_DFF_PP0_/CLK\n"
+                                         "Warning: There is 1 unconstrained endpoint.\n  u_lane0/spare_out\n")
+    gaps, spares = checks_module().unconstrained(tmp_path, set())
+    assert gaps == {"unclocked register/latch pins": ["u_cfg_regs.reject$_DFF_PP0_/CLK"],
+                    "unconstrained endpoint": ["u_lane0/spare_out"]}
+    assert spares == 1
