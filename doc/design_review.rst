@@ -435,5 +435,5 @@ release 1.4 were reviewed before the first such change ran (cases 44 to 51). Eac
      - The standard-cell areas behind the spares' share (531,917 and 376,602 um2) could
        not be repeated from the release 1.3 layouts.
      - low
-     - The share is counted on the layouts with spares, by a stated rule: 3.5% and 3.3%.
+     - The share is counted on the layouts with spares, by a stated rule: 3.4% and 3.3%.
      - Specification, Spare cells.

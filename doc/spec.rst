@@ -807,9 +807,9 @@ further. The grid is even rather than denser at the control units, since those u
 AXI masters) are spread across each level and its spares are the nearest anyway.
 
 The spares take 2% to 4% of a level's standard-cell area, counted from the routed DEF
-at LEF sizes, without fill and without the spares. On the first layouts with spares
-(538,220 um2 of other cells in the lane and 377,660 um2 at the top) the lane's 76
-groups (18,616 um2) are 3.5% and the top's 51 groups (12,492 um2) 3.3%. The utilization band (see Sizes) counts synthesized cells, so the spares are not
+at LEF sizes, without fill and without the spares. On release 1.4's layouts
+(540,069 um2 of other cells in the lane and 383,085 um2 at the top) the lane's 76
+groups (18,616 um2) are 3.4% and the top's 51 groups (12,492 um2) 3.3%. The utilization band (see Sizes) counts synthesized cells, so the spares are not
 in it. The floorplan check reports the density with the spares beside it.
 
 Every spare has a name that starts with ``spare_``, followed by its grid column and row

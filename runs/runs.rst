@@ -501,10 +501,63 @@ area over free row area.
      - not run
      - not run
      - 265,322 (54.6%)
+   * - spares-1
+     - 12cdaa7
+     - both
+     - spares on release 1.3's placement, routed, sign-off's slack and electrical checks
+     - lane +0.317, top +0.042
+     - 0
+     - lane +0.050, top +0.042
+     - lane 0, top 284
+     - 0
+     - lane 1,292 and top 867 spare cells added
+   * - candidate-1
+     - 9d4f91b
+     - both
+     - spares, fixed pins and the lane's hold margin, routed, sign-off's slack,
+       electrical, clocks and constraint checks
+     - lane +0.165 (flow), top +0.228
+     - 0
+     - lane +0.112 (flow), top +0.011 shift
+     - lane 0, top 394
+     - 0
+     - as release-1.4 but for the tree
+   * - top-leaf-7
+     - f3049bc (trial)
+     - ``ickworth_mc``
+     - the top's tree at seven sinks a leaf, routed; not taken
+     - -1.502 at ``axw_wdata[119]``
+     - not read
+     - +0.090
+     - 277
+     - 0
+     - not read
+   * - release-1.4 first
+     - d0b2bbe
+     - both
+     - ``make signoff`` from a clean checkout with ``--record``, exit 2: SIGNOFF PASS at both
+       levels, flat timing's constrained item failed on 710 spare flop clocks
+     - as release-1.4
+     - 0
+     - as release-1.4
+     - as release-1.4
+     - 0
+     - as release-1.4
+   * - release-1.4
+     - 57946a7
+     - both
+     - ``make signoff`` from a clean checkout with ``--record`` and the lock check, exit 0;
+       SIGNOFF PASS at both levels, every own check passes; ``make handoff`` 44 files
+     - lane +0.165, top +0.043 func; top +4.958 shift; flat +0.032
+     - 0
+     - lane +0.124, top +0.105 func, +0.083 shift; flat +0.051
+     - lane 0, top 254
+     - 0
+     - lane 563,651, top 398,981 (sign-off)
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
 placement to routing, its second pass, Top sign-off, Clean sign-off, Floorplan at 54%,
 Lane and top at 54%, Release 1.0, Lane floorplan from its data flow, Top junction, Release 1.1, Lane caches at
-the side edges, Release 1.2, Outline for the side-cache lane, Release 1.3 and Pins fixed
-from release 1.3).
+the side edges, Release 1.2, Outline for the side-cache lane, Release 1.3, Pins fixed
+from release 1.3, Lane hold margin at the caches and Release 1.4).

@@ -1,27 +1,27 @@
 name,figure,value
 ickworth_mc,bench_mb_cycles,208
-ickworth_mc,cell_area_um2,380692
+ickworth_mc,cell_area_um2,398981
 ickworth_mc,core_area_um2,858991
 ickworth_mc,die_area_um2,4.61458e+06
 ickworth_mc,excepted_endpoints,656
 ickworth_mc,exceptions,18
-ickworth_mc,hold_slack_ns,0.101378
+ickworth_mc,hold_slack_ns,0.083049
 ickworth_mc,max_delays_ns,84.519
 ickworth_mc,period_ns,37.037
-ickworth_mc,power_mw,147.327
-ickworth_mc,setup_slack_ns,0.446057
-ickworth_mc,synth_cells,15486
+ickworth_mc,power_mw,149.607
+ickworth_mc,setup_slack_ns,0.042817
+ickworth_mc,synth_cells,15549
 ickworth_mc,timed_endpoints,19169
-ickworth_mc,wire_length_um,2.79736e+06
-mc_lane,cell_area_um2,536984
+ickworth_mc,wire_length_um,2.91523e+06
+mc_lane,cell_area_um2,563651
 mc_lane,core_area_um2,881817
 mc_lane,die_area_um2,889277
 mc_lane,excepted_endpoints,0
 mc_lane,exceptions,2
-mc_lane,hold_slack_ns,0.036916
+mc_lane,hold_slack_ns,0.12439
 mc_lane,period_ns,7.482
-mc_lane,power_mw,29.3201
-mc_lane,setup_slack_ns,0.163404
+mc_lane,power_mw,29.8103
+mc_lane,setup_slack_ns,0.164921
 mc_lane,synth_cells,23188
 mc_lane,timed_endpoints,31288
-mc_lane,wire_length_um,1.54856e+06
+mc_lane,wire_length_um,1.55012e+06

@@ -129,6 +129,21 @@ team's machines. Only a `signoff run` that ends in SIGNOFF PASS signs a level of
 its source files (`scripts/content_stamp.py`), so a checkout laid anew over an old
 `build/` redoes only the stages whose inputs changed.
 
+## Release 1.4
+
+Release 1.4 prepares both levels for a late change in the metal layers alone, with the
+RTL and testbenches of release 1.3. Each level carries spare cells on a 100 um grid
+(76 groups in the lane, 51 in the top's strip, each of two flops with reset and the
+gates that a control change needs; specification, Spare cells). Every pin of both
+levels is placed from a committed table, taken once from release 1.3's placement, and
+the pin check holds each routed DEF to it. The lane's ECO now holds hold to the flow's
+margin of 0.1 ns on extracted wires, which took the caches' inputs from +0.037 to
++0.16 ns, and the lane's clock leaves take seven sinks, so that a spare flop can join
+any of them. The plans had a review by a reviewer who had no part in them (review
+cases 44 to 51). `make signoff` with `--record` ran from a clean checkout of commit
+57946a7, tagged `v1.4`, and ended in SIGNOFF PASS at both levels with every own check
+passing; `make handoff` built 44 files (record "Release 1.4").
+
 ## Release 1.3
 
 Release 1.3 derives the outline again for the lane of release 1.2, whose caches stand
