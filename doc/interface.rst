@@ -220,8 +220,8 @@ All registers are 16 bits.
      - RO, W1C
      - 0
      - 0 BUSY, 1 DONE, 2 LOCK, 3 LOCK_LOST, 4 START_PENDING, 5 REJECT, 6 AXI_ERR,
-       7 ABORT. DONE, LOCK_LOST, REJECT, AXI_ERR and ABORT are sticky and cleared by
-       writing 1.
+       7 ABORT, 8 START_LOST. DONE, LOCK_LOST, REJECT, AXI_ERR, ABORT and START_LOST
+       are sticky and cleared by writing 1.
    * - 0x03
      - PIC_SIZE
      - RW
@@ -265,7 +265,9 @@ PLL_CTRL write during those four cycles takes effect and ends the sequence.
 
 A start writes the settings of PIC_SIZE and the four bases into a snapshot, which
 the core copies when it takes the start. A start written while START_PENDING is set is
-ignored, and the snapshot is kept. BUSY is high from the core's take of a start to the
+ignored, the pending start and its snapshot are kept, and START_LOST is set, so that
+software can tell that a start did not take. START_LOST resets with the ring, as
+REJECT does, and a CTRL read still returns START_PENDING alone. BUSY is high from the core's take of a start to the
 last write response of its picture. At that point DONE is set, together with AXI_ERR if
 any response of the picture was an error. A core reset that ends a picture sets ABORT
 and not DONE; the core reports a finished picture by a toggle that only the joint
@@ -297,7 +299,8 @@ Outcomes where requests meet
      - the register changes at once; the running picture uses the copy taken at its
        start
    * - a start during a picture
-     - START_PENDING stays set until the picture is done and the core takes it
+     - START_PENDING stays set until the picture is done and the core takes it; a
+       further start written while it is set is ignored and sets START_LOST
    * - a start during a core reset
      - START_PENDING stays set; the core takes the start after it leaves reset
    * - a PLL_DIV write while EN is 1

@@ -484,6 +484,11 @@ syntax and residual words. A picture has ``W H`` macroblocks, ``12 W H`` tiles a
 ``24 W H`` write bursts. Busy falls when the last write response has returned, which
 is the rule that a picture starts only after every write of the previous one.
 
+The ring holds one pending start. A start written while one is pending is ignored, the
+pending start and its snapshot stay as they are, and the sticky status bit START_LOST
+records it, so that software can tell a start that did not take from one that is
+waiting (see the interface document, Registers).
+
 Throughput
 ----------
 
@@ -1038,3 +1043,15 @@ passes, coverage is 100% of lines at both levels and 100% (lane) and 99.7% (top)
 branches with no exclusion, the coverage check is part of CI, and both levels have been
 routed to GDS and through sign-off. A later change to ``rtl/`` needs a reason from a
 report, a review or a failing test, and is listed here with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.4.1
+     - STATUS bit 8, START_LOST, in ``cfg_regs``
+     - A start written while one is pending was dropped with no trace, so software
+       could not tell it from a start that waits. The change is made in the metal
+       layers only, on the spare cells of release 1.4 (see Spare cells).
