@@ -61,6 +61,7 @@ module cfg_regs
   logic        reject;
   logic        axi_err;
   logic        abort;
+  logic        start_lost;
   logic [15:0] status;
 
   logic        ack_sync;
@@ -99,6 +100,7 @@ module cfg_regs
   logic       overlap;
   logic       start_accept;
   logic       start_reject;
+  logic       start_ignored;
 
   function automatic logic overlaps(input logic [15:0] first, input logic [15:0] second,
                                     input logic [8:0] units);
@@ -128,6 +130,7 @@ module cfg_regs
   // for the whole request.
   assign start_accept = start_write && !start_pending && !size_bad && !overlap;
   assign start_reject = start_write && !start_pending && (size_bad || overlap);
+  assign start_ignored = start_write && start_pending;
 
   // PICTURE REGISTERS
   always_ff @(posedge clk or negedge rst_n) begin
@@ -246,16 +249,18 @@ module cfg_regs
       reject <= 1'b0;
       axi_err <= 1'b0;
       abort <= 1'b0;
+      start_lost <= 1'b0;
     end else begin
       done <= done_set || (done && !status_clear[1]);
       lock_lost <= (lock_seen && !lock) || (lock_lost && !status_clear[3]);
       reject <= start_reject || (reject && !status_clear[5]);
       axi_err <= (done_set && err_sync) || (axi_err && !status_clear[6]);
       abort <= abort_set || (abort && !status_clear[7]);
+      start_lost <= start_ignored || (start_lost && !status_clear[8]);
     end
   end
 
-  assign status = {8'd0, abort, axi_err, reject, start_pending, lock_lost, lock, done, ack_sync};
+  assign status = {7'd0, start_lost, abort, axi_err, reject, start_pending, lock_lost, lock, done, ack_sync};
 
   // PLL CONTROL
   // Both resets together clear EN at once. The dividers have no reset: they take
