@@ -78,6 +78,25 @@ def cut_box_output(text, top, clock):
         f"\n  assign {net} = {port};" + text[end:]
 
 
+# A black box's input that scan rewires (a lane's scan_in, which the lane
+# reads only while scan_en is high) is left open on every side.
+def cut_box_input(text, top, pin_path):
+    instance, pin = pin_path.split("/")
+    start = re.search(r"^\s*\S+\s+" + re.escape(instance) + r"\s*\(", text, re.M)
+    if not start:
+        raise SystemExit(f"eqcheck_job: no instance {instance} in {top}")
+    end = text.index(");", start.end())
+    found = re.compile(r"\." + re.escape(pin) + r"\s*\(").search(text, start.end(), end)
+    if not found:
+        raise SystemExit(f"eqcheck_job: {instance} has no pin {pin} connected")
+    depth = 1
+    position = found.end()
+    while depth:
+        depth += {"(": 1, ")": -1}.get(text[position], 0)
+        position += 1
+    return text[:found.end()] + text[position - 1:]
+
+
 def job_text(options, netlist_name):
     lines = [
         "input_paths:",
@@ -118,6 +137,8 @@ def main():
     parser.add_argument("--golden-x", choices=["free", "dont_care"], default="free")
     parser.add_argument("--constant", action="append", default=[], help="NAME=0|1, an input held")
     parser.add_argument("--remove-port", action="append", default=[], help="an output that the reference lacks")
+    parser.add_argument("--cut-box-input", action="append", default=[],
+                        help="INSTANCE/PIN of a black box left open on both sides")
     parser.add_argument("--swap", help="INSTANCE=CELL, a deliberate fault in the copy")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--wall", type=int, default=600)
@@ -148,6 +169,8 @@ def main():
         text = remove_output(text, options.top, port)
     for clock in box_clocks:
         text = cut_box_output(text, options.top, clock)
+    for pin in options.cut_box_input:
+        text = cut_box_input(text, options.top, pin)
     if options.swap:
         instance, cell = options.swap.rsplit("=", 1)
         text = swap_cell(text, instance, cell)
@@ -166,6 +189,8 @@ def main():
         text = reference.read_text()
         for clock in box_clocks:
             text = cut_box_output(text, options.top, clock)
+        for pin in options.cut_box_input:
+            text = cut_box_input(text, options.top, pin)
         (inputs / "ref.v").write_text(text)
         boxes = pathlib.Path(str(reference) + ".boxes").read_text()
         (inputs / "ref.v.boxes").write_text(boxes)
@@ -173,6 +198,9 @@ def main():
             text = stage.read_text()
             for clock in box_clocks:
                 text = cut_box_output(text, options.top, clock)
+            for pin in options.cut_box_input:
+                if re.search(r"^\s*\S+\s+" + re.escape(pin.split("/")[0]) + r"\s*\(", text, re.M):
+                    text = cut_box_input(text, options.top, pin)
             stage.write_text(text + boxes)
 
     (work / "job.yaml").write_text(job_text(options, netlist.name))

@@ -3,6 +3,9 @@ GATESYN ?= gatesyn
 SYNTH_THREADS ?= 4
 SYNTHESIZE = $(GATESYN) tools/synth.tcl threads $(SYNTH_THREADS)
 
+# A functional patch is mapped onto the spare cells' kinds alone.
+MAP_PATCH = $(GATESYN) tools/patch_map.tcl threads $(SYNTH_THREADS)
+
 # LAYOUT
 # The stock flow runs its stages on laypnr in place of openroad. It reads
 # the synthesized netlist as 1_2_yosys.v, so make is told to keep that file.
@@ -82,6 +85,27 @@ top-equivalence: $$(TOP_BUILD)/synth/synth.v
 	  $(foreach clock,$(TOP_EQCHECK_CLOCKS),--clock $(clock)) --constant scan_en=0 --remove-port scan_out \
 	  --golden-x dont_care --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL) $(if $(EQCHECK_SWAP),--swap '$(EQCHECK_SWAP)')
 	cd "$$(realpath $(TOP_EQCHECK))" && $(EQCHECK) --config job.yaml
+
+# The functional ECO's final netlist against the changed RTL, as the top's
+# synthesized netlist is proved. The final netlist holds the scan chains, so
+# the lanes' scan inputs, which the chains drive and the lanes read only in
+# shift, are left open on both sides.
+TOP_ECO_EQCHECK ?= $(TOP_BUILD)/eqcheck_eco
+TOP_ECO_NETLIST = $(TOP_BUILD)/results/ihp-sg13g2/ickworth_mc/base/6_final.v
+
+.PHONY: top-eco-equivalence
+top-eco-equivalence: $$(TOP_ECO_NETLIST)
+	mkdir -p $(TOP_ECO_EQCHECK)/reference
+	$(GATESYN_REFERENCE) --top ickworth_mc $(foreach lib,$(TOP_EQCHECK_LIBS),--lib $(lib)) \
+	  --blackbox mc_pll --blackbox mc_lane --remove-port scan_out --threads $(EQCHECK_THREADS) \
+	  --findings $(TOP_ECO_EQCHECK)/reference/ref.findings -o $(TOP_ECO_EQCHECK)/reference/ref.v \
+	  $(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL) $(TOP_RTL)
+	$(PYTHON) tools/eqcheck_job.py --work $(TOP_ECO_EQCHECK) --netlist $< --stages $(TOP_BUILD)/synth/stages \
+	  --reference $(TOP_ECO_EQCHECK)/reference/ref.v --top ickworth_mc $(foreach lib,$(TOP_EQCHECK_LIBS),--liberty $(lib)) \
+	  $(foreach clock,$(TOP_EQCHECK_CLOCKS),--clock $(clock)) --constant scan_en=0 --remove-port scan_out \
+	  $(foreach lane,0 1 2 3,--cut-box-input u_lane$(lane)/scan_in) \
+	  --golden-x dont_care --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL) $(if $(EQCHECK_SWAP),--swap '$(EQCHECK_SWAP)')
+	cd "$$(realpath $(TOP_ECO_EQCHECK))" && $(EQCHECK) --config job.yaml
 
 # LANE CLOCK TREE
 # laypnr's tree builder spends skew on data paths unless -max_skew bounds it.
