@@ -1,4 +1,5 @@
 include tools/tools.mk
+include eco/base.mk
 
 PLATFORM_LIB = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -183,3 +184,4 @@ runs/ickworth_mc_place.png: $(TOP_PLACED) $(STAMPS)/picture.sha
 -include flow/checks.mk
 -include flow/scan.mk
 -include flow/top_backend.mk
+-include flow/function_eco.mk

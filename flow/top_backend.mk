@@ -68,10 +68,12 @@ $(TOP_ROUTED): $(TOP_GRT)
 # ECO
 # Balances the clock taps again and mends what still fails, on extracted
 # wires. Its result stands in for the stock flow's metal fill, so the final
-# stage reads it.
+# stage reads it. A functional ECO on a released base writes that database
+# instead (function_eco.mk).
 ECO_SETTINGS = ECO_SDC=constraints/ickworth_mc.sdc ECO_LANE_VIEWS=$(LANE_BUDGET_VIEWS) \
   ECO_SLOW="$(CELLS_slow) $(TOP_FLOW_MACROS_slow)" ECO_FAST="$(CELLS_fast) $(TOP_FLOW_MACROS_fast)" ECO_RULES=$(TOP_RULES) \
   FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8"
+ifeq ($(ECO_BASE),)
 $(TOP_ECO): $(TOP_ROUTED) $(LANE_BUDGET_DONE) $(STAMPS)/top-eco.sha
 	rm -rf $(TOP_BUILD)/reports/eco $(TOP_BUILD)/reports/eco_shift
 	ECO_IN=$(TOP_ROUTED) ECO_OUT=$(TOP_RESULTS)/6_0_eco_func.odb ECO_DIR=$(TOP_BUILD)/reports/eco \
@@ -79,6 +81,7 @@ $(TOP_ECO): $(TOP_ROUTED) $(LANE_BUDGET_DONE) $(STAMPS)/top-eco.sha
 	ECO_PASS=shift SIGNOFF_MODE=shift ECO_IN=$(TOP_RESULTS)/6_0_eco_func.odb ECO_OUT=$@ \
 	  ECO_DIR=$(TOP_BUILD)/reports/eco_shift $(ECO_SETTINGS) $(PNR_RUN) flow/top_eco.tcl
 	cp $(TOP_RESULTS)/5_route.sdc $(TOP_RESULTS)/6_1_fill.sdc
+endif
 
 # FINAL
 # The final report writes the DEF and netlist, and KLayout merges the GDS
