@@ -64,7 +64,7 @@ signoff:
 	$(MAKE) handoff-top-views || status=1; \
 	$(SIGNOFF) run signoff/ickworth_mc.toml -j $(SIGNOFF_JOBS) || status=1; \
 	$(MAKE) -f flow/flow.mk own-checks || status=1; \
-	$(MAKE) -f flow/flow.mk lane-equivalence top-equivalence || status=1; \
+	$(MAKE) -f flow/flow.mk lane-equivalence top-equivalence $(if $(ECO_BASE),top-eco-equivalence) || status=1; \
 	$(MAKE) -f flow/flow.mk scan-shift SCAN_STAGE=6_final || status=1; \
 	$(MAKE) -f flow/flow.mk fourstate fourstate-netlist || status=1; \
 	$(MAKE) -f flow/flow.mk top-floorplan-check || status=1; \
