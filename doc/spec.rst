@@ -703,7 +703,8 @@ band's middle, 0.27 and 0.24 points from it, which leaves room for the top's cel
 move either way. The same lane with a channel one site narrower comes as near and
 keeps the aspect nearer 3:2 by 0.001, but the channels carry the top's wires between
 the lanes, so the derived outline keeps them at 39.84 um. The lane's pins stay on its
-south edge in the same groups and regions (``flow/mc_lane/pins.tcl``), and the caches
+south edge in the same groups and regions (the table ``flow/mc_lane/pins.csv`` now
+fixes their places), and the caches
 stay where release 1.2 put them relative to the core's corners.
 
 The strip's cells by unit, with the unnamed logic of flat synthesis counted in the unit
@@ -750,6 +751,109 @@ was tried at placement and failed on two counts (record Floorplan at 54%): every
 that could go north has wide, unregistered paths to units that must stay south beside
 their macros, and a north strip of 40 to 50 um cannot carry the block, residual and fill
 buses that run along it. One strip holds them all.
+
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a late change to the control logic can
+be made in the metal layers alone. A group holds the cells that the changes this design
+is likely to take are built from:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Kit cell
+     - Serves
+   * - 2 flops with reset
+     - ``sg13g2_dfrbpq_1``
+     - a sticky status or enable bit, or with the second a two-flop synchronizer or a
+       one-cycle delay of a decode term
+   * - 2 inverters
+     - ``sg13g2_inv_1``
+     - a polarity, the clear term of a sticky bit, an inverter pair as a hold delay
+   * - NAND2, NOR2, AND2, OR2
+     - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_and2_1``, ``sg13g2_or2_1``
+     - a decode term (an address or a state), an enable, a set term
+   * - XOR2
+     - ``sg13g2_xor2_1``
+     - an edge or toggle detect, a compare against one bit
+   * - MUX2
+     - ``sg13g2_mux2_1``
+     - one more leg of a read mux or a next-state select
+   * - AOI21, OAI21
+     - ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``
+     - a sticky bit's next state (set, or hold and not clear), with an inverter, since
+       the flops have Q alone
+   * - strong buffer
+     - ``sg13g2_buf_8``
+     - a drive or slew fix on a long or heavy net, or a hold delay
+   * - 3 low and 1 high tie cells
+     - ``sg13g2_tielo``, ``sg13g2_tiehi``
+     - the spares' inputs
+
+Every spare input is tied through the group's own tie cells, each of which drives at
+most eight inputs (the kit's fanout limit), and every output is left open. The flops'
+clock, data and reset pins are tied inactive (clock and data low, ``RESET_B`` high). A
+group takes 244.95 um2 of cells, 64.80 um of row, and stands in two rows of about
+32 um one above the other.
+
+The groups stand on a grid of 100 um in both directions, centred on the level's rows:
+over the lane's core (6 columns by 14 rows, 64.40 um and 51.19 um from its edges) and
+over the top's strip (26 columns by 3 rows, 71.20 um and 68.21 um from its edges). A
+point of the grid whose group finds no two free row pieces within 25 um is left out.
+That leaves 76 groups in the lane, 8 points falling in the caches, and 51 in the
+strip, 27 falling in the macros and the PLL keep-out. No row point of the lane is more
+than 82 um from a group. In the strip the rows between the two write-combining buffers
+(x = 813 to 853 um) are up to 166 um from one, since the grid points beside them fall
+in the buffers, and a change to the reset and lock logic there reaches a little
+further. The grid is even rather than denser at the control units, since those units
+(the lane's tag store, read walk and queues, the top's register block, dispatch and
+AXI masters) are spread across each level and its spares are the nearest anyway.
+
+The spares take 2% to 4% of a level's standard-cell area, counted from the routed DEF
+at LEF sizes, without fill and without the spares. On the first layouts with spares
+(538,220 um2 of other cells in the lane and 377,660 um2 at the top) the lane's 76
+groups (18,616 um2) are 3.5% and the top's 51 groups (12,492 um2) 3.3%. The utilization band (see Sizes) counts synthesized cells, so the spares are not
+in it. The floorplan check reports the density with the spares beside it.
+
+Every spare has a name that starts with ``spare_``, followed by its grid column and row
+and its kind: ``spare_3_7_nand2``, ``spare_3_7_dff0``, the tie cells
+``spare_3_7_tielo0`` to ``spare_3_7_tielo2`` and ``spare_3_7_tiehi0``, and their nets
+``spare_3_7_lo0`` to ``spare_3_7_lo2`` and ``spare_3_7_hi0``. A net never shares an
+instance's name, since a parasitics file could not then tell a node of the net from a
+pin of the cell. A spare is unused while
+its inputs are all on its group's tie nets.
+
+The groups are placed after global placement (``flow/spares.tcl``) as fixed cells, so
+that legalization, the repairs, the clock tree and fill work around them. The gates and
+the tie cells are also kept from the repairs (dont_touch). The flops are left free of
+it, because the tree builder stops on a dont_touch flop. The groups are placed after
+the scan chains are stitched, so no spare flop is on a chain.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+A late change to a level is made on the routed database of the release that it
+changes, the base, and touches only the metal layers. The flow rebuilds the base from
+that release's own committed files and checks that its DEF equals the release run's,
+byte for byte. The changed RTL is then synthesized as usual, and that netlist is what
+sign-off's equivalence check compares the final netlist with.
+
+The ECO stage takes the registers and outputs whose next state differs between the
+new netlist and the base's, and their fan-in cones in the new netlist down to nets
+whose function the base already has. It maps that patch onto the spare kinds, takes
+for each patch cell the nearest unused spare of its kind, cuts the spare's inputs from
+its tie net, and connects the patch. A new flop takes its clock from a nearby leaf of
+its clock's tree and its reset from the net of a register that resets as it does,
+with no driver over the fanout limit of eight. Only the changed nets are routed again,
+on Metal1 to Metal5. No cell is added, removed or moved, and fill stays.
+
+Sign-off then holds the changed level to the base with its frozen check: the same
+cells in the same places on the base layers, the same ports, pins and outline. The
+ECO report lists the spares used, the nets cut and added, the wire added on each
+layer, the spares left by kind and region, and the slack of the new paths in both
+modes and at both corners.
 
 Lane budgets
 ------------
