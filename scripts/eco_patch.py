@@ -589,7 +589,7 @@ def derive(options):
         instance = new_registers[name]
         flop_outputs[new.resolve(instance.pins["Q"][0])] = name
 
-    def cone(nets, gates, cuts):
+    def cone(nets, gates, cuts, full=frozenset()):
         stack = list(nets)
         while stack:
             net = stack.pop()
@@ -599,7 +599,7 @@ def derive(options):
             if driver and driver[0] != "port" and driver[0] in gates:
                 continue
             signature = new_sim.value(net)
-            if signature in index:
+            if signature in index and net not in full:
                 cuts[net] = index[signature]
                 continue
             if driver is None or driver[0] == "port" or new.kind(new.netlist.instances[driver[0]]) != "logic":
@@ -670,10 +670,29 @@ def derive(options):
     for name in added:
         instance = new_registers[name]
         roots.append({"register": name, "pin": "D", "net": new.resolve(instance.pins["D"][0])})
-    gates = {}
-    cuts = {}
-    for root in roots:
-        cone([root.get("term", root["net"])], gates, cuts)
+    # A cut whose base nets have no room for its new loads under the fanout
+    # limit is not taken: the patch copies its driver from the new netlist
+    # instead.
+    full = set()
+    while True:
+        gates = {}
+        cuts = {}
+        for root in roots:
+            cone([root.get("term", root["net"])], gates, cuts, full)
+        readers = defaultdict(int)
+        for instance in gates.values():
+            for pin, nets in instance.pins.items():
+                if new.direction(instance.cell, pin) == "input":
+                    readers[new.resolve(nets[0])] += 1
+        crowded = {net for net, candidates in cuts.items()
+                   if all(len(base.loads.get(item, [])) + readers[net] > options.fanout_limit for item in candidates)}
+        if not crowded:
+            break
+        for net in sorted(crowded):
+            report.append(f"{net}: every equal base net is at the fanout limit, so its driver is copied")
+        full |= crowded
+    for net in cuts:
+        cuts[net] = sorted(cuts[net], key=lambda item: len(base.loads.get(item, [])))
 
     # The relation of each joined root is proved as a whole.
     for root in roots:
@@ -854,6 +873,7 @@ def main(argv):
     step.add_argument("--ignore-output", action="append", default=[], help="an output port left out")
     step.add_argument("--ignore-input", action="append", default=[], help="INSTANCE/PIN of a macro left out")
     step.add_argument("--spares", default="spare_*", help="names of the spare cells")
+    step.add_argument("--fanout-limit", type=int, default=8)
     step.add_argument("--width", type=int, default=16384, help="patterns a signature")
     step.add_argument("--seed", type=int, default=1)
     step.add_argument("--out", required=True)
