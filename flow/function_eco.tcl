@@ -53,7 +53,7 @@ proc find_inst {name} {
 set spares [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^spare_(\d+)_(\d+)_([a-z0-9]+)$} [$inst getName] -> column row kind]} continue
-  if {[string match {lo*} $kind] || [string match {hi*} $kind]} continue
+  if {[regexp {^tie(lo|hi)\d$} $kind]} continue
   set unused 1
   foreach iterm [$inst getITerms] {
     if {[$iterm getSigType] in {POWER GROUND}} continue
