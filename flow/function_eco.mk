@@ -48,6 +48,7 @@ eco-base: $(ECO_BASE_TOP)/final.def
 ECO_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
   views/mc_pll.lef $(LANE_BUILD)/views/mc_lane.lef
 $(TOP_ECO): $(ECO_BASE_TOP)/final.def $(TOP_BUILD)/synth/synth.v $(LANE_BUDGET_DONE) $(STAMPS)/function-eco.sha
+	$(MAKE) -f flow/flow.mk eco-base-check
 	cmp $(ECO_BASE_LANE)/final.def $(LANE_BUILD)/final.def
 	rm -rf $(ECO_WORK) $(ECO_REPORTS) $(ECO_REPORT)
 	mkdir -p $(TOP_RESULTS)
@@ -85,5 +86,7 @@ top-final: $(ECO_REPORT)
 # The base built here must be the release's layout, byte for byte.
 .PHONY: eco-base-check
 eco-base-check: $(ECO_BASE_TOP)/final.def
-	cmp $(ECO_BASE_TOP)/final.def $(ECO_RELEASE_DEF)
+	echo "$(ECO_BASE_TOP_DEF_SHA256)  $(ECO_BASE_TOP)/final.def" | sha256sum --check
+	echo "$(ECO_BASE_LANE_DEF_SHA256)  $(ECO_BASE_LANE)/final.def" | sha256sum --check
+
 endif
