@@ -47,7 +47,7 @@ eco-base: $(ECO_BASE_TOP)/final.def
 # The top reads this checkout's lane, which must be the base's, byte for byte.
 ECO_LEFS = $(SRAM_DIR)/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef $(SRAM_DIR)/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef \
   views/mc_pll.lef $(LANE_BUILD)/views/mc_lane.lef
-$(TOP_ECO): $(ECO_BASE_TOP)/final.def $(TOP_BUILD)/synth/synth.v $(LANE_BUDGET_DONE) $(STAMPS)/function-eco.sha
+$(TOP_ECO): $(ECO_BASE_TOP)/final.def $(LANE_FINAL) $(TOP_BUILD)/synth/synth.v $(LANE_BUDGET_DONE) $(STAMPS)/function-eco.sha
 	$(MAKE) -f flow/flow.mk eco-base-check
 	cmp $(ECO_BASE_LANE)/final.def $(LANE_BUILD)/final.def
 	rm -rf $(ECO_WORK) $(ECO_REPORTS) $(ECO_REPORT)

@@ -277,7 +277,11 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -end_incremental
-detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 -verbose 1
+
+# Antennas are cured with metal bridges alone, since a diode would take the
+# place of fill and change the base layers.
+detailed_route -output_drc $out/route_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+  -bridge_antennas -verbose 1
 set antennas [check_antennas -report_file $out/antennas.rpt]
 
 # REPORT
@@ -345,4 +349,5 @@ set ends [lmap root $patch_roots {
 puts $paths "set eco_ends {$ends}"
 close $paths
 
+if {$antennas} { error "function eco: $antennas antenna violations left after bridging" }
 write_db $::env(ECO_OUT)
