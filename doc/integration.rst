@@ -777,6 +777,15 @@ A change is made on the routed database of the release that it changes:
   the same places with fill (``base_layers``), the same ports, pins and outline. Its
   equivalence check compares the final netlist with the resynthesized RTL.
 
+Release 1.4.1 adds STATUS bit 8 (START_LOST) to the top this way (record START_LOST by
+a metal-only change). The patch takes 14 gates and one flop from the spare groups
+``spare_3_1`` to ``spare_5_2``, next to the ring registers, and 3,341 um of wire on
+Metal2 to Metal5. The flop takes its clock from a ring-clock leaf with room and its
+reset from REJECT's reset net. Antennas on the new nets are cured with metal bridges
+alone, since a diode would take the place of fill. The make flow builds the top so when
+``eco/base.mk`` names a base (``flow/function_eco.mk``), and the ECO report is
+``reports/function_eco.rpt`` in the top's build.
+
 The pins of both levels stand fixed in their tables (Outline and pins), so a change
 never moves them. A change that needs a new flop in the lane has no clock leaf with room
 nearby, since the lane's tree leaves drive eight sinks, the fanout limit (review

@@ -501,10 +501,21 @@ area over free row area.
      - not run
      - not run
      - 265,322 (54.6%)
+   * - function-eco-1
+     - eb40087 on base 9d4f91b
+     - ``ickworth_mc``
+     - metal-only ECO for START_LOST on the 1.4 candidate's routed top, final report,
+       sign-off's frozen, equiv, rtl and slack (record START_LOST by a metal-only change)
+     - +0.224 (+0.228 base)
+     - 0
+     - +0.082 (+0.083 base)
+     - not run
+     - router 0, antennas 0
+     - base's, no cell added or moved
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
 placement to routing, its second pass, Top sign-off, Clean sign-off, Floorplan at 54%,
 Lane and top at 54%, Release 1.0, Lane floorplan from its data flow, Top junction, Release 1.1, Lane caches at
-the side edges, Release 1.2, Outline for the side-cache lane, Release 1.3 and Pins fixed
-from release 1.3).
+the side edges, Release 1.2, Outline for the side-cache lane, Release 1.3, Pins fixed
+from release 1.3 and START_LOST by a metal-only change).

@@ -57,6 +57,14 @@ with an empty HOME on the tagged release (`v1.3`, record "Release 1.3").
 
 ## Status
 
+Release 1.4.1 makes STATUS bit 8 (START_LOST) on the spare cells of release 1.4, in the
+metal layers alone: with a base named in `eco/base.mk`, `make -f flow/flow.mk top-final`
+rebuilds the base top from its release commit and changes it (`flow/function_eco.mk`;
+which tool runs each step is in `tools/`). On the 1.4 candidate, sign-off's frozen,
+equiv, rtl and slack checks pass on the changed top, and the equivalence checker proves
+its final netlist equal to the changed RTL (record "START_LOST by a metal-only change").
+A whole sign-off of 1.4.1 has not been run, so the figures below are release 1.3's.
+
 Both levels are **signed off**: `make signoff` from a clean checkout of the release
 commit (`v1.3`) ended in SIGNOFF PASS for `mc_lane` and for `ickworth_mc`, with
 sign-off's lock check run against the locked limits and benches and the record check
