@@ -195,9 +195,7 @@ proc rewire {iterm net} {
   set old [$iterm getNet]
   if {$old ne "NULL"} {
     dict set touched [$old getName] $old
-    if {[regexp {^spare_\d+_\d+_(lo|hi)\d$} [$old getName]]} {
-      lappend cut_ties [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$old getName]]
-    }
+    lappend cut_ties [list [[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$old getName]]
     set hold [$old isDoNotTouch]
     $old setDoNotTouch 0
     $iterm disconnect
@@ -295,7 +293,7 @@ puts $report ""
 puts $report "new registers: spare, register, clock leaf, reset net"
 foreach item $hookups { puts $report "  [join $item { }]" }
 puts $report ""
-puts $report "tie connections cut"
+puts $report "connections cut: pin, net (spare ties, and the old inputs of changed registers)"
 foreach item $cut_ties { puts $report "  [join $item { }]" }
 puts $report ""
 puts $report "nets added"
