@@ -234,6 +234,60 @@ top), to the die width that the PLL keep-out needs (2,620.80 um), and to the ban
 channel and aspect limits. With the narrow pieces counted as free
 (``MIN_ROW_PIECE = 0.0``) four of its eight tests fail, the strip's count among them.
 
+Top testbench
+-------------
+
+Sign-off runs ``tb/tb.sv`` once for each of the twelve runs in the design file, which is
+as many as it allows. Every run first checks the ring registers (reset values, the
+read-write registers, unknown registers, frames that pass through and the rejected
+starts), then drives its case against the model's expected pictures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Case
+     - What it adds
+   * - ``workload``
+     - ``workload``
+     - 60-cycle read latency, ``FIGURE mb_cycles``, the 540-cycle limit
+   * - ``stalls``
+     - ``mvpred``
+     - memory stalls and source gaps of 30%
+   * - ``core_reset``
+     - ``small``
+     - four core resets in traffic, ABORT, a syntax word in the first cycle after each
+   * - ``ring_reset``
+     - ``small``
+     - a ring reset in a picture and one inside a write
+   * - ``start_in_reset``
+     - ``small``
+     - the PLL stopped and restarted, starts held after lock loss and in a core reset,
+       START_LOST cleared by a ring reset, the test clock
+   * - ``axi_errors``
+     - ``two_pictures``
+     - read errors in the first picture and write errors in the second
+   * - ``two_pictures``
+     - ``two_pictures``
+     - a start queued behind a running picture, the START_LOST case
+   * - ``misses``
+     - ``lane_evict``
+     - the eviction scenario in all four lanes
+   * - ``phases``, ``edges``, ``mvpred``, ``skip_uncoded``
+     - of the same name
+     -
+
+The START_LOST case stands in two runs, since no run is left for it. In ``two_pictures``
+the start of picture 1 waits behind picture 0 while the settings are rewritten and a
+second start is written. START_LOST must then be set with CTRL, BUSY and START_PENDING as
+before, writing 1 must clear it, a CTRL write with bit 0 clear must not set it, and
+picture 1 must still read and write the pictures of its own snapshot. In
+``start_in_reset`` the start written during the core reset is lost the same way, because
+the start before it is still pending. START_LOST then stays set through the picture and
+its DONE, and a ring reset alone clears it. With the frozen ``cfg_regs`` from before the
+change both runs fail, at ``STATUS 0015, expected 0115`` and ``STATUS 0014, expected
+0110``.
+
 Four-state reset simulation
 ---------------------------
 
