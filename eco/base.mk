@@ -1,8 +1,8 @@
-# The release whose routed top the functional ECO changes: the release 1.4
-# candidate on main. Empty builds the top from its own synthesis instead.
-ECO_BASE ?= 9d4f91b594e6e1fd3bea1ebb84bcb402b53d6042
+# The release whose routed top the functional ECO changes: release 1.4.
+# Empty builds the top from its own synthesis instead.
+ECO_BASE ?= 57946a7967c7df9e2cc4e2fd450132f6e09f0701
 
-# SHA-256 of the final DEFs of that commit's own build, which the rebuilt
-# base must match
-ECO_BASE_TOP_DEF_SHA256 = 6a63ed56bcec49c12ec4be8f9e80788efcd0286da09e8a57ae8fabfd8bb0f5ef
-ECO_BASE_LANE_DEF_SHA256 = 7b5204559c58996ebe54b696a88502ddd3438aad3fa091bc8b1fb41df4506817
+# SHA-256 of the final DEFs of the release run (record Release 1.4), which
+# the rebuilt base must match
+ECO_BASE_TOP_DEF_SHA256 = 7b502d36e82e1fb9e931298f7c3b4ed7c75acdb7821e4707693686f7ddc9d51e
+ECO_BASE_LANE_DEF_SHA256 = 024b972d86623e03f176445318c03e4738e750ce4f6ab6ee87758f6277c46fe6
