@@ -242,7 +242,8 @@ scan chains, so every check that reads the chains, the registers or the netlist 
 them. They are treated as follows, and each was run on a layout with the spares:
 
 - The floorplan and scan check counts only the flops on chains (5,098 in the lane, as
-  before). The utilization item counts synthesized cells, so the spares stay out of the
+  before), and reports the spare flops on no chain and those a change has taken into
+  use (in release 1.4.1, ``spare_3_1_dff1`` for START_LOST). The utilization item counts synthesized cells, so the spares stay out of the
   band, and it reports the density with the spares beside it.
 - The scan shift simulation shifts each chain and compares what comes out. No spare
   flop is on a chain, so none is shifted or judged.

@@ -855,6 +855,13 @@ ECO report lists the spares used, the nets cut and added, the wire added on each
 layer, the spares left by kind and region, and the slack of the new paths in both
 modes and at both corners.
 
+Release 1.4.1 makes one such change, STATUS.START_LOST (see RTL freeze). Its register
+stands on the spare flop ``spare_3_1_dff1`` beside the ring registers, and nine spare
+gates of groups ``spare_3_1``, ``spare_3_2`` and ``spare_4_1`` build its next state
+and its read leg. A spare flop is on no scan chain, so START_LOST is neither shifted
+nor observed by scan; the floorplan and scan check reports it as the one spare flop
+in use.
+
 Lane budgets
 ------------
 

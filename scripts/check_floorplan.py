@@ -1188,6 +1188,15 @@ class Check:
         if off_chain:
             problems.append(f"{plural(len(off_chain), 'scan flop')} on no chain ({off_chain[0]})")
         figure = f"{chains} chains, {len(on_chain)} flops, {min(lengths)} to {max(lengths)} flops a chain"
+
+        # Spare flops stay off the chains, also once a change has taken one
+        spares = [name for name, macro in scan.macros.items()
+                  if name.startswith(SPARE_PREFIX) and macro.is_standard_cell() and "CLK" in macro.pins]
+        taken = sorted(name for name in spares if not scan.driven_by_tie(scan.connection.get((name, "CLK"))))
+        if spares:
+            figure += f"; {plural(len(spares), 'spare flop')} on no chain"
+            if taken:
+                figure += f", {len(taken)} of them in use ({', '.join(taken[:3])})"
         if problems:
             figure = "; ".join(problems[:4]) + (" and more" if len(problems) > 4 else "")
         self.add("chains", "scan chains", not problems, figure)
