@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 CI_OUT ?= build/ci
 SIGNOFF_JOBS ?= 4
 
-.PHONY: cases test-model lock bench early floorplan-check ci signoff
+.PHONY: cases test-model lock bench early floorplan-check lane-floorplan-check ci signoff
 
 # MODEL AND CASES
 cases:
@@ -32,12 +32,15 @@ early: lane-place top-place
 	$(SIGNOFF) run signoff/mc_lane.toml --early build/mc_lane/3_place.def --out $(CI_OUT)/mc_lane_early
 	$(SIGNOFF) run signoff/ickworth_mc.toml --early build/ickworth_mc/3_place.def --out $(CI_OUT)/ickworth_mc_early
 
-floorplan-check: lane-place top-place
-	$(PYTHON) scripts/check_floorplan.py --level mc_lane --def build/mc_lane/3_place.def \
-	  --netlist build/mc_lane/synth/synth.v --pending signoff/pending
+floorplan-check: lane-floorplan-check top-place
 	$(PYTHON) scripts/check_floorplan.py --level ickworth_mc --def build/ickworth_mc/3_place.def \
 	  --netlist build/ickworth_mc/synth/synth.v --lef build/mc_lane/views/mc_lane.lef --pending signoff/pending
-	$(MAKE) -f flow/flow.mk lane-pins top-pins PIN_STAGE=3_place
+	$(MAKE) -f flow/flow.mk top-pins PIN_STAGE=3_place
+
+lane-floorplan-check: lane-place
+	$(PYTHON) scripts/check_floorplan.py --level mc_lane --def build/mc_lane/3_place.def \
+	  --netlist build/mc_lane/synth/synth.v --pending signoff/pending
+	$(MAKE) -f flow/flow.mk lane-pins PIN_STAGE=3_place
 
 # CONTINUOUS INTEGRATION
 # The function checks, coverage included, run from the sources alone; the
@@ -54,7 +57,10 @@ ci: lock test-model handoff-bad ci-function lane-place lane-equivalence top-plac
 # Every level from a clean checkout to GDS, the lane first, then the sign-off
 # command at each level and the project's own scripts on the final netlists
 # and layouts. Every step runs even after a failure, and the target fails if
-# any did; a miss stays listed in signoff/pending with its figure.
+# any did; a miss stays listed in signoff/pending with its figure. With a
+# base named for a metal-only change, the top's placement is the base's,
+# which its own release checked, and placing the changed RTL here would empty
+# the top's results, so only the lane's placed level is checked.
 signoff:
 	rm -rf build/mc_lane build/ickworth_mc build/signoff/mc_lane build/signoff/ickworth_mc build/handoff
 	$(MAKE) -f flow/flow.mk lane-final lane-picture
@@ -70,5 +76,5 @@ signoff:
 	$(MAKE) -f flow/flow.mk fourstate fourstate-netlist || status=1; \
 	$(MAKE) -f flow/flow.mk top-floorplan-check || status=1; \
 	$(MAKE) -f flow/flow.mk lane-pins top-pins || status=1; \
-	$(MAKE) floorplan-check || status=1; \
+	$(MAKE) $(if $(ECO_BASE),lane-floorplan-check,floorplan-check) || status=1; \
 	exit $$status

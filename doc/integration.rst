@@ -777,14 +777,42 @@ A change is made on the routed database of the release that it changes:
   the same places with fill (``base_layers``), the same ports, pins and outline. Its
   equivalence check compares the final netlist with the resynthesized RTL.
 
-Release 1.4.1 adds STATUS bit 8 (START_LOST) to the top this way (record START_LOST by
-a metal-only change). The patch takes 14 gates and one flop from the spare groups
-``spare_3_1`` to ``spare_5_2``, next to the ring registers, and 3,341 um of wire on
+Release 1.4.1 adds STATUS bit 8 (START_LOST) to the top this way (record Release
+1.4.1). The patch takes nine gates and one flop from the spare groups ``spare_3_1``,
+``spare_3_2`` and ``spare_4_1``, beside the ring registers, and 2,881 um of wire on
 Metal2 to Metal5. The flop takes its clock from a ring-clock leaf with room and its
 reset from REJECT's reset net. Antennas on the new nets are cured with metal bridges
 alone, since a diode would take the place of fill. The make flow builds the top so when
 ``eco/base.mk`` names a base (``flow/function_eco.mk``), and the ECO report is
-``reports/function_eco.rpt`` in the top's build.
+``reports/function_eco.rpt`` in the top's build. The spares left after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flops
+     - INV
+     - NAND2
+     - NOR2
+     - AOI21
+     - OAI21
+     - AND2, OR2, XOR2, MUX2, BUF8
+   * - ``mc_lane`` (each copy)
+     - 152
+     - 152
+     - 76
+     - 76
+     - 76
+     - 76
+     - 76 each
+   * - ``ickworth_mc``
+     - 101
+     - 100
+     - 49
+     - 50
+     - 50
+     - 48
+     - 51 each
 
 The pins of both levels stand fixed in their tables (Outline and pins), so a change
 never moves them. Every leaf of the lane's clock tree drives seven sinks or fewer, one

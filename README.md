@@ -19,98 +19,108 @@ and a record of each run that decided something.
 ## Targets and results
 
 Figures come from the runs named in the last column, each recorded in `runs/`. The
-routed figures come from `make signoff` from a clean checkout of commit 68607bb (record
-"Release 1.3"), which rebuilt a lane and a top identical, byte for byte in their DEF, to
-runs lane-outline-1 and top-outline-1. CI (`make ci`) last ran green from a fresh clone
-with an empty HOME on the tagged release (`v1.3`, record "Release 1.3").
+routed figures come from `make signoff` from a clean checkout of commit 39a2bbb, tagged
+`v1.4.1` (record "Release 1.4.1"). Its lane is release 1.4's, byte for byte in its DEF,
+and its top is release 1.4's routed top changed in the metal layers alone. CI
+(`make ci`) last ran green from a fresh clone with an empty HOME on `v1.4` and on
+`v1.4.1`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Macroblock rate (bench workload, 60-cycle read latency) | 540 cycles | 208 cycles | release 1.3, `bench` |
-| Coverage, lines and branches | 90% | 100% / 100% lane, 100% / 99.7% top | release 1.3, `coverage` |
-| Mutants caught, all / control, lane | 85% / 70% | 86.7% / 80% (lane bench) | release 1.3, `mutants` |
-| Mutants caught, all / control, top | 85% / 70% | 86.7% / 85% | release 1.3, `mutants` |
-| Die | 4,660,000 um2, 3:2 | 2642.40 x 1746.36 um, 4,614,582 um2 (1.513) | release 1.3, floorplan check |
-| Lane | 900,000 um2 | 630.72 x 1409.94 um, 889,277 um2 | release 1.3, `goals` |
-| Utilization, synthesized cells over free rows | 54.0% to 55.0% | lane 54.2%, top 54.7% | release 1.3, floorplan check |
-| Channels between lanes | <= 40 um | 39.84 um | release 1.3, floorplan check |
-| Lane setup / hold, func, worst corner | >= 0 | +0.163 / +0.037 ns | release 1.3 |
-| Lane setup / hold, shift, worst corner | >= 0 | +29.72 / +0.037 ns | release 1.3 |
-| Top setup / hold, func, worst corner | >= 0 | +0.446 / +0.101 ns | release 1.3 |
-| Top setup / hold, shift, worst corner | >= 0 | +5.233 / +0.101 ns | release 1.3 |
-| Lane budgets at every pin of every copy, both modes and corners | within | least margin 0.396 ns (max), 0.138 ns (min) | release 1.3, own check |
-| Flat setup / hold across both levels, func | >= 0 | +0.163 / +0.037 ns | release 1.3, own check |
-| Flat setup / hold across both levels, shift | >= 0 | +5.233 / +0.037 ns | release 1.3, own check |
-| Clock insertion from `u_pll/CLKOUT`, both levels, slow | 5.1 ns | 2.853 ns | release 1.3, own check |
-| Clock skew, both levels, slow / fast | 0.7 ns | 0.391 / 0.214 ns | release 1.3, own check |
-| `clk_out` against the port registers' mean, slow / fast | 0.3 ns | -0.013 / -0.010 ns | release 1.3, own check |
-| DRC, LVS, antennas, lane and top | none | 0, clean, 0 | release 1.3 |
-| Static IR, lane / top / sum (VDD) | 1% / 2% / 3% | 0.198% / 0.553% / 0.752% | release 1.3, IR split |
-| Static IR, lane / top / sum (VSS) | 1% / 2% / 3% | 0.168% / 0.596% / 0.764% | release 1.3, IR split |
-| VDDA drop at 8 mA | 2% | 0.029% (0.351 mV) | release 1.3, own check |
-| Power on the workload, top plus four lanes (sum of two runs) | none | 147.3 mW (30.0 + 4 x 29.32) | release 1.3, `power` |
-| Scan chains, every chain shifted on the final netlists | intact, in order | 4 lane and 16 top chains pass | release 1.3, own check |
-| Control outputs after reset, four states | none unknown | none, RTL and netlist | release 1.3, own check |
-| Equivalence with the RTL | proved | lane (placed) and top (synthesized) proved, final netlists proved equal to them | release 1.3, `lane-equivalence`, `top-equivalence`, `equiv` |
-| Global route before detailed routing | no overflow | lane 0; top 279 tracks over after the clock tree (open) | lane-outline-1, top-outline-1 |
+| Macroblock rate (bench workload, 60-cycle read latency) | 540 cycles | 208 cycles | release 1.4.1, `bench` |
+| Coverage, lines and branches | 90% | 100% / 100% lane, 100% / 99.7% top | release 1.4.1, `coverage` |
+| Mutants caught, all / control, lane | 85% / 70% | 86.7% / 80% (lane bench) | release 1.4.1, `mutants` |
+| Mutants caught, all / control, top | 85% / 70% | 86.7% / 85% | release 1.4.1, `mutants` |
+| Die | 4,660,000 um2, 3:2 | 2642.40 x 1746.36 um, 4,614,582 um2 (1.513) | release 1.4.1, floorplan check |
+| Lane | 900,000 um2 | 630.72 x 1409.94 um, 889,277 um2 | release 1.4.1, `goals` |
+| Utilization, synthesized cells over free rows | 54.0% to 55.0% | lane 54.2%, top 54.8% (with spares 56.6% and 57.4%) | release 1.4.1, floorplan check |
+| Spare cells, share of the level's other standard cells | 2% to 4% | lane 3.4% (76 groups), top 3.3% (51 groups) | release 1.4, specification, Spare cells |
+| Channels between lanes | <= 40 um | 39.84 um | release 1.4.1, floorplan check |
+| Lane setup / hold, func, worst corner | >= 0 | +0.165 / +0.124 ns | release 1.4.1 |
+| Lane setup / hold, shift, worst corner | >= 0 | +29.72 / +0.124 ns | release 1.4.1 |
+| Lane hold at the caches' inputs, fast | >= 0.1 ns (flow margin) | +0.16 ns | release 1.4, own timing query |
+| Top setup / hold, func, worst corner | >= 0 | +0.040 / +0.105 ns | release 1.4.1 |
+| Top setup / hold, shift, worst corner | >= 0 | +4.958 / +0.083 ns | release 1.4.1 |
+| Lane budgets at every pin of every copy, both modes and corners | within | least margin FLAT_BUDGET | release 1.4.1, own check |
+| Flat setup / hold across both levels, func | >= 0 | FLAT_FUNC | release 1.4.1, own check |
+| Flat setup / hold across both levels, shift | >= 0 | FLAT_SHIFT | release 1.4.1, own check |
+| Clock insertion from `u_pll/CLKOUT`, both levels, slow | 5.1 ns | CLOCK_INS | release 1.4.1, own check |
+| Clock skew, both levels, slow / fast | 0.7 ns | CLOCK_SKEW | release 1.4.1, own check |
+| `clk_out` against the port registers' mean, slow / fast | 0.3 ns | CLOCK_OUT | release 1.4.1, own check |
+| DRC, LVS, antennas, lane and top | none | 0, clean, 0 | release 1.4.1 |
+| Static IR, lane / top / sum (VDD) | 1% / 2% / 3% | IR_VDD | release 1.4.1, IR split |
+| Static IR, lane / top / sum (VSS) | 1% / 2% / 3% | IR_VSS | release 1.4.1, IR split |
+| VDDA drop at 8 mA | 2% | VDDA_DROP | release 1.4.1, own check |
+| Power on the workload, top plus four lanes (sum of two runs) | none | 149.6 mW (30.37 + 4 x 29.81) | release 1.4.1, `power` |
+| Scan chains, every chain shifted on the final netlists | intact, in order | 4 lane and 16 top chains pass | release 1.4.1, own check |
+| Control outputs after reset, four states | none unknown | none, RTL and netlist | release 1.4.1, own check |
+| Equivalence with the RTL | proved | lane (placed) and top (synthesized) proved; the changed top's final netlist proved equal to the changed RTL; final netlists equal to `files.synth` | release 1.4.1, `lane-equivalence`, `top-equivalence`, `top-eco-equivalence`, `equiv` |
+| Metal-only change against the base | base layers, ports, pins, outline kept | frozen PASS: 0 cells added, removed, resized or moved, 392 nets rerouted; 9 spare gates and 1 spare flop used | release 1.4.1, `frozen`, ECO report |
+| Pins against the committed tables | equal | 473 lane and 595 top pins equal | release 1.4.1, own check |
+| Global route before detailed routing | no overflow | lane 0; top 254 tracks over after the clock tree (open) | release 1.4 |
 | Flow's timing against sign-off's, same layout | within 0.01 ns | equal | record "Lane and top at 54%" |
 
 ## Status
 
-Release 1.4.1 makes STATUS bit 8 (START_LOST) on the spare cells of release 1.4, in the
-metal layers alone: with a base named in `eco/base.mk`, `make -f flow/flow.mk top-final`
-rebuilds the base top from its release commit and changes it (`flow/function_eco.mk`;
-which tool runs each step is in `tools/`). On the 1.4 candidate, sign-off's frozen,
-equiv, rtl and slack checks pass on the changed top, and the equivalence checker proves
-its final netlist equal to the changed RTL (record "START_LOST by a metal-only change").
-A whole sign-off of 1.4.1 has not been run, so the figures below are release 1.3's.
+Both levels are **signed off** in release 1.4.1: `make signoff` from a clean checkout of
+`v1.4.1` ended in SIGNOFF PASS for `mc_lane` and for `ickworth_mc`, with sign-off's lock
+check run against the locked limits and the record check included, sign-off's frozen
+check holding the changed top to release 1.4's routed top, and every one of the
+project's own checks passing (record "Release 1.4.1"). Release 1.4 (`v1.4`) was signed
+off the same way (record "Release 1.4"). `signoff/pending` is empty. The RTL changed
+once since its freeze, for START_LOST (specification, RTL freeze).
 
-Both levels are **signed off**: `make signoff` from a clean checkout of the release
-commit (`v1.3`) ended in SIGNOFF PASS for `mc_lane` and for `ickworth_mc`, with
-sign-off's lock check run against the locked limits and benches and the record check
-included, and every one of the project's own checks passed (record "Release 1.3").
-`signoff/pending` is empty: both levels stand inside the specification's utilization
-band. The RTL is frozen at commit 44bc386 (see the specification, RTL freeze).
+The releases:
+
+- 1.0 to 1.3 built the subsystem and moved its floorplan to 54% in both levels (see
+  below).
+- 1.4 adds spare cells to both levels, places every pin from a committed table, and
+  holds the lane's hold margin at the caches. RTL and testbenches are 1.3's.
+- 1.4.1 adds STATUS bit 8, START_LOST, to the top as a metal-only change of release
+  1.4: `make -f flow/flow.mk top-final` rebuilds the base from `v1.4`'s files, checks its
+  DEFs against the release's SHA-256, resynthesizes the changed RTL and maps the patch
+  onto the nearest unused spares (`eco/base.mk`, `flow/function_eco.mk`; which tool runs
+  each step is in `tools/`).
 
 Open, and known weaknesses:
 
-- Global routing of the top leaves 279 tracks over capacity after the clock tree,
-  against the plan's bound of 263 (release 1.1) and 136 in release 1.2. Nearly all of it
-  lies on horizontal edges in the columns where the strip's TopMetal1 straps drop via
-  stacks to the rails, at the write buffers' junction and two more, where more nets
-  crossed in this placement (record "Outline for the side-cache lane"). Detailed
-  routing starts with the overflow and clears it. The figure moves by more than 100
-  tracks between builds of nearly equal inputs.
-- The lane's hold margin is thin: +0.037 ns at the fast corner, into the background
-  cache's write data, under the flow's own hold margin of 0.1 ns (review case 42).
-- The pin placer moved the lane's pixel, residual and miss pins by up to 50 um along the
-  south edge with the new outline. Their budgets, derived again by the specification's
-  rule with this build added, did not change (specification, Lane budgets). Since the
-  release the pins of both levels are fixed at release 1.3's places, from a committed
-  table for each level (record "Pins fixed from release 1.3"). The levels built that way
-  (run pins-1) place their cells differently, the lane's clock tree is 0.18 ns longer and
-  its hold margin in the flow +0.012 ns, and the top has not been routed nor either level
-  signed off on them.
+- The top's setup margin is small: +0.040 ns at the slow corner (`u_axi_wr.beat_low[23]`),
+  against +0.446 ns in release 1.3, and flat setup FLAT_SETUP. The fixed pins moved the
+  placement that the chains are stitched on, and the lane's later clock moved the
+  top's taps (record "Release 1.4").
+- Global routing of the top leaves 254 tracks over capacity after the clock tree, on
+  horizontal edges at the write buffers' junction and the strap column at x = 980 um.
+  It ranged from 254 to 394 over the 1.4 candidates, on nearly equal inputs. Detailed
+  routing clears it.
+- The top's clock leaves take eight sinks, so a new top flop may find no leaf with room
+  nearby; only the lane's leaves keep room for one (review case 45).
+- A metal-only change can add no antenna diode; the ECO cures antennas with metal bridges
+  and fails if one is left (review case 46).
+- The patch mapping spreads over groups, since each group has one NAND2 and one OAI21;
+  START_LOST took three groups.
+- The pin placer is still called by the stock flow's IO step, which finds no pin to place
+  (record "Pins fixed from release 1.3").
+- START_LOST's flop is a spare and on no scan chain, so scan does not reach it.
+- No drawn mutant falls on the START_LOST logic, and the ring-reset part of its bench
+  case has not been seen to catch a fault.
+- CI places the changed RTL from scratch and does not run the metal-only change.
 - Synthesis counts the lane's port budgets from the clock source, since there is no tree
   yet, so three outputs that leave straight from a register read as missed and it
-  speeds up the rest of the lane, about 1,940 um2 of buffers. Setting the clock latency
-  to zero in synthesis removes it, but the layout's repairs put the buffers back and the
-  lane's utilization would fall further, so it is not taken (record "Lane caches at the
+  speeds up the rest of the lane, about 1,940 um2 of buffers (record "Lane caches at the
   side edges").
 - The caches' periphery supply pins beside the pin edge have no strap of their own; the
   periphery reaches the grid through the four supply pins that run each cache's width
   (floorplan, Lane power).
 - The top grid's strap pair at x = 42.50 and 49.34 um is added by the grid generator over
   the rows west of the write buffer; the grid script states it and its reason but does
-  not draw it, since a pair drawn by the script runs the strip's whole height and raised
-  the top's overflow (review case 34).
+  not draw it (review case 34).
 - Eight of the lane's drawn mutants and seven of the top's survive, registers that lose
   a reset they do not need and changes the benches do not see at the ports; all four
   draws are over their bars.
-- Sign-off's own comparison with the RTL rests on random cycles for 129 compare points
+- Sign-off's own comparison with the RTL rests on random cycles for 131 compare points
   of the lane and 46 of the top (adder trees); the two-stage proofs cover them, but the
-  top's leaves out clock glitches and crossings, and CI does not prove the final
-  netlists (checks document, Equivalence with the RTL).
+  top's leaves out clock glitches and crossings (checks document, Equivalence with the
+  RTL).
 - Static IR is read with every top-level supply pin as an ideal source, and sign-off does
   not check metal density; no metal fill is drawn (see the integration notes).
 
