@@ -849,11 +849,12 @@ four scripts on what existed:
 These runs show that the scripts read full-size data. Their figures are not sign-off
 figures, since the top's wires are estimated and its fast corner reuses the slow
 estimate. ``make signoff`` runs all five on the routed levels after their whole sign-off
-runs, and in the release run of release 1.3 from a clean checkout (record Release 1.3)
-each of them passed: flat timing in both modes at both corners (worst setup 0.163 ns,
-worst hold 0.037 ns), insertion 2.853 ns, skew 0.391 ns, ``clk_out`` within 0.013 ns,
-0.029% on ``VDDA``, a drop of 0.752% on ``VDD`` and 0.764% on ``VSS`` summed over both
-levels, and every lane pin within its budget.
+runs, and in the release run of release 1.4.1 from a clean checkout (record Release
+1.4.1) each of them passed: flat timing in both modes at both corners (worst setup
+0.029 ns, worst hold 0.052 ns, the spare flops' 710 tied clock pins left out),
+insertion 2.939 ns, skew 0.360 ns, ``clk_out`` within 0.022 ns, 0.029% on ``VDDA``, a
+drop of 0.758% on ``VDD`` and 0.738% on ``VSS`` summed over both levels, and every lane
+pin within its budget (least margins 0.289 and 0.127 ns).
 
 How they were seen to fail
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -422,7 +422,8 @@ release 1.4 were reviewed before the first such change ran (cases 44 to 51). Eac
        next state in one cell. START_LOST takes nine gates and the flop of one group,
        both inverters among them.
      - low
-     - The table says so. A group holds START_LOST.
+     - The table says so. START_LOST took nine gates from three groups and one flop,
+       since each group has one NAND2 and one OAI21.
      - The ECO report of release 1.4.1.
    * - 50
      - The four-state reset simulation runs on the synthesized netlists, so it never

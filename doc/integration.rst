@@ -822,16 +822,17 @@ take up to eight, and a new top flop must find a leaf with room (review case 45)
 Open and estimated items
 ------------------------
 
-- Both levels are signed off at this release (SIGNOFF PASS, record Release 1.3), and the
-  pending list is empty. The items below stay open.
+- Both levels are signed off at this release (SIGNOFF PASS, record Release 1.4.1), and
+  the pending list is empty. The items below stay open.
 - The lanes' timing views carry no power. The top's power check adds each lane's power
   from the lane's own sign-off on its share of the workload, so the subsystem's
-  147.3 mW is the sum of two runs, not one simulation of the whole.
-- Global routing of the top after the clock tree leaves 279 tracks over capacity along
-  the strip, most of them where the strip's straps cross the write buffers' junction,
-  and detailed routing clears them (record Outline for the side-cache lane).
-- The lane's hold margin is thin: +0.037 ns at the fast corner, into the background
-  cache's write data.
+  149.6 mW is the sum of two runs, not one simulation of the whole.
+- Global routing of the top after the clock tree leaves 254 tracks over capacity along
+  the strip, most of them at the write buffers' junction, and detailed routing clears
+  them (record Release 1.4).
+- The top's setup margin is +0.040 ns at the slow corner, and flat setup +0.029 ns.
+- A metal-only change can add no antenna diode, and a new top flop may find no clock
+  leaf with room nearby (Spare cells and metal-only changes).
 - In sign-off's comparison of the final netlists with the RTL, 129 compare points of the
   lane and 46 of the top rest on 20,000 random cycles. Both levels are also proved in two
   stages: the equivalence checker proves the lane's placed netlist and the top's

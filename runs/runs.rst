@@ -565,11 +565,34 @@ area over free row area.
      - not run
      - router 0, antennas 0
      - base's, no cell added or moved
+   * - release-1.4.1 first
+     - 39a2bbb
+     - both
+     - ``make signoff`` from a clean checkout with ``--record``, exit 0, SIGNOFF PASS at both
+       levels; ``make handoff`` stopped, the top's results emptied by the placed check
+     - as release-1.4.1
+     - 0
+     - as release-1.4.1
+     - not run (metal-only)
+     - 0
+     - as release-1.4.1
+   * - release-1.4.1
+     - b75b14a
+     - both
+     - ``make signoff`` from a clean checkout with ``--record`` and the lock check, exit 0;
+       SIGNOFF PASS at both levels with the frozen check, every own check passes;
+       ``make handoff`` 44 files
+     - lane +0.165, top +0.040 func; top +4.958 shift; flat +0.029
+     - 0
+     - lane +0.124, top +0.105 func, +0.083 shift; flat +0.052
+     - not run (metal-only); 0 cells moved, 392 nets rerouted
+     - 0
+     - release 1.4's, 9 spare gates and 1 spare flop used
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
 placement to routing, its second pass, Top sign-off, Clean sign-off, Floorplan at 54%,
 Lane and top at 54%, Release 1.0, Lane floorplan from its data flow, Top junction, Release 1.1, Lane caches at
 the side edges, Release 1.2, Outline for the side-cache lane, Release 1.3, Pins fixed
-from release 1.3, Lane hold margin at the caches, Release 1.4 and START_LOST by a
-metal-only change).
+from release 1.3, Lane hold margin at the caches, Release 1.4, START_LOST by a
+metal-only change and Release 1.4.1).

@@ -19,7 +19,7 @@ and a record of each run that decided something.
 ## Targets and results
 
 Figures come from the runs named in the last column, each recorded in `runs/`. The
-routed figures come from `make signoff` from a clean checkout of commit 39a2bbb, tagged
+routed figures come from `make signoff` from a clean checkout of commit b75b14a, tagged
 `v1.4.1` (record "Release 1.4.1"). Its lane is release 1.4's, byte for byte in its DEF,
 and its top is release 1.4's routed top changed in the metal layers alone. CI
 (`make ci`) last ran green from a fresh clone with an empty HOME on `v1.4` and on
@@ -41,16 +41,16 @@ and its top is release 1.4's routed top changed in the metal layers alone. CI
 | Lane hold at the caches' inputs, fast | >= 0.1 ns (flow margin) | +0.16 ns | release 1.4, own timing query |
 | Top setup / hold, func, worst corner | >= 0 | +0.040 / +0.105 ns | release 1.4.1 |
 | Top setup / hold, shift, worst corner | >= 0 | +4.958 / +0.083 ns | release 1.4.1 |
-| Lane budgets at every pin of every copy, both modes and corners | within | least margin FLAT_BUDGET | release 1.4.1, own check |
-| Flat setup / hold across both levels, func | >= 0 | FLAT_FUNC | release 1.4.1, own check |
-| Flat setup / hold across both levels, shift | >= 0 | FLAT_SHIFT | release 1.4.1, own check |
-| Clock insertion from `u_pll/CLKOUT`, both levels, slow | 5.1 ns | CLOCK_INS | release 1.4.1, own check |
-| Clock skew, both levels, slow / fast | 0.7 ns | CLOCK_SKEW | release 1.4.1, own check |
-| `clk_out` against the port registers' mean, slow / fast | 0.3 ns | CLOCK_OUT | release 1.4.1, own check |
+| Lane budgets at every pin of every copy, both modes and corners | within | least margin 0.289 ns (max, `u_lane0/rst_n`), 0.127 ns (min, `u_lane2/pix_data[40]`) | release 1.4.1, own check |
+| Flat setup / hold across both levels, func | >= 0 | +0.029 / +0.052 ns | release 1.4.1, own check |
+| Flat setup / hold across both levels, shift | >= 0 | +4.957 / +0.068 ns | release 1.4.1, own check |
+| Clock insertion from `u_pll/CLKOUT`, both levels, slow | 5.1 ns | 2.939 ns | release 1.4.1, own check |
+| Clock skew, both levels, slow / fast | 0.7 ns | 0.360 / 0.185 ns | release 1.4.1, own check |
+| `clk_out` against the port registers' mean, slow / fast | 0.3 ns | +0.022 / +0.002 ns | release 1.4.1, own check |
 | DRC, LVS, antennas, lane and top | none | 0, clean, 0 | release 1.4.1 |
-| Static IR, lane / top / sum (VDD) | 1% / 2% / 3% | IR_VDD | release 1.4.1, IR split |
-| Static IR, lane / top / sum (VSS) | 1% / 2% / 3% | IR_VSS | release 1.4.1, IR split |
-| VDDA drop at 8 mA | 2% | VDDA_DROP | release 1.4.1, own check |
+| Static IR, lane / top / sum (VDD) | 1% / 2% / 3% | 0.209% / 0.548% / 0.758% | release 1.4.1, IR split |
+| Static IR, lane / top / sum (VSS) | 1% / 2% / 3% | 0.212% / 0.526% / 0.738% | release 1.4.1, IR split |
+| VDDA drop at 8 mA | 2% | 0.029% (0.351 mV) | release 1.4.1, own check |
 | Power on the workload, top plus four lanes (sum of two runs) | none | 149.6 mW (30.37 + 4 x 29.81) | release 1.4.1, `power` |
 | Scan chains, every chain shifted on the final netlists | intact, in order | 4 lane and 16 top chains pass | release 1.4.1, own check |
 | Control outputs after reset, four states | none unknown | none, RTL and netlist | release 1.4.1, own check |
@@ -85,7 +85,7 @@ The releases:
 Open, and known weaknesses:
 
 - The top's setup margin is small: +0.040 ns at the slow corner (`u_axi_wr.beat_low[23]`),
-  against +0.446 ns in release 1.3, and flat setup FLAT_SETUP. The fixed pins moved the
+  against +0.446 ns in release 1.3, and flat setup +0.029 ns. The fixed pins moved the
   placement that the chains are stitched on, and the lane's later clock moved the
   top's taps (record "Release 1.4").
 - Global routing of the top leaves 254 tracks over capacity after the clock tree, on
@@ -117,7 +117,7 @@ Open, and known weaknesses:
 - Eight of the lane's drawn mutants and seven of the top's survive, registers that lose
   a reset they do not need and changes the benches do not see at the ports; all four
   draws are over their bars.
-- Sign-off's own comparison with the RTL rests on random cycles for 131 compare points
+- Sign-off's own comparison with the RTL rests on random cycles for 129 compare points
   of the lane and 46 of the top (adder trees); the two-stage proofs cover them, but the
   top's leaves out clock glitches and crossings (checks document, Equivalence with the
   RTL).
@@ -146,6 +146,20 @@ team's machines. Only a `signoff run` that ends in SIGNOFF PASS signs a level of
 `build/` holds every result and is never committed. Each stage depends on a digest of
 its source files (`scripts/content_stamp.py`), so a checkout laid anew over an old
 `build/` redoes only the stages whose inputs changed.
+
+## Release 1.4.1
+
+Release 1.4.1 adds STATUS bit 8, START_LOST, which records a start written while one is
+pending, to the top as a change in the metal layers alone of release 1.4. `make signoff`
+rebuilds release 1.4's top from its commit, checks its DEFs against the release's
+SHA-256, resynthesizes the changed RTL, and maps the patch onto nine spare gates and one
+spare flop beside the ring registers, routing only the changed nets. Sign-off's frozen
+check found no cell added, removed, resized or moved and 392 nets rerouted, and its
+equivalence check compared the final netlist with the changed RTL. The top testbench
+gained the START_LOST case, which failed on release 1.4's RTL. `make signoff` with
+`--record` ran from a clean checkout of commit b75b14a, tagged `v1.4.1`, and ended in
+SIGNOFF PASS at both levels with every own check passing; `make handoff` built 44 files
+(record "Release 1.4.1").
 
 ## Release 1.4
 
