@@ -6,9 +6,9 @@ alone of release 1.4 (specification, Metal-only changes and RTL freeze; interfac
 document, Registers). The lane does not change.
 
 ``make signoff SIGNOFF_JOBS="8 --record"`` ran from a fresh clone of commit b75b14a
-beside the locked limits, with ``build/`` empty, and ended with exit 0: SIGNOFF PASS at
-both levels, the frozen check holding the top to release 1.4's routed top, and every own
-check passing. ``make handoff`` then built the 44 hand-off files with flat timing
+beside the locked limits, with ``build/`` empty, and ended with exit 0 in 45 minutes:
+SIGNOFF PASS at both levels, the frozen check holding the top to release 1.4's routed
+top, and every own check passing. ``make handoff`` then built the 44 hand-off files with flat timing
 passing. The tag ``v1.4.1`` marks that commit.
 
 The change

@@ -3,16 +3,16 @@ ickworth_mc,bench_mb_cycles,208
 ickworth_mc,cell_area_um2,398981
 ickworth_mc,core_area_um2,858991
 ickworth_mc,die_area_um2,4.61458e+06
-ickworth_mc,excepted_endpoints,656
+ickworth_mc,excepted_endpoints,658
 ickworth_mc,exceptions,18
-ickworth_mc,hold_slack_ns,0.083049
+ickworth_mc,hold_slack_ns,0.083432
 ickworth_mc,max_delays_ns,84.519
 ickworth_mc,period_ns,37.037
-ickworth_mc,power_mw,149.607
-ickworth_mc,setup_slack_ns,0.042817
-ickworth_mc,synth_cells,15549
-ickworth_mc,timed_endpoints,19169
-ickworth_mc,wire_length_um,2.91523e+06
+ickworth_mc,power_mw,149.614
+ickworth_mc,setup_slack_ns,0.039845
+ickworth_mc,synth_cells,15541
+ickworth_mc,timed_endpoints,19173
+ickworth_mc,wire_length_um,2.91815e+06
 mc_lane,cell_area_um2,563651
 mc_lane,core_area_um2,881817
 mc_lane,die_area_um2,889277
