@@ -10,7 +10,8 @@ into its caches. The RTL and the testbenches are those of release 1.3
 beside the locked limits, with ``build/`` empty, and ended with exit 0 in 39 minutes:
 SIGNOFF PASS at both levels with the lock and record checks, and every own check
 passing. ``make handoff`` then built the 44 hand-off files with flat timing passing.
-The tag ``v1.4`` marks that commit. Its final DEFs are the ones that a metal-only
+The tag ``v1.4`` marks that commit, and CI passed on it from a fresh clone with an
+empty HOME in 15 minutes. Its final DEFs are the ones that a metal-only
 change must start from, so their SHA-256 are kept here and in the change's base
 settings::
 

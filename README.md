@@ -128,7 +128,8 @@ Open, and known weaknesses:
 
 The project needs the sign-off command `signoff` and the synthesis, layout, simulation and
 equivalence tools listed with their versions in the notes in `tools/`, with
-OpenROAD-flow-scripts, OpenROAD, KLayout and the IHP SG13G2 kit as installed on the
+OpenROAD-flow-scripts, OpenROAD, KLayout, the Z3 solver (which proves the cuts of a
+metal-only change's patch; 4.13.3 here) and the IHP SG13G2 kit as installed on the
 team's machines. Only a `signoff run` that ends in SIGNOFF PASS signs a level off.
 
 | Command | What it does |
