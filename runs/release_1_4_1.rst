@@ -10,7 +10,7 @@ beside the locked limits, with ``build/`` empty, and ended with exit 0 in 45 min
 SIGNOFF PASS at both levels, the frozen check holding the top to release 1.4's routed
 top, and every own check passing. ``make handoff`` then built the 44 hand-off files with flat timing
 passing. The tag ``v1.4.1`` marks that commit, and CI passed on it from a fresh clone
-with an empty HOME in 14 minutes.
+with an empty HOME in 13 minutes.
 
 The change
 ----------
