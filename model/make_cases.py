@@ -516,12 +516,16 @@ def write_case(directory, name):
 # The workload as lane 0 sees it. Blocks go to the lanes in turn, as the dispatcher sends
 # them while every lane has space. In the workload the lanes are seldom all free, so the
 # real split differs block by block, but each lane still takes a quarter of the blocks in
-# order. The first 80 macroblocks keep the gate-level runs short, and the lane's power on
-# them is within 0.2% of its power on all 240.
+# order. lane_workload runs at the top bench's measured 208 cycles a macroblock, and its
+# first 80 macroblocks keep the gate-level runs short; the lane's power on them is within
+# 0.2% of its power on all 240. lane_workload_paced runs all 240 at the operating point of
+# 540 cycles, so that the start and the end are a small part of its power window.
 LANE_WORKLOAD_LANE = 0
-LANE_WORKLOAD_MACROBLOCKS = 80
 LANE_WORKLOAD_LATENCY = 60          # the top bench's read latency on the workload
-LANE_WORKLOAD_MB_CYCLES = 208       # the top bench's measured cycles a macroblock
+LANE_CASES = {                      # macroblocks, cycles a macroblock
+    "lane_workload": (80, 208),
+    "lane_workload_paced": (240, 540),
+}
 LANES = 4
 
 
@@ -541,10 +545,13 @@ def lane_block_words(block, picture):
     return words
 
 
-def write_lane_workload(directory):
+def write_lane_workload(directory, name):
+    macroblocks, mb_cycles = LANE_CASES[name]
     results, reference, background = build_case("workload")
     picture, _, rows, decoded = results[0]
-    blocks = decoded.blocks[:6 * LANE_WORKLOAD_MACROBLOCKS]
+    if macroblocks > picture.width * picture.height:
+        raise ValueError(name + " has more macroblocks than the workload")
+    blocks = decoded.blocks[:6 * macroblocks]
 
     descriptors = []
     own_words = []
@@ -566,9 +573,9 @@ def write_lane_workload(directory):
     reference_words = memory_lines(0, reference.to_memory())[1:]
     background_words = memory_lines(0, background.to_memory())[1:]
     meta = (len(descriptors), LANE_WORKLOAD_LANE, len(own_words) // 16, len(residual), len(own_words),
-            len(reference_words), LANE_WORKLOAD_LATENCY, LANE_WORKLOAD_MB_CYCLES, picture.width, picture.height)
+            len(reference_words), LANE_WORKLOAD_LATENCY, mb_cycles, picture.width, picture.height)
 
-    folder = os.path.join(directory, "lane_workload")
+    folder = os.path.join(directory, name)
     os.makedirs(folder, exist_ok=True)
     files = {
         "meta.hex": ["%08x" % value for value in meta],
@@ -592,13 +599,13 @@ def main():
     parser.add_argument("--trace", metavar="DIR", help="also write vectors and block descriptors to DIR")
     arguments = parser.parse_args()
 
-    names = arguments.names or list(CASES) + ["lane_workload"]
+    names = arguments.names or list(CASES) + list(LANE_CASES)
     for name in names:
-        if name not in CASES and name != "lane_workload":
+        if name not in CASES and name not in LANE_CASES:
             parser.error("unknown case " + name)
     for name in names:
-        if name == "lane_workload":
-            write_lane_workload(arguments.out)
+        if name in LANE_CASES:
+            write_lane_workload(arguments.out, name)
             continue
         write_case(arguments.out, name)
         if arguments.trace:
