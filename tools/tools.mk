@@ -127,6 +127,13 @@ PYTHON ?= python3
 SCAN_SHIFT_SIM = $(POPPY) sim --threads 4 --timescale 1ns/1ps -notimingchecks --top scan_shift_tb -f
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift.py --simulator "$(SCAN_SHIFT_SIM)"
 
+# PACED WORKLOAD RUNS
+# The testbenches on the RTL, in four states. A run takes about a second,
+# so one thread serves.
+BENCH_SIM = $(POPPY) sim --threads 1 --timescale 1ns/1ps --seed 1
+PACED_TOP_SIM = $(BENCH_SIM) --top tb -f
+PACED_LANE_SIM = $(BENCH_SIM) --top lane_tb -f
+
 # TOOLS PRESENT
 .PHONY: tools-present
 tools-present:
