@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 CI_OUT ?= build/ci
 SIGNOFF_JOBS ?= 4
 
-.PHONY: cases test-model lock bench early floorplan-check lane-floorplan-check ci signoff
+.PHONY: cases test-model lock bench bench-paced early floorplan-check lane-floorplan-check ci signoff
 
 # MODEL AND CASES
 cases:
@@ -26,6 +26,17 @@ lock:
 bench:
 	$(SIGNOFF) run signoff/mc_lane.toml --only lock,design,bench
 	$(SIGNOFF) run signoff/ickworth_mc.toml --only lock,design,bench
+
+# PACED WORKLOAD RUNS
+# Both workloads at the operating point of 540 cycles a macroblock, the runs
+# that the power checks read. Sign-off's bench check has no room for them.
+PACED_OUT ?= build/bench_paced
+
+bench-paced:
+	$(PYTHON) scripts/bench_run.py --simulator "$(PACED_TOP_SIM)" --design design.json --out $(PACED_OUT)/top \
+	  +test=workload +mb_pace=540
+	$(PYTHON) scripts/bench_run.py --simulator "$(PACED_LANE_SIM)" --design designs/mc_lane.json --out $(PACED_OUT)/lane \
+	  +test=workload +case=lane_workload_paced
 
 # EARLY SIGN-OFF AND FLOORPLAN CHECK OF THE PLACED LEVELS
 early: lane-place top-place
@@ -51,7 +62,7 @@ ci-function:
 	$(SIGNOFF) run signoff/mc_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/mc_lane
 	$(SIGNOFF) run signoff/ickworth_mc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ickworth_mc
 
-ci: lock test-model handoff-bad ci-function lane-place lane-equivalence top-place top-equivalence early floorplan-check
+ci: lock test-model handoff-bad ci-function bench-paced lane-place lane-equivalence top-place top-equivalence early floorplan-check
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the lane first, then the sign-off
