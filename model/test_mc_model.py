@@ -355,6 +355,27 @@ def test_cases_regenerate_identically(tmp_path):
         assert not mismatch and not errors, (name, mismatch, errors)
 
 
+def test_lane_cases_regenerate_identically(tmp_path):
+    for name in make_cases.LANE_CASES:
+        make_cases.write_lane_workload(str(tmp_path), name)
+        stored = os.path.join(CASES_DIRECTORY, name)
+        files = sorted(os.listdir(tmp_path / name))
+        assert files == sorted(os.listdir(stored)), name
+        match, mismatch, errors = filecmp.cmpfiles(stored, str(tmp_path / name), files, shallow=False)
+        assert not mismatch and not errors, (name, mismatch, errors)
+
+
+def test_paced_lane_case_extends_lane_workload():
+    # The same blocks, rows and words, only more of them and at another pace
+    short = os.path.join(CASES_DIRECTORY, "lane_workload")
+    paced = os.path.join(CASES_DIRECTORY, "lane_workload_paced")
+    for file_name in ("blocks.hex", "rows.hex", "expect.hex"):
+        head = read_hex(os.path.join(short, file_name))
+        assert read_hex(os.path.join(paced, file_name))[:len(head)] == head, file_name
+    meta = [int(word, 16) for word in read_hex(os.path.join(paced, "meta.hex"))]
+    assert meta[0] == 6 * 240 and meta[7] == 540
+
+
 def read_hex(path):
     with open(path) as handle:
         return [line.strip() for line in handle if line.strip()]
