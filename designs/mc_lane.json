@@ -48,7 +48,8 @@
     "inc": [],
     "data": [
       "tests/cases/lane_model",
-      "tests/cases/lane_workload"
+      "tests/cases/lane_workload",
+      "tests/cases/lane_workload_paced"
     ],
     "seconds": 10,
     "plusargs": [
