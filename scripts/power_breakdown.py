@@ -1,0 +1,535 @@
+#!/usr/bin/env python3
+import argparse
+import json
+import re
+import sys
+from collections import defaultdict
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CLASSES = ["power_mw", "internal_power_mw", "switching_power_mw", "leakage_power_mw", "clock_power_mw",
+           "sequential_power_mw", "combinational_power_mw", "macro_power_mw"]
+CLASS_NAMES = ["total", "internal", "switching", "leakage", "clock", "sequential", "combinational", "macro"]
+
+LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
+
+# Units by their instance prefix, in the order of the tables
+UNITS = {
+    "mc_lane": [
+        ("u_tag_store", "tag store"),
+        ("u_cache_ref", "reference cache"),
+        ("u_cache_bg", "background cache"),
+        ("u_fill_write", "fill path"),
+        ("u_diff_filter", "filter"),
+        ("u_recon", "reconstruction"),
+        ("u_rsd_fifo", "residual FIFO"),
+        ("u_pix_out", "write path (pixel output)"),
+        ("u_win_walk", "window walk"),
+        ("u_blk_queue", "block queue"),
+    ],
+    "ickworth_mc": [
+        ("u_mv_pred", "motion-vector prediction and row store"),
+        ("u_blk_dispatch", "dispatch"),
+        ("u_miss_arb", "arbiter"),
+        ("u_axi_rd", "read master"),
+        ("u_axi_wr", "write master"),
+        ("u_wcb_dec", "write buffer, decoded picture"),
+        ("u_wcb_bg", "write buffer, background"),
+        ("u_pix_merge", "pixel merge"),
+        ("u_ring_node", "ring node"),
+        ("u_cfg_regs", "configuration registers"),
+        ("u_pic_ctrl", "picture control"),
+        ("u_syn_in", "syntax input"),
+        ("u_res_route", "residual router"),
+        ("u_clk_rst", "clock and reset"),
+        ("u_pll", "PLL (core supply only)"),
+    ],
+}
+CLOCK_TREE = "clock tree"
+SPARES = "spare cells"
+SHARED = "nets to four or more units"
+REST = "rest"
+REGISTER_KINDS = ["behind a clock gate", "with an enable", "plain", "spare flops"]
+# A cell whose output reaches registers of this many units or more is shared logic
+SHARED_UNITS = 4
+
+
+def fail(message):
+    print(f"POWER BREAKDOWN FAIL: {message}")
+    sys.exit(1)
+
+
+def read_text(path):
+    path = Path(path)
+    if not path.is_file():
+        fail(f"missing {path}")
+    return path.read_text()
+
+
+# LIBERTY
+def liberty_cells(paths):
+    """Output pins and kind of each cell: 'sequential', 'clock_gate', 'macro' or 'logic'."""
+    cells = {}
+    for path in paths:
+        text = read_text(path)
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{", text):
+            name = match[1]
+            start = match.end()
+            depth = 1
+            position = start
+            while depth and position < len(text):
+                character = text[position]
+                if character == "{":
+                    depth += 1
+                elif character == "}":
+                    depth -= 1
+                position += 1
+            if depth:
+                fail(f"{path}: cell {name} is not closed")
+            body = text[start:position]
+            outputs = set()
+            for pin in re.finditer(r"\b(pin|bus)\s*\(\s*\"?([\w\[\]]+)\"?\s*\)\s*\{([^{}]*)", body):
+                if re.search(r"direction\s*:\s*\"?output", pin[3]):
+                    outputs.add(pin[2])
+            if re.search(r"clock_gating_integrated_cell", body):
+                kind = "clock_gate"
+            elif re.search(r"\b(ff|latch|ff_bank|statetable)\s*\(", body):
+                kind = "sequential"
+            elif re.search(r"\bis_macro_cell\s*:\s*true|\bmemory\s*\(|\bbus\s*\(", body) or len(outputs) > 4:
+                kind = "macro"
+            else:
+                kind = "logic"
+            cells[name] = (kind, outputs)
+    if not cells:
+        fail("no cells in the Liberty files")
+    return cells
+
+
+def power_libraries(run):
+    text = read_text(Path(run) / "power" / "power.tcl")
+    match = re.search(r"^set ::so::libs \[list (.*)\]$", text, re.M)
+    if not match:
+        fail(f"{run}: no library list in power/power.tcl")
+    return [ROOT / path for path in re.findall(r"\"([^\"]+)\"", match[1])]
+
+
+# DEF
+def read_def(path):
+    """Cell of each component and the (instance, pin) pairs of each net."""
+    text = read_text(path)
+    components = {}
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        fail(f"{path}: no COMPONENTS section")
+    for statement in section[1].split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 3:
+            fail(f"{path}: unparsed component {statement.strip()[:80]}")
+        components[words[1].replace("\\", "")] = words[2]
+    nets = {}
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        fail(f"{path}: no NETS section")
+    for statement in section[1].split(";"):
+        words = statement.split()
+        if not words:
+            continue
+        if words[0] != "-" or len(words) < 2:
+            fail(f"{path}: unparsed net {statement.strip()[:80]}")
+        head = statement.split("+", 1)[0]
+        pins = [(instance.replace("\\", ""), pin) for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)]
+        nets[words[1].replace("\\", "")] = pins
+    return components, nets
+
+
+def bit_base(pin):
+    return re.sub(r"\[\d+\]$", "", pin)
+
+
+class Netlist:
+    def __init__(self, def_path, libraries):
+        self.components, nets = read_def(def_path)
+        self.cells = liberty_cells(libraries)
+        self.drives = defaultdict(list)      # instance: sink (instance, pin) pairs of its outputs
+        for pins in nets.values():
+            drivers = []
+            sinks = []
+            for instance, pin in pins:
+                if instance == "PIN":
+                    sinks.append(("PIN", pin))
+                    continue
+                cell = self.components.get(instance)
+                if cell is None:
+                    fail(f"{def_path}: net pin on unknown component {instance}")
+                kind, outputs = self.cells.get(cell, ("logic", None))
+                if outputs is None:
+                    if not cell.startswith(("sg13g2_fill", "sg13g2_decap", "TAP", "sg13g2_antennanp")):
+                        fail(f"{def_path}: cell {cell} of {instance} is in no Liberty file")
+                    continue
+                if pin in outputs or bit_base(pin) in outputs:
+                    drivers.append(instance)
+                else:
+                    sinks.append((instance, pin))
+            for driver in drivers:
+                self.drives[driver] += sinks
+
+    def kind(self, instance):
+        cell = self.components[instance]
+        return self.cells.get(cell, ("logic", set()))[0]
+
+
+def unit_of(level, instance):
+    for prefix, name in UNITS[level]:
+        if instance == prefix or instance.startswith(prefix + "."):
+            return name
+    if instance in LANES:
+        return instance
+    if instance.startswith("spare_"):
+        return SPARES
+    if instance.startswith("clkbuf_"):
+        return CLOCK_TREE
+    return None
+
+
+def attribute(level, netlist):
+    """Share of each instance's power for each unit. Registers, macros and
+    named cells go to their unit. Other logic follows the registers that its
+    output reaches, split evenly between their units, or, where it reaches only
+    ports and lanes, the registers that drive it."""
+
+    def own_unit(instance):
+        unit = unit_of(level, instance)
+        if unit is not None:
+            return unit
+        if netlist.kind(instance) in ("sequential", "clock_gate", "macro"):
+            return REST
+        return None
+
+    def reached(start, edges, memo):
+        stack = [(start, False)]
+        while stack:
+            instance, expanded = stack.pop()
+            if instance in memo:
+                continue
+            if not expanded:
+                stack.append((instance, True))
+                for other in edges.get(instance, []):
+                    if other != "PIN" and other not in memo and own_unit(other) is None:
+                        stack.append((other, False))
+                continue
+            units = set()
+            for other in edges.get(instance, []):
+                if other == "PIN":
+                    continue
+                unit = own_unit(other)
+                if unit in LANES:
+                    continue
+                units |= {unit} if unit is not None else memo.get(other, set())
+            memo[instance] = units
+        return memo[start]
+
+    forward = {instance: [sink for sink, _ in sinks] for instance, sinks in netlist.drives.items()}
+    backward = defaultdict(list)
+    for driver, sinks in netlist.drives.items():
+        for sink, _ in sinks:
+            backward[sink].append(driver)
+    ahead = {}
+    behind = {}
+    shares = {}
+    for instance in netlist.components:
+        unit = own_unit(instance)
+        if unit is not None:
+            shares[instance] = {unit: 1.0}
+            continue
+        units = reached(instance, forward, ahead) or reached(instance, backward, behind)
+        if not units:
+            shares[instance] = {REST: 1.0}
+        elif len(units) >= SHARED_UNITS:
+            shares[instance] = {SHARED: 1.0}
+        else:
+            shares[instance] = {name: 1.0 / len(units) for name in units}
+    return shares
+
+
+def read_instances(run):
+    rows = {}
+    lines = read_text(Path(run) / "power" / "instances.tsv").splitlines()
+    if not lines or lines[0].split("\t") != ["instance", "cell", "internal_w", "switching_w", "leakage_w",
+                                             "total_w"]:
+        fail(f"{run}: power/instances.tsv has no header")
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split("\t")
+        if len(fields) != 6:
+            fail(f"{run}: power/instances.tsv line {number} unparsed: {line[:80]}")
+        try:
+            rows[fields[0]] = [float(value) for value in fields[2:]]
+        except ValueError:
+            fail(f"{run}: power/instances.tsv line {number} unparsed: {line[:80]}")
+    return rows
+
+
+def read_report(run):
+    report = json.loads(read_text(Path(run) / "report.json"))
+    power = report.get("checks", {}).get("power")
+    if not power or power.get("status") != "pass":
+        fail(f"{run}: the power check did not pass")
+    figures = {}
+    for name in CLASSES + ["workload_ns"]:
+        entry = power.get("figures", {}).get(name)
+        if entry is None or entry.get("value") is None:
+            fail(f"{run}: no figure {name}")
+        figures[name] = entry["value"]
+    items = {item["name"]: item["text"] for item in power.get("items", [])}
+    if "total" not in items:
+        fail(f"{run}: no total item in the power check")
+    figures["run"] = items["total"]
+    return figures
+
+
+def unit_power(level, netlist, shares, run):
+    rows = read_instances(run)
+    missing = [name for name in rows if name not in netlist.components and name not in LANES]
+    if missing:
+        fail(f"{run}: {len(missing)} instances of power/instances.tsv are not in the DEF, such as {missing[0]}")
+    units = defaultdict(float)
+    lanes = {}
+    for instance, values in rows.items():
+        if instance in LANES:
+            lanes[instance] = [1e3 * value for value in values]
+            continue
+        for unit, share in shares.get(instance, {REST: 1.0}).items():
+            units[unit] += 1e3 * values[3] * share
+    return units, lanes
+
+
+# CLOCK GATES
+def clock_gates(netlist):
+    """Registers clocked through each clock gate of the RTL, following the clock tree's buffers."""
+    registers = defaultdict(set)
+    for instance in netlist.components:
+        if netlist.kind(instance) != "clock_gate":
+            continue
+        # The flow clones a gate for its fan-out, so its copies count as one
+        gate = re.sub(r"\.u_cell(_copy\d+)?$", "", instance)
+        stack = [instance]
+        seen = set()
+        while stack:
+            driver = stack.pop()
+            for sink, pin in netlist.drives.get(driver, []):
+                if sink == "PIN" or sink in seen:
+                    continue
+                seen.add(sink)
+                kind = netlist.kind(sink)
+                if kind == "sequential":
+                    registers[gate].add(sink)
+                elif kind == "logic" and sink.startswith("clkbuf_"):
+                    stack.append(sink)
+                elif kind == "logic":
+                    fail(f"clock gate {instance} reaches logic cell {sink} pin {pin}")
+    return registers
+
+
+def register_kinds(netlist, gated, rows):
+    """Count and power in mW of the registers behind a clock gate, with an
+    enable kept as a multiplexer (synthesis names them $_DFFE_), plain, and spare."""
+    behind = set().union(*gated.values()) if gated else set()
+    kinds = {name: [0, 0.0] for name in REGISTER_KINDS}
+    for instance in netlist.components:
+        if netlist.kind(instance) != "sequential":
+            continue
+        if instance.startswith("spare_"):
+            kind = "spare flops"
+        elif instance in behind:
+            kind = "behind a clock gate"
+        elif re.search(r"\$_S?DFFE_", instance):
+            kind = "with an enable"
+        else:
+            kind = "plain"
+        kinds[kind][0] += 1
+        kinds[kind][1] += 1e3 * rows.get(instance, [0.0] * 4)[3]
+    return kinds
+
+
+# TABLES
+def table(header, rows):
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    line = "  ".join("=" * width for width in widths)
+    out = [line, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), line]
+    for row in rows:
+        out.append("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
+    out.append(line)
+    return "\n".join(out) + "\n"
+
+
+def percent(part, whole):
+    return f"{100.0 * part / whole:.1f}%" if whole else "n/a"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Power by class and unit, and activity, from sign-off's power "
+                                     "runs and the activity probe's counts, as reStructuredText tables.")
+    parser.add_argument("--lane-def", required=True)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--run", action="append", default=[], metavar="LEVEL:WORKLOAD=DIR",
+                        help="a sign-off output folder with the power check (LEVEL mc_lane or ickworth_mc)")
+    parser.add_argument("--activity", action="append", default=[], metavar="WORKLOAD=JSON")
+    parser.add_argument("--commit", default="", help="commit whose layouts the runs read, for the header")
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    runs = {}
+    for entry in args.run:
+        match = re.fullmatch(r"(mc_lane|ickworth_mc):(\w+)=(.+)", entry)
+        if not match:
+            fail(f"unparsed --run {entry}")
+        runs[(match[1], match[2])] = match[3]
+    workloads = sorted({workload for _, workload in runs}, key=lambda name: (name != "paced", name))
+    for level in UNITS:
+        for workload in workloads:
+            if (level, workload) not in runs:
+                fail(f"no run for {level} on {workload}")
+    activity = {}
+    for entry in args.activity:
+        name, _, path = entry.partition("=")
+        activity[name] = json.loads(read_text(path))
+    if set(activity) != set(workloads):
+        fail(f"activity for {sorted(activity)}, runs for {workloads}")
+
+    reports = {key: read_report(run) for key, run in runs.items()}
+
+    # UNITS
+    unit_tables = []
+    lane_rows = {}
+    gate_tables = {}
+    for level, def_path in (("mc_lane", args.lane_def), ("ickworth_mc", args.top_def)):
+        netlist = Netlist(def_path, power_libraries(runs[(level, workloads[0])]))
+        shares = attribute(level, netlist)
+        powers = {}
+        for workload in workloads:
+            powers[workload], lane_rows[(level, workload)] = unit_power(level, netlist, shares,
+                                                                        runs[(level, workload)])
+        names = [name for _, name in UNITS[level]] + [CLOCK_TREE, SPARES, SHARED, REST]
+        extra = sorted(set().union(*powers.values()) - set(names))
+        if extra:
+            fail(f"{level}: units outside the list: {extra}")
+        header = ["unit"] + [f"{workload} (mW)" for workload in workloads] + [f"share, {workloads[0]}"]
+        rows = []
+        totals = {workload: sum(powers[workload].values()) for workload in workloads}
+        for name in names:
+            rows.append([name] + [f"{powers[workload].get(name, 0.0):.3f}" for workload in workloads]
+                        + [percent(powers[workloads[0]].get(name, 0.0), totals[workloads[0]])])
+        rows.append(["sum"] + [f"{totals[workload]:.3f}" for workload in workloads] + ["100%"])
+        named = sum(powers[workloads[0]].get(name, 0.0) for _, name in UNITS[level])
+        clock = powers[workloads[0]].get(CLOCK_TREE, 0.0)
+        title = f"Power by unit, ``{level}``"
+        unit_tables.append(f"{title}\n{'-' * len(title)}\n\n" + table(header, rows)
+                           + f"\nThe units named above take {percent(named, totals[workloads[0]])} of the level's "
+                           f"{workloads[0]} power, and {percent(named + clock, totals[workloads[0]])} with the "
+                           "clock tree.\n")
+        gated = clock_gates(netlist)
+        first_rows = read_instances(runs[(level, workloads[0])])
+        gate_tables[level] = (gated, register_kinds(netlist, gated, first_rows))
+
+    # CLASSES
+    # The top's figures count each lane copy as a macro at the power that the
+    # top's run gives it, so the lanes' rows are taken out to leave the top's own.
+    header = ["level", "workload", "window (us)"] + [f"{name} (mW)" for name in CLASS_NAMES]
+    rows = []
+    notes = []
+    for workload in workloads:
+        lane = reports[("mc_lane", workload)]
+        top = dict(reports[("ickworth_mc", workload)])
+        copies = lane_rows[("ickworth_mc", workload)]
+        if sorted(copies) != LANES:
+            fail(f"the top's run on {workload} has lanes {sorted(copies)}")
+        for name, index in (("internal_power_mw", 0), ("switching_power_mw", 1), ("leakage_power_mw", 2),
+                            ("power_mw", 3), ("macro_power_mw", 3)):
+            top[name] -= sum(values[index] for values in copies.values())
+        counted = [copies[name][3] for name in LANES]
+        if max(counted) == 0.0:
+            notes.append(f"- On {workload} the top's run counted the lanes at 0 mW, since the lane's run was no "
+                         "sign-off: the subsystem row adds four times the lane's run.")
+        else:
+            notes.append(f"- On {workload} the top's run counted the lane copies at "
+                         + ", ".join(f"{value:.2f}" for value in counted)
+                         + f" mW, against {lane['power_mw']:.2f} mW from the lane's run.")
+        for level, figures in (("mc_lane", lane), ("ickworth_mc (own)", top)):
+            rows.append([level, workload, f"{figures['workload_ns'] / 1e3:.1f}"]
+                        + [f"{figures[name]:.2f}" for name in CLASSES])
+        rows.append(["subsystem (top + 4 lanes)", workload, ""]
+                    + [f"{top[name] + 4 * lane[name]:.2f}" for name in CLASSES])
+    runs_text = "\n".join(f"- ``{level}`` on {workload}: {reports[(level, workload)]['run']}"
+                          for workload in workloads for level in UNITS)
+    layouts = f" on the layouts built from commit {args.commit}" if args.commit else ""
+    header_text = ("Power breakdown\n===============\n\n"
+                   f"Generated by ``scripts/power_breakdown.py`` (``make power-breakdown``){layouts}, from sign-off's "
+                   "power check at the typical corner and the activity probe's counts of the top testbench on the "
+                   "RTL. Do not edit.\n\n")
+    out = [header_text + "Power by class\n--------------\n\n" + table(header, rows) + "\n" + runs_text + "\n"
+           + "\n".join(notes) + "\n"]
+    out += unit_tables
+
+    # ACTIVITY
+    rows = []
+    for lane in LANES:
+        row = [lane]
+        for workload in workloads:
+            counts = activity[workload]
+            cycles = counts["window"]["cycles"]
+            figures = counts["lanes"][lane]
+            row += [percent(figures["in_flight"], cycles), percent(figures["quiet"], cycles),
+                    str(figures["quiet_periods"]), str(figures["wake_traffic"])]
+        rows.append(row)
+    header = ["lane"]
+    for workload in workloads:
+        header += [f"in flight, {workload}", f"quiet, {workload}", f"quiet periods, {workload}",
+                   f"fill or row with none in flight, {workload}"]
+    windows = ", ".join(f"{workload} {activity[workload]['window']['cycles']} cycles" for workload in workloads)
+    out.append("Lane activity\n-------------\n\n" + f"Windows: {windows}.\n\n" + table(header, rows))
+
+    header = ["SRAM port"]
+    for workload in workloads:
+        header += [f"read, {workload}", f"write, {workload}", f"enable, {workload}"]
+    rows = []
+    for name in activity[workloads[0]]["srams"]:
+        row = [name]
+        for workload in workloads:
+            cycles = activity[workload]["window"]["cycles"]
+            counts = activity[workload]["srams"][name]
+            row += [percent(counts[kind], cycles) for kind in ("read", "write", "enable")]
+        rows.append(row)
+    out.append("SRAM enable duty\n----------------\n\n" + table(header, rows))
+
+    gated, _ = gate_tables["mc_lane"]
+    header = ["clock gate (each lane)", "registers"] + [f"enabled, {workload}" for workload in workloads]
+    rows = []
+    for gate in sorted(gated):
+        row = [gate, str(len(gated[gate]))]
+        for workload in workloads:
+            cycles = activity[workload]["window"]["cycles"]
+            enabled = [activity[workload]["gates"].get(f"{lane}.{gate}") for lane in LANES]
+            if None in enabled:
+                fail(f"no activity for clock gate {gate} on {workload}")
+            row.append(percent(sum(enabled) / len(LANES), cycles))
+        rows.append(row)
+    out.append("Clock gates\n-----------\n\n" + table(header, rows))
+
+    header = ["level", "registers"] + [f"{kind}" for kind in REGISTER_KINDS] + ["share behind a gate"]
+    rows = []
+    for level in UNITS:
+        gated, kinds = gate_tables[level]
+        counted = sum(kinds[kind][0] for kind in REGISTER_KINDS if kind != "spare flops")
+        rows.append([level, str(counted)]
+                    + [f"{kinds[kind][0]} ({kinds[kind][1]:.2f} mW)" for kind in REGISTER_KINDS]
+                    + [percent(kinds["behind a clock gate"][0], counted)])
+    out.append(f"Registers by clock\n------------------\n\nCounts of each level's registers, with their power "
+               f"on {workloads[0]}. The share leaves the spare flops out.\n\n" + table(header, rows))
+
+    Path(args.out).write_text("\n".join(out))
+    print(f"wrote {args.out}")
+
+
+if __name__ == "__main__":
+    main()

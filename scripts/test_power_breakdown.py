@@ -1,0 +1,103 @@
+import importlib.util
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASE = ROOT / "tests" / "cases" / "power_small"
+BREAKDOWN = ROOT / "scripts" / "power_breakdown.py"
+ACTIVITY = ROOT / "scripts" / "power_activity.py"
+
+spec = importlib.util.spec_from_file_location("power_case", CASE / "make_case.py")
+generator = importlib.util.module_from_spec(spec)
+spec.loader.exec_module(generator)
+
+
+def run(script, *arguments):
+    result = subprocess.run([sys.executable, str(script), *map(str, arguments)], capture_output=True, text=True,
+                            timeout=60, cwd=ROOT)
+    return result.returncode, result.stdout + result.stderr
+
+
+def activity(tmp_path, log):
+    return run(ACTIVITY, "--simulator", "none", "--name", "small", "--log", log, "--out", tmp_path)
+
+
+def breakdown(tmp_path, run_folder, activity_json):
+    out = tmp_path / "breakdown.rst"
+    code, output = run(BREAKDOWN, "--lane-def", CASE / "small.def", "--top-def", CASE / "small.def",
+                       "--run", f"mc_lane:paced={run_folder}", "--run", f"ickworth_mc:paced={run_folder}",
+                       "--activity", f"paced={activity_json}", "--out", out)
+    return code, output, out.read_text() if out.is_file() else ""
+
+
+def row(text, name, section=None):
+    if section:
+        text = text[text.index(section):]
+    for line in text.splitlines():
+        if line.startswith(name + "  "):
+            return line.split()
+    raise AssertionError(f"no row {name}")
+
+
+def test_committed_case_matches_its_generator(tmp_path):
+    generator.write(tmp_path)
+    for name in generator.FILES:
+        assert (tmp_path / name).read_text() == (CASE / name).read_text(), f"regenerate {name}"
+
+
+def test_small_case_is_broken_down(tmp_path):
+    code, output = activity(tmp_path, CASE / "activity.log")
+    assert code == 0, output
+    code, output, text = breakdown(tmp_path, CASE / "run", tmp_path / "activity_small.json")
+    assert code == 0, output
+    # _10_ reaches three units and _11_ two, so each is split evenly between them
+    assert row(text, "tag store")[2] == "3.000"
+    assert row(text, "window walk")[2] == "5.000"
+    assert row(text, "residual FIFO")[2] == "4.000"
+    assert row(text, "clock tree")[2] == "5.000"
+    assert row(text, "sum")[1] == "17.000"
+    registers = row(text, "mc_lane", "Registers by clock")
+    assert registers[1] == "3" and registers[2:4] == ["1", "(1.00"] and registers[-1] == "33.3%"
+    assert "u_rsd_fifo.gen_row[0].u_gate  1" in text
+    # The lanes' 28 mW come out of the top's figures
+    assert row(text, "ickworth_mc (own)")[4] == "17.00"
+
+
+def test_unparsed_instance_line_fails(tmp_path):
+    folder = tmp_path / "run"
+    shutil.copytree(CASE / "run", folder)
+    table = folder / "power" / "instances.tsv"
+    table.write_text(table.read_text().replace("0.003\t", "three\t", 1))
+    activity(tmp_path, CASE / "activity.log")
+    code, output, _ = breakdown(tmp_path, folder, tmp_path / "activity_small.json")
+    assert code == 1
+    assert "POWER BREAKDOWN FAIL" in output and "unparsed" in output
+
+
+def test_missing_report_fails(tmp_path):
+    folder = tmp_path / "run"
+    shutil.copytree(CASE / "run", folder)
+    (folder / "report.json").unlink()
+    activity(tmp_path, CASE / "activity.log")
+    code, output, _ = breakdown(tmp_path, folder, tmp_path / "activity_small.json")
+    assert code == 1
+    assert "missing" in output and "report.json" in output
+
+
+def test_unparsed_activity_line_fails(tmp_path):
+    log = tmp_path / "bad.log"
+    log.write_text((CASE / "activity.log").read_text().replace("enable 300", "enable three", 1))
+    code, output = activity(tmp_path, log)
+    assert code == 1
+    assert "unparsed line" in output
+
+
+def test_activity_without_window_fails(tmp_path):
+    log = tmp_path / "bad.log"
+    log.write_text("\n".join(line for line in (CASE / "activity.log").read_text().splitlines()
+                             if "window" not in line) + "\n")
+    code, output = activity(tmp_path, log)
+    assert code == 1
+    assert "no traffic window" in output

@@ -1,0 +1,31 @@
+VERSION 5.8 ;
+DESIGN small ;
+UNITS DISTANCE MICRONS 1000 ;
+COMPONENTS 12 ;
+    - u_tag_store.hit_reg dff + PLACED ( 0 0 ) N ;
+    - u_win_walk.step_reg dff + PLACED ( 0 0 ) N ;
+    - u_rsd_fifo.gen_row\[0\].row_reg dff + PLACED ( 0 0 ) N ;
+    - u_rsd_fifo.gen_row\[0\].u_gate.u_cell icg + PLACED ( 0 0 ) N ;
+    - clkbuf_0_clk buf + PLACED ( 0 0 ) N ;
+    - clkbuf_1_gated buf + PLACED ( 0 0 ) N ;
+    - _10_ buf + PLACED ( 0 0 ) N ;
+    - _11_ buf + PLACED ( 0 0 ) N ;
+    - u_lane0 lane + PLACED ( 0 0 ) N ;
+    - u_lane1 lane + PLACED ( 0 0 ) N ;
+    - u_lane2 lane + PLACED ( 0 0 ) N ;
+    - u_lane3 lane + PLACED ( 0 0 ) N ;
+END COMPONENTS
+PINS 2 ;
+    - clk + NET clk + DIRECTION INPUT + USE CLOCK ;
+    - data + NET data + DIRECTION INPUT + USE SIGNAL ;
+END PINS
+NETS 7 ;
+    - clk ( PIN clk ) ( clkbuf_0_clk A ) + USE SIGNAL ;
+    - core_clk ( clkbuf_0_clk X ) ( u_tag_store.hit_reg CLK ) ( u_win_walk.step_reg CLK ) ( u_rsd_fifo.gen_row\[0\].u_gate.u_cell CLK ) ( u_lane0 clk ) ( u_lane1 clk ) ( u_lane2 clk ) ( u_lane3 clk ) + USE SIGNAL ;
+    - gated ( u_rsd_fifo.gen_row\[0\].u_gate.u_cell GCLK ) ( clkbuf_1_gated A ) + USE SIGNAL ;
+    - gated_leaf ( clkbuf_1_gated X ) ( u_rsd_fifo.gen_row\[0\].row_reg CLK ) + USE SIGNAL ;
+    - data ( PIN data ) ( _10_ A ) + USE SIGNAL ;
+    - shared ( _10_ X ) ( u_tag_store.hit_reg D ) ( _11_ A ) + USE SIGNAL ;
+    - step ( _11_ X ) ( u_win_walk.step_reg D ) ( u_rsd_fifo.gen_row\[0\].row_reg D ) + USE SIGNAL ;
+END NETS
+END DESIGN
