@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 CI_OUT ?= build/ci
 SIGNOFF_JOBS ?= 4
 
-.PHONY: cases test-model lock bench bench-paced early floorplan-check lane-floorplan-check ci signoff
+.PHONY: cases test-model lock bench bench-paced power-breakdown early floorplan-check lane-floorplan-check ci signoff
 
 # MODEL AND CASES
 cases:
@@ -37,6 +37,31 @@ bench-paced:
 	  +test=workload +mb_pace=540
 	$(PYTHON) scripts/bench_run.py --simulator "$(PACED_LANE_SIM)" --design designs/mc_lane.json --out $(PACED_OUT)/lane \
 	  +test=workload +case=lane_workload_paced
+
+# POWER BREAKDOWN
+# Sign-off's power check at both levels on both workloads, on the routed
+# levels in build/, and the probe's counts of the top testbench on the RTL,
+# turned into the tables of runs/power_breakdown.rst. The paced workload is
+# the configurations' own; the throughput one is set here.
+POWER_OUT ?= build/power
+THROUGHPUT = -D workload="+test=workload"
+
+power-breakdown:
+	$(SIGNOFF) run signoff/mc_lane.toml --only power -j $(SIGNOFF_JOBS) --out $(POWER_OUT)/mc_lane_paced
+	$(SIGNOFF) run signoff/mc_lane.toml --only power -j $(SIGNOFF_JOBS) $(THROUGHPUT) --out $(POWER_OUT)/mc_lane_throughput
+	$(SIGNOFF) run signoff/ickworth_mc.toml --only power -j $(SIGNOFF_JOBS) --out $(POWER_OUT)/ickworth_mc_paced
+	$(SIGNOFF) run signoff/ickworth_mc.toml --only power -j $(SIGNOFF_JOBS) $(THROUGHPUT) \
+	  --out $(POWER_OUT)/ickworth_mc_throughput
+	$(PYTHON) scripts/power_activity.py --simulator "$(POWER_ACTIVITY_SIM)" --out $(POWER_OUT) --name paced \
+	  --plusargs "+test=workload +mb_pace=540"
+	$(PYTHON) scripts/power_activity.py --simulator "$(POWER_ACTIVITY_SIM)" --out $(POWER_OUT) --name throughput \
+	  --plusargs "+test=workload"
+	$(PYTHON) scripts/power_breakdown.py --lane-def build/mc_lane/final.def --top-def build/ickworth_mc/final.def \
+	  --run mc_lane:paced=$(POWER_OUT)/mc_lane_paced --run mc_lane:throughput=$(POWER_OUT)/mc_lane_throughput \
+	  --run ickworth_mc:paced=$(POWER_OUT)/ickworth_mc_paced \
+	  --run ickworth_mc:throughput=$(POWER_OUT)/ickworth_mc_throughput \
+	  --activity paced=$(POWER_OUT)/activity_paced.json --activity throughput=$(POWER_OUT)/activity_throughput.json \
+	  --commit "$$(git rev-parse --short HEAD)" --out runs/power_breakdown.rst
 
 # EARLY SIGN-OFF AND FLOORPLAN CHECK OF THE PLACED LEVELS
 early: lane-place top-place

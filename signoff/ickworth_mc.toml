@@ -2,6 +2,9 @@ include = "signoff/ickworth_mc.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+workload = "+test=workload +mb_pace=540"
+
 [files]
 synth = "build/ickworth_mc/synth/synth.v"
 def = "build/ickworth_mc/final.def"
@@ -141,6 +144,16 @@ scheme = "static"
 from = ["u_cfg_regs.pll_en", "u_cfg_regs.pll_div"]
 to = ["u_pll.EN", "u_pll.DIVR", "u_pll.DIVF", "u_pll.DIVQ"]
 reason = "the ring node writes the dividers only while EN is 0 and sets EN four ring cycles after them, so the PLL samples settled values"
+
+# POWER
+# The decoder's operating point, one macroblock every 540 cycles, measured
+# from the first syntax word taken to the last write response, so that the
+# ring programming before the traffic is left out. `-D workload="+test=workload"`
+# gives the throughput workload.
+[power]
+workload = "$workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 
 # HAND-OFF VIEWS
 [[rebuilt]]

@@ -119,9 +119,18 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# The top counts each lane at this run's power, so it must be the subsystem's workload
+# The top counts each lane at this run's power, so it must be the subsystem's
+# workload: all of it as lane 0 takes it, at the operating point of one
+# macroblock every 540 cycles, measured from the first block descriptor taken
+# to the last pixel word taken. `-D workload="+test=workload"` gives the
+# throughput workload.
+[vars]
+workload = "+test=workload +case=lane_workload_paced"
+
 [power]
-workload = "test=workload"
+workload = "$workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"
 
 # HAND-OFF VIEWS
 [[rebuilt]]
