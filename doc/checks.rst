@@ -398,6 +398,74 @@ its DONE, and a ring reset alone clears it. With the frozen ``cfg_regs`` from be
 change both runs fail, at ``STATUS 0015, expected 0115`` and ``STATUS 0014, expected
 0110``.
 
+Paced workload and power
+------------------------
+
+Sign-off's power check at both levels reads a paced workload, which stands outside the
+twelve bench runs of each level because sign-off allows no more. ``make bench-paced``
+runs both on the RTL in the simulator, and CI runs it. A run passes only with exit 0 and
+``BENCH PASS`` as its last line (``scripts/bench_run.py``, whose tests show a crash after
+the pass line and a missing pass line failing).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Plusargs
+     - What it adds
+   * - top
+     - ``+test=workload +mb_pace=540``
+     - The syntax source offers the header of macroblock n no earlier than n x 540 cycles
+       after macroblock 0's, and nothing before the start is written. An assertion on
+       the syntax port counts the headers taken and fails one offered early. Every check
+       of the workload run applies, the 540-cycle limit included, and the run prints
+       ``FIGURE paced_mb_cycles`` in place of ``FIGURE mb_cycles``.
+   * - lane
+     - ``+test=workload +case=lane_workload_paced``
+     - The 240 macroblocks of the workload as lane 0 takes them, at 540 cycles a
+       macroblock (``make cases`` writes the case from the model).
+
+Both workload runs, paced or not, print the power window as ``FIGURE traffic_start_ns``
+and ``FIGURE traffic_end_ns``: from the first syntax word taken to the last write
+response at the top, and from the first block descriptor taken to the last pixel word
+taken in the lane. The power check's ``from_ns`` and ``to_ns`` name them, so power-on,
+the ring register checks and the picture's programming (22.9 us at the top) are left out.
+Up to release 1.4.1 the power check had no window and took the whole throughput run,
+which at the top spent 6% of its 397.4 us before the first syntax word.
+
+The paced runs take about 130,000 cycles (970 us), 2.5 times the top's throughput run
+and 7 times the lane's. On the RTL each takes about a second in the simulator. In
+sign-off's power check the netlist run took 79 s at the top and 123 s in the lane,
+against 68 s and 101 s for the throughput runs.
+
+The pacing check was seen to fail on two scratch copies of the bench: one releasing
+each macroblock a cycle early (``macroblock 1 offered 539 cycles after macroblock 0,
+under 1 x 540``) and one with the pacing taken out (``macroblock 1 offered 7 cycles after
+macroblock 0``). Without ``+mb_pace`` every run prints what it printed in release 1.4.1,
+apart from the two window figures in the workload runs, in the simulator and in
+sign-off's Verilator runs, which were compared line by line for all 24 runs.
+
+The paced run passes the 540-cycle limit with 201 cycles to spare (129,399 cycles
+against 129,600), because the last macroblock drains for about 340 cycles after its
+header, so a pace of 541 would fail it. The paced task repeats the workload task's span
+and limit, since the bench changed by additions alone, and the two must be kept in step.
+The paced runs are not part of sign-off's gate-level, coverage or mutant checks.
+
+``make power-breakdown`` runs the power check at both levels on both workloads
+(``-D workload="+test=workload"`` for throughput), runs the top bench on both workloads
+with ``tests/activity/activity_probe.sv`` beside it as a second top, and writes the
+record "Power breakdown" with ``scripts/power_breakdown.py``. The probe counts, over the
+same window, each lane's cycles with a block in flight (from its descriptor taken to its
+sixteenth output word taken) and quiet (none in flight and no transfer or request at a
+lane port), each SRAM port's cycles with a read, a write or the enable high, and each
+clock gate's enabled cycles. The script sums sign-off's per-instance power by unit.
+Registers, macros and cells whose names carry a unit go to it, and other logic follows
+the registers that its output reaches, split evenly between their units, or those that
+drive it where it reaches only ports and lanes. It follows the clock tree from each
+clock gate to its registers. It fails on a missing file, an unparsed line, a unit
+outside its list or a probe log without its window, as its tests show on the small
+case in ``tests/cases/power_small``, on a broken instance line and on a missing report.
+
 Four-state reset simulation
 ---------------------------
 
