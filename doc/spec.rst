@@ -1146,6 +1146,167 @@ need an argument beyond the clocking are these:
        holds it. Through the bypassed synchronizer it would clear every core flop and the
        lanes at once, and the lanes' views check their ``rst_n`` as setup and hold.
 
+Power
+-----
+
+Power is sign-off's power check at the typical corner (1.2 V, 25 C), on each level's
+final netlist with extracted parasitics and the activity of a testbench run without
+cell delays, so glitches are left out. Both levels read the paced workload: the top
+bench's ``+test=workload +mb_pace=540``, which offers one macroblock every 540 cycles,
+and the lane bench's ``+test=workload +case=lane_workload_paced``, the same 240
+macroblocks at the same pace as lane 0 takes them. The top counts each lane copy at the
+lane's own run. The window runs from the first syntax word (lane: block descriptor)
+taken to the last write response (lane: pixel word) taken, so power-on and the ring
+programming before the traffic are left out. The checks document gives the runs and
+their cost.
+
+Where the power goes
+~~~~~~~~~~~~~~~~~~~~
+
+The figures are those of the record "Power breakdown", on release 1.4.1's layouts.
+At the operating point the subsystem takes 125.8 mW, against 150.5 mW when the same
+macroblocks come as fast as the subsystem takes them (208 cycles each). Data power falls
+with the pace, the clock does not:
+
+- The clock tree and the registers take 116.9 of the 125.8 mW: 36.6 mW in the clock
+  class and 80.4 mW in the sequential class, which is mostly the registers' clock pins.
+- Registers that hold their value through an enable feedback, with their clock running
+  every cycle, take 12.9 mW in each lane and 11.6 mW at the top, 63.1 mW in all. Their
+  outputs change in 0.4% (lane) and 1.0% (top) of cycles on average.
+- The 17 clock gates of the RTL, all in the lane, stand in front of 2,054 of its 5,098
+  registers (40.3%). Those registers take 1.19 mW, 0.58 uW each, against 4.89 uW for a
+  register with an enable feedback. The top has no clock gate.
+- Each lane has a block in flight in 59.6% to 60.0% of the cycles. In the other 40%
+  it is quiet: no block in flight and no transfer or request at any of its ports. The
+  quiet cycles come as one stretch of about 218 cycles a macroblock.
+- Every SRAM port's enable is high only in a cycle with a read or a write. The
+  caches are enabled in 27.6% of the cycles, the write buffers' ports in 17.8% each and
+  the row store in 0.6%. The eleven macros take 3.2 mW.
+- Leakage is 0.03 mW.
+
+Candidates
+~~~~~~~~~~
+
+The candidates are listed in the order of their estimated saving at the operating
+point. Every saving here is an estimate from the breakdown, not a measured result, and
+the savings overlap: the second candidate saves less after the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 20 50
+
+   * - #
+     - Change
+     - Saving (estimate)
+     - Basis of the estimate
+   * - 1
+     - Clock gates for registers with an enable, inferred by synthesis
+     - 51 mW (41%)
+     - Each gated register falls from 4.89 uW (4.74 uW at the top) to the 0.58 uW of
+       the registers behind the RTL's gates, less one gate of 5.2 uW (a plain register's
+       power) for every 16 registers: 10.5 mW a lane and 9.4 mW at the top.
+   * - 2
+     - A clock gate at each lane's clock root, closed while the lane is idle
+     - 36 mW alone, 19 mW after candidate 1
+     - 40.2% of a lane's clock tree and register power (7.1 + 16.2 mW, less the 1.2 mW
+       already gated), four lanes.
+   * - 3
+     - Larger clock-tree leaves and fewer buffers
+     - 3 to 5 mW
+     - 10% to 15% of the two trees' 34.9 mW. The lane's tree has 1,383 inverters
+       (17,070 um2) for 5,098 registers, the caches and the 176 copies that the flow
+       makes of the RTL's 17 gates, one for every 16 registers. 914 are leaves, whose own
+       power is 0.82 mW.
+   * - 4
+     - SRAM enables high only on an access
+     - none
+     - Already so at every port. Fewer accesses are the only lever, and the macros take
+       3.2 mW.
+   * - 5
+     - Leakage
+     - none
+     - 0.03 mW at the corner that sign-off measures power at, and the kit has one
+       threshold voltage.
+
+The costs of each candidate follow. The clock limits are those of the specification:
+5.1 ns of insertion and 0.7 ns of skew from ``u_pll/CLKOUT`` to every register and SRAM,
+now 2.939 ns and 0.360 ns, with ``clk_out`` within 0.3 ns of the port registers' mean
+and the lane budgets of Lane budgets.
+
+**1. Gates inferred by synthesis.** Synthesis replaces the enable feedback of each group
+of registers that share an enable by one ``sg13g2_slgcp_1`` whose ``SCE`` pin takes
+``scan_en``. The gate cell is on the synthesis script's do-not-use list today and comes
+off it, and the equivalence proofs take synthesis's gating hints.
+
+- Timing: each gate's enable must settle before the gate's clock, which arrives earlier
+  than the registers' by the leaf's latency (about 0.3 ns). The top's setup margin is
+  +0.040 ns, and its worst path (the write master's beat registers) has an enable, so
+  the top's timing must be closed again.
+- Area and utilization: the feedback logic goes, up to one AND-OR gate (about 10 um2)
+  a register, 26,000 um2 in a lane (6% of its cells), and about 2,600 um2 of gates come
+  in. The lane would fall to about 51% and leave the 54.0% to 55.0% band, so the outline
+  is derived again or the band is reviewed.
+- Test: in shift ``scan_en`` forces every gate on, as for the RTL's gates. In capture the
+  gates follow their enables, so the enable logic is tested through them. ``test_mode``
+  does not reach the lane.
+- Clock tree: about 165 gates a lane and 150 at the top become tree nodes, each with its
+  own leaves, and the flow copies each for every 16 of its registers as it does the
+  RTL's gates. The lane's leaves must keep room for a spare flop (seven sinks), and a
+  gate's registers take leaves of their own, so leaf counts rise and part of candidate
+  3 is lost. Insertion grows by the gate's delay (about 0.2 ns), well inside 5.1 ns.
+
+**2. Idle lane gate.** One ``sg13g2_slgcp_1`` stands at the lane's clock root, in the
+lane, ahead of every register and both caches. The lane's ports and pins stay as they
+are.
+
+- Idle: the block queue, window walk, tag store's lookups, read pipe, filter,
+  reconstruction and pixel output hold no block, no miss is outstanding, both fill
+  buffers are empty with every credit returned, the residual FIFO is empty and no pixel
+  word waits. A register ``busy`` holds the OR of these terms, each taken from the unit
+  that owns it.
+- Enable: ``busy | blk_valid | rsd_valid | fill_valid | !rst_n``, with the three valids
+  straight from the lane's pins. The top drives them from its own registers, so a
+  descriptor, a residual row or a fill beat that the top raises at edge k opens the gate
+  for edge k + 1, the edge at which the lane takes it. No cycle is lost or added. A fill
+  beat cannot reach an idle lane, because a miss outstanding keeps it busy, but its
+  valid stays in the enable. The gate runs while ``rst_n`` is low, so the first cycle
+  after reset is the same as today.
+- While the gate is closed every register holds its value, and an idle lane's outputs
+  are those it would hold with the clock running: ``blk_ready`` and ``rsd_ready`` high,
+  no request, no credit pulse. This holds only if no register changes in an idle cycle,
+  which the power job must show first.
+- Timing: the enable reaches the gate at the root, where the clock arrives earlier than
+  at the lane's registers by the lane's own tree (up to 1.8 ns). The valids' input
+  budgets, up to 4.8 ns (``fill_valid``), then leave about 2.4 ns of the 7.26 ns for the
+  OR and the gate's setup.
+- Area: the gate and about ten cells for ``busy`` and the enable.
+- Test: ``SCE`` takes ``scan_en``, so the lane shifts with the gate open. In capture the
+  gate follows ``busy`` and the valids.
+- Hardened views: the lane's LEF does not change. Its Liberty gains the gate's setup arcs
+  from the three valids, and every clock-to-output arc grows by the gate's delay, about
+  0.2 ns. The lane's tree is built below the gate, so the lane's internal latency, the
+  top's lane taps, the balance behind ``clk_out`` and the lane budgets are derived again.
+- Gating at the top instead, in front of each lane's clock pin, would gate the same
+  registers. It needs a new lane output for ``busy`` and four gates in the top's tree
+  whose enables come from the lanes' outputs. We keep the gate in the lane.
+
+**3. Clock-tree leaves.** The lane takes seven sinks a leaf and the top eight.
+
+- Timing: larger leaves have slower edges and longer leaf wires, so skew and the hold
+  margins at the caches (+0.16 ns against the flow's 0.1 ns) shrink.
+- Area: fewer leaf inverters, about 4,000 um2 a lane at twelve sinks a leaf.
+- Test: none.
+- Clock tree: a spare flop must still find a leaf with room beside it (the lane's seven
+  sinks were chosen for that). Insertion and skew stay inside 5.1 ns and 0.7 ns, and the
+  lane budgets and ``clk_out`` follow the new latencies.
+
+**4. SRAM enables.** Nothing to change. A read that the lane discards would be the next
+place to look, and none is known.
+
+**5. Leakage.** Nothing to change at this corner.
+
+The plan had a review by a reviewer who had no part in it (review cases 52 and on).
+
 RTL freeze
 ----------
 
