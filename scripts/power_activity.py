@@ -9,7 +9,12 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-PROBE = ROOT / "tests" / "activity" / "activity_probe.sv"
+ACTIVITY = ROOT / "tests" / "activity"
+# Design file, probe and the counts that a complete log holds, for each bench
+BENCHES = {
+    "top": ("design.json", "activity_probe.sv", 4, 11, 68),
+    "lane": ("designs/mc_lane.json", "lane_probe.sv", 1, 2, 17),
+}
 CELL_MODELS = ROOT / "tests" / "fourstate"
 PASS_LINE = "BENCH PASS"
 
@@ -21,7 +26,7 @@ SRAM_MODELS = [
     "RM_IHPSG13_2P_256x32_c2_bm_bist.v",
 ]
 
-WINDOW = re.compile(r"ACTIVITY window cycles (\d+) responses (\d+)$")
+WINDOW = re.compile(r"ACTIVITY window cycles (\d+) (?:responses|words) (\d+)$")
 LANE = re.compile(r"ACTIVITY lane (\S+) in_flight (\d+) quiet (\d+) quiet_periods (\d+) wake_traffic (\d+)$")
 SRAM = re.compile(r"ACTIVITY sram (\S+) read (\d+) write (\d+) enable (\d+)$")
 GATE = re.compile(r"ACTIVITY gate (\S+) enable (\d+)$")
@@ -32,8 +37,9 @@ def fail(message):
     sys.exit(1)
 
 
-def file_list():
-    design = json.loads((ROOT / "design.json").read_text())
+def file_list(bench):
+    design_file, probe, *_ = BENCHES[bench]
+    design = json.loads((ROOT / design_file).read_text())
     pdk_root = os.environ.get("PDK_ROOT")
     if not pdk_root:
         fail("PDK_ROOT is not set")
@@ -42,16 +48,17 @@ def file_list():
     files += [CELL_MODELS / "sg13g2_mux2_2.sv", CELL_MODELS / "sg13g2_slgcp_1.sv"]
     # The PLL's simulation model takes the place of its stub
     files += [ROOT / name for name in design["files"] if not name.endswith("/mc_pll.sv")]
-    files += [ROOT / "tb" / "mc_pll_model.sv"]
+    if bench == "top":
+        files += [ROOT / "tb" / "mc_pll_model.sv"]
     files += [ROOT / name for name in design["bench"]["files"]]
-    files += [PROBE]
+    files += [ACTIVITY / "activity_counters.sv", ACTIVITY / probe]
     for path in files:
         if not path.is_file():
             fail(f"missing {path}")
     return ["+define+FUNCTIONAL"] + [str(path) for path in files]
 
 
-def parse(text):
+def parse(text, bench):
     result = {"window": None, "lanes": {}, "srams": {}, "gates": {}}
     for line in text.splitlines():
         if not line.startswith("ACTIVITY"):
@@ -76,18 +83,21 @@ def parse(text):
         fail(f"unparsed line: {line}")
     if result["window"] is None or result["window"]["cycles"] <= 0:
         fail("no traffic window in the log")
-    if len(result["lanes"]) != 4 or len(result["srams"]) != 11 or len(result["gates"]) != 68:
-        fail(f"{len(result['lanes'])} lanes, {len(result['srams'])} SRAM ports and {len(result['gates'])} clock gates "
-             "in the log, expected 4, 11 and 68")
+    expected = BENCHES[bench][2:]
+    found = (len(result["lanes"]), len(result["srams"]), len(result["gates"]))
+    if found != expected:
+        fail(f"{found[0]} lanes, {found[1]} SRAM ports and {found[2]} clock gates in the log, expected "
+             f"{expected[0]}, {expected[1]} and {expected[2]}")
     return result
 
 
 def main():
     parser = argparse.ArgumentParser(description="Counts of lane traffic, SRAM accesses and clock gate enables "
-                                     "over the traffic window of a top bench run.")
+                                     "over the traffic window of a bench run.")
     parser.add_argument("--simulator", required=True,
                         help="simulator command; the file list and the plusargs are added at its end")
     parser.add_argument("--name", required=True, help="run name, for the folder and the result")
+    parser.add_argument("--bench", choices=sorted(BENCHES), default="top")
     parser.add_argument("--plusargs", default="+test=workload")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "power")
     parser.add_argument("--log", type=Path, help="parse this log instead of running the simulator")
@@ -102,7 +112,7 @@ def main():
         text = args.log.read_text()
     else:
         list_path = out / f"activity_{args.name}.f"
-        list_path.write_text("\n".join(file_list()) + "\n")
+        list_path.write_text("\n".join(file_list(args.bench)) + "\n")
         command = shlex.split(args.simulator) + ["-f", str(list_path)] + shlex.split(args.plusargs)
         print(" ".join(command))
         log_path = out / f"activity_{args.name}.log"
@@ -118,7 +128,8 @@ def main():
         if run.returncode != 0 or PASS_LINE not in text.splitlines():
             fail(f"the bench run did not pass (exit {run.returncode}), log in {log_path}")
 
-    result = parse(text)
+    result = parse(text, args.bench)
+    result["bench"] = args.bench
     result["plusargs"] = args.plusargs
     result_path = out / f"activity_{args.name}.json"
     result_path.write_text(json.dumps(result, indent=1) + "\n")

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import hashlib
 import json
 import re
 import sys
@@ -352,6 +353,52 @@ def register_kinds(netlist, gated, rows):
     return kinds
 
 
+def clock_tree(netlist, rows, libraries):
+    """Count, area, leaves and power of the tree builder's cells."""
+    areas = {}
+    for path in libraries:
+        for match in re.finditer(r"\bcell\s*\(\s*\"?([\w$]+)\"?\s*\)\s*\{\s*area\s*:\s*([\d.]+)", read_text(path)):
+            areas[match[1]] = float(match[2])
+    cells = [name for name in netlist.components if name.startswith("clkbuf_")]
+    missing = [name for name in cells if netlist.components[name] not in areas or name not in rows]
+    if missing:
+        fail(f"clock tree cell {missing[0]} has no area or no power")
+    leaves = [name for name in cells if name.startswith("clkbuf_leaf_")]
+    area = sum(areas[netlist.components[name]] for name in cells)
+    return (len(cells), round(area), len(leaves), 1e3 * sum(rows[name][0] for name in cells),
+            1e3 * sum(rows[name][1] for name in cells), 1e3 * sum(rows[name][0] for name in leaves))
+
+
+ACTIVITY_LINE = re.compile(r'^set "::so::activity\((.+)\.(CLK|Q)\)" \{(\S+) (\S+)\}$')
+
+
+def enable_changes(netlist, run):
+    """Mean and median share of cycles in which a register with an enable
+    changes its output, from the toggle rates that the power check annotated."""
+    rates = {}
+    clock = None
+    for line in read_text(Path(run) / "activity" / "activity.tcl").splitlines():
+        match = ACTIVITY_LINE.match(line)
+        if not match:
+            continue
+        name = match[1].replace("\\", "")
+        if not re.search(r"\$_S?DFFE_", name) or name.startswith("spare_"):
+            continue
+        try:
+            rate = float(match[3])
+        except ValueError:
+            fail(f"{run}: unparsed activity line {line[:80]}")
+        if match[2] == "CLK":
+            clock = max(clock or 0.0, rate)
+        else:
+            rates[name] = rate
+    if not rates or not clock:
+        fail(f"{run}: no activity of registers with an enable in activity/activity.tcl")
+    # A clock pin toggles twice a cycle
+    shares = sorted(2.0 * rate / clock for rate in rates.values())
+    return sum(shares) / len(shares), shares[len(shares) // 2]
+
+
 # TABLES
 def table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
@@ -374,7 +421,10 @@ def main():
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--run", action="append", default=[], metavar="LEVEL:WORKLOAD=DIR",
                         help="a sign-off output folder with the power check (LEVEL mc_lane or ickworth_mc)")
-    parser.add_argument("--activity", action="append", default=[], metavar="WORKLOAD=JSON")
+    parser.add_argument("--activity", action="append", default=[], metavar="[lane:]WORKLOAD=JSON",
+                        help="the activity probe's counts of the top bench, or with lane: of the lane bench")
+    parser.add_argument("--expect-sha256", action="append", default=[], metavar="LEVEL=HEX",
+                        help="fail unless the level's DEF has this SHA-256")
     parser.add_argument("--commit", default="", help="commit whose layouts the runs read, for the header")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -391,11 +441,26 @@ def main():
             if (level, workload) not in runs:
                 fail(f"no run for {level} on {workload}")
     activity = {}
+    lane_activity = {}
     for entry in args.activity:
         name, _, path = entry.partition("=")
-        activity[name] = json.loads(read_text(path))
-    if set(activity) != set(workloads):
-        fail(f"activity for {sorted(activity)}, runs for {workloads}")
+        if name.startswith("lane:"):
+            lane_activity[name[len("lane:"):]] = json.loads(read_text(path))
+        else:
+            activity[name] = json.loads(read_text(path))
+    if set(activity) != set(workloads) or not set(lane_activity) <= set(workloads):
+        fail(f"activity for {sorted(activity)} and lane:{sorted(lane_activity)}, runs for {workloads}")
+
+    digests = {}
+    for level, def_path in (("mc_lane", args.lane_def), ("ickworth_mc", args.top_def)):
+        read_text(def_path)
+        digests[level] = hashlib.sha256(Path(def_path).read_bytes()).hexdigest()
+    for entry in args.expect_sha256:
+        level, _, digest = entry.partition("=")
+        if level not in digests:
+            fail(f"unparsed --expect-sha256 {entry}")
+        if digests[level] != digest:
+            fail(f"{level}: the DEF's SHA-256 is {digests[level]}, not {digest}")
 
     reports = {key: read_report(run) for key, run in runs.items()}
 
@@ -403,6 +468,8 @@ def main():
     unit_tables = []
     lane_rows = {}
     gate_tables = {}
+    trees = {}
+    changes = {}
     for level, def_path in (("mc_lane", args.lane_def), ("ickworth_mc", args.top_def)):
         netlist = Netlist(def_path, power_libraries(runs[(level, workloads[0])]))
         shares = attribute(level, netlist)
@@ -431,6 +498,8 @@ def main():
         gated = clock_gates(netlist)
         first_rows = read_instances(runs[(level, workloads[0])])
         gate_tables[level] = (gated, register_kinds(netlist, gated, first_rows))
+        trees[level] = clock_tree(netlist, first_rows, power_libraries(runs[(level, workloads[0])]))
+        changes[level] = enable_changes(netlist, runs[(level, workloads[0])])
 
     # CLASSES
     # The top's figures count each lane copy as a macro at the power that the
@@ -466,7 +535,8 @@ def main():
     header_text = ("Power breakdown\n===============\n\n"
                    f"Generated by ``scripts/power_breakdown.py`` (``make power-breakdown``){layouts}, from sign-off's "
                    "power check at the typical corner and the activity probe's counts of the top testbench on the "
-                   "RTL. Do not edit.\n\n")
+                   "RTL. Do not edit.\n\n"
+                   + "".join(f"- ``{level}`` DEF SHA-256 {digest}\n" for level, digest in digests.items()) + "\n")
     out = [header_text + "Power by class\n--------------\n\n" + table(header, rows) + "\n" + runs_text + "\n"
            + "\n".join(notes) + "\n"]
     out += unit_tables
@@ -488,6 +558,19 @@ def main():
                    f"fill or row with none in flight, {workload}"]
     windows = ", ".join(f"{workload} {activity[workload]['window']['cycles']} cycles" for workload in workloads)
     out.append("Lane activity\n-------------\n\n" + f"Windows: {windows}.\n\n" + table(header, rows))
+    if lane_activity:
+        rows = []
+        for workload in workloads:
+            if workload not in lane_activity:
+                continue
+            counts = lane_activity[workload]
+            cycles = counts["window"]["cycles"]
+            figures = counts["lanes"]["u_lane0"]
+            rows.append([workload, str(cycles), percent(figures["in_flight"], cycles), percent(figures["quiet"], cycles),
+                         str(figures["quiet_periods"]), str(figures["wake_traffic"])])
+        out.append("The lane bench's run, whose power the top counts for each lane copy, over its own window:\n\n"
+                   + table(["workload", "window cycles", "in flight", "quiet", "quiet periods",
+                            "fill or row with none in flight"], rows))
 
     header = ["SRAM port"]
     for workload in workloads:
@@ -525,7 +608,18 @@ def main():
                     + [f"{kinds[kind][0]} ({kinds[kind][1]:.2f} mW)" for kind in REGISTER_KINDS]
                     + [percent(kinds["behind a clock gate"][0], counted)])
     out.append(f"Registers by clock\n------------------\n\nCounts of each level's registers, with their power "
-               f"on {workloads[0]}. The share leaves the spare flops out.\n\n" + table(header, rows))
+               f"on {workloads[0]}. The share leaves the spare flops out.\n\n" + table(header, rows)
+               + "\n" + "\n".join(f"- ``{level}``: the outputs of the registers with an enable change in "
+                                   f"{100.0 * changes[level][0]:.2f}% of cycles on average (median "
+                                   f"{100.0 * changes[level][1]:.3f}%), from the {workloads[0]} run's activity."
+                                   for level in UNITS) + "\n")
+
+    header = ["level", "cells", "area (um2)", "leaves", "internal (mW)", "switching (mW)", "leaves' internal (mW)"]
+    rows = [[level] + [str(value) for value in trees[level][:3]] + [f"{value:.3f}" for value in trees[level][3:]]
+            for level in UNITS]
+    out.append(f"Clock tree\n----------\n\nThe tree builder's cells (``clkbuf_*``) of each level, with their power "
+               f"on {workloads[0]}. A net's switching power counts at its driver, so it takes the sinks' clock "
+               "pins in.\n\n" + table(header, rows))
 
     Path(args.out).write_text("\n".join(out))
     print(f"wrote {args.out}")

@@ -1,3 +1,4 @@
+import hashlib
 import importlib.util
 import shutil
 import subprocess
@@ -24,11 +25,11 @@ def activity(tmp_path, log):
     return run(ACTIVITY, "--simulator", "none", "--name", "small", "--log", log, "--out", tmp_path)
 
 
-def breakdown(tmp_path, run_folder, activity_json):
+def breakdown(tmp_path, run_folder, activity_json, *extra):
     out = tmp_path / "breakdown.rst"
     code, output = run(BREAKDOWN, "--lane-def", CASE / "small.def", "--top-def", CASE / "small.def",
                        "--run", f"mc_lane:paced={run_folder}", "--run", f"ickworth_mc:paced={run_folder}",
-                       "--activity", f"paced={activity_json}", "--out", out)
+                       "--activity", f"paced={activity_json}", *extra, "--out", out)
     return code, output, out.read_text() if out.is_file() else ""
 
 
@@ -63,6 +64,26 @@ def test_small_case_is_broken_down(tmp_path):
     assert "u_rsd_fifo.gen_row[0].u_gate  1" in text
     # The lanes' 28 mW come out of the top's figures
     assert row(text, "ickworth_mc (own)")[4] == "17.00"
+    assert "change in 1.00% of cycles" in text
+    assert row(text, "mc_lane", "Clock tree")[1:4] == ["2", "10", "0"]
+    digest = hashlib.sha256((CASE / "small.def").read_bytes()).hexdigest()
+    assert f"``mc_lane`` DEF SHA-256 {digest}" in text
+
+
+def test_lane_bench_activity_is_tabled(tmp_path):
+    activity(tmp_path, CASE / "activity.log")
+    code, output, text = breakdown(tmp_path, CASE / "run", tmp_path / "activity_small.json",
+                                   "--activity", f"lane:paced={tmp_path / 'activity_small.json'}")
+    assert code == 0, output
+    assert row(text, "paced", "The lane bench's run")[1:3] == ["1000", "50.0%"]
+
+
+def test_other_layout_fails(tmp_path):
+    activity(tmp_path, CASE / "activity.log")
+    code, output, _ = breakdown(tmp_path, CASE / "run", tmp_path / "activity_small.json",
+                                "--expect-sha256", "mc_lane=" + "0" * 64)
+    assert code == 1
+    assert "SHA-256" in output
 
 
 def test_unparsed_instance_line_fails(tmp_path):

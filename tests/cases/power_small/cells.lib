@@ -1,5 +1,6 @@
 library (small) {
   cell (buf) {
+    area : 5.0;
     pin (A) { direction : input; }
     pin (X) { direction : output; function : "A"; }
   }

@@ -7,6 +7,7 @@ HERE = Path(__file__).resolve().parent
 
 LIBERTY = """library (small) {
   cell (buf) {
+    area : 5.0;
     pin (A) { direction : input; }
     pin (X) { direction : output; function : "A"; }
   }
@@ -33,7 +34,7 @@ LIBERTY = """library (small) {
 # Cell, and power in mW (internal, switching, leakage), of each instance
 INSTANCES = [
     ("u_tag_store.hit_reg", "dff", 2, 0, 0),
-    ("u_win_walk.step_reg", "dff", 3, 0, 0),
+    ("u_win_walk.step_reg$_DFFE_PN0P_", "dff", 3, 0, 0),
     ("u_rsd_fifo.gen_row[0].row_reg", "dff", 1, 0, 0),
     ("u_rsd_fifo.gen_row[0].u_gate.u_cell", "icg", 1, 0, 0),
     ("clkbuf_0_clk", "buf", 4, 0, 0),
@@ -44,13 +45,13 @@ INSTANCES = [
 
 NETS = [
     ("clk", [("PIN", "clk"), ("clkbuf_0_clk", "A")]),
-    ("core_clk", [("clkbuf_0_clk", "X"), ("u_tag_store.hit_reg", "CLK"), ("u_win_walk.step_reg", "CLK"),
+    ("core_clk", [("clkbuf_0_clk", "X"), ("u_tag_store.hit_reg", "CLK"), ("u_win_walk.step_reg$_DFFE_PN0P_", "CLK"),
                   ("u_rsd_fifo.gen_row[0].u_gate.u_cell", "CLK")] + [(f"u_lane{lane}", "clk") for lane in range(4)]),
     ("gated", [("u_rsd_fifo.gen_row[0].u_gate.u_cell", "GCLK"), ("clkbuf_1_gated", "A")]),
     ("gated_leaf", [("clkbuf_1_gated", "X"), ("u_rsd_fifo.gen_row[0].row_reg", "CLK")]),
     ("data", [("PIN", "data"), ("_10_", "A")]),
     ("shared", [("_10_", "X"), ("u_tag_store.hit_reg", "D"), ("_11_", "A")]),
-    ("step", [("_11_", "X"), ("u_win_walk.step_reg", "D"), ("u_rsd_fifo.gen_row[0].row_reg", "D")]),
+    ("step", [("_11_", "X"), ("u_win_walk.step_reg$_DFFE_PN0P_", "D"), ("u_rsd_fifo.gen_row[0].row_reg", "D")]),
 ]
 
 FIGURES = {"power_mw": 45.0, "internal_power_mw": 36.0, "switching_power_mw": 9.0, "leakage_power_mw": 0.0,
@@ -112,6 +113,8 @@ FILES = {
     "small.def": def_text(),
     "run/report.json": report_text(),
     "run/power/instances.tsv": instances_text(),
+    "run/activity/activity.tcl": ('set "::so::activity(u_win_walk.step_reg\\$_DFFE_PN0P_.CLK)" {2e+08 0.5}\n'
+                                  'set "::so::activity(u_win_walk.step_reg\\$_DFFE_PN0P_.Q)" {1e+06 0.5}\n'),
     "run/power/power.tcl": 'set ::so::libs [list "tests/cases/power_small/cells.lib"]\n',
     "activity.log": activity_text(),
 }

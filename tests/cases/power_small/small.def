@@ -3,7 +3,7 @@ DESIGN small ;
 UNITS DISTANCE MICRONS 1000 ;
 COMPONENTS 12 ;
     - u_tag_store.hit_reg dff + PLACED ( 0 0 ) N ;
-    - u_win_walk.step_reg dff + PLACED ( 0 0 ) N ;
+    - u_win_walk.step_reg$_DFFE_PN0P_ dff + PLACED ( 0 0 ) N ;
     - u_rsd_fifo.gen_row\[0\].row_reg dff + PLACED ( 0 0 ) N ;
     - u_rsd_fifo.gen_row\[0\].u_gate.u_cell icg + PLACED ( 0 0 ) N ;
     - clkbuf_0_clk buf + PLACED ( 0 0 ) N ;
@@ -21,11 +21,11 @@ PINS 2 ;
 END PINS
 NETS 7 ;
     - clk ( PIN clk ) ( clkbuf_0_clk A ) + USE SIGNAL ;
-    - core_clk ( clkbuf_0_clk X ) ( u_tag_store.hit_reg CLK ) ( u_win_walk.step_reg CLK ) ( u_rsd_fifo.gen_row\[0\].u_gate.u_cell CLK ) ( u_lane0 clk ) ( u_lane1 clk ) ( u_lane2 clk ) ( u_lane3 clk ) + USE SIGNAL ;
+    - core_clk ( clkbuf_0_clk X ) ( u_tag_store.hit_reg CLK ) ( u_win_walk.step_reg$_DFFE_PN0P_ CLK ) ( u_rsd_fifo.gen_row\[0\].u_gate.u_cell CLK ) ( u_lane0 clk ) ( u_lane1 clk ) ( u_lane2 clk ) ( u_lane3 clk ) + USE SIGNAL ;
     - gated ( u_rsd_fifo.gen_row\[0\].u_gate.u_cell GCLK ) ( clkbuf_1_gated A ) + USE SIGNAL ;
     - gated_leaf ( clkbuf_1_gated X ) ( u_rsd_fifo.gen_row\[0\].row_reg CLK ) + USE SIGNAL ;
     - data ( PIN data ) ( _10_ A ) + USE SIGNAL ;
     - shared ( _10_ X ) ( u_tag_store.hit_reg D ) ( _11_ A ) + USE SIGNAL ;
-    - step ( _11_ X ) ( u_win_walk.step_reg D ) ( u_rsd_fifo.gen_row\[0\].row_reg D ) + USE SIGNAL ;
+    - step ( _11_ X ) ( u_win_walk.step_reg$_DFFE_PN0P_ D ) ( u_rsd_fifo.gen_row\[0\].row_reg D ) + USE SIGNAL ;
 END NETS
 END DESIGN
