@@ -135,8 +135,9 @@ PACED_TOP_SIM = $(BENCH_SIM) --top tb -f
 PACED_LANE_SIM = $(BENCH_SIM) --top lane_tb -f
 
 # POWER ACTIVITY
-# The top testbench with the activity probe beside it as a second top.
+# Each testbench with its activity probe beside it as a second top.
 POWER_ACTIVITY_SIM = $(POPPY) sim --threads 1 --timescale 1ns/1ps --seed 1 --top tb --top activity_probe
+LANE_ACTIVITY_SIM = $(POPPY) sim --threads 1 --timescale 1ns/1ps --seed 1 --top lane_tb --top lane_probe
 
 # TOOLS PRESENT
 .PHONY: tools-present
