@@ -40,11 +40,14 @@ bench-paced:
 
 # POWER BREAKDOWN
 # Sign-off's power check at both levels on both workloads, on the routed
-# levels in build/, and the probe's counts of the top testbench on the RTL,
+# levels in build/, and the probes' counts of both testbenches on the RTL,
 # turned into the tables of runs/power_breakdown.rst. The paced workload is
-# the configurations' own; the throughput one is set here.
+# the configurations' own; the throughput one is set here. The tables describe
+# release 1.4.1's layouts, so the DEFs must be those.
 POWER_OUT ?= build/power
 THROUGHPUT = -D workload="+test=workload"
+POWER_LANE_DEF_SHA256 ?= 024b972d86623e03f176445318c03e4738e750ce4f6ab6ee87758f6277c46fe6
+POWER_TOP_DEF_SHA256 ?= e05ee02e5f3469c8138ca898bfd38f2ce0e95ac73edc106dd8aabad63a76ae97
 
 power-breakdown:
 	$(SIGNOFF) run signoff/mc_lane.toml --only power -j $(SIGNOFF_JOBS) --out $(POWER_OUT)/mc_lane_paced
@@ -56,11 +59,18 @@ power-breakdown:
 	  --plusargs "+test=workload +mb_pace=540"
 	$(PYTHON) scripts/power_activity.py --simulator "$(POWER_ACTIVITY_SIM)" --out $(POWER_OUT) --name throughput \
 	  --plusargs "+test=workload"
+	$(PYTHON) scripts/power_activity.py --bench lane --simulator "$(LANE_ACTIVITY_SIM)" --out $(POWER_OUT) \
+	  --name lane_paced --plusargs "+test=workload +case=lane_workload_paced"
+	$(PYTHON) scripts/power_activity.py --bench lane --simulator "$(LANE_ACTIVITY_SIM)" --out $(POWER_OUT) \
+	  --name lane_throughput --plusargs "+test=workload"
 	$(PYTHON) scripts/power_breakdown.py --lane-def build/mc_lane/final.def --top-def build/ickworth_mc/final.def \
+	  --expect-sha256 mc_lane=$(POWER_LANE_DEF_SHA256) --expect-sha256 ickworth_mc=$(POWER_TOP_DEF_SHA256) \
 	  --run mc_lane:paced=$(POWER_OUT)/mc_lane_paced --run mc_lane:throughput=$(POWER_OUT)/mc_lane_throughput \
 	  --run ickworth_mc:paced=$(POWER_OUT)/ickworth_mc_paced \
 	  --run ickworth_mc:throughput=$(POWER_OUT)/ickworth_mc_throughput \
 	  --activity paced=$(POWER_OUT)/activity_paced.json --activity throughput=$(POWER_OUT)/activity_throughput.json \
+	  --activity lane:paced=$(POWER_OUT)/activity_lane_paced.json \
+	  --activity lane:throughput=$(POWER_OUT)/activity_lane_throughput.json \
 	  --commit "$$(git rev-parse --short HEAD)" --out runs/power_breakdown.rst
 
 # EARLY SIGN-OFF AND FLOORPLAN CHECK OF THE PLACED LEVELS
