@@ -286,6 +286,12 @@ def read_report(run):
     if "total" not in items:
         fail(f"{run}: no total item in the power check")
     figures["run"] = items["total"]
+    # A block's power that the check takes from the block's own run
+    figures["counted"] = {}
+    for note in power.get("notes", []):
+        match = re.fullmatch(r"each (\w+) counts with the ([\d.]+) mW of its own run", note)
+        if match:
+            figures["counted"][match[1]] = float(match[2])
     return figures
 
 
@@ -517,7 +523,15 @@ def main():
                             ("power_mw", 3), ("macro_power_mw", 3)):
             top[name] -= sum(values[index] for values in copies.values())
         counted = [copies[name][3] for name in LANES]
-        if max(counted) == 0.0:
+        if "mc_lane" in top["counted"]:
+            # The check adds each copy's run to the total and the macros, not to the instances
+            value = top["counted"]["mc_lane"]
+            top["power_mw"] -= len(LANES) * value
+            top["macro_power_mw"] -= len(LANES) * value
+            notes.append(f"- On {workload} the top's run counted each lane copy at its own run's {value:.2f} mW, "
+                         f"against {lane['power_mw']:.2f} mW from the lane's run here; the top's own row leaves "
+                         "them out.")
+        elif max(counted) == 0.0:
             notes.append(f"- On {workload} the top's run counted the lanes at 0 mW, since the lane's run was no "
                          "sign-off: the subsystem row adds four times the lane's run.")
         else:

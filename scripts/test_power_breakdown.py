@@ -1,4 +1,5 @@
 import hashlib
+import json
 import importlib.util
 import shutil
 import subprocess
@@ -122,3 +123,19 @@ def test_activity_without_window_fails(tmp_path):
     code, output = activity(tmp_path, log)
     assert code == 1
     assert "no traffic window" in output
+
+
+def test_lanes_counted_from_their_own_run_come_out(tmp_path):
+    folder = tmp_path / "run"
+    shutil.copytree(CASE / "run", folder)
+    report = json.loads((folder / "report.json").read_text())
+    report["checks"]["power"]["notes"] = ["each mc_lane counts with the 7.00 mW of its own run"]
+    (folder / "report.json").write_text(json.dumps(report))
+    table = folder / "power" / "instances.tsv"
+    table.write_text("\n".join(line if not line.startswith("u_lane") else "\t".join(line.split("\t")[:2] + ["0.0"] * 4)
+                               for line in table.read_text().splitlines()) + "\n")
+    activity(tmp_path, CASE / "activity.log")
+    code, output, text = breakdown(tmp_path, folder, tmp_path / "activity_small.json")
+    assert code == 0, output
+    assert row(text, "ickworth_mc (own)")[4] == "17.00"
+    assert "counted each lane copy at its own run's 7.00 mW" in text
