@@ -13,7 +13,10 @@ against the requirements by a reviewer who had no part in them (cases 29 to 34).
 lane floorplan of release 1.2, with the caches turned at the side edges, had the same
 review (cases 35 to 37), and so had the outline of release 1.3, derived again for that
 plan (cases 38 to 43). The spare-cell plan and the plan for metal-only changes of
-release 1.4 were reviewed before the first such change ran (cases 44 to 51). Each row names the test or run that shows the fix holds.
+release 1.4 were reviewed before the first such change ran (cases 44 to 51). The power
+plan of release 1.4.2 was reviewed before it was final (cases 52 to 63). None of its
+candidates is built yet, so their rows name the test or run that the power job must
+show. Each other row names the test or run that shows the fix holds.
 
 .. list-table::
    :header-rows: 1
@@ -438,3 +441,107 @@ release 1.4 were reviewed before the first such change ran (cases 44 to 51). Eac
      - low
      - The share is counted on the layouts with spares, by a stated rule: 3.4% and 3.3%.
      - Specification, Spare cells.
+   * - 52
+     - Reset released while the idle gate is closed. ``busy`` reset to 0 and the top's
+       valids are 0 in reset, so the first edge after reset never reached the lane, its
+       ready registers stayed low and the dispatcher found no lane: every lane hung after
+       every core reset and every loss of lock.
+     - high
+     - ``busy`` resets to 1, so the first edge always reaches the lane and ``busy`` then
+       falls by itself (specification, Power).
+     - Power job: a lane bench reset released with no valid for three cycles or more, then
+       its check that ``blk_ready`` is low only while the lane holds a block; the top's
+       ``core_reset`` and ``start_in_reset`` runs, a reset in an idle stretch, and the
+       paced workload.
+   * - 53
+     - A lane woken for one edge only. ``busy`` registered the units' present state, so
+       after a descriptor taken at edge k + 1 it was still 0 and edge k + 2 was gated. An
+       uncoded block waited for the lane's next descriptor, and the last one of a picture
+       never gave its words.
+     - high
+     - ``busy`` takes the units' next state, so a transfer at an edge keeps the gate open
+       from the next edge.
+     - Power job: one uncoded descriptor into an idle lane with no later traffic, giving
+       its 16 words in the interface's first-word time; a lane assertion that a port
+       transfer at an edge opens the gate for the next edge; the paced workload.
+   * - 54
+     - ``u_fill_write.write_slot`` toggles at every edge. After an odd-length gated
+       stretch the caches' slot phase was inverted, every fill word and credit moved by a
+       cycle, and the lane bench, which counts slots from edge parity, failed.
+     - high
+     - ``write_slot`` runs on a branch of its own behind a gate whose enable is tied high,
+       at the gated tree's depth. ``row_assemble``, which loads the caches' outputs at every
+       edge, holds only if a macro keeps its output while not enabled.
+     - Power job: the lane bench unchanged on the gated RTL and netlist; an assertion that
+       ``write_slot`` is the parity of edges since reset; an assertion that no gated
+       register changes in a cycle with the gate closed.
+   * - 55
+     - The lane's pre-clock-tree script copies every clock gate for each group of 16
+       sinks, which would make 256 copies of the root gate at leaf level and leave the
+       tree above them running, taking the idle gate's saving from 36 to about 19 mW.
+     - high
+     - The root gate is left out of the script by name, and the tree is built below it.
+     - Power job: 176 gate copies plus one root gate on the routed lane DEF, and the
+       breakdown's lane clock-tree row on the paced run.
+   * - 56
+     - The idle gate's enable margin was given as 2.4 ns without the clock's lead at the
+       root. With the lane's 1.5 ns and the gate's 0.2 ns it is 0.76 ns for
+       ``fill_valid`` and 0.96 ns for ``blk_valid``, of which the gate's setup takes up
+       to 0.26 ns, and a missed enable would lose a transfer silently.
+     - medium
+     - The plan gives the margins from measured latencies and lowers the two budgets if
+       the lane cannot close with them.
+     - Power job: sign-off's clock-gating checks at the root gate, func, slow and fast,
+       and the budget check on every lane copy.
+   * - 57
+     - Twelve sinks a leaf break the kit's fanout limit of 8, which the clock scripts hold,
+       and take away the room for a spare flop (case 45). At eight the lane saves 114 of
+       914 leaves, about 0.4 mW, not 3 to 5 mW.
+     - medium
+     - The candidate is limited to eight sinks with that estimate, and we keep seven for
+       the spare flops.
+     - None: the leaves stay as they are.
+   * - 58
+     - Candidate 1 listed no clock or view cost, though about half of a lane's sinks move
+       by a gate's delay. In release 1.4 a 0.04 ns shift of the lane's mean latency took
+       the top's setup from +0.446 to +0.043 ns.
+     - medium
+     - The plan lists the new views, lane latency, taps, ``clk_out`` balance and lane
+       budgets for it.
+     - Power job: the flat clock check, the lane budget check and flat timing.
+   * - 59
+     - The idle gate's estimate came from the top's run (40.2% quiet), but the subsystem's
+       figure counts four times the lane bench's run, whose quiet share was not measured.
+     - medium
+     - The lane bench's paced run gets its own probe: 24.8% quiet in 358 stretches. The
+       plan gives both estimates.
+     - The record "Power breakdown", lane bench table (``make power-breakdown``).
+   * - 60
+     - A later figure could not be tied to its layouts: the record named only the commit
+       at run time, and release 1.4.1's DEF hashes were committed nowhere.
+     - medium
+     - The record's header gives each DEF's SHA-256, and ``make power-breakdown`` fails
+       unless they are release 1.4.1's, which the Makefile names.
+     - ``scripts/test_power_breakdown.py``: a foreign DEF fails; the record's header.
+   * - 61
+     - The idle gate's saving after candidate 1 kept the newly gated registers' power,
+       which is as idle as the rest. It is about 17 mW, not 19.
+     - low
+     - Corrected. The order of the candidates stands.
+     - None (arithmetic).
+   * - 62
+     - Candidate 1's gates were counted at 16 registers each and 2,600 um2. The flow's
+       copies give 11.7 registers a gate, so about 225 gates, 6,940 um2 and 1.17 mW a lane,
+       and 10.2 mW saved a lane. The 0.58 uW a register comes from gates open in at most
+       4.1% of cycles.
+     - low
+     - Corrected. The enable duty of each group is not measured, since synthesis makes
+       the groups, and the plan says those registers will keep more of their clock.
+     - Power job: the enable duty of each inferred gate, from the paced run.
+   * - 63
+     - Figures in the plan (the enable registers' change rate, the leaves and the clock
+       cells) stood in no record, and the Liberty note of the idle gate left out the arc
+       from ``rst_n``.
+     - low
+     - The record now holds them, and the plan names the ``rst_n`` arc.
+     - The record "Power breakdown"; the lane's views in the power job.

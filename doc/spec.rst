@@ -1172,16 +1172,23 @@ with the pace, the clock does not:
   class and 80.4 mW in the sequential class, which is mostly the registers' clock pins.
 - Registers that hold their value through an enable feedback, with their clock running
   every cycle, take 12.9 mW in each lane and 11.6 mW at the top, 63.1 mW in all. Their
-  outputs change in 0.4% (lane) and 1.0% (top) of cycles on average.
+  outputs change in 0.40% (lane) and 1.01% (top) of cycles on average.
 - The 17 clock gates of the RTL, all in the lane, stand in front of 2,054 of its 5,098
   registers (40.3%). Those registers take 1.19 mW, 0.58 uW each, against 4.89 uW for a
-  register with an enable feedback. The top has no clock gate.
-- Each lane has a block in flight in 59.6% to 60.0% of the cycles. In the other 40%
-  it is quiet: no block in flight and no transfer or request at any of its ports. The
-  quiet cycles come as one stretch of about 218 cycles a macroblock.
+  register with an enable feedback. Their gates are open in 0.1% to 4.1% of the cycles.
+  The top has no clock gate.
+- At the top each lane has a block in flight in 59.6% to 60.0% of the cycles. In the
+  other 40% it is quiet: no block in flight and no transfer or request at any of its
+  ports, in one stretch of about 218 cycles a macroblock. In the lane bench's paced run,
+  whose power the top counts for every copy, lane 0 is quiet in 24.8% of the cycles, in
+  358 stretches of about 90 cycles, because that bench sends the lane's blocks evenly
+  spaced where the dispatcher sends them in bursts.
 - Every SRAM port's enable is high only in a cycle with a read or a write. The
   caches are enabled in 27.6% of the cycles, the write buffers' ports in 17.8% each and
   the row store in 0.6%. The eleven macros take 3.2 mW.
+- The lane's clock tree has 1,383 cells (17,070 um2), 914 of them leaves, for the
+  registers, the caches and the 176 copies that the flow makes of the RTL's 17 gates. The
+  two trees take 34.9 mW, most of it in driving their wires and the sinks' clock pins.
 - Leakage is 0.03 mW.
 
 Candidates
@@ -1201,22 +1208,25 @@ the savings overlap: the second candidate saves less after the first.
      - Basis of the estimate
    * - 1
      - Clock gates for registers with an enable, inferred by synthesis
-     - 51 mW (41%)
+     - 50 mW (40%)
      - Each gated register falls from 4.89 uW (4.74 uW at the top) to the 0.58 uW of
        the registers behind the RTL's gates, less one gate of 5.2 uW (a plain register's
-       power) for every 16 registers: 10.5 mW a lane and 9.4 mW at the top.
+       power) for every 11.7 registers, as the flow copies the RTL's gates: 10.2 mW a
+       lane and 9.1 mW at the top. The registers loaded on every cache read or
+       write-buffer access (12% to 18% of cycles) will keep more of their clock than the
+       0.58 uW assumes.
    * - 2
      - A clock gate at each lane's clock root, closed while the lane is idle
-     - 36 mW alone, 19 mW after candidate 1
-     - 40.2% of a lane's clock tree and register power (7.1 + 16.2 mW, less the 1.2 mW
-       already gated), four lanes.
+     - 36 mW alone and 17 mW after candidate 1 at the top's traffic; 22 mW and 10 mW in
+       the figure that sign-off reports
+     - The quiet share (40.2% at the top, 24.8% in the lane bench's run) of a lane's clock
+       tree and register power (7.1 + 16.2 mW, less the 1.2 mW already gated), four
+       lanes. After candidate 1 the registers' part is 2.1 mW plus 1.2 mW of gates.
    * - 3
-     - Larger clock-tree leaves and fewer buffers
-     - 3 to 5 mW
-     - 10% to 15% of the two trees' 34.9 mW. The lane's tree has 1,383 inverters
-       (17,070 um2) for 5,098 registers, the caches and the 176 copies that the flow
-       makes of the RTL's 17 gates, one for every 16 registers. 914 are leaves, whose own
-       power is 0.82 mW.
+     - Eight sinks a lane clock leaf in place of seven
+     - 0.4 mW
+     - 114 of the lane's 914 leaves go. The kit's Liberty sets a fanout limit of 8, which
+       the clock scripts hold, so larger leaves are not open.
    * - 4
      - SRAM enables high only on an access
      - none
@@ -1243,17 +1253,20 @@ off it, and the equivalence proofs take synthesis's gating hints.
   +0.040 ns, and its worst path (the write master's beat registers) has an enable, so
   the top's timing must be closed again.
 - Area and utilization: the feedback logic goes, up to one AND-OR gate (about 10 um2)
-  a register, 26,000 um2 in a lane (6% of its cells), and about 2,600 um2 of gates come
-  in. The lane would fall to about 51% and leave the 54.0% to 55.0% band, so the outline
-  is derived again or the band is reviewed.
+  a register, 26,000 um2 in a lane (6% of its cells), and about 225 gates (6,940 um2)
+  come in. The lane would fall to about 51.4% and leave the 54.0% to 55.0% band, so the
+  outline is derived again or the band is reviewed.
 - Test: in shift ``scan_en`` forces every gate on, as for the RTL's gates. In capture the
   gates follow their enables, so the enable logic is tested through them. ``test_mode``
   does not reach the lane.
-- Clock tree: about 165 gates a lane and 150 at the top become tree nodes, each with its
-  own leaves, and the flow copies each for every 16 of its registers as it does the
-  RTL's gates. The lane's leaves must keep room for a spare flop (seven sinks), and a
-  gate's registers take leaves of their own, so leaf counts rise and part of candidate
-  3 is lost. Insertion grows by the gate's delay (about 0.2 ns), well inside 5.1 ns.
+- Clock tree: the new gates become tree nodes, each with its own leaves, and the flow
+  copies each for every 16 of its registers as it does the RTL's gates. About half of
+  a lane's sinks then arrive later by the gate's delay (about 0.2 ns), which is well
+  inside 5.1 ns of insertion but moves the lane's mean latency. In release 1.4 a shift
+  of 0.04 ns in that mean moved the top's lane taps and took the top's setup from
+  +0.446 to +0.043 ns. The lane's views, its latency, the top's taps, the balance behind
+  ``clk_out`` and the lane budgets are therefore derived again. The lane's leaves must
+  keep room for a spare flop (seven sinks).
 
 **2. Idle lane gate.** One ``sg13g2_slgcp_1`` stands at the lane's clock root, in the
 lane, ahead of every register and both caches. The lane's ports and pins stay as they
@@ -1262,50 +1275,70 @@ are.
 - Idle: the block queue, window walk, tag store's lookups, read pipe, filter,
   reconstruction and pixel output hold no block, no miss is outstanding, both fill
   buffers are empty with every credit returned, the residual FIFO is empty and no pixel
-  word waits. A register ``busy`` holds the OR of these terms, each taken from the unit
-  that owns it.
+  word waits.
+- A register ``busy`` holds the OR of these terms, taken from each unit's next state
+  (the block queue's next count, for example), so that a transfer at edge k keeps the
+  gate open from edge k + 1 on. Taken from the present state, ``busy`` would lag by a
+  cycle, and an uncoded block taken into an idle lane would wait for the lane's next
+  descriptor. ``busy`` resets to 1, so the first edge after reset always reaches the lane
+  and sets its ready registers, and ``busy`` then falls by itself.
 - Enable: ``busy | blk_valid | rsd_valid | fill_valid | !rst_n``, with the three valids
   straight from the lane's pins. The top drives them from its own registers, so a
-  descriptor, a residual row or a fill beat that the top raises at edge k opens the gate
-  for edge k + 1, the edge at which the lane takes it. No cycle is lost or added. A fill
-  beat cannot reach an idle lane, because a miss outstanding keeps it busy, but its
-  valid stays in the enable. The gate runs while ``rst_n`` is low, so the first cycle
-  after reset is the same as today.
-- While the gate is closed every register holds its value, and an idle lane's outputs
+  descriptor, a residual row or a fill beat that the top raises after edge k opens the
+  gate for edge k + 1, the edge at which the lane takes it. No cycle is lost or added. A
+  fill beat cannot reach an idle lane, because a miss outstanding keeps it busy, but its
+  valid stays in the enable. Lanes have no write-response channel.
+- While the gate is closed every register holds its value, so an idle lane's outputs
   are those it would hold with the clock running: ``blk_ready`` and ``rsd_ready`` high,
-  no request, no credit pulse. This holds only if no register changes in an idle cycle,
-  which the power job must show first.
+  no request, no credit pulse. This holds only where no register changes in an idle
+  cycle. ``u_fill_write.write_slot`` does: it toggles at every edge and sets the caches'
+  read and write slots, so it moves to a branch of its own behind a gate whose enable is
+  tied high, at the gated tree's depth. ``row_assemble`` loads the caches' outputs at
+  every edge, which holds only if a macro keeps its output while not enabled. The power
+  job must show both, and that no other register changes in an idle cycle.
 - Timing: the enable reaches the gate at the root, where the clock arrives earlier than
-  at the lane's registers by the lane's own tree (up to 1.8 ns). The valids' input
-  budgets, up to 4.8 ns (``fill_valid``), then leave about 2.4 ns of the 7.26 ns for the
-  OR and the gate's setup.
-- Area: the gate and about ten cells for ``busy`` and the enable.
-- Test: ``SCE`` takes ``scan_en``, so the lane shifts with the gate open. In capture the
-  gate follows ``busy`` and the valids.
-- Hardened views: the lane's LEF does not change. Its Liberty gains the gate's setup arcs
-  from the three valids, and every clock-to-output arc grows by the gate's delay, about
-  0.2 ns. The lane's tree is built below the gate, so the lane's internal latency, the
-  top's lane taps, the balance behind ``clk_out`` and the lane budgets are derived again.
+  at the lane's registers by the lane's own tree (1.5 ns in release 1.4, plus the gate's
+  0.2 ns). Against input budgets of 4.8 ns (``fill_valid``), 4.6 ns (``blk_valid``), 3.8 ns
+  (``rst_n``) and 3.1 ns (``rsd_valid``) this leaves about 0.76, 0.96, 1.76 and 2.46 ns for
+  the OR, the wire and the gate's setup (0.09 to 0.26 ns at the slow corner). A missed
+  enable would lose a transfer without a trace, since the ready outputs stay high, so the
+  gate's clock-gating checks must pass in sign-off's timing at both corners, and the
+  ``fill_valid`` and ``blk_valid`` budgets come down if they do not. Hold at the enable is
+  safe: the gate's clock leads the launching registers' by 1 ns or more.
+- Area: the gate, the branch for ``write_slot`` and about ten cells for ``busy`` and the
+  enable.
+- Test: ``SCE`` takes ``scan_en``, so the lane shifts with the gate open. ``busy`` is a scan
+  register, so capture can open the gate.
+- Clock tree: the lane's pre-clock-tree script copies every ``sg13g2_slgcp_1`` for each
+  group of 16 sinks. The root gate is left out of it by name, since 256 copies at leaf
+  level would leave the tree above them running while the lane is idle and take the
+  saving to about 19 mW. The lane's tree is built below the one gate.
+- Hardened views: the lane's LEF does not change, since its pins are fixed in their
+  table. Its Liberty gains the gate's setup arcs from the three valids and ``rst_n``, and
+  every clock-to-output arc grows by the gate's delay, about 0.2 ns. The lane's internal
+  latency, the top's lane taps, the balance behind ``clk_out`` and the lane budgets are
+  derived again.
 - Gating at the top instead, in front of each lane's clock pin, would gate the same
   registers. It needs a new lane output for ``busy`` and four gates in the top's tree
   whose enables come from the lanes' outputs. We keep the gate in the lane.
 
-**3. Clock-tree leaves.** The lane takes seven sinks a leaf and the top eight.
-
-- Timing: larger leaves have slower edges and longer leaf wires, so skew and the hold
-  margins at the caches (+0.16 ns against the flow's 0.1 ns) shrink.
-- Area: fewer leaf inverters, about 4,000 um2 a lane at twelve sinks a leaf.
-- Test: none.
-- Clock tree: a spare flop must still find a leaf with room beside it (the lane's seven
-  sinks were chosen for that). Insertion and skew stay inside 5.1 ns and 0.7 ns, and the
-  lane budgets and ``clk_out`` follow the new latencies.
+**3. Clock-tree leaves.** The lane takes seven sinks a leaf, one under the limit, so that
+a spare flop can join any leaf (review case 45). Eight sinks would save about 0.4 mW and
+take that room away, so we leave the leaves as they are. Fewer gate copies would save
+more: each of the lane's 176 copies is a sink clocked every cycle.
 
 **4. SRAM enables.** Nothing to change. A read that the lane discards would be the next
 place to look, and none is known.
 
 **5. Leakage.** Nothing to change at this corner.
 
-The plan had a review by a reviewer who had no part in it (review cases 52 and on).
+Comparing a later figure with this one holds only where the workload, the window, the
+corner and the lane bench's traffic are the same. The record's header gives the SHA-256
+of each DEF that it read, and ``make power-breakdown`` fails on other layouts. Since the
+top counts every lane copy at the lane bench's run, a saving that depends on idle cycles
+shows there at the lane bench's quiet share (24.8%), not at the top's (40.2%).
+
+The plan had a review by a reviewer who had no part in it (review cases 52 to 63).
 
 RTL freeze
 ----------
