@@ -156,15 +156,15 @@ figures below are the drop below the straps.
      - Sum (3%)
      - Runs
    * - ``VDD``
-     - 0.198%
-     - 0.553% (6.64 mV)
-     - 0.752%
-     - release 1.3, IR split
+     - 0.204%
+     - 0.546% (6.56 mV)
+     - 0.751%
+     - release 1.4.2, IR split, at the paced workload's power
    * - ``VSS``
-     - 0.168%
-     - 0.596% (7.15 mV)
-     - 0.764%
-     - release 1.3, IR split
+     - 0.205%
+     - 0.423% (5.07 mV)
+     - 0.627%
+     - release 1.4.2, IR split, at the paced workload's power
    * - ``VDDA``, ``VSSA`` at 8 mA (2%)
      -
      - 0.029% (0.351 mV)
@@ -822,11 +822,13 @@ take up to eight, and a new top flop must find a leaf with room (review case 45)
 Open and estimated items
 ------------------------
 
-- Both levels are signed off at this release (SIGNOFF PASS, record Release 1.4.1), and
+- Both levels are signed off at this release (SIGNOFF PASS, record Release 1.4.2), and
   the pending list is empty. The items below stay open.
 - The lanes' timing views carry no power. The top's power check adds each lane's power
-  from the lane's own sign-off on its share of the workload, so the subsystem's
-  149.6 mW is the sum of two runs, not one simulation of the whole.
+  from the lane's own sign-off on the paced workload, so the subsystem's 125.8 mW at
+  one macroblock every 540 cycles (typical corner) is the sum of two runs, not one
+  simulation of the whole. The lane bench idles a lane less than the top's traffic
+  does (specification, Power).
 - Global routing of the top after the clock tree leaves 254 tracks over capacity along
   the strip, most of them at the write buffers' junction, and detailed routing clears
   them (record Release 1.4).

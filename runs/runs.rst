@@ -588,6 +588,18 @@ area over free row area.
      - not run (metal-only); 0 cells moved, 392 nets rerouted
      - 0
      - release 1.4's, 9 spare gates and 1 spare flop used
+   * - release-1.4.2
+     - d8747cf
+     - both
+     - ``make signoff`` from a clean checkout with ``--record`` and the lock check, exit 0;
+       SIGNOFF PASS at both levels with the frozen check, every own check passes;
+       ``make handoff`` 44 files; power on the paced workload, 125.8 mW
+     - as release-1.4.1
+     - 0
+     - as release-1.4.1
+     - not run (layouts of release 1.4.1, byte for byte)
+     - 0
+     - as release-1.4.1
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
@@ -595,4 +607,4 @@ placement to routing, its second pass, Top sign-off, Clean sign-off, Floorplan a
 Lane and top at 54%, Release 1.0, Lane floorplan from its data flow, Top junction, Release 1.1, Lane caches at
 the side edges, Release 1.2, Outline for the side-cache lane, Release 1.3, Pins fixed
 from release 1.3, Lane hold margin at the caches, Release 1.4, START_LOST by a
-metal-only change and Release 1.4.1).
+metal-only change, Release 1.4.1 and Release 1.4.2).

@@ -19,56 +19,58 @@ and a record of each run that decided something.
 ## Targets and results
 
 Figures come from the runs named in the last column, each recorded in `runs/`. The
-routed figures come from `make signoff` from a clean checkout of commit b75b14a, tagged
-`v1.4.1` (record "Release 1.4.1"). Its lane is release 1.4's, byte for byte in its DEF,
-and its top is release 1.4's routed top changed in the metal layers alone. CI
-(`make ci`) last ran green from a fresh clone with an empty HOME on `v1.4` and on
-`v1.4.1`.
+routed figures come from `make signoff` from a clean checkout of commit d8747cf
+(record "Release 1.4.2"), whose layouts are release 1.4.1's, byte for byte in both
+DEFs. Its lane is release 1.4's, and its top is release 1.4's routed top changed in the
+metal layers alone. Power is at the decoder's operating point, one macroblock every 540
+cycles, from 1.4.2 on. CI (`make ci`) last ran green from a fresh clone with an empty
+HOME on `v1.4` and on `v1.4.1`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Macroblock rate (bench workload, 60-cycle read latency) | 540 cycles | 208 cycles | release 1.4.1, `bench` |
-| Coverage, lines and branches | 90% | 100% / 100% lane, 100% / 99.7% top | release 1.4.1, `coverage` |
-| Mutants caught, all / control, lane | 85% / 70% | 86.7% / 80% (lane bench) | release 1.4.1, `mutants` |
-| Mutants caught, all / control, top | 85% / 70% | 86.7% / 85% | release 1.4.1, `mutants` |
-| Die | 4,660,000 um2, 3:2 | 2642.40 x 1746.36 um, 4,614,582 um2 (1.513) | release 1.4.1, floorplan check |
-| Lane | 900,000 um2 | 630.72 x 1409.94 um, 889,277 um2 | release 1.4.1, `goals` |
-| Utilization, synthesized cells over free rows | 54.0% to 55.0% | lane 54.2%, top 54.8% (with spares 56.6% and 57.4%) | release 1.4.1, floorplan check |
+| Macroblock rate (bench workload, 60-cycle read latency) | 540 cycles | 208 cycles; paced run 539 | release 1.4.2, `bench`; `make bench-paced` |
+| Coverage, lines and branches | 90% | 100% / 100% lane, 100% / 99.7% top | release 1.4.2, `coverage` |
+| Mutants caught, all / control, lane | 85% / 70% | 86.7% / 80% (lane bench) | release 1.4.2, `mutants` |
+| Mutants caught, all / control, top | 85% / 70% | 86.7% / 85% | release 1.4.2, `mutants` |
+| Die | 4,660,000 um2, 3:2 | 2642.40 x 1746.36 um, 4,614,582 um2 (1.513) | release 1.4.2, floorplan check |
+| Lane | 900,000 um2 | 630.72 x 1409.94 um, 889,277 um2 | release 1.4.2, `goals` |
+| Utilization, synthesized cells over free rows | 54.0% to 55.0% | lane 54.2%, top 54.8% (with spares 56.6% and 57.4%) | release 1.4.2, floorplan check |
 | Spare cells, share of the level's other standard cells | 2% to 4% | lane 3.4% (76 groups), top 3.3% (51 groups) | release 1.4, specification, Spare cells |
-| Channels between lanes | <= 40 um | 39.84 um | release 1.4.1, floorplan check |
-| Lane setup / hold, func, worst corner | >= 0 | +0.165 / +0.124 ns | release 1.4.1 |
-| Lane setup / hold, shift, worst corner | >= 0 | +29.72 / +0.124 ns | release 1.4.1 |
+| Channels between lanes | <= 40 um | 39.84 um | release 1.4.2, floorplan check |
+| Lane setup / hold, func, worst corner | >= 0 | +0.165 / +0.124 ns | release 1.4.2 |
+| Lane setup / hold, shift, worst corner | >= 0 | +29.72 / +0.124 ns | release 1.4.2 |
 | Lane hold at the caches' inputs, fast | >= 0.1 ns (flow margin) | +0.16 ns | release 1.4, own timing query |
-| Top setup / hold, func, worst corner | >= 0 | +0.040 / +0.105 ns | release 1.4.1 |
-| Top setup / hold, shift, worst corner | >= 0 | +4.958 / +0.083 ns | release 1.4.1 |
-| Lane budgets at every pin of every copy, both modes and corners | within | least margin 0.289 ns (max, `u_lane0/rst_n`), 0.127 ns (min, `u_lane2/pix_data[40]`) | release 1.4.1, own check |
-| Flat setup / hold across both levels, func | >= 0 | +0.029 / +0.052 ns | release 1.4.1, own check |
-| Flat setup / hold across both levels, shift | >= 0 | +4.957 / +0.068 ns | release 1.4.1, own check |
-| Clock insertion from `u_pll/CLKOUT`, both levels, slow | 5.1 ns | 2.939 ns | release 1.4.1, own check |
-| Clock skew, both levels, slow / fast | 0.7 ns | 0.360 / 0.185 ns | release 1.4.1, own check |
-| `clk_out` against the port registers' mean, slow / fast | 0.3 ns | +0.022 / +0.002 ns | release 1.4.1, own check |
-| DRC, LVS, antennas, lane and top | none | 0, clean, 0 | release 1.4.1 |
-| Static IR, lane / top / sum (VDD) | 1% / 2% / 3% | 0.209% / 0.548% / 0.758% | release 1.4.1, IR split |
-| Static IR, lane / top / sum (VSS) | 1% / 2% / 3% | 0.212% / 0.526% / 0.738% | release 1.4.1, IR split |
-| VDDA drop at 8 mA | 2% | 0.029% (0.351 mV) | release 1.4.1, own check |
-| Power on the workload, top plus four lanes (sum of two runs) | none | 149.6 mW (30.37 + 4 x 29.81) | release 1.4.1, `power` |
-| Scan chains, every chain shifted on the final netlists | intact, in order | 4 lane and 16 top chains pass | release 1.4.1, own check |
-| Control outputs after reset, four states | none unknown | none, RTL and netlist | release 1.4.1, own check |
-| Equivalence with the RTL | proved | lane (placed) and top (synthesized) proved; the changed top's final netlist proved equal to the changed RTL; final netlists equal to `files.synth` | release 1.4.1, `lane-equivalence`, `top-equivalence`, `top-eco-equivalence`, `equiv` |
-| Metal-only change against the base | base layers, ports, pins, outline kept | frozen PASS: 0 cells added, removed, resized or moved, 392 nets rerouted; 9 spare gates and 1 spare flop used | release 1.4.1, `frozen`, ECO report |
-| Pins against the committed tables | equal | 473 lane and 595 top pins equal | release 1.4.1, own check |
+| Top setup / hold, func, worst corner | >= 0 | +0.040 / +0.105 ns | release 1.4.2 |
+| Top setup / hold, shift, worst corner | >= 0 | +4.958 / +0.083 ns | release 1.4.2 |
+| Lane budgets at every pin of every copy, both modes and corners | within | least margin 0.289 ns (max, `u_lane0/rst_n`), 0.127 ns (min, `u_lane2/pix_data[40]`) | release 1.4.2, own check |
+| Flat setup / hold across both levels, func | >= 0 | +0.029 / +0.052 ns | release 1.4.2, own check |
+| Flat setup / hold across both levels, shift | >= 0 | +4.957 / +0.068 ns | release 1.4.2, own check |
+| Clock insertion from `u_pll/CLKOUT`, both levels, slow | 5.1 ns | 2.939 ns | release 1.4.2, own check |
+| Clock skew, both levels, slow / fast | 0.7 ns | 0.360 / 0.185 ns | release 1.4.2, own check |
+| `clk_out` against the port registers' mean, slow / fast | 0.3 ns | +0.022 / +0.002 ns | release 1.4.2, own check |
+| DRC, LVS, antennas, lane and top | none | 0, clean, 0 | release 1.4.2 |
+| Static IR, lane / top / sum (VDD) | 1% / 2% / 3% | 0.204% / 0.546% / 0.751% | release 1.4.2, IR split |
+| Static IR, lane / top / sum (VSS) | 1% / 2% / 3% | 0.205% / 0.423% / 0.627% | release 1.4.2, IR split |
+| VDDA drop at 8 mA | 2% | 0.029% (0.351 mV) | release 1.4.2, own check |
+| Power at the operating point, one macroblock every 540 cycles, top plus four lanes (sum of two runs, typical corner) | none | 125.8 mW (24.42 + 4 x 25.35); throughput workload 150.5 mW (31.20 + 4 x 29.82) | release 1.4.2, `power`; throughput: record "Power breakdown" |
+| Scan chains, every chain shifted on the final netlists | intact, in order | 4 lane and 16 top chains pass | release 1.4.2, own check |
+| Control outputs after reset, four states | none unknown | none, RTL and netlist | release 1.4.2, own check |
+| Equivalence with the RTL | proved | lane (placed) and top (synthesized) proved; the changed top's final netlist proved equal to the changed RTL; final netlists equal to `files.synth` | release 1.4.2, `lane-equivalence`, `top-equivalence`, `top-eco-equivalence`, `equiv` |
+| Metal-only change against the base | base layers, ports, pins, outline kept | frozen PASS: 0 cells added, removed, resized or moved, 392 nets rerouted; 9 spare gates and 1 spare flop used | release 1.4.2, `frozen`, ECO report |
+| Pins against the committed tables | equal | 473 lane and 595 top pins equal | release 1.4.2, own check |
 | Global route before detailed routing | no overflow | lane 0; top 254 tracks over after the clock tree (open) | release 1.4 |
 | Flow's timing against sign-off's, same layout | within 0.01 ns | equal | record "Lane and top at 54%" |
 
 ## Status
 
-Both levels are **signed off** in release 1.4.1: `make signoff` from a clean checkout of
-`v1.4.1` ended in SIGNOFF PASS for `mc_lane` and for `ickworth_mc`, with sign-off's lock
-check run against the locked limits and the record check included, sign-off's frozen
-check holding the changed top to release 1.4's routed top, and every one of the
-project's own checks passing (record "Release 1.4.1"). Release 1.4 (`v1.4`) was signed
-off the same way (record "Release 1.4"). `signoff/pending` is empty. The RTL changed
-once since its freeze, for START_LOST (specification, RTL freeze).
+Both levels are **signed off** in release 1.4.2: `make signoff` from a clean checkout of
+commit d8747cf ended in SIGNOFF PASS for `mc_lane` and for `ickworth_mc`, with sign-off's
+lock check run against the locked limits and the record check included, sign-off's
+frozen check holding the changed top to release 1.4's routed top, and every one of the
+project's own checks passing (record "Release 1.4.2"). Its layouts are release 1.4.1's,
+byte for byte. Releases 1.4.1 and 1.4 were signed off the same way. `signoff/pending` is
+empty. The RTL changed once since its freeze, for START_LOST (specification, RTL
+freeze).
 
 The releases:
 
@@ -81,9 +83,17 @@ The releases:
   DEFs against the release's SHA-256, resynthesizes the changed RTL and maps the patch
   onto the nearest unused spares (`eco/base.mk`, `flow/function_eco.mk`; which tool runs
   each step is in `tools/`).
+- 1.4.2 measures power at the operating point, one macroblock every 540 cycles, at both
+  levels, breaks it down by class, unit and activity, and plans its recovery in the
+  specification (Power), with RTL and layouts of release 1.4.1.
 
 Open, and known weaknesses:
 
+- No change of the power plan is built; its savings are estimates. The lane bench's
+  paced run idles a lane in 24.8% of its cycles against 40.2% at the top, and the
+  subsystem's figure counts four lane runs (review case 59).
+- The paced runs stand outside sign-off's bench, gate-level, coverage and mutant checks,
+  and pass the 540-cycle limit by 201 cycles.
 - The top's setup margin is small: +0.040 ns at the slow corner (`u_axi_wr.beat_low[23]`),
   against +0.446 ns in release 1.3, and flat setup +0.029 ns. The fixed pins moved the
   placement that the chains are stitched on, and the lane's later clock moved the
@@ -124,6 +134,33 @@ Open, and known weaknesses:
 - Static IR is read with every top-level supply pin as an ideal source, and sign-off does
   not check metal density; no metal fill is drawn (see the integration notes).
 
+## Power
+
+Sign-off's power check reads the paced workload at both levels: the decoder's operating
+point of one macroblock every 540 cycles, over the window from the first syntax word to
+the last write response (checks document, Paced workload and power). There the
+subsystem takes 125.8 mW at the typical corner, against 150.5 mW on the throughput
+workload over the same window. The record "Power breakdown" has the tables, generated
+by `make power-breakdown` on release 1.4.1's layouts:
+
+- The clock tree and the registers take 116.9 mW (93%). Registers that hold through an
+  enable feedback, clocked every cycle, take 63.1 mW, although their outputs change in
+  under 1% of cycles. The RTL's 17 clock gates stand in front of 40.3% of a lane's
+  registers, and the top has none.
+- At the top each lane is quiet, with no block in flight and nothing at its ports, in
+  40% of the cycles, one stretch of about 218 cycles a macroblock. In the lane bench's
+  paced run, whose power the top counts for every copy, the lane is quiet in 24.8%.
+- Every SRAM port is enabled only on an access, and the eleven macros take 3.2 mW.
+  Leakage is 0.03 mW.
+
+The specification's Power section orders the changes by estimated saving: clock gates
+inferred by synthesis (about 50 mW), a gate at each lane's clock root while the lane is
+idle (about 36 mW alone at the top's traffic, 22 mW in the figure that sign-off
+reports, and 17 mW or 10 mW after the first), one more sink a clock leaf (0.4 mW, not
+taken), and nothing from SRAM enables or leakage. These are estimates, not results. A
+review by a reviewer with no part in the plan found twelve faults (review cases 52 to
+63), four of them in the idle gate, and the plan carries the fixes.
+
 ## Building and checking
 
 The project needs the sign-off command `signoff` and the synthesis, layout, simulation and
@@ -134,7 +171,9 @@ team's machines. Only a `signoff run` that ends in SIGNOFF PASS signs a level of
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model and script tests, the hand-off checks on their bad cases, design, bench, coverage and mutant checks at both levels, the lane placed, proved equal to its RTL and routed to its views, the top placed and its synthesized netlist proved equal to its RTL, early sign-off of both levels, and the floorplan check |
+| `make ci` | the test command: lock, model and script tests, the hand-off checks on their bad cases, design, bench, coverage and mutant checks at both levels, the paced workload runs, the lane placed, proved equal to its RTL and routed to its views, the top placed and its synthesized netlist proved equal to its RTL, early sign-off of both levels, and the floorplan check |
+| `make bench-paced` | the paced workload runs of both testbenches on the RTL, which the power checks read (in CI) |
+| `make power-breakdown` | after `make signoff`: sign-off's power check on both workloads at both levels and the activity probe's runs, written to `runs/power_breakdown.rst` (about 8 minutes) |
 | `make tools-present` | fails when a tool that `tools/` names is not installed (CI runs it first) |
 | `make cases` | regenerates the test cases from the reference model |
 | `make model` | runs the two protocol models (not in CI; needs the `rumur` package) |
@@ -147,6 +186,19 @@ team's machines. Only a `signoff run` that ends in SIGNOFF PASS signs a level of
 `build/` holds every result and is never committed. Each stage depends on a digest of
 its source files (`scripts/content_stamp.py`), so a checkout laid anew over an old
 `build/` redoes only the stages whose inputs changed.
+
+## Release 1.4.2
+
+Release 1.4.2 moves sign-off's power check at both levels to the paced workload, which
+the top bench gains as `+mb_pace=540` and the lane bench as the case
+`lane_workload_paced`, and measures it over the traffic window that both runs print.
+The subsystem takes 125.8 mW there, against 150.5 mW on the throughput workload. The
+record "Power breakdown" gives the tables, and the specification's Power section the
+candidate changes in order of estimated saving, reviewed by a reviewer who had no part
+in them (review cases 52 to 63). The testbench changed by additions alone. `make
+signoff` with `--record` ran from a clean checkout of commit d8747cf and ended in SIGNOFF
+PASS at both levels with every own check passing and both DEFs equal to release 1.4.1's;
+`make handoff` built 44 files (record "Release 1.4.2").
 
 ## Release 1.4.1
 
