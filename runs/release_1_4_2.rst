@@ -12,6 +12,14 @@ routed top, and every own check passing. ``make handoff`` then built the 44 hand
 files with flat timing passing, and ``make power-breakdown`` wrote the record "Power
 breakdown" from the same build.
 
+The tag ``v1.4.2`` marks commit 0b7d205, which adds this record, the breakdown and the
+reviewed plan to d8747cf. From a fresh clone of it ``make signoff`` with ``--record``
+ended with exit 0 in 36 minutes: SIGNOFF PASS at both levels, every own check passing,
+both DEFs with the SHA-256 below, and ``runs/signoff.csv`` unchanged. ``make handoff``
+built 44 files with flat timing passing, and ``make power-breakdown`` gave the same
+tables as the first run. The commit after the tag changes the breakdown's header only,
+which now names both benches' probes and that build.
+
 The paced workload
 ------------------
 

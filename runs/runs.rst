@@ -600,6 +600,18 @@ area over free row area.
      - not run (layouts of release 1.4.1, byte for byte)
      - 0
      - as release-1.4.1
+   * - release-1.4.2 tag
+     - 0b7d205
+     - both
+     - ``make signoff`` from a clean checkout of ``v1.4.2`` with ``--record`` and the lock
+       check, exit 0, SIGNOFF PASS at both levels, figures and DEFs as release-1.4.2;
+       ``make handoff`` 44 files; ``make power-breakdown`` the same tables
+     - as release-1.4.1
+     - 0
+     - as release-1.4.1
+     - not run
+     - 0
+     - as release-1.4.1
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from

@@ -21,7 +21,7 @@ and a record of each run that decided something.
 Figures come from the runs named in the last column, each recorded in `runs/`. The
 routed figures come from `make signoff` from a clean checkout of commit d8747cf
 (record "Release 1.4.2"), whose layouts are release 1.4.1's, byte for byte in both
-DEFs. Its lane is release 1.4's, and its top is release 1.4's routed top changed in the
+DEFs, and the run at the tag `v1.4.2` (0b7d205) gave the same figures. Its lane is release 1.4's, and its top is release 1.4's routed top changed in the
 metal layers alone. Power is at the decoder's operating point, one macroblock every 540
 cycles, from 1.4.2 on. CI (`make ci`) last ran green from a fresh clone with an empty
 HOME on `v1.4` and on `v1.4.1`.
@@ -64,7 +64,7 @@ HOME on `v1.4` and on `v1.4.1`.
 ## Status
 
 Both levels are **signed off** in release 1.4.2: `make signoff` from a clean checkout of
-commit d8747cf ended in SIGNOFF PASS for `mc_lane` and for `ickworth_mc`, with sign-off's
+commit d8747cf, and again from one of the tag `v1.4.2` (0b7d205), ended in SIGNOFF PASS for `mc_lane` and for `ickworth_mc`, with sign-off's
 lock check run against the locked limits and the record check included, sign-off's
 frozen check holding the changed top to release 1.4's routed top, and every one of the
 project's own checks passing (record "Release 1.4.2"). Its layouts are release 1.4.1's,
@@ -198,7 +198,10 @@ candidate changes in order of estimated saving, reviewed by a reviewer who had n
 in them (review cases 52 to 63). The testbench changed by additions alone. `make
 signoff` with `--record` ran from a clean checkout of commit d8747cf and ended in SIGNOFF
 PASS at both levels with every own check passing and both DEFs equal to release 1.4.1's;
-`make handoff` built 44 files (record "Release 1.4.2").
+`make handoff` built 44 files (record "Release 1.4.2"). The tag `v1.4.2` marks commit
+0b7d205, which adds the documents; from a clean checkout of it `make signoff` again
+ended in SIGNOFF PASS at both levels with the same figures and DEFs, `make handoff`
+built 44 files, and `make power-breakdown` gave the same tables.
 
 ## Release 1.4.1
 
