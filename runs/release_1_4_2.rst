@@ -19,6 +19,8 @@ both DEFs with the SHA-256 below, and ``runs/signoff.csv`` unchanged. ``make han
 built 44 files with flat timing passing, and ``make power-breakdown`` gave the same
 tables as the first run. The commit after the tag changes the breakdown's header only,
 which now names both benches' probes and that build.
+CI passed on the tag from a fresh clone with an empty HOME in 12 minutes, the paced
+runs of both benches among its steps (``BENCH RUN PASS +test=workload +mb_pace=540``).
 
 The paced workload
 ------------------

@@ -24,7 +24,7 @@ routed figures come from `make signoff` from a clean checkout of commit d8747cf
 DEFs, and the run at the tag `v1.4.2` (0b7d205) gave the same figures. Its lane is release 1.4's, and its top is release 1.4's routed top changed in the
 metal layers alone. Power is at the decoder's operating point, one macroblock every 540
 cycles, from 1.4.2 on. CI (`make ci`) last ran green from a fresh clone with an empty
-HOME on `v1.4` and on `v1.4.1`.
+HOME on `v1.4`, `v1.4.1` and `v1.4.2`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
