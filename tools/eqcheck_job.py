@@ -97,7 +97,18 @@ def cut_box_input(text, top, pin_path):
     return text[:found.end()] + text[position - 1:]
 
 
-def job_text(options, netlist_name):
+def needed_keys(hints):
+    """Keys that the synthesis run's hints name as needed by the job, such as
+    clock_gates: as_enables after clock gating."""
+    keys = []
+    for line in hints.read_text().splitlines():
+        found = re.match(r"#\s*the job needs\s+(\w+):\s*(.+?)\s*$", line)
+        if found:
+            keys.append(f"{found.group(1)}: {found.group(2)}")
+    return keys
+
+
+def job_text(options, netlist_name, extra=()):
     lines = [
         "input_paths:",
         f"  - {listed(['in/ref.v', 'in/ref.v.boxes'])}",
@@ -115,6 +126,7 @@ def job_text(options, netlist_name):
     if options.constant:
         pairs = ", ".join(f"{quoted(name)}: {value}" for name, value in (item.split("=") for item in options.constant))
         lines.append(f"constants: {{{pairs}}}")
+    lines += list(extra)
     lines += [
         f"hints: {listed(['in/stages'])}",
         f"threads: {options.threads}",
@@ -203,7 +215,7 @@ def main():
                     text = cut_box_input(text, options.top, pin)
             stage.write_text(text + boxes)
 
-    (work / "job.yaml").write_text(job_text(options, netlist.name))
+    (work / "job.yaml").write_text(job_text(options, netlist.name, needed_keys(inputs / "stages" / "hints.lec")))
     print(f"eqcheck_job: {work / 'job.yaml'}")
 
 

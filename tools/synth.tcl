@@ -1,8 +1,8 @@
-set options [dict merge {liberty {} lef {} blackboxes {} resets {} threads 4} $argv]
+set options [dict merge {liberty {} lef {} blackboxes {} resets {} keep {} gating 0 threads 4} $argv]
 foreach key {top out sdc sources} {
   if {![dict exists $options $key]} {
     error "usage: gatesyn tools/synth.tcl top TOP out DIR sdc FILE sources LIST\
-      \[liberty LIST\] \[lef LIST\] \[blackboxes LIST\] \[resets LIST\] \[threads N\]"
+      \[liberty LIST\] \[lef LIST\] \[blackboxes LIST\] \[resets LIST\] \[keep LIST\] \[gating 0|1\] \[threads N\]"
   }
 }
 set top [dict get $options top]
@@ -19,8 +19,9 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 foreach lef [dict get $options lef] { read_lef $lef }
 
 # Scan flops are swapped in after the floorplan. The rest are the platform's
-# exclusions, plus cells that hold no logic.
-set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+# exclusions, plus cells that hold no logic. The clock gate with a test enable
+# is the only one in use.
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
   sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp sg13g2_dl*}
 
 set_thread_count [dict get $options threads]
@@ -41,7 +42,25 @@ foreach box [dict get $options blackboxes] { lappend blackboxes -blackbox $box }
 read_rtl -top $top {*}$blackboxes {*}[dict get $options sources]
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
 
+# Instanced cells that synthesis would fold, such as a clock gate whose enable
+# is tied high
+if {[llength [dict get $options keep]]} {
+  set_dont_touch [dict get $options keep]
+}
+
+# CLOCK GATING
+# Each group of registers that share an enable gets gates of at most 16
+# registers, the group size that the layout's gate copies keep. Their test
+# enable is tied low here and joined to scan_en with the scan flops.
+set gating [dict get $options gating]
+if {$gating} {
+  set_clock_gating -cells sg13g2_slgcp_1 -max_bits 16
+}
+
 synthesize -stages $out/stages
+if {$gating} {
+  write_hints $out/hints
+}
 
 # RESULTS
 write_netlist $out/synth.v

@@ -55,7 +55,7 @@ lane-netlist: $$(basename $$(LANE_PLACED)).v
 
 # EQCHECK_SWAP=INSTANCE=CELL puts one wrong cell into the checked copy.
 lane-equivalence: $$(basename $$(LANE_PLACED)).v
-	$(PYTHON) tools/eqcheck_job.py --work $(LANE_EQCHECK) --netlist $< --stages $(LANE_BUILD)/synth/stages \
+	$(PYTHON) tools/eqcheck_job.py --work $(LANE_EQCHECK) --netlist $< --stages $(LANE_BUILD)/synth/hints \
 	  --top mc_lane $(foreach lib,$(LANE_EQCHECK_LIBS),--liberty $(lib)) --clock clk --constant scan_en=0 \
 	  --remove-port scan_out --threads $(EQCHECK_THREADS) --wall $(EQCHECK_WALL) $(if $(EQCHECK_SWAP),--swap '$(EQCHECK_SWAP)')
 	$(GATESYN_REFERENCE) --top mc_lane $(foreach lib,$(LANE_EQCHECK_LIBS),--lib $(lib)) --remove-port scan_out \
