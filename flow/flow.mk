@@ -79,7 +79,7 @@ $(eval $(call content_stamp,lane-place,flow/mc_lane/config.mk flow/mc_lane/pins.
 $(eval $(call content_stamp,lane-views,flow/write_views.tcl $(LANE_CONSTRAINTS)))
 
 $(LANE_BUILD)/synth/synth.v: $(STAMPS)/lane-synth.sha
-	$(SYNTHESIZE) top mc_lane out $(LANE_BUILD)/synth sdc constraints/mc_lane.sdc resets rst_n \
+	$(SYNTHESIZE) top mc_lane out $(LANE_BUILD)/synth sdc constraints/mc_lane.sdc resets rst_n gating 1 \
 	  sources "$(RTL_PACKAGE) $(COMMON_RTL) $(LANE_RTL)" \
 	  liberty "$(LANE_CACHE)_slow_1p08V_125C.lib" \
 	  lef "$(SRAM_DIR)/lef/RM_IHPSG13_1P_256x32_c2_bm_bist.lef"

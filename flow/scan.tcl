@@ -63,6 +63,31 @@ proc scan::swap_flops {block} {
   return $swapped
 }
 
+# Synthesis ties the test enable of the clock gates it infers low. Every gate
+# opens in shift, as the RTL's own gates do.
+proc scan::gate_test_enables {block} {
+  set enable [port_net $block scan_en]
+  set joined 0
+  foreach inst [$block getInsts] {
+    set sce [$inst findITerm SCE]
+    if {$sce eq "NULL" || [$inst findITerm SCD] ne "NULL"} continue
+    if {[$sce getNet] eq $enable} continue
+    set old [$sce getNet]
+    if {$old ne "NULL"} { $sce disconnect }
+    $sce connect $enable
+    incr joined
+    if {$old eq "NULL" || [llength [$old getBTerms]]} continue
+    set pins [$old getITerms]
+    if {[llength $pins] != 1} continue
+    set tie [[lindex $pins 0] getInst]
+    if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $old
+    }
+  }
+  return $joined
+}
+
 proc scan::flops {block} {
   lmap inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} continue
