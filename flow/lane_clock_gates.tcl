@@ -19,9 +19,14 @@ proc split_by_place {sinks size} {
     [split_by_place [lrange $sorted $half end] $size]
 }
 
+# The idle gate at the lane's clock root stays one cell, since copies at leaf
+# level would leave the tree above them running while the lane is idle.
+set root_gate u_idle_gate.u_gate.u_cell
+
 set block [ord::get_db_block]
 set gates [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  if {[$inst getName] eq $root_gate} continue
   set inst
 }]
 set copies 0
@@ -63,4 +68,4 @@ detailed_placement
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { $inst setPlacementStatus FIRM }
 }
-puts "clock gates: $copies copies of [llength $gates] gates, at most $group_size registers each"
+puts "clock gates: $copies copies of [llength $gates] gates, at most $group_size registers each, and the root gate [expr {[$block findInst $root_gate] eq "NULL" ? "missing" : "kept whole"}]"

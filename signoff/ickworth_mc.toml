@@ -69,13 +69,6 @@ output_ns = [0.0, 20.0]
 driver = "sg13g2_buf_2"
 load_ff = 15
 
-# The top is release 1.4's routed top changed in the metal layers alone
-# (flow/function_eco.mk), so its cells and places, fill, ports, pin shapes and
-# outline stay those of the base that make rebuilds from the release commit.
-[frozen]
-start = "build/base/src/build/ickworth_mc/final.def"
-keep = ["base_layers", "ports", "pins", "outline"]
-
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
@@ -154,6 +147,12 @@ reason = "the ring node writes the dividers only while EN is 0 and sets EN four 
 workload = "$workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
+
+# Subsystem power at the operating point after clock gating (each lane copy
+# counted at the lane's own run)
+[[goal]]
+figure = "power_mw"
+max = 85
 
 # HAND-OFF VIEWS
 [[rebuilt]]

@@ -132,6 +132,11 @@ workload = "$workload"
 from_ns = "traffic_start_ns"
 to_ns = "traffic_end_ns"
 
+# Lane power on the lane bench's paced run after clock gating
+[[goal]]
+figure = "power_mw"
+max = 17
+
 # HAND-OFF VIEWS
 [[rebuilt]]
 committed = "views/mc_lane.lef"
