@@ -11,7 +11,7 @@ LANE_FINISHED = $(LANE_RESULTS)/6_final.odb
 LANE_FINAL = $(LANE_BUILD)/final.def $(LANE_BUILD)/final.gds
 LANE_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-$(eval $(call content_stamp,lane-cts,flow/lane_clock_gates.tcl flow/post_cts.tcl $(LANE_CONSTRAINTS)))
+$(eval $(call content_stamp,lane-cts,flow/clock_gate_copies.tcl flow/post_cts.tcl $(LANE_CONSTRAINTS)))
 $(eval $(call content_stamp,lane-grt,flow/lane_edge.tcl flow/fastroute.tcl))
 $(eval $(call content_stamp,lane-eco,flow/lane_eco.tcl flow/cut_resistance.tcl))
 $(eval $(call content_stamp,lane-stream,flow/lane_stream.py))

@@ -67,22 +67,32 @@ proc scan::swap_flops {block} {
 # opens in shift, as the RTL's own gates do.
 proc scan::gate_test_enables {block} {
   set enable [port_net $block scan_en]
+  set gates [lmap inst [$block getInsts] {
+    if {[$inst findITerm SCE] eq "NULL" || [$inst findITerm SCD] ne "NULL"} continue
+    set inst
+  }]
   set joined 0
-  foreach inst [$block getInsts] {
-    set sce [$inst findITerm SCE]
-    if {$sce eq "NULL" || [$inst findITerm SCD] ne "NULL"} continue
-    if {[$sce getNet] eq $enable} continue
+  set ties {}
+  foreach gate $gates {
+    set sce [$gate findITerm SCE]
     set old [$sce getNet]
-    if {$old ne "NULL"} { $sce disconnect }
+    if {$old eq $enable} continue
+    if {$old ne "NULL"} {
+      $sce disconnect
+      dict set ties [$old getName] $old
+    }
     $sce connect $enable
     incr joined
-    if {$old eq "NULL" || [llength [$old getBTerms]]} continue
-    set pins [$old getITerms]
-    if {[llength $pins] != 1} continue
+  }
+
+  # A tie cell left without a load goes with its net.
+  dict for {name net} $ties {
+    set pins [$net getITerms]
+    if {[llength [$net getBTerms]] || [llength $pins] != 1} continue
     set tie [[lindex $pins 0] getInst]
     if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
       odb::dbInst_destroy $tie
-      odb::dbNet_destroy $old
+      odb::dbNet_destroy $net
     }
   }
   return $joined

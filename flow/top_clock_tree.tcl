@@ -121,6 +121,15 @@ set reference_buffer [insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of
   -buffer_name clock_reference -net_name clock_reference_net]
 [sta::sta_to_db_inst $reference_buffer] setDoNotTouch 1
 
+# CLOCK GATES
+# Each gate is copied for every group of 16 of its registers, as in the lane.
+# The copies are sinks of the trunk's taps like the registers.
+source [file join [file dirname [info script]] clock_gate_copies.tcl]
+set gate_nets [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  [[$inst findITerm GCLK] getNet] getName
+}]
+
 # SINKS
 # Lanes get a tap each on the trunk. SRAMs and the clk_out port buffer come
 # off the register tree once it is built, so that the tree builder does not
@@ -229,9 +238,10 @@ puts "clock tree: [llength $registers] registers on [llength $::clock_register_t
   [llength $lanes] lane taps, [llength $::clock_detached] pins detached"
 
 # TREE
-# The tree builder works below the register taps and on the ring clock. The
+# The tree builder works below the register taps, on the ring clock and below
+# every clock gate, whose nets it leaves alone unless they are listed. The
 # fanout limit of 8 in the kit's Liberty holds for clock nets too.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -clk_nets [concat [lmap tap $::clock_register_taps { [[[$block findInst $tap] findITerm X] getNet] getName }] \
-    [list [$ring_net getName]]]]
+    [list [$ring_net getName]] $gate_nets]]

@@ -50,7 +50,7 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/spares.tcl
 # arguments)
 export CTS_CLUSTER_SIZE = 7
 export CTS_BUF_DISTANCE = 100
-export PRE_CTS_TCL = $(PROJECT_DIR)/flow/lane_clock_gates.tcl
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_gate_copies.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1

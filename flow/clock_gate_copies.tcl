@@ -1,9 +1,9 @@
-# One clock gate of the filter loads 830 registers across half the lane, and
-# each fill buffer's gate 128 across its width. The kit's only gate drives
-# weakly, and the tree below such a gate was 0.7 ns deep, so the whole tree
-# waited for it. Each gate is copied here for every compact group of at most
-# 16 of its registers, so that the tree reaches every copy as one of its own
-# sinks.
+# One clock gate of the lane's filter loads 830 registers across half the
+# lane, and each fill buffer's gate 128 across its width. The kit's only gate
+# drives weakly, and the tree below such a gate was 0.7 ns deep, so the whole
+# tree waited for it. Each gate is copied here for every compact group of at
+# most 16 of its registers, so that the tree reaches every copy as one of its
+# own sinks. The top's gates are copied the same way.
 set group_size 16
 
 proc split_by_place {sinks size} {
@@ -68,4 +68,5 @@ detailed_placement
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} { $inst setPlacementStatus FIRM }
 }
-puts "clock gates: $copies copies of [llength $gates] gates, at most $group_size registers each, and the root gate [expr {[$block findInst $root_gate] eq "NULL" ? "missing" : "kept whole"}]"
+puts "clock gates: $copies copies of [llength $gates] gates, at most $group_size registers each"
+if {[$block findInst $root_gate] ne "NULL"} { puts "clock gates: $root_gate kept whole" }
