@@ -253,6 +253,38 @@ lane (run lane-outline-1), and the lane's share is 1%. The worst ``VDD`` node is
 east edge, 66.8 um from the last ``VDD`` strap, and the worst ``VSS`` node beside the
 east cache's lower west corner.
 
+Clock gates
+~~~~~~~~~~~
+
+From release 1.5 the lane's clock passes two levels of gates (Ickworth-MC
+specification, Power):
+
+- The ``clk`` pin drives two cells only, placed at the pin: the idle gate
+  ``u_idle_gate.u_gate.u_cell``, whose output ``lane_clk`` clocks every register and
+  both caches, and the slot gate ``u_slot_gate.u_cell``, whose enable is tied high and
+  whose output clocks ``u_fill_write.write_slot`` alone. The tree builder builds the
+  lane's tree below the idle gate, with seven sinks a leaf as before.
+- Synthesis gives each group of registers that share an enable its own gates of at
+  most 16 registers (about 370 gates for 2,550 register bits). Their test enable is
+  joined to ``scan_en`` with the scan flops. The gate-copy step before the tree
+  (``flow/clock_gate_copies.tcl``) splits every gate but the idle gate into copies of
+  at most 16 registers each, placed at their registers' centre, and the tree builder
+  treats each gate or copy as a sink with a tree of its own below it.
+- A register behind an inferred gate sees the clock later than a register with none,
+  by the gate and its own small tree, about 0.3 to 0.4 ns. The tree builder's skew
+  bound of 0.3 ns holds at the leaves, not across the gates.
+- In a trial without the idle gate (synthesis gating only) the lane's mean latency on
+  the routed lane was 1.781 ns at the slow corner (1.739 to 1.833 ns), against 1.463 ns
+  in release 1.4. The idle gate adds its own delay, about 0.2 ns, so we expect about
+  2.0 ns. The lane's views, its latency file, the top's lane taps, the ``clk_out``
+  balance and the lane budget views are all derived again from the routed lane, as
+  each release does.
+- The idle gate's enable comes from the three valid pins, ``rst_n`` and ``busy``. Its
+  clock arrives at the pin's time, about 2 ns ahead of the registers, so the input
+  budgets of ``blk_valid``, ``rsd_valid`` and ``fill_valid`` (counted from the
+  registers' mean) leave less room at the gate than at a register. The lane's
+  constraints time the gate's enable as a clock-gating check at both corners.
+
 Lane port budgets
 -----------------
 
@@ -584,6 +616,16 @@ registers' mean at the slow corner and 0.010 ns before it at the fast one. Relea
 reached 2.617 ns and 0.412 ns with the lane at 1.213 ns, and release 1.2 3.032 ns and
 0.363 ns with the lane at 1.603 ns; the lane's tree moves every top tap with it.
 
+Release 1.5 adds the top's own clock gates, which the RTL instances in front of its
+large enable groups, since synthesis takes no enable behind the test clock multiplexer.
+The gate-copy step splits each into copies of at most 16 registers before the trunk is
+built, and each copy joins its column's register tap like a register. The tree builder
+then works below every gate as well as below the taps. The lane's mean latency rises
+from 1.463 ns to about 2.0 ns with the lane's gates, and the balance step moves the
+register taps with it, so the latest sink is expected about 0.5 ns later than in
+release 1.4 (2.939 ns then), still well inside 5.1 ns. Skew across both levels now
+also holds the gates' delay at both levels.
+
 Utilization
 -----------
 
@@ -618,6 +660,19 @@ release 1.2 left the lane at 53.8% on the outline derived for stacked caches. Re
 is four rows lower and two sites wider, and the die two sites a lane wider, so the lane
 comes to 54.2% and the top to 54.7%, each about a quarter of a point from the band's
 middle.
+
+Release 1.5's clock gates take the enable multiplexers out of the netlists, and the
+lane's synthesized cells fall by about 7% (417,876 to about 381,000 um2, a trial
+synthesis). The outline cannot shrink with them. The south edge holds the two write
+buffers, the row store and the PLL with its keep-out, which fix the die's width at
+2,620 um or more, and the 3:2 aspect then fixes its height. With the die so bounded,
+the sizing model finds no outline that holds both levels inside the band: a lane of
+the same width and fewer rows leaves the strip taller and its cells well under 54%,
+and only a narrower row of south-edge macros (less than 100 um west of the decoded
+picture's buffer, or gaps under 60 and 30 um between the macros) would free the width,
+at the write buffers' junction, where the top's global route already overflows. Both
+outlines therefore stay as release 1.3 derived them, and the levels' utilization falls
+below the band. This is listed as pending with its figures.
 
 The top's figure also counts the synthesized cells that the flow renamed or removed.
 Its synthesis reads the lane's budget views, so its cells move with the lane's latency:

@@ -60,6 +60,17 @@ foreach gate $gates {
     incr index
   }
 }
+# The idle gate and the slot gate stand at the clock pin, so that the pin
+# drives two short wires and the tree starts at the idle gate's output.
+set clock_pin [$block findBTerm clk]
+foreach name [list $root_gate u_slot_gate.u_cell] {
+  set gate [$block findInst $name]
+  if {$gate eq "NULL" || $clock_pin eq "NULL"} continue
+  set box [$clock_pin getBBox]
+  $gate setLocation [$box xCenter] [$box yCenter]
+  $gate setPlacementStatus PLACED
+}
+
 global_connect
 detailed_placement
 
