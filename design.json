@@ -14,6 +14,7 @@
     "rtl/lane/diff_filter.sv",
     "rtl/lane/fill_buffer.sv",
     "rtl/lane/fill_write.sv",
+    "rtl/lane/idle_gate.sv",
     "rtl/lane/mc_lane.sv",
     "rtl/lane/miss_queue.sv",
     "rtl/lane/pix_out.sv",

@@ -9,7 +9,8 @@ module blk_queue
   input  logic [BLK_W-1:0] blk_data,
   output logic             desc_valid,
   input  logic             desc_take,
-  output logic [BLK_W-1:0] desc_data
+  output logic [BLK_W-1:0] desc_data,
+  output logic             busy_next     // a descriptor is held after this edge
 );
 
   logic [BLK_W-1:0] head;
@@ -54,5 +55,6 @@ module blk_queue
 
   assign desc_valid = (count != 2'd0);
   assign desc_data = head;
+  assign busy_next = (count_next != 2'd0);
 
 endmodule

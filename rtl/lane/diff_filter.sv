@@ -45,7 +45,9 @@ module diff_filter
   output logic [2:0]                      beat_row,      // output row in the unit
   output logic [1:0]                      beat_group,    // samples from column beat_group * SAMPLES_PER_CYCLE
   output logic                            beat_coded,
-  output logic                            beat_blk_end   // last beat of the block
+  output logic                            beat_blk_end,  // last beat of the block
+
+  output logic                            busy_next      // a row or beat is held after this edge
 );
 
 
@@ -139,6 +141,7 @@ module diff_filter
   logic [1:0]          h_group;
   logic                shift;
   logic                v_active;
+  logic                v_active_next;
   logic [1:0]          v_group;
   logic                v_last;
   logic                v_go;
@@ -156,6 +159,16 @@ module diff_filter
   assign next_index = row_first ? 4'd0 : cur_index + 4'd1;
   assign row_index = (h_group == 2'd0) ? next_index : cur_index;
 
+  // A unit's first output row follows its fifth luma row or second chroma row
+  always_comb begin
+    v_active_next = v_active;
+    if (h_go && h_last) begin
+      v_active_next = row_chroma ? (row_index >= 4'd1) : (row_index >= 4'd4);
+    end else if (v_go && v_last) begin
+      v_active_next = 1'b0;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       h_group <= 2'd0;
@@ -164,15 +177,13 @@ module diff_filter
       if (h_go) begin
         h_group <= h_last ? 2'd0 : h_group + 2'd1;
       end
-
-      // A unit's first output row follows its fifth luma row or second chroma row
-      if (h_go && h_last) begin
-        v_active <= row_chroma ? (row_index >= 4'd1) : (row_index >= 4'd4);
-      end else if (v_go && v_last) begin
-        v_active <= 1'b0;
-      end
+      v_active <= v_active_next;
     end
   end
+
+  // A row in its horizontal pass is still held by the row register, so only the vertical pass
+  // and the beat register count here
+  assign busy_next = v_active_next | v_go;
 
   // HORIZONTAL PASS
   logic [7:0]          ref_column [16];
@@ -251,7 +262,7 @@ module diff_filter
       cur_plane <= 2'd0;
       cur_bx <= 8'd0;
       cur_by <= 8'd0;
-      cur_index <= 4'd0;
+      cur_index <= 4'd4;             // output row 0, see the beat register
     end else begin
       for (int r = 0; r < 3; r++) begin
         older[r] <= older[r + 1];
@@ -413,7 +424,10 @@ module diff_filter
     end
   end
 
-  // Data follow every cycle and are qualified by the valid bit
+  // Data follow every cycle and are qualified by the valid bit. Here, in recon and at the pixel
+  // port they load every cycle the lane's clock runs, so they must already hold those values
+  // when the idle gate closes. cur_index resets to 4, which gives output row 0, so that the reset
+  // state loads zeros at all three stages.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       beat_pred <= '0;

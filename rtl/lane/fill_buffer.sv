@@ -20,7 +20,9 @@ module fill_buffer
 
   // Line written, entry and credit
   output logic               line_done,
-  output logic [ENTRY_W-1:0] line_entry
+  output logic [ENTRY_W-1:0] line_entry,
+
+  output logic               busy_next     // a line is held after this edge
 );
 
   logic               busy;
@@ -80,6 +82,8 @@ module fill_buffer
   assign line_entry = entry;
 
   // LINE STATE
+  assign busy_next = lower_load | (busy & ~line_done);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;

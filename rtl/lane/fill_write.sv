@@ -3,6 +3,7 @@ module fill_write
   import mc_pkg::*;
 (
   input  logic               clk,
+  input  logic               slot_clk,       // runs at every edge, also while the lane is idle
   input  logic               rst_n,
   input  logic               scan_en,
 
@@ -29,11 +30,19 @@ module fill_write
   output logic               ref_line_done,
   output logic [ENTRY_W-1:0] ref_line_entry,
   output logic               bg_line_done,
-  output logic [ENTRY_W-1:0] bg_line_entry
+  output logic [ENTRY_W-1:0] bg_line_entry,
+
+  // A line or a credit is held after this edge
+  output logic               busy_next
 );
 
+  logic ref_busy_next;
+  logic bg_busy_next;
+
   // SLOT PHASE
-  always_ff @(posedge clk or negedge rst_n) begin
+  // The phase counts every edge from reset, so it has a clock of its own that the idle gate
+  // does not stop
+  always_ff @(posedge slot_clk or negedge rst_n) begin
     if (!rst_n) begin
       write_slot <= 1'b0;
     end else begin
@@ -54,7 +63,8 @@ module fill_write
     .write_addr(ref_write_addr),
     .write_data(ref_write_data),
     .line_done(ref_line_done),
-    .line_entry(ref_line_entry)
+    .line_entry(ref_line_entry),
+    .busy_next(ref_busy_next)
   );
 
   fill_buffer u_bg_buffer (
@@ -70,7 +80,8 @@ module fill_write
     .write_addr(bg_write_addr),
     .write_data(bg_write_data),
     .line_done(bg_line_done),
-    .line_entry(bg_line_entry)
+    .line_entry(bg_line_entry),
+    .busy_next(bg_busy_next)
   );
 
   // CREDITS
@@ -81,5 +92,8 @@ module fill_write
       fill_credit <= {bg_line_done, ref_line_done};
     end
   end
+
+  // A credit still to be driven counts as work
+  assign busy_next = ref_busy_next | bg_busy_next | ref_line_done | bg_line_done;
 
 endmodule

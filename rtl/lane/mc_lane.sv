@@ -39,6 +39,19 @@ module mc_lane
   output logic [3:0]        scan_out
 );
 
+  // CLOCKS
+  logic             lane_clk;          // stopped while the lane is idle
+  logic             slot_clk;          // runs at every edge, for the slot phase alone
+
+  // WORK HELD AFTER THIS EDGE
+  logic             queue_busy;
+  logic             walk_busy;
+  logic             fill_busy;
+  logic             filter_busy;
+  logic             recon_busy;
+  logic             residual_busy;
+  logic             pix_busy;
+
   // BLOCK QUEUE
   logic             desc_valid;
   logic             desc_take;
@@ -125,19 +138,41 @@ module mc_lane
 
   assign scan_out = 4'd0;
 
-  blk_queue u_blk_queue (
+  // CLOCK GATES
+  idle_gate u_idle_gate (
     .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .blk_valid(blk_valid),
+    .rsd_valid(rsd_valid),
+    .fill_valid(fill_valid),
+    .unit_busy({queue_busy, walk_busy, fill_busy, filter_busy, recon_busy, residual_busy, pix_busy}),
+    .lane_clk(lane_clk)
+  );
+
+  // The slot phase must toggle at every edge from reset. Its gate is always enabled and stands
+  // in place of the idle gate, so that its register sees the same clock delay as the rest.
+  clock_gate u_slot_gate (
+    .clk(clk),
+    .enable(1'b1),
+    .test_enable(scan_en),
+    .gated_clk(slot_clk)
+  );
+
+  blk_queue u_blk_queue (
+    .clk(lane_clk),
     .rst_n(rst_n),
     .blk_valid(blk_valid),
     .blk_ready(blk_ready),
     .blk_data(blk_data),
     .desc_valid(desc_valid),
     .desc_take(desc_take),
-    .desc_data(desc_data)
+    .desc_data(desc_data),
+    .busy_next(queue_busy)
   );
 
   win_walk u_win_walk (
-    .clk(clk),
+    .clk(lane_clk),
     .rst_n(rst_n),
     .write_slot(write_slot),
     .desc_valid(desc_valid),
@@ -177,11 +212,12 @@ module mc_lane
     .row_coded(row_coded),
     .row_plane(row_plane),
     .row_bx(row_bx),
-    .row_by(row_by)
+    .row_by(row_by),
+    .busy_next(walk_busy)
   );
 
   tag_store u_tag_store (
-    .clk(clk),
+    .clk(lane_clk),
     .rst_n(rst_n),
     .lookup_tag(lookup_tag),
     .pinned(pinned),
@@ -203,7 +239,8 @@ module mc_lane
   );
 
   fill_write u_fill_write (
-    .clk(clk),
+    .clk(lane_clk),
+    .slot_clk(slot_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .fill_valid(fill_valid),
@@ -222,11 +259,12 @@ module mc_lane
     .ref_line_done(ref_line_done),
     .ref_line_entry(ref_line_entry),
     .bg_line_done(bg_line_done),
-    .bg_line_entry(bg_line_entry)
+    .bg_line_entry(bg_line_entry),
+    .busy_next(fill_busy)
   );
 
   cache_ref u_cache_ref (
-    .clk(clk),
+    .clk(lane_clk),
     .rst_n(rst_n),
     .read_en(read_en),
     .read_addr(read_addr),
@@ -237,7 +275,7 @@ module mc_lane
   );
 
   cache_bg u_cache_bg (
-    .clk(clk),
+    .clk(lane_clk),
     .rst_n(rst_n),
     .read_en(read_en),
     .read_addr(read_addr),
@@ -248,7 +286,7 @@ module mc_lane
   );
 
   diff_filter u_diff_filter (
-    .clk(clk),
+    .clk(lane_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .row_valid(row_valid),
@@ -280,11 +318,12 @@ module mc_lane
     .beat_row(beat_row),
     .beat_group(beat_group),
     .beat_coded(beat_coded),
-    .beat_blk_end(beat_blk_end)
+    .beat_blk_end(beat_blk_end),
+    .busy_next(filter_busy)
   );
 
   recon u_recon (
-    .clk(clk),
+    .clk(lane_clk),
     .rst_n(rst_n),
     .beat_valid(beat_valid),
     .beat_pred(beat_pred),
@@ -308,11 +347,12 @@ module mc_lane
     .sample_by(sample_by),
     .sample_unit(sample_unit),
     .sample_row(sample_row),
-    .sample_group(sample_group)
+    .sample_group(sample_group),
+    .busy_next(recon_busy)
   );
 
   rsd_fifo u_rsd_fifo (
-    .clk(clk),
+    .clk(lane_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
     .rsd_valid(rsd_valid),
@@ -321,11 +361,12 @@ module mc_lane
     .read_row(residual_row),
     .read_data(residual_data),
     .row_count(residual_count),
-    .release_block(residual_release)
+    .release_block(residual_release),
+    .busy_next(residual_busy)
   );
 
   pix_out u_pix_out (
-    .clk(clk),
+    .clk(lane_clk),
     .rst_n(rst_n),
     .sample_valid(sample_valid),
     .sample_data(sample_data),
@@ -340,7 +381,8 @@ module mc_lane
     .pix_space(pix_space),
     .pix_valid(pix_valid),
     .pix_ready(pix_ready),
-    .pix_data(pix_data)
+    .pix_data(pix_data),
+    .busy_next(pix_busy)
   );
 
 endmodule

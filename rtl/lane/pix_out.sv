@@ -23,7 +23,9 @@ module pix_out
   // Lane port
   output logic                           pix_valid,
   input  logic                           pix_ready,
-  output logic [PIX_W-1:0]               pix_data
+  output logic [PIX_W-1:0]               pix_data,
+
+  output logic                           busy_next      // a word is reserved or waits after this edge
 );
 
   localparam int S = SAMPLES_PER_CYCLE;
@@ -136,6 +138,10 @@ module pix_out
 
   // WORD SPACE
   assign reserved_next = reserved + {1'b0, word_reserve} - {1'b0, take};
+
+  // A word is reserved from the filter's beat that ends it until the port takes it, so this
+  // also covers both port registers
+  assign busy_next = (reserved_next != 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

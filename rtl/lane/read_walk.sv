@@ -72,7 +72,9 @@ module read_walk
   output logic               issued_coded,
   output logic [1:0]         issued_plane,
   output logic [7:0]         issued_bx,
-  output logic [7:0]         issued_by
+  output logic [7:0]         issued_by,
+
+  output logic               busy_next       // a block or an issued word is held after this edge
 );
 
   typedef enum logic [1:0] {
@@ -171,6 +173,10 @@ module read_walk
   assign block_done = go & final_word;
   assign block_start = next_ready & ((state == IDLE) | block_done);
   assign block_busy = (state != IDLE);
+
+  // The walk leaves IDLE only at a window load and returns to it at the block's last read, whose
+  // word is issued at that edge
+  assign busy_next = window_load | block_busy;
 
   // WINDOW LOAD
   // Only the low bits of the clamped ends are kept, because a window spans at most 12 samples

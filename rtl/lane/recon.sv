@@ -32,7 +32,9 @@ module recon
   output logic [7:0]                      sample_by,
   output logic [1:0]                      sample_unit,
   output logic [2:0]                      sample_row,
-  output logic [1:0]                      sample_group
+  output logic [1:0]                      sample_group,
+
+  output logic                            busy_next          // a beat is held after this edge
 );
 
   localparam int S = SAMPLES_PER_CYCLE;
@@ -47,6 +49,7 @@ module recon
   assign residual_row = beat_chroma ? {beat_unit[1], beat_row[1:0]} : beat_row;
   assign residual_col = beat_chroma ? {beat_unit[0], beat_col[1:0]} : beat_col;
   assign residual_release = beat_valid && beat_blk_end && beat_coded;
+  assign busy_next = beat_valid;
 
   // RESIDUAL AND CLIP
   always_comb begin

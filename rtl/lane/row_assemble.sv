@@ -39,7 +39,9 @@ module row_assemble (
   output logic        row_coded,
   output logic [1:0]  row_plane,
   output logic [7:0]  row_bx,
-  output logic [7:0]  row_by
+  output logic [7:0]  row_by,
+
+  output logic        busy_next      // a word or a row is held after this edge
 );
 
   localparam int META_W = 31;
@@ -61,9 +63,11 @@ module row_assemble (
   logic [95:0]       gather_bg;
   logic [META_W-1:0] gather_meta;
   logic              gather_full;
+  logic              gather_full_next;
   logic [META_W-1:0] out_meta;
   logic              row_complete;
   logic              out_free;
+  logic              row_valid_next;
 
   assign read_meta = {read_chroma, read_fx, read_fy, read_first, read_last, read_unit, read_blk_last,
                       read_coded, read_plane, read_bx, read_by};
@@ -121,6 +125,9 @@ module row_assemble (
 
   assign row_complete = word_valid & word_last;
   assign out_free = ~row_valid | row_ready;
+  assign gather_full_next = row_complete | (gather_full & ~out_free);
+  assign row_valid_next = (gather_full & out_free) | (row_valid & ~row_ready);
+  assign busy_next = read_valid | gather_full_next | row_valid_next;
 
   // GATHER AND OUTPUT
   // A finished row moves to the output register at the next edge at which that register is
@@ -143,18 +150,12 @@ module row_assemble (
         gather_bg <= merged_bg;
         gather_meta <= word_meta;
       end
-      if (row_complete) begin
-        gather_full <= 1'b1;
-      end else if (out_free) begin
-        gather_full <= 1'b0;
-      end
+      gather_full <= gather_full_next;
+      row_valid <= row_valid_next;
       if (gather_full && out_free) begin
-        row_valid <= 1'b1;
         row_ref <= gather_ref;
         row_bg <= gather_bg;
         out_meta <= gather_meta;
-      end else if (row_ready) begin
-        row_valid <= 1'b0;
       end
     end
   end

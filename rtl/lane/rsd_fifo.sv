@@ -15,7 +15,8 @@ module rsd_fifo
   input  logic [2:0]       read_row,
   output logic [RSD_W-1:0] read_data,
   output logic [3:0]       row_count,    // rows of the block held, 0 to 8
-  input  logic             release_block // frees all rows for the next block
+  input  logic             release_block, // frees all rows for the next block
+  output logic             busy_next      // a row is held after this edge
 );
 
   localparam int ROWS = 8;
@@ -50,6 +51,7 @@ module rsd_fifo
   end
 
   assign row_count = count;
+  assign busy_next = (count_next != 4'd0);
 
   // ROW STORAGE
   // The port data go straight into the addressed row, whose clock runs only for

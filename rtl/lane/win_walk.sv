@@ -52,7 +52,10 @@ module win_walk
   output logic               row_coded,
   output logic [1:0]         row_plane,
   output logic [7:0]         row_bx,
-  output logic [7:0]         row_by
+  output logic [7:0]         row_by,
+
+  // A block, a miss or a word in the read pipe is held after this edge
+  output logic               busy_next
 );
 
   typedef enum logic [1:0] {
@@ -68,6 +71,7 @@ module win_walk
   logic [BLK_W-1:0]   slot_desc [2];
   logic [30:0]        slot_window [2];
   logic [1:0]         slot_busy;
+  logic [1:0]         slot_busy_next;
   logic [ENTRY_W-1:0] entry_table [2][16];
   logic [15:0]        recorded [2];
   logic [ENTRIES-1:0] pin_mask [2];
@@ -120,6 +124,7 @@ module win_walk
   logic [ENTRIES-1:0] chosen_line;
   logic               take_slot;
   logic [3:0]         outstanding;           // misses not yet filled
+  logic [3:0]         outstanding_next;
 
   logic               window_unit_chroma;
   logic [2:0]         window_unit_fx;
@@ -161,6 +166,8 @@ module win_walk
   logic [3:0]         read_index;
   logic [ENTRY_W-1:0] read_entry;
   logic [1:0]         rows_open;
+  logic               read_busy_next;
+  logic               row_busy_next;
 
   logic               issued;
   logic [1:0]         issued_word;
@@ -389,11 +396,13 @@ module win_walk
   end
 
   // OUTSTANDING MISSES
+  assign outstanding_next = outstanding + {3'd0, allocate} - {2'd0, lines_filled};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= '0;
     end else begin
-      outstanding <= outstanding + {3'd0, allocate} - {2'd0, lines_filled};
+      outstanding <= outstanding_next;
     end
   end
 
@@ -408,6 +417,16 @@ module win_walk
   );
 
   // SLOT STATE
+  always_comb begin
+    slot_busy_next = slot_busy;
+    if (read_done) begin
+      slot_busy_next[read_slot] = 1'b0;
+    end
+    if (desc_take) begin
+      slot_busy_next[take_slot] = 1'b1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int s = 0; s < 2; s++) begin
@@ -422,6 +441,7 @@ module win_walk
       slot_busy <= '0;
       first_hit <= '0;
     end else begin
+      slot_busy <= slot_busy_next;
       if (record) begin
         entry_table[lookup_slot][lookup_index] <= chosen_entry;
         recorded[lookup_slot][lookup_index] <= 1'b1;
@@ -431,13 +451,11 @@ module win_walk
         end
       end
       if (read_done) begin
-        slot_busy[read_slot] <= 1'b0;
         pin_mask[read_slot] <= '0;
       end
       if (desc_take) begin
         slot_desc[take_slot] <= desc_data;
         slot_window[take_slot] <= head_window;
-        slot_busy[take_slot] <= 1'b1;
         recorded[take_slot] <= '0;
         first_hit[take_slot] <= 1'b0;
       end
@@ -510,7 +528,8 @@ module win_walk
     .issued_coded(issued_coded),
     .issued_plane(issued_plane),
     .issued_bx(issued_bx),
-    .issued_by(issued_by)
+    .issued_by(issued_by),
+    .busy_next(read_busy_next)
   );
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -557,8 +576,14 @@ module win_walk
     .row_coded(row_coded),
     .row_plane(row_plane),
     .row_bx(row_bx),
-    .row_by(row_by)
+    .row_by(row_by),
+    .busy_next(row_busy_next)
   );
+
+  // WORK HELD
+  // A block holds its slot from its take to its last read, which covers its lookups. A miss stays
+  // outstanding from its allocation through the miss queue until its line is filled.
+  assign busy_next = (slot_busy_next != 2'b00) | (outstanding_next != 4'd0) | read_busy_next | row_busy_next;
 
   // CHECKS
   // A block starts being read at the later of its take and the last read of the block
