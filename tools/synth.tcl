@@ -1,8 +1,8 @@
-set options [dict merge {liberty {} lef {} blackboxes {} resets {} keep {} gating 0 threads 4} $argv]
+set options [dict merge {liberty {} lef {} blackboxes {} resets {} gating 0 threads 4} $argv]
 foreach key {top out sdc sources} {
   if {![dict exists $options $key]} {
     error "usage: gatesyn tools/synth.tcl top TOP out DIR sdc FILE sources LIST\
-      \[liberty LIST\] \[lef LIST\] \[blackboxes LIST\] \[resets LIST\] \[keep LIST\] \[gating 0|1\] \[threads N\]"
+      \[liberty LIST\] \[lef LIST\] \[blackboxes LIST\] \[resets LIST\] \[gating 0|1\] \[threads N\]"
   }
 }
 set top [dict get $options top]
@@ -41,12 +41,6 @@ set blackboxes {}
 foreach box [dict get $options blackboxes] { lappend blackboxes -blackbox $box }
 read_rtl -top $top {*}$blackboxes {*}[dict get $options sources]
 read_sdc -read_dir /opt/signoff [dict get $options sdc]
-
-# Instanced cells that synthesis would fold, such as a clock gate whose enable
-# is tied high
-if {[llength [dict get $options keep]]} {
-  set_dont_touch [dict get $options keep]
-}
 
 # CLOCK GATING
 # Each group of registers that share an enable gets gates of at most 16
