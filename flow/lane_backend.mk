@@ -45,9 +45,12 @@ $(LANE_ROUTED): $(LANE_GRT)
 # own margin. Its result stands in for the stock flow's metal fill, so the
 # final stage reads it.
 LANE_HOLD_MARGIN = $(shell sed -n 's/^export HOLD_SLACK_MARGIN = //p' flow/mc_lane/config.mk)
+# Setup is mended to 0.1 ns on the extracted wires, where sign-off read 0.05 ns
+# more than this stage in release 1.4.2.
+LANE_ECO_SETUP_MARGIN = 0.1
 $(LANE_ECO): $(LANE_ROUTED) $(STAMPS)/lane-eco.sha
 	ECO_IN=$(LANE_ROUTED) ECO_OUT=$@ ECO_SDC=$(LANE_RESULTS)/5_route.sdc ECO_DIR=$(LANE_BUILD)/reports/eco \
-	  ECO_HOLD_MARGIN=$(LANE_HOLD_MARGIN) \
+	  ECO_HOLD_MARGIN=$(LANE_HOLD_MARGIN) ECO_SETUP_MARGIN=$(LANE_ECO_SETUP_MARGIN) \
 	  ECO_SLOW="$(CELLS_slow) $(LANE_CACHE)_$(SRAM_TAG_slow).lib" ECO_FAST="$(CELLS_fast) $(LANE_CACHE)_$(SRAM_TAG_fast).lib" \
 	  ECO_RULES=$(LANE_RULES) FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8" \
 	  $(PNR_RUN) flow/lane_eco.tcl

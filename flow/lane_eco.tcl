@@ -50,7 +50,7 @@ extract $out
 report_state $out before
 
 # REPAIR
-# Setup is mended where it fails. Hold is held to the flow's own margin here,
+# Setup is mended under a margin of its own. Hold is held to the flow's own margin here,
 # because this is the first stage that times the fast corner on minimum
 # wires. The repairs before routing estimate both corners on one set of wire
 # values, which gave the cache write data 0.09 ns more hold slack than the
@@ -58,7 +58,8 @@ report_state $out before
 # Cells that stay are locked, so that the placer moves only new and resized
 # ones, and only their nets are routed again.
 set hold_margin $::env(ECO_HOLD_MARGIN)
-set failing [expr {[worst_slack -max -corner slow] < 0 || [worst_slack -min -corner fast] < $hold_margin}]
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set failing [expr {[worst_slack -max -corner slow] < $setup_margin || [worst_slack -min -corner fast] < $hold_margin}]
 if {$failing} {
   set block [ord::get_db_block]
   set before {}
@@ -71,7 +72,7 @@ if {$failing} {
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
   }
-  repair_timing -setup -setup_margin 0.02 -verbose
+  repair_timing -setup -setup_margin $setup_margin -verbose
   repair_timing -hold -hold_margin $hold_margin -verbose
 
   set touched {}
@@ -111,7 +112,7 @@ if {$failing} {
   extract $out
   report_state $out after
 } else {
-  puts "eco: no end fails or holds under $hold_margin ns, the routed database is kept"
+  puts "eco: no end is under $setup_margin ns of setup or $hold_margin ns of hold, the routed database is kept"
 }
 
 write_db $::env(ECO_OUT)

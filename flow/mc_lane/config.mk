@@ -54,6 +54,9 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/clock_gate_copies.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Repair after the tree aims above sign-off's bar of 0.15 ns, since the routed
+# and extracted lane reads about 0.1 ns less than the tree stage's estimate.
+export SETUP_SLACK_MARGIN = 0.2
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/lane_edge.tcl
