@@ -8,6 +8,9 @@ foreach obstruction [$block getObstructions] {
   if {[[$obstruction getBBox] getTechLayer] eq $top_layer} { odb::dbObstruction_destroy $obstruction }
 }
 
+# The guards that ended the pairs over rows of their own go too.
+foreach obstruction $::pdn_guards { odb::dbObstruction_destroy $obstruction }
+
 set pll [lindex [lmap inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "mc_pll"} continue
   set inst

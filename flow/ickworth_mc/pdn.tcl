@@ -39,13 +39,46 @@ set strap_spacing 2.0
 set strap_offset [expr {fmod($channel_middle - ($strap_width + $strap_spacing) / 2, $strap_pitch)}]
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-# No pair of this pitch crosses the rows between the west edge and the decoded
-# picture's write buffer, so pdngen's last step adds one pair of its own over
-# them, at x 42.50 and 49.34 um and only as tall as those rows. Without it 677
-# cells there lose VDD and 696 lose VSS. A pair asked for here would run the
-# strip's whole height, and its stacks over the AXI masters took global
-# routing from 136 to 319 tracks over.
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch $strap_pitch -offset $strap_offset
+
+# ROWS NO PAIR CROSSES
+# Rows that no pair of the pitch crosses, such as those between the west edge
+# and the decoded picture's write buffer, get a pair of their own at the middle
+# of their span, only as tall as those rows. A pair over the strip's whole
+# height took global routing from 136 to 319 tracks over with its stacks over
+# the AXI masters. A TopMetal1 guard above the rows keeps pdngen from running
+# the pair on, and analog_supply.tcl removes it once the grid is built.
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+set row_floor 20.0    ;# um, narrower row pieces are removed by pdngen
+set die [$block getDieArea]
+set uncrossed {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set x1 [expr {[$box xMin] / double($dbu)}]
+  set x2 [expr {[$box xMax] / double($dbu)}]
+  if {$x2 - $x1 < $row_floor} continue
+  set first [expr {$strap_offset - $strap_width / 2}]
+  set k [expr {ceil(($x1 - $first - $pair_width) / $strap_pitch)}]
+  if {$first + $k * $strap_pitch < $x2} continue
+  lappend uncrossed [list $x1 $x2 [expr {[$box yMin] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+set ::pdn_guards {}
+foreach group [lsort -unique [lmap row $uncrossed { lrange $row 0 1 }]] {
+  lassign $group x1 x2
+  set y2 [tcl::mathfunc::max {*}[lmap row $uncrossed {
+    if {[lrange $row 0 1] ne $group} continue
+    lindex $row 3
+  }]]
+  set pair_x [expr {($x1 + $x2) / 2 - ($strap_spacing + $strap_width) / 2}]
+  add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -spacing $strap_spacing -pitch [expr {[$die dx] / double($dbu)}] \
+    -offset $pair_x -number_of_straps 2
+  set guard_x1 [expr {round(($pair_x - $strap_width) * $dbu)}]
+  set guard_x2 [expr {round(($pair_x + $strap_spacing + 2 * $strap_width) * $dbu)}]
+  lappend ::pdn_guards [odb::dbObstruction_create $block [[[ord::get_db] getTech] findLayer TopMetal1] \
+    $guard_x1 [expr {round(($y2 + $strap_width) * $dbu)}] $guard_x2 [$die yMax]]
+  puts [format "grid: pair at x %.2f um over rows %.2f to %.2f um, up to y %.2f um" $pair_x $x1 $x2 $y2]
+}
+
 add_pdn_stripe -grid core -layer TopMetal2 -width 6.0 -pitch 60.0 -offset 20.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
