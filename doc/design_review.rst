@@ -288,9 +288,9 @@ show. Each other row names the test or run that shows the fix holds.
        pitch crosses the rows west of the decoded picture's write buffer. Without it 677
        cells lose VDD and 696 lose VSS, and sign-off's grid check fails. A pair asked for
        in the script runs the strip's whole height, and took the top's global route from
-       136 to 319 tracks over and its setup to -0.367 ns, so the script states the pair
-       and its reason instead of drawing it.
-     - Sign-off's grid check of the top; record Release 1.2.
+       136 to 319 tracks over and its setup to -0.367 ns, so the script finds the rows
+       that no pair crosses and draws their pair only as tall as they are.
+     - Sign-off's grid check of the top; records Release 1.2 and Top grid in the strip.
    * - 35
      - The plan's lane utilization rested on no stated cell area: with the
        specification's 413,969 um2 the side plan's 777,322 um2 of rows give 53.26%, and

@@ -489,10 +489,10 @@ of each channel (x = 650.64, 1321.20 and 1991.76 um), where it has no rails belo
 and joins the TopMetal2 straps over the lanes to the strip's grid. In
 top-route-3 the strip's pairs run from the south edge to the lanes' halo, the pair
 over the PLL region starts above the keep-out, and the channel pairs run up to the
-last TopMetal2 strap of their net near the north edge. The grid also has one more
-pair that ``flow/ickworth_mc/pdn.tcl`` does not ask for, at x = 42.50 and 49.34 um from
-the south edge to about 150 um, over the rows west of the decoded picture's buffer,
-which no regular pair reaches.
+last TopMetal2 strap of their net near the north edge. Rows that no pair of the pitch crosses get a pair of
+their own, only as tall as those rows: in top-route-3 the rows west of the decoded
+picture's buffer, from the south edge to about 150 um. ``flow/ickworth_mc/pdn.tcl``
+finds them by query and draws that pair (record Top grid in the strip).
 
 TopMetal2 straps 6 um wide run east to west across the whole die, each net every 60 um
 (29 of each), and are the top's supply pins. Over the lanes the top adds only vias

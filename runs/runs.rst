@@ -612,6 +612,39 @@ area over free row area.
      - not run
      - 0
      - as release-1.4.1
+   * - top-setup-loss
+     - 57946a7 (base)
+     - ``ickworth_mc``
+     - release 1.4's databases timed at each stage, clock tree to final (record Setup lost
+       between the clock tree and the route at the top)
+     - +0.244 tree, +0.140 global route, -0.375 routed, +0.032 final
+     - 0 final
+     - +0.083 at global route
+     - 254
+     - not run
+     - base's
+   * - top-grid-pair
+     - bd2e215
+     - ``ickworth_mc``
+     - global route after the tree, the west pair drawn by the grid script, seeds 1 to 3
+       (record Top grid in the strip)
+     - +0.109 / +0.339 / +0.308 at global route
+     - 0
+     - +0.064 / +0.102 / +0.102
+     - 234 / 433 / 382 (base 254 / 197)
+     - not run
+     - not read
+   * - top-grid-half
+     - bd2e215 with the pairs at half the lane pitch (trial)
+     - ``ickworth_mc``
+     - global route after the tree, seeds 1 to 3; not taken, 12.5% drop in the layout
+       tool's analysis against 3.0% for the base
+     - -0.193 / +0.079 / +0.325 at global route
+     - -0.193
+     - +0.079 / +0.095 / +0.095
+     - 268 / 200 / 242
+     - not run
+     - not read
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
@@ -619,4 +652,5 @@ placement to routing, its second pass, Top sign-off, Clean sign-off, Floorplan a
 Lane and top at 54%, Release 1.0, Lane floorplan from its data flow, Top junction, Release 1.1, Lane caches at
 the side edges, Release 1.2, Outline for the side-cache lane, Release 1.3, Pins fixed
 from release 1.3, Lane hold margin at the caches, Release 1.4, START_LOST by a
-metal-only change, Release 1.4.1 and Release 1.4.2).
+metal-only change, Release 1.4.1, Release 1.4.2, Setup lost between the clock tree and the route at the top, and
+Top grid in the strip and the global-route overflow).
