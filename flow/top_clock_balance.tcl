@@ -31,22 +31,27 @@ proc clock_balance::location {iterm} {
 
 # Nets of the tree below a driver, the clock pins at their ends, and the nets
 # that carry the clock upright, behind an even number of the tree builder's
-# inverters.
+# inverters. The registers behind a clock gate count as sinks of the tap, with
+# the gate's delay, but the nets behind a gate never carry the clock upright,
+# since they stop with the gate's enable.
 proc clock_balance::subtree {driver} {
   set nets {}
   set sinks {}
   set upright {}
-  set queue [list [[output $driver] getNet] 0]
+  set queue [list [[output $driver] getNet] 0 0]
   while {[llength $queue]} {
-    set queue [lassign $queue net inverted]
+    set queue [lassign $queue net inverted gated]
     lappend nets $net
-    if {!$inverted} { lappend upright $net }
+    if {!$inverted && !$gated} { lappend upright $net }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
       set inst [$iterm getInst]
-      if {[regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> ]} {
-        set flip [string match sg13g2_inv_* [[$inst getMaster] getName]]
-        lappend queue [[output $inst] getNet] [expr {$inverted ^ $flip}]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+        set flip [string match sg13g2_inv_* $master]
+        lappend queue [[output $inst] getNet] [expr {$inverted ^ $flip}] $gated
+      } elseif {[string match sg13g2_slgcp_* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend queue [[$inst findITerm GCLK] getNet] $inverted 1
       } else {
         lappend sinks $iterm
       }
