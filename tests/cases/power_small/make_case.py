@@ -37,6 +37,11 @@ INSTANCES = [
     ("u_win_walk.step_reg$_DFFE_PN0P_", "dff", 3, 0, 0),
     ("u_rsd_fifo.gen_row[0].row_reg", "dff", 1, 0, 0),
     ("u_rsd_fifo.gen_row[0].u_gate.u_cell", "icg", 1, 0, 0),
+    ("u_idle_gate.u_gate.u_cell", "icg", 1, 0, 0),
+    ("clockgate$_1", "icg", 1, 0, 0),
+    ("clockgate$_1_copy1", "icg", 1, 0, 0),
+    ("u_tag_store.tag_reg$_DFFE_PN0P_", "dff", 1, 0, 0),
+    ("u_tag_store.way_reg$_DFFE_PN0P_", "dff", 1, 0, 0),
     ("clkbuf_0_clk", "buf", 4, 0, 0),
     ("clkbuf_1_gated", "buf", 1, 0, 0),
     ("_10_", "buf", 0, 3, 0),
@@ -44,9 +49,13 @@ INSTANCES = [
 ] + [(f"u_lane{lane}", "lane", 6, 1, 0) for lane in range(4)]
 
 NETS = [
-    ("clk", [("PIN", "clk"), ("clkbuf_0_clk", "A")]),
+    ("clk", [("PIN", "clk"), ("u_idle_gate.u_gate.u_cell", "CLK")]),
+    ("idle_clk", [("u_idle_gate.u_gate.u_cell", "GCLK"), ("clkbuf_0_clk", "A")]),
     ("core_clk", [("clkbuf_0_clk", "X"), ("u_tag_store.hit_reg", "CLK"), ("u_win_walk.step_reg$_DFFE_PN0P_", "CLK"),
-                  ("u_rsd_fifo.gen_row[0].u_gate.u_cell", "CLK")] + [(f"u_lane{lane}", "clk") for lane in range(4)]),
+                  ("u_rsd_fifo.gen_row[0].u_gate.u_cell", "CLK"), ("clockgate$_1", "CLK"),
+                  ("clockgate$_1_copy1", "CLK")] + [(f"u_lane{lane}", "clk") for lane in range(4)]),
+    ("tag_clk", [("clockgate$_1", "GCLK"), ("u_tag_store.tag_reg$_DFFE_PN0P_", "CLK")]),
+    ("way_clk", [("clockgate$_1_copy1", "GCLK"), ("u_tag_store.way_reg$_DFFE_PN0P_", "CLK")]),
     ("gated", [("u_rsd_fifo.gen_row[0].u_gate.u_cell", "GCLK"), ("clkbuf_1_gated", "A")]),
     ("gated_leaf", [("clkbuf_1_gated", "X"), ("u_rsd_fifo.gen_row[0].row_reg", "CLK")]),
     ("data", [("PIN", "data"), ("_10_", "A")]),
@@ -108,13 +117,35 @@ def activity_text():
     return "BENCH PASS\n" + "\n".join(lines) + "\n"
 
 
+# Toggles a second and share at 1 of the nets and pins that the power check
+# annotated; the clock runs at 100 MHz
+ANNOTATED = [
+    ("clk", 2e8, 0.5),
+    ("u_pll.CLKOUT", 2e8, 0.5),
+    ("u_idle_gate.u_gate.u_cell.GCLK", 1.5e8, 0.375),
+    ("u_rsd_fifo.gen_row[0].u_gate.u_cell.GCLK", 2e6, 0.005),
+    ("clockgate$_1.GCLK", 2e7, 0.05),
+    ("clockgate$_1_copy1.GCLK", 2e7, 0.05),
+    ("u_win_walk.step_reg$_DFFE_PN0P_.CLK", 1.5e8, 0.375),
+    ("u_win_walk.step_reg$_DFFE_PN0P_.Q", 1e6, 0.5),
+    ("u_tag_store.tag_reg$_DFFE_PN0P_.Q", 5e7, 0.5),
+]
+
+
+def activity_tcl_text():
+    lines = []
+    for name, rate, high in ANNOTATED:
+        quoted = escaped(name).replace("$", "\\$")
+        lines.append(f'set "::so::activity({quoted})" {{{rate:g} {high:g}}}\n')
+    return "".join(lines)
+
+
 FILES = {
     "cells.lib": LIBERTY,
     "small.def": def_text(),
     "run/report.json": report_text(),
     "run/power/instances.tsv": instances_text(),
-    "run/activity/activity.tcl": ('set "::so::activity(u_win_walk.step_reg\\$_DFFE_PN0P_.CLK)" {2e+08 0.5}\n'
-                                  'set "::so::activity(u_win_walk.step_reg\\$_DFFE_PN0P_.Q)" {1e+06 0.5}\n'),
+    "run/activity/activity.tcl": activity_tcl_text(),
     "run/power/power.tcl": 'set ::so::libs [list "tests/cases/power_small/cells.lib"]\n',
     "activity.log": activity_text(),
 }
