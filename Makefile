@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 CI_OUT ?= build/ci
 SIGNOFF_JOBS ?= 4
 
-.PHONY: cases test-model lock bench bench-paced power-breakdown early floorplan-check lane-floorplan-check ci signoff
+.PHONY: cases test-model lock bench bench-paced power-breakdown power-baseline early floorplan-check lane-floorplan-check ci signoff
 
 # MODEL AND CASES
 cases:
@@ -41,13 +41,16 @@ bench-paced:
 # POWER BREAKDOWN
 # Sign-off's power check at both levels on both workloads, on the routed
 # levels in build/, and the probes' counts of both testbenches on the RTL,
-# turned into the tables of runs/power_breakdown.rst. The paced workload is
-# the configurations' own; the throughput one is set here. The tables describe
-# release 1.4.1's layouts, so the DEFs must be those.
+# turned into the tables of runs/power_breakdown.rst, with the paced run
+# against release 1.4.2's tables in runs/power_1_4_2.csv. The paced workload
+# is the configurations' own; the throughput one is set here. The record must
+# describe release 1.5's layouts, so the DEFs' SHA-256 are set here once those
+# layouts are final, and the breakdown fails while they are empty.
 POWER_OUT ?= build/power
 THROUGHPUT = -D workload="+test=workload"
-POWER_LANE_DEF_SHA256 ?= 024b972d86623e03f176445318c03e4738e750ce4f6ab6ee87758f6277c46fe6
-POWER_TOP_DEF_SHA256 ?= e05ee02e5f3469c8138ca898bfd38f2ce0e95ac73edc106dd8aabad63a76ae97
+POWER_LANE_DEF_SHA256 ?=
+POWER_TOP_DEF_SHA256 ?=
+POWER_BASELINE = runs/power_1_4_2.csv
 
 power-breakdown:
 	$(SIGNOFF) run signoff/mc_lane.toml --only power -j $(SIGNOFF_JOBS) --out $(POWER_OUT)/mc_lane_paced
@@ -71,7 +74,26 @@ power-breakdown:
 	  --activity paced=$(POWER_OUT)/activity_paced.json --activity throughput=$(POWER_OUT)/activity_throughput.json \
 	  --activity lane:paced=$(POWER_OUT)/activity_lane_paced.json \
 	  --activity lane:throughput=$(POWER_OUT)/activity_lane_throughput.json \
-	  --commit "$$(git rev-parse --short HEAD)" --out runs/power_breakdown.rst
+	  --before $(POWER_BASELINE) --commit "$$(git rev-parse --short HEAD)" --out runs/power_breakdown.rst
+
+# Release 1.4.2's tables, from the power folder and DEFs of a build of that
+# release (BASELINE_BUILD, as make power-breakdown left it), which are held to
+# its SHA-256. The release's record is written again beside them.
+power-baseline:
+	test -n "$(BASELINE_BUILD)"
+	$(PYTHON) scripts/power_breakdown.py --lane-def $(BASELINE_BUILD)/mc_lane/final.def \
+	  --top-def $(BASELINE_BUILD)/ickworth_mc/final.def \
+	  --expect-sha256 mc_lane=024b972d86623e03f176445318c03e4738e750ce4f6ab6ee87758f6277c46fe6 \
+	  --expect-sha256 ickworth_mc=e05ee02e5f3469c8138ca898bfd38f2ce0e95ac73edc106dd8aabad63a76ae97 \
+	  --run mc_lane:paced=$(BASELINE_BUILD)/power/mc_lane_paced \
+	  --run mc_lane:throughput=$(BASELINE_BUILD)/power/mc_lane_throughput \
+	  --run ickworth_mc:paced=$(BASELINE_BUILD)/power/ickworth_mc_paced \
+	  --run ickworth_mc:throughput=$(BASELINE_BUILD)/power/ickworth_mc_throughput \
+	  --activity paced=$(BASELINE_BUILD)/power/activity_paced.json \
+	  --activity throughput=$(BASELINE_BUILD)/power/activity_throughput.json \
+	  --activity lane:paced=$(BASELINE_BUILD)/power/activity_lane_paced.json \
+	  --activity lane:throughput=$(BASELINE_BUILD)/power/activity_lane_throughput.json \
+	  --commit "0b7d205, release 1.4.2" --baseline-out $(POWER_BASELINE) --out $(POWER_OUT)/power_1_4_2.rst
 
 # EARLY SIGN-OFF AND FLOORPLAN CHECK OF THE PLACED LEVELS
 early: lane-place top-place

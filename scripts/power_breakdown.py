@@ -906,6 +906,7 @@ def main():
                f"included, of each level, with their power on {workloads[0]}. A net's switching power counts at its "
                "driver, so it takes the sinks' clock pins in.\n\n" + table(header, rows))
 
+    Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text("\n".join(out))
     print(f"wrote {args.out}")
 
