@@ -53,6 +53,7 @@ POWER_TOP_DEF_SHA256 ?=
 POWER_BASELINE = runs/power_1_4_2.csv
 
 power-breakdown:
+	test -n "$(POWER_LANE_DEF_SHA256)" -a -n "$(POWER_TOP_DEF_SHA256)"
 	$(SIGNOFF) run signoff/mc_lane.toml --only power -j $(SIGNOFF_JOBS) --out $(POWER_OUT)/mc_lane_paced
 	$(SIGNOFF) run signoff/mc_lane.toml --only power -j $(SIGNOFF_JOBS) $(THROUGHPUT) --out $(POWER_OUT)/mc_lane_throughput
 	$(SIGNOFF) run signoff/ickworth_mc.toml --only power -j $(SIGNOFF_JOBS) --out $(POWER_OUT)/ickworth_mc_paced
