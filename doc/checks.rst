@@ -459,12 +459,35 @@ same window, each lane's cycles with a block in flight (from its descriptor take
 sixteenth output word taken) and quiet (none in flight and no transfer or request at a
 lane port), each SRAM port's cycles with a read, a write or the enable high, and each
 clock gate's enabled cycles. The script sums sign-off's per-instance power by unit.
-Registers, macros and cells whose names carry a unit go to it, and other logic follows
+Registers, macros and cells whose names carry a unit go to it, a gate that synthesis
+inferred (``clockgate$_N``) goes with the registers behind it, and other logic follows
 the registers that its output reaches, split evenly between their units, or those that
 drive it where it reaches only ports and lanes. It follows the clock tree from each
-clock gate to its registers. It fails on a missing file, an unparsed line, a unit
-outside its list or a probe log without its window, as its tests show on the small
-case in ``tests/cases/power_small``, on a broken instance line and on a missing report.
+clock gate to its registers, down to the next gate, and counts the flow's copies
+(``_copyK``) with their gate.
+
+A gate's open share comes from sign-off's own activity of the paced run
+(``activity/activity.tcl`` of the power check): its ``GCLK`` toggles twice in each cycle
+that it is open, as the level's clock (``clk`` in the lane, ``u_pll.CLKOUT`` at the top)
+does in every cycle. The record gives it by kind of gate (the idle gate at the lane's
+clock root, the slot gate, inferred and RTL gates) with the mean, median and range, and
+the inferred gates by unit. The idle gate's share is the share of cycles in which the
+lane's clock runs.
+
+The paced run is compared, by class and by unit at both levels and for the subsystem
+(the top and four lanes), with release 1.4.2's tables in ``runs/power_1_4_2.csv``.
+``make power-baseline BASELINE_BUILD=...`` wrote that file from the release's own build,
+held to its DEFs' SHA-256, and the record that it writes beside it repeats the release's
+figures exactly. The file's first line names the generator, the commit and the DEFs.
+The DEF SHA-256 that ``make power-breakdown`` holds the layouts to are the Makefile's
+``POWER_LANE_DEF_SHA256`` and ``POWER_TOP_DEF_SHA256``. They are empty until release 1.5's
+layouts are final, and the target fails while they are.
+
+The script fails on a missing file, an unparsed line, a unit outside its list, a probe
+log without its window, a gate cell without ``GCLK`` activity, a baseline without its
+generator line or without a row that the record has, and an unset SHA-256. Its tests show
+each on the small case in ``tests/cases/power_small``, and each of the last four checks,
+taken out, makes its test fail.
 
 Four-state reset simulation
 ---------------------------

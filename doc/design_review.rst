@@ -521,7 +521,7 @@ show. Each other row names the test or run that shows the fix holds.
        at run time, and release 1.4.1's DEF hashes were committed nowhere.
      - medium
      - The record's header gives each DEF's SHA-256, and ``make power-breakdown`` fails
-       unless they are release 1.4.1's, which the Makefile names.
+       unless they are those of the release that it describes, which the Makefile names.
      - ``scripts/test_power_breakdown.py``: a foreign DEF fails; the record's header.
    * - 61
      - The idle gate's saving after candidate 1 kept the newly gated registers' power,
@@ -537,7 +537,8 @@ show. Each other row names the test or run that shows the fix holds.
      - low
      - Corrected. The enable duty of each group is not measured, since synthesis makes
        the groups, and the plan says those registers will keep more of their clock.
-     - Power job: the enable duty of each inferred gate, from the paced run.
+     - The record "Power breakdown", clock gates by kind and the inferred gates by unit,
+       from the ``GCLK`` toggles of the paced run in sign-off's activity.
    * - 63
      - Figures in the plan (the enable registers' change rate, the leaves and the clock
        cells) stood in no record, and the Liberty note of the idle gate left out the arc
