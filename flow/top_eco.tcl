@@ -216,7 +216,7 @@ proc failing {} {
   set count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] \
     + [sta::max_fanout_violation_count]}]
   foreach corner {slow fast} {
-    if {[worst_slack -max -corner $corner] < 0 || [worst_slack -min -corner $corner] < $::hold_floor} { incr count }
+    if {[worst_slack -max -corner $corner] < $::setup_floor || [worst_slack -min -corner $corner] < $::hold_floor} { incr count }
   }
   return $count
 }
@@ -226,6 +226,11 @@ proc failing {} {
 # Their setup is 30 ns long, so the delay costs nothing.
 set ::hold_floor [expr {$pass eq "shift" ? 0.05 : 0}]
 
+# In func, setup is mended on the extracted wires up to 0.15 ns, where the
+# routed wires of the long paths from the write buffers to the AXI registers
+# lose what the estimate before routing gave them.
+set ::setup_floor [expr {$pass eq "shift" ? 0 : 0.15}]
+
 for {set round 1} {$round <= 3} {incr round} {
   set bare [bare_ports]
   puts "eco: [llength $bare] ports meet logic unbuffered, [failing] failures of slack or limits"
@@ -233,7 +238,7 @@ for {set round 1} {$round <= 3} {incr round} {
   eco_round $out timing_$round {
     buffer_ports $bare
     repair_design -slew_margin 10 -cap_margin 10
-    repair_timing -setup -setup_margin 0.1 -verbose
+    repair_timing -setup -setup_margin [expr {$::setup_floor + 0.05}] -verbose
 
     # In func, hold is mended only where it fails. Padding ends that met put
     # delay cells into the full corner at the AXI pins, where legalization

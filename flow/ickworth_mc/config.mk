@@ -64,6 +64,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/top_clock_tree.tcl
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/top_post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
+# Repair after the tree aims above sign-off's bar of 0.15 ns. In release 1.4 the
+# long wires from the write buffers to the AXI registers lost 0.3 ns between
+# the tree and the routed top (record Top setup loss).
+export SETUP_SLACK_MARGIN = 0.2
 export SKIP_REPORT_METRICS = 1
 
 # ROUTING
