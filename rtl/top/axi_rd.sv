@@ -4,6 +4,7 @@ module axi_rd
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                mreq_valid,
   output logic                mreq_ready,
@@ -88,10 +89,13 @@ module axi_rd
   logic [23:0]         off_offset;
   logic [18:0]         tile_index;
   logic [23:0]         plane_offset;
+  logic                mul_load;
+  logic                mul_clk;
 
   // A stage moves only into an empty stage, so no handshake from the AR port
   // reaches back to the arbiter.
   assign mreq_ready = !mul_valid || !off_valid;
+  assign mul_load = mreq_valid && mreq_ready;
 
   always_comb begin
     if (mul_plane == PLANE_Y) begin
@@ -130,11 +134,6 @@ module axi_rd
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mul_valid <= 1'b0;
-      mul_lane <= '0;
-      mul_entry <= '0;
-      mul_plane <= '0;
-      mul_tx <= '0;
-      mul_product <= '0;
       off_valid <= 1'b0;
       off_lane <= '0;
       off_entry <= '0;
@@ -145,13 +144,8 @@ module axi_rd
       queue_wr <= '0;
     end else begin
       // MULTIPLY
-      if (mreq_valid && mreq_ready) begin
+      if (mul_load) begin
         mul_valid <= 1'b1;
-        mul_lane <= mreq_lane;
-        mul_entry <= mreq_data[23:19];
-        mul_plane <= mreq_data[1:0];
-        mul_tx <= mreq_data[9:2];
-        mul_product <= mreq_data[18:10] * pic_w;
       end else if (!off_valid) begin
         mul_valid <= 1'b0;
       end
@@ -182,9 +176,44 @@ module axi_rd
     end
   end
 
+  // MULTIPLY STAGE PAYLOAD
+  clock_gate u_gate_multiply (
+    .clk(clk),
+    .enable(mul_load),
+    .test_enable(scan_en),
+    .gated_clk(mul_clk)
+  );
+
+  always_ff @(posedge mul_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mul_lane <= '0;
+      mul_entry <= '0;
+      mul_plane <= '0;
+      mul_tx <= '0;
+      mul_product <= '0;
+    end else begin
+      mul_lane <= mreq_lane;
+      mul_entry <= mreq_data[23:19];
+      mul_plane <= mreq_data[1:0];
+      mul_tx <= mreq_data[9:2];
+      mul_product <= mreq_data[18:10] * pic_w;
+    end
+  end
+
   // The slot at the write pointer is free, so it is written whenever a burst
-  // waits, without waiting for the AR handshake.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // waits, without waiting for the AR handshake. A slot is only seven bits, so
+  // the queue shares one gate, open while the offset stage holds a burst, and
+  // the slot select stays in the data.
+  logic queue_clk;
+
+  clock_gate u_gate_queue (
+    .clk(clk),
+    .enable(off_valid),
+    .test_enable(scan_en),
+    .gated_clk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int i = 0; i < READ_BURSTS / 2; i++) begin
         queue[i] <= '0;

@@ -331,6 +331,7 @@ module ickworth_mc
   axi_rd u_axi_rd (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .mreq_valid(mreq_valid),
     .mreq_ready(mreq_ready),
     .mreq_lane(mreq_lane),
