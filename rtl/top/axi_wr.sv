@@ -4,6 +4,7 @@ module axi_wr
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   // Picture
   input  logic              pic_start,
@@ -83,17 +84,25 @@ module axi_wr
   logic [7:0] job_x;
   logic [8:0] job_y;
   logic       accept;
+  logic       job_clk;
 
   assign tile_ready = !address_busy && !read_busy;
   assign accept = tile_valid && tile_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_job (
+    .clk(clk),
+    .enable(accept),
+    .test_enable(scan_en),
+    .gated_clk(job_clk)
+  );
+
+  always_ff @(posedge job_clk or negedge rst_n) begin
     if (!rst_n) begin
       job_slot <= 5'd0;
       job_plane <= 2'd0;
       job_x <= 8'd0;
       job_y <= 9'd0;
-    end else if (accept) begin
+    end else begin
       job_slot <= tile_slot;
       job_plane <= tile_plane;
       job_x <= tile_x;
@@ -121,6 +130,9 @@ module axi_wr
   logic              aw_push;
   logic [ADDR_W-1:0] aw_push_address;
   logic              aw_spare_valid;
+  logic              index_clk;
+  logic              offset_clk;
+  logic              address_clk;
 
   assign tiles_per_row = (job_plane == PLANE_Y) ? {pic_w, 1'b0} : {1'b0, pic_w};
   assign address_busy = step != STEP_IDLE;
@@ -139,10 +151,6 @@ module axi_wr
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       step <= STEP_IDLE;
-      tile_index <= 17'd0;
-      tile_offset <= 24'd0;
-      dec_address <= '0;
-      bg_address <= '0;
     end else begin
       case (step)
         STEP_IDLE: begin
@@ -151,16 +159,12 @@ module axi_wr
           end
         end
         STEP_INDEX: begin
-          tile_index <= 17'(job_y * tiles_per_row) + {9'd0, job_x};
           step <= STEP_OFFSET;
         end
         STEP_OFFSET: begin
-          tile_offset <= {2'd0, tile_index, 5'd0} + {1'd0, plane_offset};
           step <= STEP_ADDRESS;
         end
         STEP_ADDRESS: begin
-          dec_address <= {dec_base, 16'd0} + {8'd0, tile_offset};
-          bg_address <= {bgout_base, 16'd0} + {8'd0, tile_offset};
           step <= STEP_DEC;
         end
         STEP_DEC: begin
@@ -177,27 +181,108 @@ module axi_wr
     end
   end
 
+  // Each step's result has its own clock, running only in that step
+  clock_gate u_gate_index (
+    .clk(clk),
+    .enable(step == STEP_INDEX),
+    .test_enable(scan_en),
+    .gated_clk(index_clk)
+  );
+
+  clock_gate u_gate_offset (
+    .clk(clk),
+    .enable(step == STEP_OFFSET),
+    .test_enable(scan_en),
+    .gated_clk(offset_clk)
+  );
+
+  clock_gate u_gate_address (
+    .clk(clk),
+    .enable(step == STEP_ADDRESS),
+    .test_enable(scan_en),
+    .gated_clk(address_clk)
+  );
+
+  always_ff @(posedge index_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_index <= 17'd0;
+    end else begin
+      tile_index <= 17'(job_y * tiles_per_row) + {9'd0, job_x};
+    end
+  end
+
+  always_ff @(posedge offset_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tile_offset <= 24'd0;
+    end else begin
+      tile_offset <= {2'd0, tile_index, 5'd0} + {1'd0, plane_offset};
+    end
+  end
+
+  always_ff @(posedge address_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_address <= '0;
+      bg_address <= '0;
+    end else begin
+      dec_address <= {dec_base, 16'd0} + {8'd0, tile_offset};
+      bg_address <= {bgout_base, 16'd0} + {8'd0, tile_offset};
+    end
+  end
+
   // AW PORT
   // The port register and one spare. AWREADY only selects what the port
   // register loads next.
   logic [ADDR_W-1:0] aw_spare_address;
+  logic              aw_free;
+  logic              aw_load;
+  logic              aw_spare_load;
+  logic              aw_clk;
+  logic              aw_spare_clk;
+
+  assign aw_free = !axw_awvalid || axw_awready;
+  assign aw_load = aw_free && (aw_spare_valid || aw_push);
+  assign aw_spare_load = !aw_free && aw_push;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axw_awvalid <= 1'b0;
-      axw_awaddr <= '0;
       aw_spare_valid <= 1'b0;
-      aw_spare_address <= '0;
-    end else if (!axw_awvalid || axw_awready) begin
+    end else if (aw_free) begin
       axw_awvalid <= aw_spare_valid || aw_push;
       aw_spare_valid <= 1'b0;
-      if (aw_spare_valid) begin
-        axw_awaddr <= aw_spare_address;
-      end else if (aw_push) begin
-        axw_awaddr <= aw_push_address;
-      end
     end else if (aw_push) begin
       aw_spare_valid <= 1'b1;
+    end
+  end
+
+  clock_gate u_gate_awaddr (
+    .clk(clk),
+    .enable(aw_load),
+    .test_enable(scan_en),
+    .gated_clk(aw_clk)
+  );
+
+  clock_gate u_gate_aw_spare (
+    .clk(clk),
+    .enable(aw_spare_load),
+    .test_enable(scan_en),
+    .gated_clk(aw_spare_clk)
+  );
+
+  always_ff @(posedge aw_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axw_awaddr <= '0;
+    end else if (aw_spare_valid) begin
+      axw_awaddr <= aw_spare_address;
+    end else begin
+      axw_awaddr <= aw_push_address;
+    end
+  end
+
+  always_ff @(posedge aw_spare_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      aw_spare_address <= '0;
+    end else begin
       aw_spare_address <= aw_push_address;
     end
   end
@@ -246,10 +331,10 @@ module axi_wr
   end
 
   // BEAT ASSEMBLY
-  logic        return_valid;
-  logic [3:0]  return_index;
-  logic [31:0] return_word;
-  logic [95:0] beat_low;                 // words 0 to 2 of the beat
+  logic             return_valid;
+  logic [3:0]       return_index;
+  logic [31:0]      return_word;
+  logic [95:0]      beat_low;            // words 0 to 2 of the beat
   logic [AXI_W-1:0] w_push_data;
 
   assign return_word = return_index[3] ? bg_rd_data : dec_rd_data;
@@ -269,41 +354,84 @@ module axi_wr
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (return_valid) begin
-      case (return_index[1:0])
-        2'd0: beat_low[31:0] <= return_word;
-        2'd1: beat_low[63:32] <= return_word;
-        2'd2: beat_low[95:64] <= return_word;
-        default: ;
-      endcase
+  // The buffers' read data go straight into the word's register, whose clock
+  // runs only when that word returns. No enable multiplexer is left on this
+  // path, which starts at the SRAM's slow read access.
+  for (genvar k = 0; k < 3; k++) begin : gen_beat_low
+    logic        word_clk;
+    logic [31:0] word;
+
+    clock_gate u_gate_beat_word (
+      .clk(clk),
+      .enable(return_valid && return_index[1:0] == 2'(k)),
+      .test_enable(scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= return_word;
     end
+
+    assign beat_low[32 * k +: 32] = word;
   end
 
   // W PORT
   logic [AXI_W-1:0] w_spare_data;
   logic             w_spare_last;
+  logic             w_free;
+  logic             w_load;
+  logic             w_spare_load;
+  logic             w_clk;
+  logic             w_spare_clk;
+
+  assign w_free = !axw_wvalid || axw_wready;
+  assign w_load = w_free && (w_spare_valid || w_push);
+  assign w_spare_load = !w_free && w_push;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axw_wvalid <= 1'b0;
-      axw_wdata <= '0;
-      axw_wlast <= 1'b0;
       w_spare_valid <= 1'b0;
-      w_spare_data <= '0;
-      w_spare_last <= 1'b0;
-    end else if (!axw_wvalid || axw_wready) begin
+    end else if (w_free) begin
       axw_wvalid <= w_spare_valid || w_push;
       w_spare_valid <= 1'b0;
-      if (w_spare_valid) begin
-        axw_wdata <= w_spare_data;
-        axw_wlast <= w_spare_last;
-      end else if (w_push) begin
-        axw_wdata <= w_push_data;
-        axw_wlast <= w_push_last;
-      end
     end else if (w_push) begin
       w_spare_valid <= 1'b1;
+    end
+  end
+
+  clock_gate u_gate_wdata (
+    .clk(clk),
+    .enable(w_load),
+    .test_enable(scan_en),
+    .gated_clk(w_clk)
+  );
+
+  clock_gate u_gate_w_spare (
+    .clk(clk),
+    .enable(w_spare_load),
+    .test_enable(scan_en),
+    .gated_clk(w_spare_clk)
+  );
+
+  always_ff @(posedge w_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      axw_wdata <= '0;
+      axw_wlast <= 1'b0;
+    end else if (w_spare_valid) begin
+      axw_wdata <= w_spare_data;
+      axw_wlast <= w_spare_last;
+    end else begin
+      axw_wdata <= w_push_data;
+      axw_wlast <= w_push_last;
+    end
+  end
+
+  always_ff @(posedge w_spare_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w_spare_data <= '0;
+      w_spare_last <= 1'b0;
+    end else begin
       w_spare_data <= w_push_data;
       w_spare_last <= w_push_last;
     end

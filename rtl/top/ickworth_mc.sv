@@ -423,6 +423,7 @@ module ickworth_mc
   axi_wr u_axi_wr (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .pic_start(pic_start),
     .pic_w(pic_w),
     .pic_h(pic_h),
