@@ -250,6 +250,7 @@ module ickworth_mc
   mv_pred u_mv_pred (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .mb_valid(mb_valid),
     .mb_ready(mb_ready),
     .mb_type(mb_type),

@@ -4,6 +4,7 @@ module mv_pred
 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         mb_valid,
   output logic         mb_ready,
@@ -180,36 +181,15 @@ module mv_pred
       step <= '0;
       block <= '0;
       issued <= 1'b0;
-      mbv_x <= '0;
-      mbv_y <= '0;
-      for (int k = 0; k < 4; k++) begin
-        vec[k] <= '0;
-      end
-      left_b1 <= '0;
-      left_b3 <= '0;
-      above_b2 <= '0;
-      above_b3 <= '0;
-      above_right_b2 <= '0;
-      above_left_b3 <= '0;
       ram_en <= 1'b0;
       ram_we <= 1'b0;
       ram_addr <= '0;
-      ram_vec <= '0;
     end else begin
       ram_en <= 1'b0;
       ram_we <= 1'b0;
       case (state)
         IDLE: begin
           if (mb_valid) begin
-            if (mb_first) begin
-              mbv_x <= '0;
-              mbv_y <= '0;
-            end else if (last_column) begin
-              mbv_x <= '0;
-              mbv_y <= mbv_y + 7'd1;
-            end else begin
-              mbv_x <= mbv_x + 7'd1;
-            end
             step <= '0;
             state <= FETCH;
           end
@@ -229,36 +209,19 @@ module mv_pred
             3'd2: begin
               ram_en <= above_right_avail;
               ram_addr <= {mbv_x + 7'd1, 1'b0};
-              if (above_avail) begin
-                above_b2 <= ram_rdata[31:0];
-              end
             end
-            3'd3: begin
-              if (above_avail) begin
-                above_b3 <= ram_rdata[31:0];
-              end
-            end
-            default: begin
-              if (above_right_avail) begin
-                above_right_b2 <= ram_rdata[31:0];
-              end
-              block <= '0;
-              issued <= 1'b0;
-              state <= PREDICT;
-            end
+            default: ;
           endcase
+          if (step[2]) begin
+            block <= '0;
+            issued <= 1'b0;
+            state <= PREDICT;
+          end
         end
 
         PREDICT: begin
           issued <= 1'b1;
           if (pred_valid) begin
-            if (split) begin
-              vec[block] <= block_vec;
-            end else begin
-              for (int k = 0; k < 4; k++) begin
-                vec[k] <= block_vec;
-              end
-            end
             if (split && block != 2'd3) begin
               block <= block + 2'd1;
               issued <= 1'b0;
@@ -273,12 +236,8 @@ module mv_pred
           ram_en <= 1'b1;
           ram_we <= 1'b1;
           ram_addr <= {mbv_x, step[0]};
-          ram_vec <= step[0] ? vec[3] : vec[2];
           step <= step + 3'd1;
           if (step[0]) begin
-            left_b1 <= vec[1];
-            left_b3 <= vec[3];
-            above_left_b3 <= above_b3;
             state <= DONE;
           end
         end
@@ -289,6 +248,145 @@ module mv_pred
           end
         end
       endcase
+    end
+  end
+
+  // POSITION
+  logic position_clk;
+
+  clock_gate u_gate_position (
+    .clk(clk),
+    .enable(state == IDLE && mb_valid),
+    .test_enable(scan_en),
+    .gated_clk(position_clk)
+  );
+
+  always_ff @(posedge position_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbv_x <= '0;
+      mbv_y <= '0;
+    end else if (mb_first) begin
+      mbv_x <= '0;
+      mbv_y <= '0;
+    end else if (last_column) begin
+      mbv_x <= '0;
+      mbv_y <= mbv_y + 7'd1;
+    end else begin
+      mbv_x <= mbv_x + 7'd1;
+    end
+  end
+
+  // ROW ABOVE
+  // Each word's clock runs at its FETCH step. Availability stays in the data,
+  // which keeps the enables to a decode of the state and step registers.
+  logic above_b2_clk;
+  logic above_b3_clk;
+  logic above_right_clk;
+
+  clock_gate u_gate_above_b2 (
+    .clk(clk),
+    .enable(state == FETCH && step == 3'd2),
+    .test_enable(scan_en),
+    .gated_clk(above_b2_clk)
+  );
+
+  clock_gate u_gate_above_b3 (
+    .clk(clk),
+    .enable(state == FETCH && step == 3'd3),
+    .test_enable(scan_en),
+    .gated_clk(above_b3_clk)
+  );
+
+  clock_gate u_gate_above_right (
+    .clk(clk),
+    .enable(state == FETCH && step[2]),
+    .test_enable(scan_en),
+    .gated_clk(above_right_clk)
+  );
+
+  always_ff @(posedge above_b2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_b2 <= '0;
+    end else if (above_avail) begin
+      above_b2 <= ram_rdata[31:0];
+    end
+  end
+
+  always_ff @(posedge above_b3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_b3 <= '0;
+    end else if (above_avail) begin
+      above_b3 <= ram_rdata[31:0];
+    end
+  end
+
+  always_ff @(posedge above_right_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      above_right_b2 <= '0;
+    end else if (above_right_avail) begin
+      above_right_b2 <= ram_rdata[31:0];
+    end
+  end
+
+  // BLOCK VECTORS
+  // P_8x8 loads one block's vector a prediction, the other types all four
+  for (genvar k = 0; k < 4; k++) begin : gen_vec
+    logic        vector_clk;
+    logic [31:0] vector;
+
+    clock_gate u_gate_vec (
+      .clk(clk),
+      .enable(state == PREDICT && pred_valid && (!split || block == 2'(k))),
+      .test_enable(scan_en),
+      .gated_clk(vector_clk)
+    );
+
+    always_ff @(posedge vector_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        vector <= '0;
+      end else begin
+        vector <= block_vec;
+      end
+    end
+
+    assign vec[k] = vector;
+  end
+
+  // WRITE-BACK AND LEFT NEIGHBOURS
+  logic ram_vec_clk;
+  logic left_clk;
+
+  clock_gate u_gate_ram_vec (
+    .clk(clk),
+    .enable(state == STORE),
+    .test_enable(scan_en),
+    .gated_clk(ram_vec_clk)
+  );
+
+  clock_gate u_gate_left (
+    .clk(clk),
+    .enable(state == STORE && step[0]),
+    .test_enable(scan_en),
+    .gated_clk(left_clk)
+  );
+
+  always_ff @(posedge ram_vec_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ram_vec <= '0;
+    end else begin
+      ram_vec <= step[0] ? vec[3] : vec[2];
+    end
+  end
+
+  always_ff @(posedge left_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      left_b1 <= '0;
+      left_b3 <= '0;
+      above_left_b3 <= '0;
+    end else begin
+      left_b1 <= vec[1];
+      left_b3 <= vec[3];
+      above_left_b3 <= above_b3;
     end
   end
 
