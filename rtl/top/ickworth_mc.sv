@@ -385,6 +385,7 @@ module ickworth_mc
   pix_merge u_pix_merge (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .pix_valid(pix_valid),
     .pix_ready(pix_ready),
     .pix_data(pix_data),

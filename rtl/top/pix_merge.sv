@@ -4,6 +4,7 @@ module pix_merge
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // Lanes
   input  logic [LANES-1:0]       pix_valid,
@@ -51,12 +52,22 @@ module pix_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      if (pix_valid[lane] && pix_ready[lane]) begin
-        held_word[lane] <= pix_data[lane * PIX_W +: PIX_W];
-      end
+  for (genvar lane = 0; lane < LANES; lane++) begin : gen_held
+    logic             held_clk;
+    logic [PIX_W-1:0] held;
+
+    clock_gate u_gate_held (
+      .clk(clk),
+      .enable(pix_valid[lane] && pix_ready[lane]),
+      .test_enable(scan_en),
+      .gated_clk(held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      held <= pix_data[lane * PIX_W +: PIX_W];
     end
+
+    assign held_word[lane] = held;
   end
 
   // LANE TILE STATE
@@ -154,22 +165,36 @@ module pix_merge
   // The full tile is queued with its last write, so the write master never
   // reads a word before it is in the buffers.
   logic [TILE_W-1:0] push_tile;
+  logic              write_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_en <= 1'b0;
-      wr_addr <= 8'd0;
-      wr_data <= 32'd0;
       push_valid <= 1'b0;
-      push_tile <= '0;
     end else begin
       wr_en <= chosen_any;
       push_valid <= chosen_any && completes[chosen];
-      if (chosen_any) begin
-        wr_addr <= {slot, word[21:19]};
-        wr_data <= word[53:22];
-        push_tile <= {slot, word[1:0], word[9:2], word[18:10]};
-      end
+    end
+  end
+
+  // A word is chosen only while one is held. The gate opens on any held word,
+  // which comes straight from registers, and the choice stays in the data.
+  clock_gate u_gate_write (
+    .clk(clk),
+    .enable(held_valid != '0),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_addr <= 8'd0;
+      wr_data <= 32'd0;
+      push_tile <= '0;
+    end else if (chosen_any) begin
+      wr_addr <= {slot, word[21:19]};
+      wr_data <= word[53:22];
+      push_tile <= {slot, word[1:0], word[9:2], word[18:10]};
     end
   end
 
@@ -183,10 +208,22 @@ module pix_merge
   assign {tile_slot, tile_plane, tile_x, tile_y} = queue[queue_head];
   assign pop = tile_valid && tile_ready;
 
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      queue[queue_tail] <= push_tile;
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : gen_queue
+    logic              entry_clk;
+    logic [TILE_W-1:0] tile;
+
+    clock_gate u_gate_entry (
+      .clk(clk),
+      .enable(push_valid && queue_tail == 2'(entry)),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      tile <= push_tile;
     end
+
+    assign queue[entry] = tile;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
