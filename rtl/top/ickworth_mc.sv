@@ -232,6 +232,7 @@ module ickworth_mc
   syn_in u_syn_in (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .syn_valid(syn_valid),
     .syn_ready(syn_ready),
     .syn_data(syn_data),

@@ -4,6 +4,7 @@ module syn_in
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             syn_valid,
   output logic             syn_ready,
@@ -27,6 +28,9 @@ module syn_in
   logic [1:0]   header_type;
   logic [5:0]   header_cbp;
   logic [127:0] mvd;
+  logic [31:0]  mvd_low;          // block 0, from the header word
+  logic [63:0]  mvd_middle;       // blocks 1 and 2
+  logic [31:0]  mvd_high;         // block 3
   logic [15:0]  mb_count;         // headers taken in this picture
   logic [15:0]  mb_total;
 
@@ -35,6 +39,9 @@ module syn_in
   logic         mb_valid_held;
   logic [1:0]   word_index_held;
   logic         more_words;
+  logic         header_clk;
+  logic         middle_clk;
+  logic         high_clk;
 
   // OUTPUT
   // Type 3 is decoded as P_Skip, whose difference and coded pattern are ignored
@@ -65,12 +72,8 @@ module syn_in
       syn_ready <= 1'b0;
       word_index <= '0;
       header_taken <= 1'b0;
-      header_type <= '0;
-      header_cbp <= '0;
-      mvd <= '0;
       mb_count <= '0;
       mb_valid <= 1'b0;
-      mb_first <= 1'b0;
     end else begin
       syn_ready <= !syn_ready && pic_busy && !pic_start && more_words;
       header_taken <= take && word_index == 2'd0;
@@ -80,18 +83,12 @@ module syn_in
       if (take) begin
         case (word_index)
           2'd0: begin
-            header_type <= syn_data[33:32];
-            header_cbp <= syn_data[39:34];
-            mvd <= {96'd0, syn_data[31:0]};
-            mb_first <= mb_count == 16'd0;
             mb_count <= mb_count + 16'd1;
           end
           2'd1: begin
-            mvd[95:32] <= syn_data;
             word_index <= 2'd2;
           end
           default: begin
-            mvd[127:96] <= syn_data[31:0];
             word_index <= 2'd0;
             mb_valid <= 1'b1;
           end
@@ -105,5 +102,64 @@ module syn_in
       end
     end
   end
+
+  // FIELDS
+  // The header word clears the differences of the words that follow it
+  clock_gate u_gate_header (
+    .clk(clk),
+    .enable(take && word_index == 2'd0),
+    .test_enable(scan_en),
+    .gated_clk(header_clk)
+  );
+
+  clock_gate u_gate_middle (
+    .clk(clk),
+    .enable(take && !word_index[1]),
+    .test_enable(scan_en),
+    .gated_clk(middle_clk)
+  );
+
+  clock_gate u_gate_high (
+    .clk(clk),
+    .enable(take && word_index != 2'd1),
+    .test_enable(scan_en),
+    .gated_clk(high_clk)
+  );
+
+  always_ff @(posedge header_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      header_type <= '0;
+      header_cbp <= '0;
+      mvd_low <= '0;
+      mb_first <= 1'b0;
+    end else begin
+      header_type <= syn_data[33:32];
+      header_cbp <= syn_data[39:34];
+      mvd_low <= syn_data[31:0];
+      mb_first <= mb_count == 16'd0;
+    end
+  end
+
+  always_ff @(posedge middle_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mvd_middle <= '0;
+    end else if (word_index[0]) begin
+      mvd_middle <= syn_data;
+    end else begin
+      mvd_middle <= '0;
+    end
+  end
+
+  always_ff @(posedge high_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mvd_high <= '0;
+    end else if (word_index == 2'd0) begin
+      mvd_high <= '0;
+    end else begin
+      mvd_high <= syn_data[31:0];
+    end
+  end
+
+  assign mvd = {mvd_high, mvd_middle, mvd_low};
 
 endmodule
