@@ -4,6 +4,7 @@ module blk_dispatch
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             mbv_valid,
   output logic             mbv_ready,
@@ -43,6 +44,7 @@ module blk_dispatch
   logic         picture_start;    // first block of the picture
   logic [LANES-1:0] lanes_started;  // lanes that had a block of this picture
   logic         lane_first;       // first block of the picture in its lane
+  logic         descriptor_clk;
 
   // mv_pred holds the macroblock until its last block is loaded, so it is read
   // in place and released one cycle later.
@@ -95,7 +97,6 @@ module blk_dispatch
       index <= '0;
       next_lane <= '0;
       blk_valid <= '0;
-      blk_data <= '0;
       rl_valid <= 1'b0;
       rl_lane <= '0;
       lanes_started <= '0;
@@ -112,7 +113,6 @@ module blk_dispatch
 
       if (load) begin
         blk_valid <= LANES'(1) << lane;
-        blk_data <= {vectors, lane_first, coded, pic_h, pic_w, block_y, block_x, plane};
         if (picture_start) begin
           lanes_started <= LANES'(1) << lane;
         end else begin
@@ -130,6 +130,24 @@ module blk_dispatch
           index <= index + 3'd1;
         end
       end
+    end
+  end
+
+  // DESCRIPTOR REGISTER
+  // The gate opens while a macroblock waits and no descriptor does. The lane
+  // choice and the residual route, which take more logic, stay in the data.
+  clock_gate u_gate_descriptor (
+    .clk(clk),
+    .enable(mbv_valid && !release_mb && blk_valid == '0),
+    .test_enable(scan_en),
+    .gated_clk(descriptor_clk)
+  );
+
+  always_ff @(posedge descriptor_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      blk_data <= '0;
+    end else if (load) begin
+      blk_data <= {vectors, lane_first, coded, pic_h, pic_w, block_y, block_x, plane};
     end
   end
 

@@ -271,6 +271,7 @@ module ickworth_mc
   blk_dispatch u_blk_dispatch (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .mbv_valid(mbv_valid),
     .mbv_ready(mbv_ready),
     .mbv_mv(mbv_mv),
