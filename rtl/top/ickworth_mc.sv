@@ -292,6 +292,7 @@ module ickworth_mc
   res_route u_res_route (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .res_valid(res_valid),
     .res_ready(res_ready),
     .res_data(res_data),

@@ -4,6 +4,7 @@ module res_route
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   input  logic             res_valid,
   output logic             res_ready,
@@ -36,12 +37,16 @@ module res_route
   logic [RSD_W-1:0] word_data;
   logic [2:0]       row;          // row of the head block
   logic             move;
+  logic             take;
+  logic             word_clk;
+  logic             lane_clk;
 
   assign rl_ready = route_count != 4'(ROUTE_DEPTH);
   assign route_push = rl_valid && rl_ready;
 
   // A row moves on to the lane register once that is free, and the block's
   // route entry is dropped with its eighth row.
+  assign take = res_valid && res_ready;
   assign move = word_valid && (rsd_valid == '0 || (rsd_valid & rsd_ready) != '0);
   assign route_pop = move && row == 3'd7;
   assign route_count_next = route_count + 4'(route_push) - 4'(route_pop);
@@ -61,10 +66,8 @@ module res_route
       route_count <= '0;
       res_ready <= 1'b0;
       word_valid <= 1'b0;
-      word_data <= '0;
       row <= '0;
       rsd_valid <= '0;
-      rsd_data <= '0;
     end else begin
       if (route_push) begin
         route_wr <= route_wr + 3'd1;
@@ -76,9 +79,8 @@ module res_route
 
       res_ready <= !res_ready && (!word_valid || move) && pic_busy && route_count_next != '0;
 
-      if (res_valid && res_ready) begin
+      if (take) begin
         word_valid <= 1'b1;
-        word_data <= res_data;
       end else if (move) begin
         word_valid <= 1'b0;
       end
@@ -89,9 +91,39 @@ module res_route
       end
       if (move) begin
         rsd_valid <= LANES'(1) << route_lane[route_rd];
-        rsd_data <= word_data;
         row <= row + 3'd1;
       end
+    end
+  end
+
+  // ROW DATA
+  clock_gate u_gate_word (
+    .clk(clk),
+    .enable(take),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  clock_gate u_gate_lane_data (
+    .clk(clk),
+    .enable(move),
+    .test_enable(scan_en),
+    .gated_clk(lane_clk)
+  );
+
+  always_ff @(posedge word_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      word_data <= '0;
+    end else begin
+      word_data <= res_data;
+    end
+  end
+
+  always_ff @(posedge lane_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rsd_data <= '0;
+    end else begin
+      rsd_data <= word_data;
     end
   end
 
