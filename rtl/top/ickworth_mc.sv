@@ -182,6 +182,7 @@ module ickworth_mc
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
     .joint_rst_n(joint_rst_n_core),
+    .scan_en(scan_en),
     .start_req(start_req),
     .snap_w(snap_w),
     .snap_h(snap_h),

@@ -3,6 +3,7 @@ module pic_ctrl (
   input  logic        clk,
   input  logic        rst_n,             // synchronized core reset
   input  logic        joint_rst_n,       // both resets together, synchronized to clk
+  input  logic        scan_en,
 
   // Ring side
   input  logic        start_req,         // ring domain
@@ -32,6 +33,7 @@ module pic_ctrl (
 
   logic req_sync;
   logic take;
+  logic settings_clk;
 
   sync_2ff u_req_sync (
     .clk(clk),
@@ -52,24 +54,12 @@ module pic_ctrl (
       pic_start <= 1'b0;
       pic_busy <= 1'b0;
       core_axi_err <= 1'b0;
-      pic_w <= 8'd0;
-      pic_h <= 8'd0;
-      ref_base <= 16'd0;
-      bgin_base <= 16'd0;
-      dec_base <= 16'd0;
-      bgout_base <= 16'd0;
     end else begin
       pic_start <= take;
       if (take) begin
         start_ack <= 1'b1;
         pic_busy <= 1'b1;
         core_axi_err <= 1'b0;
-        pic_w <= snap_w;
-        pic_h <= snap_h;
-        ref_base <= snap_ref;
-        bgin_base <= snap_bgin;
-        dec_base <= snap_dec;
-        bgout_base <= snap_bgout;
       end else begin
         if (pic_done) begin
           pic_busy <= 1'b0;
@@ -81,6 +71,34 @@ module pic_ctrl (
           core_axi_err <= 1'b1;
         end
       end
+    end
+  end
+
+  // SETTINGS
+  // The copy of the ring's snapshot is clocked only at the start, by a gate
+  // whose enable comes from the request's synchronizer.
+  clock_gate u_gate_settings (
+    .clk(clk),
+    .enable(take),
+    .test_enable(scan_en),
+    .gated_clk(settings_clk)
+  );
+
+  always_ff @(posedge settings_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pic_w <= 8'd0;
+      pic_h <= 8'd0;
+      ref_base <= 16'd0;
+      bgin_base <= 16'd0;
+      dec_base <= 16'd0;
+      bgout_base <= 16'd0;
+    end else begin
+      pic_w <= snap_w;
+      pic_h <= snap_h;
+      ref_base <= snap_ref;
+      bgin_base <= snap_bgin;
+      dec_base <= snap_dec;
+      bgout_base <= snap_bgout;
     end
   end
 
