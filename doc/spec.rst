@@ -1207,12 +1207,14 @@ the savings overlap: the second candidate saves less after the first.
      - Saving (estimate)
      - Basis of the estimate
    * - 1
-     - Clock gates for registers with an enable, inferred by synthesis
+     - Clock gates for registers with an enable, inferred by synthesis in the lane and
+       written in the RTL at the top
      - 50 mW (40%)
      - Each gated register falls from 4.89 uW (4.74 uW at the top) to the 0.58 uW of
        the registers behind the RTL's gates, less one gate of 5.2 uW (a plain register's
        power) for every 11.7 registers, as the flow copies the RTL's gates: 10.2 mW a
-       lane and 9.1 mW at the top. The registers loaded on every cache read or
+       lane and 9.1 mW at the top. The top's RTL gates cover 1,960 of its 2,440 such
+       registers, about 7.3 mW of the 9.1 mW. The registers loaded on every cache read or
        write-buffer access (12% to 18% of cycles) will keep more of their clock than the
        0.58 uW assumes.
    * - 2
@@ -1243,19 +1245,141 @@ The costs of each candidate follow. The clock limits are those of the specificat
 now 2.939 ns and 0.360 ns, with ``clk_out`` within 0.3 ns of the port registers' mean
 and the lane budgets of Lane budgets.
 
-**1. Gates inferred by synthesis.** Synthesis replaces the enable feedback of each group
-of registers that share an enable by one ``sg13g2_slgcp_1`` whose ``SCE`` pin takes
-``scan_en``. The gate cell is on the synthesis script's do-not-use list today and comes
-off it, and the equivalence proofs take synthesis's gating hints.
+**1. Gates for registers with an enable.** In the lane, synthesis replaces the enable
+feedback of each group of registers that share an enable by one ``sg13g2_slgcp_1`` whose
+``SCE`` pin takes ``scan_en``. The gate cell is on the synthesis script's do-not-use list
+today and comes off it, and the equivalence proofs take synthesis's gating hints.
+
+Synthesis infers no gate at the top, because it takes no enable of a register whose
+clock passes a test clock mux, and every core register's clock passes
+``u_clk_rst.u_core_clock_mux``. The top's gates are therefore the RTL's own
+``clock_gate`` wrappers, added in release 1.5. Each stands in front of a group of
+registers with one load condition, takes that condition as ``enable`` and ``scan_en`` as
+``test_enable``, and leaves every register's value after each edge as it was with the
+feedback. Where the exact condition is more than a few levels of logic from registers,
+the gate takes a shorter condition that covers it, and the exact one stays in the data
+(marked * below). The 39 gates cover 1,960 of the 2,440 registers with an enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 36 8 42
+
+   * - Unit
+     - Gate
+     - Registers
+     - Bits
+     - Enable
+   * - ``axi_rd``
+     - ``u_gate_multiply``
+     - ``mul_lane``, ``mul_entry``, ``mul_plane``, ``mul_tx``, ``mul_product``
+     - 34
+     - arbiter handshake
+   * -
+     - ``u_gate_queue``
+     - ``queue``, 16 slots of 7 bits
+     - 112
+     - ``off_valid`` *
+   * - ``axi_wr``
+     - ``u_gate_job``
+     - ``job_slot``, ``job_plane``, ``job_x``, ``job_y``
+     - 24
+     - tile handshake
+   * -
+     - ``u_gate_index``, ``u_gate_offset``, ``u_gate_address``
+     - ``tile_index``, ``tile_offset``, ``dec_address`` and ``bg_address``
+     - 105
+     - each its own address step
+   * -
+     - ``u_gate_awaddr``, ``u_gate_aw_spare``
+     - ``axw_awaddr``, ``aw_spare_address``
+     - 64
+     - AW register loaded, spare loaded
+   * -
+     - ``u_gate_wdata``, ``u_gate_w_spare``
+     - ``axw_wdata`` and ``axw_wlast``, ``w_spare_data`` and ``w_spare_last``
+     - 258
+     - W register loaded, spare loaded
+   * -
+     - ``gen_beat_low[k].u_gate_beat_word``
+     - word k of ``beat_low``, k = 0 to 2
+     - 96
+     - ``return_valid`` with ``return_index[1:0] == k``
+   * - ``mv_pred``
+     - ``u_gate_position``
+     - ``mbv_x``, ``mbv_y``
+     - 14
+     - IDLE with ``mb_valid``
+   * -
+     - ``u_gate_above_b2``, ``u_gate_above_b3``, ``u_gate_above_right``
+     - ``above_b2``, ``above_b3``, ``above_right_b2``
+     - 96
+     - FETCH steps 2, 3 and 4 *
+   * -
+     - ``gen_vec[k].u_gate_vec``
+     - ``vec[k]``, k = 0 to 3
+     - 128
+     - PREDICT with ``pred_valid``, for block k or every block
+   * -
+     - ``u_gate_ram_vec``, ``u_gate_left``
+     - ``ram_vec``, and ``left_b1``, ``left_b3``, ``above_left_b3``
+     - 128
+     - STORE, second STORE step
+   * - ``pix_merge``
+     - ``gen_held[k].u_gate_held``
+     - ``held_word[k]``, k = 0 to 3
+     - 216
+     - lane k's handshake
+   * -
+     - ``u_gate_write``
+     - ``wr_addr``, ``wr_data``, ``push_tile``
+     - 64
+     - any word held *
+   * -
+     - ``gen_queue[k].u_gate_entry``
+     - ``queue[k]``, k = 0 to 3
+     - 96
+     - tile pushed at tail k
+   * - ``syn_in``
+     - ``u_gate_header``, ``u_gate_middle``, ``u_gate_high``
+     - header fields and ``mvd_low``, ``mvd_middle``, ``mvd_high``
+     - 137
+     - the words that load them
+   * - ``blk_dispatch``
+     - ``u_gate_descriptor``
+     - ``blk_data``
+     - 164
+     - macroblock waiting and no descriptor waiting *
+   * - ``res_route``
+     - ``u_gate_word``, ``u_gate_lane_data``
+     - ``word_data``, ``rsd_data``
+     - 144
+     - port handshake, move to the lane register
+   * - ``pic_ctrl``
+     - ``u_gate_settings``
+     - ``pic_w``, ``pic_h`` and the four bases
+     - 80
+     - synchronized start request
+
+The other 480 keep their feedback: the ring domain's registers, groups under 8 bits,
+counters and valids, the arbiter's, and ``axi_rd``'s offset stage and ``ARADDR``
+(56 bits). Those two load in every cycle while idle, so a gate would be open about as
+often as the clock runs.
 
 - Timing: each gate's enable must settle before the gate's clock, which arrives earlier
-  than the registers' by the leaf's latency (about 0.3 ns). The top's setup margin is
-  +0.040 ns, and its worst path (the write master's beat registers) has an enable, so
-  the top's timing must be closed again.
+  than the registers' by the leaf's latency (about 0.3 ns). At the top the enables are
+  decodes of a few registers, or a port's valid or ready (``syn_valid``, ``res_valid``,
+  ``axw_awready``, ``axw_wready``) through one or two gates, inside that port's input
+  budget. In release 1.4.2 the top's worst setup path (+0.040 ns) ran from a write
+  buffer's read data through the word multiplexer and the enable's feedback gate
+  (0.58 ns) into ``axi_wr``'s beat registers. Each beat word now has its own gate,
+  enabled from ``return_valid`` and ``return_index``, and loads the read data with no
+  feedback gate. The top's timing must still be closed again on a new layout.
 - Area and utilization: the feedback logic goes, up to one AND-OR gate (about 10 um2)
   a register, 26,000 um2 in a lane (6% of its cells), and about 225 gates (6,940 um2)
   come in. The lane would fall to about 51.4% and leave the 54.0% to 55.0% band, so the
-  outline is derived again or the band is reviewed.
+  outline is derived again or the band is reviewed. At the top, synthesis with release
+  1.4.2's lane views gives 12,509 cells and 4,032,220 um2 with the macros, against
+  15,549 cells and 4,056,760 um2 before the gates, so the top's band is reviewed too.
 - Test: in shift ``scan_en`` forces every gate on, as for the RTL's gates. In capture the
   gates follow their enables, so the enable logic is tested through them. ``test_mode``
   does not reach the lane.
@@ -1266,7 +1390,9 @@ off it, and the equivalence proofs take synthesis's gating hints.
   of 0.04 ns in that mean moved the top's lane taps and took the top's setup from
   +0.446 to +0.043 ns. The lane's views, its latency, the top's taps, the balance behind
   ``clk_out`` and the lane budgets are therefore derived again. The lane's leaves must
-  keep room for a spare flop (seven sinks).
+  keep room for a spare flop (seven sinks). The top's gates feed 14 to 164 registers
+  each, and only the lane's flow copies gates before its tree is built, so the top's
+  clock-tree scripts need the same step.
 
 **2. Idle lane gate.** One ``sg13g2_slgcp_1`` stands at the lane's clock root, in the
 lane, ahead of every register and both caches. The lane's ports and pins stay as they
@@ -1360,3 +1486,11 @@ report, a review or a failing test, and is listed here with it.
      - A start written while one is pending was dropped with no trace, so software
        could not tell it from a start that waits. The change is made in the metal
        layers only, on the spare cells of release 1.4 (see Spare cells).
+   * - 1.5
+     - Clock gates in front of the enable groups of ``axi_rd``, ``axi_wr``, ``mv_pred``,
+       ``pix_merge``, ``syn_in``, ``blk_dispatch``, ``res_route`` and ``pic_ctrl``, with
+       ``scan_en`` routed to them (see Power, Candidates)
+     - The record "Power breakdown" shows 2,440 of the top's 3,161 registers holding
+       their value through an enable feedback with the clock running every cycle,
+       11.56 mW of the top's 24.42 mW at the operating point. Synthesis takes no enable
+       of a register behind the top's test clock mux, so it cannot put gates there.
