@@ -182,6 +182,7 @@ module ickworth_mc
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
     .joint_rst_n(joint_rst_n_core),
+    .scan_en(scan_en),
     .start_req(start_req),
     .snap_w(snap_w),
     .snap_h(snap_h),
@@ -232,6 +233,7 @@ module ickworth_mc
   syn_in u_syn_in (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .syn_valid(syn_valid),
     .syn_ready(syn_ready),
     .syn_data(syn_data),
@@ -250,6 +252,7 @@ module ickworth_mc
   mv_pred u_mv_pred (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .mb_valid(mb_valid),
     .mb_ready(mb_ready),
     .mb_type(mb_type),
@@ -269,6 +272,7 @@ module ickworth_mc
   blk_dispatch u_blk_dispatch (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .mbv_valid(mbv_valid),
     .mbv_ready(mbv_ready),
     .mbv_mv(mbv_mv),
@@ -289,6 +293,7 @@ module ickworth_mc
   res_route u_res_route (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .res_valid(res_valid),
     .res_ready(res_ready),
     .res_data(res_data),
@@ -331,6 +336,7 @@ module ickworth_mc
   axi_rd u_axi_rd (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .mreq_valid(mreq_valid),
     .mreq_ready(mreq_ready),
     .mreq_lane(mreq_lane),
@@ -383,6 +389,7 @@ module ickworth_mc
   pix_merge u_pix_merge (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .pix_valid(pix_valid),
     .pix_ready(pix_ready),
     .pix_data(pix_data),
@@ -422,6 +429,7 @@ module ickworth_mc
   axi_wr u_axi_wr (
     .clk(core_clk),
     .rst_n(core_rst_n_sync),
+    .scan_en(scan_en),
     .pic_start(pic_start),
     .pic_w(pic_w),
     .pic_h(pic_h),
