@@ -1322,6 +1322,62 @@ are.
   registers. It needs a new lane output for ``busy`` and four gates in the top's tree
   whose enables come from the lanes' outputs. We keep the gate in the lane.
 
+**Idle lane gate as built (release 1.5).** The module ``idle_gate`` is instanced in
+``mc_lane`` as ``u_idle_gate``. It holds ``busy`` and one ``clock_gate``, ``u_gate``, whose
+output is the lane's gated clock ``lane_clk``. Every register and both caches run on
+``lane_clk``. The gates in ``fill_buffer``, ``diff_filter`` and ``rsd_fifo`` now stand below it.
+``u_fill_write.write_slot`` alone runs on ``slot_clk`` from ``u_slot_gate``, a ``clock_gate`` in
+``mc_lane`` whose enable is tied high, so that it sees the same gate delay as the rest.
+
+``busy`` loads the OR of one ``busy_next`` output from each of seven units. Each is taken
+from the next-state logic that the unit's own registers load:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - ``busy_next`` is high when, after the edge
+   * - ``blk_queue``
+     - a descriptor is queued
+   * - ``win_walk``
+     - a block holds one of the two slots (from its take to its last read, which covers
+       its lookups), a miss is outstanding (from its allocation until its line is
+       filled, which covers the miss queue), ``read_walk`` has a window loaded or is
+       walking (the edge of the last read counts, since its word is issued then), or
+       ``row_assemble`` holds a word or a row
+   * - ``fill_write``
+     - either fill buffer holds a line, or a credit is still to be driven
+   * - ``diff_filter``
+     - the vertical pass is active, or a beat is loaded
+   * - ``recon``
+     - a sample beat is loaded
+   * - ``rsd_fifo``
+     - a residual row is held
+   * - ``pix_out``
+     - a word is reserved, from the filter's beat that ends it until the port takes it
+
+The tag store has no term of its own. Its registers change only when the walk allocates
+or clears, while a block holds a slot, and when a fill buffer writes the last word of a
+line.
+
+A few registers load at every edge, and each already holds that value when the gate
+closes:
+
+- ``row_assemble`` takes the caches' outputs at every edge. The macro changes its output
+  only on a read, since the wrapper holds ``A_REN`` low on a write, and every read is
+  followed by an open edge.
+- The beat register of ``diff_filter``, the sample register of ``recon`` and ``pix_data``
+  while ``pix_valid`` is low load from the stage before. After the last beat of a block
+  they settle before the reserved word is taken. Straight after reset they would settle
+  only at the third edge, so ``diff_filter``'s ``cur_index`` resets to 4. The reset state
+  then gives output row 0, and every stage loads zeros.
+- The ready registers and ``pix_space`` are set at the first edge after reset, which the
+  reset value of ``busy`` opens.
+- ``win_walk`` loads the window of the descriptor at the head of the block queue at every
+  edge. The head changes only at a push or when the second descriptor moves up, and both
+  leave a descriptor queued, so the next edge is open.
+
 **3. Clock-tree leaves.** The lane takes seven sinks a leaf, one under the limit, so that
 a spare flop can join any leaf (review case 45). Eight sinks would save about 0.4 mW and
 take that room away, so we leave the leaves as they are. Fewer gate copies would save
@@ -1360,3 +1416,12 @@ report, a review or a failing test, and is listed here with it.
      - A start written while one is pending was dropped with no trace, so software
        could not tell it from a start that waits. The change is made in the metal
        layers only, on the spare cells of release 1.4 (see Spare cells).
+   * - 1.5
+     - The idle clock gate in each lane: ``idle_gate`` (``u_idle_gate``) with ``busy`` and the
+       gate ``u_gate`` in front of every register and both caches, ``write_slot`` on its own
+       always-enabled gate ``u_slot_gate``, a ``busy_next`` output from seven units, and
+       ``diff_filter``'s ``cur_index`` reset to 4 (see Power, Idle lane gate as built).
+     - The record "Power breakdown" puts 116.9 of the 125.8 mW in the clock tree and the
+       registers, and a lane is quiet in 24.8% (lane testbench) to 40.2% (top) of its
+       cycles. The specification's Power section, candidate 2, estimates 22 mW in the figure
+       that sign-off reports.
