@@ -44,7 +44,7 @@ export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/ickworth_mc/macros.tcl
 export MACRO_PLACE_HALO = 10 10
 export TAPCELL_TCL = $(PROJECT_DIR)/flow/ickworth_mc/rows.tcl
 export PDN_TCL = $(PROJECT_DIR)/flow/ickworth_mc/pdn.tcl
-export POST_PDN_TCL = $(PROJECT_DIR)/flow/ickworth_mc/analog_supply.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/ickworth_mc/post_pdn.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 

@@ -12,15 +12,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal1 rails and TopMetal1 straps in the strip and channels, TopMetal2 straps
 # across the whole die as the supply pins. The grid keeps off the PLL and its
 # keep-out. Their lower layers are blocked already, and TopMetal2 is blocked
-# there only while the grid is built, for the analog supply. Each TopMetal1
-# strap drops a via stack to every rail through the signal layers, so the
-# pairs of straps stand a quarter of a lane pitch apart (about 167 um): the strip's
-# drop is a small part of its share, and the stacks take fewer of the tracks
-# that its buses need. Each via of a stack has two columns of cuts, because
-# stacks as wide as the strap took every vertical track under it and half
-# of the horizontal ones beside it, where global routing overflowed. One
-# pair runs up the middle of each channel, where it joins the TopMetal2
-# straps over the lanes to the strip's grid.
+# there only while the grid is built, for the analog supply. The pairs of
+# straps stand a quarter of a lane pitch apart (about 167 um), so the rails'
+# drop between them is a small part of the strip's share. pdngen drops a via
+# stack from each strap to every rail, and rail_feeds.tcl then joins the rails
+# on Metal2 and keeps one stack in eight. Each via of a stack has two columns
+# of cuts, because stacks as wide as the strap took every vertical track
+# under it and half of the horizontal ones beside it. One pair runs up the
+# middle of each channel, where it joins the TopMetal2 straps over the lanes
+# to the strip's grid.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set lane_x {}
