@@ -317,6 +317,9 @@ facing up into the strip, and the PLL in the south-east corner
 - The background update's buffer follows 60 um to the east. Both buffers spread their
   data pins over their whole width, so the output merge writes them across 1.4 mm, and
   the gap, with rows down to the die edge, gives that junction tracks and cells.
+  Placement holds the gap and the 50 um above the buffers to 30% density
+  (``flow/ickworth_mc/pre_place.tcl``), because cells packed there left the gap's own
+  wires too few vertical tracks to leave it.
 - The row store follows 30 um further east, with the motion-vector predictor above it.
 - The PLL stands 30 um from the south and east edges, and its keep-out takes the strip's
   east end from x = 2402.40 um up to 210 um.
@@ -511,13 +514,28 @@ Power
 ~~~~~
 
 Metal1 rails run along the strip rows. TopMetal1 straps 4 um wide stand in VSS and
-VDD pairs, 2 um apart, every 167.64 um, a quarter of the lane pitch of 670.56 um. Each
-strap in the strip drops a via stack to every rail through the signal layers, and each
-via of a stack has two columns of cuts. At this spacing the strip's drop is still a small
-part of its share, and the stacks take fewer of the tracks that its buses need. Stacks as
-wide as the strap took every vertical track under a strap and half of the horizontal ones
-beside it, and global routing overflowed there at the junction of the write buffers. The pairs are placed so that one runs up the middle
-of each channel (x = 650.64, 1321.20 and 1991.76 um), where it has no rails below it
+VDD pairs, 2 um apart, every 167.64 um, a quarter of the lane pitch of 670.56 um. At
+this spacing the rails' drop is a small part of the strip's share. The grid generator
+drops a via stack from each strap to every rail, each via with two columns of cuts, and
+each stack takes a Metal3 and a Metal5 track from the gcell edges under the pair. With
+about 800 nets crossing the strip, that made the pair columns the first place where global
+routing overflowed (record Rail feeds in the strip).
+
+``flow/ickworth_mc/rail_feeds.tcl`` therefore keeps only some of the stacks:
+
+- Every rail keeps its via to Metal2, and a Metal2 strap 0.7 um wide, as wide as those
+  vias, joins them up each strap's column of rows.
+- Only the rails within one rail pitch (7.56 um) above each multiple of 60.48 um keep the
+  rest of their stacks, one VSS and one VDD rail in every eight pairs. The band is the same
+  for both nets, so that their stacks fall in the same gcells.
+- A placement blockage under each Metal2 strap keeps cells off it, because a cell there
+  would lose its pin access.
+
+Of the 400 stacks of each net, 50 remain. The blockages take 4,075 um2 of rows (two
+sites for each strap), so the floorplan check reads the top's utilization at 55.2%
+against 54.7% with full stacks, 0.2 points over the band.
+
+The pairs are placed so that one runs up the middle of each channel (x = 650.64, 1321.20 and 1991.76 um), where it has no rails below it
 and joins the TopMetal2 straps over the lanes to the strip's grid. In
 top-route-3 the strip's pairs run from the south edge to the lanes' halo, the pair
 over the PLL region starts above the keep-out, and the channel pairs run up to the
@@ -534,8 +552,10 @@ buffers get Metal5 straps 2 um wide like the caches, but every 33.6 um for each 
 three times the lane's pitch, so that the top's signals can pass over the SRAMs on
 Metal5. While the grid is built a TopMetal2 blockage keeps it off the keep-out, and
 ``flow/ickworth_mc/analog_supply.tcl`` then removes that blockage and draws the analog
-pair. Sign-off reads a static drop of 0.515% on ``VDD`` and 0.595% on ``VSS`` at the top
-(record Release 1.1), against 0.239% and 0.214% with full stacks; the share is 2%.
+pair. Sign-off read a static drop of 0.546% on ``VDD`` and 0.423% on ``VSS`` at the top
+in release 1.4.2, against a share of 2%. The layout tool's own analysis at global route
+reads the worst drop of the rail feeds 2.0 to 2.1 times that of full stacks, so we
+expect about 1.2% and 0.9%. Sign-off has not yet read this grid.
 
 Clock tree
 ~~~~~~~~~~

@@ -645,6 +645,28 @@ area over free row area.
      - 268 / 200 / 242
      - not run
      - not read
+   * - top-feeds-base
+     - 67a7590
+     - ``ickworth_mc``
+     - global route after the tree, seeds 1 to 6 (record Rail feeds in the strip)
+     - +0.351 / +0.309 / +0.438 / +0.243 / +0.210 / +0.256 after the repair at global route
+     - 0
+     - +0.100 to +0.103
+     - 164 / 210 / 144 / 381 / 1079 / 274; 471 / 350 / 120 / 534 / 980 / 331 after the
+       repair
+     - not run
+     - not read
+   * - top-feeds
+     - 2b1e69d
+     - ``ickworth_mc``
+     - global route after the tree, rails joined on Metal2 with one stack in eight pairs
+       and the gap's mouth at 30% density, seeds 1 to 6; the floorplan check reads 55.2%
+     - +0.305 / +0.065 / +0.367 / +0.246 / +0.030 / +0.213 after the repair at global route
+     - 0
+     - +0.100 to +0.103
+     - 72 / 63 / 56 / 208 / 127 / 30; 145 / 171 / 49 / 332 / 2373 / 478 after the repair
+     - not run
+     - not read
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
@@ -652,5 +674,5 @@ placement to routing, its second pass, Top sign-off, Clean sign-off, Floorplan a
 Lane and top at 54%, Release 1.0, Lane floorplan from its data flow, Top junction, Release 1.1, Lane caches at
 the side edges, Release 1.2, Outline for the side-cache lane, Release 1.3, Pins fixed
 from release 1.3, Lane hold margin at the caches, Release 1.4, START_LOST by a
-metal-only change, Release 1.4.1, Release 1.4.2, Setup lost between the clock tree and the route at the top, and
-Top grid in the strip and the global-route overflow).
+metal-only change, Release 1.4.1, Release 1.4.2, Setup lost between the clock tree and the route at the top,
+Top grid in the strip and the global-route overflow, and Rail feeds in the strip).
