@@ -76,6 +76,11 @@ export SKIP_REPORT_METRICS = 1
 # bands over the write-combining buffers, which detailed routing clears.
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/top_global_route.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# The router's own repair after the global route buffered for a margin that
+# the repair after the tree already holds, and its buffers took the route
+# from 215 to 519 tracks over before it recovered to 140. The ECO on the
+# extracted wires mends what the route leaves.
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # FINISHING
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
