@@ -1379,7 +1379,9 @@ often as the clock runs.
   come in. The lane would fall to about 51.4% and leave the 54.0% to 55.0% band, so the
   outline is derived again or the band is reviewed. At the top, synthesis with release
   1.4.2's lane views gives 12,509 cells and 4,032,220 um2 with the macros, against
-  15,549 cells and 4,056,760 um2 before the gates, so the top's band is reviewed too.
+  15,549 cells and 4,056,760 um2 before the gates. The top's standard cells fall from
+  266,039 to 241,500 um2, about 49% of its present free rows, so the top's band is
+  reviewed too.
 - Test: in shift ``scan_en`` forces every gate on, as for the RTL's gates. In capture the
   gates follow their enables, so the enable logic is tested through them. ``test_mode``
   does not reach the lane.

@@ -612,6 +612,17 @@ area over free row area.
      - not run
      - 0
      - as release-1.4.1
+   * - top-clock-gates
+     - d8e4eee
+     - ``ickworth_mc``
+     - synthesis on release 1.4.2's lane views, with the function checks and the paced
+       runs on the RTL (record Clock gates at the top)
+     - +0.15 (estimate), +0.17 before
+     - not judged
+     - not run
+     - not run
+     - not run
+     - 241,500 synthesized (266,039 before)
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
@@ -619,4 +630,4 @@ placement to routing, its second pass, Top sign-off, Clean sign-off, Floorplan a
 Lane and top at 54%, Release 1.0, Lane floorplan from its data flow, Top junction, Release 1.1, Lane caches at
 the side edges, Release 1.2, Outline for the side-cache lane, Release 1.3, Pins fixed
 from release 1.3, Lane hold margin at the caches, Release 1.4, START_LOST by a
-metal-only change, Release 1.4.1 and Release 1.4.2).
+metal-only change, Release 1.4.1, Release 1.4.2 and Clock gates at the top).
