@@ -120,6 +120,18 @@ Synthesis warns once about the gates::
 The gate cell is on the do-not-use list so that synthesis infers none, and the RTL's
 instances are kept, as in the lane.
 
+The equivalence check of CI's top step (the synthesized netlist against the RTL, lanes,
+SRAMs and PLL compared at their pins, ``scan_en`` held at 0) proves the new netlist equal
+to the new RTL::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace,
+    with registers free (not paired one to one), assuming inputs held at constants: scan_en=0
+
+The same check of release 1.4.2's netlist against the new RTL ended with no answer
+(exit 2): 343 registers found no partner, mostly those renamed by the change
+(``beat_low``, ``vec``, ``mvd``, ``held_word`` and the tile queue). It proves nothing
+either way, so the simulations above are the only comparison between the versions.
+
 Timing at the gates
 -------------------
 
@@ -158,7 +170,7 @@ Not run
 
 - No placement, clock tree or routing, so sign-off's timing, clock, power and layout
   checks were not run, and the power saving is an estimate.
-- Gate-level simulation, equivalence (``equiv``, ``rtl``) and the crossings check need a
+- Gate-level simulation and sign-off's ``equiv``, ``rtl`` and crossings checks need a
   netlist of a layout and were not run. The settings copy in ``pic_ctrl`` is a listed
   qualified crossing, now behind a gate enabled from the request's synchronizer.
 - The scan shift simulation, which needs a stitched netlist, and the lock check were
