@@ -667,6 +667,17 @@ area over free row area.
      - 72 / 63 / 56 / 208 / 127 / 30; 145 / 171 / 49 / 332 / 2373 / 478 after the repair
      - not run
      - not read
+   * - top-clock-gates
+     - d8e4eee
+     - ``ickworth_mc``
+     - synthesis on release 1.4.2's lane views, with the function checks and the paced
+       runs on the RTL (record Clock gates at the top)
+     - +0.15 (estimate), +0.17 before
+     - not judged
+     - not run
+     - not run
+     - not run
+     - 241,500 synthesized (266,039 before)
 
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
@@ -675,4 +686,4 @@ Lane and top at 54%, Release 1.0, Lane floorplan from its data flow, Top junctio
 the side edges, Release 1.2, Outline for the side-cache lane, Release 1.3, Pins fixed
 from release 1.3, Lane hold margin at the caches, Release 1.4, START_LOST by a
 metal-only change, Release 1.4.1, Release 1.4.2, Setup lost between the clock tree and the route at the top,
-Top grid in the strip and the global-route overflow, and Rail feeds in the strip).
+Top grid in the strip and the global-route overflow, Rail feeds in the strip and Clock gates at the top).
