@@ -134,6 +134,12 @@ BENCH_SIM = $(POPPY) sim --threads 1 --timescale 1ns/1ps --seed 1
 PACED_TOP_SIM = $(BENCH_SIM) --top tb -f
 PACED_LANE_SIM = $(BENCH_SIM) --top lane_tb -f
 
+# IDLE GATE TESTS
+# The idle gate's own testbench, and the lane testbench with the gate's bound
+# checks, on the RTL in four states.
+IDLE_BENCH_SIM = $(BENCH_SIM) --top idle_lane_tb -f
+IDLE_LANE_SIM = $(BENCH_SIM) --top lane_tb -f
+
 # POWER ACTIVITY
 # Each testbench with its activity probe beside it as a second top.
 POWER_ACTIVITY_SIM = $(POPPY) sim --threads 1 --timescale 1ns/1ps --seed 1 --top tb --top activity_probe
