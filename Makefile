@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 CI_OUT ?= build/ci
 SIGNOFF_JOBS ?= 4
 
-.PHONY: cases test-model lock bench bench-paced power-breakdown early floorplan-check lane-floorplan-check ci signoff
+.PHONY: cases test-model lock bench bench-paced idle-bench power-breakdown early floorplan-check lane-floorplan-check ci signoff
 
 # MODEL AND CASES
 cases:
@@ -36,6 +36,22 @@ bench-paced:
 	$(PYTHON) scripts/bench_run.py --simulator "$(PACED_TOP_SIM)" --design design.json --out $(PACED_OUT)/top \
 	  +test=workload +mb_pace=540
 	$(PYTHON) scripts/bench_run.py --simulator "$(PACED_LANE_SIM)" --design designs/mc_lane.json --out $(PACED_OUT)/lane \
+	  +test=workload +case=lane_workload_paced
+
+# IDLE GATE
+# The gate's own testbench compares a gated lane with one whose gate is held
+# open, and the lane testbench runs every run of the design file with the
+# gate's bound checks.
+IDLE_OUT ?= build/idle
+IDLE_RUN = $(PYTHON) scripts/idle_bench.py
+
+idle-bench:
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --out $(IDLE_OUT)/reset_idle +test=reset_idle
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --out $(IDLE_OUT)/one_block +test=one_block
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --out $(IDLE_OUT)/stretches --stretches +test=stretches
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --out $(IDLE_OUT)/paced --stretches +test=paced
+	$(IDLE_RUN) --simulator "$(IDLE_LANE_SIM)" --bench lane --out $(IDLE_OUT)/lane
+	$(IDLE_RUN) --simulator "$(IDLE_LANE_SIM)" --bench lane --out $(IDLE_OUT)/lane_paced \
 	  +test=workload +case=lane_workload_paced
 
 # POWER BREAKDOWN
@@ -97,7 +113,7 @@ ci-function:
 	$(SIGNOFF) run signoff/mc_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/mc_lane
 	$(SIGNOFF) run signoff/ickworth_mc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ickworth_mc
 
-ci: lock test-model handoff-bad ci-function bench-paced lane-place lane-equivalence top-place top-equivalence early floorplan-check
+ci: lock test-model handoff-bad ci-function bench-paced idle-bench lane-place lane-equivalence top-place top-equivalence early floorplan-check
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the lane first, then the sign-off
