@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 CI_OUT ?= build/ci
 SIGNOFF_JOBS ?= 4
 
-.PHONY: cases test-model lock bench bench-paced idle-bench power-breakdown early floorplan-check lane-floorplan-check ci signoff
+.PHONY: cases test-model lock bench bench-paced idle-bench idle-bad power-breakdown early floorplan-check lane-floorplan-check ci signoff
 
 # MODEL AND CASES
 cases:
@@ -41,9 +41,11 @@ bench-paced:
 # IDLE GATE
 # The gate's own testbench compares a gated lane with one whose gate is held
 # open, and the lane testbench runs every run of the design file with the
-# gate's bound checks.
+# gate's bound checks. Each broken copy of the gate must then fail on the
+# check named beside it, and on the comparison.
 IDLE_OUT ?= build/idle
 IDLE_RUN = $(PYTHON) scripts/idle_bench.py
+IDLE_BAD = tests/cases/idle_gate_bad
 
 idle-bench:
 	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --out $(IDLE_OUT)/reset_idle +test=reset_idle
@@ -53,6 +55,18 @@ idle-bench:
 	$(IDLE_RUN) --simulator "$(IDLE_LANE_SIM)" --bench lane --out $(IDLE_OUT)/lane
 	$(IDLE_RUN) --simulator "$(IDLE_LANE_SIM)" --bench lane --out $(IDLE_OUT)/lane_paced \
 	  +test=workload +case=lane_workload_paced
+
+idle-bad:
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --patch $(IDLE_BAD)/busy_reset_low.patch \
+	  --expect-fail idle_outputs,bench --out $(IDLE_OUT)/bad/busy_reset_low +test=reset_idle
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --patch $(IDLE_BAD)/enable_without_blk_valid.patch \
+	  --expect-fail transfer,bench --out $(IDLE_OUT)/bad/enable_without_blk_valid +test=one_block
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --patch $(IDLE_BAD)/busy_present_state.patch \
+	  --expect-fail wake,bench --out $(IDLE_OUT)/bad/busy_present_state +test=one_block
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --patch $(IDLE_BAD)/busy_without_pix.patch \
+	  --expect-fail held_work,bench --out $(IDLE_OUT)/bad/busy_without_pix +test=stretches
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --patch $(IDLE_BAD)/write_slot_on_lane_clk.patch \
+	  --expect-fail write_slot,bench --out $(IDLE_OUT)/bad/write_slot_on_lane_clk +test=stretches
 
 # POWER BREAKDOWN
 # Sign-off's power check at both levels on both workloads, on the routed
@@ -113,7 +127,7 @@ ci-function:
 	$(SIGNOFF) run signoff/mc_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/mc_lane
 	$(SIGNOFF) run signoff/ickworth_mc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ickworth_mc
 
-ci: lock test-model handoff-bad ci-function bench-paced idle-bench lane-place lane-equivalence top-place top-equivalence early floorplan-check
+ci: lock test-model handoff-bad ci-function bench-paced idle-bench idle-bad lane-place lane-equivalence top-place top-equivalence early floorplan-check
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the lane first, then the sign-off
