@@ -155,7 +155,8 @@ module idle_gate_checks (
       end else begin
         if (closed_run > 0 && !closed_length_seen.exists(closed_run)) begin
           closed_length_seen[closed_run] = 1'b1;
-          $display("idle gate: first stretch of %0d closed edges, before edge %0d, in %m", closed_run, edge_index);
+          $display("idle gate: first stretch of %0d closed edges, before edge %0d, in %s", closed_run, edge_index,
+                   lane_name);
         end
         closed_run = 0;
       end

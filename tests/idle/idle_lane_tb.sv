@@ -24,7 +24,7 @@ module idle_lane_tb;
 
   // CLOCK AND RESET
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   bit   started = 1'b0;
 
   initial begin
@@ -475,8 +475,8 @@ module idle_lane_tb;
     if ({blk_ready, rsd_ready, fill_credit, miss_valid, miss_data, pix_valid, pix_data, scan_out}
         !== {reference_blk_ready, reference_rsd_ready, reference_fill_credit, reference_miss_valid, reference_miss_data,
              reference_pix_valid, reference_pix_data, reference_scan_out})
-      fail($sformatf({"the gated lane differs from the reference at edge %0d: blk_ready %b/%b rsd_ready %b/%b ",
-                      "fill_credit %b/%b miss %b %h/%b %h pix %b %h/%b %h"}, edge_count + 1,
+      fail($sformatf("lanes differ before edge %0d: blk_ready %b/%b rsd_ready %b/%b fill_credit %b/%b miss %b %h/%b %h pix %b %h/%b %h",
+                     edge_count + 1,
                      blk_ready, reference_blk_ready, rsd_ready, reference_rsd_ready, fill_credit, reference_fill_credit,
                      miss_valid, miss_data, reference_miss_valid, reference_miss_data, pix_valid, pix_data,
                      reference_pix_valid, reference_pix_data));
@@ -789,10 +789,14 @@ module idle_lane_tb;
     $display("test %s, seed %0d, clock %0.3f ns", test, seed, period);
     clear_state();
 
-    // Power-on reset with the inputs toggling
+    // Power-on reset with the inputs toggling. It falls after time 0 because registers
+    // behind the lane's inner clock gates are reset only by that edge: a two-state
+    // simulator would start them at 0 with no edge at all.
     reset_left = 12;
+    #1;
     rst_n = 1'b0;
     started = 1'b1;
+    #1;
 
     case (test)
       "reset_idle": test_reset_idle();
