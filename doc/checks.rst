@@ -466,6 +466,157 @@ clock gate to its registers. It fails on a missing file, an unparsed line, a uni
 outside its list or a probe log without its window, as its tests show on the small
 case in ``tests/cases/power_small``, on a broken instance line and on a missing report.
 
+Idle lane gate
+--------------
+
+The idle gate (specification, Power, candidate 2) stops ``lane_clk`` while the lane holds
+no work and no valid is offered. We test it on the RTL in the simulator with
+``make idle-bench`` and ``make idle-bad``, and CI runs both after the paced runs.
+``scripts/idle_bench.py`` runs one bench run and passes it only with exit 0, ``BENCH PASS``
+as the last line and no failed bound check.
+
+Bound checks
+~~~~~~~~~~~~
+
+``tests/idle/idle_gate_checks.sv`` binds its checks to every ``mc_lane``, so any bench
+that lists the file after the RTL gets them. An edge counts as open when ``lane_clk``
+rises with it. The work that a lane holds is counted at its ports: a block from its
+descriptor to its sixteenth word, a residual row until the last word of its coded block,
+a fill line from beat 0 to its credit, a miss until both of its lines are written, and a
+miss or output word that waits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rule
+   * - ``write_slot``
+     - After edge k, ``u_fill_write.write_slot`` is k mod 2, whether the gate was open
+       or not.
+   * - ``transfer``
+     - A descriptor, residual row or fill beat transferred at edge k finds the gate open
+       at edge k, so the lane takes it.
+   * - ``wake``
+     - The gate is also open at edge k + 1.
+   * - ``held_work``
+     - The gate is open at every edge while the ports show work held.
+   * - ``idle_outputs``
+     - While the gate is closed, ``blk_ready`` and ``rsd_ready`` are high and
+       ``fill_credit``, ``miss_valid`` and ``pix_valid`` are low.
+
+A failure prints ``IDLE CHECK FAIL`` with the check's name, the lane instance and the
+edge, and raises an error. The module also prints the first closed stretch of each
+length, which tells a run that never closed the gate from one that did.
+
+Testbench
+~~~~~~~~~
+
+``tests/idle/idle_lane_tb.sv`` feeds two lanes the same inputs: ``dut`` as built, and
+``reference``, whose gate enable is forced high so that its clock runs at every edge.
+Before every edge it compares every output of the two, data included, because a closed
+gate must leave the outputs as the running clock would. It also checks each output word
+against ``tb/lane_ref.sv`` or the case's expected words, each credit against the
+interface's fill timing, and ``blk_ready`` and ``rsd_ready`` high from the first edge
+after reset whenever the lane holds nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it drives
+   * - ``reset_idle``
+     - The power-on reset and six resets in idle stretches with the gate closed, released
+       with no valid for 3, 4, 5, 8, 13, 0 and 1 edges and then a descriptor. A last reset
+       falls with blocks, rows and fills in the lane and is followed by three idle edges
+       and a coded descriptor.
+   * - ``one_block``
+     - Sixteen single uncoded descriptors into an idle lane with nothing after them, at
+       both parities of the descriptor's edge. Each first word must come at the time of
+       the interface's First output word table: cold for the four windows in one line,
+       and with every line filled (the same block sent once before) for the others.
+   * - ``stretches``
+     - 64 groups of one to three blocks, each after an idle stretch of 0 to 15 edges, with
+       fills 2 to 40 cycles after their miss and, in every third group, the last word of
+       a block held back for 1 to 9 cycles. The run must close the gate for stretches of
+       an odd and an even length.
+   * - ``paced``
+     - The first 40 macroblocks of ``lane_workload_paced`` as lane 0 takes them, one every
+       540 cycles, with fills at the case's read latency.
+
+``make idle-bench`` also runs the lane testbench's twelve runs and its paced run with the
+checks bound.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+     - Figures
+   * - ``reset_idle``
+     - PASS
+     - 19 blocks, 75 misses, 8 resets; closed stretches of 1 to 12 edges
+   * - ``one_block``
+     - PASS
+     - first word timed on 16 blocks; closed stretches of 8 to 12 edges
+   * - ``stretches``
+     - PASS
+     - 126 blocks, 543 misses; closed stretches of every length from 1 to 14 edges
+   * - ``paced``
+     - PASS
+     - 60 blocks in 21,511 cycles; closed stretches of 37 to 185 edges
+   * - lane testbench, 13 runs
+     - PASS
+     - the paced run closes the gate in stretches of up to 184 edges; ``phases``,
+       ``model`` and the throughput workload never close it
+
+The testbench also builds and runs in Verilator 5.046, where every run passes. There the
+power-on reset must fall after time 0, with the test starting a step later. With the
+reset low from time 0, or with a wait on ``rst_n`` begun in the step where it fell,
+Verilator skipped the reset of the registers on ``diff_filter``'s gated shift clock
+(``cur_index`` stayed 0, not 4). The reference lane's ``pix_data`` then changed in idle
+cycles while the gated lane's held, and the comparison failed at edge 4. The lane
+testbench holds its reset low from time 0, so its Verilator runs start those registers
+at 0, which its checks do not see.
+
+How they were seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make idle-bad`` applies each patch in ``tests/cases/idle_gate_bad/`` to a copy of
+``rtl/`` in ``build/idle/bad/`` and passes only if the run fails on the named check and
+on the comparison.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Fault
+     - Run
+     - First failure
+   * - ``busy_reset_low.patch``
+     - ``busy`` resets to 0
+     - ``reset_idle``
+     - ``idle_outputs`` at edge 1 (``blk_ready`` and ``rsd_ready`` 0), then the lanes
+       differ before edge 2
+   * - ``enable_without_blk_valid.patch``
+     - the enable leaves out ``blk_valid``
+     - ``one_block``
+     - ``transfer`` at the first descriptor's edge, then ``wake`` and ``held_work``; the
+       reference sends a miss that the gated lane never does
+   * - ``busy_present_state.patch``
+     - ``busy`` takes the units' present state (a register behind the next-state terms)
+     - ``one_block``
+     - ``wake`` at the edge after the first descriptor, then ``held_work``
+   * - ``busy_without_pix.patch``
+     - ``busy`` leaves out the pixel output's term
+     - ``stretches``
+     - ``held_work`` and ``idle_outputs`` while a block's last word waits for
+       ``pix_ready``, then a changed output word
+   * - ``write_slot_on_lane_clk.patch``
+     - ``write_slot`` clocked by ``lane_clk``
+     - ``stretches``
+     - ``write_slot`` after the first odd closed stretch, then a credit a cycle away
+       from the reference's
+
 Four-state reset simulation
 ---------------------------
 
