@@ -449,10 +449,10 @@ show. Each other row names the test or run that shows the fix holds.
      - high
      - ``busy`` resets to 1, so the first edge always reaches the lane and ``busy`` then
        falls by itself (specification, Power).
-     - Power job: a lane bench reset released with no valid for three cycles or more, then
-       its check that ``blk_ready`` is low only while the lane holds a block; the top's
-       ``core_reset`` and ``start_in_reset`` runs, a reset in an idle stretch, and the
-       paced workload.
+     - ``idle_lane_tb`` run ``reset_idle`` (resets released with no valid for 3 to 13
+       edges, in idle stretches and in traffic, then a descriptor) and the bound check
+       ``idle_outputs``, which ``busy_reset_low.patch`` fails (``make idle-bench``,
+       ``make idle-bad``). Power job: the top's ``core_reset`` and ``start_in_reset`` runs.
    * - 53
      - A lane woken for one edge only. ``busy`` registered the units' present state, so
        after a descriptor taken at edge k + 1 it was still 0 and edge k + 2 was gated. An
@@ -461,9 +461,10 @@ show. Each other row names the test or run that shows the fix holds.
      - high
      - ``busy`` takes the units' next state, so a transfer at an edge keeps the gate open
        from the next edge.
-     - Power job: one uncoded descriptor into an idle lane with no later traffic, giving
-       its 16 words in the interface's first-word time; a lane assertion that a port
-       transfer at an edge opens the gate for the next edge; the paced workload.
+     - ``idle_lane_tb`` run ``one_block`` (single uncoded descriptors into an idle lane,
+       first word at the interface's time) and the bound checks ``transfer`` and ``wake``,
+       which ``enable_without_blk_valid.patch`` and ``busy_present_state.patch`` fail;
+       ``idle_lane_tb`` run ``paced``.
    * - 54
      - ``u_fill_write.write_slot`` toggles at every edge. After an odd-length gated
        stretch the caches' slot phase was inverted, every fill word and credit moved by a
@@ -472,9 +473,11 @@ show. Each other row names the test or run that shows the fix holds.
      - ``write_slot`` runs on a branch of its own behind a gate whose enable is tied high,
        at the gated tree's depth. ``row_assemble``, which loads the caches' outputs at every
        edge, holds only if a macro keeps its output while not enabled.
-     - Power job: the lane bench unchanged on the gated RTL and netlist; an assertion that
-       ``write_slot`` is the parity of edges since reset; an assertion that no gated
-       register changes in a cycle with the gate closed.
+     - The bound check ``write_slot`` in ``idle_lane_tb`` run ``stretches`` (closed
+       stretches of 1 to 14 edges) and in every lane bench run on the gated RTL, which
+       ``write_slot_on_lane_clk.patch`` fails; the outputs compared with an ungated lane.
+       Power job: the lane bench on the gated netlist, and a check on the gated registers
+       themselves.
    * - 55
      - The lane's pre-clock-tree script copies every clock gate for each group of 16
        sinks, which would make 256 copies of the root gate at leaf level and leave the
