@@ -42,7 +42,8 @@ bench-paced:
 # The gate's own testbench compares a gated lane with one whose gate is held
 # open, and the lane testbench runs every run of the design file with the
 # gate's bound checks. Each broken copy of the gate must then fail on the
-# check named beside it, and on the comparison.
+# check named beside it and on the comparison, and again in the bench at the
+# ports alone, as sign-off runs it.
 IDLE_OUT ?= build/idle
 IDLE_RUN = $(PYTHON) scripts/idle_bench.py
 IDLE_BAD = tests/cases/idle_gate_bad
@@ -52,6 +53,7 @@ idle-bench:
 	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --out $(IDLE_OUT)/one_block +test=one_block
 	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --out $(IDLE_OUT)/stretches --stretches +test=stretches
 	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --out $(IDLE_OUT)/paced --stretches +test=paced
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --ports-only --out $(IDLE_OUT)/ports/stretches +test=stretches
 	$(IDLE_RUN) --simulator "$(IDLE_LANE_SIM)" --bench lane --out $(IDLE_OUT)/lane
 	$(IDLE_RUN) --simulator "$(IDLE_LANE_SIM)" --bench lane --out $(IDLE_OUT)/lane_paced \
 	  +test=workload +case=lane_workload_paced
@@ -67,6 +69,16 @@ idle-bad:
 	  --expect-fail held_work,bench --out $(IDLE_OUT)/bad/busy_without_pix +test=stretches
 	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --patch $(IDLE_BAD)/write_slot_on_lane_clk.patch \
 	  --expect-fail write_slot,bench --out $(IDLE_OUT)/bad/write_slot_on_lane_clk +test=stretches
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --ports-only --patch $(IDLE_BAD)/busy_reset_low.patch \
+	  --expect-fail bench --out $(IDLE_OUT)/ports_bad/busy_reset_low +test=reset_idle
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --ports-only --patch $(IDLE_BAD)/enable_without_blk_valid.patch \
+	  --expect-fail bench --out $(IDLE_OUT)/ports_bad/enable_without_blk_valid +test=one_block
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --ports-only --patch $(IDLE_BAD)/busy_present_state.patch \
+	  --expect-fail bench --out $(IDLE_OUT)/ports_bad/busy_present_state +test=one_block
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --ports-only --patch $(IDLE_BAD)/busy_without_pix.patch \
+	  --expect-fail bench --out $(IDLE_OUT)/ports_bad/busy_without_pix +test=stretches
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --ports-only --patch $(IDLE_BAD)/write_slot_on_lane_clk.patch \
+	  --expect-fail bench --out $(IDLE_OUT)/ports_bad/write_slot_on_lane_clk +test=stretches
 
 # POWER BREAKDOWN
 # Sign-off's power check at both levels on both workloads, on the routed

@@ -39,7 +39,7 @@ def copy_with_patch(name, patch, out):
     return copy
 
 
-def file_list(name, bench, rtl):
+def file_list(name, bench, rtl, ports_only):
     design = json.loads((ROOT / "designs" / "mc_lane.json").read_text())
     pdk_root = os.environ.get("PDK_ROOT")
     if not pdk_root:
@@ -48,11 +48,12 @@ def file_list(name, bench, rtl):
     files = [sram / model for model in bench_run.SRAM_MODELS]
     files += [ROOT / model for model in bench_run.CELL_MODELS]
     files += [rtl / Path(path).relative_to("rtl") for path in design["files"]]
-    files += [ROOT / path for path in BENCHES[bench]]
+    files += [ROOT / path for path in BENCHES[bench] if not (ports_only and path == CHECKS)]
     for path in files:
         if not path.is_file():
             fail(name, f"missing {path}")
-    return ["+define+FUNCTIONAL"] + [str(path) for path in files], design["clocks"][0]["period_ns"]
+    defines = ["+define+FUNCTIONAL"] + (["+define+PORTS_ONLY"] if ports_only else [])
+    return defines + [str(path) for path in files], design["clocks"][0]["period_ns"]
 
 
 def main():
@@ -60,6 +61,8 @@ def main():
     parser.add_argument("--simulator", required=True, help="simulator command; the file list and plusargs follow")
     parser.add_argument("--bench", choices=sorted(BENCHES), default="idle")
     parser.add_argument("--patch", type=Path, help="patch applied to a copy of rtl/ in the run folder")
+    parser.add_argument("--ports-only", action="store_true",
+                        help="the idle bench as sign-off runs it: one lane, no reference and no bound checks")
     parser.add_argument("--expect-fail", metavar="CHECKS",
                         help="pass only if the run fails and each of these bound checks (or 'bench'), "
                              "separated by commas, reports it")
@@ -77,15 +80,17 @@ def main():
                        "--out", str(args.out / f"run{index}"), "--timeout", str(args.timeout)]
             command += ["--patch", str(args.patch)] if args.patch else []
             command += ["--expect-fail", args.expect_fail] if args.expect_fail else []
+            command += ["--ports-only"] if args.ports_only else []
             if subprocess.run(command + shlex.split(plusargs)).returncode != 0:
                 sys.exit(1)
         return
 
-    name = f"{args.bench} {' '.join(args.plusargs)}" + (f" with {args.patch.name}" if args.patch else "")
+    name = f"{args.bench}{' ports only' if args.ports_only else ''} {' '.join(args.plusargs)}"
+    name += f" with {args.patch.name}" if args.patch else ""
     out = Path(os.path.abspath(args.out))
     out.mkdir(parents=True, exist_ok=True)
     rtl = copy_with_patch(name, args.patch, out) if args.patch else ROOT / "rtl"
-    files, period = file_list(name, args.bench, rtl)
+    files, period = file_list(name, args.bench, rtl, args.ports_only)
     list_path = out / "files.f"
     list_path.write_text("\n".join(files) + "\n")
 

@@ -93,6 +93,9 @@ module idle_lane_tb;
     .scan_out(scan_out)
   );
 
+  // Sign-off's netlists and mutants keep only the lane's ports, so its runs define
+  // PORTS_ONLY and leave out the reference lane and the comparison.
+`ifndef PORTS_ONLY
   mc_lane reference (
     .clk(clk),
     .rst_n(rst_n),
@@ -121,6 +124,7 @@ module idle_lane_tb;
 
   // The reference lane's clock runs at every edge
   initial force reference.u_idle_gate.u_gate.enable = 1'b1;
+`endif
 
   // REPORTING
   task automatic fail(input string message);
@@ -472,6 +476,7 @@ module idle_lane_tb;
   // CHECKS, JUST BEFORE EACH RISING EDGE
 
   task automatic compare_lanes();
+`ifndef PORTS_ONLY
     if ({blk_ready, rsd_ready, fill_credit, miss_valid, miss_data, pix_valid, pix_data, scan_out}
         !== {reference_blk_ready, reference_rsd_ready, reference_fill_credit, reference_miss_valid, reference_miss_data,
              reference_pix_valid, reference_pix_data, reference_scan_out})
@@ -480,6 +485,7 @@ module idle_lane_tb;
                      blk_ready, reference_blk_ready, rsd_ready, reference_rsd_ready, fill_credit, reference_fill_credit,
                      miss_valid, miss_data, reference_miss_valid, reference_miss_data, pix_valid, pix_data,
                      reference_pix_valid, reference_pix_data));
+`endif
   endtask
 
   task automatic first_word_check(input int index, input int e);
