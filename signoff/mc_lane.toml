@@ -113,6 +113,16 @@ load_ff = 15
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# IDLE GATE
+# The idle gate's testbench at the ports alone: the reference lane and the
+# bound checks reach inside the lane, whose netlists and mutants keep only its
+# ports. make idle-bench runs the whole bench.
+[[extra_bench]]
+top = "idle_lane_tb"
+files = ["tb/lane_ref.sv", "tests/idle/idle_lane_tb.sv"]
+defines = ["PORTS_ONLY"]
+plusargs = ["+test=reset_idle", "+test=one_block", "+test=stretches", "+test=paced"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
