@@ -546,6 +546,42 @@ after reset whenever the lane holds nothing.
 ``make idle-bench`` also runs the lane testbench's twelve runs and its paced run with the
 checks bound.
 
+Defined with ``PORTS_ONLY``, the testbench holds one lane and no reference, and the bound
+checks are left out, because sign-off's mutants flatten the lane and keep only its ports.
+The port checks still see each broken copy below. Sign-off counts this form as an extra
+bench of the lane for coverage and mutants. We ran ``signoff run signoff/mc_lane.toml
+--only design,bench,coverage,mutants -j 4`` on the gated RTL without it and with it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Benches
+     - Lines
+     - Branches
+     - Mutants (all)
+     - Mutants (control)
+   * - lane testbench (release 1.4.2, before the gate)
+     - 100%
+     - 100%
+     - 86.7%
+     - not recorded here
+   * - lane testbench, gated RTL
+     - 100%
+     - 100%
+     - 86.7% (26 of 30)
+     - 80.0% (16 of 20)
+   * - with the idle gate's testbench
+     - 100%
+     - 100%
+     - 86.7% (26 of 30)
+     - 80.0% (16 of 20)
+
+One mutant fell in the idle gate (``|unit_busy`` inverted) and one in a busy term
+(``blk_queue``'s ``busy_next`` stuck at 0), and the lane testbench caught both. The eight
+survivors are the same in both runs, none in the idle gate: seven registers that lose
+their reset and ``read_walk``'s ``go`` inverted in the logic of ``issued_fy``. The idle
+gate's four runs take about 0.3 s together in Verilator.
+
 .. list-table::
    :header-rows: 1
 
@@ -583,7 +619,11 @@ How they were seen to fail
 
 ``make idle-bad`` applies each patch in ``tests/cases/idle_gate_bad/`` to a copy of
 ``rtl/`` in ``build/idle/bad/`` and passes only if the run fails on the named check and
-on the comparison.
+on the comparison. It then runs the ``PORTS_ONLY`` form on each copy, which must fail
+too: on ``blk_ready`` low in an empty lane (``busy`` reset to 0), on a block that never
+gives a word (the enable without ``blk_valid``, and ``busy`` from the present state), on a
+wrong output word (no pixel term) and on a credit a cycle late (``write_slot`` on
+``lane_clk``).
 
 .. list-table::
    :header-rows: 1
