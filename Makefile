@@ -10,7 +10,7 @@ SIGNOFF ?= signoff
 CI_OUT ?= build/ci
 SIGNOFF_JOBS ?= 4
 
-.PHONY: cases test-model lock bench bench-paced power-breakdown power-baseline early floorplan-check lane-floorplan-check ci signoff
+.PHONY: cases test-model lock bench bench-paced idle-bench idle-bad power-breakdown power-baseline early floorplan-check lane-floorplan-check ci signoff
 
 # MODEL AND CASES
 cases:
@@ -37,6 +37,48 @@ bench-paced:
 	  +test=workload +mb_pace=540
 	$(PYTHON) scripts/bench_run.py --simulator "$(PACED_LANE_SIM)" --design designs/mc_lane.json --out $(PACED_OUT)/lane \
 	  +test=workload +case=lane_workload_paced
+
+# IDLE GATE
+# The gate's own testbench compares a gated lane with one whose gate is held
+# open, and the lane testbench runs every run of the design file with the
+# gate's bound checks. Each broken copy of the gate must then fail on the
+# check named beside it and on the comparison, and again in the bench at the
+# ports alone, as sign-off runs it.
+IDLE_OUT ?= build/idle
+IDLE_RUN = $(PYTHON) scripts/idle_bench.py
+IDLE_BAD = tests/cases/idle_gate_bad
+
+idle-bench:
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --out $(IDLE_OUT)/reset_idle +test=reset_idle
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --out $(IDLE_OUT)/one_block +test=one_block
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --out $(IDLE_OUT)/stretches --stretches +test=stretches
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --out $(IDLE_OUT)/paced --stretches +test=paced
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --ports-only --out $(IDLE_OUT)/ports/stretches +test=stretches
+	$(IDLE_RUN) --simulator "$(IDLE_LANE_SIM)" --bench lane --out $(IDLE_OUT)/lane
+	$(IDLE_RUN) --simulator "$(IDLE_LANE_SIM)" --bench lane --out $(IDLE_OUT)/lane_paced \
+	  +test=workload +case=lane_workload_paced
+
+idle-bad:
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --patch $(IDLE_BAD)/busy_reset_low.patch \
+	  --expect-fail idle_outputs,bench --out $(IDLE_OUT)/bad/busy_reset_low +test=reset_idle
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --patch $(IDLE_BAD)/enable_without_blk_valid.patch \
+	  --expect-fail transfer,bench --out $(IDLE_OUT)/bad/enable_without_blk_valid +test=one_block
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --patch $(IDLE_BAD)/busy_present_state.patch \
+	  --expect-fail wake,bench --out $(IDLE_OUT)/bad/busy_present_state +test=one_block
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --patch $(IDLE_BAD)/busy_without_pix.patch \
+	  --expect-fail held_work,bench --out $(IDLE_OUT)/bad/busy_without_pix +test=stretches
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --patch $(IDLE_BAD)/write_slot_on_lane_clk.patch \
+	  --expect-fail write_slot,bench --out $(IDLE_OUT)/bad/write_slot_on_lane_clk +test=stretches
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --ports-only --patch $(IDLE_BAD)/busy_reset_low.patch \
+	  --expect-fail bench --out $(IDLE_OUT)/ports_bad/busy_reset_low +test=reset_idle
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --ports-only --patch $(IDLE_BAD)/enable_without_blk_valid.patch \
+	  --expect-fail bench --out $(IDLE_OUT)/ports_bad/enable_without_blk_valid +test=one_block
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --ports-only --patch $(IDLE_BAD)/busy_present_state.patch \
+	  --expect-fail bench --out $(IDLE_OUT)/ports_bad/busy_present_state +test=one_block
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --ports-only --patch $(IDLE_BAD)/busy_without_pix.patch \
+	  --expect-fail bench --out $(IDLE_OUT)/ports_bad/busy_without_pix +test=stretches
+	$(IDLE_RUN) --simulator "$(IDLE_BENCH_SIM)" --ports-only --patch $(IDLE_BAD)/write_slot_on_lane_clk.patch \
+	  --expect-fail bench --out $(IDLE_OUT)/ports_bad/write_slot_on_lane_clk +test=stretches
 
 # POWER BREAKDOWN
 # Sign-off's power check at both levels on both workloads, on the routed
@@ -120,7 +162,7 @@ ci-function:
 	$(SIGNOFF) run signoff/mc_lane.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/mc_lane
 	$(SIGNOFF) run signoff/ickworth_mc.toml --only lock,design,bench,coverage,mutants -j 8 --out $(CI_OUT)/ickworth_mc
 
-ci: lock test-model handoff-bad ci-function bench-paced lane-place lane-equivalence top-place top-equivalence early floorplan-check
+ci: lock test-model handoff-bad ci-function bench-paced idle-bench idle-bad lane-place lane-equivalence top-place top-equivalence early floorplan-check
 
 # SIGN-OFF
 # Every level from a clean checkout to GDS, the lane first, then the sign-off
