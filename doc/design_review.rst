@@ -14,9 +14,9 @@ lane floorplan of release 1.2, with the caches turned at the side edges, had the
 review (cases 35 to 37), and so had the outline of release 1.3, derived again for that
 plan (cases 38 to 43). The spare-cell plan and the plan for metal-only changes of
 release 1.4 were reviewed before the first such change ran (cases 44 to 51). The power
-plan of release 1.4.2 was reviewed before it was final (cases 52 to 63). None of its
-candidates is built yet, so their rows name the test or run that the power job must
-show. Each other row names the test or run that shows the fix holds.
+plan of release 1.4.2 was reviewed before it was final (cases 52 to 63), and the clock and
+floorplan plan of release 1.5, which builds its first two candidates, before that release's
+layouts (cases 64 to 69). Each row names the test or run that shows the fix holds.
 
 .. list-table::
    :header-rows: 1
@@ -549,3 +549,62 @@ show. Each other row names the test or run that shows the fix holds.
      - low
      - The record now holds them, and the plan names the ``rst_n`` arc.
      - The record "Power breakdown"; the lane's views in the power job.
+   * - 64
+     - ``clk_out`` against gated port registers. About 460 of the top's port register bits
+       sit behind the top's new gates, 0.3 to 0.4 ns after every ungated net. Joined to a
+       gated net, ``clk_out`` would stop whenever that group is idle; joined to an ungated
+       one, it would lead the port registers' mean by more than 0.3 ns.
+     - high
+     - The balance step never joins ``clk_out`` or an SRAM to a net behind a gate, and counts
+       the registers behind a gate, with the gate's delay, into its tap's mean. The gates'
+       clock pins move up their taps' trees so that their registers arrive with the ungated
+       ones (case 67).
+     - Own clock check across both levels (``clk_out`` against the port registers' mean);
+       sign-off's port skew check.
+   * - 65
+     - ``write_slot``'s branch not at the tree's depth: the slot gate at the ``clk`` pin
+       would clock ``write_slot`` about 1.4 ns before the lane's other registers, against
+       0.7 ns of skew, and its paths would miss hold.
+     - high
+     - No change needed: the tree builder builds the tree from ``clk`` to both gates and
+       balances them. On the first routed gated lane the slot gate's clock pin sees the
+       clock at 1.435 ns and ``write_slot`` at 1.773 ns, inside the lane's 1.610 to 1.798 ns.
+       ``write_slot`` counts among the lane's registers in every clock check.
+     - Lane latency file (least and latest arrival); own clock check; sign-off's timing at
+       both corners.
+   * - 66
+     - The idle gate's enable margins were stale: with the trial's latency, ``fill_valid``
+       keeps 0.48 ns and ``blk_valid`` 0.68 ns before the gate's setup, not 0.76 and 0.96 ns.
+     - medium
+     - Measured on the routed lane: the clock-gating check from ``fill_valid`` to the idle
+       gate holds +0.292 ns at the slow corner after repair placed a strong buffer at the
+       pin. The budgets stay; they would come down if the check failed.
+     - Sign-off's timing of the lane at both corners (clock-gating checks); lane budget
+       check on every copy.
+   * - 67
+     - Gated sinks against the top's taps and the 0.7 ns of skew: with each top gate at
+       leaf level, its registers arrive 0.4 ns after the ungated ones (2.668 to 3.392 ns on the
+       first routed top), and the subsystem's skew would exceed 0.7 ns.
+     - medium
+     - After the tree, each gate's clock pin moves to the upright net of its tap's tree from
+       which its own registers arrive nearest the tap's ungated registers; tree cells left
+       without a load go. The top's registers then spread 2.661 to 3.316 ns.
+     - Own clock check across both levels; sign-off's clock checks.
+   * - 68
+     - Scan shift hold across gate levels: chains stitched by location mix ungated flops and
+       flops behind gates, and a short link into a later flop could miss hold in shift.
+     - medium
+     - Shift is timed in sign-off at both corners with the flow's hold repair, which sees the
+       shift paths since ``scan_en`` is free in the flow's constraints.
+     - Sign-off's shift-mode hold at both levels; scan shift simulation through every chain.
+   * - 69
+     - The case for leaving the utilization band did not cover the west gap: with the
+       decoded picture's buffer 20 um from the west edge instead of 100 um, a die of
+       2,557.9 x 1,689.7 um would hold both levels near 54.5%.
+     - medium
+     - The west edge carries 416 AXI and ring pins from y = 1.7 to 324 um, about 190 of them
+       beside the buffer's 137 um. A 20 um column (10 um of it halo) leaves about 40
+       vertical tracks a layer for them, and the pins keep their side and order. The outline
+       stays, and the utilization row stays pending with its figures (lane 49.6%). The
+       figures of the plan were corrected (cells fall 8.5%).
+     - Floorplan check (pending row); specification, Sizes.

@@ -274,16 +274,19 @@ specification, Power):
   by the gate and its own small tree, about 0.3 to 0.4 ns. The tree builder's skew
   bound of 0.3 ns holds at the leaves, not across the gates.
 - In a trial without the idle gate (synthesis gating only) the lane's mean latency on
-  the routed lane was 1.781 ns at the slow corner (1.739 to 1.833 ns), against 1.463 ns
-  in release 1.4. The idle gate adds its own delay, about 0.2 ns, so we expect about
-  2.0 ns. The lane's views, its latency file, the top's lane taps, the ``clk_out``
-  balance and the lane budget views are all derived again from the routed lane, as
-  each release does.
+  the routed lane was 1.781 ns at the slow corner (1.739 to 1.833 ns). With both gates
+  and the repair margins of release 1.5 it is 1.656 ns (1.610 to 1.798 ns), against
+  1.463 ns in release 1.4: the tree starts at the idle gate beside the pin and the tree
+  builder balances the branches behind every gate, the slot gate's included
+  (``write_slot`` at 1.773 ns). The lane's views, its latency file, the top's lane taps,
+  the ``clk_out`` balance and the lane budget views are all derived again from the
+  routed lane, as each release does.
 - The idle gate's enable comes from the three valid pins, ``rst_n`` and ``busy``. Its
   clock arrives at the pin's time, about 2 ns ahead of the registers, so the input
   budgets of ``blk_valid``, ``rsd_valid`` and ``fill_valid`` (counted from the
-  registers' mean) leave less room at the gate than at a register. The lane's
-  constraints time the gate's enable as a clock-gating check at both corners.
+  registers' mean) leave less room at the gate than at a register. Sign-off times the
+  gate's enable as a clock-gating check at both corners. On the routed lane the check
+  from ``fill_valid``, the tightest, holds +0.292 ns at the slow corner.
 
 Lane port budgets
 -----------------
@@ -640,11 +643,14 @@ Release 1.5 adds the top's own clock gates, which the RTL instances in front of 
 large enable groups, since synthesis takes no enable behind the test clock multiplexer.
 The gate-copy step splits each into copies of at most 16 registers before the trunk is
 built, and each copy joins its column's register tap like a register. The tree builder
-then works below every gate as well as below the taps. The lane's mean latency rises
-from 1.463 ns to about 2.0 ns with the lane's gates, and the balance step moves the
-register taps with it, so the latest sink is expected about 0.5 ns later than in
-release 1.4 (2.939 ns then), still well inside 5.1 ns. Skew across both levels now
-also holds the gates' delay at both levels.
+then works below every gate as well as below the taps, but it gives each gate's clock
+pin the arrival of its tap's registers, so the registers behind a gate came 0.4 ns
+after the ungated ones (2.668 to 3.392 ns at the slow corner on the first routed top).
+After the tree, ``flow/top_post_cts.tcl`` therefore moves each gate's clock pin to the
+upright net of its tap's tree from which its own registers arrive nearest the tap's
+ungated registers, and removes tree cells left without a load. The balance step counts
+the registers behind a gate into its tap's mean and never joins ``clk_out`` or an SRAM
+to a net behind a gate, which stops with its enable.
 
 Utilization
 -----------
@@ -682,15 +688,17 @@ comes to 54.2% and the top to 54.7%, each about a quarter of a point from the ba
 middle.
 
 Release 1.5's clock gates take the enable multiplexers out of the netlists, and the
-lane's synthesized cells fall by about 7% (417,876 to about 381,000 um2, a trial
-synthesis). The outline cannot shrink with them. The south edge holds the two write
+lane's synthesized cells fall by 8.5% (417,876 to 382,163 um2) and the top's by 9%
+(266,039 to 241,500 um2). The outline cannot shrink with them. The south edge holds the two write
 buffers, the row store and the PLL with its keep-out, which fix the die's width at
 2,620 um or more, and the 3:2 aspect then fixes its height. With the die so bounded,
 the sizing model finds no outline that holds both levels inside the band: a lane of
 the same width and fewer rows leaves the strip taller and its cells well under 54%,
 and only a narrower row of south-edge macros (less than 100 um west of the decoded
-picture's buffer, or gaps under 60 and 30 um between the macros) would free the width,
-at the write buffers' junction, where the top's global route already overflows. Both
+picture's buffer, or gaps under 60 and 30 um between the macros) would free the width.
+The junction's gaps carry the top's densest wiring. The west column carries the 416 AXI
+and ring pins, from y = 1.7 to 324 um, about 190 of them beside the buffer's 137 um, and a
+20 um column with its 10 um halo would leave about 40 vertical tracks a layer for them. Both
 outlines therefore stay as release 1.3 derived them, and the levels' utilization falls
 below the band. This is listed as pending with its figures.
 
