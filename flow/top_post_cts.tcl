@@ -16,102 +16,120 @@ set lane_taps [clock_balance::taps lane]
 # and its own small tree, about 0.4 ns, which the subsystem's 0.7 ns of skew
 # can't hold. Each gate's clock pin moves to the upright net of its tap's
 # tree, near it and with room under the fanout limit, from which its own
-# registers arrive closest to the tap's ungated registers.
-set gates_moved 0
-foreach tap $register_taps {
-  lassign [clock_balance::subtree [$block findInst $tap]] tap_nets tap_sinks upright
-  set plain {}
-  set gates {}
-  foreach net $upright {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match sg13g2_slgcp_* $master]} {
-        lappend gates $inst
-      } elseif {![regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
-        lappend plain $iterm
-      }
-    }
-  }
-  if {![llength $gates] || ![llength $plain]} continue
-  set aim [clock_balance::mean [lmap iterm $plain { clock_balance::arrival $iterm }]]
-  foreach gate $gates {
-    set clock [$gate findITerm CLK]
-    lassign [clock_balance::subtree $gate] gate_nets gate_sinks
-    if {![llength $gate_sinks]} continue
-    set behind [expr {[clock_balance::mean [lmap iterm $gate_sinks { clock_balance::arrival $iterm }]] \
-      - [clock_balance::arrival $clock]}]
-    set target [expr {$aim - $behind}]
-    lassign [clock_balance::location $clock] x y
-    set best ""
-    set best_cost inf
+# registers arrive closest to the ungated registers: those of its own tap
+# first, and once the taps are balanced, those of every tap.
+proc move_gates {block register_taps shared} {
+  set trees {}
+  set every {}
+  foreach tap $register_taps {
+    lassign [clock_balance::subtree [$block findInst $tap]] tap_nets tap_sinks upright
+    set plain {}
+    set gates {}
     foreach net $upright {
-      set loads [lmap iterm [$net getITerms] {
+      foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
-        set iterm
-      }]
-      if {![llength $loads] || ([llength $loads] >= $clock_balance::fanout && $net ne [$clock getNet])} continue
-      set arrival [clock_balance::arrival [lindex $loads 0]]
-      lassign [clock_balance::location [$net getFirstOutput]] nx ny
-      # A millimetre of wire weighs as much as half a nanosecond off target.
-      set cost [expr {abs($arrival - $target) + 0.5e-3 * (abs($nx - $x) + abs($ny - $y))}]
-      if {$cost < $best_cost} {
-        set best $net
-        set best_cost $cost
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_slgcp_* $master]} {
+          lappend gates $inst
+        } elseif {![regexp {^sg13g2_(buf|inv)_\d+$} $master]} {
+          lappend plain $iterm
+        }
       }
     }
-    if {$best eq "" || $best eq [$clock getNet]} continue
-    $gate setPlacementStatus PLACED
-    $clock disconnect
-    $clock connect $best
-    $gate setPlacementStatus FIRM
-    incr gates_moved
+    lappend trees [list $upright $plain $gates]
+    lappend every {*}$plain
   }
-}
+  set common [clock_balance::mean [lmap iterm $every { clock_balance::arrival $iterm }]]
+  set moved 0
+  foreach tree $trees {
+    lassign $tree upright plain gates
+    if {![llength $gates] || ![llength $plain]} continue
+    set aim [expr {$shared ? $common : [clock_balance::mean [lmap iterm $plain { clock_balance::arrival $iterm }]]}]
+    foreach gate $gates {
+      set clock [$gate findITerm CLK]
+      lassign [clock_balance::subtree $gate] gate_nets gate_sinks
+      if {![llength $gate_sinks]} continue
+      set behind [expr {[clock_balance::mean [lmap iterm $gate_sinks { clock_balance::arrival $iterm }]] \
+        - [clock_balance::arrival $clock]}]
+      set target [expr {$aim - $behind}]
+      lassign [clock_balance::location $clock] x y
+      set best ""
+      set best_cost inf
+      foreach net $upright {
+        set loads [lmap iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set iterm
+        }]
+        if {![llength $loads] || ([llength $loads] >= $clock_balance::fanout && $net ne [$clock getNet])} continue
+        set arrival [clock_balance::arrival [lindex $loads 0]]
+        lassign [clock_balance::location [$net getFirstOutput]] nx ny
+        # A millimetre of wire weighs as much as half a nanosecond off target.
+        set cost [expr {abs($arrival - $target) + 0.5e-3 * (abs($nx - $x) + abs($ny - $y))}]
+        if {$cost < $best_cost} {
+          set best $net
+          set best_cost $cost
+        }
+      }
+      if {$best eq "" || $best eq [$clock getNet]} continue
+      $gate setPlacementStatus PLACED
+      $clock disconnect
+      $clock connect $best
+      $gate setPlacementStatus FIRM
+      incr moved
+    }
+  }
 
-# Tree cells left without a load go, leaf first.
-set removed 0
-set again 1
-while {$again} {
-  set again 0
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf_* [$inst getName]]} continue
-    set out [[clock_balance::output $inst] getNet]
-    if {$out ne "NULL" && [llength [$out getITerms]] > 1} continue
-    odb::dbInst_destroy $inst
-    if {$out ne "NULL"} { odb::dbNet_destroy $out }
-    incr removed
-    set again 1
+  # Tree cells left without a load go, leaf first.
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match clkbuf_* [$inst getName]]} continue
+      set out [[clock_balance::output $inst] getNet]
+      if {$out ne "NULL" && [llength [$out getITerms]] > 1} continue
+      odb::dbInst_destroy $inst
+      if {$out ne "NULL"} { odb::dbNet_destroy $out }
+      incr removed
+      set again 1
+    }
   }
+  estimate_parasitics -placement
+  puts "clock balance: $moved clock gates moved up their taps' trees, $removed tree cells left without a load removed"
 }
-estimate_parasitics -placement
-puts "clock balance: $gates_moved clock gates moved up their taps' trees, $removed tree cells left without a load removed"
 
 # LANE TAPS AGAINST REGISTER TAPS
 # Every tap that comes early gets buffers in front of it until it is within
 # half a buffer of the latest.
-set latency [clock_balance::lane_latency $::env(LANE_VIEWS)/mc_lane_slow.latency]
-set taps [concat $register_taps $lane_taps]
-set arrivals [dict create]
-foreach tap $taps { dict set arrivals $tap [clock_balance::tap_arrival $tap $latency] }
-set target [tcl::mathfunc::max {*}[dict values $arrivals]]
-puts "clock balance: lane latency $latency ns, latest tap at [format %.3f $target] ns"
-
-foreach tap $taps {
-  set pads 0
-  set arrival [dict get $arrivals $tap]
-  set step $::clock_pad_delay
-  while {$target - $arrival > $step / 2 && $pads < 40} {
-    clock_balance::add_pad $tap
-    incr pads
-    estimate_parasitics -placement
-    set previous $arrival
-    set arrival [clock_balance::tap_arrival $tap $latency]
-    set step [expr {$arrival - $previous}]
+proc balance_taps {taps latency} {
+  set arrivals [dict create]
+  foreach tap $taps { dict set arrivals $tap [clock_balance::tap_arrival $tap $latency] }
+  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  puts "clock balance: latest tap at [format %.3f $target] ns"
+  foreach tap $taps {
+    set pads 0
+    set arrival [dict get $arrivals $tap]
+    set step $::clock_pad_delay
+    while {$target - $arrival > $step / 2 && $pads < 40} {
+      clock_balance::add_pad $tap
+      incr pads
+      estimate_parasitics -placement
+      set previous $arrival
+      set arrival [clock_balance::tap_arrival $tap $latency]
+      set step [expr {$arrival - $previous}]
+    }
+    puts "clock balance: $tap [format %.3f [dict get $arrivals $tap]] ns, $pads buffers, now [format %.3f $arrival] ns"
   }
-  puts "clock balance: $tap [format %.3f [dict get $arrivals $tap]] ns, $pads buffers, now [format %.3f $arrival] ns"
 }
+
+set latency [clock_balance::lane_latency $::env(LANE_VIEWS)/mc_lane_slow.latency]
+puts "clock balance: lane latency $latency ns"
+set taps [concat $register_taps $lane_taps]
+move_gates $block $register_taps 0
+balance_taps $taps $latency
+move_gates $block $register_taps 1
+balance_taps $taps $latency
 
 # RING TREE
 # Balanced against the core tree for shift, where both run on ref_clk.
