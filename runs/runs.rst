@@ -679,6 +679,86 @@ area over free row area.
      - not run
      - 241,500 synthesized (266,039 before)
 
+   * - lane-gate-1
+     - 77350ea
+     - ``mc_lane``
+     - final layout, gating in synthesis only (record Clock gating at both levels)
+     - +0.005 after the ECO
+     - 0
+     - +0.113
+     - 0
+     - 0
+     - 479,663 synthesized
+   * - lane-gate-2
+     - e94cdb5
+     - ``mc_lane``
+     - final layout with the idle and slot gates
+     - +0.063 after the ECO
+     - 0
+     - +0.130
+     - 0
+     - 0
+     - as lane-gate-1
+   * - lane-gate-3
+     - 19bef4a
+     - ``mc_lane``
+     - final layout with the repair margins; sign-off's slack, electrical and power
+     - +0.171 sign-off
+     - 0
+     - +0.126 sign-off
+     - 0
+     - 0
+     - 382,163 synthesized (LEF sizes)
+   * - top-gate-1
+     - 19bef4a
+     - ``ickworth_mc``
+     - final layout of the 1.4.2 top RTL on the gated lane
+     - 0.000 after the ECO
+     - 0
+     - +0.120
+     - 164
+     - 0
+     - 266,147 synthesized
+   * - top-gate-2
+     - 6d8c3fc
+     - ``ickworth_mc``
+     - final layout with the top's RTL gates; sign-off's slack, power, clocks
+     - +0.486 sign-off
+     - 0
+     - +0.100 sign-off
+     - 168
+     - 0
+     - 241,366 synthesized
+   * - top-gate-3
+     - d613bac
+     - ``ickworth_mc``
+     - final layout, gates moved up their taps' trees
+     - +0.217 after the ECO
+     - 0
+     - +0.158
+     - 140
+     - 0
+     - as top-gate-2
+   * - top-gate-4
+     - 0dee53a
+     - ``ickworth_mc``
+     - final layout, no router repair, rail feeds; sign-off's slack, grid, IR, routing, clocks
+     - +0.140 sign-off
+     - 0
+     - +0.075 sign-off
+     - 53
+     - 0
+     - as top-gate-2
+   * - top-gate-5
+     - 928dfd5
+     - ``ickworth_mc``
+     - final layout, second pass of the gate move
+     - +0.290 after the ECO
+     - 0
+     - not read
+     - 22
+     - 0
+     - as top-gate-2
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
 placement to routing, its second pass, Top sign-off, Clean sign-off, Floorplan at 54%,
@@ -686,4 +766,4 @@ Lane and top at 54%, Release 1.0, Lane floorplan from its data flow, Top junctio
 the side edges, Release 1.2, Outline for the side-cache lane, Release 1.3, Pins fixed
 from release 1.3, Lane hold margin at the caches, Release 1.4, START_LOST by a
 metal-only change, Release 1.4.1, Release 1.4.2, Setup lost between the clock tree and the route at the top,
-Top grid in the strip and the global-route overflow, Rail feeds in the strip and Clock gates at the top).
+Top grid in the strip and the global-route overflow, Rail feeds in the strip, Clock gates at the top and Clock gating at both levels).
