@@ -862,6 +862,11 @@ and its read leg. A spare flop is on no scan chain, so START_LOST is neither shi
 nor observed by scan; the floorplan and scan check reports it as the one spare flop
 in use.
 
+From release 1.5 the top is built from its own synthesis again, since its RTL changes
+for the clock gates, and START_LOST is an ordinary register of the RTL: a scan flop on
+a chain like every other core register. The ECO stage and its scripts stay for the next
+change, on release 1.5's base (``eco/base.mk`` names no base until then).
+
 Lane budgets
 ------------
 
@@ -1561,3 +1566,8 @@ report, a review or a failing test, and is listed here with it.
        their value through an enable feedback with the clock running every cycle,
        11.56 mW of the top's 24.42 mW at the operating point. Synthesis takes no enable
        of a register behind the top's test clock mux, so it cannot put gates there.
+   * - 1.5
+     - START_LOST is built from the RTL with the rest of the top, no longer as a change
+       on release 1.4's spare cells
+     - The top's layout is built again for the clock gates, so the change on metal only
+       has no base left, and a register on a spare flop stood on no scan chain.
