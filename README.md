@@ -171,8 +171,10 @@ team's machines. Only a `signoff run` that ends in SIGNOFF PASS signs a level of
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, model and script tests, the hand-off checks on their bad cases, design, bench, coverage and mutant checks at both levels, the paced workload runs, the lane placed, proved equal to its RTL and routed to its views, the top placed and its synthesized netlist proved equal to its RTL, early sign-off of both levels, and the floorplan check |
+| `make ci` | the test command: lock, model and script tests, the hand-off checks on their bad cases, design, bench, coverage and mutant checks at both levels, the paced workload runs, the idle gate's tests and broken copies, the lane placed, proved equal to its RTL and routed to its views, the top placed and its synthesized netlist proved equal to its RTL, early sign-off of both levels, and the floorplan check |
 | `make bench-paced` | the paced workload runs of both testbenches on the RTL, which the power checks read (in CI) |
+| `make idle-bench` | the idle gate's testbench (a gated lane beside one whose gate is held open) and the lane testbench's runs with the gate's bound checks, on the RTL (in CI) |
+| `make idle-bad` | five broken copies of the idle gate, each of which must fail the checks (in CI) |
 | `make power-breakdown` | after `make signoff`: sign-off's power check on both workloads at both levels and the activity probe's runs, written to `runs/power_breakdown.rst` (about 8 minutes) |
 | `make tools-present` | fails when a tool that `tools/` names is not installed (CI runs it first) |
 | `make cases` | regenerates the test cases from the reference model |
