@@ -6,10 +6,7 @@
 # every eight rail pairs keep the rest of their stacks. The band is the same
 # for both nets, so that their stacks share gcells. A placement blockage
 # keeps cells from under the Metal2 strap, where they would lose their pin
-# access. It takes a whole site more on each side, four in all: across a gap of
-# two sites the neighbours' NWells stood closer than the kit's 0.62 um (rule
-# NW.b, 1,184 markers in the first release run), since no filler goes under a
-# blockage.
+# access.
 set feed_rails 8
 set column_gap 10.0   ;# um, a longer run without rails ends a column
 
@@ -17,9 +14,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set metal2 [[[ord::get_db] getTech] findLayer Metal2]
 set rail_pitch [expr {2 * [[[lindex [$block getRows] 0] getBBox] dy]}]
-set first_row [lindex [$block getRows] 0]
-set site_width [[$first_row getSite] getWidth]
-set row_x [lindex [$first_row getOrigin] 0]
 set feed_pitch [expr {$feed_rails * $rail_pitch}]
 set columns 0
 set removed 0
@@ -81,9 +75,7 @@ foreach name {VDD VSS} {
       lassign [lindex $run 0] x y1 box wire
       set y2 [lindex $run end 1]
       odb::dbSBox_create $wire $metal2 [$box xMin] $y1 [$box xMax] $y2 STRIPE
-      set left [expr {$row_x + (int(floor(double([$box xMin] - $row_x) / $site_width)) - 1) * $site_width}]
-      set right [expr {$row_x + (int(ceil(double([$box xMax] - $row_x) / $site_width)) + 1) * $site_width}]
-      odb::dbBlockage_create $block $left $y1 $right $y2
+      odb::dbBlockage_create $block [$box xMin] $y1 [$box xMax] $y2
     }
   }
 }
