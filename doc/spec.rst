@@ -1521,6 +1521,43 @@ place to look, and none is known.
 
 **5. Leakage.** Nothing to change at this corner.
 
+Results of release 1.5
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 builds candidates 1 and 2 and lays both levels out again on their outlines
+of release 1.3. Sign-off reads, on the paced workload over the traffic window at the
+typical corner (record Release 1.5):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4.2
+     - Release 1.5
+     - Bar
+   * - Lane (lane bench's paced run)
+     - 25.35 mW
+     - 9.28 mW
+     - 17 mW
+   * - Top's own cells
+     - 24.42 mW
+     - 13.11 mW
+     -
+   * - Subsystem (top plus four lane runs)
+     - 125.8 mW
+     - 50.2 mW
+     - 85 mW
+
+The lane's sequential power fell from 16.21 to 3.81 mW and its clock tree's from 7.51 to
+4.05 mW. In the lane bench's paced run the idle gate is open in 75.0% of the cycles, and
+the inferred gates in 2.8% on average (record "Power breakdown", which gives the tables
+by class, unit and gate). The saving, 75.6 mW, is larger than the plan's estimate for
+both candidates together (about 60 mW, a subsystem of about 66 mW).
+
+The top keeps 39 of its own gates in front of 1,960 registers. Synthesis takes no
+enable behind the top's test clock multiplexer, so the top has no inferred gate. Leakage
+stays under 0.01 mW at each level.
+
 Comparing a later figure with this one holds only where the workload, the window, the
 corner and the lane bench's traffic are the same. The record's header gives the SHA-256
 of each DEF that it read, and ``make power-breakdown`` fails on other layouts. Since the

@@ -251,4 +251,25 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 report_state $out after
 
+# STRAP GAPS
+# The rail feeds' placement blockages keep cells from under the strip's Metal2
+# straps through every placement. No filler goes under a blockage either, and
+# across such a gap of two sites the neighbours' NWells stood closer than the
+# kit's 0.62 um (rule NW.b, 1,184 markers in the first release run). After the
+# last pass the blockages go and fillers close the gaps; a filler has no pin
+# that the strap could cover.
+if {$pass eq "shift"} {
+  set block [ord::get_db_block]
+  set gaps 0
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] || [$box getDX] >= 2 * [[[lindex [$block getRows] 0] getSite] getWidth]} continue
+    odb::dbBlockage_destroy $blockage
+    incr gaps
+  }
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  puts "eco: $gaps strap gaps filled"
+}
+
 write_db $::env(ECO_OUT)
