@@ -18,148 +18,124 @@ and a record of each run that decided something.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, each recorded in `runs/`. The
-routed figures come from `make signoff` from a clean checkout of commit d8747cf
-(record "Release 1.4.2"), whose layouts are release 1.4.1's, byte for byte in both
-DEFs, and the run at the tag `v1.4.2` (0b7d205) gave the same figures. Its lane is release 1.4's, and its top is release 1.4's routed top changed in the
-metal layers alone. Power is at the decoder's operating point, one macroblock every 540
-cycles, from 1.4.2 on. CI (`make ci`) last ran green from a fresh clone with an empty
-HOME on `v1.4`, `v1.4.1` and `v1.4.2`.
+Figures come from `make signoff` with `--record` from a clean checkout of commit 42f77dc,
+the first release run of release 1.5 (record "Release 1.5"), and the runs named in the
+last column. Both levels were laid out again for release 1.5's clock gating. Power is at
+the decoder's operating point, one macroblock every 540 cycles. CI (`make ci`) ran green
+from a fresh clone with an empty HOME on commit bc9ae20.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Macroblock rate (bench workload, 60-cycle read latency) | 540 cycles | 208 cycles; paced run 539 | release 1.4.2, `bench`; `make bench-paced` |
-| Coverage, lines and branches | 90% | 100% / 100% lane, 100% / 99.7% top | release 1.4.2, `coverage` |
-| Mutants caught, all / control, lane | 85% / 70% | 86.7% / 80% (lane bench) | release 1.4.2, `mutants` |
-| Mutants caught, all / control, top | 85% / 70% | 86.7% / 85% | release 1.4.2, `mutants` |
-| Die | 4,660,000 um2, 3:2 | 2642.40 x 1746.36 um, 4,614,582 um2 (1.513) | release 1.4.2, floorplan check |
-| Lane | 900,000 um2 | 630.72 x 1409.94 um, 889,277 um2 | release 1.4.2, `goals` |
-| Utilization, synthesized cells over free rows | 54.0% to 55.0% | lane 54.2%, top 54.8% (with spares 56.6% and 57.4%) | release 1.4.2, floorplan check |
-| Spare cells, share of the level's other standard cells | 2% to 4% | lane 3.4% (76 groups), top 3.3% (51 groups) | release 1.4, specification, Spare cells |
-| Channels between lanes | <= 40 um | 39.84 um | release 1.4.2, floorplan check |
-| Lane setup / hold, func, worst corner | >= 0 | +0.165 / +0.124 ns | release 1.4.2 |
-| Lane setup / hold, shift, worst corner | >= 0 | +29.72 / +0.124 ns | release 1.4.2 |
-| Lane hold at the caches' inputs, fast | >= 0.1 ns (flow margin) | +0.16 ns | release 1.4, own timing query |
-| Top setup / hold, func, worst corner | >= 0 | +0.040 / +0.105 ns | release 1.4.2 |
-| Top setup / hold, shift, worst corner | >= 0 | +4.958 / +0.083 ns | release 1.4.2 |
-| Lane budgets at every pin of every copy, both modes and corners | within | least margin 0.289 ns (max, `u_lane0/rst_n`), 0.127 ns (min, `u_lane2/pix_data[40]`) | release 1.4.2, own check |
-| Flat setup / hold across both levels, func | >= 0 | +0.029 / +0.052 ns | release 1.4.2, own check |
-| Flat setup / hold across both levels, shift | >= 0 | +4.957 / +0.068 ns | release 1.4.2, own check |
-| Clock insertion from `u_pll/CLKOUT`, both levels, slow | 5.1 ns | 2.939 ns | release 1.4.2, own check |
-| Clock skew, both levels, slow / fast | 0.7 ns | 0.360 / 0.185 ns | release 1.4.2, own check |
-| `clk_out` against the port registers' mean, slow / fast | 0.3 ns | +0.022 / +0.002 ns | release 1.4.2, own check |
-| DRC, LVS, antennas, lane and top | none | 0, clean, 0 | release 1.4.2 |
-| Static IR, lane / top / sum (VDD) | 1% / 2% / 3% | 0.204% / 0.546% / 0.751% | release 1.4.2, IR split |
-| Static IR, lane / top / sum (VSS) | 1% / 2% / 3% | 0.205% / 0.423% / 0.627% | release 1.4.2, IR split |
-| VDDA drop at 8 mA | 2% | 0.029% (0.351 mV) | release 1.4.2, own check |
-| Power at the operating point, one macroblock every 540 cycles, top plus four lanes (sum of two runs, typical corner) | none | 125.8 mW (24.42 + 4 x 25.35); throughput workload 150.5 mW (31.20 + 4 x 29.82) | release 1.4.2, `power`; throughput: record "Power breakdown" |
-| Scan chains, every chain shifted on the final netlists | intact, in order | 4 lane and 16 top chains pass | release 1.4.2, own check |
-| Control outputs after reset, four states | none unknown | none, RTL and netlist | release 1.4.2, own check |
-| Equivalence with the RTL | proved | lane (placed) and top (synthesized) proved; the changed top's final netlist proved equal to the changed RTL; final netlists equal to `files.synth` | release 1.4.2, `lane-equivalence`, `top-equivalence`, `top-eco-equivalence`, `equiv` |
-| Metal-only change against the base | base layers, ports, pins, outline kept | frozen PASS: 0 cells added, removed, resized or moved, 392 nets rerouted; 9 spare gates and 1 spare flop used | release 1.4.2, `frozen`, ECO report |
-| Pins against the committed tables | equal | 473 lane and 595 top pins equal | release 1.4.2, own check |
-| Global route before detailed routing | no overflow | lane 0; top 254 tracks over after the clock tree (open) | release 1.4 |
-| Flow's timing against sign-off's, same layout | within 0.01 ns | equal | record "Lane and top at 54%" |
+| Macroblock rate (bench workload, 60-cycle read latency) | 540 cycles | 208 cycles; paced run 539 | release 1.5, `bench`; `make bench-paced` |
+| Coverage, lines and branches | 90% | 100% / 100% lane, 100% / 99.7% top | release 1.5, `coverage` |
+| Mutants caught, all / control, lane | 85% / 70% | 86.7% / 80% | release 1.5, `mutants` |
+| Mutants caught, all / control, top | 85% / 70% | 86.7% / 75% | release 1.5, `mutants` |
+| Die | 4,660,000 um2, 3:2 | 2642.40 x 1746.36 um, 4,614,582 um2 (1.513) | release 1.5, floorplan check |
+| Lane | 900,000 um2 | 630.72 x 1409.94 um, 889,277 um2 | release 1.5, `goals` |
+| Utilization, synthesized cells over free rows | 54.0% to 55.0% | **lane 49.6%, top 50.1% (pending)**; with spares 52.0% and 52.7% | release 1.5, floorplan check |
+| Channels between lanes | <= 40 um | 39.84 um | release 1.5, floorplan check |
+| Lane setup / hold, func, worst corner | >= 0 (release target +0.15 / +0.05) | +0.171 / +0.126 ns | release 1.5 |
+| Lane setup / hold, shift, worst corner | >= 0 | +29.73 / +0.126 ns | release 1.5 |
+| Top setup / hold, func, worst corner | >= 0 (release target +0.15 / +0.05) | **+0.137** / +0.068 ns | release 1.5 |
+| Top setup / hold, shift, worst corner | >= 0 | +5.287 / +0.062 ns | release 1.5 |
+| Clock-gating checks at every gate, func, slow and fast | met | met (in sign-off's setup and hold) | release 1.5, `slack` |
+| Lane budgets at every pin of every copy, both modes and corners | within | least margin 0.119 ns (max, `u_lane0/miss_valid`), 0.129 ns (min, `u_lane0/fill_data[89]`) | release 1.5, own check |
+| Flat setup / hold across both levels, func | >= 0 (release target +0.15 / +0.05) | **+0.136** / +0.074 ns | release 1.5, own check |
+| Clock insertion from `u_pll/CLKOUT`, both levels, slow | 5.1 ns | 3.363 ns | release 1.5, own check |
+| Clock skew, both levels, slow / fast | 0.7 ns | 0.630 / 0.272 ns | release 1.5, own check |
+| `clk_out` against the port registers' mean, slow / fast | 0.3 ns | -0.019 / -0.011 ns | release 1.5, own check |
+| DRC, LVS, antennas, lane and top | none | lane 0, clean, 0; top: 1,184 NW.b markers in the first run, mended (see Status) | release 1.5 |
+| Static IR, lane / top / sum (VDD) | 1% / 2% / 3% | 0.147% / 0.939% / 1.086% | release 1.5, IR split |
+| Static IR, lane / top / sum (VSS) | 1% / 2% / 3% | 0.126% / 0.975% / 1.101% | release 1.5, IR split |
+| VDDA drop at 8 mA | 2% | 0.029% (0.351 mV) | release 1.5, own check |
+| Power at the operating point, top plus four lanes (typical corner) | 85 mW (goal) | 50.2 mW (13.11 + 4 x 9.28); release 1.4.2: 125.8 mW | release 1.5, `power`, `goals` |
+| Lane power, lane bench's paced run | 17 mW (goal) | 9.28 mW; release 1.4.2: 25.35 mW | release 1.5, `power`, `goals` |
+| Scan chains, every chain shifted on the final netlists | intact, in order | 4 lane and 16 top chains pass | release 1.5, own check |
+| Control outputs after reset, four states | none unknown | none, RTL and netlist | release 1.5, own check |
+| Idle gate tests and broken copies | pass / fail | 28 runs pass; each of five broken copies fails | `make idle-bench idle-bad` |
+| Equivalence with the RTL | proved | lane (placed, with synthesis's gating hints) and top (synthesized) proved; final netlists equal to `files.synth` | release 1.5, `lane-equivalence`, `top-equivalence`, `equiv` |
+| Pins against the committed tables | equal | 473 lane and 595 top pins equal | release 1.5, own check |
+| Global route after the clock tree | no overflow | lane 0; **top 22 tracks over** (254 in release 1.4.2) | top-gate-5 |
 
 ## Status
 
-Both levels are **signed off** in release 1.4.2: `make signoff` from a clean checkout of
-commit d8747cf, and again from one of the tag `v1.4.2` (0b7d205), ended in SIGNOFF PASS for `mc_lane` and for `ickworth_mc`, with sign-off's
-lock check run against the locked limits and the record check included, sign-off's
-frozen check holding the changed top to release 1.4's routed top, and every one of the
-project's own checks passing (record "Release 1.4.2"). Its layouts are release 1.4.1's,
-byte for byte. Releases 1.4.1 and 1.4 were signed off the same way. `signoff/pending` is
-empty. The RTL changed once since its freeze, for START_LOST (specification, RTL
-freeze).
+Release 1.5 is **not yet signed off**: the first release run from a clean checkout of
+commit 42f77dc ended in SIGNOFF PASS for `mc_lane` and in SIGNOFF FAIL for `ickworth_mc`
+on one item, DRC rule NW.b (1,184 markers of NWell spacing beside the strip's new Metal2
+rail straps, where no filler went under their placement blockages). Every other check of
+both levels and every own check passed, both power goals among them. The ECO now fills
+those gaps after its last pass; a top-only DRC run on that layout is below, and the
+release run on the tag follows (record "Release 1.5").
 
 The releases:
 
 - 1.0 to 1.3 built the subsystem and moved its floorplan to 54% in both levels (see
   below).
-- 1.4 adds spare cells to both levels, places every pin from a committed table, and
-  holds the lane's hold margin at the caches. RTL and testbenches are 1.3's.
-- 1.4.1 adds STATUS bit 8, START_LOST, to the top as a metal-only change of release
-  1.4: `make -f flow/flow.mk top-final` rebuilds the base from `v1.4`'s files, checks its
-  DEFs against the release's SHA-256, resynthesizes the changed RTL and maps the patch
-  onto the nearest unused spares (`eco/base.mk`, `flow/function_eco.mk`; which tool runs
-  each step is in `tools/`).
-- 1.4.2 measures power at the operating point, one macroblock every 540 cycles, at both
-  levels, breaks it down by class, unit and activity, and plans its recovery in the
-  specification (Power), with RTL and layouts of release 1.4.1.
+- 1.4 adds spare cells to both levels and places every pin from a committed table.
+- 1.4.1 adds STATUS bit 8, START_LOST, as a metal-only change of release 1.4.
+- 1.4.2 measures power at the operating point and plans its recovery (specification,
+  Power).
+- 1.5 builds the plan's first two candidates: clock gates inferred by synthesis in the
+  lane, the RTL's own gates in front of the top's enable groups, and an idle gate at
+  each lane's clock root, and lays both levels out again from their own synthesis,
+  START_LOST included.
 
 Open, and known weaknesses:
 
-- No change of the power plan is built; its savings are estimates. The lane bench's
-  paced run idles a lane in 24.8% of its cycles against 40.2% at the top, and the
-  subsystem's figure counts four lane runs (review case 59).
-- The paced runs stand outside sign-off's bench, gate-level, coverage and mutant checks,
-  and pass the 540-cycle limit by 201 cycles.
-- The top's setup margin is small: +0.040 ns at the slow corner (`u_axi_wr.beat_low[23]`),
-  against +0.446 ns in release 1.3, and flat setup +0.029 ns. The fixed pins moved the
-  placement that the chains are stitched on, and the lane's later clock moved the
-  top's taps (record "Release 1.4").
-- Global routing of the top leaves 254 tracks over capacity after the clock tree, on
-  horizontal edges at the write buffers' junction and the strap column at x = 980 um.
-  It ranged from 254 to 394 over the 1.4 candidates, on nearly equal inputs. Detailed
-  routing clears it.
+- The top's setup is +0.137 ns and flat setup +0.136 ns, under the release's target of
+  +0.15 ns (sign-off's bar is 0). The worst path runs from registers behind one of the
+  top's gates to registers behind another; the gates' clock pins are moved up their taps'
+  trees in steps of one tree level (record Clock gating at both levels). The repair
+  margins after the tree and in the ECO, and the gate move in one and in two passes,
+  were the attempts.
+- The top's global route after the clock tree leaves 22 tracks over, against 254 in
+  release 1.4.2. Rail feeds on Metal2 in the strip and a lower density in the gap's
+  mouth took most of it (record Rail feeds in the strip); overflow moves by hundreds of
+  tracks between placement seeds, and detailed routing clears what is left.
+- Utilization is under the band at both levels (49.6% and 50.1%): clock gating took the
+  enable multiplexers out, and the south edge's macros hold the outline (pending rows,
+  review case 69).
+- Skew across both levels is 0.630 ns against 0.7 at the slow corner, set by the top's
+  gated registers and the SRAMs' lead.
+- The idle gate's directed testbench runs in sign-off only at the lane's ports
+  (mutants flatten the lane), and no check sees a register that changes behind a closed
+  gate inside the lane; the power job's simulation harness showed none.
+- The lane bench in Verilator may leave registers behind the lane's inner gates
+  unreset until their gate opens (seen in the idle gate's own bench); the ports do not
+  show it.
+- The top's control mutant score fell from 85% to 75% (bar 70%): two caught mutants on
+  enables left the draw when the enables became gate enables.
+- The rail feeds' Metal2 straps are checked by sign-off's DRC, routing and grid checks
+  only on this outline.
 - The top's clock leaves take eight sinks, so a new top flop may find no leaf with room
-  nearby; only the lane's leaves keep room for one (review case 45).
-- A metal-only change can add no antenna diode; the ECO cures antennas with metal bridges
-  and fails if one is left (review case 46).
-- The patch mapping spreads over groups, since each group has one NAND2 and one OAI21;
-  START_LOST took three groups.
-- The pin placer is still called by the stock flow's IO step, which finds no pin to place
-  (record "Pins fixed from release 1.3").
-- START_LOST's flop is a spare and on no scan chain, so scan does not reach it.
-- No drawn mutant falls on the START_LOST logic, and the ring-reset part of its bench
-  case has not been seen to catch a fault.
-- CI places the changed RTL from scratch and does not run the metal-only change.
-- Synthesis counts the lane's port budgets from the clock source, since there is no tree
-  yet, so three outputs that leave straight from a register read as missed and it
-  speeds up the rest of the lane, about 1,940 um2 of buffers (record "Lane caches at the
-  side edges").
+  nearby; only the lane's leaves keep room for one (review case 45). The metal-only
+  scripts stay, but no base is named for release 1.5 yet.
 - The caches' periphery supply pins beside the pin edge have no strap of their own; the
-  periphery reaches the grid through the four supply pins that run each cache's width
-  (floorplan, Lane power).
-- The top grid's strap pair at x = 42.50 and 49.34 um is added by the grid generator over
-  the rows west of the write buffer; the grid script states it and its reason but does
-  not draw it (review case 34).
-- Eight of the lane's drawn mutants and seven of the top's survive, registers that lose
-  a reset they do not need and changes the benches do not see at the ports; all four
-  draws are over their bars.
-- Sign-off's own comparison with the RTL rests on random cycles for 129 compare points
-  of the lane and 46 of the top (adder trees); the two-stage proofs cover them, but the
-  top's leaves out clock glitches and crossings (checks document, Equivalence with the
-  RTL).
+  periphery reaches the grid through the four supply pins that run each cache's width,
+  and the worst cache node read 0.130% in release 1.4.2 against the lane's share of 1%.
+- Eight of the lane's drawn mutants and seven of the top's survive.
+- Sign-off's own comparison with the RTL rests on random cycles for part of the compare
+  points (adder trees); the top's two-stage proof leaves out clock glitches and
+  crossings (checks document, Equivalence with the RTL).
 - Static IR is read with every top-level supply pin as an ideal source, and sign-off does
   not check metal density; no metal fill is drawn (see the integration notes).
+- Power is at the typical corner, without glitches, and the PLL's 8 mA on VDDA is not
+  in the core figure.
 
 ## Power
 
-Sign-off's power check reads the paced workload at both levels: the decoder's operating
-point of one macroblock every 540 cycles, over the window from the first syntax word to
-the last write response (checks document, Paced workload and power). There the
-subsystem takes 125.8 mW at the typical corner, against 150.5 mW on the throughput
-workload over the same window. The record "Power breakdown" has the tables, generated
-by `make power-breakdown` on release 1.4.1's layouts:
+Sign-off's power check reads the paced workload at both levels over the window from
+the first syntax word to the last write response (checks document, Paced workload and
+power). Release 1.5 takes 50.2 mW there, against 125.8 mW in release 1.4.2: each lane
+9.28 mW (25.35) and the top's own cells 13.11 mW (24.42). Both figures are goals in the
+sign-off configurations (85 and 17 mW). The record "Power breakdown", generated by `make
+power-breakdown`, gives the tables by class, unit and gate against release 1.4.2's:
 
-- The clock tree and the registers take 116.9 mW (93%). Registers that hold through an
-  enable feedback, clocked every cycle, take 63.1 mW, although their outputs change in
-  under 1% of cycles. The RTL's 17 clock gates stand in front of 40.3% of a lane's
-  registers, and the top has none.
-- At the top each lane is quiet, with no block in flight and nothing at its ports, in
-  40% of the cycles, one stretch of about 218 cycles a macroblock. In the lane bench's
-  paced run, whose power the top counts for every copy, the lane is quiet in 24.8%.
-- Every SRAM port is enabled only on an access, and the eleven macros take 3.2 mW.
-  Leakage is 0.03 mW.
-
-The specification's Power section orders the changes by estimated saving: clock gates
-inferred by synthesis (about 50 mW), a gate at each lane's clock root while the lane is
-idle (about 36 mW alone at the top's traffic, 22 mW in the figure that sign-off
-reports, and 17 mW or 10 mW after the first), one more sink a clock leaf (0.4 mW, not
-taken), and nothing from SRAM enables or leakage. These are estimates, not results. A
-review by a reviewer with no part in the plan found twelve faults (review cases 52 to
-63), four of them in the idle gate, and the plan carries the fixes.
+- In the lane, 89.9% of the registers stand behind a gate. The idle gate is open in
+  75.0% of the lane bench's paced cycles, and the inferred gates in 2.8% on average.
+- The lane's sequential power fell from 16.21 to 3.81 mW and its clock tree's from 7.51
+  to 4.05 mW.
+- The top's 39 gates stand in front of 1,960 of its registers.
 
 ## Building and checking
 
@@ -188,6 +164,18 @@ team's machines. Only a `signoff run` that ends in SIGNOFF PASS signs a level of
 `build/` holds every result and is never committed. Each stage depends on a digest of
 its source files (`scripts/content_stamp.py`), so a checkout laid anew over an old
 `build/` redoes only the stages whose inputs changed.
+
+## Release 1.5
+
+Release 1.5 recovers power at the operating point. Synthesis infers clock gates for the
+lane's enable groups (360 gates of at most 16 registers), the top gets the RTL's
+clock-gate wrapper in front of 1,960 of its enable registers, since synthesis takes no
+enable behind its test clock multiplexer, and each lane gets a gate at its clock root,
+closed while the lane is idle (specification, Power). The testbenches stay as locked;
+new tests stand beside them (`make idle-bench`, `make idle-bad`). Both levels were laid
+out again on their outlines, with repair margins, the top's gates moved up its clock
+taps' trees, and rail feeds in the top's strip. The plan of the clock and floorplan had
+a review by a reviewer who had no part in it (review cases 64 to 69).
 
 ## Release 1.4.2
 
