@@ -156,15 +156,15 @@ figures below are the drop below the straps.
      - Sum (3%)
      - Runs
    * - ``VDD``
-     - 0.204%
-     - 0.546% (6.56 mV)
-     - 0.751%
-     - release 1.4.2, IR split, at the paced workload's power
+     - 0.147%
+     - 0.939%
+     - 1.086%
+     - release 1.5, IR split, at the paced workload's power
    * - ``VSS``
-     - 0.205%
-     - 0.423% (5.07 mV)
-     - 0.627%
-     - release 1.4.2, IR split, at the paced workload's power
+     - 0.126%
+     - 0.975%
+     - 1.101%
+     - release 1.5, IR split, at the paced workload's power
    * - ``VDDA``, ``VSSA`` at 8 mA (2%)
      -
      - 0.029% (0.351 mV)
@@ -288,9 +288,9 @@ drives only a short wire to the test clock multiplexer, beside the keep-out, wit
      - top-outline-1 (clock check, release 1.3)
    * - a lane's registers behind its clock pin
      -
-     - 1.429 to 1.509 ns, mean 1.463 ns
-     - mean 0.661 ns
-     - lane-outline-1
+     - 1.610 to 1.798 ns, mean 1.656 ns
+     - 0.696 to 0.827 ns, mean 0.736 ns
+     - release 1.5 (lane latency files)
    * - lane registers from ``u_pll/CLKOUT``
      -
      - 2.608 to 2.717 ns
@@ -546,10 +546,18 @@ change of the top is closed against the budgets and not against the lane's own t
 applies to it. Every lane pin is on the lane's south edge, facing the strip, with the
 block, fill and miss pins in the lane's west 380 um.
 
-The lane's clock latency from its ``clk`` pin to its registers is 1.429 to 1.509 ns
-(mean 1.463 ns) at the slow corner, measured on the routed lane of run lane-outline-1 at
-the clock slew that the top's tap gives the pin, within the first split of 1.8 ns. It
-was 1.213 ns with the caches stacked (release 1.1) and 1.603 ns on release 1.2's outline.
+The lane's clock latency from its ``clk`` pin to its registers is 1.610 to 1.798 ns
+(mean 1.656 ns) at the slow corner, measured on the routed lane of release 1.5 at the
+clock slew that the top's tap gives the pin, within the first split of 1.8 ns. The
+clock passes the lane's idle gate at the pin and, for most registers, a gate that
+synthesis inferred. It was 1.463 ns in releases 1.3 to 1.4.2, 1.213 ns with the caches
+stacked (release 1.1) and 1.603 ns on release 1.2's outline. The idle gate stops the
+whole lane's clock while the lane holds no work and no valid is offered at its pins, so
+the lane's clock pin and ``blk_valid``, ``rsd_valid``, ``fill_valid`` and ``rst_n`` must
+reach it as the lane's budgets state; the gate's enable is timed in the lane's views.
+Across both levels at release 1.5, the clock check read an insertion of 3.363 ns and a
+skew of 0.630 ns (slow) and 0.272 ns (fast), with ``clk_out`` 0.019 and 0.011 ns before
+the port registers' mean (record Release 1.5).
 The top balances its taps against the lane's mean latency, so a lane's clock pin sees
 the clock 1.25 to 1.29 ns after ``u_pll/CLKOUT``. The lane's clock pin carries 42.9 fF
 in its slow timing view, since the lane's first clock inverter stands 149 um from it.
@@ -822,17 +830,17 @@ take up to eight, and a new top flop must find a leaf with room (review case 45)
 Open and estimated items
 ------------------------
 
-- Both levels are signed off at this release (SIGNOFF PASS, record Release 1.4.2), and
-  the pending list is empty. The items below stay open.
+- Release 1.5's sign-off status is in the record Release 1.5 and the README. The
+  pending list holds both levels' utilization, under the band after clock gating. The
+  items below stay open.
 - The lanes' timing views carry no power. The top's power check adds each lane's power
-  from the lane's own sign-off on the paced workload, so the subsystem's 125.8 mW at
+  from the lane's own sign-off on the paced workload, so the subsystem's 50.2 mW at
   one macroblock every 540 cycles (typical corner) is the sum of two runs, not one
   simulation of the whole. The lane bench idles a lane less than the top's traffic
   does (specification, Power).
-- Global routing of the top after the clock tree leaves 254 tracks over capacity along
-  the strip, most of them at the write buffers' junction, and detailed routing clears
-  them (record Release 1.4).
-- The top's setup margin is +0.040 ns at the slow corner, and flat setup +0.029 ns.
+- Global routing of the top after the clock tree leaves 22 tracks over capacity along
+  the strip, and detailed routing clears them (record Clock gating at both levels).
+- The top's setup margin is +0.137 ns at the slow corner, and flat setup +0.136 ns.
 - A metal-only change can add no antenna diode, and a new top flop may find no clock
   leaf with room nearby (Spare cells and metal-only changes).
 - In sign-off's comparison of the final netlists with the RTL, 129 compare points of the
