@@ -71,6 +71,64 @@ and 1.101% (VSS); VDDA 0.029%; scan shift through 4 lane and 16 top chains; four
 reset simulation on the RTL and the netlists; both levels' pins against their tables;
 the floorplan check with both utilization rows pending (lane 49.6%, top 50.1%).
 
+Release run
+-----------
+
+``make signoff SIGNOFF_JOBS="8 --record"`` ran again from a clean checkout of commit
+65c6e96, tagged ``v1.5``, with sign-off's lock check, in 35 minutes, and exited 0::
+
+   SIGNOFF PASS mc_lane: 30 passed; not applicable: frozen, levels, faults, record
+   SIGNOFF PASS ickworth_mc: 31 passed; not applicable: frozen, faults, record
+
+Every own check passed, with the figures of the first run above: flat timing, the clock
+check, lane budgets, IR split and VDDA, scan shift (``SCAN SHIFT PASS`` at both levels),
+the four-state reset simulation on the RTL and the netlists, both equivalence proofs,
+pins and the floorplan check (utilization pending at both levels). The DEFs' SHA-256:
+
+- ``mc_lane`` d6f85469b6f7bafaecc099bf5590b89db3dc28b83f5ca5056683d561f8ae9295
+- ``ickworth_mc`` 06f1311c8894c2e993f78596cbde3564834d3cc09c1b02abc44307ea4c2345ab
+
+The main build, laid out from the same files, gave the same two DEFs byte for byte.
+``make handoff`` then built 44 files with flat timing passing. ``make power-breakdown``,
+run on those DEFs (given on its command line, and set in the Makefile after the tag),
+wrote the record "Power breakdown": 50.22 mW on the paced workload against 125.8 mW,
+and 86.74 mW on the throughput workload against 150.5 mW. ``runs/signoff.csv`` and the
+layout pictures come from the tag run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4.2
+     - Release 1.5
+   * - Subsystem power, paced workload
+     - 125.8 mW
+     - 50.2 mW (goal 85)
+   * - Lane power, lane bench's paced run
+     - 25.35 mW
+     - 9.28 mW (goal 17)
+   * - Throughput workload, same window
+     - 150.5 mW
+     - 86.7 mW
+   * - ``mb_cycles`` / ``paced_mb_cycles``
+     - 208 / 539
+     - 208 / 539
+   * - Setup, func, slow: lane / top / flat
+     - +0.165 / +0.040 / +0.029 ns
+     - +0.171 / +0.137 / +0.136 ns
+   * - Hold, fast: lane / top / flat
+     - +0.124 / +0.105 / +0.052 ns
+     - +0.126 / +0.062 / +0.074 ns
+   * - Insertion; skew slow / fast
+     - 2.939 ns; 0.360 / 0.185 ns
+     - 3.363 ns; 0.630 / 0.272 ns
+   * - Utilization, lane / top
+     - 54.2% / 54.8%
+     - 49.6% / 50.1% (pending)
+   * - Top global route after the tree
+     - 254 tracks over
+     - 22 tracks over (top-gate-5)
+
 What was not met
 ----------------
 

@@ -759,6 +759,26 @@ area over free row area.
      - 22
      - 0
      - as top-gate-2
+   * - release-1.5 first
+     - 42f77dc
+     - both
+     - ``make signoff`` from a clean checkout with ``--record`` and the lock check: SIGNOFF PASS lane, SIGNOFF FAIL top on DRC rule NW.b (record Release 1.5)
+     - +0.171 lane, +0.137 top
+     - 0
+     - +0.126 lane, +0.062 top
+     - lane 0, top 22
+     - 1,184 NW.b at the top
+     - 381,093 top placed
+   * - release-1.5 tag
+     - 65c6e96
+     - both
+     - ``make signoff`` from a clean checkout of ``v1.5`` with ``--record`` and the lock check, exit 0, SIGNOFF PASS at both levels; ``make handoff`` 44 files; ``make power-breakdown``
+     - +0.171 lane, +0.137 top, +0.136 flat
+     - 0
+     - +0.126 lane, +0.062 top, +0.074 flat
+     - lane 0, top 22
+     - 0
+     - as release-1.5 first
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
 placement to routing, its second pass, Top sign-off, Clean sign-off, Floorplan at 54%,
@@ -766,4 +786,4 @@ Lane and top at 54%, Release 1.0, Lane floorplan from its data flow, Top junctio
 the side edges, Release 1.2, Outline for the side-cache lane, Release 1.3, Pins fixed
 from release 1.3, Lane hold margin at the caches, Release 1.4, START_LOST by a
 metal-only change, Release 1.4.1, Release 1.4.2, Setup lost between the clock tree and the route at the top,
-Top grid in the strip and the global-route overflow, Rail feeds in the strip, Clock gates at the top and Clock gating at both levels).
+Top grid in the strip and the global-route overflow, Rail feeds in the strip, Clock gates at the top, Clock gating at both levels and Release 1.5).

@@ -18,11 +18,11 @@ and a record of each run that decided something.
 
 ## Targets and results
 
-Figures come from `make signoff` with `--record` from a clean checkout of commit 42f77dc,
-the first release run of release 1.5 (record "Release 1.5"), and the runs named in the
-last column. Both levels were laid out again for release 1.5's clock gating. Power is at
-the decoder's operating point, one macroblock every 540 cycles. CI (`make ci`) ran green
-from a fresh clone with an empty HOME on commit bc9ae20.
+Figures come from `make signoff` with `--record` from a clean checkout of the tag `v1.5`
+(commit 65c6e96, record "Release 1.5") and the runs named in the last column. Both
+levels were laid out again for release 1.5's clock gating. Power is at the decoder's
+operating point, one macroblock every 540 cycles. CI (`make ci`) ran green from a fresh
+clone with an empty HOME on commit bc9ae20.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -44,7 +44,7 @@ from a fresh clone with an empty HOME on commit bc9ae20.
 | Clock insertion from `u_pll/CLKOUT`, both levels, slow | 5.1 ns | 3.363 ns | release 1.5, own check |
 | Clock skew, both levels, slow / fast | 0.7 ns | 0.630 / 0.272 ns | release 1.5, own check |
 | `clk_out` against the port registers' mean, slow / fast | 0.3 ns | -0.019 / -0.011 ns | release 1.5, own check |
-| DRC, LVS, antennas, lane and top | none | lane 0, clean, 0; top: 1,184 NW.b markers in the first run, mended (see Status) | release 1.5 |
+| DRC, LVS, antennas, lane and top | none | 0, clean, 0 (the first release run found 1,184 NW.b markers at the top, since mended) | release 1.5 |
 | Static IR, lane / top / sum (VDD) | 1% / 2% / 3% | 0.147% / 0.939% / 1.086% | release 1.5, IR split |
 | Static IR, lane / top / sum (VSS) | 1% / 2% / 3% | 0.126% / 0.975% / 1.101% | release 1.5, IR split |
 | VDDA drop at 8 mA | 2% | 0.029% (0.351 mV) | release 1.5, own check |
@@ -59,13 +59,13 @@ from a fresh clone with an empty HOME on commit bc9ae20.
 
 ## Status
 
-Release 1.5 is **not yet signed off**: the first release run from a clean checkout of
-commit 42f77dc ended in SIGNOFF PASS for `mc_lane` and in SIGNOFF FAIL for `ickworth_mc`
-on one item, DRC rule NW.b (1,184 markers of NWell spacing beside the strip's new Metal2
-rail straps, where no filler went under their placement blockages). Every other check of
-both levels and every own check passed, both power goals among them. The ECO now fills
-those gaps after its last pass; a top-only DRC run on that layout is below, and the
-release run on the tag follows (record "Release 1.5").
+Both levels are **signed off** in release 1.5: `make signoff` from a clean checkout of
+the tag `v1.5` (65c6e96) ended in SIGNOFF PASS for `mc_lane` and for `ickworth_mc`, with
+sign-off's lock check run against the locked limits, both power goals met, and every one
+of the project's own checks passing (record "Release 1.5"). `signoff/pending` holds the
+two utilization rows of the floorplan check, which the release targets miss. A first
+release run, on commit 42f77dc, had failed the top's DRC on one rule (NWell spacing
+beside the strip's new rail straps); the ECO now fills those gaps.
 
 The releases:
 
