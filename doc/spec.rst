@@ -1526,7 +1526,7 @@ Results of release 1.5
 
 Release 1.5 builds candidates 1 and 2 and lays both levels out again on their outlines
 of release 1.3. Sign-off reads, on the paced workload over the traffic window at the
-typical corner (record Release 1.5):
+typical corner, in the release run of ``v1.5`` (record Release 1.5):
 
 .. list-table::
    :header-rows: 1

@@ -11,6 +11,8 @@ PLL, and is built as a top (`ickworth_mc`) that places four copies of one partit
 
 ![Routed top: four lanes against the north edge, and below them one strip with the two write buffers, the row store and the PLL on the south edge; cells coloured by unit](runs/ickworth_mc_route.png)
 
+![Routed lane: the two caches turned against the side edges at the north end, the pins on the south edge; cells coloured by unit](runs/mc_lane_route.png)
+
 The documents are in `doc/`: the specification (Ickworth-MC specification), the ports
 and registers (Ickworth-MC interface), the floorplan, the integration notes, the design
 review, the reference model and the project's own checks. `runs/` keeps the run table
