@@ -89,6 +89,11 @@ pins and the floorplan check (utilization pending at both levels). The DEFs' SHA
 - ``ickworth_mc`` 06f1311c8894c2e993f78596cbde3564834d3cc09c1b02abc44307ea4c2345ab
 
 The main build, laid out from the same files, gave the same two DEFs byte for byte.
+START_LOST's flop, ``u_cfg_regs.start_lost``, is an ``sg13g2_sdfrbpq_1`` in the final
+netlist with its scan input from ``u_cfg_regs.bgin_base[7]`` and its output on the next
+flop's scan input, so it stands on a chain that the shift simulation flushed. CI ran
+green on the tag from a fresh clone with an empty HOME (``.ci/run``, exit 0, 16 minutes
+with a power breakdown running beside it).
 ``make handoff`` then built 44 files with flat timing passing. ``make power-breakdown``,
 run on those DEFs (given on its command line, and set in the Makefile after the tag),
 wrote the record "Power breakdown": 50.22 mW on the paced workload against 125.8 mW,

@@ -24,7 +24,8 @@ Figures come from `make signoff` with `--record` from a clean checkout of the ta
 (commit 65c6e96, record "Release 1.5") and the runs named in the last column. Both
 levels were laid out again for release 1.5's clock gating. Power is at the decoder's
 operating point, one macroblock every 540 cycles. CI (`make ci`) ran green from a fresh
-clone with an empty HOME on commit bc9ae20.
+clone with an empty HOME on the tag `v1.5` (16 minutes, beside other runs) and on commit
+bc9ae20.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
