@@ -130,6 +130,10 @@ Cases
    * - ``small``
      - 2 x 1
      - One P_16x16 and one P_8x8 macroblock, for reset and back-pressure runs.
+   * - ``single``
+     - 1 x 1
+     - One coded P_8x8 macroblock, 24 write bursts, for the runs that repeat a picture
+       many times around resets.
    * - ``lane_workload``
      - 120 x 2
      - The lane bench's ``workload`` run: every fourth block of the first 80

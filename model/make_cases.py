@@ -387,6 +387,16 @@ def case_small():
     return [PictureCase(width, height, bases, plans)], reference, background, rng
 
 
+def case_single():
+    rng = Random(909)
+    width, height = 1, 1
+    background = background_picture(width, height, rng)
+    reference = paint_objects(background, [(3, 2, 9, 11, "texture")], rng)
+    plans = [(MB_8X8, 0x2D, [(-5, 3), (7, -2), (1, 9), (-3, -6)])]
+    bases = (0x00, 0x01, 0x02, 0x03)
+    return [PictureCase(width, height, bases, plans)], reference, background, rng
+
+
 CASES = {
     "workload": case_workload,
     "phases": case_phases,
@@ -395,6 +405,7 @@ CASES = {
     "skip_uncoded": case_skip_uncoded,
     "two_pictures": case_two_pictures,
     "small": case_small,
+    "single": case_single,
 }
 
 
