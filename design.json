@@ -85,7 +85,7 @@
       "+test=workload",
       "+test=stalls",
       "+test=core_reset",
-      "+test=ring_reset",
+      "+test=ring_and_resets",
       "+test=start_in_reset",
       "+test=axi_errors",
       "+test=phases",

@@ -367,9 +367,10 @@ starts), then drives its case against the model's expected pictures.
    * - ``core_reset``
      - ``small``
      - four core resets in traffic, ABORT, a syntax word in the first cycle after each
-   * - ``ring_reset``
-     - ``small``
-     - a ring reset in a picture and one inside a write
+   * - ``ring_and_resets``
+     - ``small``, then ``single``
+     - the ``ring_reset`` run (a ring reset in a picture and one inside a write), then
+       the five runs of the next table
    * - ``start_in_reset``
      - ``small``
      - the PLL stopped and restarted, starts held after lock loss and in a core reset,
@@ -397,6 +398,69 @@ the start before it is still pending. START_LOST then stays set through the pict
 its DONE, and a ring reset alone clears it. With the frozen ``cfg_regs`` from before the
 change both runs fail, at ``STATUS 0015, expected 0115`` and ``STATUS 0014, expected
 0110``.
+
+Ring and reset rules
+~~~~~~~~~~~~~~~~~~~~
+
+Five runs check the status, framing and reset rules at the ports. For want of runs they
+stand in sign-off inside ``ring_and_resets``, and each also runs alone as ``+test=NAME``
+on the case ``single``. ``+part=NAME`` runs one part of a run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Parts and stimulus
+     - What must hold
+   * - ``status_poll``
+     - STATUS read back to back, one read every two ring cycles, through the end of a
+       picture (``end``) and through core resets at its first read burst, its first write
+       response and its twelfth (``reset``)
+     - from the start on, every read shows START_PENDING or BUSY until the first read
+       with DONE, or with ABORT after a reset
+   * - ``ring_framing``
+     - four frames back to back from an idle ring: node 3's write and its data, then node
+       3's read header and its data (``a``), the same after a response frame (``b``),
+       node 3's write of register 2 whose data looks like our own read header (``c``),
+       and our own read of REF_BASE right after node 3's write (``d``)
+     - every frame of another transaction leaves unchanged, our read is answered, and no
+       register changes
+   * - ``late_reset``
+     - ``core_rst_n`` falls 3.4 to 11.5 ns after the edge that takes the picture's last
+       write response, in ten steps (``a``), or 2 to 24 core cycles after it with the
+       last or the fifth response SLVERR or DECERR (``b``)
+     - STATUS shows DONE, with AXI_ERR in ``b``, during the reset and after it, and
+       never ABORT
+   * - ``joint_reset_pll``
+     - both resets rise together 10 ns after a ring edge and a write comes in ring
+       cycles 3 and 4: PLL_DIV 0x6C44 (``a``), or PLL_CTRL 1 after the dividers were
+       set to 0x6C44 by the integration notes' sequence (``b``)
+     - in ``a`` PLL_DIV reads 0x6C44 and ``clk_out`` runs at 66.8 MHz, in ``b`` the
+       dividers are back at 0x4C44 before EN rises and ``clk_out`` runs at 133.65 MHz
+   * - ``lock_dropout``
+     - LOCK low for one reference period, falling 0.9 to 2.4 ns after a ring edge and
+       rising before the next, with the core idle (``idle``) or in a picture
+       (``running``)
+     - the core stays in reset with LOCK_LOST set, and ABORT for the picture, until
+       ``core_rst_n`` is pulsed, and then runs the start written meanwhile
+
+The PLL model makes the dropout when the bench asks through the model's package
+``mc_pll_control``, and it fails any run in which its divider pins move while EN is 1 or
+in the same instant as EN changes, so the bench reads nothing inside the design. The
+port handshake checks pause through a dropout and a joint reset, since the sources and
+the memory model reset with ``core_rst_n`` alone, and resume through a core reset.
+
+On release 1.5's RTL each of the five fails on the rule it checks:
+
+- ``status_poll``: ``STATUS reads 0005, 0005, 0005, 0004, BUSY fell with neither DONE
+  nor ABORT set``, at the end of the picture and at the first core reset.
+- ``ring_framing``: in ``a``, ``b`` and ``d`` node 3's data frame 5801 leaves as 5c01, in
+  ``c`` 5002 leaves as 5402.
+- ``late_reset``: STATUS 0084 at all ten delays of ``a``, and 0006 without AXI_ERR at 2 to
+  10 cycles in ``b``.
+- ``joint_reset_pll``: ``PLL_DIV reads 4c44`` in ``a``, and in ``b`` the model's
+  ``dividers moved from 6c44 to 4c44 in the same instant as EN went to 1``.
+- ``lock_dropout``: STATUS 0014 (``idle``) and 0084 (``running``), without LOCK_LOST.
 
 Paced workload and power
 ------------------------
