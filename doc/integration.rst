@@ -359,7 +359,9 @@ To run the PLL at other dividers, the ring master writes ``PLL_CTRL.EN`` = 0, th
 ``PLL_DIV``, then ``EN`` = 1, waits for ``STATUS.LOCK``, clears ``STATUS.LOCK_LOST`` and
 pulses ``core_rst_n``. A write to ``PLL_DIV`` while ``EN`` is 1 is ignored. Dropping
 ``EN`` stops the PLL, and with it ``core_clk`` and ``clk_out``, and the loss of lock
-holds the core in reset until ``core_rst_n`` is pulsed. The testbench's
+holds the core in reset until ``core_rst_n`` is pulsed. A ``core_rst_n`` pulse given
+before the lock returns also ends the hold, and the core leaves reset once the lock is
+back. The testbench's
 ``start_in_reset`` run goes through this sequence, with the default dividers written
 back before ``EN`` rises, so no other divider setting has been simulated.
 
@@ -383,7 +385,8 @@ back before ``EN`` rises, so no other divider setting has been simulated.
        with it.
    * - loss of PLL lock
      - The core is held in reset until ``core_rst_n`` is pulsed, and
-       ``STATUS.LOCK_LOST`` is set.
+       ``STATUS.LOCK_LOST`` is set. A picture in flight is abandoned and
+       ``STATUS.ABORT`` is set, as for ``core_rst_n``.
 
 While the logic behind a port is in reset the port accepts no transfer
 (``syn_ready``, ``res_ready``, ``axr_rready`` and ``axw_bready`` are low) and no request

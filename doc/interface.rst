@@ -251,7 +251,7 @@ All registers are 16 bits.
      - PLL_CTRL
      - RW
      - see below
-     - bit 0 EN
+     - bit 0 EN; bits 15:1 read 0
    * - 0x09
      - PLL_DIV
      - RW
@@ -263,19 +263,26 @@ time. EN then reads 0; on the first ring cycle after the ring leaves reset PLL_D
 takes 0x4C44 (DIVR 4, DIVF 98, DIVQ 2), and EN is set four cycles after that. A
 PLL_CTRL write during those four cycles takes effect and ends the sequence.
 
-A start writes the settings of PIC_SIZE and the four bases into a snapshot, which
-the core copies when it takes the start. A start written while START_PENDING is set is
-ignored, the pending start and its snapshot are kept, and START_LOST is set, so that
-software can tell that a start did not take. START_LOST resets with the ring, as
-REJECT does, and a CTRL read still returns START_PENDING alone. BUSY is high from the core's take of a start to the
-last write response of its picture. At that point DONE is set, together with AXI_ERR if
-any response of the picture was an error. A core reset that ends a picture sets ABORT
-and not DONE; the core reports a finished picture by a toggle that only the joint
-reset clears, so the ring can tell the two apart exactly. After a ring reset alone, BUSY
-still follows the core, and the DONE of a running picture is lost. A start is rejected (STATUS.REJECT set, no
-picture) when W or H is 0 or over 128, or when the decoded or background-update
-picture overlaps any of the other three pictures, each taking ``384 W H`` bytes from
-its base: two bases closer than ``ceil(3 W H / 512)`` units of 64 KiB overlap.
+A start writes the settings of PIC_SIZE and the four bases into a snapshot, which the
+core copies when it takes the start. A start written while START_PENDING is set is
+ignored, the pending start and its snapshot are kept, and START_LOST is set (never
+REJECT, since an ignored start is not checked), so that software can tell that a start
+did not take. START_LOST resets with the ring, as REJECT does, and a CTRL read still
+returns START_PENDING alone. BUSY is high from the core's take of a start to the last
+write response of its picture. At that point DONE is set, together with AXI_ERR if any
+response of the picture was an error. A core reset that ends a picture sets ABORT and
+not DONE; the core reports a finished picture by a toggle that only the joint reset
+clears, so the ring can tell the two apart exactly. After a ring reset alone, BUSY still
+follows the core, and the DONE of a running picture is lost. A pending start is dropped,
+unless the core has already taken it, and then it runs to its end on its own settings. A
+ring reset clears the ring's copy of LOCK, so a read in the node's first transaction
+after a ring reset may return LOCK 0. A start is rejected at its write (STATUS.REJECT
+set, START_PENDING not set, no picture) when W or H is 0 or over 128, or when the
+decoded or background-update picture overlaps any of the other three pictures, each
+taking ``384 W H`` bytes from its base: two bases closer than ``ceil(3 W H / 512)``
+units of 64 KiB overlap. Every picture must end below 2^32, that is
+base + ceil(3 W H / 512) at most 65,536. The start checks do not cover a picture that
+runs past the top.
 
 Outcomes where requests meet
 ----------------------------
@@ -303,8 +310,15 @@ Outcomes where requests meet
        further start written while it is set is ignored and sets START_LOST
    * - a start during a core reset
      - START_PENDING stays set; the core takes the start after it leaves reset
-   * - a PLL_DIV write while EN is 1
+   * - a core reset in the few cycles after the core takes a start, before STATUS
+       shows BUSY for it
+     - either the start stays pending and the core takes it again after the reset,
+       from its first macroblock, or it counts as taken and ABORT is set; never both
+   * - a PLL_DIV write while EN is 1, or in the ring cycle in which the reset
+       sequence sets EN
      - ignored
+   * - a W1C of a sticky STATUS bit in the ring cycle in which the bit is set
+     - the bit stays set
    * - a read error or write error response
      - STATUS.AXI_ERR is set; the beat's data are used as they are and the picture
        completes

@@ -535,6 +535,7 @@ Resets
        later, so the dividers never change while EN is 1.
    * - loss of PLL lock
      - The core is held in reset until ``core_rst_n`` is pulsed. STATUS.LOCK_LOST is set.
+       A picture in flight is abandoned and STATUS.ABORT is set, as for ``core_rst_n``.
 
 The core leaves reset two core-clock cycles after the synchronized LOCK rises and
 ``core_rst_n`` is high. No port accepts a transfer while the logic behind it is in
