@@ -114,8 +114,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cfg_regs.start_req", "u_pic_ctrl.start_ack", "u_pic_ctrl.core_done", "u_pic_ctrl.core_axi_err", "u_pll.LOCK"]
-reason = "start request and acknowledge, status and the PLL lock, each a level through a two-flop synchronizer"
+from = ["u_cfg_regs.start_req", "u_pic_ctrl.start_ack", "u_pic_ctrl.core_done", "u_pic_ctrl.core_axi_err", "u_clk_rst.lock_lost", "u_pll.LOCK"]
+reason = "start request and acknowledge, status, the core's lost-lock flag and the PLL lock, each a level through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -13,7 +13,8 @@ module axi_wr
   input  logic [15:0]       dec_base,
   input  logic [15:0]       bgout_base,
   output logic              pic_done,
-  output logic              wr_error,
+  output logic              last_response,  // the picture's last response is taken in this cycle
+  output logic              response_error, // a response with an error is taken in this cycle
 
   // Full tiles and freed slots
   input  logic              tile_valid,
@@ -439,31 +440,29 @@ module axi_wr
 
   // WRITE RESPONSES
   // BREADY comes from a register that rises after reset. A picture is done
-  // when 24 W H responses have come.
-  logic        b_valid;
-  logic [1:0]  b_resp;
+  // when 24 W H responses have come. Responses are counted at their handshake,
+  // and the last one and any error are flagged in the same cycle, so that the
+  // picture's outcome is taken at the edge that takes its last response.
+  logic        response_take;
   logic [18:0] responses;
   logic [18:0] responses_due;
 
   assign responses_due = {area, 4'd0} + {1'b0, area, 3'd0};
+  assign response_take = axw_bvalid && axw_bready;
+  assign last_response = response_take && responses + 19'd1 == responses_due;
+  assign response_error = response_take && axw_bresp != 2'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       axw_bready <= 1'b0;
-      b_valid <= 1'b0;
-      b_resp <= 2'd0;
       responses <= 19'd0;
       pic_done <= 1'b0;
-      wr_error <= 1'b0;
     end else begin
       axw_bready <= 1'b1;
-      b_valid <= axw_bvalid && axw_bready;
-      b_resp <= axw_bresp;
-      pic_done <= b_valid && responses + 19'd1 == responses_due;
-      wr_error <= b_valid && b_resp != 2'd0;
+      pic_done <= last_response;
       if (pic_start) begin
         responses <= 19'd0;
-      end else if (b_valid) begin
+      end else if (response_take) begin
         responses <= responses + 19'd1;
       end
     end

@@ -23,7 +23,8 @@ module cfg_regs
   output logic [15:0] snap_bgout,
   input  logic        start_ack,         // core domain, high until the picture ends
   input  logic        core_done,         // core domain, toggles when a picture is done
-  input  logic        core_axi_err,      // core domain
+  input  logic        core_axi_err,      // core domain, the error of the last done picture
+  input  logic        core_lock_lost,    // core domain, a lost lock holds the core in reset
 
   // PLL
   input  logic        lock,              // synchronized
@@ -43,7 +44,7 @@ module cfg_regs
   localparam logic [7:0] ADDR_BGOUT_BASE = 8'h07;
   localparam logic [7:0] ADDR_PLL_CTRL = 8'h08;
   localparam logic [7:0] ADDR_PLL_DIV = 8'h09;
-  localparam logic [2:0] ENABLE_DELAY = 3'd5;
+  localparam logic [2:0] ENABLE_DELAY = 3'd4;
 
   logic [15:0] pic_size;
   logic [15:0] ref_base;
@@ -51,7 +52,7 @@ module cfg_regs
   logic [15:0] dec_base;
   logic [15:0] bgout_base;
   logic [15:0] pll_div;
-  logic        load_default;      // first ring cycle after a joint reset
+  logic        load_default;             // ring reset and its first cycle, after a joint reset
   logic [2:0]  enable_delay;             // counts down after a joint reset
   logic        ring_active;
 
@@ -70,6 +71,9 @@ module cfg_regs
   logic        done_seen;
   logic        err_sync;
   logic        lock_seen;
+  logic        hold_sync;
+  logic        hold_seen;
+  logic        busy;
   logic        running;                  // a start of ours was taken and has not ended
   logic        finished;                 // its done toggle has arrived
   logic        ending;                   // its acknowledge fell a cycle ago
@@ -188,10 +192,21 @@ module cfg_regs
     .q(err_sync)
   );
 
+  // A LOCK dropout shorter than a ring cycle can pass between ring edges, while
+  // the core's own lock flag has caught it and holds the core in reset.
+  sync_2ff u_lock_lost_sync (
+    .clk(clk),
+    .rst_n(rst_n),
+    .d(core_lock_lost),
+    .q(hold_sync)
+  );
+
   // START HANDSHAKE AND PICTURE END
-  // The done toggle changes one core cycle before the acknowledge falls, so it
-  // is seen at most one ring cycle after the fall. The end is judged one cycle
-  // after the fall: a toggle means DONE, none means a core reset cut the picture.
+  // The done toggle and the picture's error change before the acknowledge
+  // falls, so they are seen at most one ring cycle after the fall. The end is
+  // judged one cycle after the fall: a toggle means DONE, none means a core
+  // reset cut the picture. BUSY stays high until that judgement, so that no
+  // read finds BUSY low with neither DONE nor ABORT set.
   logic take_seen;
   logic end_seen;
   logic done_event;
@@ -214,10 +229,12 @@ module cfg_regs
       ack_seen <= 1'b0;
       done_seen <= 1'b0;
       lock_seen <= 1'b0;
+      hold_seen <= 1'b0;
     end else begin
       ack_seen <= ack_sync;
       done_seen <= done_sync;
       lock_seen <= lock;
+      hold_seen <= hold_sync;
       ending <= end_seen;
 
       if (running && done_event) begin
@@ -252,7 +269,7 @@ module cfg_regs
       start_lost <= 1'b0;
     end else begin
       done <= done_set || (done && !status_clear[1]);
-      lock_lost <= (lock_seen && !lock) || (lock_lost && !status_clear[3]);
+      lock_lost <= (lock_seen && !lock) || (hold_sync && !hold_seen) || (lock_lost && !status_clear[3]);
       reject <= start_reject || (reject && !status_clear[5]);
       axi_err <= (done_set && err_sync) || (axi_err && !status_clear[6]);
       abort <= abort_set || (abort && !status_clear[7]);
@@ -260,14 +277,16 @@ module cfg_regs
     end
   end
 
-  assign status = {7'd0, start_lost, abort, axi_err, reject, start_pending, lock_lost, lock, done, ack_sync};
+  assign busy = ack_sync || running;
+  assign status = {7'd0, start_lost, abort, axi_err, reject, start_pending, lock_lost, lock, done, busy};
 
   // PLL CONTROL
   // Both resets together clear EN at once. The dividers have no reset: they take
-  // the defaults on the first ring cycle out of reset, while EN is still 0, so
-  // that they never move at the instant EN falls. EN rises four cycles later.
-  // The dividers are static while EN is 1, which makes their path to the PLL a
-  // static crossing.
+  // the defaults while the ring is in reset and on its first cycle out of it,
+  // while EN is still 0, so that they never move at the instant EN falls and are
+  // in place before the first data frame that the node can take. EN rises four
+  // cycles later. The dividers are static while EN is 1, which makes their path
+  // to the PLL a static crossing.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_active <= 1'b0;
@@ -293,7 +312,7 @@ module cfg_regs
     end
   end
 
-  assign load_default = ring_active && enable_delay == ENABLE_DELAY;
+  assign load_default = !ring_active && enable_delay == ENABLE_DELAY;
 
   always_ff @(posedge clk) begin
     if (load_default) begin

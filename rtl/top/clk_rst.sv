@@ -16,7 +16,8 @@ module clk_rst (
   output logic pll_rst_n_sync,           // both resets together, ring domain
   output logic joint_rst_n_core,         // both resets together, core domain
   output logic pll_en_pin,
-  output logic lock_ring                 // lock in the ring domain
+  output logic lock_ring,                // lock in the ring domain
+  output logic lock_lost                 // core domain, a lost lock holds the core in reset
 );
 
   // TEST CLOCK SELECTION
@@ -44,7 +45,6 @@ module clk_rst (
   logic lock_core;
   logic lock_state_clear_n;
   logic locked;
-  logic lock_lost;
   logic core_clear_n;
   logic core_released;
 

@@ -73,6 +73,7 @@ module ickworth_mc
   logic [7:0] pll_divf;
   logic [2:0] pll_divq;
   logic       lock_ring;
+  logic       core_lock_lost;
 
   mc_pll u_pll (
     .REF(ref_clk),
@@ -100,7 +101,8 @@ module ickworth_mc
     .pll_rst_n_sync(pll_rst_n_sync),
     .joint_rst_n_core(joint_rst_n_core),
     .pll_en_pin(pll_en_pin),
-    .lock_ring(lock_ring)
+    .lock_ring(lock_ring),
+    .lock_lost(core_lock_lost)
   );
 
   // The layout takes clk_out from a tap of the core clock tree
@@ -158,6 +160,7 @@ module ickworth_mc
     .start_ack(start_ack),
     .core_done(core_done),
     .core_axi_err(core_axi_err),
+    .core_lock_lost(core_lock_lost),
     .lock(lock_ring),
     .pll_en(pll_en),
     .pll_divr(pll_divr),
@@ -175,8 +178,9 @@ module ickworth_mc
   logic [15:0] dec_base;
   logic [15:0] bgout_base;
   logic        pic_done;
+  logic        last_response;
   logic        rd_error;
-  logic        wr_error;
+  logic        response_error;
 
   pic_ctrl u_pic_ctrl (
     .clk(core_clk),
@@ -202,8 +206,9 @@ module ickworth_mc
     .dec_base(dec_base),
     .bgout_base(bgout_base),
     .pic_done(pic_done),
+    .last_response(last_response),
     .rd_error(rd_error),
-    .wr_error(wr_error)
+    .response_error(response_error)
   );
 
   // FRONT END
@@ -436,7 +441,8 @@ module ickworth_mc
     .dec_base(dec_base),
     .bgout_base(bgout_base),
     .pic_done(pic_done),
-    .wr_error(wr_error),
+    .last_response(last_response),
+    .response_error(response_error),
     .tile_valid(tile_valid),
     .tile_ready(tile_ready),
     .tile_slot(tile_slot),

@@ -15,7 +15,7 @@ module pic_ctrl (
   input  logic [15:0] snap_bgout,
   output logic        start_ack,
   output logic        core_done,         // toggles when a picture is done
-  output logic        core_axi_err,
+  output logic        core_axi_err,      // the error of the last done picture
 
   // Core units
   output logic        pic_start,
@@ -27,13 +27,15 @@ module pic_ctrl (
   output logic [15:0] dec_base,
   output logic [15:0] bgout_base,
   input  logic        pic_done,
+  input  logic        last_response,     // the picture's last write response is taken
   input  logic        rd_error,
-  input  logic        wr_error
+  input  logic        response_error     // a write response with an error is taken
 );
 
   logic req_sync;
   logic take;
   logic settings_clk;
+  logic pic_error;
 
   sync_2ff u_req_sync (
     .clk(clk),
@@ -53,13 +55,13 @@ module pic_ctrl (
       start_ack <= 1'b0;
       pic_start <= 1'b0;
       pic_busy <= 1'b0;
-      core_axi_err <= 1'b0;
+      pic_error <= 1'b0;
     end else begin
       pic_start <= take;
       if (take) begin
         start_ack <= 1'b1;
         pic_busy <= 1'b1;
-        core_axi_err <= 1'b0;
+        pic_error <= 1'b0;
       end else begin
         if (pic_done) begin
           pic_busy <= 1'b0;
@@ -67,8 +69,8 @@ module pic_ctrl (
         if (start_ack && !pic_busy && !req_sync) begin
           start_ack <= 1'b0;
         end
-        if (rd_error || wr_error) begin
-          core_axi_err <= 1'b1;
+        if (rd_error || response_error) begin
+          pic_error <= 1'b1;
         end
       end
     end
@@ -102,14 +104,18 @@ module pic_ctrl (
     end
   end
 
-  // DONE TOGGLE
-  // Kept through a core reset, so a picture that finished just before one still
-  // reaches the ring as done.
+  // PICTURE OUTCOME
+  // The done toggle and the picture's error are taken at the edge of the last
+  // write response, with that response's own error, and only the joint reset
+  // clears them. A core reset after that edge, a lost lock included, then
+  // still leaves the ring a done picture with its error.
   always_ff @(posedge clk or negedge joint_rst_n) begin
     if (!joint_rst_n) begin
       core_done <= 1'b0;
-    end else if (pic_done && pic_busy) begin
+      core_axi_err <= 1'b0;
+    end else if (last_response && pic_busy) begin
       core_done <= !core_done;
+      core_axi_err <= pic_error || rd_error || response_error;
     end
   end
 

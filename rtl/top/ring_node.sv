@@ -19,12 +19,15 @@ module ring_node
 );
 
   logic       header_ours;
-  logic       data_cycle;              // the previous frame was a request header for this node
+  logic       data_cycle;              // the previous frame was a header
+  logic       data_ours;               // the previous frame was a request header for this node
   logic       write_q;
   logic [7:0] addr_q;
 
   // HEADER DECODE
-  // A frame in the data cycle is data, even when it looks like a header.
+  // Every transaction that passes is framed, not only those of this node, so
+  // that another node's data frame is never taken for a header. A frame in the
+  // data cycle is data, even when it looks like a header.
   assign header_ours = ring_in_valid
                     && !data_cycle
                     && ring_in_data[15:12] == RING_NODE
@@ -33,10 +36,12 @@ module ring_node
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data_cycle <= 1'b0;
+      data_ours <= 1'b0;
       write_q <= 1'b0;
       addr_q <= 8'd0;
     end else begin
-      data_cycle <= header_ours;
+      data_cycle <= ring_in_valid && !data_cycle;
+      data_ours <= header_ours;
       if (header_ours) begin
         write_q <= ring_in_data[11];
         addr_q <= ring_in_data[7:0];
@@ -46,10 +51,10 @@ module ring_node
 
   // REGISTER ACCESS
   // The header's own address selects reg_known, the stored one selects the data.
-  assign reg_addr = data_cycle ? addr_q : ring_in_data[7:0];
+  assign reg_addr = data_ours ? addr_q : ring_in_data[7:0];
   assign reg_wdata = ring_in_data;
-  assign reg_wr = data_cycle && ring_in_valid && write_q;
-  assign reg_rd = data_cycle && ring_in_valid && !write_q;
+  assign reg_wr = data_ours && ring_in_valid && write_q;
+  assign reg_rd = data_ours && ring_in_valid && !write_q;
 
   // ONE-CYCLE PASS-THROUGH
   always_ff @(posedge clk or negedge rst_n) begin
