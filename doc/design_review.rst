@@ -157,10 +157,12 @@ layouts (cases 64 to 69). Each row names the test or run that shows the fix hold
      - The joint reset loaded new dividers while EN stayed high, and scan shift moved EN
        and the dividers.
      - high
-     - EN resets to 0, the ring loads the default dividers and then sets EN; the EN pin
-       is held low while ``test_mode`` is high.
+     - EN resets to 0; the ring loads the default dividers while it is in reset and on
+       its first cycle, before the first data frame that it can take, and sets EN four
+       cycles later; the EN pin is held low while ``test_mode`` is high.
      - Assertion in ``cfg_regs`` (dividers static while EN is 1); PLL model flags a
-       change while enabled; bench runs at power-up and ``ring_reset``.
+       change while enabled; bench runs at power-up and ``ring_reset``, and the joint
+       reset with a PLL write in the node's first transaction.
    * - 19
      - RREADY had to depend on the arriving beat's RID within the port budgets: 8.2 ns in a
        7.482 ns cycle.

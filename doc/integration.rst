@@ -621,9 +621,9 @@ each with its reason beside it in the constraints.
        at once, so it is held released, as the scan shift simulation holds it.
 
 The clock-domain crossings that sign-off checks are listed in
-``signoff/ickworth_mc.toml``: synchronized levels for the start request and
-acknowledge, the status bits and ``LOCK``, the two reset pins, the start snapshot as a
-qualified bus, and the PLL controls as static.
+``signoff/ickworth_mc.toml``: synchronized levels for the start request and acknowledge,
+the status bits, the core's lost-lock flag and ``LOCK``, the two reset pins, the start
+snapshot as a qualified bus, and the PLL controls as static.
 
 Test
 ----

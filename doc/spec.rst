@@ -1609,3 +1609,30 @@ report, a review or a failing test, and is listed here with it.
        on release 1.4's spare cells
      - The top's layout is built again for the clock gates, so the change on metal only
        has no base left, and a register on a spare flop stood on no scan chain.
+   * - 1.6
+     - ``ring_node`` frames every transaction that passes, and decodes only the data
+       frame of a request to node 5
+     - Another node's data frame, or a response's, was taken for a header, so the next
+       header became write data or a read answer (bench run ``ring_framing``).
+   * - 1.6
+     - STATUS.BUSY in ``cfg_regs`` is the synchronized acknowledge or a picture whose end
+       has not yet been judged
+     - Two ring cycles at the end of every picture read BUSY low with neither DONE nor
+       ABORT set (``status_poll``).
+   * - 1.6
+     - ``axi_wr`` counts write responses at their handshake and flags the last one and any
+       error there; ``pic_ctrl`` takes the done toggle and the picture's error at that
+       edge, and only the joint reset clears them
+     - A core reset within two core cycles of the last write response gave ABORT, and one
+       within ten cycles lost AXI_ERR (``late_reset``).
+   * - 1.6
+     - PLL_DIV takes its default while the ring is in reset and on the node's first cycle
+       out of it, and EN rises four cycles later
+     - The default overwrote a PLL_DIV write in the node's first transaction after a joint
+       reset, and a PLL_CTRL write there set EN in the cycle in which the dividers moved
+       (``joint_reset_pll``; review case 18).
+   * - 1.6
+     - ``clk_rst``'s lost-lock flag, which holds the core in reset, also sets
+       STATUS.LOCK_LOST through a synchronizer (``u_lock_lost_sync``)
+     - A LOCK dropout between two ring edges held the core in reset with LOCK_LOST clear
+       (``lock_dropout``).
