@@ -80,7 +80,12 @@ proc move_gates {block register_taps shared} {
     }
   }
 
-  # Tree cells left without a load go, leaf first.
+  set removed [remove_idle_tree_cells $block]
+  puts "clock balance: $moved clock gates moved up their taps' trees, $removed tree cells left without a load removed"
+}
+
+# Tree cells left without a load go, leaf first.
+proc remove_idle_tree_cells {block} {
   set removed 0
   set again 1
   while {$again} {
@@ -96,7 +101,100 @@ proc move_gates {block register_taps shared} {
     }
   }
   estimate_parasitics -placement
-  puts "clock balance: $moved clock gates moved up their taps' trees, $removed tree cells left without a load removed"
+  return $removed
+}
+
+# GATE PADS
+# The upright nets of a tap's tree lie two inverters apart, about 0.3 ns, so
+# after the move a gate's registers can still arrive far from the ungated
+# registers: 2.59 to 3.42 ns against 2.64 to 3.01 at release 1.6's first
+# run, 0.79 ns of skew. A gate whose registers come late moves to the latest
+# upright net of its tap that arrives before its target, and every gate whose
+# registers come early then gets buffers in front of its clock pin until they
+# arrive within half a buffer of the taps' mean, lanes included.
+proc pad_gates {block register_taps taps latency} {
+  set trees {}
+  foreach tap $register_taps {
+    lassign [clock_balance::subtree [$block findInst $tap]] tap_nets tap_sinks upright
+    set gates {}
+    foreach net $upright {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[string match sg13g2_slgcp_* [[$inst getMaster] getName]]} { lappend gates $inst }
+      }
+    }
+    lappend trees [list $upright $gates]
+  }
+  set aim [clock_balance::mean [lmap tap $taps { clock_balance::tap_arrival $tap $latency }]]
+  set step $::clock_pad_delay
+  set moved 0
+  set pads 0
+  set count 0
+  foreach tree $trees {
+    lassign $tree upright gates
+    foreach gate $gates {
+      set clock [$gate findITerm CLK]
+      lassign [clock_balance::subtree $gate] gate_nets gate_sinks
+      if {![llength $gate_sinks]} continue
+      set arrival [clock_balance::mean [lmap iterm $gate_sinks { clock_balance::arrival $iterm }]]
+
+      # Late gates
+      if {$arrival - $aim > $step / 2} {
+        set target [expr {[clock_balance::arrival $clock] - ($arrival - $aim)}]
+        lassign [clock_balance::location $clock] x y
+        set best ""
+        set best_cost inf
+        foreach net $upright {
+          set loads [lmap iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set iterm
+          }]
+          if {![llength $loads] || [llength $loads] >= $clock_balance::fanout} continue
+          set net_arrival [clock_balance::arrival [lindex $loads 0]]
+          if {$net_arrival > $target} continue
+          lassign [clock_balance::location [$net getFirstOutput]] nx ny
+          # A millimetre of wire weighs as much as half a nanosecond off target.
+          set cost [expr {$target - $net_arrival + 0.5e-3 * (abs($nx - $x) + abs($ny - $y))}]
+          if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+          }
+        }
+        if {$best ne ""} {
+          $gate setPlacementStatus PLACED
+          $clock disconnect
+          $clock connect $best
+          $gate setPlacementStatus FIRM
+          estimate_parasitics -placement
+          set arrival [clock_balance::mean [lmap iterm $gate_sinks { clock_balance::arrival $iterm }]]
+          incr moved
+        }
+      }
+
+      # Early gates
+      set added 0
+      while {$aim - $arrival > $step / 2 && $added < 10} {
+        lassign [clock_balance::location $clock] x y
+        set touch [$gate isDoNotTouch]
+        $gate setDoNotTouch 0
+        set pad [insert_buffer -buffer_cell $clock_balance::pad_cell -load_pins [list [sta::db_to_sta_pin $clock]] \
+          -location [list $x $y] -buffer_name clock_gate_pad_$count -net_name clock_gate_pad_${count}_net]
+        $gate setDoNotTouch $touch
+        [sta::sta_to_db_inst $pad] setDoNotTouch 1
+        incr count
+        incr added
+        estimate_parasitics -placement
+        set previous $arrival
+        set arrival [clock_balance::mean [lmap iterm $gate_sinks { clock_balance::arrival $iterm }]]
+        if {$arrival - $previous > 0.01} { set step [expr {$arrival - $previous}] }
+      }
+      incr pads $added
+    }
+  }
+  set removed [remove_idle_tree_cells $block]
+  puts "clock balance: gates aimed at [format %.3f $aim] ns, $moved moved earlier, $pads buffers in front of\
+    gates, $removed tree cells left without a load removed"
 }
 
 # LANE TAPS AGAINST REGISTER TAPS
@@ -130,6 +228,7 @@ move_gates $block $register_taps 0
 balance_taps $taps $latency
 move_gates $block $register_taps 1
 balance_taps $taps $latency
+pad_gates $block $register_taps $taps $latency
 
 # RING TREE
 # Balanced against the core tree for shift, where both run on ref_clk.
