@@ -86,12 +86,12 @@ idle-bad:
 # turned into the tables of runs/power_breakdown.rst, with the paced run
 # against release 1.4.2's tables in runs/power_1_4_2.csv. The paced workload
 # is the configurations' own; the throughput one is set here. The record must
-# describe release 1.5's layouts, so the DEFs' SHA-256 are those of the
-# release run of v1.5 (record Release 1.5), and the breakdown fails on others.
+# describe release 1.6's layouts, so the DEFs' SHA-256 are those of the
+# release run of v1.6 (record Release 1.6), and the breakdown fails on others.
 POWER_OUT ?= build/power
 THROUGHPUT = -D workload="+test=workload"
 POWER_LANE_DEF_SHA256 ?= d6f85469b6f7bafaecc099bf5590b89db3dc28b83f5ca5056683d561f8ae9295
-POWER_TOP_DEF_SHA256 ?= 06f1311c8894c2e993f78596cbde3564834d3cc09c1b02abc44307ea4c2345ab
+POWER_TOP_DEF_SHA256 ?= 0f3be277ca4501428734c8ddcc64a58b2b9a847be9215376410f6f436a2ddd8f
 POWER_BASELINE = runs/power_1_4_2.csv
 
 power-breakdown:

@@ -544,8 +544,8 @@ The paced run is compared, by class and by unit at both levels and for the subsy
 held to its DEFs' SHA-256, and the record that it writes beside it repeats the release's
 figures exactly. The file's first line names the generator, the commit and the DEFs.
 The DEF SHA-256 that ``make power-breakdown`` holds the layouts to are the Makefile's
-``POWER_LANE_DEF_SHA256`` and ``POWER_TOP_DEF_SHA256``. They are empty until release 1.5's
-layouts are final, and the target fails while they are.
+``POWER_LANE_DEF_SHA256`` and ``POWER_TOP_DEF_SHA256``, those of the release run of the
+last tag, and the target fails on any other layout.
 
 The script fails on a missing file, an unparsed line, a unit outside its list, a probe
 log without its window, a gate cell without ``GCLK`` activity, a baseline without its

@@ -157,14 +157,14 @@ figures below are the drop below the straps.
      - Runs
    * - ``VDD``
      - 0.147%
-     - 0.939%
-     - 1.086%
-     - release 1.5, IR split, at the paced workload's power
+     - 1.027%
+     - 1.174%
+     - release 1.6, IR split, at the paced workload's power
    * - ``VSS``
      - 0.126%
-     - 0.975%
-     - 1.101%
-     - release 1.5, IR split, at the paced workload's power
+     - 0.993%
+     - 1.119%
+     - release 1.6, IR split, at the paced workload's power
    * - ``VDDA``, ``VSSA`` at 8 mA (2%)
      -
      - 0.029% (0.351 mV)
@@ -558,9 +558,11 @@ stacked (release 1.1) and 1.603 ns on release 1.2's outline. The idle gate stops
 whole lane's clock while the lane holds no work and no valid is offered at its pins, so
 the lane's clock pin and ``blk_valid``, ``rsd_valid``, ``fill_valid`` and ``rst_n`` must
 reach it as the lane's budgets state; the gate's enable is timed in the lane's views.
-Across both levels at release 1.5, the clock check read an insertion of 3.363 ns and a
-skew of 0.630 ns (slow) and 0.272 ns (fast), with ``clk_out`` 0.019 and 0.011 ns before
-the port registers' mean (record Release 1.5).
+Across both levels at release 1.6, the clock check read an insertion of 3.388 ns and a
+skew of 0.639 ns (slow) and 0.274 ns (fast), with ``clk_out`` 0.102 and 0.039 ns after
+the port registers' mean (record Release 1.6). The top's clock gates have buffers in
+front of their clock pins where their registers would come early, so the registers
+behind a gate arrive with the ungated ones.
 The top balances its taps against the lane's mean latency, so a lane's clock pin sees
 the clock 1.25 to 1.29 ns after ``u_pll/CLKOUT``. The lane's clock pin carries 42.9 fF
 in its slow timing view, since the lane's first clock inverter stands 149 um from it.
@@ -833,17 +835,16 @@ take up to eight, and a new top flop must find a leaf with room (review case 45)
 Open and estimated items
 ------------------------
 
-- Release 1.5's sign-off status is in the record Release 1.5 and the README. The
+- Release 1.6's sign-off status is in the record Release 1.6 and the README. The
   pending list holds both levels' utilization, under the band after clock gating. The
   items below stay open.
 - The lanes' timing views carry no power. The top's power check adds each lane's power
-  from the lane's own sign-off on the paced workload, so the subsystem's 50.2 mW at
+  from the lane's own sign-off on the paced workload, so the subsystem's 50.7 mW at
   one macroblock every 540 cycles (typical corner) is the sum of two runs, not one
   simulation of the whole. The lane bench idles a lane less than the top's traffic
   does (specification, Power).
-- Global routing of the top after the clock tree leaves 22 tracks over capacity along
-  the strip, and detailed routing clears them (record Clock gating at both levels).
-- The top's setup margin is +0.137 ns at the slow corner, and flat setup +0.136 ns.
+- Global routing of the top after the clock tree leaves 51 tracks over capacity along
+  the strip, and detailed routing clears them (record Release 1.6).
 - A metal-only change can add no antenna diode, and a new top flop may find no clock
   leaf with room nearby (Spare cells and metal-only changes).
 - In sign-off's comparison of the final netlists with the RTL, 129 compare points of the

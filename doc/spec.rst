@@ -865,8 +865,9 @@ in use.
 
 From release 1.5 the top is built from its own synthesis again, since its RTL changes
 for the clock gates, and START_LOST is an ordinary register of the RTL: a scan flop on
-a chain like every other core register. The ECO stage and its scripts stay for the next
-change, on release 1.5's base (``eco/base.mk`` names no base until then).
+a chain like every other core register. The metal-only ECO's scripts stay outside
+``make signoff`` and CI for a later change on a released base (``eco/base.mk`` names
+none). They last ran at commit b75b14a, tagged ``v1.4.1``, on release 1.4's base.
 
 Lane budgets
 ------------
@@ -1548,6 +1549,10 @@ typical corner, in the release run of ``v1.5`` (record Release 1.5):
      - 125.8 mW
      - 50.2 mW
      - 85 mW
+
+Release 1.6, whose top has the mended RTL and buffers in front of its early clock gates,
+reads 50.7 mW for the subsystem and 13.54 mW for the top's own cells (record Release
+1.6).
 
 The lane's sequential power fell from 16.21 to 3.81 mW and its clock tree's from 7.51 to
 4.05 mW. In the lane bench's paced run the idle gate is open in 75.0% of the cycles, and

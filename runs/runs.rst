@@ -779,6 +779,26 @@ area over free row area.
      - lane 0, top 22
      - 0
      - as release-1.5 first
+   * - release-1.6 first
+     - ee0e9fd
+     - both
+     - ``make signoff`` from a clean checkout with ``--record`` and the lock check: SIGNOFF PASS at both levels, own clock check FAIL on skew, 0.788 ns (record Release 1.6)
+     - +0.171 lane, +0.177 top, +0.165 flat
+     - 0
+     - +0.126 lane, +0.068 top, +0.002 flat
+     - lane 0, top 26
+     - 0
+     - 383,700 top (sign-off cell area)
+   * - release-1.6 tag
+     - 337ef68
+     - both
+     - ``make signoff`` from a clean checkout of ``v1.6`` with ``--record`` and the lock check, exit 0, SIGNOFF PASS at both levels and every own check; ``make handoff`` 44 files; ``make power-breakdown``
+     - +0.171 lane, +0.181 top, +0.180 flat
+     - 0
+     - +0.126 lane, +0.096 top, +0.096 flat
+     - lane 0, top 51
+     - 0
+     - 382,930 top (sign-off cell area)
 Hold at placement is read before the clock tree and its hold repair, so those figures
 only show where buffers will go. The top's routed runs and its whole sign-off runs are in their own records (Top from
 placement to routing, its second pass, Top sign-off, Clean sign-off, Floorplan at 54%,
@@ -786,4 +806,4 @@ Lane and top at 54%, Release 1.0, Lane floorplan from its data flow, Top junctio
 the side edges, Release 1.2, Outline for the side-cache lane, Release 1.3, Pins fixed
 from release 1.3, Lane hold margin at the caches, Release 1.4, START_LOST by a
 metal-only change, Release 1.4.1, Release 1.4.2, Setup lost between the clock tree and the route at the top,
-Top grid in the strip and the global-route overflow, Rail feeds in the strip, Clock gates at the top, Clock gating at both levels and Release 1.5).
+Top grid in the strip and the global-route overflow, Rail feeds in the strip, Clock gates at the top, Clock gating at both levels, Release 1.5 and Release 1.6).

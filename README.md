@@ -20,55 +20,55 @@ and a record of each run that decided something.
 
 ## Targets and results
 
-Figures come from `make signoff` with `--record` from a clean checkout of the tag `v1.5`
-(commit 65c6e96, record "Release 1.5") and the runs named in the last column. Both
-levels were laid out again for release 1.5's clock gating. Power is at the decoder's
-operating point, one macroblock every 540 cycles. CI (`make ci`) ran green from a fresh
-clone with an empty HOME on the tag `v1.5` (16 minutes, beside other runs) and on commit
-bc9ae20.
+Figures come from `make signoff` with `--record` from a clean checkout of the tag `v1.6`
+(commit 337ef68, record "Release 1.6") and the runs named in the last column. The lane's
+layout is release 1.5's, rebuilt byte for byte; the top was laid out again for the
+mended RTL of release 1.6. Power is at the decoder's operating point, one macroblock
+every 540 cycles. CI (`make ci`) ran green from a fresh clone with an empty HOME on the
+tag `v1.6` (16 minutes, beside a power breakdown).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Macroblock rate (bench workload, 60-cycle read latency) | 540 cycles | 208 cycles; paced run 539 | release 1.5, `bench`; `make bench-paced` |
-| Coverage, lines and branches | 90% | 100% / 100% lane, 100% / 99.7% top | release 1.5, `coverage` |
-| Mutants caught, all / control, lane | 85% / 70% | 86.7% / 80% | release 1.5, `mutants` |
-| Mutants caught, all / control, top | 85% / 70% | 86.7% / 75% | release 1.5, `mutants` |
-| Die | 4,660,000 um2, 3:2 | 2642.40 x 1746.36 um, 4,614,582 um2 (1.513) | release 1.5, floorplan check |
-| Lane | 900,000 um2 | 630.72 x 1409.94 um, 889,277 um2 | release 1.5, `goals` |
-| Utilization, synthesized cells over free rows | 54.0% to 55.0% | **lane 49.6%, top 50.1% (pending)**; with spares 52.0% and 52.7% | release 1.5, floorplan check |
-| Channels between lanes | <= 40 um | 39.84 um | release 1.5, floorplan check |
-| Lane setup / hold, func, worst corner | >= 0 (release target +0.15 / +0.05) | +0.171 / +0.126 ns | release 1.5 |
-| Lane setup / hold, shift, worst corner | >= 0 | +29.73 / +0.126 ns | release 1.5 |
-| Top setup / hold, func, worst corner | >= 0 (release target +0.15 / +0.05) | **+0.137** / +0.068 ns | release 1.5 |
-| Top setup / hold, shift, worst corner | >= 0 | +5.287 / +0.062 ns | release 1.5 |
-| Clock-gating checks at every gate, func, slow and fast | met | met (in sign-off's setup and hold) | release 1.5, `slack` |
-| Lane budgets at every pin of every copy, both modes and corners | within | least margin 0.119 ns (max, `u_lane0/miss_valid`), 0.129 ns (min, `u_lane0/fill_data[89]`) | release 1.5, own check |
-| Flat setup / hold across both levels, func | >= 0 (release target +0.15 / +0.05) | **+0.136** / +0.074 ns | release 1.5, own check |
-| Clock insertion from `u_pll/CLKOUT`, both levels, slow | 5.1 ns | 3.363 ns | release 1.5, own check |
-| Clock skew, both levels, slow / fast | 0.7 ns | 0.630 / 0.272 ns | release 1.5, own check |
-| `clk_out` against the port registers' mean, slow / fast | 0.3 ns | -0.019 / -0.011 ns | release 1.5, own check |
-| DRC, LVS, antennas, lane and top | none | 0, clean, 0 (the first release run found 1,184 NW.b markers at the top, since mended) | release 1.5 |
-| Static IR, lane / top / sum (VDD) | 1% / 2% / 3% | 0.147% / 0.939% / 1.086% | release 1.5, IR split |
-| Static IR, lane / top / sum (VSS) | 1% / 2% / 3% | 0.126% / 0.975% / 1.101% | release 1.5, IR split |
-| VDDA drop at 8 mA | 2% | 0.029% (0.351 mV) | release 1.5, own check |
-| Power at the operating point, top plus four lanes (typical corner) | 85 mW (goal) | 50.2 mW (13.11 + 4 x 9.28); release 1.4.2: 125.8 mW | release 1.5, `power`, `goals` |
-| Lane power, lane bench's paced run | 17 mW (goal) | 9.28 mW; release 1.4.2: 25.35 mW | release 1.5, `power`, `goals` |
-| Scan chains, every chain shifted on the final netlists | intact, in order | 4 lane and 16 top chains pass | release 1.5, own check |
-| Control outputs after reset, four states | none unknown | none, RTL and netlist | release 1.5, own check |
+| Macroblock rate (bench workload, 60-cycle read latency) | 540 cycles | 208 cycles; paced run 539 | release 1.6, `bench`; `make bench-paced` |
+| Coverage, lines and branches | 90% | 100% / 100% lane, 100% / 99.7% top | release 1.6, `coverage` |
+| Mutants caught, all / control, lane | 85% / 70% | 86.7% / 80% | release 1.6, `mutants` |
+| Mutants caught, all / control, top | 85% / 70% | 86.7% / 80% | release 1.6, `mutants` |
+| Die | 4,660,000 um2, 3:2 | 2642.40 x 1746.36 um, 4,614,582 um2 (1.513) | release 1.6, floorplan check |
+| Lane | 900,000 um2 | 630.72 x 1409.94 um, 889,277 um2 | release 1.6, `goals` |
+| Utilization, synthesized cells over free rows | 54.0% to 55.0% | **lane 49.6%, top 50.3% (pending)**; with spares 52.0% and 52.9% | release 1.6, floorplan check |
+| Channels between lanes | <= 40 um | 39.84 um | release 1.6, floorplan check |
+| Lane setup / hold, func, worst corner | >= 0 (release target +0.15 / +0.05) | +0.171 / +0.126 ns | release 1.6 |
+| Lane setup / hold, shift, worst corner | >= 0 | +29.73 / +0.126 ns | release 1.6 |
+| Top setup / hold, func, worst corner | >= 0 (release target +0.15 / +0.05) | +0.181 / +0.096 ns | release 1.6 |
+| Top setup / hold, shift, worst corner | >= 0 | +5.057 / +0.096 ns | release 1.6 |
+| Clock-gating checks at every gate, func, slow and fast | met | met (in sign-off's setup and hold) | release 1.6, `slack` |
+| Lane budgets at every pin of every copy, both modes and corners | within | least margin 0.183 ns (max, `u_lane3/fill_data[54]`), 0.136 ns (min, `u_lane3/scan_in[3]`) | release 1.6, own check |
+| Flat setup / hold across both levels, func | >= 0 (release target +0.15 / +0.05) | +0.180 / +0.096 ns | release 1.6, own check |
+| Clock insertion from `u_pll/CLKOUT`, both levels, slow | 5.1 ns | 3.388 ns | release 1.6, own check |
+| Clock skew, both levels, slow / fast | 0.7 ns | 0.639 / 0.274 ns (first release run: 0.788, since mended) | release 1.6, own check |
+| `clk_out` against the port registers' mean, slow / fast | 0.3 ns | +0.102 / +0.039 ns | release 1.6, own check |
+| DRC, LVS, antennas, lane and top | none | 0, clean, 0 | release 1.6 |
+| Static IR, lane / top / sum (VDD) | 1% / 2% / 3% | 0.147% / 1.027% / 1.174% | release 1.6, IR split |
+| Static IR, lane / top / sum (VSS) | 1% / 2% / 3% | 0.126% / 0.993% / 1.119% | release 1.6, IR split |
+| VDDA drop at 8 mA | 2% | 0.029% (0.351 mV) | release 1.6, own check |
+| Power at the operating point, top plus four lanes (typical corner) | 85 mW (goal) | 50.7 mW (13.54 + 4 x 9.28); release 1.4.2: 125.8 mW | release 1.6, `power`, `goals` |
+| Lane power, lane bench's paced run | 17 mW (goal) | 9.28 mW; release 1.4.2: 25.35 mW | release 1.6, `power`, `goals` |
+| Scan chains, every chain shifted on the final netlists | intact, in order | 4 lane and 16 top chains pass | release 1.6, own check |
+| Control outputs after reset, four states | none unknown | none, RTL and netlist | release 1.6, own check |
 | Idle gate tests and broken copies | pass / fail | 28 runs pass; each of five broken copies fails | `make idle-bench idle-bad` |
-| Equivalence with the RTL | proved | lane (placed, with synthesis's gating hints) and top (synthesized) proved; final netlists equal to `files.synth` | release 1.5, `lane-equivalence`, `top-equivalence`, `equiv` |
-| Pins against the committed tables | equal | 473 lane and 595 top pins equal | release 1.5, own check |
-| Global route after the clock tree | no overflow | lane 0; **top 22 tracks over** (254 in release 1.4.2) | top-gate-5 |
+| Equivalence with the RTL | proved | lane (placed, with synthesis's gating hints) and top (synthesized) proved; final netlists equal to `files.synth` | release 1.6, `lane-equivalence`, `top-equivalence`, `equiv` |
+| Pins against the committed tables | equal | 473 lane and 595 top pins equal | release 1.6, own check |
+| Global route after the clock tree | no overflow | lane 0; **top 51 tracks over** (22 in release 1.5) | release 1.6 |
 
 ## Status
 
-Both levels are **signed off** in release 1.5: `make signoff` from a clean checkout of
-the tag `v1.5` (65c6e96) ended in SIGNOFF PASS for `mc_lane` and for `ickworth_mc`, with
+Both levels are **signed off** in release 1.6: `make signoff` from a clean checkout of
+the tag `v1.6` (337ef68) ended in SIGNOFF PASS for `mc_lane` and for `ickworth_mc`, with
 sign-off's lock check run against the locked limits, both power goals met, and every one
-of the project's own checks passing (record "Release 1.5"). `signoff/pending` holds the
+of the project's own checks passing (record "Release 1.6"). `signoff/pending` holds the
 two utilization rows of the floorplan check, which the release targets miss. A first
-release run, on commit 42f77dc, had failed the top's DRC on one rule (NWell spacing
-beside the strip's new rail straps); the ECO now fills those gaps.
+release run, on commit ee0e9fd, had passed sign-off but failed the own clock check on
+skew (0.788 ns); the top's clock tree step now pads its clock gates.
 
 The releases:
 
@@ -82,37 +82,44 @@ The releases:
   lane, the RTL's own gates in front of the top's enable groups, and an idle gate at
   each lane's clock root, and lays both levels out again from their own synthesis,
   START_LOST included.
+- 1.6 mends five faults of the top's RTL at the ports (ring framing, STATUS.BUSY at a
+  picture's end, the outcome of a picture under a late core reset, the divider
+  defaults after a joint reset, LOCK_LOST on a short lock dropout) and lays the top out
+  again.
 
 Open, and known weaknesses:
 
-- The top's setup is +0.137 ns and flat setup +0.136 ns, under the release's target of
-  +0.15 ns (sign-off's bar is 0). The worst path runs from registers behind one of the
-  top's gates to registers behind another; the gates' clock pins are moved up their taps'
-  trees in steps of one tree level (record Clock gating at both levels). The repair
-  margins after the tree and in the ECO, and the gate move in one and in two passes,
-  were the attempts.
-- The top's global route after the clock tree leaves 22 tracks over, against 254 in
-  release 1.4.2. Rail feeds on Metal2 in the strip and a lower density in the gap's
-  mouth took most of it (record Rail feeds in the strip); overflow moves by hundreds of
-  tracks between placement seeds, and detailed routing clears what is left.
-- Utilization is under the band at both levels (49.6% and 50.1%): clock gating took the
+- The top's global route after the clock tree leaves 51 tracks over (22 in release
+  1.5, 254 in release 1.4.2). Rail feeds on Metal2 in the strip and a lower density in
+  the gap's mouth took most of it (record Rail feeds in the strip); overflow moves by
+  hundreds of tracks between placements, and detailed routing clears what is left.
+- Utilization is under the band at both levels (49.6% and 50.3%): clock gating took the
   enable multiplexers out, and the south edge's macros hold the outline (pending rows,
   review case 69).
-- Skew across both levels is 0.630 ns against 0.7 at the slow corner, set by the top's
-  gated registers and the SRAMs' lead.
+- Skew across both levels is 0.639 ns against 0.7 at the slow corner, from the row
+  store's SRAM, which leads by design, to the registers behind one of the top's gates
+  that found no earlier net of its tap with room under the fanout limit.
+- The bench's five port-rule runs stand in sign-off inside one run,
+  `ring_and_resets`, since sign-off allows twelve runs; a failure early in it hides
+  the later ones. Each also runs alone (`+test=NAME`), but not in CI. The port
+  handshake checks pause through a lock dropout and a joint reset, and `late_reset`
+  and `lock_dropout` try only the delays and phases listed in the checks document.
+- The joint reset's and the ring reset's synchronizers sample the same pins in two
+  flops, so a release in the flops' setup window can leave the ring node one cycle
+  ahead of the PLL controls, and a PLL_CTRL write in the node's first transaction would
+  then meet them still in reset. No simulation shows this; it is left as reasoning.
 - The idle gate's directed testbench runs in sign-off only at the lane's ports
   (mutants flatten the lane), and no check sees a register that changes behind a closed
   gate inside the lane; the power job's simulation harness showed none.
 - The lane bench in Verilator may leave registers behind the lane's inner gates
   unreset until their gate opens (seen in the idle gate's own bench); the ports do not
   show it.
-- The top's control mutant score fell from 85% to 75% (bar 70%): two caught mutants on
-  enables left the draw when the enables became gate enables.
 - The rail feeds' Metal2 straps are checked by sign-off's DRC, routing and grid checks
   only on this outline.
 - The top's clock leaves take eight sinks, so a new top flop may find no leaf with room
   nearby; only the lane's leaves keep room for one (review case 45). The metal-only
-  scripts stay, but no base is named for release 1.5 yet.
+  ECO's scripts stay in the tree, outside `make signoff` and CI; they last ran at commit
+  b75b14a (tag `v1.4.1`), on release 1.4's base, and `eco/base.mk` names no base now.
 - The caches' periphery supply pins beside the pin edge have no strap of their own; the
   periphery reaches the grid through the four supply pins that run each cache's width,
   and the worst cache node read 0.130% in release 1.4.2 against the lane's share of 1%.
@@ -129,8 +136,8 @@ Open, and known weaknesses:
 
 Sign-off's power check reads the paced workload at both levels over the window from
 the first syntax word to the last write response (checks document, Paced workload and
-power). Release 1.5 takes 50.2 mW there, against 125.8 mW in release 1.4.2: each lane
-9.28 mW (25.35) and the top's own cells 13.11 mW (24.42). Both figures are goals in the
+power). Release 1.6 takes 50.7 mW there, against 125.8 mW in release 1.4.2: each lane
+9.28 mW (25.35) and the top's own cells 13.54 mW (24.42). Both figures are goals in the
 sign-off configurations (85 and 17 mW). The record "Power breakdown", generated by `make
 power-breakdown`, gives the tables by class, unit and gate against release 1.4.2's:
 
@@ -167,6 +174,20 @@ team's machines. Only a `signoff run` that ends in SIGNOFF PASS signs a level of
 `build/` holds every result and is never committed. Each stage depends on a digest of
 its source files (`scripts/content_stamp.py`), so a checkout laid anew over an old
 `build/` redoes only the stages whose inputs changed.
+
+## Release 1.6
+
+Release 1.6 mends five faults of the top's RTL that broke rules of the interface at the
+ports, each shown first by a bench run that failed on release 1.5 (checks document,
+Ring and reset rules; specification, RTL freeze). The ring node now frames every
+transaction that passes it, STATUS.BUSY stays high until DONE or ABORT is set, a
+picture's outcome is fixed at the edge that takes its last write response and survives
+a later core reset, the PLL's default dividers are in place before the node's first
+data frame, and the core's own lost-lock flag sets LOCK_LOST. The interface and the
+integration notes also give the outcomes that they had left open. The top was laid out
+again from its own synthesis; its clock tree step now puts buffers in front of early
+clock gates and moves late ones, which took the skew from 0.788 to 0.639 ns and met the
+release's timing targets at the top and across both levels (record "Release 1.6").
 
 ## Release 1.5
 
