@@ -57,7 +57,7 @@ layouts (cases 64 to 69). Each row names the test or run that shows the fix hold
      - high
      - PLL control resets only on a joint reset; core reset held by low LOCK; settings
        copied at start by request and acknowledge; a start waits for the core.
-     - Bench runs ``ring_reset``, ``core_reset`` and ``start_in_reset``.
+     - Bench runs ``ring_reset`` (inside ``ring_and_resets``), ``core_reset`` and ``start_in_reset``.
    * - 5
      - A core reset alone in mid-burst broke AXI: the slave still waited for W beats
        and returned R beats for cleared tracking.
@@ -161,7 +161,7 @@ layouts (cases 64 to 69). Each row names the test or run that shows the fix hold
        its first cycle, before the first data frame that it can take, and sets EN four
        cycles later; the EN pin is held low while ``test_mode`` is high.
      - Assertion in ``cfg_regs`` (dividers static while EN is 1); PLL model flags a
-       change while enabled; bench runs at power-up and ``ring_reset``, and the joint
+       change while enabled; bench runs at power-up and ``ring_reset`` (inside ``ring_and_resets``), and the joint
        reset with a PLL write in the node's first transaction.
    * - 19
      - RREADY had to depend on the arriving beat's RID within the port budgets: 8.2 ns in a
