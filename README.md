@@ -104,10 +104,9 @@ Open, and known weaknesses:
   the later ones. Each also runs alone (`+test=NAME`), but not in CI. The port
   handshake checks pause through a lock dropout and a joint reset, and `late_reset`
   and `lock_dropout` try only the delays and phases listed in the checks document.
-- The joint reset's and the ring reset's synchronizers sample the same pins in two
-  flops, so a release in the flops' setup window can leave the ring node one cycle
-  ahead of the PLL controls, and a PLL_CTRL write in the node's first transaction would
-  then meet them still in reset. No simulation shows this; it is left as reasoning.
+- The joint reset's and the ring reset's synchronizers can leave reset one ring cycle
+  apart, but the PLL controls still leave reset before the data frame of the node's
+  first transaction, and EN still rises four ring cycles after the node's first cycle.
 - The idle gate's directed testbench runs in sign-off only at the lane's ports
   (mutants flatten the lane), and no check sees a register that changes behind a closed
   gate inside the lane; the power job's simulation harness showed none.
